@@ -1,0 +1,156 @@
+Store MSHR unit design review
+=============================
+
+The plan was reviewed twice against the requirements, by reviewers who had no part in it, before design
+work. Each row is a failing case that held for the plan as it then stood, with the fix that the plan now
+carries and the run or check that shows the case closed. Rows R1 to R15 come from the first review and rows
+S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - A predicted full line waited for its grant before its line write, which broke the 6-cycle bound and
+       deadlocked against a snoop that the L2 held the grant for.
+     - serious
+     - A full line is written as soon as it is full. The L2 hides the written way until the grant, and the
+       entry stays allocated until its transaction completes.
+     - Directed run with grant delays of 1, 2, 8 and 40 cycles. Directed run with the grant held until the
+       snoop response, under a watchdog. Message model.
+   * - R2
+     - The write-out took 7 to 8 cycles, through a beat that waited for its entry number and two 512-bit
+       registers after the banks.
+     - serious
+     - A beat takes its entry from the match stage's result register, and the bank outputs load the ``wr_*``
+       register directly. Five edges, one spare.
+     - Directed run with the last beat with its request and 1 and 3 cycles behind. Placed timing of the
+       bank-to-``wr_data`` paths.
+   * - R3
+     - The full-line test could commit with a beat still pending, commit twice, or read a reused entry's old
+       full mask.
+     - serious
+     - One commit per entry, only with a full mask and no beat pending. Committed entries are closed, a
+       same-cycle hit keeps an entry open, and a mask-written flag makes a new entry's mask read as zero.
+     - Directed runs for overlapping stores, beats lagging 1 to 8 cycles, entry reuse and a hit in the commit
+       cycle. Pipeline model.
+   * - R4
+     - Snoops and fill beats competed for the snoop-side mask's one read port, and a snoop racing the
+       completing beat answered "no data" for a line that was then written.
+     - serious
+     - Snoops decide from per-entry state flops under one priority rule with the commit. The snoop-side
+       mask serves the fill merge only, and a snoop on a committed line waits for its write.
+     - Directed run sweeping a snoop from 3 cycles before to 3 after the completing beat, with both east
+       channels busy. Message model.
+   * - R5
+     - Lookups always won the predictor banks, so the training queue overflowed after about 8 cycles of
+       one PC writing full lines.
+     - serious
+     - Only allocating requests look up. Training reads take any bank cycle without a lookup, and a full
+       queue holds ``st_req_ready`` low for one cycle.
+     - Directed run of one PC writing 256 full lines, with no event lost and one beat per cycle held.
+   * - R6
+     - An evicted entry could be freed and reused while its ReadUnique was outstanding, so the old fill
+       landed in another line. A snoop before the grant or after a fallback gave an entry two
+       transactions.
+     - serious
+     - One transaction per entry. A fallback waits for the grant, a snoop before the grant or after a
+       fallback changes nothing, and a fallen-back entry is freed only after its line write. A snoop wins
+       over a same-cycle eviction as the cause.
+     - Message model. Directed transaction-ID runs at 64 entries.
+   * - R7
+     - A request completed its handshake at the edge that reset the logic behind it, and a snoop in the
+       first cycle after reset got no answer.
+     - serious
+     - The synchronized reset gates every handshake output. Neighbours send nothing until the release that
+       the interface states, and snoops are answered during the predictor sweep.
+     - Directed runs of each reset alone in mid-traffic, with a transfer on every port in the first cycle
+       allowed. Four-state netlist simulation after reset.
+   * - R8
+     - A fill beat took the write port from a completing store beat, and a fill-completed line could delay
+       a predicted one, with no spare cycle in the bound.
+     - serious
+     - Store beats win the write port and store-completed lines win the eight-bank read. Superseded in
+       part by S5.
+     - Directed run of a fill and a last beat on one half in one cycle. Random mixed run recording the
+       largest last-beat-to-write latency.
+   * - R9
+     - The MSHR region would have been 75 to 80% full before the clock tree, while the east band was about
+       12% full.
+     - serious
+     - The east band is narrowed and the MSHR region widened. Every region is sized for at most 60%.
+     - Per-region utilization and the match loop's slack at global placement.
+   * - R10
+     - With the macros clocked 40 to 60 ps early, hold at the macro inputs failed at FF by about 30 ps.
+     - serious
+     - The macro branch leads by about 100 ps at SS.
+     - Hold at FF and SS to every macro input after the clock tree with repair off, and the count of hold
+       buffers left on macro inputs.
+   * - R11
+     - Every beat read its mask row in the cycle it wrote it, which a macro model giving X would never
+       see as full.
+     - serious
+     - The row is read one cycle after its write, with a bypass of the beats in flight. Completed by S3.
+     - Directed run of two back-to-back beats to one entry, with the macro model flagging a collision.
+   * - R12
+     - Chains of at most 300 flops overflowed above 49 entries.
+     - minor
+     - 32 chains of equal length on each clock.
+     - Scan shift simulation through every chain.
+   * - R13
+     - Macro columns were drawn 8 um wide against 8.36 um of macro and two halos.
+     - minor
+     - Columns are 10.4 um wide.
+     - Floorplan check in CI.
+   * - R14
+     - The beat buffer alone had more flops than the beat path's whole estimate.
+     - minor
+     - The register estimate was raised.
+     - Register count at the first synthesis.
+   * - R15
+     - Fill beats for a half that the stores already covered still took the write port.
+     - minor
+     - Such a fill beat is not written.
+     - Beat rate in the mixed workload run.
+   * - S1
+     - A fallen-back entry whose ReadUnique data had arrived answered a snoop "not held" and then wrote its
+       line as owned, so two cores owned the line.
+     - serious
+     - Such an entry answers "written" after its line write and closes when the snoop arrives. Waiting
+       snoops keep their tag in their entry, in place of a four-deep queue.
+     - Message model. Directed run of a snoop after both fill beats, with a store beat still pending.
+   * - S2
+     - A second entry for a line written before its grant fetched the old data, and its line write
+       dropped the first entry's bytes.
+     - serious
+     - The L2 holds a request for a line with an outstanding transaction of this unit. The unit never
+       sends a request for a line before the line write of an older entry of that line.
+     - Message model. Directed run of a full line, then a partial store to it before the grant.
+   * - S3
+     - In ordinary full-line traffic a mask row was read at the edge at which the next beat wrote it, which
+       is undefined in the macro.
+     - serious
+     - No row is read at the edge it is written. The full-line read is skipped and taken again by the
+       later beat, and a colliding fill mask read is held back and repeated.
+     - Assertion in the macro model on every run. Directed runs of back-to-back beats and of a fill beat
+       meeting a store beat on one entry.
+   * - S4
+     - The asynchronous assertion of one domain's reset reached registers that the other, running domain
+       samples, so it could see a mix of old and reset values.
+     - serious
+     - The asynchronously cleared output gates handshake outputs only. Register resets and every signal
+       seen by the other domain come from a copy through two further plain flops.
+     - Clock-domain crossing check at sign-off. Directed runs of each reset alone in mid-traffic.
+   * - S5
+     - Fill beats at one per cycle filled a two-beat fill buffer and took the write port from several
+       store beats in a row, so a line took 8 edges against the bound of 6.
+     - serious
+     - Fill beats never displace store beats. One beat credit is held back for each waiting fill beat, and
+       the fill buffer holds the nine beats that can wait.
+     - Directed run of ten completing beats against a stream of fills on the same half, recording the
+       largest last-beat-to-write latency.

@@ -1,0 +1,191 @@
+Store MSHR unit integration notes
+=================================
+
+The store MSHR unit is a hard block that you place once in every core's private L2, so the 96-core die
+carries 96 instances. Each instance is the same layout, signed off on its own, with every port registered at
+its edge except the clocks, resets and scan ports. Its west edge faces the L1D write path, its east edge
+the L2 tag pipeline and data array, and its north edge the L2 clock controller, the configuration master
+and the scan network. The L2 tag partition abuts the south edge, which has no pins.
+
+The ports, their encodings and the rules on both sides are specified in *Store MSHR unit interface*, and
+the budgets and floorplan in *Store MSHR unit specification*. This note covers what you need to place,
+connect, clock, reset and power the block.
+
+Pins
+----
+
+Pins on the west and east edges are on M4 and M6, and pins on the north edge on M5 and M7. The groups of an
+edge follow each other in the order of the table, from south to north on the west and east edges and from
+west to east on the north edge. Within a group, bits run in ascending order in the same direction. The
+block's LEF holds the exact positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 62 12 16
+
+   * - edge
+     - group
+     - pins
+     - placed near
+   * - west
+     - ``st_beat_valid``, ``st_beat_half``, ``st_beat_byte_en``, ``st_beat_data``
+     - 290
+     - beat buffer
+   * - west
+     - ``st_req_valid``, ``st_req_ready``, ``st_req_line_addr``, ``st_req_pc_hash``
+     - 62
+     - MSHR file and predictor
+   * - west
+     - ``st_credit``, ``st_resp_valid``, ``st_resp_line_addr``
+     - 42
+     - north end
+   * - east
+     - ``l2_req_*``, ``snp_*``, ``snp_resp_*``
+     - 108
+     - south end
+   * - east
+     - ``fill_valid``, ``fill_txn_id``, ``fill_dataless``, ``fill_beat``, ``wr_valid``, ``wr_line_addr``
+     - 50
+     - south end
+   * - east
+     - ``wr_data`` and ``fill_data``, in rows of data banks in bank order, each row with the bits that its
+       two banks hold
+     - 768
+     - data banks
+   * - north
+     - ``scan_in`` and ``scan_out`` of the chains that end in the western half
+     - 32
+     - west half
+   * - north
+     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``scan_mode``
+     - 6
+     - middle
+   * - north
+     - ``axi_*``
+     - 106
+     - configuration registers
+   * - north
+     - ``scan_in`` and ``scan_out`` of the chains that end in the eastern half
+     - 32
+     - east half
+
+The south edge has no pins.
+
+The block's area is closed to chip wiring on every layer: signals use M1 to M7 and the power mesh M8 and
+M9.
+
+Clocks
+------
+
+You supply two clocks from the L2 clock controller. ``clk`` runs at 1.111 ns. ``cfg_clk`` runs at 2.222 ns,
+is divided from ``clk``, and rises with every other rising edge of ``clk``. Paths between them are timed as
+synchronous single-cycle paths, so the two clocks must arrive at the block's clock pins with those rising
+edges aligned. Inside the block the insertion delay of ``cfg_clk`` matches that of ``clk`` within 30 ps. Any
+skew between the two pins is yours, and it adds to that figure. The Liberty views give each clock pin's
+insertion delay at each corner. In the ``shift`` mode both clocks run at 10 ns.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain. You may assert either at any
+time, without regard to the clocks, and release it at any time: the block synchronizes the release itself.
+Both clocks must run for at least four edges after the release. Count the rising edges of a domain's clock
+after its reset port rises as 1, 2, 3 and so on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - neighbour
+     - reset with
+     - after the release
+   * - L1D write path
+     - ``rst_n``
+     - Sends a request only when ``st_req_ready`` is high, which happens after the 128-cycle predictor
+       sweep. Sends a beat only against a credit, counting credits up from zero. The 8 initial credits
+       come one a cycle once the core domain has left reset.
+   * - L2 tag pipeline
+     - ``rst_n``
+     - Sends no snoop or fill that edges 1 to 4 would sample. From edge 5 on, snoops are answered, also
+       during the sweep. It holds no transaction of this unit from before the reset.
+   * - L2 data array
+     - ``rst_n``
+     - Takes line writes as they come. None is launched before edge 5.
+   * - AXI master
+     - ``cfg_rst_n``
+     - Starts no transfer that ``cfg_clk`` edges 1 to 4 would sample.
+
+The handshake outputs (``st_req_ready``, ``st_credit``, and the AXI ready and valid outputs) fall as soon
+as their domain's reset port falls. When you reset one domain alone, the other goes on running: the
+interface specification states what each does.
+
+Obligations of the L2 tag pipeline
+----------------------------------
+
+The east channels carry no ready, so the L2 tag pipeline takes on the rules of *Store MSHR unit interface*,
+sections *L2 requests and fills* and *Snoops*. Two of them shape the L2's design more than the others:
+the hold on a request for a line on which this unit has a transaction outstanding, and the line that this
+unit writes before its MakeUnique grant, which other requesters must not see until the grant has been
+sent.
+
+Port timing
+-----------
+
+Each port budget is the time that the neighbour may use outside the block. It counts from the mean arrival
+of the clock at the block's registers, not from the clock pin, and the Liberty views carry that insertion
+delay. The budgets are locked with the sign-off limits and tabled in the specification's section *Timing
+budgets*. The block assumes a ``BUFx4_ASAP7_75t_L`` driver on every input and a load of 5 fF on
+every output.
+
+Power
+-----
+
+The block's grid is fed from the chip's bumps over it, with each rail's bumps 50 um apart and a feed point on
+the M9 strap under each bump. The static drop limit of 2% of the supply per rail is shared: the block takes
+1.5% from the M9 feed points down, and your bumps, pads and any wiring above the M9 straps may drop at most
+0.5%. The block's IR analysis uses the power of its sign-off workload.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed database into ``build/views/``. Revision A0 and revision
+B0 each have a full set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - contents
+   * - GDS
+     - The routed block. The 14 register-file macros have no layout in the kit and stay as black boxes, so
+       you merge their layouts at the chip level.
+   * - LEF
+     - Outline, pins and obstructions, for placement and routing at the chip level.
+   * - Liberty
+     - The timing abstract, one file for each corner: SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each
+       written on its own.
+   * - netlist
+     - The final Verilog netlist with scan chains stitched and the macros as instances.
+   * - SPEF
+     - Extracted parasitics, one file for each corner.
+   * - SDC
+     - The block's constraints for each mode, ``func`` and ``shift``.
+
+The pin order, as placed, is part of the LEF.
+
+What the block does not check
+-----------------------------
+
+The block trusts its neighbours to keep the interface rules and detects no violation of them. Among
+others, it does not check:
+
+- that a beat comes with a credit, follows its request, or has some byte enabled
+- that a waiting request holds its fields steady
+- that a fill belongs to an outstanding transaction, or that a ReadUnique's two beats cover both halves
+- that the L2 sends only one snoop for a line until its answer, or reuses no waiting tag
+- that the L2 holds a request for a line with this unit's transaction outstanding
+- the phase of ``cfg_clk`` against ``clk``
+- AXI4-Lite protocol errors other than an access to an unused or read-only address
+
+A violation gives undefined results, which may include a lost store or a hung channel.

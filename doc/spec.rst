@@ -1,0 +1,579 @@
+Store MSHR unit specification
+=============================
+
+The store MSHR unit (``store_mshr``) sits in the private L2 of a server core, between the L1D write path
+on its west edge and the L2 tag pipeline and data array on its east edge. It gathers the stores of lines
+that miss, in 48 MSHR entries, and predicts for each store PC whether the line will be written whole. For
+a confident PC it asks the L2 for ownership only (MakeUnique), and otherwise for the data (ReadUnique). A
+line whose 64 bytes have all been written leaves as one 512-bit write to the L2 data array. A partial line
+that is snooped or evicted falls back to a data fetch, and the fill data is merged under its byte mask.
+The unit takes one store miss and one 32-byte beat per cycle, which is 28.8 GB/s at 900 MHz.
+
+The unit is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C), and is hardened as one
+flat block of about 48,000 placed cells and 14 SRAM macros. A partition would cut through the merge
+datapath, which holds the congested and timing-critical wiring. There is one instance in each core.
+
+What you see at the ports and registers, with every rule that a testbench needs, is specified in *Store
+MSHR unit interface*. The stage-by-stage tables of each pipeline are in *Store MSHR unit
+microarchitecture*, and the protocol models with their findings in *Store MSHR unit protocol models*.
+This document is the plan. It gives the structure, the physical design and the budgets, and derives the
+sizes and margins that the other documents use.
+
+Units
+-----
+
+The top module holds instances only. Each unit below is one module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - function
+   * - ``store_intake``
+     - West port registers, the beat buffer of 8 beats, beat credits, and the pairing of each beat with
+       its request's entry. It also makes the cycles with ``st_req_ready`` low that open a request slot or
+       a training read.
+   * - ``line_match``
+     - Compares a store's line address with every open entry and allocates a free entry, in one cycle.
+   * - ``mshr_file``
+     - Entry state (open, committed, fallen back, grant seen, mask written), line address, PC hash and
+       predictor slot, transaction, pending beat count, age, and eviction.
+   * - ``snoop_lookup``
+     - Compares a snoop's line address with every entry, decides the answer from the entry's state, and
+       keeps the tag of a snoop that waits for a line write, one for each entry.
+   * - ``request_slot``
+     - Sends one L2 request per cycle, for new misses and for fallbacks.
+   * - ``store_predictor``
+     - Lookup pipeline, training queue of 4 events, read-modify-write with same-set bypass, and the
+       initialization sweep.
+   * - ``line_merge``
+     - Write data and bit masks for the data and mask macros, from store beats and from fill beats, and the
+       buffer of waiting fill beats.
+   * - ``line_writeout``
+     - Commit, the read of all eight data banks, the 512-bit line write and the line responses.
+   * - ``config_regs``
+     - AXI4-Lite slave and configuration registers, on ``cfg_clk``.
+   * - ``event_counters``
+     - Nine 32-bit event counters on ``clk``, read through ``config_regs``.
+   * - ``sram_1r1w_64x64``, ``sram_1r1w_128x64``
+     - Wrappers of the two macros.
+   * - ``clock_gate``
+     - Wrapper of the integrated clock gate ``ICGx1_ASAP7_75t_L``.
+   * - ``reset_sync``
+     - Reset synchronizer, one for each clock domain.
+
+Operation
+---------
+
+Latencies count rising edges of ``clk`` from the edge that samples a transfer at its port to the edge that
+launches the result, as the interface specification defines them.
+
+A store request is registered at the west edge. In the next stage its line address is compared with every
+open entry and with the entry being allocated in the same cycle, and a free entry is taken on a miss. Only
+a request that allocates reads the predictor, so a run of stores to one line leaves the predictor banks free
+for training. The tags of both ways are compared in the following stage, the opcode is chosen, and the
+request is launched at most 4 edges after its acceptance, one under the bound of 5. A fallback request
+takes a cycle in which no allocating request needs the slot, and ``st_req_ready`` is held low for one cycle
+when none has come within four cycles.
+
+A beat is registered at the west edge and paired with its request's entry, which a beat that arrives with
+its request takes directly from the match stage's result register. It is written into the four data banks
+of its half and into both copies of the byte mask. The full-line test reads the store-side mask row one
+cycle after the write and adds the byte enables of the beats still in flight. An entry commits once, when
+its mask is full and none of its beats is pending. The commit reads all eight banks, and their outputs load
+the ``wr_*`` port register directly. From the last beat to the line write takes 5 edges, so one cycle of
+the bound of 6 is spare.
+
+A fill beat is registered at the east edge, reads the snoop-side mask of its entry, and is written into the
+four banks of its half under the inverse of that mask, combined with the byte enables of store beats
+written since the read. A fill for a half that the stores already cover is not written.
+
+A snoop is registered at the east edge, compared with every entry and answered from the entry's state
+flops. A snoop that must wait for a line write keeps its tag in its entry until the write has left.
+
+Training events come from the MSHR file when a line is committed full by its stores and when an entry falls
+back. They wait in the training queue, read the predictor bank in stage T0, are modified in T1 and are
+written back in T2. A training read takes a bank in any cycle in which no lookup needs it, and a full queue
+holds ``st_req_ready`` low for one cycle.
+
+After the core domain leaves reset, a sweep clears all 512 predictor sets in 128 cycles, with the four
+banks in parallel. ``st_req_ready`` stays low until it ends. The masks need no sweep, because an entry's
+mask reads as zero until its first beat, which writes the whole row.
+
+Rules for requests that meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design keeps these rules, which the protocol models check and the interface specification states at the
+ports:
+
+- An entry holds at most one L2 transaction. A fallback waits for its MakeUnique grant and reuses the
+  transaction ID.
+- A committed entry is closed to new stores. A request that hits an entry in the cycle its commit is
+  decided keeps the entry open.
+- A request for a line never leaves before the line write of an older entry of the same line. The L2 tag
+  pipeline holds a request for a line on which this unit has a transaction outstanding.
+- An entry that holds its line after the data of its ReadUnique has arrived answers a snoop "written" after
+  its line write, and closes to new stores when the snoop arrives.
+- No macro row is read at the edge at which it is written. When the full-line test would read a row that a
+  later beat writes at the same edge, the read is skipped, and the later beat's own test takes its place.
+  A fill beat's mask read that meets a store beat's write of the same row is held back and repeated before
+  the fill writes.
+- A store beat wins the data banks' write port over a fill beat, and never waits for one. The unit holds
+  back one beat credit for each fill beat that waits, so the number of store beats that can still take the
+  port is bounded (see `Sizes and margins`_).
+- A store-completed line wins the eight-bank read over a fill-completed one.
+
+Memories
+--------
+
+All 14 macros are the kit's register files with one read and one write port, a bit write mask, and both
+clocks tied to ``clk``. Read data is valid in the cycle after the edge that sampled the read enable and
+holds while the read enable is low. Every signal pin is on M4 along the west long edge in the R0
+orientation, and the macros obstruct M1 to M4 over their whole area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 17 30 25
+
+   * - macro
+     - count
+     - size (um)
+     - contents
+     - ports
+   * - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - Predictor banks of 128 sets, both ways of a set in one row (32 bits a way: valid, 3-bit confidence,
+       11-bit partial tag, replacement bit).
+     - Written by training and the sweep. Read by lookups and training.
+   * - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - Store-side byte masks, one row for each entry.
+     - Written by every store beat. Read by the full-line test.
+   * - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - Snoop-side byte masks, with the same writes.
+     - Written by every store beat. Read by the fill merge.
+   * - ``fakeregfile_64x64``
+     - 8
+     - 8.36 x 28.0
+     - Partial line data. Bank *k* holds bytes 8\ *k* to 8\ *k*\ +7 of every entry, so banks 0 to 3 take
+       half 0 and banks 4 to 7 half 1.
+     - Written by store and fill beats. Read by the line write.
+
+For a PC hash ``h``, the predictor set is ``h[8:0]``, the bank is the set's two low bits and the row is
+``h[8:2]``. The macros' timing views are typical only, so they are timed with a 10% derate, which gives
+240 ps from clock to read data and 55 ps of setup and hold at their inputs at every corner. Figures that
+rest on these views are estimates.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.111 ns) and ``cfg_clk`` (2.222 ns) come from the L2 clock controller. ``cfg_clk`` is divided
+from ``clk`` and rises with every other rising edge of ``clk``, so paths between the two are synchronous
+single-cycle paths, timed with 1.111 ns between launch and capture and crossing with no synchronizer. The
+configuration slave and its registers run on ``cfg_clk``, everything else on ``clk``.
+
+Each domain has its own ``reset_sync``. Its two stages are cleared asynchronously by the reset port and are
+not scanned, so their output (``reset_sync_n``) falls as soon as the port falls and rises at the second
+rising edge after the port rises. That output is used for one purpose only: it gates the handshake outputs
+after their registers, so that they fall at once and no transfer completes while the logic behind the port
+is in reset. The synchronous reset of the domain (``core_reset`` or ``cfg_reset``) is ``reset_sync_n``
+passed through two further plain flops. The logic therefore leaves reset after the fourth edge, and the
+first edge at which a port of the domain samples a transfer is the fifth. On assertion, the two plain flops
+also resolve the asynchronous fall, so every register of the domain enters reset at one edge. Every signal
+that the other domain samples comes from a register of this synchronous part, never from
+``reset_sync_n``. This keeps a reset of one domain from reaching the running domain as an unsynchronized
+change, such as a mix of old and reset values of ``EVICT_AGE``, or a counter hold-off seen differently by
+two flops of the AXI slave.
+
+The scan flops of ASAP7 have no asynchronous reset, so all other registers use the synchronous reset. In
+``scan_mode`` the synchronizer hands the reset port straight to both outputs, so that the tester controls
+reset directly.
+
+What a reset of one domain alone does to traffic and to the registers, and what the neighbouring units must
+do after it, is stated in the interface specification.
+
+Clocking
+--------
+
+Clock gates sit in the ``clock_gate`` wrapper with their test enable on ``scan_en``. There is one for each
+MSHR entry, one for each wide pipeline register (the beat buffer, the fill register, the fill beat buffer
+and the write-out register), and one for each group of event counters.
+
+The macros are clocked from a branch of their own that leads the registers around them by about 100 ps at
+SS. The lead is set by hold at the macro inputs at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - term at FF (0.77 V, 0 C)
+     - ps
+   * - macro hold, with its 10% derate
+     - 55
+   * - hold uncertainty
+     - 8
+   * - 5% derate on the launch and capture branches after their common point (about 80 ps each)
+     - 8
+   * - less the shortest clock to output of a launching register, derated
+     - -20
+   * - lead needed at FF
+     - 51
+
+Cell delays at FF are about 0.52 of those at SS in this kit, so a lead of 51 ps at FF needs about 100 ps
+at SS. With a lead of 40 to 60 ps, each of the 1,996 macro data, address and enable inputs would need about
+two hold buffers. Setup into the macros keeps about 850 ps for logic and wire even with the lead, and the
+lead helps the read paths out of the macros, which start 100 ps early.
+
+The ``cfg_clk`` tree is built after the ``clk`` tree, with its insertion delay matched to the mean
+insertion delay of ``clk`` at its registers within 30 ps, so that the paths between the domains see no more
+skew than the uncertainty already allows. Clock slew is at most 60 ps at the typical corner, and the port
+registers lie within the sign-off window of the mean insertion delay.
+
+Timing budgets
+--------------
+
+The core period is 1,111 ps. Setup is checked with 30 ps and hold with 8 ps of uncertainty, with 5% derates
+on cells and wires and 10% on the macros. A register of this kit has about 80 ps from clock to output and
+about 40 ps of setup at SS with the loads seen here.
+
+Every port is one register and a short wire from its pin. The time left inside the block is the period
+less the external budget and the uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - port group
+     - external (ps)
+     - inside (ps)
+     - used inside for
+   * - ``st_req_*``, ``st_beat_*`` in
+     - 500
+     - 581
+     - wire and setup
+   * - ``st_req_ready``, ``st_credit``, ``st_resp_*`` out
+     - 500
+     - 581
+     - clock to output, gate and wire
+   * - ``l2_req_*`` out
+     - 450
+     - 631
+     - clock to output and wire
+   * - ``snp_*`` in
+     - 500
+     - 581
+     - wire and setup
+   * - ``snp_resp_*`` out
+     - 550
+     - 531
+     - clock to output and wire
+   * - ``fill_*`` in
+     - 550
+     - 531
+     - wire and setup
+   * - ``wr_*`` out
+     - 450
+     - 631
+     - clock to output and wire
+   * - ``axi_*`` (on ``cfg_clk``, 2,222 ps)
+     - 1,000
+     - 1,192
+     - both ways
+   * - scan ports in ``shift`` (10,000 ps)
+     - 3,000
+     - 6,970
+     - both ways
+
+Two internal paths set the clock. The first is the loop in the match stage: the incoming address fans out
+as a buffer tree to 48 comparators, the hits are combined, the free entry (chosen a cycle ahead) is taken,
+and the entry's write enable is formed. It has the period less the uncertainty, the register's clock to
+output and setup, and 5% of derate, about 915 ps, for about 20 cell levels. The comparators sit beside the
+address registers to keep that loop's wire short. The second is the line write. A data bank read starts at
+the macro edge, 100 ps before the register edge, and the read data arrives 240 ps later, which leaves about
+900 ps for the 40 um from a bank of the western column to the ``wr_*`` register.
+
+The plan is met when placed timing at SS, with scan flops, clock gates, derates and uncertainty, is within
+5% of the period, which is a worst setup slack of -55 ps on ``clk``.
+
+Floorplan
+---------
+
+The outline is a rectangle whose north-south side is 1.3 times its east-west side, sized for 48% starting
+utilization (standard cells and macros over the core area), and fixed at RTL freeze. The south edge carries
+no pins, because the L2 tag partition abuts it.
+
+The core area follows from the estimated areas:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - um\ :sup:`2`
+   * - standard cells, about 48,000 placed (estimate)
+     - 7,300
+   * - ten 64x64 macros at 8.36 x 28.0
+     - 2,341
+   * - four 128x64 macros at 8.36 x 33.6
+     - 1,124
+   * - total
+     - 10,765
+   * - core at 48%
+     - 22,427
+
+With the north-south side 1.3 times the east-west side, the core is about 131 um by 171.5 um. The die adds
+2 um on each side for pin access and is drawn at exactly 1.3 to 1, 135 um by 175.5 um. These figures rest on
+the estimated cell area, and are replaced by the figures of the first synthesis (see `Entry count`_).
+
+The macros stand in three pairs of columns along the data flow. A column of 64x64 macros is 148 um tall:
+five macros of 28.0 um with four gaps of 2 um, each gap holding the 1 um halos of its two neighbours. It is
+10.4 um wide: 8.36 um of macro and a halo of 1 um on either side, rounded up. The predictor's columns hold
+two 128x64 macros each and are 69.2 um tall (two macros of 33.6 um and a gap of 2 um), or 70.2 um with the
+halo toward the south. The macros keep R0 or MY, so that their pin edge faces the channel that they serve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 40 14 14
+
+   * - region
+     - x (um)
+     - contents
+     - cells (um\ :sup:`2`)
+     - density
+   * - west band
+     - 0 to 14
+     - West port registers, beat buffer, credits and pairing, full height.
+     - 1,350
+     - 56%
+   * - MSHR region
+     - 14 to 74, y 0 to 100
+     - MSHR file, both comparator arrays, allocation, waiting snoop tags, request slot.
+     - 3,500
+     - 58%
+   * - predictor region
+     - 14 to 74, y 100 to 171.5
+     - Two columns of two 128x64 macros, pins facing a 20 um channel with the lookup compare, training
+       queue, read-modify-write and bypass. ``config_regs`` and ``event_counters`` beside them, under the
+       north edge's AXI pins.
+     - 900
+     - 32%
+   * - western macro column
+     - 74 to 84.4
+     - From south to north: data bank 0, bank 1, store-side mask, bank 2, bank 3, in MY with pins facing
+       east.
+     - none
+     -
+   * - merge channel
+     - 84.4 to 106
+     - Beat and fill write formation, fill beat buffer, full-line test.
+     - 1,800
+     - 49%
+   * - eastern macro column
+     - 106 to 116.4
+     - From south to north: data bank 4, bank 5, snoop-side mask, bank 6, bank 7, in R0 with pins facing
+       west.
+     - none
+     -
+   * - east band
+     - 116.4 to 131
+     - East port registers: ``l2_req_*``, ``snp_*``, ``snp_resp_*``, ``fill_*``, and the 553 ``wr_*``
+       flops that the banks load directly.
+     - 600
+     - 24%
+
+Densities are taken over each region's area less its macros and halos, before the clock tree, and are held
+to at most 60%. The cell areas are estimates at 48 entries, from the register counts of `Sizes and
+margins`_ at 0.36 um\ :sup:`2` for a scan flop and about 0.1 um\ :sup:`2` for other cells. They add up to
+about 8,150 um\ :sup:`2`, more than the outline's estimate, because the outline is sized for the 48,000
+placed cells that the entry count is chosen to reach. The MSHR region is the densest, and it shrinks with
+the entry count. The mask macros stand in the middle of their columns so
+that the byte enables reach all eight banks' write masks over the shortest wire, and the full-line test and
+the fill merge sit at the middle of the channel.
+
+Buses cross the macro columns on M6 over the macros and on M2 and M4 in the gaps between them. Pins are on
+M4 and M6 on the west and east edges and on M5 and M7 on the north edge, ordered to match the banks and
+regions that they serve. The integration notes give the pin order. The flow's scripts find macros, pins
+and regions by query.
+
+Power grid
+----------
+
+The standard-cell rails are on M1 and M2. Straps on M5 run across the macros and reach the macros' supply
+pins, which are M4 stripes across each macro. Straps on M6 and M7 carry the supply down from a mesh on M8 and
+M9, on which nothing else runs. Signals are routed on M1 to M7 only.
+
+The block is fed from the chip's bumps over it, taken as each rail's bumps 50 um apart, with the feed points
+on the M9 straps under each bump. The static drop limit of 2% of the supply per rail covers the whole path
+from the bump to a cell. Drops at the two levels add, so the limit is split: the block's own grid, from the
+M9 feed points down to every cell and macro pin, may drop at most 1.5%, and the chip keeps 0.5% for the
+bumps, pads and any wiring above the M9 straps. At the typical corner of 0.7 V these are 10.5 mV and 3.5 mV.
+The block's sign-off configuration sets its IR limit to 1.5%. The drop is analysed at the power of the
+sign-off workload, with 1.4 mW added for each 64x64 macro and 1.8 mW for each 128x64 macro, 21.2 mW in all.
+
+Test
+----
+
+The unit has full scan. Every register except the two stages of each reset synchronizer is a scan flop
+(``SDFHx*``). There are 32 chains, each on one clock so that no lockup latch is needed: 31 of equal length
+on ``clk`` and one on ``cfg_clk``. At 48 entries a ``clk`` chain holds about 390 flops. The chains are
+stitched by placement after the first global placement, and ``scan_en`` has its own buffer tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - clocks and resets
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 1.111 ns and ``cfg_clk`` at 2.222 ns, resets through the synchronizers
+   * - ``shift``
+     - 1
+     - 1
+     - both clocks at 10 ns, clock gates open, resets from the ports
+
+The constraints set both test inputs by case analysis in each mode. The scan ports are declared in the RTL,
+with ``scan_out`` tied low until the chains are stitched.
+
+Entry count
+-----------
+
+The entry count is the parameter ``ENTRIES`` of ``store_mshr``. It is 48 in the plan, may be set from 32
+to 64, and is fixed after the first synthesis. Entry numbers and transaction IDs are 6 bits at every size,
+and the ``ID`` register reports the count. Each entry costs about 330 placed cells (its share of the MSHR
+file, two 40-bit comparators, its waiting snoop tag and its clock gate), and the rest of the block does not
+depend on the count.
+
+The first synthesis is run at 48 entries. Its cell count, scaled by 1.2 for scan, the clock tree and
+repair, gives the placed count, and ``ENTRIES`` is set to the value within 32 to 64 that comes nearest
+48,000 placed cells. The outline is then sized again from the measured cell area, as `Floorplan`_ shows.
+With the registers added for waiting snoops and for waiting fill beats (see `Sizes and margins`_), the
+estimate at 48 entries is about 51,500 placed cells, which points to about 38 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure set by the first synthesis
+     - value
+   * - cells after synthesis at 48 entries
+     - pending first synthesis
+   * - ``ENTRIES``
+     - pending first synthesis
+   * - standard-cell area at that count
+     - pending first synthesis
+   * - core and die at RTL freeze
+     - pending first synthesis
+
+Revision B
+----------
+
+Revision A0 trains the predictor up by one for each line committed full by its stores and down by one for
+each fallback. Revision B0 keeps the increment and changes the decrement by cause: a fallback caused by a
+snoop leaves the confidence as it is, and one caused by an eviction takes two off, saturating at zero. A0
+ships without the rule and B0 carries it. Both are delivered and signed off.
+
+The cause joins each training queue entry and each of the stages T0 to T1 to T2, and the read-modify-write
+and the bypass use it. The change is therefore confined to the predictor channel between the predictor
+macros, with one new connection from the MSHR file's fallback cause. The channel is placed at no more than
+60% density and carries spare gates (inverters, NAND, NOR, AOI, OAI, XOR and multiplexer cells in small
+sizes), so that the change can be made on the routed A0 database.
+
+Revision B0 is made as an ECO on that database, with these limits:
+
+- The macros, ports, power grid and clock tree are frozen.
+- At most 300 instances are added, resized or moved.
+- New flops take an existing leaf of the predictor's clock gate and are stitched into the predictor's scan
+  chain segment.
+- The ECO netlist is proved equivalent to the revision-B RTL and is signed off to the same targets.
+
+The change is estimated at about 8 new flops (the cause bit in four queue entries and three stages, and
+one in the event register) and a few tens of gates, well inside the limit.
+
+Sizes and margins
+-----------------
+
+The sizes below are derived once here and used by the other documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - registers at 48 entries
+     - flops
+     - source
+   * - MSHR file
+     - 4,200
+     - entry state, addresses, PC hashes, transactions, counts, ages
+   * - waiting snoop tags
+     - 430
+     - a valid bit and an 8-bit tag for each entry
+   * - beat path
+     - 2,900
+     - 2,304 in the beat buffer of 8 beats of 288 bits
+   * - fill and snoop paths
+     - 3,000
+     - fill register and nine waiting fill beats of about 294 bits
+   * - write-out path
+     - 560
+     - the 553 ``wr_*`` flops and control
+   * - predictor
+     - 600
+     - lookup and training pipeline, queue, bypass, sweep
+   * - configuration and counters
+     - 600
+     - registers, slave, nine counters
+   * - total
+     - 12,300
+     -
+
+The waiting fill beats need at most nine places. A fill beat starts to wait when a store beat takes its
+half's write port. From then on every waiting fill beat holds back one credit, so at most the 8 store beats
+already credited (the beat buffer's depth) can still take the port, and one fill beat may arrive in each of
+those cycles. After them the fill beats drain at one per cycle. The nine places may be shared by the two
+halves, which the estimate assumes, or provided for each half.
+
+Every snoop waits at most for one line write, and the L2 sends at most one snoop for a line until it has
+its answer, so one waiting tag for each entry is enough.
+
+The pin count is 1,496: 394 on the west edge, 926 on the east edge and 176 on the north edge. On the east
+edge that is one pin for every 0.18 um of edge, on two layers with track pitches of 48 nm and 64 nm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - margin
+     - size
+   * - request latency
+     - 4 edges against a bound of 5
+   * - last beat to line write
+     - 5 edges against a bound of 6
+   * - placed timing before routing
+     - 5% of the period
+   * - region density before the clock tree
+     - at most 60%
+   * - macro clock lead
+     - about 100 ps at SS, for 51 ps needed at FF
+   * - static drop
+     - 1.5% for the block, 0.5% left to the chip
+
+Verification
+------------
+
+The protocol models check ownership, data, order and deadlock at the smallest size at which requests
+collide, before the MSHR file, the snoop lookup and the line write-out are written. A reference model and a
+self-checking top-level testbench are written from the interface specification by someone other than the
+RTL's author. The testbench has short directed runs for each review finding and a sustained workload run
+that measures the store bandwidth and gives the switching activity for the power and IR analysis. Scan shift
+through every chain and a four-state simulation after reset run on the final netlist. *Store MSHR unit
+verification* lists the runs, and *Store MSHR unit design review* maps each finding to the run that covers
+it.
