@@ -1,0 +1,130 @@
+// Store line match and entry allocation
+
+module line_match #(
+  parameter int ENTRIES = 48
+) (
+  input  logic                     clk,
+  input  logic                     core_reset,
+
+  // Request in W0
+  input  logic                     request_valid,
+  input  logic [39:0]              request_line_addr,
+
+  // Entry state
+  input  logic [ENTRIES-1:0][39:0] entry_line_addr,
+  input  logic [ENTRIES-1:0]       entry_open,
+  input  logic [ENTRIES-1:0]       entry_free,
+
+  // Match stage, combinational
+  output logic [ENTRIES-1:0]       match_hit,
+  output logic                     match_miss,
+  output logic [ENTRIES-1:0]       match_allocate,
+  output logic [5:0]               allocate_entry,
+
+  // Match result register
+  output logic                     match_valid,
+  output logic [5:0]               match_entry,
+  output logic                     match_allocated,
+
+  output logic [6:0]               free_entries,
+  output logic                     entries_low
+);
+
+  logic [ENTRIES-1:0] candidate_q;
+  logic [5:0]         candidate_entry_q;
+  logic               candidate_valid_q;
+  logic [ENTRIES-1:0] choice_pool;
+  logic [ENTRIES-1:0] choice;
+  logic [5:0]         choice_entry;
+  logic [5:0]         hit_entry;
+  logic [6:0]         free_count;
+
+  // Compare the line with every open entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : compare
+    assign match_hit[e] = request_valid && entry_open[e] && (entry_line_addr[e] == request_line_addr);
+  end
+
+  assign match_miss = request_valid && !(|match_hit);
+
+  // Allocate the entry chosen a cycle ahead
+  assign match_allocate = match_miss ? candidate_q : '0;
+  assign allocate_entry = candidate_entry_q;
+
+  // Choose the next free entry
+  // The entry offered in this cycle is left out, since this cycle's request may take it.
+  assign choice_pool = entry_free & ~candidate_q;
+
+  always_comb begin
+    choice = '0;
+    choice_entry = 6'd0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (choice_pool[e]) begin
+        choice = '0;
+        choice[e] = 1'b1;
+        choice_entry = 6'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      candidate_q <= '0;
+      candidate_entry_q <= 6'd0;
+      candidate_valid_q <= 1'b0;
+    end else begin
+      candidate_q <= choice;
+      candidate_entry_q <= choice_entry;
+      candidate_valid_q <= |choice_pool;
+    end
+  end
+
+  // Encode the hit entry
+  always_comb begin
+    hit_entry = 6'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      hit_entry = hit_entry | (match_hit[e] ? 6'(e) : 6'd0);
+    end
+  end
+
+  // Register the match result
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      match_valid <= 1'b0;
+      match_entry <= 6'd0;
+      match_allocated <= 1'b0;
+    end else begin
+      match_valid <= request_valid;
+      match_entry <= match_miss ? candidate_entry_q : hit_entry;
+      match_allocated <= match_miss;
+    end
+  end
+
+  // Count free entries for the ready decision
+  // The count is one cycle old when ready is decided, and three allocations may come before the request
+  // that ready admits reaches this stage, so a fourth free entry is required.
+  always_comb begin
+    free_count = 7'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_count = free_count + 7'(entry_free[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      free_entries <= 7'd0;
+    end else begin
+      free_entries <= free_count;
+    end
+  end
+
+  assign entries_low = (free_entries < 7'd4);
+
+  // Check the match
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(match_miss && !candidate_valid_q));
+      assert ((match_hit & (match_hit - 1'b1)) == '0);
+    end
+  end
+
+endmodule

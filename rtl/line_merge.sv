@@ -1,0 +1,337 @@
+// Beat and fill merge into the data and mask banks
+
+module line_merge #(
+  parameter int ENTRIES = 48,
+  parameter int FILL_SLOTS = 10
+) (
+  input  logic                    clk,
+  input  logic                    core_reset,
+  input  logic                    scan_enable,
+
+  // Store beat paired with its entry
+  input  logic                    beat_valid,
+  input  logic [5:0]              beat_entry,
+  input  logic                    beat_half,
+  input  logic [255:0]            beat_data,
+  input  logic [31:0]             beat_byte_en,
+  input  logic [ENTRIES-1:0]      mask_written,
+
+  // East fill port
+  input  logic                    fill_valid,
+  input  logic [5:0]              fill_txn_id,
+  input  logic                    fill_dataless,
+  input  logic                    fill_beat,
+  input  logic [255:0]            fill_data,
+
+  // Fill arrivals
+  output logic                    grant_valid,
+  output logic                    arrival_valid,
+  output logic [5:0]              arrival_entry,
+  output logic                    arrival_half,
+
+  // Both mask copies
+  output logic                    mask_write_enable,
+  output logic [5:0]              mask_write_address,
+  output logic [63:0]             mask_write_data,
+  output logic [63:0]             mask_write_mask,
+  output logic                    snoop_mask_read_enable,
+  output logic [5:0]              snoop_mask_read_address,
+  input  logic [63:0]             snoop_mask_read_data,
+
+  // Data banks
+  output logic [7:0]              bank_write_enable,
+  output logic [7:0][5:0]         bank_write_address,
+  output logic [7:0][63:0]        bank_write_data,
+  output logic [7:0][63:0]        bank_write_mask,
+
+  // Fill beat merged or dropped
+  output logic                    fill_done_valid,
+  output logic [5:0]              fill_done_entry,
+  output logic                    fill_done_half,
+
+  // Credit hold
+  output logic [$clog2(FILL_SLOTS+1)-1:0] fill_waiting,
+  output logic                    fill_read_held
+);
+
+  localparam int SLOT_BITS = $clog2(FILL_SLOTS);
+  localparam int WAIT_BITS = $clog2(FILL_SLOTS + 1);
+
+  typedef enum logic [1:0] {
+    SLOT_UNREAD  = 2'd0,
+    SLOT_READING = 2'd1,
+    SLOT_READY   = 2'd2
+  } slot_state_t;
+
+  logic                        f0_valid;
+  logic [5:0]                  f0_entry;
+  logic                        f0_dataless;
+  logic                        f0_half;
+  logic [255:0]                f0_data;
+  logic                        f0_fill;
+  logic                        first_beat;
+  logic [63:0]                 beat_row_bits;
+
+  logic [FILL_SLOTS-1:0]       slot_valid;
+  slot_state_t                 slot_state [FILL_SLOTS];
+  logic [5:0]                  slot_entry [FILL_SLOTS];
+  logic                        slot_half [FILL_SLOTS];
+  logic [31:0]                 slot_cover [FILL_SLOTS];
+  logic [FILL_SLOTS-1:0][255:0] slot_data;
+  logic [FILL_SLOTS-1:0]       slot_beat_match;
+  logic [FILL_SLOTS-1:0]       slot_read_candidate;
+  logic [FILL_SLOTS-1:0]       slot_action_candidate;
+  logic [FILL_SLOTS-1:0]       slot_free;
+  logic [FILL_SLOTS-1:0]       slot_clock;
+
+  logic                        read_from_slot;
+  logic [SLOT_BITS-1:0]        read_slot;
+  logic                        f0_collides;
+  logic                        read_from_fill;
+  logic                        reading_valid;
+  logic [SLOT_BITS-1:0]        reading_slot;
+  logic                        read_flag;
+  logic [31:0]                 read_cover;
+
+  logic                        load_found;
+  logic [SLOT_BITS-1:0]        load_slot;
+  logic                        action_valid;
+  logic [SLOT_BITS-1:0]        action_slot;
+  logic                        action_drop;
+  logic                        fill_write;
+  logic                        fill_write_half;
+  logic [5:0]                  fill_write_entry;
+  logic [255:0]                fill_write_data;
+  logic [31:0]                 fill_write_cover;
+  logic [WAIT_BITS-1:0]        waiting_count;
+
+  // Register the fill port
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      f0_valid <= 1'b0;
+      f0_entry <= 6'd0;
+      f0_dataless <= 1'b0;
+      f0_half <= 1'b0;
+      f0_data <= 256'd0;
+    end else begin
+      f0_valid <= fill_valid;
+      f0_entry <= fill_txn_id;
+      f0_dataless <= fill_dataless;
+      f0_half <= fill_beat;
+      f0_data <= fill_data;
+    end
+  end
+
+  assign f0_fill = f0_valid && !f0_dataless;
+  assign grant_valid = f0_valid && f0_dataless;
+  assign arrival_valid = f0_fill;
+  assign arrival_entry = f0_entry;
+  assign arrival_half = f0_half;
+
+  // Write the beat's bytes into both mask copies
+  // The first beat of an entry writes the whole row, so a mask left by the entry's previous line is cleared.
+  assign first_beat = !mask_written[beat_entry];
+  assign beat_row_bits = beat_half ? {beat_byte_en, 32'd0} : {32'd0, beat_byte_en};
+  assign mask_write_enable = beat_valid;
+  assign mask_write_address = beat_entry;
+  assign mask_write_data = beat_row_bits;
+  assign mask_write_mask = first_beat ? {64{1'b1}} : beat_row_bits;
+
+  // Match waiting fills against the store beat written at the next edge
+  for (genvar s = 0; s < FILL_SLOTS; s++) begin : slot_match
+    assign slot_beat_match[s] = beat_valid && (beat_entry == slot_entry[s]);
+    assign slot_read_candidate[s] = slot_valid[s] && (slot_state[s] == SLOT_UNREAD) && !slot_beat_match[s];
+  end
+
+  // Read the snoop-side mask for one fill a cycle
+  // A read of the row that a store beat writes at the same edge is held back. Fills already waiting for
+  // their read go first.
+  always_comb begin
+    read_from_slot = 1'b0;
+    read_slot = '0;
+    for (int s = FILL_SLOTS - 1; s >= 0; s--) begin
+      if (slot_read_candidate[s]) begin
+        read_from_slot = 1'b1;
+        read_slot = SLOT_BITS'(s);
+      end
+    end
+  end
+
+  assign f0_collides = beat_valid && (beat_entry == f0_entry);
+  assign read_from_fill = f0_fill && !f0_collides && !read_from_slot;
+  assign snoop_mask_read_enable = read_from_slot || read_from_fill;
+  assign snoop_mask_read_address = read_from_slot ? slot_entry[read_slot] : f0_entry;
+
+  // Track the read in flight
+  // An entry whose mask has never been written reads as zero. The flag is taken at the read's issue, which
+  // is the state that the macro row holds at the read edge.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reading_valid <= 1'b0;
+      reading_slot <= '0;
+      read_flag <= 1'b0;
+    end else begin
+      reading_valid <= snoop_mask_read_enable;
+      reading_slot <= read_from_slot ? read_slot : load_slot;
+      read_flag <= mask_written[snoop_mask_read_address];
+    end
+  end
+
+  assign read_cover = read_flag ? (slot_half[reading_slot] ? snoop_mask_read_data[63:32] : snoop_mask_read_data[31:0]) : 32'd0;
+
+  // Choose one waiting fill to merge or drop
+  // A fill waits while a store beat holds its half's write port. A half covered by stores is dropped
+  // without the port.
+  for (genvar s = 0; s < FILL_SLOTS; s++) begin : slot_action
+    logic covered;
+    logic port_free;
+
+    assign covered = &slot_cover[s];
+    assign port_free = !(beat_valid && (beat_half == slot_half[s]));
+    assign slot_action_candidate[s] = slot_valid[s] && (slot_state[s] == SLOT_READY) && (covered || port_free);
+  end
+
+  always_comb begin
+    action_valid = 1'b0;
+    action_slot = '0;
+    for (int s = FILL_SLOTS - 1; s >= 0; s--) begin
+      if (slot_action_candidate[s]) begin
+        action_valid = 1'b1;
+        action_slot = SLOT_BITS'(s);
+      end
+    end
+  end
+
+  assign action_drop = &slot_cover[action_slot];
+  assign fill_write = action_valid && !action_drop;
+  assign fill_write_half = slot_half[action_slot];
+  assign fill_write_entry = slot_entry[action_slot];
+  assign fill_write_data = slot_data[action_slot];
+  assign fill_write_cover = slot_cover[action_slot];
+
+  assign fill_done_valid = action_valid;
+  assign fill_done_entry = fill_write_entry;
+  assign fill_done_half = fill_write_half;
+
+  // Place the arriving fill in a free slot
+  // A slot that leaves at this edge may take the new fill.
+  for (genvar s = 0; s < FILL_SLOTS; s++) begin : slot_free_flag
+    assign slot_free[s] = !slot_valid[s] || (action_valid && (action_slot == SLOT_BITS'(s)));
+  end
+
+  always_comb begin
+    load_found = 1'b0;
+    load_slot = '0;
+    for (int s = FILL_SLOTS - 1; s >= 0; s--) begin
+      if (slot_free[s]) begin
+        load_found = 1'b1;
+        load_slot = SLOT_BITS'(s);
+      end
+    end
+  end
+
+  // Hold the slots
+  for (genvar s = 0; s < FILL_SLOTS; s++) begin : slot
+    logic leaves;
+    logic loads;
+    logic read_returns;
+    logic [31:0] beat_cover;
+    logic [255:0] data_q;
+
+    assign leaves = action_valid && (action_slot == SLOT_BITS'(s));
+    assign loads = f0_fill && (load_slot == SLOT_BITS'(s));
+    assign read_returns = reading_valid && (reading_slot == SLOT_BITS'(s));
+    assign beat_cover = (slot_beat_match[s] && (beat_half == slot_half[s])) ? beat_byte_en : 32'd0;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        slot_valid[s] <= 1'b0;
+        slot_state[s] <= SLOT_UNREAD;
+        slot_entry[s] <= 6'd0;
+        slot_half[s] <= 1'b0;
+        slot_cover[s] <= 32'd0;
+      end else if (loads) begin
+        slot_valid[s] <= 1'b1;
+        slot_state[s] <= read_from_fill ? SLOT_READING : SLOT_UNREAD;
+        slot_entry[s] <= f0_entry;
+        slot_half[s] <= f0_half;
+        slot_cover[s] <= 32'd0;
+      end else if (leaves) begin
+        slot_valid[s] <= 1'b0;
+        slot_state[s] <= SLOT_UNREAD;
+      end else if (read_returns) begin
+        slot_state[s] <= SLOT_READY;
+        slot_cover[s] <= read_cover | beat_cover;
+      end else if (read_from_slot && (read_slot == SLOT_BITS'(s))) begin
+        slot_state[s] <= SLOT_READING;
+      end else if (slot_state[s] == SLOT_READY) begin
+        slot_cover[s] <= slot_cover[s] | beat_cover;
+      end
+    end
+
+    // Gate the slot's data
+    clock_gate data_gate (
+      .clock(clk),
+      .enable(loads || core_reset),
+      .test_enable(scan_enable),
+      .gated_clock(slot_clock[s])
+    );
+
+    always_ff @(posedge slot_clock[s]) begin
+      if (core_reset) begin
+        data_q <= 256'd0;
+      end else begin
+        data_q <= f0_data;
+      end
+    end
+
+    assign slot_data[s] = data_q;
+  end
+
+  // Count the waiting fills
+  always_comb begin
+    waiting_count = '0;
+    for (int s = 0; s < FILL_SLOTS; s++) begin
+      waiting_count = waiting_count + WAIT_BITS'(slot_valid[s]);
+    end
+  end
+
+  assign fill_waiting = waiting_count;
+
+  always_comb begin
+    fill_read_held = 1'b0;
+    for (int s = 0; s < FILL_SLOTS; s++) begin
+      fill_read_held = fill_read_held || (slot_valid[s] && (slot_state[s] == SLOT_UNREAD));
+    end
+  end
+
+  // Drive the data banks
+  // A store beat takes its half's banks. A fill is written only where its half's port is free.
+  for (genvar b = 0; b < 8; b++) begin : bank
+    localparam int HALF = b / 4;
+    localparam int WORD = b % 4;
+    logic store_here;
+    logic fill_here;
+    logic [7:0] fill_bytes;
+
+    assign store_here = beat_valid && (beat_half == 1'(HALF));
+    assign fill_here = fill_write && (fill_write_half == 1'(HALF));
+    assign fill_bytes = ~fill_write_cover[8*WORD +: 8];
+    assign bank_write_enable[b] = store_here || fill_here;
+    assign bank_write_address[b] = store_here ? beat_entry : fill_write_entry;
+    assign bank_write_data[b] = store_here ? beat_data[64*WORD +: 64] : fill_write_data[64*WORD +: 64];
+
+    for (genvar i = 0; i < 8; i++) begin : byte_mask
+      assign bank_write_mask[b][8*i +: 8] = {8{store_here ? beat_byte_en[8*WORD + i] : fill_bytes[i]}};
+    end
+  end
+
+  // Check the fill path
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(f0_fill && !load_found));
+      assert (!(fill_write && beat_valid && (beat_half == fill_write_half)));
+    end
+  end
+
+endmodule

@@ -1,0 +1,213 @@
+// Store request and beat intake
+
+module store_intake #(
+  parameter int PAIR_DEPTH = 8,
+  parameter int PLACES = 8,
+  parameter int FILL_SLOTS = 10
+) (
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         core_reset_sync_n,
+  input  logic         scan_enable,
+
+  // West ports
+  input  logic         st_req_valid,
+  output logic         st_req_ready,
+  input  logic [39:0]  st_req_line_addr,
+  input  logic [19:0]  st_req_pc_hash,
+  input  logic         st_beat_valid,
+  input  logic         st_beat_half,
+  input  logic [255:0] st_beat_data,
+  input  logic [31:0]  st_beat_byte_en,
+  output logic         st_credit,
+
+  // Request in W0
+  output logic         request_valid,
+  output logic [39:0]  request_line_addr,
+  output logic [19:0]  request_pc_hash,
+
+  // Causes of a cycle with ready low
+  input  logic         sweep_busy,
+  input  logic         train_hold,
+  input  logic         slot_hold,
+  input  logic         entries_low,
+
+  // Result of the match stage
+  input  logic         match_valid,
+  input  logic [5:0]   match_entry,
+
+  // Beat paired with its entry
+  output logic         beat_valid,
+  output logic [5:0]   beat_entry,
+  output logic         beat_half,
+  output logic [255:0] beat_data,
+  output logic [31:0]  beat_byte_en,
+
+  // Waiting fill beats
+  input  logic [$clog2(FILL_SLOTS+1)-1:0] fill_waiting,
+  input  logic         fill_read_held
+);
+
+  localparam int PAIR_BITS = $clog2(PAIR_DEPTH);
+  localparam int COUNT_BITS = $clog2(PAIR_DEPTH + 1);
+  localparam int PLACE_BITS = $clog2(PLACES + 1);
+  localparam int WAIT_BITS = $clog2(FILL_SLOTS + 1);
+
+  logic                  ready_q;
+  logic                  ready_next;
+  logic                  request_taken;
+  logic [COUNT_BITS-1:0] unpaired;
+  logic                  b0_valid;
+  logic                  b0_half;
+  logic [255:0]          b0_data;
+  logic [31:0]           b0_byte_en;
+  logic                  b1_clock;
+  logic                  b1_enable;
+  logic [5:0]            pair_queue [PAIR_DEPTH];
+  logic [PAIR_BITS-1:0]  pair_read_pointer;
+  logic [PAIR_BITS-1:0]  pair_write_pointer;
+  logic [COUNT_BITS-1:0] pair_count;
+  logic                  pair_empty;
+  logic                  pair_pop;
+  logic                  pair_push;
+  logic [PLACE_BITS-1:0] places_free;
+  logic                  credit_q;
+  logic                  credit_next;
+
+  // Register the request port
+  assign request_taken = st_req_valid && ready_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      request_valid <= 1'b0;
+      request_line_addr <= 40'd0;
+      request_pc_hash <= 20'd0;
+    end else begin
+      request_valid <= request_taken;
+      request_line_addr <= st_req_line_addr;
+      request_pc_hash <= st_req_pc_hash;
+    end
+  end
+
+  // Count requests that wait for their beat
+  // Ready is decided two edges before the acceptance it allows, so two requests may still arrive on top of
+  // the count that it sees.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      unpaired <= '0;
+    end else begin
+      unpaired <= unpaired + COUNT_BITS'(request_taken) - COUNT_BITS'(beat_valid);
+    end
+  end
+
+  // Decide ready one cycle ahead
+  assign ready_next = !sweep_busy && !train_hold && !slot_hold && !entries_low && (unpaired <= COUNT_BITS'(PAIR_DEPTH - 2));
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  assign st_req_ready = ready_q && core_reset_sync_n;
+
+  // Register the beat port
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      b0_valid <= 1'b0;
+      b0_half <= 1'b0;
+      b0_data <= 256'd0;
+      b0_byte_en <= 32'd0;
+    end else begin
+      b0_valid <= st_beat_valid;
+      b0_half <= st_beat_half;
+      b0_data <= st_beat_data;
+      b0_byte_en <= st_beat_byte_en;
+    end
+  end
+
+  // Hold the beat for pairing
+  assign b1_enable = b0_valid || core_reset;
+
+  clock_gate beat_gate (
+    .clock(clk),
+    .enable(b1_enable),
+    .test_enable(scan_enable),
+    .gated_clock(b1_clock)
+  );
+
+  always_ff @(posedge b1_clock) begin
+    if (core_reset) begin
+      beat_half <= 1'b0;
+      beat_data <= 256'd0;
+      beat_byte_en <= 32'd0;
+    end else begin
+      beat_half <= b0_half;
+      beat_data <= b0_data;
+      beat_byte_en <= b0_byte_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= b0_valid;
+    end
+  end
+
+  // Pair the beat with the oldest unpaired request
+  // A beat that arrived with its request finds the queue empty and takes the entry from the match result.
+  assign pair_empty = (pair_count == '0);
+  assign beat_entry = pair_empty ? match_entry : pair_queue[pair_read_pointer];
+  assign pair_pop = beat_valid && !pair_empty;
+  assign pair_push = match_valid && !(beat_valid && pair_empty);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      for (int i = 0; i < PAIR_DEPTH; i++) begin
+        pair_queue[i] <= 6'd0;
+      end
+      pair_read_pointer <= '0;
+      pair_write_pointer <= '0;
+      pair_count <= '0;
+    end else begin
+      if (pair_push) begin
+        pair_queue[pair_write_pointer] <= match_entry;
+        pair_write_pointer <= pair_write_pointer + PAIR_BITS'(1);
+      end
+      if (pair_pop) begin
+        pair_read_pointer <= pair_read_pointer + PAIR_BITS'(1);
+      end
+      pair_count <= pair_count + COUNT_BITS'(pair_push) - COUNT_BITS'(pair_pop);
+    end
+  end
+
+  // Return a credit for each free place
+  // One credit is held back for each fill beat that waits for the data banks, and all of them while a fill
+  // beat's mask read is held back, so that the store beats already credited are the last to take the port.
+  assign credit_next = (WAIT_BITS'(places_free) > fill_waiting) && !fill_read_held;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      places_free <= PLACE_BITS'(PLACES);
+      credit_q <= 1'b0;
+    end else begin
+      places_free <= places_free - PLACE_BITS'(credit_next) + PLACE_BITS'(beat_valid);
+      credit_q <= credit_next;
+    end
+  end
+
+  assign st_credit = credit_q && core_reset_sync_n;
+
+  // Check the pairing
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(beat_valid && pair_empty && !match_valid));
+      assert (!(pair_push && !pair_pop && (pair_count == COUNT_BITS'(PAIR_DEPTH))));
+    end
+  end
+
+endmodule
