@@ -421,7 +421,7 @@ A training event carries the PC hash of the entry that caused it:
 - up: the line write of an entry whose stores covered all 64 bytes.
 - down: a fallback, of either cause (revision A).
 
-An event on a way whose tag matches changes its confidence by one, saturating at 0 and 7, and points the
+An event on a valid way whose tag matches changes its confidence by one, saturating at 0 and 7, and points the
 set's replacement bit at the other way. An up event that matches no way allocates the way that the
 replacement bit names, with confidence 1, unless the other way is invalid and the named one is valid, in
 which case the invalid way is taken; the replacement bit then points at the other way. A down event that
@@ -436,8 +436,9 @@ Configuration registers
 
 Accesses are 32 bits wide at word addresses. Writes honour ``axi_wstrb``. An access to an address that no
 register uses returns SLVERR (``2'b10``) and reads as 0; a write to a read-only register is ignored and
-returns SLVERR. Every other access returns OKAY. The slave takes one read and one write at a time and
-answers a write once both its address and data have been accepted.
+returns SLVERR. Every other access returns OKAY. The slave takes one read and one write at a time. It accepts a write's data only after its address, and
+answers once both have been accepted. ``axi_arready`` rises one cycle after ``axi_arvalid``, because the
+slave first decides whether the address may be served.
 
 .. list-table::
    :header-rows: 1
@@ -532,4 +533,5 @@ A register write takes effect at the ``cfg_clk`` edge that accepts its data, bef
 ``CTRL.predict`` and ``PRED_THRESHOLD`` apply to every request accepted after that edge; a request already
 accepted may use either value. ``CTRL.train`` applies to every event caused after that edge. ``EVICT_AGE``
 and ``EVICT_RESERVE`` apply from the next ``clk`` cycle to every entry, those already allocated included.
-``COUNTER_CLEAR`` clears the counters at that edge; an event in the same cycle is lost.
+``COUNTER_CLEAR`` clears the counters during the ``cfg_clk`` cycle that follows that edge, so they read zero
+from the next ``clk`` edge on. Events in those two ``clk`` cycles are not counted.
