@@ -80,6 +80,8 @@ module store_predictor (
   logic                    lookup_hit_way1;
   logic                    hold_request;
   logic [2:0]              hold_wait;
+  logic [3:0]              head_wait;
+  logic                    head_stalled;
 
   // Clear every set after reset
   always_ff @(posedge clk) begin
@@ -120,8 +122,22 @@ module store_predictor (
     end
   end
 
-  // Request a free lookup slot when the queue is full
-  assign hold_request = queue_full && (hold_wait == 3'd0);
+  // Count the cycles that the head of the queue has waited for its bank
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      head_wait <= 4'd0;
+    end else if (t0_issue || (queue_count == 3'd0)) begin
+      head_wait <= 4'd0;
+    end else if (!head_stalled) begin
+      head_wait <= head_wait + 4'd1;
+    end
+  end
+
+  assign head_stalled = (head_wait == 4'd8);
+
+  // Request a free lookup slot when the queue is full or its head has waited 8 cycles
+  // The waiting limit keeps every event within the 32 cycles after which its effect on lookups is fixed.
+  assign hold_request = (queue_full || head_stalled) && (hold_wait == 3'd0);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
