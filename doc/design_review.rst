@@ -95,7 +95,7 @@ S1 to S5 from the second.
      - Every beat read its mask row in the cycle it wrote it, which a macro model giving X would never
        see as full.
      - serious
-     - The row is read one cycle after its write, with a bypass of the beats in flight. Completed by S3.
+     - The row is read one cycle after its write. Completed by S3.
      - Directed run of two back-to-back beats to one entry, with the macro model flagging a collision.
    * - R12
      - Chains of at most 300 flops overflowed above 49 entries.
@@ -110,7 +110,8 @@ S1 to S5 from the second.
    * - R14
      - The beat buffer alone had more flops than the beat path's whole estimate.
      - minor
-     - The register estimate was raised.
+     - The register estimate was raised. The beat buffer was later dropped, because a store beat never
+       waits and its places need only a count.
      - Register count at the first synthesis.
    * - R15
      - Fill beats for a half that the stores already covered still took the write port.
@@ -151,6 +152,6 @@ S1 to S5 from the second.
        store beats in a row, so a line took 8 edges against the bound of 6.
      - serious
      - Fill beats never displace store beats. One beat credit is held back for each waiting fill beat, and
-       the fill buffer holds the nine beats that can wait.
+       ten fill slots, shared by both halves, hold every fill beat that can wait.
      - Directed run of ten completing beats against a stream of fills on the same half, recording the
        largest last-beat-to-write latency.

@@ -30,7 +30,7 @@ block's LEF holds the exact positions.
    * - west
      - ``st_beat_valid``, ``st_beat_half``, ``st_beat_byte_en``, ``st_beat_data``
      - 290
-     - beat buffer
+     - beat port register
    * - west
      - ``st_req_valid``, ``st_req_ready``, ``st_req_line_addr``, ``st_req_pc_hash``
      - 62

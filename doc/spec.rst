@@ -3,7 +3,7 @@ Store MSHR unit specification
 
 The store MSHR unit (``store_mshr``) sits in the private L2 of a server core, between the L1D write path
 on its west edge and the L2 tag pipeline and data array on its east edge. It gathers the stores of lines
-that miss, in 48 MSHR entries, and predicts for each store PC whether the line will be written whole. For
+that miss in its MSHR entries (48 in the plan), and predicts for each store PC whether the line will be written whole. For
 a confident PC it asks the L2 for ownership only (MakeUnique), and otherwise for the data (ReadUnique). A
 line whose 64 bytes have all been written leaves as one 512-bit write to the L2 data array. A partial line
 that is snooped or evicted falls back to a data fetch, and the fill data is merged under its byte mask.
@@ -31,17 +31,17 @@ The top module holds instances only. Each unit below is one module.
    * - module
      - function
    * - ``store_intake``
-     - West port registers, the beat buffer of 8 beats, beat credits, and the pairing of each beat with
-       its request's entry. It also makes the cycles with ``st_req_ready`` low that open a request slot or
-       a training read.
+     - West port registers, the beat register, beat credits for 8 beat places, and the pairing of each beat
+       with its request's entry. It also makes the cycles with ``st_req_ready`` low that open a request
+       slot or a training read.
    * - ``line_match``
      - Compares a store's line address with every open entry and allocates a free entry, in one cycle.
    * - ``mshr_file``
      - Entry state (open, committed, fallen back, grant seen, mask written), line address, PC hash and
        predictor slot, transaction, pending beat count, age, and eviction.
    * - ``snoop_lookup``
-     - Compares a snoop's line address with every entry, decides the answer from the entry's state, and
-       keeps the tag of a snoop that waits for a line write, one for each entry.
+     - Compares a snoop's line address with every entry and decides the answer from the entry's state. A
+       snoop that waits for a line write keeps its tag in its entry.
    * - ``request_slot``
      - Sends one L2 request per cycle, for new misses and for fallbacks.
    * - ``store_predictor``
@@ -49,7 +49,7 @@ The top module holds instances only. Each unit below is one module.
        initialization sweep.
    * - ``line_merge``
      - Write data and bit masks for the data and mask macros, from store beats and from fill beats, and the
-       buffer of waiting fill beats.
+       ten slots in which fill beats wait.
    * - ``line_writeout``
      - Commit, the read of all eight data banks, the 512-bit line write and the line responses.
    * - ``config_regs``
@@ -77,17 +77,19 @@ request is launched at most 4 edges after its acceptance, one under the bound of
 takes a cycle in which no allocating request needs the slot, and ``st_req_ready`` is held low for one cycle
 when none has come within four cycles.
 
-A beat is registered at the west edge and paired with its request's entry, which a beat that arrives with
-its request takes directly from the match stage's result register. It is written into the four data banks
-of its half and into both copies of the byte mask. The full-line test reads the store-side mask row one
-cycle after the write and adds the byte enables of the beats still in flight. An entry commits once, when
-its mask is full and none of its beats is pending. The commit reads all eight banks, and their outputs load
+A beat is registered at the west edge, moves to the beat register and is paired with its request's entry,
+which a beat that arrives with its request takes directly from the match stage's result register. It is
+written into the four data banks of its half and into both copies of the byte mask two edges after it was
+sampled. A store beat never waits, so the 8 beat places behind the credits hold no data and exist only as a
+count. The full-line test reads the store-side mask row one cycle after the write. An entry commits once,
+when its mask is full and none of its beats is pending. The commit reads all eight banks, and their outputs load
 the ``wr_*`` port register directly. From the last beat to the line write takes 5 edges, so one cycle of
 the bound of 6 is spare.
 
-A fill beat is registered at the east edge, reads the snoop-side mask of its entry, and is written into the
-four banks of its half under the inverse of that mask, combined with the byte enables of store beats
-written since the read. A fill for a half that the stores already cover is not written.
+A fill beat is registered at the east edge, takes a fill slot, reads the snoop-side mask of its entry, and
+is written into the four banks of its half under the inverse of that mask, combined with the byte enables
+of store beats written since the read. It is written in a cycle in which no store beat writes that half. A
+fill for a half that the stores already cover is not written.
 
 A snoop is registered at the east edge, compared with every entry and answered from the entry's state
 flops. A snoop that must wait for a line write keeps its tag in its entry until the write has left.
@@ -120,8 +122,8 @@ ports:
   A fill beat's mask read that meets a store beat's write of the same row is held back and repeated before
   the fill writes.
 - A store beat wins the data banks' write port over a fill beat, and never waits for one. The unit holds
-  back one beat credit for each fill beat that waits, so the number of store beats that can still take the
-  port is bounded (see `Sizes and margins`_).
+  back one beat credit for each fill beat that waits, so that only the store beats already credited can
+  still take the port, and the ten fill slots hold every fill beat that can wait in the meantime.
 - A store-completed line wins the eight-bank read over a fill-completed one.
 
 Memories
@@ -200,9 +202,10 @@ do after it, is stated in the interface specification.
 Clocking
 --------
 
-Clock gates sit in the ``clock_gate`` wrapper with their test enable on ``scan_en``. There is one for each
-MSHR entry, one for each wide pipeline register (the beat buffer, the fill register, the fill beat buffer
-and the write-out register), and one for each group of event counters.
+Clock gates sit in the ``clock_gate`` wrapper with their test enable on ``scan_en``. There is one for the
+address and PC hash of each MSHR entry, one for the beat register, one for the data of each fill slot, one
+for the line write registers and one for each group of event counters. Each enable also holds during the
+synchronous reset, so that the reset reaches the gated registers.
 
 The macros are clocked from a branch of their own that leads the registers around them by about 100 ps at
 SS. The lead is set by hold at the macro inputs at the fast corner:
@@ -330,11 +333,11 @@ With the north-south side 1.3 times the east-west side, the core is about 131 um
 2 um on each side for pin access and is drawn at exactly 1.3 to 1, 135 um by 175.5 um. These figures rest on
 the estimated cell area, and are replaced by the figures of the first synthesis (see `Entry count`_).
 
-The macros stand in three pairs of columns along the data flow. A column of 64x64 macros is 148 um tall:
-five macros of 28.0 um with four gaps of 2 um, each gap holding the 1 um halos of its two neighbours. It is
-10.4 um wide: 8.36 um of macro and a halo of 1 um on either side, rounded up. The predictor's columns hold
-two 128x64 macros each and are 69.2 um tall (two macros of 33.6 um and a gap of 2 um), or 70.2 um with the
-halo toward the south. The macros keep R0 or MY, so that their pin edge faces the channel that they serve.
+The macros stand in four columns. A column of 64x64 macros is 148 um tall: five macros of 28.0 um with
+four gaps of 2 um, each gap holding the 1 um halos of its two neighbours. It is 10.4 um wide: 8.36 um of
+macro and a halo of 1 um on either side, rounded up. The two predictor columns hold two 128x64 macros each
+and are 69.2 um tall (two macros of 33.6 um and a gap of 2 um), or 70.2 um with the halo toward the south.
+The macros keep R0 or MY, so that their pin edge faces the channel that they serve.
 
 .. list-table::
    :header-rows: 1
@@ -346,22 +349,22 @@ halo toward the south. The macros keep R0 or MY, so that their pin edge faces th
      - cells (um\ :sup:`2`)
      - density
    * - west band
-     - 0 to 14
-     - West port registers, beat buffer, credits and pairing, full height.
-     - 1,350
-     - 56%
+     - 0 to 6
+     - West port registers, credits and the pairing queue, over the full height.
+     - 210
+     - 20%
    * - MSHR region
-     - 14 to 74, y 0 to 100
-     - MSHR file, both comparator arrays, allocation, waiting snoop tags, request slot.
-     - 3,500
-     - 58%
+     - 6 to 74, y 0 to 100
+     - MSHR file, both comparator arrays, allocation, eviction, request pipeline and request slot.
+     - 3,300
+     - 49%
    * - predictor region
-     - 14 to 74, y 100 to 171.5
-     - Two columns of two 128x64 macros, pins facing a 20 um channel with the lookup compare, training
-       queue, read-modify-write and bypass. ``config_regs`` and ``event_counters`` beside them, under the
-       north edge's AXI pins.
-     - 900
-     - 32%
+     - 6 to 74, y 100 to 171.5
+     - Two predictor columns, pins facing a 20 um channel with the lookup compare, training queue,
+       read-modify-write and bypass. ``config_regs`` and ``event_counters`` beside them, under the north
+       edge's AXI pins.
+     - 800
+     - 24%
    * - western macro column
      - 74 to 84.4
      - From south to north: data bank 0, bank 1, store-side mask, bank 2, bank 3, in MY with pins facing
@@ -370,9 +373,9 @@ halo toward the south. The macros keep R0 or MY, so that their pin edge faces th
      -
    * - merge channel
      - 84.4 to 106
-     - Beat and fill write formation, fill beat buffer, full-line test.
-     - 1,800
-     - 49%
+     - Beat register, beat and fill write formation, fill slots, full-line test and commit.
+     - 1,700
+     - 46%
    * - eastern macro column
      - 106 to 116.4
      - From south to north: data bank 4, bank 5, snoop-side mask, bank 6, bank 7, in R0 with pins facing
@@ -381,19 +384,22 @@ halo toward the south. The macros keep R0 or MY, so that their pin edge faces th
      -
    * - east band
      - 116.4 to 131
-     - East port registers: ``l2_req_*``, ``snp_*``, ``snp_resp_*``, ``fill_*``, and the 553 ``wr_*``
-       flops that the banks load directly.
-     - 600
-     - 24%
+     - East port registers: ``l2_req_*``, ``snp_*``, ``snp_resp_*``, ``fill_*``, and the ``wr_*`` registers
+       that the banks load directly.
+     - 520
+     - 21%
 
 Densities are taken over each region's area less its macros and halos, before the clock tree, and are held
 to at most 60%. The cell areas are estimates at 48 entries, from the register counts of `Sizes and
-margins`_ at 0.36 um\ :sup:`2` for a scan flop and about 0.1 um\ :sup:`2` for other cells. They add up to
-about 8,150 um\ :sup:`2`, more than the outline's estimate, because the outline is sized for the 48,000
-placed cells that the entry count is chosen to reach. The MSHR region is the densest, and it shrinks with
-the entry count. The mask macros stand in the middle of their columns so
-that the byte enables reach all eight banks' write masks over the shortest wire, and the full-line test and
-the fill merge sit at the middle of the channel.
+margins`_ at 0.36 um\ :sup:`2` for a scan flop and about 0.095 um\ :sup:`2` for other cells. They add up to
+about 6,500 um\ :sup:`2`, and the clock tree and timing repair bring the block to the 7,300 um\ :sup:`2` of
+the outline's estimate. The MSHR region is the densest, and it grows and shrinks with the entry count.
+
+The beat port register sits at the west edge and the beat register in the merge channel, so the 289-bit
+beat crosses the MSHR region in one stage, on M4 and M6. The mask macros stand in the middle of their
+columns, so that the byte enables reach all eight banks' write masks over the shortest wire and the
+full-line test and the fill merge sit at the middle of the channel. A fill beat crosses the eastern column
+from its port register to its slot.
 
 Buses cross the macro columns on M6 over the macros and on M2 and M4 in the gaps between them. Pins are on
 M4 and M6 on the west and east edges and on M5 and M7 on the north edge, ordered to match the banks and
@@ -420,7 +426,7 @@ Test
 
 The unit has full scan. Every register except the two stages of each reset synchronizer is a scan flop
 (``SDFHx*``). There are 32 chains, each on one clock so that no lockup latch is needed: 31 of equal length
-on ``clk`` and one on ``cfg_clk``. At 48 entries a ``clk`` chain holds about 390 flops. The chains are
+on ``clk`` and one on ``cfg_clk``. At 48 entries a ``clk`` chain holds about 340 flops. The chains are
 stitched by placement after the first global placement, and ``scan_en`` has its own buffer tree.
 
 .. list-table::
@@ -448,15 +454,15 @@ Entry count
 
 The entry count is the parameter ``ENTRIES`` of ``store_mshr``. It is 48 in the plan, may be set from 32
 to 64, and is fixed after the first synthesis. Entry numbers and transaction IDs are 6 bits at every size,
-and the ``ID`` register reports the count. Each entry costs about 330 placed cells (its share of the MSHR
-file, two 40-bit comparators, its waiting snoop tag and its clock gate), and the rest of the block does not
-depend on the count.
+and the ``ID`` register reports the count. Each entry costs about 330 placed cells (about 95 flops of
+state and waiting snoop tag, two 40-bit comparators, its logic and its clock gate), and the rest of the
+block does not depend on the count.
 
 The first synthesis is run at 48 entries. Its cell count, scaled by 1.2 for scan, the clock tree and
 repair, gives the placed count, and ``ENTRIES`` is set to the value within 32 to 64 that comes nearest
 48,000 placed cells. The outline is then sized again from the measured cell area, as `Floorplan`_ shows.
-With the registers added for waiting snoops and for waiting fill beats (see `Sizes and margins`_), the
-estimate at 48 entries is about 51,500 placed cells, which points to about 38 entries.
+The estimate at 48 entries is about 49,000 placed cells, so the count is expected to stay at 48 or a few
+entries below it.
 
 .. list-table::
    :header-rows: 1
@@ -481,11 +487,13 @@ each fallback. Revision B0 keeps the increment and changes the decrement by caus
 snoop leaves the confidence as it is, and one caused by an eviction takes two off, saturating at zero. A0
 ships without the rule and B0 carries it. Both are delivered and signed off.
 
-The cause joins each training queue entry and each of the stages T0 to T1 to T2, and the read-modify-write
-and the bypass use it. The change is therefore confined to the predictor channel between the predictor
-macros, with one new connection from the MSHR file's fallback cause. The channel is placed at no more than
-60% density and carries spare gates (inverters, NAND, NOR, AOI, OAI, XOR and multiplexer cells in small
-sizes), so that the change can be made on the routed A0 database.
+The cause joins the training event, each training queue entry and each of the stages T0, T1 and T2, and
+the read-modify-write and the bypass use it. The MSHR file keeps each entry's pending down event as two
+flags, one for each cause, which give the same event in revision A. Revision B then needs no new flop in the
+MSHR file, only the cause bit of the event, and its change is confined to the predictor channel between the
+predictor macros. The channel is placed at no more than 60% density and carries spare gates (inverters,
+NAND, NOR, AOI, OAI, XOR and multiplexer cells in small sizes), so that the change can be made on the
+routed A0 database.
 
 Revision B0 is made as an ECO on that database, with these limits:
 
@@ -495,8 +503,8 @@ Revision B0 is made as an ECO on that database, with these limits:
   chain segment.
 - The ECO netlist is proved equivalent to the revision-B RTL and is signed off to the same targets.
 
-The change is estimated at about 8 new flops (the cause bit in four queue entries and three stages, and
-one in the event register) and a few tens of gates, well inside the limit.
+The change is estimated at 8 new flops (the cause bit in the event register, in four queue entries and in
+three stages) and a few tens of gates, well inside the limit.
 
 Sizes and margins
 -----------------
@@ -512,19 +520,25 @@ The sizes below are derived once here and used by the other documents.
      - source
    * - MSHR file
      - 4,200
-     - entry state, addresses, PC hashes, transactions, counts, ages
+     - entry flags, addresses, PC hashes, counts, ages, free-entry choice
    * - waiting snoop tags
      - 430
-     - a valid bit and an 8-bit tag for each entry
+     - a wait flag and an 8-bit tag for each entry
+   * - request pipeline
+     - 210
+     - request port register, stages M1 to M4, request slot
    * - beat path
-     - 2,900
-     - 2,304 in the beat buffer of 8 beats of 288 bits
-   * - fill and snoop paths
-     - 3,000
-     - fill register and nine waiting fill beats of about 294 bits
+     - 640
+     - beat port and beat registers, pairing queue of 8 entry numbers, credits
+   * - fill path
+     - 3,250
+     - fill port register and ten fill slots of about 298 bits (data, cover, entry, half, state)
+   * - snoop path
+     - 120
+     - snoop port register, hit vector, response
    * - write-out path
-     - 560
-     - the 553 ``wr_*`` flops and control
+     - 600
+     - ``wr_data``, ``wr_line_addr``, ``st_resp_line_addr`` and control
    * - predictor
      - 600
      - lookup and training pipeline, queue, bypass, sweep
@@ -532,14 +546,12 @@ The sizes below are derived once here and used by the other documents.
      - 600
      - registers, slave, nine counters
    * - total
-     - 12,300
+     - 10,650
      -
 
-The waiting fill beats need at most nine places. A fill beat starts to wait when a store beat takes its
-half's write port. From then on every waiting fill beat holds back one credit, so at most the 8 store beats
-already credited (the beat buffer's depth) can still take the port, and one fill beat may arrive in each of
-those cycles. After them the fill beats drain at one per cycle. The nine places may be shared by the two
-halves, which the estimate assumes, or provided for each half.
+The beat path holds no beat buffer, as `Operation`_ explains. The number of beat places and of fill slots
+follows from the credit loop and from the fill beats that can wait while the credited store beats take the
+write port. The microarchitecture derives both, 8 places and ten slots.
 
 Every snoop waits at most for one line write, and the L2 sends at most one snoop for a line until it has
 its answer, so one waiting tag for each entry is enough.
