@@ -1,0 +1,91 @@
+# Macro placement
+
+# Find the macros by role
+# Each role is a master and a name pattern; banks are ordered by the first index in their name.
+proc macro_index {name} {
+    set name [string map {\\ {}} $name]
+    if {[regexp {\[(\d+)\]} $name -> index]} { return $index }
+    if {[regexp {(\d+)} $name -> index]} { return $index }
+    return 0
+}
+set macros_left {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros_left $inst }
+}
+set macro_count [llength $macros_left]
+foreach {role master pattern} $macro_roles {
+    set found {}
+    set rest {}
+    foreach inst $macros_left {
+        if {[[$inst getMaster] getName] eq $master && [regexp -nocase $pattern [$inst getName]]} {
+            lappend found [list [macro_index [$inst getName]] [$inst getName] $inst]
+        } else {
+            lappend rest $inst
+        }
+    }
+    set macros($role) [lmap entry [lsort -integer -index 0 [lsort -index 1 $found]] { lindex $entry 2 }]
+    set macros_left $rest
+}
+foreach {role count} {predictor_bank 4 store_mask 1 snoop_mask 1 data_bank 8} {
+    if {[llength $macros($role)] != $count} {
+        error "macros: found [llength $macros($role)] $role macros, the plan has $count"
+    }
+}
+if {[llength $macros_left]} {
+    error "macros: no role for [lmap inst $macros_left { $inst getName }]"
+}
+
+# Snap to the grid
+# x goes to the site grid; y goes to the M4 track pitch, which keeps the macros' M4 pins on track.
+proc snap {value step} { expr {round($value / $step) * $step} }
+proc place_at {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list [snap $x 0.054] [snap $y 0.048]] \
+        -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Locate the columns
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set east_column [expr {$core_right - $east_band - $column_width + $macro_halo}]
+set west_column [expr {$core_right - $east_band - 2 * $column_width - $merge_channel + $macro_halo}]
+
+# Stack the bank columns
+# Data banks 0 to 3 go up the west column with the store-side mask on top, pins east (MY); banks
+# 4 to 7 go up the east column with the snoop-side mask on top, pins west (R0). Both stand on the
+# south core edge, so no short row is left under them.
+set bank_pitch [expr {[[[lindex $macros(data_bank) 0] getMaster] getHeight] / double($dbu) + $macro_gap}]
+set west_stack [concat [lrange $macros(data_bank) 0 3] $macros(store_mask)]
+set east_stack [concat [lrange $macros(data_bank) 4 7] $macros(snoop_mask)]
+for {set row 0} {$row < 5} {incr row} {
+    set y [expr {$core_bottom + $row * $bank_pitch}]
+    place_at [lindex $west_stack $row] $west_column $y MY
+    place_at [lindex $east_stack $row] $east_column $y R0
+}
+
+# Place the predictor banks
+# Two columns of two, flush with the north core edge, pins facing the predictor channel between them.
+set predictor_master [[lindex $macros(predictor_bank) 0] getMaster]
+set predictor_width [expr {[$predictor_master getWidth] / double($dbu)}]
+set predictor_pitch [expr {[$predictor_master getHeight] / double($dbu) + $macro_gap}]
+set predictor_middle [expr {($core_left + $west_band + $west_column - $macro_halo) / 2}]
+set predictor_west [expr {$predictor_middle - $predictor_channel / 2 - $predictor_width}]
+set predictor_east [expr {$predictor_middle + $predictor_channel / 2}]
+set predictor_top [expr {$core_top - [$predictor_master getHeight] / double($dbu)}]
+for {set row 0} {$row < 2} {incr row} {
+    set y [expr {$predictor_top - $row * $predictor_pitch}]
+    place_at [lindex $macros(predictor_bank) $row] $predictor_west $y MY
+    place_at [lindex $macros(predictor_bank) [expr {$row + 2}]] $predictor_east $y R0
+}
+
+# Keep out the halo
+foreach inst [concat {*}[lmap role {predictor_bank store_mask snoop_mask data_bank} { set macros($role) }]] {
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    puts "macros: [$inst getName] at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient]"
+}

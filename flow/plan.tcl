@@ -1,0 +1,41 @@
+# Floorplan plan of the store MSHR unit
+
+# Outline
+set core_utilization 0.48
+set core_aspect 1.3
+set core_margin 2.16
+
+# Macro columns
+set macro_halo 1.0
+set macro_gap 2.0
+set column_width 10.4
+set west_band 14.0
+set merge_channel 21.6
+set east_band 16.6
+set predictor_channel 20.0
+set predictor_height 70.0
+
+# Regions
+set region_density_limit 0.60
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set side_pin_layers {M4 M6}
+set north_pin_layers {M5 M7}
+set supply_only_layers {M8 M9}
+
+# Scan
+set scan_chains 32
+set core_scan_chains 31
+
+# Macro roles: master and instance name pattern
+set macro_roles {
+    predictor_bank fakeregfile_128x64 {.}
+    store_mask fakeregfile_64x64 {store.*mask|mask.*store}
+    snoop_mask fakeregfile_64x64 {snoop.*mask|mask.*snoop}
+    data_bank fakeregfile_64x64 {data|bank}
+}
+
+# Report paths: the M1 match-and-allocate loop, the bank reads into wr_data
+set loop_cells {u_line_match.*}
