@@ -1,0 +1,141 @@
+# Synthesis, placement and their checks, with gatesyn, laypnr and eqcheck
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SYNTH_DIR ?= $(BUILD)/synth
+PNR_DIR ?= $(BUILD)/pnr
+STAMPS := $(PNR_DIR)/stamps
+REPORTS := $(PNR_DIR)/reports
+LOGS := $(PNR_DIR)/logs
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+TIMES := $(REPORTS)/times.txt
+
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+                     flow/power.tcl flow/scan_swap.tcl flow/checks.tcl
+GLOBAL_PLACE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/global_place.tcl flow/scan_stitch.tcl \
+                        flow/reports.tcl flow/checks.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/detail_place.tcl flow/reports.tcl flow/checks.tcl
+
+.PHONY: synth floorplan global_place place ci-flow ci-eqcheck ci-early check-constraints \
+        check-floorplan check-floorplan-fault picture FORCE
+
+synth: $(NETLIST)
+floorplan: $(PNR_DIR)/2_floorplan.odb
+global_place: $(PNR_DIR)/3_global_place.odb
+place: $(PNR_DIR)/3_place.odb
+
+# Content stamps
+# A stamp holds the hash of a step's inputs and changes only when their content does, so a step
+# is redone for new content, never for a new date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# Timed step: $(call timed,NAME,COMMAND,LOG)
+define timed
+	@mkdir -p $(REPORTS) $(LOGS)
+	@set -o pipefail; start=$$(date +%s); \
+	  $(2) 2>&1 | tee $(3) > /dev/null || { echo "$(1) failed, see $(3)"; tail -20 $(3); exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(TIMES)
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC))
+
+$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(FLOORPLAN_SCRIPTS) $(FUNC_SDC))
+
+$(STAMPS)/global_place.sha: $(PNR_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(PNR_DIR)/2_floorplan.odb $(GLOBAL_PLACE_SCRIPTS) $(FUNC_SDC))
+
+$(STAMPS)/place.sha: $(PNR_DIR)/3_global_place.odb FORCE
+	$(call stamp,$(PNR_DIR)/3_global_place.odb $(PLACE_SCRIPTS) $(FUNC_SDC))
+
+# Synthesis
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(call timed,synth,gatesyn tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES),$(LOGS)/synth.log)
+
+# Placement stages
+LAYPNR = env SDC=$(FUNC_SDC) THREADS=$(THREADS) REPORTS=$(REPORTS) laypnr -exit
+
+$(PNR_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call timed,floorplan,env NETLIST=$(NETLIST) OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  $(LAYPNR) flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
+
+$(PNR_DIR)/3_global_place.odb: $(STAMPS)/global_place.sha
+	$(call timed,global_place,env INPUT_DB=$(PNR_DIR)/2_floorplan.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  OUTPUT_NETLIST=$(@:.odb=.v) $(LAYPNR) flow/global_place.tcl,$(LOGS)/3_global_place.log)
+
+$(PNR_DIR)/3_place.odb: $(STAMPS)/place.sha
+	$(call timed,place,env INPUT_DB=$(PNR_DIR)/3_global_place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  OUTPUT_NETLIST=$(@:.odb=.v) $(LAYPNR) flow/detail_place.tcl,$(LOGS)/3_place.log)
+
+$(PNR_DIR)/2_floorplan.def: $(PNR_DIR)/2_floorplan.odb
+$(PNR_DIR)/3_global_place.def $(PNR_DIR)/3_global_place.v: $(PNR_DIR)/3_global_place.odb
+$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
+
+# Constraints in both modes on the placed design
+check-constraints: $(PNR_DIR)/3_place.odb
+	$(call timed,check_func,env INPUT_DB=$< SDC=$(FUNC_SDC) THREADS=$(THREADS) REPORTS=$(REPORTS) \
+	  laypnr -exit flow/constraints.tcl,$(LOGS)/check_func.log)
+	$(call timed,check_shift,env INPUT_DB=$< SDC=$(SHIFT_SDC) THREADS=$(THREADS) REPORTS=$(REPORTS) \
+	  laypnr -exit flow/constraints.tcl,$(LOGS)/check_shift.log)
+
+# Floorplan and scan check
+check-floorplan: $(PNR_DIR)/3_place.def
+	$(call timed,check_floorplan,python3 scripts/check_floorplan.py --def $< --plan flow/plan.tcl --stage placed --floorplan-report $(REPORTS)/floorplan.txt,$(LOGS)/check_floorplan.log)
+	@cat $(LOGS)/check_floorplan.log
+
+# The check must fail on a copy with one macro turned
+check-floorplan-fault: $(PNR_DIR)/3_place.def
+	@mkdir -p $(PNR_DIR)/fault
+	sed -E '0,/(fakeregfile_64x64 \+ (FIXED|FIRM) \( -?[0-9]+ -?[0-9]+ \)) (N|FN) /s//\1 S /' $< > $(PNR_DIR)/fault/turned_macro.def
+	@if python3 scripts/check_floorplan.py --def $(PNR_DIR)/fault/turned_macro.def --plan flow/plan.tcl --floorplan-report $(REPORTS)/floorplan.txt \
+	    --stage placed > $(PNR_DIR)/fault/check.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a turned macro"; cat $(PNR_DIR)/fault/check.log; exit 1; fi
+	@grep "FAIL macro orientation" $(PNR_DIR)/fault/check.log
+	@echo "check-floorplan-fault: the check failed on the turned macro, as it must"
+
+# Equivalence of the placed netlist and the RTL
+# eqcheck refuses linked paths and inputs in its working folder, so it runs in the real build
+# folder with its inputs one level below. Scan shift is held off and the scan outputs are compared
+# on neither side.
+EQ_DIR = $(realpath $(BUILD))/eqcheck
+SS_LIBS = $(foreach vt,LVT RVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
+
+MACRO_LIBS = $(foreach macro,fakeregfile_64x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+empty :=
+space := $(empty) $(empty)
+comma := ,
+EQ_LIBS = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SS_LIBS) $(MACRO_LIBS)))]
+
+ci-eqcheck: $(PNR_DIR)/3_place.v
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in $(LOGS)
+	$(call timed,eqcheck_ref,gatesyn ref --top $(TOP) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES),$(LOGS)/eqcheck_ref.log)
+	python3 scripts/remove_ports.py $< $(EQ_DIR)/in/placed.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	$(call timed,eqcheck,(cd $(EQ_DIR) && eqcheck --config job.yaml),$(LOGS)/eqcheck.log)
+	@tail -5 $(LOGS)/eqcheck.log
+
+# Sign-off's early checks on the placed DEF
+ci-early: $(PNR_DIR)/3_place.def
+	$(call timed,signoff_early,signoff run signoff/$(TOP).toml --early $<,$(LOGS)/signoff_early.log)
+	@tail -3 $(LOGS)/signoff_early.log
+
+ci-flow: $(PNR_DIR)/3_place.odb check-constraints check-floorplan check-floorplan-fault
+
+# Layout picture for the README
+# Cells show only at full width, so the picture is drawn large and then shrunk.
+picture: $(PNR_DIR)/3_place.def
+	env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(realpath $(PNR_DIR))/placed_full.png openroad -gui -exit flow/picture.tcl
+	magick $(PNR_DIR)/placed_full.png -resize 480x -colors 32 doc/placed.png
