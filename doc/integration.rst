@@ -14,60 +14,52 @@ connect, clock, reset and power the block.
 Pins
 ----
 
-Pins on the west and east edges are on M4 and M6, and pins on the north edge on M5 and M7. The groups of an
-edge follow each other in the order of the table, from south to north on the west and east edges and from
-west to east on the north edge. Within a group, bits run in ascending order in the same direction. The
-block's LEF holds the exact positions.
+Pins on the west and east edges are on M4 and M6, and pins on the north edge on M5 and M7, alternating
+between the two layers. Each pin stands as near as the pin pitch allows to the logic that it serves, so the
+order along an edge follows the floorplan. Within a group, bits run in ascending order from south to north
+on the side edges and from west to east on the north edge. The block's LEF holds the exact positions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 62 12 16
+   :widths: 10 60 12 18
 
    * - edge
      - group
      - pins
-     - placed near
+     - placed at
    * - west
-     - ``st_beat_valid``, ``st_beat_half``, ``st_beat_byte_en``, ``st_beat_data``
-     - 290
-     - beat port register
+     - ``st_beat_data`` and ``st_beat_byte_en``, each 64 data bits with their 8 enables at the row of the
+       data banks that they write
+     - 288
+     - bank rows 0 to 3
    * - west
-     - ``st_req_valid``, ``st_req_ready``, ``st_req_line_addr``, ``st_req_pc_hash``
-     - 62
-     - MSHR file and predictor
+     - ``st_req_*`` and ``st_resp_*``
+     - 103
+     - middle of the MSHR region
    * - west
-     - ``st_credit``, ``st_resp_valid``, ``st_resp_line_addr``
-     - 42
-     - north end
+     - ``st_beat_valid``, ``st_beat_half``, ``st_credit``
+     - 3
+     - middle of the bank rows
    * - east
-     - ``l2_req_*``, ``snp_*``, ``snp_resp_*``
-     - 108
-     - south end
-   * - east
-     - ``fill_valid``, ``fill_txn_id``, ``fill_dataless``, ``fill_beat``, ``wr_valid``, ``wr_line_addr``
-     - 50
-     - south end
-   * - east
-     - ``wr_data`` and ``fill_data``, in rows of data banks in bank order, each row with the bits that its
-       two banks hold
+     - ``wr_data`` and ``fill_data``, each 64-bit group at the row of its data banks
      - 768
-     - data banks
+     - bank rows 0 to 3
+   * - east
+     - ``l2_req_*``, ``snp_*``, ``snp_resp_*``, ``fill_*`` controls, ``wr_valid``, ``wr_line_addr``
+     - 158
+     - mask row, above the data
    * - north
-     - ``scan_in`` and ``scan_out`` of the chains that end in the western half
-     - 32
-     - west half
+     - ``axi_*``, ``cfg_clk``, ``cfg_rst_n``
+     - 108
+     - over the predictor channel
    * - north
-     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``scan_mode``
-     - 6
-     - middle
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``
+     - 4
+     - middle of the edge
    * - north
-     - ``axi_*``
-     - 106
-     - configuration registers
-   * - north
-     - ``scan_in`` and ``scan_out`` of the chains that end in the eastern half
-     - 32
-     - east half
+     - ``scan_in`` and ``scan_out``, chain by chain
+     - 64
+     - spread evenly
 
 The south edge has no pins.
 

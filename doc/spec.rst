@@ -306,9 +306,12 @@ The plan is met when placed timing at SS, with scan flops, clock gates, derates 
 Floorplan
 ---------
 
-The outline is a rectangle whose north-south side is 1.3 times its east-west side, sized for 48% starting
-utilization (standard cells and macros over the core area), and fixed at RTL freeze. The south edge carries
-no pins, because the L2 tag partition abuts it.
+The core is a rectangle whose north-south side is 1.3 times its east-west side, sized for 48% starting
+utilization and fixed at RTL freeze. Starting utilization is the area of the cells that placement starts
+from (the synthesized netlist with its scan flops, before the clock tree and timing repair) together with
+the macros, over the core area. The die adds 2.16 um, eight rows, on each side for pin access, which keeps
+its own ratio within 1% of the core's. The south edge carries no pins, because the L2 tag partition abuts
+it.
 
 The core area follows from the estimated areas:
 
@@ -318,26 +321,31 @@ The core area follows from the estimated areas:
 
    * - item
      - um\ :sup:`2`
-   * - standard cells, about 48,000 placed (estimate)
-     - 7,300
+   * - standard cells at the start of placement, about 40,000 with 10,650 scan flops (estimate)
+     - 6,670
    * - ten 64x64 macros at 8.36 x 28.0
      - 2,341
    * - four 128x64 macros at 8.36 x 33.6
      - 1,124
    * - total
-     - 10,765
+     - 10,135
    * - core at 48%
-     - 22,427
+     - 21,115
 
-With the north-south side 1.3 times the east-west side, the core is about 131 um by 171.5 um. The die adds
-2 um on each side for pin access and is drawn at exactly 1.3 to 1, 135 um by 175.5 um. These figures rest on
-the estimated cell area, and are replaced by the figures of the first synthesis (see `Entry count`_).
+The core is therefore about 127.4 um by 166.3 um, with its height a whole number of 2.16 um steps, and the
+die about 131.7 um by 170.6 um. The clock tree and timing repair then bring the block to about 48,000 cells
+and 7,300 um\ :sup:`2`, or about 51% of the core. These figures rest on the estimated cell area, and the
+first synthesis replaces them (see `Entry count`_).
 
 The macros stand in four columns. A column of 64x64 macros is 148 um tall: five macros of 28.0 um with
 four gaps of 2 um, each gap holding the 1 um halos of its two neighbours. It is 10.4 um wide: 8.36 um of
-macro and a halo of 1 um on either side, rounded up. The two predictor columns hold two 128x64 macros each
-and are 69.2 um tall (two macros of 33.6 um and a gap of 2 um), or 70.2 um with the halo toward the south.
-The macros keep R0 or MY, so that their pin edge faces the channel that they serve.
+macro and a halo of 1 um on either side, rounded up. Both columns stand on the south core edge, with the
+data banks in bank order from the south and the mask copy on top. The two predictor columns hold two
+128x64 macros each, flush with the north core edge. They are 69.2 um tall (two macros of 33.6 um and a gap
+of 2 um), or 70.2 um with the halo toward the south. The macros keep R0 or MY, so that their pin edge faces
+the channel that they serve.
+
+The regions are laid out from the east edge, and x counts from the west core edge:
 
 .. list-table::
    :header-rows: 1
@@ -352,54 +360,51 @@ The macros keep R0 or MY, so that their pin edge faces the channel that they ser
      - 0 to 6
      - West port registers, credits and the pairing queue, over the full height.
      - 210
-     - 20%
+     - 21%
    * - MSHR region
-     - 6 to 74, y 0 to 100
+     - 6 to 68.4, y 0 to 96.1
      - MSHR file, both comparator arrays, allocation, eviction, request pipeline and request slot.
      - 3,300
-     - 49%
+     - 55%
    * - predictor region
-     - 6 to 74, y 100 to 171.5
+     - 6 to 68.4, y 96.1 to the top
      - Two predictor columns, pins facing a 20 um channel with the lookup compare, training queue,
        read-modify-write and bypass. ``config_regs`` and ``event_counters`` beside them, under the north
        edge's AXI pins.
      - 800
-     - 24%
+     - 27%
    * - western macro column
-     - 74 to 84.4
-     - From south to north: data bank 0, bank 1, store-side mask, bank 2, bank 3, in MY with pins facing
-       east.
+     - 68.4 to 78.8
+     - Data banks 0 to 3 and the store-side mask, in MY with pins facing east.
      - none
      -
    * - merge channel
-     - 84.4 to 106
+     - 78.8 to 100.4
      - Beat register, beat and fill write formation, fill slots, full-line test and commit.
      - 1,700
-     - 46%
+     - 47%
    * - eastern macro column
-     - 106 to 116.4
-     - From south to north: data bank 4, bank 5, snoop-side mask, bank 6, bank 7, in R0 with pins facing
-       west.
+     - 100.4 to 110.8
+     - Data banks 4 to 7 and the snoop-side mask, in R0 with pins facing west.
      - none
      -
    * - east band
-     - 116.4 to 131
+     - 110.8 to 127.4
      - East port registers: ``l2_req_*``, ``snp_*``, ``snp_resp_*``, ``fill_*``, and the ``wr_*`` registers
        that the banks load directly.
      - 520
-     - 21%
+     - 19%
 
 Densities are taken over each region's area less its macros and halos, before the clock tree, and are held
 to at most 60%. The cell areas are estimates at 48 entries, from the register counts of `Sizes and
-margins`_ at 0.36 um\ :sup:`2` for a scan flop and about 0.095 um\ :sup:`2` for other cells. They add up to
-about 6,500 um\ :sup:`2`, and the clock tree and timing repair bring the block to the 7,300 um\ :sup:`2` of
-the outline's estimate. The MSHR region is the densest, and it grows and shrinks with the entry count.
+margins`_ at 0.36 um\ :sup:`2` for a scan flop and about 0.095 um\ :sup:`2` for other cells. The MSHR
+region is the densest, and it grows and shrinks with the entry count. The west band is narrow because the
+beat path keeps no beat buffer. At the 14 um of the first plan, the MSHR region would be 63% full.
 
 The beat port register sits at the west edge and the beat register in the merge channel, so the 289-bit
-beat crosses the MSHR region in one stage, on M4 and M6. The mask macros stand in the middle of their
-columns, so that the byte enables reach all eight banks' write masks over the shortest wire and the
-full-line test and the fill merge sit at the middle of the channel. A fill beat crosses the eastern column
-from its port register to its slot.
+beat crosses the MSHR region in one stage, on M4 and M6. Data bank *k* and bank *k* + 4 stand side by side
+in row *k*, so a row's store and fill data, its ``wr_data`` bits and its pins share one span of the height.
+A fill beat crosses the eastern column from its port register to its slot.
 
 Buses cross the macro columns on M6 over the macros and on M2 and M4 in the gaps between them. Pins are on
 M4 and M6 on the west and east edges and on M5 and M7 on the north edge, ordered to match the banks and
