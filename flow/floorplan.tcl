@@ -4,13 +4,17 @@ source [file dirname [info script]]/setup.tcl
 set reports $::env(REPORTS)
 file mkdir $reports
 
-# Measure the synthesized netlist
+# Measure the cells that placement starts from
+# Each plain flop counts at the area of the scan twin that replaces it after the floorplan.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} {
+        set master [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -40,7 +44,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Record the outline
 set outline [open $reports/floorplan.txt w]
-puts $outline [format "synthesized cell area   %10.1f um2" $cell_area]
+puts $outline [format "cell area with scan     %10.1f um2" $cell_area]
 puts $outline [format "macro area              %10.1f um2" $macro_area]
 puts $outline [format "utilization target      %10.2f" $core_utilization]
 puts $outline [format "core area target        %10.1f um2" $core_area_target]

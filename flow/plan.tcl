@@ -9,7 +9,7 @@ set core_margin 2.16
 set macro_halo 1.0
 set macro_gap 2.0
 set column_width 10.4
-set west_band 14.0
+set west_band 6.0
 set merge_channel 21.6
 set east_band 16.6
 set predictor_channel 20.0
@@ -38,4 +38,4 @@ set macro_roles {
 }
 
 # Report paths: the M1 match-and-allocate loop, the bank reads into wr_data
-set loop_cells {u_line_match.*}
+set loop_cells {match.*}

@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Reach the macros
 # Each macro's supply pins are M4 bars across its width; the M5 straps above them take vias down.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-    -cells {fakeregfile_64x64 fakeregfile_128x64} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -cells {fakeregfile_64x64 fakeregfile_128x64} -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

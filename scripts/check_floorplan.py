@@ -175,7 +175,7 @@ def check_outline(design, settings, sizes, floorplan_report):
         raise ValueError(f"{floorplan_report} has no starting utilization")
     start = float(match.group(1))
     report(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE, "starting utilization",
-           f"{start:.3f} of synthesized cells and macros over the core, plan {UTILIZATION}")
+           f"{start:.3f} of synthesized cells with scan flops and macros over the core, plan {UTILIZATION}")
     cells = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"].values())
     placed = cells / (width * height)
     report(placed <= REGION_DENSITY, "placed utilization", f"{placed:.3f} of cells, taps and macros over the core")
