@@ -10,7 +10,7 @@ PNR_DIR ?= $(BUILD)/pnr
 STAMPS := $(PNR_DIR)/stamps
 REPORTS := $(PNR_DIR)/reports
 LOGS := $(PNR_DIR)/logs
-NETLIST := $(SYNTH_DIR)/$(TOP).v
+NETLIST := $(PNR_DIR)/1_synth.v
 TIMES := $(REPORTS)/times.txt
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
@@ -60,6 +60,7 @@ $(STAMPS)/place.sha: $(PNR_DIR)/3_global_place.odb FORCE
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(call timed,synth,gatesyn tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES),$(LOGS)/synth.log)
+	cp $(SYNTH_DIR)/$(TOP).v $@
 
 # Placement stages
 LAYPNR = env SDC=$(FUNC_SDC) THREADS=$(THREADS) REPORTS=$(REPORTS) laypnr -exit
