@@ -21,8 +21,8 @@ S1 to S5 from the second.
      - serious
      - A full line is written as soon as it is full. The L2 hides the written way until the grant, and the
        entry stays allocated until its transaction completes.
-     - Directed run with grant delays of 1, 2, 8 and 40 cycles. Directed run with the grant held until the
-       snoop response, under a watchdog. Message model.
+     - Directed run with grant delays of 1, 2, 8 and 40 cycles. Case ``grant_held_for_snoop``. Message
+       model and its R1 variant.
    * - R2
      - The write-out took 7 to 8 cycles, through a beat that waited for its entry number and two 512-bit
        registers after the banks.
@@ -37,16 +37,15 @@ S1 to S5 from the second.
      - serious
      - One commit per entry, only with a full mask and no beat pending. Committed entries are closed, a
        same-cycle hit keeps an entry open, and a mask-written flag makes a new entry's mask read as zero.
-     - Directed runs for overlapping stores, beats lagging 1 to 8 cycles, entry reuse and a hit in the commit
-       cycle. Pipeline model.
+     - Cases ``rewrite_after_full``, ``hit_in_commit_cycle`` and ``first_beat_clears_row``. Pipeline
+       model and its three R3 variants.
    * - R4
      - Snoops and fill beats competed for the snoop-side mask's one read port, and a snoop racing the
        completing beat answered "no data" for a line that was then written.
      - serious
      - Snoops decide from per-entry state flops under one priority rule with the commit. The snoop-side
        mask serves the fill merge only, and a snoop on a committed line waits for its write.
-     - Directed run sweeping a snoop from 3 cycles before to 3 after the completing beat, with both east
-       channels busy. Message model.
+     - Case ``snoop_meets_last_beat``, with both east channels busy. Message model and its R4 variant.
    * - R5
      - Lookups always won the predictor banks, so the training queue overflowed after about 8 cycles of
        one PC writing full lines.
@@ -62,7 +61,7 @@ S1 to S5 from the second.
      - One transaction per entry. A fallback waits for the grant, a snoop before the grant or after a
        fallback changes nothing, and a fallen-back entry is freed only after its line write. A snoop wins
        over a same-cycle eviction as the cause.
-     - Message model. Directed transaction-ID runs at 64 entries.
+     - Case ``evict_before_grant`` at 64 entries. Message model and its R6 variant.
    * - R7
      - A request completed its handshake at the edge that reset the logic behind it, and a snoop in the
        first cycle after reset got no answer.
@@ -77,8 +76,8 @@ S1 to S5 from the second.
      - serious
      - Store beats win the write port and store-completed lines win the eight-bank read. Superseded in
        part by S5.
-     - Directed run of a fill and a last beat on one half in one cycle. Random mixed run recording the
-       largest last-beat-to-write latency.
+     - Case ``fills_against_store_stream``. Random mixed run recording the largest last-beat-to-write
+       latency.
    * - R9
      - The MSHR region would have been 75 to 80% full before the clock tree, while the east band was about
        12% full.
@@ -96,7 +95,8 @@ S1 to S5 from the second.
        see as full.
      - serious
      - The row is read one cycle after its write. Completed by S3.
-     - Directed run of two back-to-back beats to one entry, with the macro model flagging a collision.
+     - Case ``back_to_back_beats``, with the macro model flagging a collision. Pipeline model and its R11
+       variant.
    * - R12
      - Chains of at most 300 flops overflowed above 49 entries.
      - minor
@@ -124,22 +124,23 @@ S1 to S5 from the second.
      - serious
      - Such an entry answers "written" after its line write and closes when the snoop arrives. Waiting
        snoops keep their tag in their entry, in place of a four-deep queue.
-     - Message model. Directed run of a snoop after both fill beats, with a store beat still pending.
+     - Case ``snoop_after_fill_data``. Message model and its variant for this case.
    * - S2
      - A second entry for a line written before its grant fetched the old data, and its line write
        dropped the first entry's bytes.
      - serious
      - The L2 holds a request for a line with an outstanding transaction of this unit. The unit never
        sends a request for a line before the line write of an older entry of that line.
-     - Message model. Directed run of a full line, then a partial store to it before the grant.
+     - Cases ``second_entry_before_grant`` and ``request_after_older_write``. Message model and its two
+       variants for this case.
    * - S3
      - In ordinary full-line traffic a mask row was read at the edge at which the next beat wrote it, which
        is undefined in the macro.
      - serious
      - No row is read at the edge it is written. The full-line read is skipped and taken again by the
        later beat, and a colliding fill mask read is held back and repeated.
-     - Assertion in the macro model on every run. Directed runs of back-to-back beats and of a fill beat
-       meeting a store beat on one entry.
+     - Assertion in the macro model on every run. Cases ``back_to_back_beats`` and
+       ``fill_read_meets_beat``. Pipeline model and its two variants for this case.
    * - S4
      - The asynchronous assertion of one domain's reset reached registers that the other, running domain
        samples, so it could see a mix of old and reset values.
@@ -153,5 +154,5 @@ S1 to S5 from the second.
      - serious
      - Fill beats never displace store beats. One beat credit is held back for each waiting fill beat, and
        ten fill slots, shared by both halves, hold every fill beat that can wait.
-     - Directed run of ten completing beats against a stream of fills on the same half, recording the
-       largest last-beat-to-write latency.
+     - Case ``fills_against_store_stream``. Pipeline model (``pipeline_ports`` run) and its variant for
+       this case.

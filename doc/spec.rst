@@ -15,7 +15,7 @@ datapath, which holds the congested and timing-critical wiring. There is one ins
 
 What you see at the ports and registers, with every rule that a testbench needs, is specified in *Store
 MSHR unit interface*. The stage-by-stage tables of each pipeline are in *Store MSHR unit
-microarchitecture*, and the protocol models with their findings in *Store MSHR unit protocol models*.
+microarchitecture*, and the two protocol models with the rules that they settled in *Protocol models*.
 This document is the plan. It gives the structure, the physical design and the budgets, and derives the
 sizes and margins that the other documents use.
 
@@ -115,6 +115,10 @@ ports:
   decided keeps the entry open.
 - A request for a line never leaves before the line write of an older entry of the same line. The L2 tag
   pipeline holds a request for a line on which this unit has a transaction outstanding.
+- An entry's line write leaves after the entry's own request, which matters for a fallback whose ReadUnique
+  waits for a request slot while the stores fill the line. The L2 keeps a line written before its
+  transaction completes, whether a MakeUnique or a ReadUnique, hidden from other requesters until it has
+  sent that completion.
 - An entry that holds its line after the data of its ReadUnique has arrived answers a snoop "written" after
   its line write, and closes to new stores when the snoop arrives.
 - No macro row is read at the edge at which it is written. When the full-line test would read a row that a
