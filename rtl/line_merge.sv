@@ -50,12 +50,11 @@ module line_merge #(
   output logic                    fill_done_half,
 
   // Credit hold
-  output logic [$clog2(FILL_SLOTS+1)-1:0] fill_waiting,
+  output logic [3:0]              fill_waiting,
   output logic                    fill_read_held
 );
 
   localparam int SLOT_BITS = $clog2(FILL_SLOTS);
-  localparam int WAIT_BITS = $clog2(FILL_SLOTS + 1);
 
   typedef enum logic [1:0] {
     SLOT_UNREAD  = 2'd0,
@@ -103,7 +102,7 @@ module line_merge #(
   logic [5:0]                  fill_write_entry;
   logic [255:0]                fill_write_data;
   logic [31:0]                 fill_write_cover;
-  logic [WAIT_BITS-1:0]        waiting_count;
+  logic [3:0]                  waiting_count;
 
   // Register the fill port
   always_ff @(posedge clk) begin
@@ -288,11 +287,11 @@ module line_merge #(
     assign slot_data[s] = data_q;
   end
 
-  // Count the waiting fills
+  // Count the waiting fills, the one in the port register included
   always_comb begin
-    waiting_count = '0;
+    waiting_count = 4'(f0_fill);
     for (int s = 0; s < FILL_SLOTS; s++) begin
-      waiting_count = waiting_count + WAIT_BITS'(slot_valid[s]);
+      waiting_count = waiting_count + 4'(slot_valid[s]);
     end
   end
 
@@ -331,6 +330,7 @@ module line_merge #(
     if (!core_reset) begin
       assert (!(f0_fill && !load_found));
       assert (!(fill_write && beat_valid && (beat_half == fill_write_half)));
+      assert (!(snoop_mask_read_enable && mask_write_enable && (snoop_mask_read_address == mask_write_address)));
     end
   end
 

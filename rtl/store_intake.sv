@@ -2,8 +2,7 @@
 
 module store_intake #(
   parameter int PAIR_DEPTH = 8,
-  parameter int PLACES = 8,
-  parameter int FILL_SLOTS = 10
+  parameter int PLACES = 8
 ) (
   input  logic         clk,
   input  logic         core_reset,
@@ -44,14 +43,13 @@ module store_intake #(
   output logic [31:0]  beat_byte_en,
 
   // Waiting fill beats
-  input  logic [$clog2(FILL_SLOTS+1)-1:0] fill_waiting,
+  input  logic [3:0]   fill_waiting,
   input  logic         fill_read_held
 );
 
   localparam int PAIR_BITS = $clog2(PAIR_DEPTH);
   localparam int COUNT_BITS = $clog2(PAIR_DEPTH + 1);
   localparam int PLACE_BITS = $clog2(PLACES + 1);
-  localparam int WAIT_BITS = $clog2(FILL_SLOTS + 1);
 
   logic                  ready_q;
   logic                  ready_next;
@@ -188,7 +186,7 @@ module store_intake #(
   // Return a credit for each free place
   // One credit is held back for each fill beat that waits for the data banks, and all of them while a fill
   // beat's mask read is held back, so that the store beats already credited are the last to take the port.
-  assign credit_next = (WAIT_BITS'(places_free) > fill_waiting) && !fill_read_held;
+  assign credit_next = (4'(places_free) > fill_waiting) && !fill_read_held;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

@@ -1,0 +1,147 @@
+// Snoop lookup and response
+
+module snoop_lookup #(
+  parameter int ENTRIES = 48
+) (
+  input  logic                     clk,
+  input  logic                     core_reset,
+
+  // East snoop port
+  input  logic                     snp_valid,
+  input  logic [39:0]              snp_line_addr,
+  input  logic [7:0]               snp_tag,
+  output logic                     snp_resp_valid,
+  output logic [7:0]               snp_resp_tag,
+  output logic [1:0]               snp_resp_state,
+
+  // Entry state
+  input  logic [ENTRIES-1:0][39:0] entry_line_addr,
+  input  logic [ENTRIES-1:0]       entry_valid,
+  input  logic [ENTRIES-1:0]       entry_committed,
+  input  logic [ENTRIES-1:0]       entry_written,
+  input  logic [ENTRIES-1:0]       entry_holds_granted,
+  input  logic [ENTRIES-1:0]       entry_holds_data,
+  input  logic [ENTRIES-1:0]       store_commit,
+
+  // Decisions
+  output logic [ENTRIES-1:0]       snoop_release,
+  output logic [ENTRIES-1:0]       snoop_close,
+  output logic [ENTRIES-1:0]       snoop_waiting,
+
+  output logic                     event_snoop
+);
+
+  localparam logic [1:0] NOT_HELD = 2'd0;
+  localparam logic [1:0] RELEASED = 2'd1;
+  localparam logic [1:0] WRITTEN = 2'd2;
+
+  logic                     s0_valid;
+  logic [39:0]              s0_line_addr;
+  logic [7:0]               s0_tag;
+  logic                     s1_valid;
+  logic [7:0]               s1_tag;
+  logic [ENTRIES-1:0]       s1_hit;
+  logic [ENTRIES-1:0]       holder;
+  logic [ENTRIES-1:0]       committed_now;
+  logic [ENTRIES-1:0]       wait_here;
+  logic                     answer_now;
+  logic [ENTRIES-1:0][7:0]  waiting_tag;
+  logic [ENTRIES-1:0]       answer_ready;
+  logic                     written_found;
+  logic [5:0]               written_entry;
+  logic                     written_answer;
+
+  // Register the snoop port
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      s0_valid <= 1'b0;
+      s0_line_addr <= 40'd0;
+      s0_tag <= 8'd0;
+    end else begin
+      s0_valid <= snp_valid;
+      s0_line_addr <= snp_line_addr;
+      s0_tag <= snp_tag;
+    end
+  end
+
+  assign event_snoop = s0_valid;
+
+  // Compare with every entry
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      s1_valid <= 1'b0;
+      s1_tag <= 8'd0;
+      s1_hit <= '0;
+    end else begin
+      s1_valid <= s0_valid;
+      s1_tag <= s0_tag;
+      for (int e = 0; e < ENTRIES; e++) begin
+        s1_hit[e] <= s0_valid && entry_valid[e] && (entry_line_addr[e] == s0_line_addr);
+      end
+    end
+  end
+
+  // Decide from the holding entry's state
+  // A commit decided in this cycle counts as done, so the snoop waits for that line write.
+  assign holder = s1_hit & (entry_holds_granted | entry_holds_data);
+  assign committed_now = entry_committed | store_commit;
+  assign snoop_release = holder & entry_holds_granted & ~committed_now;
+  assign snoop_close = holder & entry_holds_data & ~committed_now;
+  assign wait_here = holder & (committed_now | entry_holds_data);
+  assign answer_now = s1_valid && !(|wait_here);
+
+  // Keep a waiting snoop's tag in its entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : waiting
+    logic answered;
+
+    assign answered = written_answer && (written_entry == 6'(e));
+    assign answer_ready[e] = snoop_waiting[e] && entry_written[e];
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        snoop_waiting[e] <= 1'b0;
+        waiting_tag[e] <= 8'd0;
+      end else if (wait_here[e]) begin
+        snoop_waiting[e] <= 1'b1;
+        waiting_tag[e] <= s1_tag;
+      end else if (answered) begin
+        snoop_waiting[e] <= 1'b0;
+      end
+    end
+  end
+
+  // Answer one written line when no new answer takes the port
+  always_comb begin
+    written_found = 1'b0;
+    written_entry = 6'd0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (answer_ready[e]) begin
+        written_found = 1'b1;
+        written_entry = 6'(e);
+      end
+    end
+  end
+
+  assign written_answer = written_found && !answer_now;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      snp_resp_valid <= 1'b0;
+      snp_resp_tag <= 8'd0;
+      snp_resp_state <= NOT_HELD;
+    end else begin
+      snp_resp_valid <= answer_now || written_answer;
+      snp_resp_tag <= answer_now ? s1_tag : waiting_tag[written_entry];
+      snp_resp_state <= answer_now ? ((|snoop_release) ? RELEASED : NOT_HELD) : WRITTEN;
+    end
+  end
+
+  // Check the snoop rules
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert ((holder & (holder - 1'b1)) == '0);
+      assert ((wait_here & snoop_waiting) == '0);
+    end
+  end
+
+endmodule
