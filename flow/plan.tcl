@@ -37,5 +37,6 @@ set macro_roles {
     data_bank fakeregfile_64x64 {data|bank}
 }
 
-# Report paths: the M1 match-and-allocate loop, the bank reads into wr_data
-set loop_cells {match.*}
+# M1 loop: the request register through the comparators and the allocation into the entries
+set loop_from {intake.request_line_addr*}
+set loop_to {match.* entries.*}

@@ -93,7 +93,7 @@ proc report_clock_slack {file} {
 
 # Write the stage's reports
 proc report_placed_design {stage} {
-    global loop_cells
+    global loop_from loop_to
     set reports $::env(REPORTS)
     report_regions $reports/${stage}_regions.txt
     report_clock_slack $reports/${stage}_clock_slack.txt
@@ -101,13 +101,13 @@ proc report_placed_design {stage} {
     report_checks -path_delay min -group_path_count 3 -digits 1 >> $reports/${stage}_worst_paths.txt
 
     # Report the M1 loop
-    set loop [get_cells -quiet $loop_cells]
-    if {[llength $loop]} {
-        report_checks -path_delay max -through $loop -group_path_count 3 -digits 1 > $reports/${stage}_line_match.txt
+    set loop_starts [get_cells -quiet $loop_from]
+    set loop_ends [get_cells -quiet $loop_to]
+    if {[llength $loop_starts] && [llength $loop_ends]} {
+        report_checks -path_delay max -from $loop_starts -to $loop_ends -group_path_count 3 -endpoint_path_count 1 \
+            -digits 1 > $reports/${stage}_line_match.txt
     } else {
-        set out [open $reports/${stage}_line_match.txt w]
-        puts $out "no cells match $loop_cells"
-        close $out
+        error "reports: no registers match $loop_from or $loop_to"
     }
 
     # Report the bank reads into wr_data
@@ -117,7 +117,24 @@ proc report_placed_design {stage} {
     report_checks -path_delay max -from $banks -to $write_registers -group_path_count 8 -endpoint_path_count 1 \
         -digits 1 > $reports/${stage}_bank_to_wr_data.txt
 
-    report_worst_slack -max -digits 1 > $reports/${stage}_summary.txt
+    # Count the cells
+    set counts [dict create cells 0 macros 0 taps 0 scan_flops 0 plain_flops 0 clock_gates 0 buffers 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} { dict incr counts macros; continue }
+        dict incr counts cells
+        switch -glob -- $master {
+            TAPCELL* { dict incr counts taps }
+            SDF* { dict incr counts scan_flops }
+            DFF* { dict incr counts plain_flops }
+            ICG* { dict incr counts clock_gates }
+            BUF* - HB* { dict incr counts buffers }
+        }
+    }
+    set out [open $reports/${stage}_summary.txt w]
+    dict for {kind count} $counts { puts $out [format "%-12s %8d" $kind $count] }
+    close $out
+    report_worst_slack -max -digits 1 >> $reports/${stage}_summary.txt
     report_tns -digits 1 >> $reports/${stage}_summary.txt
     report_design_area >> $reports/${stage}_summary.txt
     puts "reports: $stage written to $reports"
