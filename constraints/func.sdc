@@ -84,21 +84,21 @@ set_output_delay {*}$config_clock -max 1000 $axi_outputs
 set_output_delay {*}$config_clock -min 0 $axi_outputs
 
 # North edge: scan chain ends
-# Chains 0 to 30 shift on clk and chain 31 on cfg_clk. They carry no functional traffic, and are
-# timed at the north-edge budget so that no endpoint stays unconstrained.
+# Chains 0 to 30 shift on clk and chain 31 on cfg_clk. They carry nothing while scan_en is 0, and
+# get a budget of half the core period so that every port is timed on its own clock.
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 31} {incr chain} {
     lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_clock -max 1000 $core_scan_inputs
+set_input_delay {*}$core_clock -max 500 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max 1000 $core_scan_outputs
+set_output_delay {*}$core_clock -max 500 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-set_input_delay {*}$config_clock -max 1000 [get_ports {scan_in[31]}]
+set_input_delay {*}$config_clock -max 500 [get_ports {scan_in[31]}]
 set_input_delay {*}$config_clock -min 0 [get_ports {scan_in[31]}]
-set_output_delay {*}$config_clock -max 1000 [get_ports {scan_out[31]}]
+set_output_delay {*}$config_clock -max 500 [get_ports {scan_out[31]}]
 set_output_delay {*}$config_clock -min 0 [get_ports {scan_out[31]}]
 
 # Resets

@@ -67,6 +67,16 @@ for {set row 0} {$row < 5} {incr row} {
     place_at [lindex $east_stack $row] $east_column $y R0
 }
 
+# Keep the placer off the strips above the columns
+# The columns leave a short strip of rows under the north edge, where the placer would pack the
+# cells that the channels on either side draw. A soft blockage keeps global placement out and
+# still lets legalization use the rows.
+set column_top [expr {$core_bottom + 5 * $bank_pitch - $macro_gap + $macro_halo}]
+foreach column [list $west_column $east_column] {
+    create_blockage -soft -region [list [expr {$column - $macro_halo}] $column_top \
+        [expr {$column + $column_width - $macro_halo}] $core_top]
+}
+
 # Place the predictor banks
 # Two columns of two, flush with the north core edge, pins facing the predictor channel between them.
 set predictor_master [[lindex $macros(predictor_bank) 0] getMaster]

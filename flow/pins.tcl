@@ -13,7 +13,9 @@ set core_middle [expr {($core_left + $core_right) / 2}]
 
 # Aim each port at the logic it serves
 # West and east pins aim at a y, north pins at an x. The east pins that serve no bank gather at
-# the mask row, so that each bank row keeps its span of the edge for its own data.
+# the mask row, so that each bank row keeps its span of the edge for its own data. Core chain k
+# runs in the k-th strip of the die from west to east, so its ends aim at that strip; the
+# configuration chain ends over the predictor channel.
 proc port_index {name} {
     if {[regexp {\[(\d+)\]$} $name -> index]} { return $index }
     return 0
@@ -34,7 +36,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         fill_* - wr_* - l2_req_* - snp_* { lappend aims(east) [list [lindex $rows 4] $name] }
         axi_* - cfg_clk - cfg_rst_n { lappend aims(north) [list $predictor_middle $name] }
         scan_in - scan_out {
-            set x [expr {$core_left + ($index + 0.5) * ($core_right - $core_left) / $scan_chains}]
+            if {$index < $core_scan_chains} {
+                set x [expr {$core_left + ($index + 0.5) * ($core_right - $core_left) / $core_scan_chains}]
+            } else {
+                set x $predictor_middle
+            }
             lappend aims(north) [list $x $name]
         }
         default { lappend aims(north) [list $core_middle $name] }

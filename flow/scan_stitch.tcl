@@ -60,34 +60,29 @@ foreach inst [$block getInsts] {
     lappend domains($port) $inst
 }
 
-# Order flops along a serpentine
-# Bands run east-west, one per chain, alternating in direction, so that cutting the sequence into
-# equal runs gives each chain a compact strip of the die.
-proc serpentine {insts bands} {
-    set core [[ord::get_db_block] getCoreArea]
-    set band_height [expr {double([$core dy]) / $bands}]
-    set keyed {}
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set band [expr {int(($y - [$core yMin]) / $band_height)}]
-        set along [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list $band $along [$inst getName] $inst]
+# Cut the chains into strips
+# The flops of a clock are split by x into strips of equal count, one per chain, so the core
+# chains differ by at most one flop. Each chain runs south down the western half of its strip and
+# back north up the eastern half, so that both its ends lie near its pins on the north edge.
+proc strip_chains {insts count} {
+    set by_x [lsort -integer -index 0 [lmap inst $insts { list [lindex [$inst getLocation] 0] [$inst getName] $inst }]]
+    set total [llength $by_x]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set strip [lrange $by_x [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+        set half [expr {[llength $strip] / 2}]
+        set keyed [lmap entry $strip { list [lindex [[lindex $entry 2] getLocation] 1] [lindex $entry 1] [lindex $entry 2] }]
+        set down [lsort -integer -decreasing -index 0 [lsort -index 1 [lrange $keyed 0 [expr {$half - 1}]]]]
+        set up [lsort -integer -index 0 [lsort -index 1 [lrange $keyed $half end]]]
+        lappend chains [lmap entry [concat $down $up] { lindex $entry 2 }]
     }
-    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $entry 3 }
+    return $chains
 }
 
 # Cut the chains
-# Chains 0 to 30 share the clk flops in runs that differ by at most one flop; chain 31 holds the
-# cfg_clk flops.
-set core_flops [serpentine $domains(clk) $core_scan_chains]
-set total [llength $core_flops]
-set chains {}
-for {set chain 0} {$chain < $core_scan_chains} {incr chain} {
-    set first [expr {$chain * $total / $core_scan_chains}]
-    set last [expr {($chain + 1) * $total / $core_scan_chains - 1}]
-    lappend chains [lrange $core_flops $first $last]
-}
-lappend chains [serpentine $domains(cfg_clk) 1]
+# Chains 0 to 30 take the clk flops from west to east; chain 31 holds the cfg_clk flops.
+set chains [strip_chains $domains(clk) $core_scan_chains]
+lappend chains {*}[strip_chains $domains(cfg_clk) 1]
 
 # Keep synchronizer copies off the chain ends
 proc clear_ends {chain} {
