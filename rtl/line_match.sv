@@ -18,19 +18,23 @@ module line_match #(
   // Match stage, combinational
   output logic [ENTRIES-1:0]       match_hit,
   output logic                     match_miss,
-  output logic [ENTRIES-1:0]       match_allocate,
   output logic [5:0]               allocate_entry,
+  output logic [ENTRIES-1:0]       candidate,
 
   // Match result register
   output logic                     match_valid,
   output logic [5:0]               match_entry,
   output logic                     match_allocated,
+  output logic [ENTRIES-1:0]       match_onehot,
+  output logic [ENTRIES-1:0]       allocated,
 
   output logic [6:0]               free_entries,
   output logic                     entries_low
 );
 
   logic [ENTRIES-1:0] candidate_q;
+  logic [ENTRIES-1:0] hit_q;
+  logic [ENTRIES-1:0] offered_q;
   logic [5:0]         candidate_entry_q;
   logic               candidate_valid_q;
   logic [ENTRIES-1:0] choice_pool;
@@ -47,8 +51,8 @@ module line_match #(
   assign match_miss = request_valid && !(|match_hit);
 
   // Allocate the entry chosen a cycle ahead
-  assign match_allocate = match_miss ? candidate_q : '0;
   assign allocate_entry = candidate_entry_q;
+  assign candidate = candidate_q;
 
   // Choose the next free entry
   // The entry offered in this cycle is left out, since this cycle's request may take it.
@@ -92,12 +96,22 @@ module line_match #(
       match_valid <= 1'b0;
       match_entry <= 6'd0;
       match_allocated <= 1'b0;
+      hit_q <= '0;
+      offered_q <= '0;
     end else begin
       match_valid <= request_valid;
       match_entry <= match_miss ? candidate_entry_q : hit_entry;
       match_allocated <= match_miss;
+      hit_q <= match_hit;
+      offered_q <= candidate_q;
     end
   end
+
+  // Give the allocation to the entries a cycle later
+  // Only the miss flop is loaded at the end of the loop. The entries take the allocated entry from these
+  // registers, and count it as valid and open from the next cycle on.
+  assign allocated = match_allocated ? offered_q : '0;
+  assign match_onehot = hit_q | allocated;
 
   // Count free entries for the ready decision
   // The count is one cycle old when ready is decided, and three allocations may come before the request

@@ -11,10 +11,13 @@ module line_merge #(
   // Store beat paired with its entry
   input  logic                    beat_valid,
   input  logic [5:0]              beat_entry,
+  input  logic [ENTRIES-1:0]      beat_onehot,
   input  logic                    beat_half,
   input  logic [255:0]            beat_data,
   input  logic [31:0]             beat_byte_en,
   input  logic [ENTRIES-1:0]      mask_written,
+  input  logic                    next_beat_valid,
+  input  logic                    next_beat_half,
 
   // East fill port
   input  logic                    fill_valid,
@@ -76,6 +79,9 @@ module line_merge #(
   logic [5:0]                  slot_entry [FILL_SLOTS];
   logic                        slot_half [FILL_SLOTS];
   logic [31:0]                 slot_cover [FILL_SLOTS];
+  // A slot's covered flag follows its cover by one edge. Covers only grow, so a set flag is never wrong,
+  // and a late one costs at most a write with an empty mask.
+  logic [FILL_SLOTS-1:0]       slot_covered;
   logic [FILL_SLOTS-1:0][255:0] slot_data;
   logic [FILL_SLOTS-1:0]       slot_beat_match;
   logic [FILL_SLOTS-1:0]       slot_read_candidate;
@@ -90,18 +96,22 @@ module line_merge #(
   logic                        reading_valid;
   logic [SLOT_BITS-1:0]        reading_slot;
   logic                        read_flag;
+  logic [5:0]                  reading_entry;
   logic [31:0]                 read_cover;
 
   logic                        load_found;
   logic [SLOT_BITS-1:0]        load_slot;
   logic                        action_valid;
   logic [SLOT_BITS-1:0]        action_slot;
-  logic                        action_drop;
+  logic [31:0]                 slot_cover_next [FILL_SLOTS];
+  logic                        write_load;
+  logic                        write_clock;
+  logic                        write_valid;
+  logic [255:0]                write_data;
+  logic [31:0]                 write_cover;
+  logic [5:0]                  write_entry;
+  logic                        write_half;
   logic                        fill_write;
-  logic                        fill_write_half;
-  logic [5:0]                  fill_write_entry;
-  logic [255:0]                fill_write_data;
-  logic [31:0]                 fill_write_cover;
   logic [3:0]                  waiting_count;
 
   // Register the fill port
@@ -129,7 +139,7 @@ module line_merge #(
 
   // Write the beat's bytes into both mask copies
   // The first beat of an entry writes the whole row, so a mask left by the entry's previous line is cleared.
-  assign first_beat = !mask_written[beat_entry];
+  assign first_beat = !(|(mask_written & beat_onehot));
   assign beat_row_bits = beat_half ? {beat_byte_en, 32'd0} : {32'd0, beat_byte_en};
   assign mask_write_enable = beat_valid;
   assign mask_write_address = beat_entry;
@@ -162,32 +172,33 @@ module line_merge #(
   assign snoop_mask_read_address = read_from_slot ? slot_entry[read_slot] : f0_entry;
 
   // Track the read in flight
-  // An entry whose mask has never been written reads as zero. The flag is taken at the read's issue, which
-  // is the state that the macro row holds at the read edge.
+  // An entry whose mask has never been written reads as zero. Its flag cannot change at the read edge,
+  // because no beat writes the row at that edge, so the flag is looked up in the cycle after the read.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       reading_valid <= 1'b0;
       reading_slot <= '0;
-      read_flag <= 1'b0;
+      reading_entry <= 6'd0;
     end else begin
       reading_valid <= snoop_mask_read_enable;
       reading_slot <= read_from_slot ? read_slot : load_slot;
-      read_flag <= mask_written[snoop_mask_read_address];
+      reading_entry <= snoop_mask_read_address;
     end
   end
+
+  assign read_flag = mask_written[reading_entry];
 
   assign read_cover = read_flag ? (slot_half[reading_slot] ? snoop_mask_read_data[63:32] : snoop_mask_read_data[31:0]) : 32'd0;
 
   // Choose one waiting fill to merge or drop
-  // A fill waits while a store beat holds its half's write port. A half covered by stores is dropped
-  // without the port.
+  // The choice is made a cycle ahead of the write, from the beat in the beat port register, which takes
+  // its half's banks in the cycle after next. A fill waits while store beats hold its half's write port.
+  // A half covered by stores needs no port and is dropped.
   for (genvar s = 0; s < FILL_SLOTS; s++) begin : slot_action
-    logic covered;
     logic port_free;
 
-    assign covered = &slot_cover[s];
-    assign port_free = !(beat_valid && (beat_half == slot_half[s]));
-    assign slot_action_candidate[s] = slot_valid[s] && (slot_state[s] == SLOT_READY) && (covered || port_free);
+    assign port_free = !(next_beat_valid && (next_beat_half == slot_half[s]));
+    assign slot_action_candidate[s] = slot_valid[s] && (slot_state[s] == SLOT_READY) && (slot_covered[s] || port_free);
   end
 
   always_comb begin
@@ -201,16 +212,43 @@ module line_merge #(
     end
   end
 
-  assign action_drop = &slot_cover[action_slot];
-  assign fill_write = action_valid && !action_drop;
-  assign fill_write_half = slot_half[action_slot];
-  assign fill_write_entry = slot_entry[action_slot];
-  assign fill_write_data = slot_data[action_slot];
-  assign fill_write_cover = slot_cover[action_slot];
+  // Move the chosen fill to the fill write register
+  // Its cover takes the store beat written at this edge, and no store beat writes its half at the next.
+  assign write_load = action_valid || core_reset;
 
-  assign fill_done_valid = action_valid;
-  assign fill_done_entry = fill_write_entry;
-  assign fill_done_half = fill_write_half;
+  clock_gate write_gate (
+    .clock(clk),
+    .enable(write_load),
+    .test_enable(scan_enable),
+    .gated_clock(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    if (core_reset) begin
+      write_data <= 256'd0;
+      write_cover <= 32'd0;
+      write_entry <= 6'd0;
+      write_half <= 1'b0;
+    end else begin
+      write_data <= slot_data[action_slot];
+      write_cover <= slot_cover_next[action_slot];
+      write_entry <= slot_entry[action_slot];
+      write_half <= slot_half[action_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= action_valid;
+    end
+  end
+
+  assign fill_write = write_valid && !(&write_cover);
+  assign fill_done_valid = write_valid;
+  assign fill_done_entry = write_entry;
+  assign fill_done_half = write_half;
 
   // Place the arriving fill in a free slot
   // A slot that leaves at this edge may take the new fill.
@@ -241,6 +279,7 @@ module line_merge #(
     assign loads = f0_fill && (load_slot == SLOT_BITS'(s));
     assign read_returns = reading_valid && (reading_slot == SLOT_BITS'(s));
     assign beat_cover = (slot_beat_match[s] && (beat_half == slot_half[s])) ? beat_byte_en : 32'd0;
+    assign slot_cover_next[s] = slot_cover[s] | beat_cover;
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
@@ -249,12 +288,14 @@ module line_merge #(
         slot_entry[s] <= 6'd0;
         slot_half[s] <= 1'b0;
         slot_cover[s] <= 32'd0;
+        slot_covered[s] <= 1'b0;
       end else if (loads) begin
         slot_valid[s] <= 1'b1;
         slot_state[s] <= read_from_fill ? SLOT_READING : SLOT_UNREAD;
         slot_entry[s] <= f0_entry;
         slot_half[s] <= f0_half;
         slot_cover[s] <= 32'd0;
+        slot_covered[s] <= 1'b0;
       end else if (leaves) begin
         slot_valid[s] <= 1'b0;
         slot_state[s] <= SLOT_UNREAD;
@@ -264,7 +305,8 @@ module line_merge #(
       end else if (read_from_slot && (read_slot == SLOT_BITS'(s))) begin
         slot_state[s] <= SLOT_READING;
       end else if (slot_state[s] == SLOT_READY) begin
-        slot_cover[s] <= slot_cover[s] | beat_cover;
+        slot_cover[s] <= slot_cover_next[s];
+        slot_covered[s] <= &slot_cover[s];
       end
     end
 
@@ -287,9 +329,9 @@ module line_merge #(
     assign slot_data[s] = data_q;
   end
 
-  // Count the waiting fills, the one in the port register included
+  // Count the waiting fills, those in the port and write registers included
   always_comb begin
-    waiting_count = 4'(f0_fill);
+    waiting_count = 4'(f0_fill) + 4'(write_valid);
     for (int s = 0; s < FILL_SLOTS; s++) begin
       waiting_count = waiting_count + 4'(slot_valid[s]);
     end
@@ -314,11 +356,11 @@ module line_merge #(
     logic [7:0] fill_bytes;
 
     assign store_here = beat_valid && (beat_half == 1'(HALF));
-    assign fill_here = fill_write && (fill_write_half == 1'(HALF));
-    assign fill_bytes = ~fill_write_cover[8*WORD +: 8];
+    assign fill_here = fill_write && (write_half == 1'(HALF));
+    assign fill_bytes = ~write_cover[8*WORD +: 8];
     assign bank_write_enable[b] = store_here || fill_here;
-    assign bank_write_address[b] = store_here ? beat_entry : fill_write_entry;
-    assign bank_write_data[b] = store_here ? beat_data[64*WORD +: 64] : fill_write_data[64*WORD +: 64];
+    assign bank_write_address[b] = store_here ? beat_entry : write_entry;
+    assign bank_write_data[b] = store_here ? beat_data[64*WORD +: 64] : write_data[64*WORD +: 64];
 
     for (genvar i = 0; i < 8; i++) begin : byte_mask
       assign bank_write_mask[b][8*i +: 8] = {8{store_here ? beat_byte_en[8*WORD + i] : fill_bytes[i]}};
@@ -329,7 +371,7 @@ module line_merge #(
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       assert (!(f0_fill && !load_found));
-      assert (!(fill_write && beat_valid && (beat_half == fill_write_half)));
+      assert (!(fill_write && beat_valid && (beat_half == write_half)));
       assert (!(snoop_mask_read_enable && mask_write_enable && (snoop_mask_read_address == mask_write_address)));
     end
   end

@@ -21,14 +21,19 @@ module line_writeout #(
   input  logic [ENTRIES-1:0]       commit_allowed,
   input  logic [ENTRIES-1:0]       commit_ready,
   input  logic [ENTRIES-1:0]       commit_ready_full,
-  input  logic [ENTRIES-1:0]       match_hit,
+  input  logic [ENTRIES-1:0]       entry_open_held,
   input  logic [ENTRIES-1:0][39:0] entry_line_addr,
+
+  // Request in M1
+  input  logic                     request_valid,
+  input  logic [39:0]              request_line_addr,
 
   // Commit
   output logic                     commit_valid,
   output logic [5:0]               commit_entry,
   output logic                     commit_full,
-  output logic [ENTRIES-1:0]       store_commit,
+  output logic                     store_commit_valid,
+  output logic [ENTRIES-1:0]       line_testing,
   output logic                     full_held_valid,
   output logic [5:0]               full_held_entry,
 
@@ -59,21 +64,27 @@ module line_writeout #(
   logic               read_valid;
   logic [5:0]         read_entry;
   logic [ENTRIES-1:0] read_onehot;
+  logic [39:0]        read_line_addr;
   logic               line_full;
   logic               read_hit;
   logic               read_test_ready;
   logic               read_allowed;
-  logic               store_commit_valid;
+  logic               pick_early_valid;
+  logic [5:0]         pick_early_entry;
+  logic [ENTRIES-1:0] pick_early_onehot;
   logic               pick_valid;
   logic [5:0]         pick_entry;
   logic [ENTRIES-1:0] pick_onehot;
   logic [ENTRIES-1:0] pick_pool;
   logic [ENTRIES-1:0] pick_next;
   logic [5:0]         pick_next_entry;
+  logic [39:0]        pick_line_addr;
+  logic               pick_hit;
   logic               state_commit_valid;
   logic               out_valid;
   logic [5:0]         out_entry;
   logic               out_full;
+  logic [39:0]        out_line_addr;
   logic               wr_full;
   logic               wr_clock;
 
@@ -99,31 +110,39 @@ module line_writeout #(
       read_valid <= 1'b0;
       read_entry <= 6'd0;
       read_onehot <= '0;
+      read_line_addr <= 40'd0;
     end else begin
       read_valid <= store_mask_read_enable;
       read_entry <= test_entry;
       for (int e = 0; e < ENTRIES; e++) begin
         read_onehot[e] <= (test_entry == 6'(e));
       end
+      read_line_addr <= entry_line_addr[test_entry];
     end
   end
 
+  assign line_testing = read_valid ? read_onehot : '0;
+
   // Test the line and commit it full by stores
-  // A request that hits the entry in this cycle keeps it open, and its beat tests again.
+  // A request that hits the entry in this cycle keeps it open, and its beat tests again. The hit is found
+  // by a comparator of its own on the tested entry's line address, fetched a cycle ahead, so that the
+  // commit does not wait for the match stage's 48 comparators. A tested entry was not allocated at the
+  // last edge, so its open flag is taken without that allocation.
   assign line_full = &store_mask_read_data;
-  assign read_hit = |(read_onehot & match_hit);
+  assign read_hit = request_valid && |(read_onehot & entry_open_held) && (request_line_addr == read_line_addr);
   assign read_test_ready = |(read_onehot & test_ready);
   assign read_allowed = |(read_onehot & commit_allowed);
   assign store_commit_valid = read_valid && line_full && read_allowed && !read_hit;
-  assign store_commit = store_commit_valid ? read_onehot : '0;
 
   // Hold a full line whose fallback has not left yet
   // Its line write must follow the ReadUnique, so it commits later from the entry's state.
   assign full_held_valid = read_valid && line_full && read_test_ready && !read_allowed && !read_hit;
   assign full_held_entry = read_entry;
 
-  // Pick a line ready from the entry state a cycle ahead
-  assign pick_pool = commit_ready & ~(state_commit_valid ? pick_onehot : '0);
+  // Pick a line ready from the entry state two cycles ahead
+  // The pick is registered, then its line address is fetched. Lines in either stage are left out of the
+  // next pick, so that a line held back by a hit does not block the others.
+  assign pick_pool = commit_ready & ~(pick_early_valid ? pick_early_onehot : '0) & ~(pick_valid ? pick_onehot : '0);
 
   always_comb begin
     pick_next = '0;
@@ -139,18 +158,27 @@ module line_writeout #(
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      pick_early_valid <= 1'b0;
+      pick_early_entry <= 6'd0;
+      pick_early_onehot <= '0;
       pick_valid <= 1'b0;
       pick_entry <= 6'd0;
       pick_onehot <= '0;
+      pick_line_addr <= 40'd0;
     end else begin
-      pick_valid <= |pick_pool;
-      pick_entry <= pick_next_entry;
-      pick_onehot <= pick_next;
+      pick_early_valid <= |pick_pool;
+      pick_early_entry <= pick_next_entry;
+      pick_early_onehot <= pick_next;
+      pick_valid <= pick_early_valid;
+      pick_entry <= pick_early_entry;
+      pick_onehot <= pick_early_onehot;
+      pick_line_addr <= entry_line_addr[pick_early_entry];
     end
   end
 
   // Commit the picked line when no store-completed line takes the read
-  assign state_commit_valid = pick_valid && !store_commit_valid && |(pick_onehot & commit_ready & ~match_hit);
+  assign pick_hit = request_valid && |(pick_onehot & entry_open_held) && (request_line_addr == pick_line_addr);
+  assign state_commit_valid = pick_valid && !store_commit_valid && |(pick_onehot & commit_ready) && !pick_hit;
 
   assign commit_valid = store_commit_valid || state_commit_valid;
   assign commit_entry = store_commit_valid ? read_entry : pick_entry;
@@ -165,10 +193,12 @@ module line_writeout #(
       out_valid <= 1'b0;
       out_entry <= 6'd0;
       out_full <= 1'b0;
+      out_line_addr <= 40'd0;
     end else begin
       out_valid <= commit_valid;
       out_entry <= commit_entry;
       out_full <= commit_full;
+      out_line_addr <= store_commit_valid ? read_line_addr : pick_line_addr;
     end
   end
 
@@ -190,8 +220,8 @@ module line_writeout #(
       st_resp_line_addr <= 40'd0;
     end else begin
       wr_data <= bank_read_data;
-      wr_line_addr <= entry_line_addr[out_entry];
-      st_resp_line_addr <= entry_line_addr[out_entry];
+      wr_line_addr <= out_line_addr;
+      st_resp_line_addr <= out_line_addr;
     end
   end
 

@@ -16,7 +16,8 @@ module mshr_file #(
   input  logic [39:0]              request_line_addr,
   input  logic [19:0]              request_pc_hash,
   input  logic [ENTRIES-1:0]       match_hit,
-  input  logic [ENTRIES-1:0]       match_allocate,
+  input  logic [ENTRIES-1:0]       candidate,
+  input  logic [ENTRIES-1:0]       allocated,
 
   // Requests launched at the next edge
   input  logic                     launch_valid,
@@ -27,7 +28,7 @@ module mshr_file #(
 
   // Beat written at the next edge
   input  logic                     beat_valid,
-  input  logic [5:0]               beat_entry,
+  input  logic [ENTRIES-1:0]       beat_onehot,
 
   // Fills
   input  logic                     grant_valid,
@@ -42,6 +43,7 @@ module mshr_file #(
   input  logic                     commit_valid,
   input  logic [5:0]               commit_entry,
   input  logic                     commit_full,
+  input  logic [ENTRIES-1:0]       line_testing,
   input  logic                     full_held_valid,
   input  logic [5:0]               full_held_entry,
   input  logic                     write_launch,
@@ -49,6 +51,7 @@ module mshr_file #(
 
   // Snoops
   input  logic [ENTRIES-1:0]       snoop_release,
+  input  logic                     release_possible,
   input  logic [ENTRIES-1:0]       snoop_close,
   input  logic [ENTRIES-1:0]       snoop_waiting,
 
@@ -56,6 +59,7 @@ module mshr_file #(
   output logic [ENTRIES-1:0][39:0] entry_line_addr,
   output logic [ENTRIES-1:0]       entry_valid,
   output logic [ENTRIES-1:0]       entry_open,
+  output logic [ENTRIES-1:0]       entry_open_held,
   output logic [ENTRIES-1:0]       entry_free,
   output logic [ENTRIES-1:0]       entry_committed,
   output logic [ENTRIES-1:0]       entry_written,
@@ -88,6 +92,8 @@ module mshr_file #(
   logic [ENTRIES-1:0]       closed;
   logic [ENTRIES-1:0]       full_held;
   logic [ENTRIES-1:0][3:0]  pending;
+  logic [ENTRIES-1:0][3:0]  pending_now;
+  logic [ENTRIES-1:0]       valid_q;
   logic [ENTRIES-1:0][5:0]  age;
   logic [ENTRIES-1:0]       train_down_flag;
   logic [ENTRIES-1:0]       train_up_flag;
@@ -96,15 +102,36 @@ module mshr_file #(
   logic [3:0]               tick_count;
   logic                     tick;
   logic                     reserve_low;
-  logic [ENTRIES-1:0]       oldest;
-  logic [5:0]               oldest_entry;
-  logic                     evict_pick_valid;
-  logic [5:0]               evict_pick_entry;
+  logic [ENTRIES-1:0]       evict_candidates;
+  logic [ENTRIES-1:0]       evict_older;
+  logic [ENTRIES-1:0]       evict_old;
+  logic [ENTRIES-1:0]       evict_oldest;
+  logic [ENTRIES-1:0]       evict_lowest;
+  logic [ENTRIES-1:0]       evict_vector;
   logic                     evict_now;
   logic                     train_load;
   logic                     train_found;
-  logic [5:0]               train_entry;
+  logic [ENTRIES-1:0]       train_flags;
+  logic [ENTRIES-1:0]       train_onehot;
+  logic [19:0]              train_next_pc_hash;
+  logic                     train_next_up;
   logic                     any_release;
+
+  // Keep the candidates with the highest age in a range of bits
+  function automatic logic [ENTRIES-1:0] keep_oldest(input logic [ENTRIES-1:0] candidates, input int high, input int low);
+    logic [ENTRIES-1:0] kept;
+    logic [ENTRIES-1:0] with_bit;
+    kept = candidates;
+    for (int b = high; b >= low; b--) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        with_bit[e] = kept[e] && age[e][b];
+      end
+      if (|with_bit) begin
+        kept = with_bit;
+      end
+    end
+    return kept;
+  endfunction
 
   // Count the age steps
   assign tick = (tick_count == 4'd15);
@@ -122,7 +149,6 @@ module mshr_file #(
 
   // Hold each entry
   for (genvar e = 0; e < ENTRIES; e++) begin : entry
-    logic allocate;
     logic beat_here;
     logic launch_here;
     logic fallback_here;
@@ -137,11 +163,13 @@ module mshr_file #(
     logic complete;
     logic free_now;
     logic static_clock;
+    logic [3:0] pending_join;
+    logic [3:0] pending_stay;
+    logic [3:0] pending_next;
     logic [39:0] line_addr_q;
     logic [19:0] pc_hash_q;
 
-    assign allocate = match_allocate[e];
-    assign beat_here = beat_valid && (beat_entry == 6'(e));
+    assign beat_here = beat_valid && beat_onehot[e];
     assign launch_here = launch_valid && (launch_entry == 6'(e));
     assign fallback_here = fallback_take && (fallback_entry == 6'(e));
     assign grant_here = grant_valid && (arrival_entry == 6'(e));
@@ -150,17 +178,31 @@ module mshr_file #(
     assign commit_here = commit_valid && (commit_entry == 6'(e));
     assign full_held_here = full_held_valid && (full_held_entry == 6'(e));
     assign write_here = write_launch && (write_entry == 6'(e));
-    assign evict_here = evict_now && (evict_pick_entry == 6'(e));
+    assign evict_here = evict_vector[e];
     assign falls_back = snoop_release[e] || evict_here;
+
+    // Take the allocation from the match result register
+    // An entry allocated at the last edge is valid and has its first pending beat from this cycle on.
+    assign entry_valid[e] = valid_q[e] || allocated[e];
+    assign pending_now[e] = allocated[e] ? 4'd1 : pending[e];
+
+    // Count pending beats
+    // Both sums are formed before the match result, which then only selects one.
+    assign pending_stay = pending_now[e] - 4'(beat_here);
+    assign pending_join = pending_now[e] + 4'd1 - 4'(beat_here);
+    assign pending_next = match_hit[e] ? pending_join : pending_stay;
 
     // Free the entry when nothing more can reach it
     assign complete = (make_unique[e] && granted[e] && !fallen[e]) || (&fill_done[e]);
     assign free_now = entry_valid[e] && entry_written[e] && complete && !snoop_waiting[e] && !train_down_flag[e] && !train_up_flag[e];
 
     // Gate the line address and PC hash
+    // The free entry offered to the match stage loads the request's fields in every cycle it is offered,
+    // whether or not the request allocates it, so the gate's enable is a register and stays out of the
+    // match stage's loop. A free entry's fields are read by nobody.
     clock_gate static_gate (
       .clock(clk),
-      .enable(allocate || core_reset),
+      .enable(candidate[e] || core_reset),
       .test_enable(scan_enable),
       .gated_clock(static_clock)
     );
@@ -179,9 +221,11 @@ module mshr_file #(
     assign entry_pc_hash[e] = pc_hash_q;
 
     // Update the state flops
+    // Freeing clears the whole state, so an allocation only sets the valid flag and counts its beat. This
+    // keeps the allocation's fan-out, which ends the match stage's loop, to a few flops.
     always_ff @(posedge clk) begin
-      if (core_reset) begin
-        entry_valid[e] <= 1'b0;
+      if (core_reset || free_now) begin
+        valid_q[e] <= 1'b0;
         make_unique[e] <= 1'b0;
         launched[e] <= 1'b0;
         granted[e] <= 1'b0;
@@ -198,27 +242,9 @@ module mshr_file #(
         age[e] <= 6'd0;
         train_down_flag[e] <= 1'b0;
         train_up_flag[e] <= 1'b0;
-      end else if (allocate) begin
-        entry_valid[e] <= 1'b1;
-        make_unique[e] <= 1'b0;
-        launched[e] <= 1'b0;
-        granted[e] <= 1'b0;
-        fallen[e] <= 1'b0;
-        fallback_pending[e] <= 1'b0;
-        fill_arrived[e] <= 2'b00;
-        fill_done[e] <= 2'b00;
-        entry_committed[e] <= 1'b0;
-        closed[e] <= 1'b0;
-        full_held[e] <= 1'b0;
-        entry_written[e] <= 1'b0;
-        mask_written[e] <= 1'b0;
-        pending[e] <= 4'd1;
-        age[e] <= 6'd0;
-        train_down_flag[e] <= 1'b0;
-        train_up_flag[e] <= 1'b0;
       end else begin
-        if (free_now) begin
-          entry_valid[e] <= 1'b0;
+        if (allocated[e]) begin
+          valid_q[e] <= 1'b1;
         end
         if (launch_here) begin
           make_unique[e] <= launch_make_unique;
@@ -264,8 +290,8 @@ module mshr_file #(
         if (beat_here) begin
           mask_written[e] <= 1'b1;
         end
-        pending[e] <= pending[e] + 4'(match_hit[e]) - 4'(beat_here);
-        if (tick && (age[e] != 6'd63)) begin
+        pending[e] <= pending_next;
+        if (tick && valid_q[e] && (age[e] != 6'd63)) begin
           age[e] <= age[e] + 6'd1;
         end
       end
@@ -274,13 +300,15 @@ module mshr_file #(
     // Derive the state seen by the other units
     assign entry_free[e] = !entry_valid[e];
     assign entry_open[e] = entry_valid[e] && !entry_committed[e] && !closed[e];
+    assign entry_open_held[e] = valid_q[e] && !entry_committed[e] && !closed[e];
     assign entry_holds_granted[e] = entry_valid[e] && !entry_written[e] && make_unique[e] && granted[e] && !fallen[e];
     assign entry_holds_data[e] = entry_valid[e] && !entry_written[e] && (&fill_arrived[e]);
 
     // Allow a commit once the entry's own request has left
     // A line write must leave after the request that the L2 hides it under, so a fallback that still waits
     // for its slot holds the commit back.
-    assign test_ready[e] = entry_valid[e] && !entry_committed[e] && (pending[e] == 4'd0);
+    // An entry allocated at the last edge has a pending beat, so these take the registered flags alone.
+    assign test_ready[e] = valid_q[e] && !entry_committed[e] && (pending[e] == 4'd0);
     assign commit_allowed[e] = test_ready[e] && launched[e] && !fallback_pending[e];
     assign commit_ready[e] = commit_allowed[e] && (full_held[e] || (&fill_done[e]));
     assign commit_ready_full[e] = full_held[e];
@@ -290,63 +318,59 @@ module mshr_file #(
   end
 
   // Pick the oldest entry that may be evicted
-  // Each age bit from the top keeps only the candidates that have it, where any do.
-  always_comb begin
-    oldest = evict_eligible;
-    for (int b = 5; b >= 0; b--) begin
-      logic [ENTRIES-1:0] with_bit;
-      for (int e = 0; e < ENTRIES; e++) begin
-        with_bit[e] = oldest[e] && age[e][b];
-      end
-      if (|with_bit) begin
-        oldest = with_bit;
-      end
-    end
-  end
-
-  always_comb begin
-    oldest_entry = 6'd0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (oldest[e]) begin
-        oldest_entry = 6'(e);
-      end
-    end
-  end
-
+  // Each age bit from the top keeps only the candidates that have it, where any do. The search takes two
+  // bits a stage over four registered stages, and the eviction checks its pick again.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      evict_pick_valid <= 1'b0;
-      evict_pick_entry <= 6'd0;
+      evict_candidates <= '0;
+      evict_older <= '0;
+      evict_old <= '0;
+      evict_oldest <= '0;
     end else begin
-      evict_pick_valid <= |oldest;
-      evict_pick_entry <= oldest_entry;
+      evict_candidates <= evict_eligible;
+      evict_older <= keep_oldest(evict_candidates, 5, 4);
+      evict_old <= keep_oldest(evict_older, 3, 2);
+      evict_oldest <= keep_oldest(evict_old, 1, 0);
     end
   end
 
-  // Evict the pick unless a snoop or a commit comes first
-  assign evict_now = evict_pick_valid && evict_eligible[evict_pick_entry] && !any_release && !(commit_valid && (commit_entry == evict_pick_entry));
+  assign evict_lowest = evict_oldest & (~evict_oldest + 1'b1);
 
-  assign event_fallback_snoop = any_release;
-  assign event_fallback_evict = evict_now;
+  // Evict the pick unless a snoop may release an entry or its line is being tested
+  // A commit overrides an eviction, and a commit can only come from the line's test in this cycle, so a
+  // tested line waits for the next cycle. The age and reserve conditions are taken from the registered
+  // candidates, the state that a snoop or commit changes from the entry's flops.
+  assign evict_vector = (release_possible ? '0 : evict_lowest) & evict_candidates & entry_open & entry_holds_granted & ~line_testing;
+  assign evict_now = |evict_vector;
+
+  // Register the fallback events for the counters
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      event_fallback_snoop <= 1'b0;
+      event_fallback_evict <= 1'b0;
+    end else begin
+      event_fallback_snoop <= any_release;
+      event_fallback_evict <= evict_now;
+    end
+  end
 
   // Present one training event at a time
-  // An entry's down event goes before its up event, in the order they happened.
+  // An entry's down event goes before its up event, in the order they happened. The lowest entry with an
+  // event is isolated as a one-hot vector, which selects its PC hash.
+  assign train_flags = train_down_flag | train_up_flag;
+  assign train_onehot = train_flags & (~train_flags + 1'b1);
+  assign train_found = |train_flags;
+  assign train_load = train_found && (!train_valid || train_ready);
+  assign train_take = train_load ? train_onehot : '0;
+
   always_comb begin
-    train_found = 1'b0;
-    train_entry = 6'd0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (train_down_flag[e] || train_up_flag[e]) begin
-        train_found = 1'b1;
-        train_entry = 6'(e);
-      end
+    train_next_pc_hash = 20'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      train_next_pc_hash = train_next_pc_hash | (train_onehot[e] ? entry_pc_hash[e] : 20'd0);
     end
   end
 
-  assign train_load = train_found && (!train_valid || train_ready);
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : train_flag
-    assign train_take[e] = train_load && (train_entry == 6'(e));
-  end
+  assign train_next_up = !(|(train_onehot & train_down_flag));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -355,8 +379,8 @@ module mshr_file #(
       train_up <= 1'b0;
     end else if (train_load) begin
       train_valid <= 1'b1;
-      train_pc_hash <= entry_pc_hash[train_entry];
-      train_up <= !train_down_flag[train_entry];
+      train_pc_hash <= train_next_pc_hash;
+      train_up <= train_next_up;
     end else if (train_ready) begin
       train_valid <= 1'b0;
     end
@@ -367,9 +391,12 @@ module mshr_file #(
     if (!core_reset) begin
       assert (!(commit_valid && entry_committed[commit_entry]));
       assert (!(commit_valid && !entry_valid[commit_entry]));
-      assert (!(beat_valid && !entry_valid[beat_entry]));
+      assert (!(beat_valid && ((beat_onehot & ~entry_valid) != '0)));
       assert ((snoop_release & (snoop_release - 1'b1)) == '0);
+      assert (!(evict_now && commit_valid && evict_vector[commit_entry]));
       assert (!(fallback_take && !fallback_pending[fallback_entry]));
+      assert ((candidate & entry_valid) == '0);
+      assert ((allocated & valid_q) == '0);
       assert (!(commit_valid && !commit_allowed[commit_entry]));
     end
   end

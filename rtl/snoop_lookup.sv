@@ -21,12 +21,14 @@ module snoop_lookup #(
   input  logic [ENTRIES-1:0]       entry_written,
   input  logic [ENTRIES-1:0]       entry_holds_granted,
   input  logic [ENTRIES-1:0]       entry_holds_data,
-  input  logic [ENTRIES-1:0]       store_commit,
+  input  logic [ENTRIES-1:0]       line_testing,
+  input  logic                     store_commit_valid,
 
   // Decisions
   output logic [ENTRIES-1:0]       snoop_release,
   output logic [ENTRIES-1:0]       snoop_close,
   output logic [ENTRIES-1:0]       snoop_waiting,
+  output logic                     release_possible,
 
   output logic                     event_snoop
 );
@@ -42,13 +44,17 @@ module snoop_lookup #(
   logic [7:0]               s1_tag;
   logic [ENTRIES-1:0]       s1_hit;
   logic [ENTRIES-1:0]       holder;
-  logic [ENTRIES-1:0]       committed_now;
+  logic [ENTRIES-1:0]       release_early;
+  logic [ENTRIES-1:0]       wait_early;
+  logic [ENTRIES-1:0]       committing;
+  logic                     answer_early;
   logic [ENTRIES-1:0]       wait_here;
   logic                     answer_now;
   logic [ENTRIES-1:0][7:0]  waiting_tag;
   logic [ENTRIES-1:0]       answer_ready;
   logic                     written_found;
-  logic [5:0]               written_entry;
+  logic [ENTRIES-1:0]       written_onehot;
+  logic [7:0]               written_tag;
   logic                     written_answer;
 
   // Register the snoop port
@@ -82,19 +88,25 @@ module snoop_lookup #(
   end
 
   // Decide from the holding entry's state
-  // A commit decided in this cycle counts as done, so the snoop waits for that line write.
+  // A commit decided in this cycle counts as done, so the snoop waits for that line write. That commit
+  // can only be the line tested in this cycle, so the decision is formed first without it and the late
+  // commit result then turns a release of the tested line into a wait.
   assign holder = s1_hit & (entry_holds_granted | entry_holds_data);
-  assign committed_now = entry_committed | store_commit;
-  assign snoop_release = holder & entry_holds_granted & ~committed_now;
-  assign snoop_close = holder & entry_holds_data & ~committed_now;
-  assign wait_here = holder & (committed_now | entry_holds_data);
-  assign answer_now = s1_valid && !(|wait_here);
+  assign release_early = holder & entry_holds_granted & ~entry_committed;
+  assign wait_early = holder & (entry_committed | entry_holds_data);
+  assign committing = store_commit_valid ? line_testing : '0;
+  assign snoop_release = release_early & ~committing;
+  assign snoop_close = holder & entry_holds_data & ~entry_committed;
+  assign wait_here = wait_early | (release_early & committing);
+  assign answer_early = s1_valid && !(|wait_early);
+  assign release_possible = |release_early;
+  assign answer_now = answer_early && !(store_commit_valid && |(release_early & line_testing));
 
   // Keep a waiting snoop's tag in its entry
   for (genvar e = 0; e < ENTRIES; e++) begin : waiting
     logic answered;
 
-    assign answered = written_answer && (written_entry == 6'(e));
+    assign answered = written_answer && written_onehot[e];
     assign answer_ready[e] = snoop_waiting[e] && entry_written[e];
 
     always_ff @(posedge clk) begin
@@ -110,19 +122,19 @@ module snoop_lookup #(
     end
   end
 
-  // Answer one written line when no new answer takes the port
+  // Answer one written line when no new answer may take the port
+  // A snoop that might be answered in this cycle keeps the port, even if the late commit makes it wait.
+  assign written_onehot = answer_ready & (~answer_ready + 1'b1);
+  assign written_found = |answer_ready;
+
   always_comb begin
-    written_found = 1'b0;
-    written_entry = 6'd0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (answer_ready[e]) begin
-        written_found = 1'b1;
-        written_entry = 6'(e);
-      end
+    written_tag = 8'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      written_tag = written_tag | (written_onehot[e] ? waiting_tag[e] : 8'd0);
     end
   end
 
-  assign written_answer = written_found && !answer_now;
+  assign written_answer = written_found && !answer_early;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -131,7 +143,7 @@ module snoop_lookup #(
       snp_resp_state <= NOT_HELD;
     end else begin
       snp_resp_valid <= answer_now || written_answer;
-      snp_resp_tag <= answer_now ? s1_tag : waiting_tag[written_entry];
+      snp_resp_tag <= answer_now ? s1_tag : written_tag;
       snp_resp_state <= answer_now ? ((|snoop_release) ? RELEASED : NOT_HELD) : WRITTEN;
     end
   end

@@ -1,6 +1,7 @@
 // Store request and beat intake
 
 module store_intake #(
+  parameter int ENTRIES = 48,
   parameter int PAIR_DEPTH = 8,
   parameter int PLACES = 8
 ) (
@@ -34,13 +35,17 @@ module store_intake #(
   // Result of the match stage
   input  logic         match_valid,
   input  logic [5:0]   match_entry,
+  input  logic [ENTRIES-1:0] match_onehot,
 
   // Beat paired with its entry
   output logic         beat_valid,
   output logic [5:0]   beat_entry,
+  output logic [ENTRIES-1:0] beat_onehot,
   output logic         beat_half,
   output logic [255:0] beat_data,
   output logic [31:0]  beat_byte_en,
+  output logic         next_beat_valid,
+  output logic         next_beat_half,
 
   // Waiting fill beats
   input  logic [3:0]   fill_waiting,
@@ -66,11 +71,24 @@ module store_intake #(
   logic [PAIR_BITS-1:0]  pair_write_pointer;
   logic [COUNT_BITS-1:0] pair_count;
   logic                  pair_empty;
+  logic [5:0]            pair_head;
+  logic [ENTRIES-1:0]    pair_head_onehot;
+  logic [5:0]            pair_next_head;
+  logic [COUNT_BITS-1:0] pair_count_next;
   logic                  pair_pop;
   logic                  pair_push;
   logic [PLACE_BITS-1:0] places_free;
   logic                  credit_q;
   logic                  credit_next;
+
+  // Decode an entry number
+  function automatic logic [ENTRIES-1:0] decode_entry(input logic [5:0] entry);
+    logic [ENTRIES-1:0] onehot;
+    for (int e = 0; e < ENTRIES; e++) begin
+      onehot[e] = (entry == 6'(e));
+    end
+    return onehot;
+  endfunction
 
   // Register the request port
   assign request_taken = st_req_valid && ready_q;
@@ -88,18 +106,18 @@ module store_intake #(
   end
 
   // Count requests that wait for their beat
-  // Ready is decided two edges before the acceptance it allows, so two requests may still arrive on top of
-  // the count that it sees.
+  // The count takes requests from the port register, and ready is decided two edges before the acceptance
+  // that it allows, so three requests may still arrive on top of the count that it sees.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       unpaired <= '0;
     end else begin
-      unpaired <= unpaired + COUNT_BITS'(request_taken) - COUNT_BITS'(beat_valid);
+      unpaired <= unpaired + COUNT_BITS'(request_valid) - COUNT_BITS'(beat_valid);
     end
   end
 
   // Decide ready one cycle ahead
-  assign ready_next = !sweep_busy && !train_hold && !slot_hold && !entries_low && (unpaired <= COUNT_BITS'(PAIR_DEPTH - 2));
+  assign ready_next = !sweep_busy && !train_hold && !slot_hold && !entries_low && (unpaired <= COUNT_BITS'(PAIR_DEPTH - 3));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -125,6 +143,10 @@ module store_intake #(
       b0_byte_en <= st_beat_byte_en;
     end
   end
+
+  // Tell the fill path which half the next beat takes
+  assign next_beat_valid = b0_valid;
+  assign next_beat_half = b0_half;
 
   // Hold the beat for pairing
   assign b1_enable = b0_valid || core_reset;
@@ -158,10 +180,13 @@ module store_intake #(
 
   // Pair the beat with the oldest unpaired request
   // A beat that arrived with its request finds the queue empty and takes the entry from the match result.
-  assign pair_empty = (pair_count == '0);
-  assign beat_entry = pair_empty ? match_entry : pair_queue[pair_read_pointer];
+  // The queue's head and empty flag are registers, so the entry reaches the macros through one mux.
+  assign beat_entry = pair_empty ? match_entry : pair_head;
+  assign beat_onehot = pair_empty ? match_onehot : pair_head_onehot;
   assign pair_pop = beat_valid && !pair_empty;
   assign pair_push = match_valid && !(beat_valid && pair_empty);
+  assign pair_count_next = pair_count + COUNT_BITS'(pair_push) - COUNT_BITS'(pair_pop);
+  assign pair_next_head = pair_queue[pair_read_pointer + PAIR_BITS'(1)];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -171,6 +196,9 @@ module store_intake #(
       pair_read_pointer <= '0;
       pair_write_pointer <= '0;
       pair_count <= '0;
+      pair_empty <= 1'b1;
+      pair_head <= 6'd0;
+      pair_head_onehot <= '0;
     end else begin
       if (pair_push) begin
         pair_queue[pair_write_pointer] <= match_entry;
@@ -179,7 +207,18 @@ module store_intake #(
       if (pair_pop) begin
         pair_read_pointer <= pair_read_pointer + PAIR_BITS'(1);
       end
-      pair_count <= pair_count + COUNT_BITS'(pair_push) - COUNT_BITS'(pair_pop);
+      pair_count <= pair_count_next;
+      pair_empty <= (pair_count_next == '0);
+      if (pair_pop && (pair_count == COUNT_BITS'(1))) begin
+        pair_head <= match_entry;
+        pair_head_onehot <= match_onehot;
+      end else if (pair_pop) begin
+        pair_head <= pair_next_head;
+        pair_head_onehot <= decode_entry(pair_next_head);
+      end else if (pair_empty) begin
+        pair_head <= match_entry;
+        pair_head_onehot <= match_onehot;
+      end
     end
   end
 
@@ -205,6 +244,8 @@ module store_intake #(
     if (!core_reset) begin
       assert (!(beat_valid && pair_empty && !match_valid));
       assert (!(pair_push && !pair_pop && (pair_count == COUNT_BITS'(PAIR_DEPTH))));
+      assert (pair_empty == (pair_count == '0));
+      assert (pair_empty || (pair_head == pair_queue[pair_read_pointer]));
     end
   end
 

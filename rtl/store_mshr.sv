@@ -109,11 +109,13 @@ module store_mshr #(
   logic [19:0]              request_pc_hash;
   logic [ENTRIES-1:0]       match_hit;
   logic                     match_miss;
-  logic [ENTRIES-1:0]       match_allocate;
   logic [5:0]               allocate_entry;
+  logic [ENTRIES-1:0]       candidate;
   logic                     match_valid;
   logic [5:0]               match_entry;
   logic                     match_allocated;
+  logic [ENTRIES-1:0]       match_onehot;
+  logic [ENTRIES-1:0]       allocated;
   logic [6:0]               free_entries;
   logic                     entries_low;
   logic                     slot_hold;
@@ -127,6 +129,7 @@ module store_mshr #(
   logic [ENTRIES-1:0][39:0] entry_line_addr;
   logic [ENTRIES-1:0]       entry_valid;
   logic [ENTRIES-1:0]       entry_open;
+  logic [ENTRIES-1:0]       entry_open_held;
   logic [ENTRIES-1:0]       entry_free;
   logic [ENTRIES-1:0]       entry_committed;
   logic [ENTRIES-1:0]       entry_written;
@@ -143,13 +146,17 @@ module store_mshr #(
   logic [ENTRIES-1:0]       snoop_release;
   logic [ENTRIES-1:0]       snoop_close;
   logic [ENTRIES-1:0]       snoop_waiting;
+  logic                     release_possible;
 
   // Beats and fills
   logic                     beat_valid;
   logic [5:0]               beat_entry;
+  logic [ENTRIES-1:0]       beat_onehot;
   logic                     beat_half;
   logic [255:0]             beat_data;
   logic [31:0]              beat_byte_en;
+  logic                     next_beat_valid;
+  logic                     next_beat_half;
   logic                     grant_valid;
   logic                     arrival_valid;
   logic [5:0]               arrival_entry;
@@ -164,7 +171,8 @@ module store_mshr #(
   logic                     commit_valid;
   logic [5:0]               commit_entry;
   logic                     commit_full;
-  logic [ENTRIES-1:0]       store_commit;
+  logic                     store_commit_valid;
+  logic [ENTRIES-1:0]       line_testing;
   logic                     full_held_valid;
   logic [5:0]               full_held_entry;
   logic                     write_launch;
@@ -281,7 +289,9 @@ module store_mshr #(
   );
 
   // West intake
-  store_intake intake (
+  store_intake #(
+    .ENTRIES(ENTRIES)
+  ) intake (
     .clk(clk),
     .core_reset(core_reset),
     .core_reset_sync_n(core_reset_sync_n),
@@ -304,11 +314,15 @@ module store_mshr #(
     .entries_low(entries_low),
     .match_valid(match_valid),
     .match_entry(match_entry),
+    .match_onehot(match_onehot),
     .beat_valid(beat_valid),
     .beat_entry(beat_entry),
+    .beat_onehot(beat_onehot),
     .beat_half(beat_half),
     .beat_data(beat_data),
     .beat_byte_en(beat_byte_en),
+    .next_beat_valid(next_beat_valid),
+    .next_beat_half(next_beat_half),
     .fill_waiting(fill_waiting),
     .fill_read_held(fill_read_held)
   );
@@ -326,11 +340,13 @@ module store_mshr #(
     .entry_free(entry_free),
     .match_hit(match_hit),
     .match_miss(match_miss),
-    .match_allocate(match_allocate),
     .allocate_entry(allocate_entry),
+    .candidate(candidate),
     .match_valid(match_valid),
     .match_entry(match_entry),
     .match_allocated(match_allocated),
+    .match_onehot(match_onehot),
+    .allocated(allocated),
     .free_entries(free_entries),
     .entries_low(entries_low)
   );
@@ -377,14 +393,15 @@ module store_mshr #(
     .request_line_addr(request_line_addr),
     .request_pc_hash(request_pc_hash),
     .match_hit(match_hit),
-    .match_allocate(match_allocate),
+    .candidate(candidate),
+    .allocated(allocated),
     .launch_valid(launch_valid),
     .launch_entry(launch_entry),
     .launch_make_unique(launch_make_unique),
     .fallback_take(fallback_take),
     .fallback_entry(fallback_entry),
     .beat_valid(beat_valid),
-    .beat_entry(beat_entry),
+    .beat_onehot(beat_onehot),
     .grant_valid(grant_valid),
     .arrival_valid(arrival_valid),
     .arrival_entry(arrival_entry),
@@ -395,16 +412,19 @@ module store_mshr #(
     .commit_valid(commit_valid),
     .commit_entry(commit_entry),
     .commit_full(commit_full),
+    .line_testing(line_testing),
     .full_held_valid(full_held_valid),
     .full_held_entry(full_held_entry),
     .write_launch(write_launch),
     .write_entry(write_entry),
     .snoop_release(snoop_release),
+    .release_possible(release_possible),
     .snoop_close(snoop_close),
     .snoop_waiting(snoop_waiting),
     .entry_line_addr(entry_line_addr),
     .entry_valid(entry_valid),
     .entry_open(entry_open),
+    .entry_open_held(entry_open_held),
     .entry_free(entry_free),
     .entry_committed(entry_committed),
     .entry_written(entry_written),
@@ -442,10 +462,12 @@ module store_mshr #(
     .entry_written(entry_written),
     .entry_holds_granted(entry_holds_granted),
     .entry_holds_data(entry_holds_data),
-    .store_commit(store_commit),
+    .line_testing(line_testing),
+    .store_commit_valid(store_commit_valid),
     .snoop_release(snoop_release),
     .snoop_close(snoop_close),
     .snoop_waiting(snoop_waiting),
+    .release_possible(release_possible),
     .event_snoop(event_snoop)
   );
 
@@ -459,10 +481,13 @@ module store_mshr #(
     .scan_enable(scan_en),
     .beat_valid(beat_valid),
     .beat_entry(beat_entry),
+    .beat_onehot(beat_onehot),
     .beat_half(beat_half),
     .beat_data(beat_data),
     .beat_byte_en(beat_byte_en),
     .mask_written(mask_written),
+    .next_beat_valid(next_beat_valid),
+    .next_beat_half(next_beat_half),
     .fill_valid(fill_valid),
     .fill_txn_id(fill_txn_id),
     .fill_dataless(fill_dataless),
@@ -506,12 +531,15 @@ module store_mshr #(
     .commit_allowed(commit_allowed),
     .commit_ready(commit_ready),
     .commit_ready_full(commit_ready_full),
-    .match_hit(match_hit),
+    .entry_open_held(entry_open_held),
     .entry_line_addr(entry_line_addr),
+    .request_valid(request_valid),
+    .request_line_addr(request_line_addr),
     .commit_valid(commit_valid),
     .commit_entry(commit_entry),
     .commit_full(commit_full),
-    .store_commit(store_commit),
+    .store_commit_valid(store_commit_valid),
+    .line_testing(line_testing),
     .full_held_valid(full_held_valid),
     .full_held_entry(full_held_entry),
     .bank_read_enable(bank_read_enable),
