@@ -296,11 +296,12 @@ less the external budget and the uncertainty:
      - 6,970
      - both ways
 
-Two internal paths set the clock. The first is the loop in the match stage: the incoming address fans out
-as a buffer tree to 48 comparators, the hits are combined, the free entry (chosen a cycle ahead) is taken,
-and the entry's write enable is formed. It has the period less the uncertainty, the register's clock to
+Two internal paths set the clock. The first is the loop in the match stage. The incoming address fans out
+as a buffer tree to 48 comparators, and the hits are combined into the miss, which is registered with the
+free entry chosen a cycle ahead. The entry takes its allocation from those registers, and a request in the
+next cycle already compares with it. The path has the period less the uncertainty, the register's clock to
 output and setup, and 5% of derate, about 915 ps, for about 20 cell levels. The comparators sit beside the
-address registers to keep that loop's wire short. The second is the line write. A data bank read starts at
+entries' address registers to keep its wire short. The second is the line write. A data bank read starts at
 the macro edge, 100 ps before the register edge, and the read data arrives 240 ps later, which leaves about
 900 ps for the 40 um from a bank of the western column to the ``wr_*`` register.
 
