@@ -592,10 +592,10 @@ Verification
 ------------
 
 The protocol models check ownership, data, order and deadlock at the smallest size at which requests
-collide, before the MSHR file, the snoop lookup and the line write-out are written. A reference model and a
-self-checking top-level testbench are written from the interface specification by someone other than the
-RTL's author. The testbench has short directed runs for each review finding and a sustained workload run
-that measures the store bandwidth and gives the switching activity for the power and IR analysis. Scan shift
-through every chain and a four-state simulation after reset run on the final netlist. *Store MSHR unit
-verification* lists the runs, and *Store MSHR unit design review* maps each finding to the run that covers
-it.
+collide, and ``make model`` runs them outside CI. A reference model and a self-checking top-level testbench
+are written from the interface specification by someone other than the RTL's author, and ``make sim`` runs
+them. The testbench has short directed runs for the review's findings, a random run, and the sustained
+``workload`` run that measures the store bandwidth and gives the switching activity for the power and IR
+analysis. Scan shift through every chain and a four-state simulation after reset run on the final netlist.
+*Store MSHR unit verification* lists the runs, and *Store MSHR unit design review* maps each finding to the
+run that covers it.
