@@ -80,7 +80,8 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain. You may assert either at any
-time, without regard to the clocks, and release it at any time: the block synchronizes the release itself.
+time, without regard to the clocks, and release it at any time, because the block synchronizes the release
+itself.
 Both clocks must run for at least four edges after the release. Count the rising edges of a domain's clock
 after its reset port rises as 1, 2, 3 and so on.
 
@@ -93,9 +94,9 @@ after its reset port rises as 1, 2, 3 and so on.
      - after the release
    * - L1D write path
      - ``rst_n``
-     - Sends a request only when ``st_req_ready`` is high, which happens after the 128-cycle predictor
-       sweep. Sends a beat only against a credit, counting credits up from zero. The 8 initial credits
-       come one a cycle once the core domain has left reset.
+     - Its first request is accepted when ``st_req_ready`` rises at the end of the 128-cycle predictor
+       sweep. It sends a beat only against a credit, counting credits up from zero, and the 8 initial
+       credits come one a cycle once the core domain has left reset.
    * - L2 tag pipeline
      - ``rst_n``
      - Sends no snoop or fill that edges 1 to 4 would sample. From edge 5 on, snoops are answered, also
@@ -108,7 +109,7 @@ after its reset port rises as 1, 2, 3 and so on.
      - Starts no transfer that ``cfg_clk`` edges 1 to 4 would sample.
 
 The handshake outputs (``st_req_ready``, ``st_credit``, and the AXI ready and valid outputs) fall as soon
-as their domain's reset port falls. When you reset one domain alone, the other goes on running: the
+as their domain's reset port falls. When you reset one domain alone, the other goes on running, and the
 interface specification states what each does.
 
 Obligations of the L2 tag pipeline
@@ -134,9 +135,9 @@ Power
 -----
 
 The block's grid is fed from the chip's bumps over it, with each rail's bumps 50 um apart and a feed point on
-the M9 strap under each bump. The static drop limit of 2% of the supply per rail is shared: the block takes
-1.5% from the M9 feed points down, and your bumps, pads and any wiring above the M9 straps may drop at most
-0.5%. The block's IR analysis uses the power of its sign-off workload.
+the M9 strap under each bump. The static drop limit of 2% of the supply per rail is shared between the
+levels. The block takes 1.5% from the M9 feed points down, and your bumps, pads and any wiring above the M9
+straps may drop at most 0.5%. The block's IR analysis uses the power of its sign-off workload.
 
 Hand-off views
 --------------
