@@ -4,7 +4,7 @@ Protocol models
 The coherence and ordering rules of the store MSHR unit are checked with two Murphi models before the RTL
 of ``mshr_file``, ``snoop_lookup`` and ``line_writeout`` is written. The message model covers the
 transactions between the MSHR entries, the L1D and the L2 home. The pipeline model covers the cycles of
-the beat, test, fill and write-out paths that read the entry state and write it later. Both are checked
+the beat, test, fill and write-out paths, which read the entry state and write it later. Both are checked
 exhaustively with rumur at the smallest sizes at which requests collide. This chapter states the rules
 that the models settled, which the RTL and the L2 tag pipeline must keep, and the testbench case that
 each counterexample became.
@@ -13,14 +13,14 @@ Running the models
 ------------------
 
 ``make model`` generates each verifier with rumur, compiles it with ``cc -O2 -mcx16``, and runs it with a
-limit of five minutes. It runs outside CI. The build folder is ``build/model``, and each run leaves its
-log there. The target fails if a model finds an error, leaves a cover property unhit or runs past the
-limit. It also builds a variant for each adopted fix, with the fix's constant set to false, and fails
+limit of five minutes. It runs outside CI, and each run leaves its model, verifier and log in
+``build/model``. The target fails if a model finds an error, leaves a cover property unhit or runs past
+the limit. It also builds a variant for each adopted fix, with the fix's constant set to false, and fails
 unless that variant reports the error listed for it under `Counterexamples`_.
 
 The figures below are from one ``make model`` run on the project machine, with the fixed models on four
-threads and the variants on one. The whole target takes about 5.5 minutes, most of it spent compiling
-the eighteen verifiers.
+threads and the variants on one. The whole target took 8.5 minutes, most of it spent compiling the 21
+verifiers.
 
 .. list-table::
    :header-rows: 1
@@ -31,20 +31,27 @@ the eighteen verifiers.
      - rules fired
      - time
    * - ``messages``
-     - 2 entries, 1 line, 2 bytes, 3 stores, 2 requests of another core
-     - 79,217
-     - 205,025
-     - 1.4 s
+     - 2 entries, 1 line, 3 stores, 2 requests of another core
+     - 213,897
+     - 615,653
+     - 5.6 s
    * - ``pipeline``
-     - 2 entries, 2 lines, 2 bytes, 3 stores, 2 credits, fill buffers of 3
-     - 705,917
-     - 2,169,893
-     - 64 s
+     - 2 entries, 1 line, 3 stores, 2 beat places, 4 fill slots, snoop events
+     - 109,887
+     - 320,031
+     - 11.4 s
+   * - ``pipeline_lines``
+     - as ``pipeline`` with 2 lines and without snoop events
+     - 1,458,701
+     - 4,018,361
+     - 126 s
    * - ``pipeline_ports``
-     - as ``pipeline`` with 1 line and 3 fill beats of other entries
-     - 357,110
-     - 1,421,852
-     - 22 s
+     - as ``pipeline`` with 3 fill beats of other entries and without snoop events
+     - 843,142
+     - 3,122,434
+     - 59 s
+
+In every model a line has two bytes, one for each half.
 
 Message model
 -------------
@@ -56,11 +63,12 @@ request makes the home snoop the unit.
 The L1D issues three stores, each to one half of the line with a value of its own, and sends their beats
 in request order. A store joins the open entry of the line or allocates a free entry, as MakeUnique or
 ReadUnique. An entry sends its request, commits when full by its stores or complete through its fill,
-writes the line, falls back on a snoop or an eviction, and is freed. The home takes the unit's requests,
-serves them with a grant or two data beats, and may at any time first serve the other core, which it does
-by snooping the unit and waiting for the answer. The other core then writes one byte and gives the line
-back. Grants, data beats and snoops travel in one ordered channel from the home to the unit, as the
-interface specification orders them. The line is two bytes, one for each half.
+writes the line, falls back on a snoop or an eviction, and is freed in a step of its own, since the RTL
+can keep it while its training event waits. The home takes the unit's requests, serves them with a grant
+or two data beats, and may at any time first serve the other core, which it does by snooping the unit and
+waiting for the answer. The other core then writes one byte and gives the line back. Grants, data beats
+and snoops travel in one ordered channel from the home to the unit, as the interface specification orders
+them.
 
 A message that the receiving entry does not expect stops the check: a grant or data beat for a free entry,
 for an entry without that transaction outstanding, or for a half already received, and a second snoop for
@@ -81,56 +89,48 @@ The model checks these properties:
 - Deadlock. A state without an enabled rule is an error, except the idle state. A liveness property
   requires that the idle state can be reached from every state.
 
-The model leaves out time: it has no cycles, so latency bounds, the fill buffers and the write-out pipeline
-are the pipeline model's. It also leaves out the predictor, training, reset, the configuration registers,
-snoop tags (the home has one snoop outstanding at a time) and a second line, whose entries would share
-nothing with the first but the free entries.
+The model leaves out time, so latency bounds, the fill slots and the write-out pipeline are the pipeline
+model's. It also leaves out the predictor, training, reset, the configuration registers, snoop tags (the
+home has one snoop outstanding at a time) and a second line, whose entries would share nothing with the
+first but the free entries.
 
 Pipeline model
 --------------
 
 ``model/pipeline.m`` is a cycle model: its one rule is a rising edge of ``clk``, with every input of that
-edge chosen freely (a store request, a beat, a fill beat, a grant or eviction, and the opcode of an
-allocation). Each edge computes every register from the values before it, so every same-cycle meeting of
-the paths below is explored. The model holds the pairing FIFO, the entry table, the mask and data macro
-rows, whose contents after power-up are all ones, and the fill buffers of both halves.
-
-The model follows one store from request to line write:
+edge chosen freely. The inputs are a store request, a beat, a fill beat, one entry event (a grant, an
+eviction, a snoop that releases an entry, or a snoop that closes an entry holding the line after
+ReadUnique data), and the opcode of an allocation. Each edge computes every register from the values
+before it, so every same-cycle meeting of the paths is explored. The model holds the pairing FIFO, the
+entry table, the mask and data macro rows, whose contents after power-up are all ones, the fill slots and
+the credit count. It follows the stages of the microarchitecture chapter, with edges counted from the one
+that samples the transfer:
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - request
-     - beat
-   * - W0
-     - registered
+     - store path
+     - fill path
+   * - 0
+     - request (W0) or beat (B0) registered
+     - fill beat registered (F0)
+   * - 1
+     - request matched in M1, entry joined or allocated, pending count raised, entry number queued
+     - fill takes a slot and reads its snoop-side mask row, unless an unread slot takes the read port or
+       a store beat writes the row at this edge
+   * - 2
+     - beat written into the data banks of its half and both mask rows, pending count lowered
+     - slot cover formed from the read and the store beat written at this edge
+   * - 3
+     - store-side mask row read, skipped when a beat writes the same row at this edge
+     - oldest ready slot merged or dropped, when no store beat writes its half
+   * - 4
+     - commit decided from that read, eight-bank read
      -
-   * - W0+1
-     - matched (M1), entry joined or allocated, entry number into the pairing FIFO
-     -
-   * - B0 (at or after W0)
-     -
-     - registered
-   * - B0+1
-     -
-     - moves to the pairing stage, takes the entry number at the head of the FIFO
-   * - B0+2
-     -
-     - written into the data banks of its half and into both mask rows, pending count decremented
-   * - B0+3
-     -
-     - store-side mask row read, unless the same row is written at this edge
-   * - B0+4
-     -
-     - commit decided from the read in the cycle before, eight-bank read
-   * - B0+5
-     -
+   * - 5
      - ``wr_valid`` launched
-
-A fill beat registered at F0 enters the fill buffer of its half at F0+1. Its snoop-side mask row is read at
-F0+1 if the read port is free and no store beat writes that row at that edge, or later, oldest fill first.
-It writes at an edge after its read at which no store beat writes its half.
+     -
 
 The model checks these properties:
 
@@ -138,45 +138,48 @@ The model checks these properties:
   or the fill data where no store of the entry wrote. A byte that neither a store nor a fill wrote is an
   error. Once the unit is idle, every store has been in exactly one line write.
 - Single commit and no lost beat. Each beat is paired with the entry that its request joined and is
-  written into an open entry. A beat for a committed or free entry is an error.
-- No row read at the edge it is written, for the store-side mask, the snoop-side mask and the data banks.
-- Bounds. A line full by its stores commits at its last beat's test, so its ``wr_valid`` leaves five
-  edges after the last beat. The pairing FIFO and the fill buffers never overflow, a store beat is never
-  displaced by a fill, and credits are conserved.
+  written into an entry that is valid and not committed.
+- No macro row read at the edge it is written, for the store-side mask, the snoop-side mask and the data
+  banks.
+- Bounds. A line full by its stores commits at its last beat's test, so its ``wr_valid`` leaves five edges
+  after the last beat. The pairing FIFO and the fill slots never overflow, a store beat is never displaced
+  by a fill, and credits are conserved.
 - Deadlock. The model is checked for stuttering: a state whose every edge leads back to itself while work
   remains is an error. The idle state toggles a flag, so it does not count.
 
-The main run has two lines. The ``pipeline_ports`` run checks the bank write port and the credits with
-three fill beats of entries outside the model, which compete for half 0. It has one line, because the same
-run with two lines and two such fill beats did not finish in five minutes.
+The main run has one line, so that the snoop events fit in the time limit. ``pipeline_lines`` adds a
+second line without the snoop events, so that the entries of two lines meet at M1, at the pairing FIFO and
+on the bank ports. ``pipeline_ports`` checks the bank write port and the credits with three half-0 fill
+beats of entries outside the model. With two lines and all events the model did not finish in five
+minutes (more than 1.6 million states).
 
-The pipeline model leaves out snoops and the closing of an entry at a snoop, which the message model
-covers, the L2 request path and the predictor, the cycles in which ``st_req_ready`` is held low for a
-fallback or a training read, and the credit return after reset (the L1D starts with all its credits). A
-line has one byte in each half, so the byte enables of a beat are that byte.
+The pipeline model leaves out the snoop answers and tags, which the message model covers, the L2 request
+path and the predictor, the cycles in which ``st_req_ready`` is held low for a fallback or a training read,
+and the credit return after reset (the L1D starts with all its credits). It has 2 beat places where the
+unit has 8. The slot count was also checked at 3 places with 4 fill beats of other entries (1,430,502
+states, 111 s, run by hand).
 
 Rules for the RTL and the L2
 ----------------------------
 
-The models settled the rules below. Each is checked by the model named, and each is needed: the variants
-without them fail, as listed under `Counterexamples`_.
+The models settled the rules below. Each is needed: the variants without them fail, as listed under
+`Counterexamples`_.
 
 Snoops and ownership (message model):
 
 1. An entry holds its line from the arrival of its grant, or of the second data beat of its ReadUnique,
-   until its line write has left. At most one entry of a line holds it. An entry that does not hold the line
-   answers "not held" at once and changes nothing, even when it is committed before its grant, whether or
-   not its write has left.
+   until its line write has left. An entry that stays allocated after its write, for example while its
+   training event waits, no longer holds the line, and at most one entry of a line holds it. An entry that
+   does not hold the line answers "not held" at once and changes nothing, even when it is committed before
+   its grant, whether or not its write has left.
 2. A snoop that finds the holding entry committed waits in that entry's tag flops and is answered "written"
    at an edge after the write has left. A snoop that finds it open after a MakeUnique grant is answered
    "released", and the entry falls back. A snoop that finds it open after ReadUnique data closes it at once,
    waits in its tag flops, and is answered "written" after its line write.
 3. The snoop decision, the commit and the eviction of an entry read the same state flops and follow one
-   priority rule in a cycle. The message model shows that either order of a snoop decision and a commit
-   is safe as long as both sides see the same one. The RTL takes the commit first: a commit decided in
-   the cycle of a snoop decision counts as done for that snoop, which then waits for the write. A commit
-   overrides an eviction in the same cycle (pipeline model), and a snoop overrides an eviction as its
-   cause.
+   priority rule in a cycle. A snoop that releases an entry blocks its commit in that cycle, and the entry
+   later completes through its fill, even when its stores have filled the line. A commit overrides an
+   eviction in the same cycle, and a snoop overrides an eviction as the cause of a fallback.
 4. An entry falls back only while it holds the line after a MakeUnique grant and is open. Its ReadUnique
    uses the same transaction ID. An entry that has fallen back is freed only after both data beats have
    been merged or dropped and its line write has left. An entry written before its transaction completed
@@ -193,8 +196,7 @@ For the L2 tag pipeline (message model):
 8. A line write that arrives while the writing entry's transaction is outstanding at the L2, a MakeUnique
    or a ReadUnique, is kept hidden from every requester until the L2 sends that transaction's completion.
    It then becomes the line's data. The ReadUnique data beats that the L2 sends with that completion may
-   carry the data from before the write, because the entry drops them. The interface specification states
-   this rule for the grant only and must add the ReadUnique.
+   carry the data from before the write, because the entry drops them.
 9. The L2 may serve another core's request for the line ahead of a waiting transaction of this unit and
    hold that transaction's grant until the unit has answered the snoop. The unit never waits for a grant to
    answer a snoop or to write a full line.
@@ -205,34 +207,37 @@ Pipeline (pipeline model):
     edge that writes each beat into the banks and masks.
 11. The store-side mask row is read one edge after a beat writes it, and the read is skipped when a beat
     writes the same row at that edge. The later beat's own read then tests the line.
-12. An entry commits by its stores when that read shows all bytes written, its pending count is zero and
-    no request matches it in M1 in the cycle of the decision. Such a request joins the entry, which stays
-    open. The byte enables of beats still in flight are not added to the test. The pending count covers them,
-    and the last pending beat's own read tests the line.
+12. An entry commits by its stores when that read shows all bytes written, its pending count is zero, no
+    request matches it in M1 in the cycle of the decision and no snoop releases it in that cycle. A
+    request that matches it joins the entry, which stays open. The byte enables of beats still in flight
+    are not added to the test, because the pending count covers them and the last beat's own read tests
+    the line.
 13. The first beat of an entry writes its whole mask row, and until then the entry's mask reads as zero on
     both sides. The macro rows hold arbitrary contents after power-up and the previous line's mask after a
     reuse.
-14. A fill beat writes under the inverse of its snoop-side mask read, combined with the byte enables of the
-    store beats for its entry written after that read. A read that meets a store beat to the same row at
-    the same edge is held back and repeated before the fill writes. A fill beat whose half is fully covered
-    is dropped without taking the write port.
-15. A store beat always takes its half's bank write port. The unit returns a credit only while the credits
-    it owes exceed the fill beats waiting (in the fill register and both buffers). Each half's fill buffer
-    has one place for each credit and one more: 9 places at the unit's 8 credits. The model at 2 credits
-    overflows with 2 places and passes with 3, and at 3 credits passes with 4.
-16. An entry completed through its fill commits when both fill beats have been merged or dropped, its
-    pending count is zero and no request matches it in M1. A line committed by its stores wins the
-    eight-bank read in that cycle.
+14. A fill beat merges under the inverse of its cover: its snoop-side mask read, combined with the byte
+    enables of every store beat to its entry and half written after that read. A read that meets a store
+    beat's write of the same row is held back, and unread slots take the read port before a new fill. One
+    ready slot, the oldest that can go, is merged or dropped each cycle, and a slot whose cover holds its
+    whole half is dropped without taking the write port.
+15. A store beat always takes its half's bank write port. A credit is sent only while the free beat places
+    outnumber the occupied fill slots and no slot is unread. The fill slots, shared by both halves, number
+    the beat places and two more: 10 at the unit's 8 places. The model overflows with 3 slots at 2 places,
+    passes with 4, and passes with 5 at 3 places.
+16. A line completed through its fill is picked a cycle ahead, when both fill beats have been merged or
+    dropped and its pending count is zero, and it commits in the next cycle unless a store commit takes the
+    eight-bank read or M1 matches it. The pick must also skip an entry that M1 matches in the cycle of the
+    pick, because that request raises the pending count only at the edge of the pick.
 17. An entry's ReadUnique has completed, for freeing the entry, when both fill beats have been merged or
-    dropped, not when they arrive. A fill beat can still wait in its buffer after the line has been written.
+    dropped, not when they arrive. A fill beat can still wait in its slot after the line has been written.
 18. ``st_req_ready`` is registered and high only while the free entries exceed the requests waiting in W0,
     so every accepted request finds an entry.
 
 Counterexamples
 ---------------
 
-Each variant below clears one fix. Its counterexample is the shortest, from a run on one thread. Edges
-are counted from the first edge of the trace. In the pipeline traces, store ``s`` writes value ``s``.
+Each variant below clears one fix. Its counterexample is the shortest, from a run on one thread. In the
+pipeline traces edges are counted from the first edge of the trace, and store ``s`` writes value ``s``.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +265,7 @@ are counted from the first edge of the trace. In the pipeline traces, store ``s`
      - line write without ownership
      - A ReadUnique entry receives both data beats. A snoop arrives before the commit, the entry answers
        "not held", the other core takes the line, and the entry then commits and writes it.
-   * - ``messages``, second review case 2, L2 side (L2 serves a later request early)
+   * - ``messages``, second review case 2, L2 side (later request served early)
      - stores to one byte made visible out of program order
      - Entry 0 writes a full line (stores 1 and 2) before its grant. Store 3 to byte 0 allocates entry 1,
        whose ReadUnique leaves after that write. The L2 serves it before entry 0's grant, with the old
@@ -280,6 +285,11 @@ are counted from the first edge of the trace. In the pipeline traces, store ``s`
      - line write without ownership
      - A ReadUnique entry is full by its stores and writes before its data beats. The L2 hides only
        writes before a grant, so the write lands while the unit does not own the line.
+   * - ``messages``, rule 1 (entry holds the line after its write)
+     - answered written before the line write
+     - Entry 0 completes a ReadUnique line and writes it, and stays allocated. Entry 1 takes the line with
+       a MakeUnique and receives its grant. A snoop finds entry 0 first and answers "written" while entry 1
+       still owns the line with its stores unwritten.
    * - ``pipeline``, R3 (no pending count)
      - line write differs from the stores of its entry over the fill data
      - Edges 1 and 2: stores 1 (half 0) and 2 (half 1) with their beats. Edge 4: store 3 to half 0, no
@@ -287,9 +297,9 @@ are counted from the first edge of the trace. In the pipeline traces, store ``s`
        store 1 instead of store 3.
    * - ``pipeline``, R3 (commit despite a same-cycle hit)
      - beat for a committed or free entry
-     - Edges 1 and 2: stores 1 and 2 with their beats. Edge 5: store 3 to the line with its beat. Its M1
-       match falls in the cycle of the commit decision at edge 6, it joins the committed entry, and its
-       beat reaches that entry at edge 7.
+     - Edge 1: store 1 (half 0), edge 3: store 2 (half 1), edge 6: store 3 (half 0), each with its beat.
+       Store 3 meets M1 in the cycle of the commit decision at edge 7, joins the committed entry, and its
+       beat reaches that entry at edge 8.
    * - ``pipeline``, R3 (no mask-written flag)
      - line write of a byte neither stored nor filled
      - Edge 1: store 1 to half 0 with its beat, on an entry whose mask row holds ones from power-up. The
@@ -299,17 +309,22 @@ are counted from the first edge of the trace. In the pipeline traces, store ``s`
      - Edge 1: one store with its beat. The beat's write at edge 3 meets its own read.
    * - ``pipeline``, second review case 3, store side (read not skipped)
      - store-side mask row read at the edge it is written
-     - Edges 1 and 2: two stores to one half of the line, each with its beat. The first beat's read at
-       edge 4 meets the second beat's write.
-   * - ``pipeline``, second review case 3, fill side (fill read not held)
+     - Edges 1 and 2: two stores to half 0 of the line, each with its beat. The first beat's read at edge
+       4 meets the second beat's write.
+   * - ``pipeline``, second review case 3, fill side (fill read not held back)
      - snoop-side mask row read at the edge it is written
-     - Edge 1: a store (ReadUnique). Edge 2: its beat. Edge 3: a fill beat for the same entry. The fill's
+     - Edge 1: a store (ReadUnique), edge 2: its beat, edge 3: a fill beat for the same entry. The fill's
        read at edge 4 meets the beat's write.
-   * - ``pipeline_ports``, second review case 5 (no credit holding, two fill places)
+   * - ``pipeline``, rule 16 (fill pick ignores a hit in its own cycle)
+     - line write differs from the stores of its entry over the fill data
+     - Edge 1: store 1 to half 0 (ReadUnique). Edges 3 and 4: both fill beats. Edge 5: store 1's beat,
+       written at edge 7. Edge 7: store 2 to half 0. The pick in the cycle of store 2's M1 sees a pending
+       count of zero, the line commits at edge 9, and it carries store 1 where store 2 belongs.
+   * - ``pipeline_ports``, second review case 5 (no credit holding, two slots for each half)
      - store beat displaced by a fill
-     - Edges 1 and 2: two stores to half 0, each with its beat, and a half-0 fill beat of another entry at
-       each edge. Both fills wait behind the beat written at edge 3, the buffer is full, and at edge 4 the
-       fill takes the write port from the second beat.
+     - Edges 1 and 2: half-0 fill beats of other entries. Edge 2: a store to half 0 with its beat. At edge
+       4 both fills wait, the first ready and blocked by the beat's write, so the fill takes the write port
+       from the beat.
 
 Testbench cases
 ---------------
@@ -357,13 +372,22 @@ of a row at the edge it is written, and with the L2 model checking rules 7 to 9.
      - An unconfident PC writes a full line, and the L2 model holds the data beats for 40 cycles. The line
        is written within 6 edges of the last beat, the L2 model keeps it hidden until it sends the data,
        and both data beats are dropped.
+   * - ``snoop_with_written_entry``
+     - Fill the training queue (one PC writing full lines), so that entries stay after their writes. Write
+       a line through its fill, then store to it again through a confident PC and hold that grant's snoop
+       until the grant has arrived. The snoop is answered "released" by the new entry, not "written" by
+       the old one.
    * - ``rewrite_after_full``
      - Stores to half 0, half 1 and half 0 of one line, the third rewriting bytes of the first, with the
        third beat lagging by 1 to 8 cycles. One line write carries the third store's bytes.
    * - ``hit_in_commit_cycle``
-     - Stores to half 0 and half 1 of a line with their beats, and a third store to the line accepted 4
-       edges after the first, so that its M1 match meets the commit decision. One line write carries all
-       three stores.
+     - Stores to half 0 and half 1 of a line with their beats, and a third store to the line accepted so
+       that its M1 match meets the commit decision (edge 5 after the second beat's sample). One line write
+       carries all three stores.
+   * - ``hit_in_fill_pick_cycle``
+     - An unconfident PC stores to half 0, both fill beats arrive, and a second store to half 0 of the
+       line is accepted at each of the 4 edges around the fill-completed commit. Every run writes one line
+       with the second store's bytes.
    * - ``first_beat_clears_row``
      - Preset every mask row to ones, or reuse an entry whose last line was full, then store to one half
        of a new line through an unconfident PC. No line write happens before the fill, and the line has the
@@ -377,14 +401,15 @@ of a row at the edge it is written, and with the L2 model checking rules 7 to 9.
    * - ``fills_against_store_stream``
      - Stores to half 0 of new lines at every credit, while the L2 model sends half-0 fill beats of other
        entries every cycle. No store beat is delayed (``FIGURE full_line_write_cycles`` at most 6), no fill
-       is lost, and credits are held back while fills wait.
+       is lost, and no credit is returned while a fill waits for its read or the occupied slots reach the
+       free places.
 
 Open points
 -----------
 
 - The interface specification states rule 8 for the grant only. It must extend the hiding to a write made
   before the ReadUnique data, or the unit must hold such a write until its data has arrived.
-- Rule 15 sets each half's fill buffer at 9 places of 256 bits, about 4,600 flops for both halves, against
-  the plan's two places. The register estimate should be updated, or the credits reduced.
-- The message model has one line and the pipeline model two, with one byte in each half. Partial halves
-  under the fill mask are covered only at that granularity.
+- The microarchitecture chapter must add rule 16's exclusion to the fill-completed pick, and state in its
+  snoop table that an entry stops holding the line when its write leaves (rule 1).
+- The models have one byte in each half, so partial halves under the fill cover are checked only at that
+  granularity, and 2 beat places stand for the unit's 8.

@@ -16,6 +16,7 @@ const
   FIX_CASE2_ORDER: true;
   FIX_WRITE_AFTER_REQUEST: true;
   FIX_HIDE_BEFORE_DATA: true;
+  FIX_HOLD_UNTIL_WRITE: true;
 
 type
   EntryId: 0..ENTRIES-1;
@@ -199,15 +200,6 @@ begin
   end;
 end;
 
--- Free an entry once its write has left and its transaction has completed
-procedure try_free(e: EntryId);
-begin
-  if entries[e].valid & entries[e].written & !entries[e].snoop_waiting
-     & (entries[e].done | !FIX_R6) then
-    free(e);
-  end;
-end;
-
 procedure fall_back(e: EntryId);
 begin
   entries[e].kind := READ_UNIQUE;
@@ -236,7 +228,7 @@ function holder(): EntrySlot;
 begin
   for e: EntryId do
     if entries[e].valid then
-      if entries[e].done & !entries[e].written then
+      if entries[e].done & (!entries[e].written | !FIX_HOLD_UNTIL_WRITE) then
         return e;
       end;
       if !FIX_R6 & entries[e].kind = MAKE_UNIQUE & entries[e].sent
@@ -283,7 +275,6 @@ begin
       answer(WRITTEN);
     elsif entries[e].written then
       answer(WRITTEN);
-      try_free(e);
     else
       assert !entries[e].snoop_waiting "second snoop for one entry";
       entries[e].open := false;
@@ -468,7 +459,6 @@ ruleset e: EntryId do
       error "line write without ownership";
     end;
     entries[e].written := true;
-    try_free(e);
   end;
 
   rule "eviction"
@@ -487,7 +477,16 @@ ruleset e: EntryId do
   begin
     answer(WRITTEN);
     entries[e].snoop_waiting := false;
-    try_free(e);
+  end;
+
+  -- An entry may stay allocated after its write, while its training event
+  -- waits, so freeing is a step of its own
+  rule "free"
+    entries[e].valid & entries[e].written & !entries[e].snoop_waiting
+    & (entries[e].done | !FIX_R6)
+  ==>
+  begin
+    free(e);
   end;
 end;
 
@@ -512,7 +511,6 @@ begin
     end;
     entries[m.entry].done := true;
     entries[m.entry].granted := true;
-    try_free(m.entry);
   case DATA:
     if !entries[m.entry].valid then
       error "data for a free entry";
@@ -525,7 +523,6 @@ begin
     entries[m.entry].fill_data[m.half] := m.data;
     if full(entries[m.entry].fill_seen) then
       entries[m.entry].done := true;
-      try_free(m.entry);
     end;
   case SNOOP:
     e := holder();
@@ -678,6 +675,10 @@ cover "an evicted entry still owns the line"
 cover "two entries for the line, the older one not yet written"
   forall e: EntryId do entries[e].valid end
   & exists e: EntryId do entries[e].committed & !entries[e].written end;
+
+cover "an entry stays after its write while another entry of the line holds it"
+  exists e: EntryId do exists f: EntryId do entries[e].valid & entries[e].written
+    & entries[e].done & entries[f].valid & entries[f].done & !entries[f].written end end;
 
 cover "a second other-core request after a fallback"
   other_left = 0 & other_phase = OTHER_SNOOPING

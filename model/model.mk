@@ -6,10 +6,12 @@ MODEL_THREADS ?= 4
 
 # Constant edits: a variant clears one fix, a configuration resizes a model
 fix_off = s/^  FIX_$(1): true;/  FIX_$(1): false;/
-PORT_CONFIG := s/^  LINES: 2;/  LINES: 1;/; s/^  OTHER_FILLS: 0;/  OTHER_FILLS: 3;/
+LINES_CONFIG := s/^  LINES: 1;/  LINES: 2;/; s/^  SNOOPS: true;/  SNOOPS: false;/
+PORTS_CONFIG := s/^  OTHER_FILLS: 0;/  OTHER_FILLS: 3;/; s/^  SNOOPS: true;/  SNOOPS: false;/
 
 # Variants without one fix, and the error that each must report
-MESSAGE_VARIANTS := R1 R4 R6 CASE1 CASE2_HOLD CASE2_ORDER WRITE_AFTER_REQUEST HIDE_BEFORE_DATA
+MESSAGE_VARIANTS := R1 R4 R6 CASE1 CASE2_HOLD CASE2_ORDER WRITE_AFTER_REQUEST HIDE_BEFORE_DATA \
+  HOLD_UNTIL_WRITE
 messages_R1 := deadlock
 messages_R4 := second transaction with one transaction ID
 messages_R6 := second transaction with one transaction ID
@@ -18,14 +20,17 @@ messages_CASE2_HOLD := stores to one byte made visible out of program order
 messages_CASE2_ORDER := line write without ownership
 messages_WRITE_AFTER_REQUEST := line write without ownership
 messages_HIDE_BEFORE_DATA := line write without ownership
+messages_HOLD_UNTIL_WRITE := answered written before the line write
 
-PIPELINE_VARIANTS := R3_PENDING R3_SAME_CYCLE_HIT R3_MASK_WRITTEN R11 CASE3_STORE CASE3_FILL
+PIPELINE_VARIANTS := R3_PENDING R3_SAME_CYCLE_HIT R3_MASK_WRITTEN R11 CASE3_STORE CASE3_FILL \
+  FILL_PICK
 pipeline_R3_PENDING := line write differs from the stores of its entry over the fill data
 pipeline_R3_SAME_CYCLE_HIT := beat for a committed or free entry
 pipeline_R3_MASK_WRITTEN := line write of a byte neither stored nor filled
 pipeline_R11 := store-side mask row read at the edge it is written
 pipeline_CASE3_STORE := store-side mask row read at the edge it is written
 pipeline_CASE3_FILL := snoop-side mask row read at the edge it is written
+pipeline_FILL_PICK := line write differs from the stores of its entry over the fill data
 pipeline_ports_CASE5 := store beat displaced by a fill
 
 .PHONY: model
@@ -81,7 +86,8 @@ model:
 	&& check pipeline model/pipeline.m stuttering "" "" \
 	$(foreach v,$(PIPELINE_VARIANTS),&& check pipeline_$(v) model/pipeline.m stuttering \
 	  "$(call fix_off,$(v))" "$(pipeline_$(v))") \
-	&& check pipeline_ports model/pipeline.m stuttering "$(PORT_CONFIG)" "" \
+	&& check pipeline_lines model/pipeline.m stuttering "$(LINES_CONFIG)" "" \
+	&& check pipeline_ports model/pipeline.m stuttering "$(PORTS_CONFIG)" "" \
 	&& check pipeline_ports_CASE5 model/pipeline.m stuttering \
-	  "$(PORT_CONFIG); $(call fix_off,CASE5)" "$(pipeline_ports_CASE5)" \
+	  "$(PORTS_CONFIG); $(call fix_off,CASE5)" "$(pipeline_ports_CASE5)" \
 	&& echo "model: every model passes and every variant fails as expected"

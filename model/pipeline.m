@@ -2,10 +2,12 @@
 
 const
   ENTRIES: 2;
-  LINES: 2;
+  LINES: 1;
   STORES: 3;
-  CREDITS: 2;
+  PLACES: 2;
   OTHER_FILLS: 0;
+  SNOOPS: true;
+  EVENTS: SNOOPS ? 4 * ENTRIES : 2 * ENTRIES;
   FILL_VALUE: STORES + 1;
 
   -- Adopted fixes. The make target also checks each one set to false, and
@@ -17,10 +19,12 @@ const
   FIX_CASE3_STORE: true;
   FIX_CASE3_FILL: true;
   FIX_CASE5: true;
+  FIX_FILL_PICK: true;
 
-  -- Fill buffer of each half: one place for each credited beat and one more,
-  -- against two places before the case 5 fix
-  FILL_DEPTH: FIX_CASE5 ? CREDITS + 1 : 2;
+  -- Fill slots shared by both halves: the beat places and two more. Before
+  -- the case 5 fix each half had two.
+  FILL_SLOTS: FIX_CASE5 ? PLACES + 2 : 4;
+  HALF_SLOTS: FIX_CASE5 ? FILL_SLOTS : 2;
 
 type
   EntryId: 0..ENTRIES-1;
@@ -29,7 +33,9 @@ type
   StoreId: 1..STORES;
   StoreNext: 1..STORES+1;
   StoreCount: 0..STORES;
-  CreditCount: 0..CREDITS;
+  PlaceCount: 0..PLACES;
+  SlotId: 0..FILL_SLOTS-1;
+  SlotCount: 0..FILL_SLOTS;
   Half: 0..1;
   Value: 0..FILL_VALUE;
   Kind: enum { MAKE_UNIQUE, READ_UNIQUE };
@@ -41,8 +47,8 @@ type
   Entry: record
     valid: boolean;
     line: LineId;
-    open: boolean;
     committed: boolean;
+    closed: boolean;
     written: boolean;
     kind: Kind;
     done: boolean;
@@ -56,24 +62,20 @@ type
     stores: array [StoreId] of boolean;
   end;
 
-  -- Fill beats of entries outside the model use the entry number ENTRIES and
-  -- compete for half 0 only
+  -- A fill beat of an entry outside the model has entry number ENTRIES.
+  -- Stage 0 is unread, 1 read at the last edge, 2 ready to merge.
   FillSlot: record
     entry: EntrySlot;
-    read: boolean;
-    mask: Mask;
-  end;
-
-  FillBuffer: record
-    count: 0..FILL_DEPTH;
-    slot: array [0..FILL_DEPTH-1] of FillSlot;
+    half: Half;
+    stage: 0..2;
+    covered: Mask;
   end;
 
 var
   -- L1D side
   next_store: StoreNext;
   next_beat: StoreNext;
-  credits: CreditCount;
+  credits: PlaceCount;
   store_line: array [StoreId] of LineId;
   store_half: array [StoreId] of Half;
   store_entry: array [StoreId] of EntryId;
@@ -89,7 +91,7 @@ var
   b1_store: StoreId;
   pairing: array [0..STORES-1] of EntryId;
   pairing_count: StoreCount;
-  owed: CreditCount;
+  owed: PlaceCount;
   credit_pulse: boolean;
 
   -- Full-line test and write-out
@@ -98,6 +100,8 @@ var
   read_valid: boolean;
   read_entry: EntryId;
   read_mask: Mask;
+  pick_valid: boolean;
+  pick_entry: EntryId;
   out_valid: boolean;
   out_entry: EntryId;
 
@@ -105,7 +109,8 @@ var
   f0_valid: boolean;
   f0_entry: EntrySlot;
   f0_half: Half;
-  fills: array [Half] of FillBuffer;
+  slots: array [SlotId] of FillSlot;
+  slot_count: SlotCount;
   other_fills: 0..OTHER_FILLS;
 
   -- MSHR file and macro rows
@@ -114,22 +119,15 @@ var
   data_row: array [EntryId] of Line;
   idle_toggle: boolean;
 
-function free_count(): StoreCount;
-var n: StoreCount;
+function open_entry(e: EntryId): boolean;
 begin
-  n := 0;
-  for e: EntryId do
-    if !entries[e].valid then
-      n := n + 1;
-    end;
-  end;
-  return n;
+  return entries[e].valid & !entries[e].committed & !entries[e].closed;
 end;
 
 function match(l: LineId): EntrySlot;
 begin
   for e: EntryId do
-    if entries[e].valid & entries[e].open & entries[e].line = l then
+    if open_entry(e) & entries[e].line = l then
       return e;
     end;
   end;
@@ -146,14 +144,47 @@ begin
   return ENTRIES;
 end;
 
+function free_count(): StoreCount;
+var n: StoreCount;
+begin
+  n := 0;
+  for e: EntryId do
+    if !entries[e].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 function allocates(): boolean;
 begin
   return w0_valid & match(store_line[w0_store]) = ENTRIES;
 end;
 
-function waiting_fills(): 0..2*FILL_DEPTH+1;
+function unread_slots(): boolean;
 begin
-  return fills[0].count + fills[1].count + (f0_valid ? 1 : 0);
+  for i: SlotId do
+    if i < slot_count then
+      if slots[i].stage = 0 then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function half_slots(h: Half): SlotCount;
+var n: SlotCount;
+begin
+  n := 0;
+  for i: SlotId do
+    if i < slot_count then
+      if slots[i].half = h then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
 end;
 
 procedure free(e: EntryId);
@@ -169,21 +200,47 @@ begin
   end;
 end;
 
-procedure pop_fill(h: Half);
+procedure remove_slot(i: SlotId);
 begin
-  for i := 0 to FILL_DEPTH - 2 do
-    if i + 1 < fills[h].count then
-      fills[h].slot[i] := fills[h].slot[i + 1];
+  for j: SlotId do
+    if j >= i & j + 1 < slot_count then
+      slots[j] := slots[j + 1];
     end;
   end;
-  fills[h].count := fills[h].count - 1;
-  undefine fills[h].slot[fills[h].count];
+  slot_count := slot_count - 1;
+  undefine slots[slot_count];
+end;
+
+-- Events of an edge: 1 to ENTRIES grant, then eviction, snoop release, and a
+-- snoop that closes an entry holding the line after ReadUnique data
+function event_allowed(event: 0..EVENTS): boolean;
+var e: EntryId;
+begin
+  if event = 0 then
+    return true;
+  end;
+  e := (event - 1) % ENTRIES;
+  if !entries[e].valid then
+    return false;
+  end;
+  switch (event - 1) / ENTRIES
+  case 0:
+    return entries[e].kind = MAKE_UNIQUE & !entries[e].done;
+  case 1:
+    return entries[e].kind = MAKE_UNIQUE & entries[e].done & open_entry(e);
+  case 2:
+    return SNOOPS & entries[e].kind = MAKE_UNIQUE & entries[e].done & open_entry(e);
+  else
+    return SNOOPS & entries[e].kind = READ_UNIQUE & !entries[e].fill_wait[0]
+           & !entries[e].fill_wait[1] & !entries[e].committed & !entries[e].closed;
+  end;
 end;
 
 -- Inputs of one edge: a request (line and half), a beat, a fill beat (entry
--- and half), a grant or an eviction (entry), and the opcode of an allocation
+-- and half, or a half-0 beat of another entry), an event, and the opcode of
+-- an allocation
 function inputs_allowed(request: 0..2*LINES; beat: boolean; fill: 0..2*ENTRIES+1;
-                        event: 0..2*ENTRIES; kind: Kind): boolean;
+                        event: 0..EVENTS; kind: Kind): boolean;
 var e: EntryId;
 begin
   if request > 0 & !(ready & next_store <= STORES) then
@@ -201,20 +258,7 @@ begin
       return false;
     end;
   end;
-  if event > 0 & event <= ENTRIES then
-    e := event - 1;
-    if !(entries[e].valid & entries[e].kind = MAKE_UNIQUE & !entries[e].done) then
-      return false;
-    end;
-  end;
-  if event > ENTRIES then
-    e := event - ENTRIES - 1;
-    if !(entries[e].valid & entries[e].kind = MAKE_UNIQUE & entries[e].done
-         & entries[e].open) then
-      return false;
-    end;
-  end;
-  return kind = MAKE_UNIQUE | allocates();
+  return event_allowed(event) & (kind = MAKE_UNIQUE | allocates());
 end;
 
 startstate "reset"
@@ -222,7 +266,7 @@ begin
   idle_toggle := false;
   next_store := 1;
   next_beat := 1;
-  credits := CREDITS;
+  credits := PLACES;
   undefine store_line;
   undefine store_half;
   undefine store_entry;
@@ -245,15 +289,15 @@ begin
   read_valid := false;
   undefine read_entry;
   undefine read_mask;
+  pick_valid := false;
+  undefine pick_entry;
   out_valid := false;
   undefine out_entry;
   f0_valid := false;
   undefine f0_entry;
   undefine f0_half;
-  for h: Half do
-    fills[h].count := 0;
-    undefine fills[h].slot;
-  end;
+  undefine slots;
+  slot_count := 0;
   other_fills := OTHER_FILLS;
   for e: EntryId do
     free(e);
@@ -266,7 +310,7 @@ begin
 end;
 
 ruleset request: 0..2*LINES; beat: boolean; fill: 0..2*ENTRIES+1;
-        event: 0..2*ENTRIES; kind: Kind do
+        event: 0..EVENTS; kind: Kind do
 rule "clock edge"
   inputs_allowed(request, beat, fill, event, kind)
 ==>
@@ -274,20 +318,32 @@ var
   hit: EntrySlot;
   joined: EntrySlot;
   commit: EntrySlot;
+  pick: EntrySlot;
+  event_entry: EntrySlot;
+  event_kind: 0..3;
   beat_entry: EntrySlot;
   beat_half: Half;
-  fill_write: array [Half] of boolean;
-  fill_drop: array [Half] of boolean;
-  fill_read: boolean;
-  fill_read_half: 0..2;
-  fill_read_slot: 0..FILL_DEPTH-1;
-  fill_read_entry: EntrySlot;
-  fill_read_mask: Mask;
+  merge: boolean;
+  merge_slot: SlotId;
+  merge_write: boolean;
+  read: boolean;
+  read_new: boolean;
+  read_slot: SlotId;
+  read_from: EntrySlot;
+  read_data: Mask;
   test_read: boolean;
-  s: StoreId;
+  send_credit: boolean;
   e: EntryId;
-  h: Half;
+  s: StoreId;
 begin
+  -- Decode the event
+  event_entry := ENTRIES;
+  event_kind := 0;
+  if event > 0 then
+    event_entry := (event - 1) % ENTRIES;
+    event_kind := (event - 1) / ENTRIES;
+  end;
+
   -- Match and allocate (M1)
   joined := ENTRIES;
   hit := ENTRIES;
@@ -300,31 +356,34 @@ begin
     end;
   end;
 
-  -- Decide the commit from the mask row read at the last edge
+  -- Commit by stores from the mask row read at the last edge
   commit := ENTRIES;
   if read_valid then
     e := read_entry;
-    if entries[e].valid & entries[e].open & !entries[e].committed
-       & read_mask[0] & read_mask[1]
+    if entries[e].valid & !entries[e].committed & read_mask[0] & read_mask[1]
        & (entries[e].pending = 0 | !FIX_R3_PENDING)
-       & (hit != e | !FIX_R3_SAME_CYCLE_HIT) then
+       & (hit != e | !FIX_R3_SAME_CYCLE_HIT)
+       & !(event_kind = 2 & event_entry = e) then
       commit := e;
     end;
   end;
 
-  -- Otherwise commit a line completed through its fill
-  if commit = ENTRIES then
-    for f: EntryId do
-      if commit = ENTRIES & entries[f].valid & entries[f].open
-         & !entries[f].committed & entries[f].kind = READ_UNIQUE
-         & entries[f].fill_done[0] & entries[f].fill_done[1]
-         & entries[f].pending = 0 & hit != f then
-        commit := f;
-      end;
+  -- Otherwise commit the line completed through its fill picked a cycle ahead
+  if commit = ENTRIES & pick_valid & hit != pick_entry then
+    commit := pick_entry;
+  end;
+
+  -- Pick the next line completed through its fill
+  pick := ENTRIES;
+  for f: EntryId do
+    if pick = ENTRIES & f != commit & entries[f].valid & !entries[f].committed
+       & entries[f].kind = READ_UNIQUE & entries[f].fill_done[0] & entries[f].fill_done[1]
+       & entries[f].pending = 0 & (hit != f | !FIX_FILL_PICK) then
+      pick := f;
     end;
   end;
 
-  -- Pair the beat in B1 with its entry
+  -- Pair the beat in the beat register with its entry
   beat_entry := ENTRIES;
   if b1_valid then
     assert pairing_count > 0 "beat without an entry number";
@@ -336,61 +395,61 @@ begin
     end;
   end;
 
-  -- Choose the fill writes: store beats keep the bank write port
-  for g: Half do
-    fill_write[g] := false;
-    fill_drop[g] := false;
-    if fills[g].count > 0 then
-      if fills[g].slot[0].read & fills[g].slot[0].mask[g] then
-        fill_drop[g] := true;
-      elsif fills[g].slot[0].read then
-        if beat_entry = ENTRIES | beat_half != g then
-          fill_write[g] := true;
-        elsif !FIX_CASE5 & fills[g].count = FILL_DEPTH then
+  -- Merge or drop the oldest ready fill: store beats keep the bank write port
+  merge := false;
+  merge_write := false;
+  for i: SlotId do
+    if !merge & i < slot_count then
+      if slots[i].stage = 2 then
+        if slots[i].covered[slots[i].half] then
+          merge := true;
+          merge_slot := i;
+        elsif beat_entry = ENTRIES | beat_half != slots[i].half then
+          merge := true;
+          merge_write := true;
+          merge_slot := i;
+        elsif !FIX_CASE5 & half_slots(slots[i].half) = HALF_SLOTS then
           error "store beat displaced by a fill";
         end;
       end;
     end;
   end;
 
-  -- Choose the snoop-side mask read of a fill, oldest waiting one first
-  fill_read := false;
-  fill_read_half := 2;
-  fill_read_slot := 0;
-  for g: Half do
-    for i := 0 to FILL_DEPTH - 1 do
-      if !fill_read & i < fills[g].count then
-        if !fills[g].slot[i].read then
-          fill_read := true;
-          fill_read_half := g;
-          fill_read_slot := i;
-          fill_read_entry := fills[g].slot[i].entry;
+  -- Choose the snoop-side mask read, unread slots before a new fill, and
+  -- hold back a read of the row that a store beat writes at this edge
+  read := false;
+  read_new := false;
+  for i: SlotId do
+    if !read & i < slot_count then
+      if slots[i].stage = 0 then
+        if slots[i].entry = ENTRIES | slots[i].entry != beat_entry then
+          read := true;
+          read_slot := i;
+          read_from := slots[i].entry;
+        elsif !FIX_CASE3_FILL then
+          error "snoop-side mask row read at the edge it is written";
         end;
       end;
     end;
   end;
-  if !fill_read & f0_valid then
-    fill_read := true;
-    fill_read_entry := f0_entry;
-  end;
-  if fill_read & beat_entry != ENTRIES & beat_entry = fill_read_entry then
-    if FIX_CASE3_FILL then
-      -- Hold the read back because the row is written at this edge
-      fill_read := false;
-      fill_read_half := 2;
-    else
+  if !read & f0_valid then
+    if f0_entry = ENTRIES | f0_entry != beat_entry then
+      read := true;
+      read_new := true;
+      read_from := f0_entry;
+    elsif !FIX_CASE3_FILL then
       error "snoop-side mask row read at the edge it is written";
     end;
   end;
-  if fill_read then
-    if fill_read_entry = ENTRIES then
-      fill_read_mask[0] := false;
-      fill_read_mask[1] := false;
-    elsif entries[fill_read_entry].mask_written then
-      fill_read_mask := mask_row[fill_read_entry];
+  if read then
+    if read_from = ENTRIES then
+      read_data[0] := false;
+      read_data[1] := false;
+    elsif entries[read_from].mask_written then
+      read_data := mask_row[read_from];
     else
-      fill_read_mask[0] := false;
-      fill_read_mask[1] := false;
+      read_data[0] := false;
+      read_data[1] := false;
     end;
   end;
 
@@ -415,10 +474,10 @@ begin
     if beat_entry = commit then
       error "data row read at the edge a store beat writes it";
     end;
+    if merge_write & slots[merge_slot].entry = commit then
+      error "data row read at the edge a fill writes it";
+    end;
     for g: Half do
-      if fill_write[g] & fills[g].slot[0].entry = commit then
-        error "data row read at the edge a fill writes it";
-      end;
       if entries[commit].expected_mask[g] | entries[commit].fill_done[g] then
         assert data_row[commit][g] = entries[commit].expected[g]
           "line write differs from the stores of its entry over the fill data";
@@ -434,7 +493,13 @@ begin
     end;
   end;
 
-  -- Update at the edge: line write launched from the last bank read
+  -- Decide the credit from the state before the edge
+  send_credit := owed > 0;
+  if FIX_CASE5 then
+    send_credit := owed > slot_count & !unread_slots();
+  end;
+
+  -- Update: line write launched from the last bank read, and the commit
   if out_valid then
     entries[out_entry].written := true;
     try_free(out_entry);
@@ -443,12 +508,17 @@ begin
   if commit != ENTRIES then
     out_entry := commit;
     entries[commit].committed := true;
-    entries[commit].open := false;
   else
     undefine out_entry;
   end;
+  pick_valid := pick != ENTRIES;
+  if pick != ENTRIES then
+    pick_entry := pick;
+  else
+    undefine pick_entry;
+  end;
 
-  -- Update: store-side mask read and test
+  -- Update: store-side mask read
   read_valid := test_read;
   if test_read then
     read_entry := test_entry;
@@ -458,58 +528,61 @@ begin
     undefine read_mask;
   end;
 
-  -- Update: snoop-side mask read of a waiting fill
-  if fill_read_half != 2 then
-    fills[fill_read_half].slot[fill_read_slot].read := true;
-    fills[fill_read_half].slot[fill_read_slot].mask := fill_read_mask;
-  end;
-
-  -- Update: fill writes
-  for g: Half do
-    if (fill_write[g] | fill_drop[g]) & fills[g].slot[0].entry = ENTRIES then
-      pop_fill(g);
-    elsif fill_write[g] | fill_drop[g] then
-      e := fills[g].slot[0].entry;
-      if !entries[e].valid | entries[e].fill_wait[g] | entries[e].fill_done[g] then
-        error "fill beat for an entry that does not expect it";
+  -- Update: covers of the slots already read take the store beat of this edge
+  for i: SlotId do
+    if i < slot_count then
+      if slots[i].stage > 0 & beat_entry != ENTRIES & slots[i].entry = beat_entry then
+        slots[i].covered[beat_half] := true;
       end;
-      if fill_write[g] then
-        data_row[e][g] := FILL_VALUE;
-      end;
-      entries[e].fill_done[g] := true;
-      if !entries[e].expected_mask[g] then
-        entries[e].expected[g] := FILL_VALUE;
-      end;
-      pop_fill(g);
-      if entries[e].fill_done[0] & entries[e].fill_done[1] then
-        entries[e].done := true;
-        try_free(e);
+      if slots[i].stage = 1 then
+        slots[i].stage := 2;
       end;
     end;
   end;
 
-  -- Update: add the store beat of this edge to the masks of fills already read
-  if beat_entry != ENTRIES then
-    for g: Half do
-      for i := 0 to FILL_DEPTH - 1 do
-        if i < fills[g].count then
-          if fills[g].slot[i].read & fills[g].slot[i].entry = beat_entry then
-            fills[g].slot[i].mask[beat_half] := true;
-          end;
-        end;
-      end;
-    end;
+  -- Update: snoop-side mask read of a waiting slot
+  if read & !read_new then
+    slots[read_slot].stage := 1;
+    slots[read_slot].covered := read_data;
   end;
 
-  -- Update: the fill beat of the last edge enters its buffer
+  -- Update: fill merge or drop
+  if merge & slots[merge_slot].entry != ENTRIES then
+    e := slots[merge_slot].entry;
+    if !entries[e].valid | entries[e].fill_done[slots[merge_slot].half] then
+      error "fill beat for an entry that does not expect it";
+    end;
+    if merge_write then
+      data_row[e][slots[merge_slot].half] := FILL_VALUE;
+    end;
+    entries[e].fill_done[slots[merge_slot].half] := true;
+    if !entries[e].expected_mask[slots[merge_slot].half] then
+      entries[e].expected[slots[merge_slot].half] := FILL_VALUE;
+    end;
+    if entries[e].fill_done[0] & entries[e].fill_done[1] then
+      entries[e].done := true;
+      try_free(e);
+    end;
+  end;
+  if merge then
+    remove_slot(merge_slot);
+  end;
+
+  -- Update: the fill beat of the last edge takes a slot
   if f0_valid then
-    assert fills[f0_half].count < FILL_DEPTH "fill buffer overflow";
-    fills[f0_half].slot[fills[f0_half].count].entry := f0_entry;
-    fills[f0_half].slot[fills[f0_half].count].read := fill_read & fill_read_half = 2;
-    if fill_read & fill_read_half = 2 then
-      fills[f0_half].slot[fills[f0_half].count].mask := fill_read_mask;
+    if slot_count = FILL_SLOTS | half_slots(f0_half) = HALF_SLOTS then
+      error "fill slot overflow";
     end;
-    fills[f0_half].count := fills[f0_half].count + 1;
+    slots[slot_count].entry := f0_entry;
+    slots[slot_count].half := f0_half;
+    if read_new then
+      slots[slot_count].stage := 1;
+      slots[slot_count].covered := read_data;
+    else
+      slots[slot_count].stage := 0;
+      undefine slots[slot_count].covered;
+    end;
+    slot_count := slot_count + 1;
   end;
   f0_valid := fill > 0;
   if fill > 2 * ENTRIES then
@@ -552,21 +625,28 @@ begin
     end;
     pairing_count := pairing_count - 1;
     undefine pairing[pairing_count];
-    owed := owed + 1;
   else
     undefine test_entry;
   end;
 
-  -- Update: grant or eviction, which a commit at this edge overrides
-  if event > 0 & event <= ENTRIES then
-    entries[event - 1].done := true;
-    try_free(event - 1);
-  elsif event > ENTRIES & commit != event - ENTRIES - 1 then
-    e := event - ENTRIES - 1;
-    entries[e].kind := READ_UNIQUE;
-    entries[e].done := false;
-    entries[e].fill_wait[0] := true;
-    entries[e].fill_wait[1] := true;
+  -- Update: the event. A commit at this edge overrides an eviction, and a
+  -- snoop release has already blocked the commit.
+  if event_entry != ENTRIES then
+    e := event_entry;
+    switch event_kind
+    case 0:
+      entries[e].done := true;
+      try_free(e);
+    case 1, 2:
+      if commit != e then
+        entries[e].kind := READ_UNIQUE;
+        entries[e].done := false;
+        entries[e].fill_wait[0] := true;
+        entries[e].fill_wait[1] := true;
+      end;
+    else
+      entries[e].closed := true;
+    end;
   end;
 
   -- Update: join or allocate, and pass the entry number to the pairing FIFO
@@ -576,8 +656,8 @@ begin
       e := joined;
       entries[e].valid := true;
       entries[e].line := store_line[s];
-      entries[e].open := true;
       entries[e].committed := false;
+      entries[e].closed := false;
       entries[e].written := false;
       entries[e].kind := kind;
       entries[e].done := false;
@@ -631,14 +711,17 @@ begin
     undefine w0_store;
   end;
 
-  -- Update: credits, holding one back for each waiting fill beat
+  -- Update: credits. A written beat frees its place, and a credit is sent
+  -- only while the free places outnumber the occupied fill slots.
   if credit_pulse then
     credits := credits + 1;
   end;
-  credit_pulse := false;
-  if owed > 0 & (owed > waiting_fills() | !FIX_CASE5) then
-    credit_pulse := true;
+  credit_pulse := send_credit;
+  if send_credit then
     owed := owed - 1;
+  end;
+  if beat_entry != ENTRIES then
+    owed := owed + 1;
   end;
 
   -- Update: registered ready, which reserves an entry for the request in W0
@@ -646,32 +729,16 @@ begin
 end;
 end;
 
--- Properties
-
+-- The idle unit toggles a flag, so that stuttering detection reports only a
+-- state that makes no progress while work remains
 function quiescent(): boolean;
 begin
-  return next_store > STORES & next_beat > STORES & other_fills = 0 & !w0_valid & !b0_valid
-         & !b1_valid & !test_valid & !read_valid & !out_valid & !f0_valid
-         & fills[0].count = 0 & fills[1].count = 0
+  return next_store > STORES & next_beat > STORES & other_fills = 0 & !w0_valid
+         & !b0_valid & !b1_valid & !test_valid & !read_valid & !pick_valid
+         & !out_valid & !f0_valid & slot_count = 0
          & forall e: EntryId do !entries[e].valid end;
 end;
 
-invariant "every store is in exactly one line write once the unit is idle"
-  quiescent() -> forall s: StoreId do store_written[s] end;
-
-invariant "a line full by its stores commits at its last beat's test"
-  forall e: EntryId do
-    !(entries[e].valid & entries[e].open & entries[e].pending = 0
-     & entries[e].mask_written & entries[e].beat_age = 2
-     & mask_row[e][0] & mask_row[e][1])
-  end;
-
-invariant "credits are conserved"
-  credits + (b0_valid ? 1 : 0) + (b1_valid ? 1 : 0) + owed + (credit_pulse ? 1 : 0)
-  = CREDITS;
-
--- The idle unit toggles a flag, so that stuttering detection reports only a
--- state that makes no progress while work remains
 rule "idle"
   quiescent()
 ==>
@@ -679,28 +746,57 @@ begin
   idle_toggle := !idle_toggle;
 end;
 
+-- Properties
+
+invariant "every store is in exactly one line write once the unit is idle"
+  quiescent() -> forall s: StoreId do store_written[s] end;
+
+invariant "a line full by its stores commits at its last beat's test"
+  forall e: EntryId do
+    !(entries[e].valid & !entries[e].committed & entries[e].pending = 0
+      & entries[e].mask_written & entries[e].beat_age = 2
+      & mask_row[e][0] & mask_row[e][1] & entries[e].kind = MAKE_UNIQUE)
+  end;
+
+invariant "credits are conserved"
+  credits + (b0_valid ? 1 : 0) + (b1_valid ? 1 : 0) + owed + (credit_pulse ? 1 : 0)
+  = PLACES;
+
 cover "a full line reuses an entry whose last line was full"
   exists e: EntryId do entries[e].valid & !entries[e].mask_written
-    & mask_row[e][0] & mask_row[e][1] end;
+    & mask_row[e][0] & mask_row[e][1] & entries[e].expected_mask[0] end;
 
 cover "a store-side mask read is skipped for a same-row write"
   test_valid & b1_valid & pairing_count > 0 & pairing[0] = test_entry;
 
 cover "a fill mask read is held back"
-  f0_valid & b1_valid & pairing_count > 0 & pairing[0] = f0_entry
-  & fills[0].count = 0 & fills[1].count = 0;
+  f0_valid & b1_valid & pairing_count > 0 & pairing[0] = f0_entry & slot_count = 0;
 
 cover "a fill waits for a store beat on its half"
-  exists g: Half do fills[g].count > 0 end & b1_valid;
+  exists i: SlotId do i < slot_count & slots[i].stage = 2 end & b1_valid;
 
 cover "a fill half covered by stores is dropped"
-  exists g: Half do fills[g].count > 0 & fills[g].slot[0].read
-    & fills[g].slot[0].mask[g] end;
+  exists i: SlotId do i < slot_count & slots[i].stage = 2
+    & slots[i].covered[slots[i].half] end;
 
 cover "a request hits an entry in the cycle of its commit decision"
   read_valid & w0_valid & entries[read_entry].valid
-  & entries[read_entry].open & store_line[w0_store] = entries[read_entry].line
+  & open_entry(read_entry) & store_line[w0_store] = entries[read_entry].line
   & read_mask[0] & read_mask[1] & entries[read_entry].pending = 0;
 
-cover "both fill buffers hold beats"
-  fills[0].count > 0 & fills[1].count > 0;
+cover "a request hits an entry in the cycle of its fill pick"
+  w0_valid & exists e: EntryId do open_entry(e) & entries[e].kind = READ_UNIQUE
+    & entries[e].fill_done[0] & entries[e].fill_done[1] & entries[e].pending = 0
+    & store_line[w0_store] = entries[e].line end;
+
+cover "a line closed by a snoop commits"
+  !SNOOPS | exists e: EntryId do entries[e].valid & entries[e].closed & entries[e].committed end;
+
+cover "an entry full by its stores completes through its fill"
+  exists e: EntryId do entries[e].valid & entries[e].kind = READ_UNIQUE & !entries[e].committed
+    & entries[e].expected_mask[0] & entries[e].expected_mask[1] & entries[e].pending = 0
+    & (entries[e].fill_wait[0] | entries[e].fill_wait[1]) end;
+
+cover "fill slots of both halves are occupied"
+  exists i: SlotId do exists j: SlotId do i < slot_count & j < slot_count
+    & slots[i].half = 0 & slots[j].half = 1 end end;
