@@ -112,13 +112,16 @@ ports:
 - An entry holds at most one L2 transaction. A fallback waits for its MakeUnique grant and reuses the
   transaction ID.
 - A committed entry is closed to new stores. A request that hits an entry in the cycle its commit is
-  decided keeps the entry open.
+  decided, or in the cycle its fill-completed line is picked, keeps the entry open.
 - A request for a line never leaves before the line write of an older entry of the same line. The L2 tag
   pipeline holds a request for a line on which this unit has a transaction outstanding.
 - An entry's line write leaves after the entry's own request, which matters for a fallback whose ReadUnique
   waits for a request slot while the stores fill the line. The L2 keeps a line written before its
   transaction completes, whether a MakeUnique or a ReadUnique, hidden from other requesters until it has
   sent that completion.
+- An entry holds its line from its grant, or from the second data beat of its ReadUnique, until its line
+  write leaves. An entry that stays allocated after its write, for example while its training event waits,
+  answers a snoop "not held".
 - An entry that holds its line after the data of its ReadUnique has arrived answers a snoop "written" after
   its line write, and closes to new stores when the snoop arrives.
 - No macro row is read at the edge at which it is written. When the full-line test would read a row that a
