@@ -35,8 +35,8 @@ S1 to S5 from the second.
      - serious
      - One commit per entry, only with a full mask and no beat pending. Committed entries are closed, a
        same-cycle hit keeps an entry open, and a mask-written flag makes a new entry's mask read as zero.
-     - Runs ``commit`` and ``protocol`` (cases ``rewrite_after_full``, ``hit_in_commit_cycle`` and
-       ``first_beat_clears_row``). Pipeline model and its three R3 variants.
+     - Runs ``commit`` and ``protocol`` (cases ``rewrite_after_full``, ``hit_in_commit_cycle``,
+       ``hit_in_fill_pick_cycle`` and ``first_beat_clears_row``). Pipeline model and its R3 variants.
    * - R4
      - Snoops and fill beats competed for the snoop-side mask's one read port, and a snoop racing the
        completing beat answered "no data" for a line that was then written.
@@ -121,7 +121,8 @@ S1 to S5 from the second.
      - serious
      - Such an entry answers "written" after its line write and closes when the snoop arrives. Waiting
        snoops keep their tag in their entry, in place of a four-deep queue.
-     - Runs ``snoop`` and ``protocol`` (case ``snoop_after_fill_data``). Message model and its variant for this case.
+     - Runs ``snoop`` and ``protocol`` (cases ``snoop_after_fill_data`` and ``snoop_with_written_entry``).
+       Message model and its variant for this case.
    * - S2
      - A second entry for a line written before its grant fetched the old data, and its line write
        dropped the first entry's bytes.
