@@ -1,0 +1,222 @@
+Store MSHR unit verification
+============================
+
+The store MSHR unit is verified by one self-checking top-level testbench, ``store_mshr_tb`` in
+``tb/store_mshr_tb.sv``, written from the interface specification (*Store MSHR unit interface*), the
+architecture and the design review, without reference to the RTL. It instantiates ``store_mshr`` at its
+own parameters, drives every port as the neighbouring units would, and judges only what the ports show.
+The scoreboard uses the reference model in ``tb/store_mshr_ref.sv``, a package of classes for the
+expected line images, the predictor, the configuration registers and the event counters.
+
+Running the testbench
+---------------------
+
+The bench selects one run with ``+test=NAME`` and takes the clock period from ``+period_ns``, which must
+be the last plusarg. ``clk`` runs at that period and ``cfg_clk`` at twice it, rising with every other
+``clk`` rise. A passing run ends with the line ``BENCH PASS``. Any failed check prints a line starting
+with ``ERROR``, the edge number and the run, and the run ends with ``BENCH FAIL`` and the first reason. A
+cycle watchdog and a time watchdog end a hung run with ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - what it runs
+   * - ``make sim``
+     - every run in the simulator, four-state
+   * - ``make sim-verilator``
+     - every run in Verilator, built with ``--binary --timing`` as sign-off builds it
+   * - ``make sim-entries64``
+     - the runs ``fallback`` and ``protocol`` in Verilator with ``ENTRIES`` at 64, through the bench
+       define ``BENCH_ENTRIES``, which only this target sets
+
+Each target prints one line per run with its result and time, keeps each run's log in ``build/tb/``, and
+fails when any run fails. ``BENCH_RUNS`` selects fewer runs.
+
+The bench reads ``ENTRIES`` from the ``ID`` register after reset and uses it for the transaction-ID and
+reserve checks. It overrides no parameter, reaches into no instance, uses no DPI and writes no file. It
+drives every input at the falling ``clk`` edge and samples every output there, so a value seen after rising
+edge ``n`` is the one that edge ``n`` launched, and an input driven then is sampled at edge ``n+1``. Both
+resets are asserted a quarter period after a falling edge and released a quarter period after one, so the
+next rising edge is edge 1 of the interface's count. No output is judged before the first reset has acted.
+Data inputs carry random values while their valid is low.
+
+Models of the neighbours
+------------------------
+
+The L1D model sends each store request as soon as its planned edge has come and ``st_req_ready`` is
+high, holds the fields while it waits, and sends the beats in request order, each at its planned lag after
+its request's acceptance and only against a credit sampled at an earlier edge. It counts credits up from
+zero after each reset.
+
+The L2 model keeps the line memory and serves this unit's requests for one line in arrival order, holding
+a request while an earlier transaction of the unit on that line is outstanding. A MakeUnique gets one grant
+and a ReadUnique two data beats, in either order and with any gap, after delays that each run sets. The
+data come from the memory as it stands when the beat is sent, so they include every earlier line write and
+every write of another core. A line write made before its entry's transaction completed stays hidden and
+becomes the line's data when the L2 sends the completion. The model sends at most one snoop for a line
+until it is answered and reuses no waiting tag. A snoop for a line whose transaction has not yet sent a
+beat is ordered ahead of that transaction, whose grant or data then wait for the answer. A snoop is never
+sent for a line whose ReadUnique has sent one of its two beats. When the answer comes, another core writes
+a random run of bytes into the line, and the unit's later stores are ordered after it.
+
+The AXI4-Lite master drives one read and one write at a time, with a configurable delay before each valid
+and before each ready, and presents its first access at ``cfg_clk`` edge 5 after ``cfg_rst_n``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule of the interface specification
+   * - Each line write equals a run of the oldest unwritten stores of its line, the later store winning,
+       over the fill data of its entry where the entry fetched. A partial line is never written before
+       both its data beats.
+     - Entries and lines
+   * - When a line write becomes visible in the L2, the line equals the model in which every store and
+       every write of another core is applied in visibility order. The final memory is compared line by
+       line at the end of each run.
+     - Snoops, L2 requests and fills
+   * - Every store is written exactly once. Nothing is left pending after the traffic drains.
+     - Entries and lines
+   * - A store that needs a new entry reaches ``l2_req_valid`` within 5 edges. A request for a line leaves
+       at or after the line write of the line's older entry, and an entry's line write after its own
+       request.
+     - Latency, L2 requests and fills
+   * - A transaction ID is below ``ENTRIES`` and carries one transaction at a time. A second request on a
+       busy ID is only a fallback ReadUnique, after the grant, before the line write.
+     - Entries and lines, L2 requests and fills
+   * - An eviction comes no earlier than ``EVICT_AGE`` steps of 16 cycles, unless the reserve explains it.
+     - L2 requests and fills
+   * - Each snoop is answered once, with its tag, as the snoop table states for the entry that holds the
+       line at the snoop's edge, "not held" and "released" within 3 edges and "written" after the line
+       write. A released entry falls back. An entry that answers "written" takes no store accepted more
+       than 4 edges after the snoop.
+     - Snoops
+   * - ``st_resp_valid`` pulses with each line write and names its line.
+     - Store requests and beats
+   * - The credits held by the L1D never exceed 8, 8 credits return after each reset, and all 8 are back
+       when the traffic drains.
+     - Store requests and beats
+   * - The opcode of each allocating request is one that the predictor model allows, with every event
+       applied that launched more than 32 cycles before the request, none that launched more than 8
+       cycles after it, and any in-order prefix of those between.
+     - Predictor
+   * - A predicted full line is written at most 6 edges after its last beat.
+     - Latency
+   * - Every register read and write, its response and its data, ``axi_bvalid`` only after both address and
+       data, and each event counter against the model at the end of each run.
+     - Configuration registers
+   * - The handshake outputs fall as each reset is asserted and stay low through edge 4 after its
+       release. A counter read waits while the core domain is in reset. ``st_req_ready`` stays low through
+       the 128-cycle predictor sweep and rises after it.
+     - Clocks and resets
+   * - No control output is unknown after reset.
+     - Ports
+
+The macro models flag a row read at the edge it is written, on every run.
+
+Runs
+----
+
+Every run prints ``FIGURE miss_to_request_cycles`` and, when it had predicted full lines, ``FIGURE
+full_line_write_cycles``. Each run trains the PCs it needs from a cleared predictor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - covers
+   * - ``workload``
+     - After the sweep and the training of four PCs, 1,500 predicted full lines from those PCs, one request
+       and one beat a cycle, with grants 6 to 20 cycles after each request. Prints ``FIGURE store_gbps``
+       over the stream's beats and fails if one beat a cycle is not held. This run gives the activity for
+       power.
+     - throughput, latency bounds
+   * - ``latency``
+     - Full lines with grants 1, 2, 8 and 40 cycles after the request. Grants held until the answer to a
+       snoop sent before them. Last beats lagging 0, 1 and 3 cycles. A fill beat 1 cycle before, with and
+       after a last beat on the same half, for both halves.
+     - R1, R2, R8
+   * - ``commit``
+     - Three stores where the third rewrites bytes of the first after the line looks full. Beats lagging
+       1 to 8 cycles. A third store swept across the commit of its line's entry. Six beats to one entry on
+       consecutive cycles. Twice ``ENTRIES`` full lines, then twice ``ENTRIES`` partial lines, so every
+       entry is reused after a full line. A fill beat 1 cycle before, with and after a store beat of its
+       entry.
+     - R3, R11, S3
+   * - ``snoop``
+     - A snoop swept from 3 cycles before to 3 after the beat that completes a granted line. A snoop
+       2 cycles before to 2 after a fill beat. A snoop right after a ReadUnique completes. A snoop after
+       the ReadUnique data with a store beat still pending, by a first ReadUnique and after a fallback, with
+       a later store to the line. 160 snoops on consecutive cycles against fills on most cycles.
+     - R4, S1
+   * - ``predictor``
+     - One PC writing 256 full lines from a cleared predictor at one beat a cycle, then a probe at
+       ``PRED_THRESHOLD`` 7.
+     - R5
+   * - ``fallback``
+     - Eviction by age. A snoop after the grant. A snoop before the grant. A second snoop after a
+       fallback. A late store joining a fallen-back entry. Snoops swept across the eviction instant. A
+       full line written before its grant followed by a partial store to it. Every entry busy with the
+       grants held, every transaction ID used, then fallbacks on the highest IDs by snoop and on the rest
+       by the reserve.
+     - R6, S2
+   * - ``reset_core``
+     - ``rst_n`` alone, asserted while a store request is being accepted, with stores, fills and snoops in
+       flight. A register read served and a counter read held during the reset. A snoop and a store
+       request presented at edge 5, then new traffic.
+     - R7, S4
+   * - ``reset_cfg``
+     - ``cfg_rst_n`` alone, asserted while a register write is being accepted, with core traffic running
+       at non-reset settings. An AXI read and write presented at ``cfg_clk`` edge 5 after release. The
+       traffic goes on with the reset values.
+     - R7, S4
+   * - ``registers``
+     - Every register's reset value, writes under every strobe pattern with channel delays, read-only
+       and unused addresses, ``CTRL.predict`` and ``CTRL.train`` off, ``COUNTER_CLEAR`` with and without
+       its strobe, and ``EVICT_RESERVE`` at 63.
+     - configuration registers
+   * - ``fill_pressure``
+     - Ten completing beats on one half against a stream of fill beats of other entries, on each half.
+       Then 300 lines mixing predicted full lines, partial ReadUnique lines and full ReadUnique lines.
+     - S5, R8, R15
+   * - ``random``
+     - 1,500 cycles of random full and partial lines from trained and untrained PCs, lines stored again,
+       beat lags of 0 to 8 cycles, snoops on recent and new lines, grants and data after 1 to 30 cycles,
+       ``EVICT_AGE`` of 1 or 2 and a reserve of 6 to 11.
+     - all rules together
+   * - ``protocol``
+     - The testbench cases of the protocol models, in the order of the chapter *Protocol models*.
+     - R1, R3, R4, R6, R11, S1 to S5
+
+The runs ``fallback`` and ``protocol`` also run with ``ENTRIES`` at 64 in ``make sim-entries64``, which
+covers transaction ID 63 and the eviction before the grant at that size.
+
+Readings of the interface
+-------------------------
+
+Where the interface leaves a detail open, the bench accepts every outcome that a reading of it allows.
+
+- A snoop is judged by the entry state at the edge that samples it. An entry whose line write was
+  launched by the following edge may answer "not held", because the write has left when the unit
+  decides.
+- A held, open, granted entry that answers "not held" must fall back within 24 edges, as an eviction
+  already decided.
+- A line whose stores cover all 64 bytes counts as a full line and trains the predictor up. If both data
+  beats had also arrived before its write, the full-line counter may or may not count it, and the
+  predictor set is no longer checked.
+- An eviction by age is accepted from ``16 * EVICT_AGE - 4`` cycles after the store that allocated it.
+- The order-free window of the predictor is applied to events in their launch order.
+
+What the bench does not cover
+-----------------------------
+
+A fill sent in the first cycle after ``rst_n`` is not tested, because no transaction is outstanding then.
+The bench does not check which of several evictable entries goes first for the reserve, nor that two
+fallbacks in one cycle wait a cycle, which the single request port already forces. ``st_req_ready`` low
+cycles are allowed anywhere except in the workload stream and the run ``predictor``. Scan shift, the
+four-state netlist run and timing are outside this bench.
