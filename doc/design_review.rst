@@ -41,43 +41,42 @@ S1 to S5 from the second.
      - Snoops and fill beats competed for the snoop-side mask's one read port, and a snoop racing the
        completing beat answered "no data" for a line that was then written.
      - serious
-     - Snoops decide from per-entry state flops under one priority rule with the commit. The snoop-side
-       mask serves the fill merge only, and a snoop on a committed line waits for its write.
+     - Snoops decide from per-entry state flops under one priority rule with the commit. The snoop-side mask
+       serves the fill merge only, and a snoop on a committed line waits for its write.
      - Runs ``snoop`` and ``protocol`` (case ``snoop_meets_last_beat``). Message model and its R4 variant.
    * - R5
-     - Lookups always won the predictor banks, so the training queue overflowed after about 8 cycles of
-       one PC writing full lines.
+     - Lookups always won the predictor banks, so the training queue overflowed after about 8 cycles of one PC
+       writing full lines.
      - serious
-     - Only allocating requests look up. Training reads take any bank cycle without a lookup, and a full
-       queue holds ``st_req_ready`` low for one cycle.
+     - Only allocating requests look up. Training reads take any bank cycle without a lookup, and a full queue
+       holds ``st_req_ready`` low for one cycle.
      - Run ``predictor``.
    * - R6
-     - An evicted entry could be freed and reused while its ReadUnique was outstanding, so the old fill
-       landed in another line. A snoop before the grant or after a fallback gave an entry two
-       transactions.
+     - An evicted entry could be freed and reused while its ReadUnique was outstanding, so the old fill landed
+       in another line. A snoop before the grant or after a fallback gave an entry two transactions.
      - serious
-     - One transaction per entry. A fallback waits for the grant, a snoop before the grant or after a
-       fallback changes nothing, and a fallen-back entry is freed only after its line write. A snoop wins
-       over a same-cycle eviction as the cause.
-     - Runs ``fallback`` and ``protocol`` (case ``evict_before_grant``), also at 64 entries. Message model and its R6
-       variant.
+     - One transaction per entry. A fallback waits for the grant, a snoop before the grant or after a fallback
+       changes nothing, and a fallen-back entry is freed only after its line write. A snoop wins over a
+       same-cycle eviction as the cause.
+     - Runs ``fallback`` and ``protocol`` (case ``evict_before_grant``), also at 64 entries. Message model and
+       its R6 variant.
    * - R7
-     - A request completed its handshake at the edge that reset the logic behind it, and a snoop in the
-       first cycle after reset got no answer.
+     - A request completed its handshake at the edge that reset the logic behind it, and a snoop in the first
+       cycle after reset got no answer.
      - serious
-     - The synchronized reset gates every handshake output. Neighbours send nothing until the release that
-       the interface states, and snoops are answered during the predictor sweep.
+     - The synchronized reset gates every handshake output. Neighbours send nothing until the release that the
+       interface states, and snoops are answered during the predictor sweep.
      - Runs ``reset_core`` and ``reset_cfg``. Four-state netlist simulation after reset.
    * - R8
-     - A fill beat took the write port from a completing store beat, and a fill-completed line could delay
-       a predicted one, with no spare cycle in the bound.
+     - A fill beat took the write port from a completing store beat, and a fill-completed line could delay a
+       predicted one, with no spare cycle in the bound.
      - serious
-     - Store beats win the write port and store-completed lines win the eight-bank read. Superseded in
-       part by S5.
+     - Store beats win the write port and store-completed lines win the eight-bank read. Superseded in part by
+       S5.
      - Runs ``latency`` and ``fill_pressure``.
    * - R9
-     - The MSHR region would have been 75 to 80% full before the clock tree, while the east band was about
-       12% full.
+     - The MSHR region would have been 75 to 80% full before the clock tree, while the east band was about 12%
+       full.
      - serious
      - The east band is narrowed and the MSHR region widened. Every region is sized for at most 60%.
      - Per-region utilization and the match loop's slack at global placement.
@@ -85,15 +84,15 @@ S1 to S5 from the second.
      - With the macros clocked 40 to 60 ps early, hold at the macro inputs failed at FF by about 30 ps.
      - serious
      - The macro branch leads by about 100 ps at SS.
-     - Hold at FF and SS to every macro input after the clock tree with repair off, and the count of hold buffers
-       left on macro inputs.
+     - Hold at FF and SS to every macro input after the clock tree with repair off, and the count of hold
+       buffers left on macro inputs.
    * - R11
-     - Every beat read its mask row in the cycle it wrote it, which a macro model giving X would never
-       see as full.
+     - Every beat read its mask row in the cycle it wrote it, which a macro model giving X would never see as
+       full.
      - serious
      - The row is read one cycle after its write. Completed by S3.
-     - Runs ``commit`` and ``protocol`` (case ``back_to_back_beats``), with the macro models flagging a collision.
-       Pipeline model and its R11 variant.
+     - Runs ``commit`` and ``protocol`` (case ``back_to_back_beats``), with the macro models flagging a
+       collision. Pipeline model and its R11 variant.
    * - R12
      - Chains of at most 300 flops overflowed above 49 entries.
      - minor
@@ -107,8 +106,8 @@ S1 to S5 from the second.
    * - R14
      - The beat buffer alone had more flops than the beat path's whole estimate.
      - minor
-     - The register estimate was raised. The beat buffer was later dropped, because a store beat never
-       waits and its places need only a count.
+     - The register estimate was raised. The beat buffer was later dropped, because a store beat never waits
+       and its places need only a count.
      - Register count at the first synthesis.
    * - R15
      - Fill beats for a half that the stores already covered still took the write port.
@@ -119,38 +118,38 @@ S1 to S5 from the second.
      - A fallen-back entry whose ReadUnique data had arrived answered a snoop "not held" and then wrote its
        line as owned, so two cores owned the line.
      - serious
-     - Such an entry answers "written" after its line write and closes when the snoop arrives. Waiting
-       snoops keep their tag in their entry, in place of a four-deep queue.
+     - Such an entry answers "written" after its line write and closes when the snoop arrives. Waiting snoops
+       keep their tag in their entry, in place of a four-deep queue.
      - Runs ``snoop`` and ``protocol`` (cases ``snoop_after_fill_data`` and ``snoop_with_written_entry``).
        Message model and its variant for this case.
    * - S2
-     - A second entry for a line written before its grant fetched the old data, and its line write
-       dropped the first entry's bytes.
+     - A second entry for a line written before its grant fetched the old data, and its line write dropped the
+       first entry's bytes.
      - serious
-     - The L2 holds a request for a line with an outstanding transaction of this unit. The unit never
-       sends a request for a line before the line write of an older entry of that line.
-     - Runs ``fallback`` and ``protocol`` (cases ``second_entry_before_grant`` and ``request_after_older_write``).
-       Message model and its two variants for this case.
+     - The L2 holds a request for a line with an outstanding transaction of this unit. The unit never sends a
+       request for a line before the line write of an older entry of that line.
+     - Runs ``fallback`` and ``protocol`` (cases ``second_entry_before_grant`` and
+       ``request_after_older_write``). Message model and its two variants for this case.
    * - S3
-     - In ordinary full-line traffic a mask row was read at the edge at which the next beat wrote it, which
-       is undefined in the macro.
+     - In ordinary full-line traffic a mask row was read at the edge at which the next beat wrote it, which is
+       undefined in the macro.
      - serious
-     - No row is read at the edge it is written. The full-line read is skipped and taken again by the
-       later beat, and a colliding fill mask read is held back and repeated.
-     - Runs ``commit`` and ``protocol`` (cases ``back_to_back_beats`` and ``fill_read_meets_beat``), with the macro
-       models flagging a collision on every run. Pipeline model and its two variants for this case.
+     - No row is read at the edge it is written. The full-line read is skipped and taken again by the later
+       beat, and a colliding fill mask read is held back and repeated.
+     - Runs ``commit`` and ``protocol`` (cases ``back_to_back_beats`` and ``fill_read_meets_beat``), with the
+       macro models flagging a collision on every run. Pipeline model and its two variants for this case.
    * - S4
      - The asynchronous assertion of one domain's reset reached registers that the other, running domain
        samples, so it could see a mix of old and reset values.
      - serious
-     - The asynchronously cleared output gates handshake outputs only. Register resets and every signal
-       seen by the other domain come from a copy through two further plain flops.
+     - The asynchronously cleared output gates handshake outputs only. Register resets and every signal seen
+       by the other domain come from a copy through two further plain flops.
      - Runs ``reset_core`` and ``reset_cfg``. Clock-domain crossing check at sign-off.
    * - S5
-     - Fill beats at one per cycle filled a two-beat fill buffer and took the write port from several
-       store beats in a row, so a line took 8 edges against the bound of 6.
+     - Fill beats at one per cycle filled a two-beat fill buffer and took the write port from several store
+       beats in a row, so a line took 8 edges against the bound of 6.
      - serious
-     - Fill beats never displace store beats. One beat credit is held back for each waiting fill beat, and
-       ten fill slots, shared by both halves, hold every fill beat that can wait.
+     - Fill beats never displace store beats. One beat credit is held back for each waiting fill beat, and ten
+       fill slots, shared by both halves, hold every fill beat that can wait.
      - Runs ``fill_pressure`` and ``protocol`` (case ``fills_against_store_stream``). Pipeline model
        (``pipeline_ports`` run) and its variant for this case.

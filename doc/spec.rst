@@ -1,13 +1,13 @@
 Store MSHR unit specification
 =============================
 
-The store MSHR unit (``store_mshr``) sits in the private L2 of a server core, between the L1D write path
-on its west edge and the L2 tag pipeline and data array on its east edge. It gathers the stores of lines
-that miss in its MSHR entries (48 in the plan), and predicts for each store PC whether the line will be written whole. For
-a confident PC it asks the L2 for ownership only (MakeUnique), and otherwise for the data (ReadUnique). A
-line whose 64 bytes have all been written leaves as one 512-bit write to the L2 data array. A partial line
-that is snooped or evicted falls back to a data fetch, and the fill data is merged under its byte mask.
-The unit takes one store miss and one 32-byte beat per cycle, which is 28.8 GB/s at 900 MHz.
+The store MSHR unit (``store_mshr``) sits in the private L2 of a server core, between the L1D write path on
+its west edge and the L2 tag pipeline and data array on its east edge. It gathers the stores of lines that
+miss in its MSHR entries (48 in the plan), and predicts for each store PC whether the line will be written
+whole. For a confident PC it asks the L2 for ownership only (MakeUnique), and otherwise for the data
+(ReadUnique). A line whose 64 bytes have all been written leaves as one 512-bit write to the L2 data array. A
+partial line that is snooped or evicted falls back to a data fetch, and the fill data is merged under its byte
+mask. The unit takes one store miss and one 32-byte beat per cycle, which is 28.8 GB/s at 900 MHz.
 
 The unit is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C), and is hardened as one
 flat block of about 48,000 placed cells and 14 SRAM macros. A partition would cut through the merge
@@ -81,10 +81,10 @@ A beat is registered at the west edge, moves to the beat register and is paired 
 which a beat that arrives with its request takes directly from the match stage's result register. It is
 written into the four data banks of its half and into both copies of the byte mask two edges after it was
 sampled. A store beat never waits, so the 8 beat places behind the credits hold no data and exist only as a
-count. The full-line test reads the store-side mask row one cycle after the write. An entry commits once,
-when its mask is full and none of its beats is pending. The commit reads all eight banks, and their outputs load
-the ``wr_*`` port register directly. From the last beat to the line write takes 5 edges, so one cycle of
-the bound of 6 is spare.
+count. The full-line test reads the store-side mask row one cycle after the write. An entry commits once, when
+its mask is full and none of its beats is pending. The commit reads all eight banks, and their outputs load
+the ``wr_*`` port register directly. From the last beat to the line write takes 5 edges, so one cycle of the
+bound of 6 is spare.
 
 A fill beat is registered at the east edge, takes a fill slot, reads the snoop-side mask of its entry, and
 is written into the four banks of its half under the inverse of that mask, combined with the byte enables
@@ -429,9 +429,9 @@ M9, on which nothing else runs. Signals are routed on M1 to M7 only.
 The block is fed from the chip's bumps over it, taken as each rail's bumps 50 um apart, with the feed points
 on the M9 straps under each bump. The static drop limit of 2% of the supply per rail covers the whole path
 from the bump to a cell. Drops at the two levels add, so the limit is split between them. The block's own
-grid, from the M9 feed points down to every cell and macro pin, may drop at most 1.5%, and the chip keeps
-0.5% for the bumps, pads and any wiring above the M9 straps. At the typical corner of 0.7 V these are 10.5 mV and 3.5 mV.
-The block's sign-off configuration sets its IR limit to 1.5%. The drop is analysed at the power of the
+grid, from the M9 feed points down to every cell and macro pin, may drop at most 1.5%, and the chip keeps 0.5%
+for the bumps, pads and any wiring above the M9 straps. At the typical corner of 0.7 V these are 10.5 mV and
+3.5 mV. The block's sign-off configuration sets its IR limit to 1.5%. The drop is analysed at the power of the
 sign-off workload, with 1.4 mW added for each 64x64 macro and 1.8 mW for each 128x64 macro, 21.2 mW in all.
 
 Test
