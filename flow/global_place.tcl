@@ -15,8 +15,10 @@ source [file dirname [info script]]/scan_stitch.tcl
 buffer_ports
 global_placement -timing_driven -incremental -density $region_density_limit
 
-# Check the constraints on the stitched design
+# Check the stitched design
 check_constraints
+check_supplies
+check_macros
 
 # Report and save
 source [file dirname [info script]]/reports.tcl

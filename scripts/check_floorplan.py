@@ -107,7 +107,7 @@ def read_def(path):
     parts = sections(text)
     components = {}
     for item in parts["COMPONENTS"]:
-        match = re.match(r"- (\S+) (\S+) (.*)", item, re.S)
+        match = re.match(r"- (\S+) (\S+)(.*)", item, re.S)
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
         halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", item)
         if not match:
@@ -499,6 +499,8 @@ def main():
         if arguments.stage == "placed":
             check_regions(design, settings, sizes, boxes)
             check_chains(design, outputs)
+        else:
+            print("NOTE region density and scan chains are judged on the placed design (--stage placed)", flush=True)
     except (OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
         print(f"FAIL unreadable: {error}", flush=True)
         return 2
