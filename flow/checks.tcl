@@ -1,7 +1,9 @@
 # Flow checks
 
 # Fail on an open supply pin or a supply net off the grid
-proc check_supplies {} {
+# The grid check reads placed shapes, so it runs where cells are legal: before placement and after
+# legalization, not on the rough places of global placement.
+proc check_supplies {{grid 1}} {
     set open {}
     foreach inst [[ord::get_db_block] getInsts] {
         foreach iterm [$inst getITerms] {
@@ -14,6 +16,10 @@ proc check_supplies {} {
     }
     if {[llength $open]} {
         error "supplies: [llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+    }
+    if {!$grid} {
+        puts "supplies: every supply pin connected"
+        return
     }
     foreach net {VDD VSS} {
         if {[catch {check_power_grid -net $net} message]} {

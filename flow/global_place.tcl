@@ -17,7 +17,7 @@ global_placement -timing_driven -incremental -density $region_density_limit
 
 # Check the stitched design
 check_constraints
-check_supplies
+check_supplies 0
 check_macros
 
 # Report and save
