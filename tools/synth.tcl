@@ -49,7 +49,7 @@ read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Keep the instantiated clock gates
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_L"]
 
 # Synthesize
 synthesize -stages $out_dir/stages
