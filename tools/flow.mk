@@ -119,6 +119,7 @@ comma := ,
 EQ_LIBS = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SS_LIBS) $(MACRO_LIBS)))]
 
 ci-eqcheck: $(PNR_DIR)/3_place.v
+	@test -n "$(realpath $(BUILD))" || { echo "ci-eqcheck: $(BUILD) does not resolve"; exit 1; }
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in $(LOGS)
 	$(call timed,eqcheck_ref,gatesyn ref --top $(TOP) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES),$(LOGS)/eqcheck_ref.log)
