@@ -211,7 +211,7 @@ Clocking
 
 Clock gates sit in the ``clock_gate`` wrapper with their test enable on ``scan_en``. There is one for the
 address and PC hash of each MSHR entry, one for the beat register, one for the data of each fill slot, one
-for the line write registers and one for each group of event counters. Each enable also holds during the
+for the fill write register, one for the line write registers and one for each group of event counters. Each enable also holds during the
 synchronous reset, so that the reset reaches the gated registers.
 
 The macros are clocked from a branch of their own that leads the registers around them by about 100 ps at
@@ -329,20 +329,20 @@ The core area follows from the estimated areas:
 
    * - item
      - um\ :sup:`2`
-   * - standard cells at the start of placement, about 40,000 with 10,650 scan flops (estimate)
-     - 6,670
+   * - standard cells at the start of placement, about 40,000 with 11,100 scan flops (estimate)
+     - 6,800
    * - ten 64x64 macros at 8.36 x 28.0
      - 2,341
    * - four 128x64 macros at 8.36 x 33.6
      - 1,124
    * - total
-     - 10,135
+     - 10,265
    * - core at 48%
-     - 21,115
+     - 21,385
 
-The core is therefore about 127.4 um by 166.3 um, with its height a whole number of 2.16 um steps, and the
-die about 131.7 um by 170.6 um. The clock tree and timing repair then bring the block to about 48,000 cells
-and 7,300 um\ :sup:`2`, or about 51% of the core. These figures rest on the estimated cell area, and the
+The core is therefore about 128.3 um by 166.3 um, with its height a whole number of 2.16 um steps, and the
+die about 132.6 um by 170.6 um. The clock tree and timing repair then bring the block to about 48,000 cells
+and 7,300 um\ :sup:`2`, or about 50% of the core. These figures rest on the estimated cell area, and the
 first synthesis replaces them (see `Entry count`_).
 
 The macros stand in four columns. A column of 64x64 macros is 148 um tall: five macros of 28.0 um with
@@ -370,34 +370,35 @@ The regions are laid out from the east edge, and x counts from the west core edg
      - 210
      - 21%
    * - MSHR region
-     - 6 to 68.4, y 0 to 96.1
+     - 6 to 69.3, y 0 to 96.1
      - MSHR file, both comparator arrays, allocation, eviction, request pipeline and request slot.
-     - 3,300
+     - 3,360
      - 55%
    * - predictor region
-     - 6 to 68.4, y 96.1 to the top
+     - 6 to 69.3, y 96.1 to the top
      - Two predictor columns, pins facing a 20 um channel with the lookup compare, training queue,
        read-modify-write and bypass. ``config_regs`` and ``event_counters`` beside them, under the north
        edge's AXI pins.
      - 800
      - 27%
    * - western macro column
-     - 68.4 to 78.8
+     - 69.3 to 79.7
      - Data banks 0 to 3 and the store-side mask, in MY with pins facing east.
      - none
      -
    * - merge channel
-     - 78.8 to 100.4
-     - Beat register, beat and fill write formation, fill slots, full-line test and commit.
-     - 1,700
-     - 47%
+     - 79.7 to 101.3
+     - Beat register, beat and fill write formation, fill slots and fill write register, full-line test and
+       commit.
+     - 1,810
+     - 50%
    * - eastern macro column
-     - 100.4 to 110.8
+     - 101.3 to 111.7
      - Data banks 4 to 7 and the snoop-side mask, in R0 with pins facing west.
      - none
      -
    * - east band
-     - 110.8 to 127.4
+     - 111.7 to 128.3
      - East port registers: ``l2_req_*``, ``snp_*``, ``snp_resp_*``, ``fill_*``, and the ``wr_*`` registers
        that the banks load directly.
      - 520
@@ -439,7 +440,7 @@ Test
 
 The unit has full scan. Every register except the two stages of each reset synchronizer is a scan flop
 (``SDFHx*``). There are 32 chains, each on one clock so that no lockup latch is needed: 31 of equal length
-on ``clk`` and one on ``cfg_clk``. At 48 entries a ``clk`` chain holds about 340 flops. The chains are
+on ``clk`` and one on ``cfg_clk``. At 48 entries a ``clk`` chain holds about 350 flops. The chains are
 stitched by placement after the first global placement, and ``scan_en`` has its own buffer tree.
 
 .. list-table::
@@ -538,14 +539,15 @@ The sizes below are derived once here and used by the other documents.
      - 430
      - a wait flag and an 8-bit tag for each entry
    * - request pipeline
-     - 210
-     - request port register, stages M1 to M4, request slot
+     - 330
+     - request port registers with four copies of the line address, stages M1 to M4, request slot
    * - beat path
      - 640
      - beat port and beat registers, pairing queue of 8 entry numbers, credits
    * - fill path
-     - 3,250
-     - fill port register and ten fill slots of about 298 bits (data, cover, entry, half, state)
+     - 3,550
+     - fill port register, ten fill slots of about 299 bits (data, cover, entry, half, state) and the fill
+       write register
    * - snoop path
      - 120
      - snoop port register, hit vector, response
@@ -559,7 +561,7 @@ The sizes below are derived once here and used by the other documents.
      - 600
      - registers, slave, nine counters
    * - total
-     - 10,650
+     - 11,070
      -
 
 The beat path holds no beat buffer, as `Operation`_ explains. The number of beat places and of fill slots
