@@ -78,7 +78,8 @@ S1 to S5 from the second.
      - The MSHR region would have been 75 to 80% full before the clock tree, while the east band was about 12%
        full.
      - serious
-     - The east band is narrowed and the MSHR region widened. Every region is sized for at most 60%.
+     - The east band is narrowed, and the west band later too, once the beat buffer was dropped, so the MSHR
+       region is widened. Every region is sized for at most 60%.
      - Per-region utilization and the match loop's slack at global placement.
    * - R10
      - With the macros clocked 40 to 60 ps early, hold at the macro inputs failed at FF by about 30 ps.
@@ -96,7 +97,7 @@ S1 to S5 from the second.
    * - R12
      - Chains of at most 300 flops overflowed above 49 entries.
      - minor
-     - 32 chains of equal length on each clock.
+     - 32 chains, 31 of equal length on ``clk`` and one on ``cfg_clk``, about 350 flops each at 48 entries.
      - Scan shift simulation through every chain.
    * - R13
      - Macro columns were drawn 8 um wide against 8.36 um of macro and two halos.
