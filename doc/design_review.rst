@@ -97,7 +97,7 @@ S1 to S5 from the second.
    * - R12
      - Chains of at most 300 flops overflowed above 49 entries.
      - minor
-     - 32 chains, 31 of equal length on ``clk`` and one on ``cfg_clk``, about 350 flops each at 48 entries.
+     - 32 chains, 31 of equal length on ``clk`` and one on ``cfg_clk``.
      - Scan shift simulation through every chain.
    * - R13
      - Macro columns were drawn 8 um wide against 8.36 um of macro and two halos.
