@@ -19,7 +19,7 @@ the limit. It also builds a variant for each adopted fix, with the fix's constan
 unless that variant reports the error listed for it under `Counterexamples`_.
 
 The figures below are from one ``make model`` run on the project machine, with the fixed models on four
-threads and the variants on one. The whole target took 8.5 minutes, most of it spent compiling the 21
+threads and the variants on one. The whole target took about 8 minutes, most of it spent compiling the 21
 verifiers.
 
 .. list-table::
@@ -373,16 +373,16 @@ of a row at the edge it is written, and with the L2 model checking rules 7 to 9.
        is written within 6 edges of the last beat, the L2 model keeps it hidden until it sends the data,
        and both data beats are dropped.
    * - ``snoop_with_written_entry``
-     - Fill the training queue (one PC writing full lines), so that entries stay after their writes. Write
-       a line through its fill, then store to it again through a confident PC and hold that grant's snoop
-       until the grant has arrived. The snoop is answered "released" by the new entry, not "written" by
-       the old one.
+     - Keep the training queue full (one PC writing full lines), so that entries stay allocated after
+       their writes. A confident PC writes a full line, and its grant arrives. A store to one half of the
+       same line through a confident PC follows, and after its grant the L2 model snoops the line. The
+       snoop is answered "released" by the new entry, not "written" by the old one.
    * - ``rewrite_after_full``
      - Stores to half 0, half 1 and half 0 of one line, the third rewriting bytes of the first, with the
        third beat lagging by 1 to 8 cycles. One line write carries the third store's bytes.
    * - ``hit_in_commit_cycle``
-     - Stores to half 0 and half 1 of a line with their beats, and a third store to the line accepted so
-       that its M1 match meets the commit decision (edge 5 after the second beat's sample). One line write
+     - Stores to half 0 and half 1 of a line with their beats, and a third store to the line accepted 3
+       edges after the second beat was sampled, so that its M1 match meets the commit decision. One line write
        carries all three stores.
    * - ``hit_in_fill_pick_cycle``
      - An unconfident PC stores to half 0, both fill beats arrive, and a second store to half 0 of the

@@ -53,9 +53,10 @@ model:
 	    --output $$build.c $$build.m || return 1; \
 	  cc -O2 -mcx16 -o $$build $$build.c -lpthread || return 1; \
 	  echo "model $$name: checking"; \
-	  start=$$(date +%s.%N); status=0; \
+	  start=$$(date +%s%N); status=0; \
 	  timeout $(MODEL_TIMEOUT) $$build > $$build.log 2>&1 || status=$$?; \
-	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  seconds=$$(( tenths / 10 )).$$(( tenths % 10 )); \
 	  explored=$$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' $$build.log \
 	    | sed 's/^[[:space:]]*//; s/ in [0-9]*s\.$$//'); \
 	  found=$$(grep -A2 'error trace for the error' $$build.log | grep -v 'error trace' \
