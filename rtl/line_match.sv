@@ -8,12 +8,12 @@ module line_match #(
 
   // Request in W0
   input  logic                     request_valid,
-  input  logic [39:0]              request_line_addr,
+  input  logic [1:0][39:0]         request_line_addr,
 
   // Entry state
   input  logic [ENTRIES-1:0][39:0] entry_line_addr,
   input  logic [ENTRIES-1:0]       entry_open,
-  input  logic [ENTRIES-1:0]       entry_free,
+  input  logic [ENTRIES-1:0]       entry_idle,
 
   // Match stage, combinational
   output logic [ENTRIES-1:0]       match_hit,
@@ -45,7 +45,7 @@ module line_match #(
 
   // Compare the line with every open entry
   for (genvar e = 0; e < ENTRIES; e++) begin : compare
-    assign match_hit[e] = request_valid && entry_open[e] && (entry_line_addr[e] == request_line_addr);
+    assign match_hit[e] = request_valid && entry_open[e] && (entry_line_addr[e] == request_line_addr[e / ((ENTRIES + 1) / 2)]);
   end
 
   assign match_miss = request_valid && !(|match_hit);
@@ -55,8 +55,9 @@ module line_match #(
   assign candidate = candidate_q;
 
   // Choose the next free entry
-  // The entry offered in this cycle is left out, since this cycle's request may take it.
-  assign choice_pool = entry_free & ~candidate_q;
+  // The entry offered in this cycle is left out, since this cycle's request may take it, and so is the one
+  // offered in the last cycle, which the last request may have taken. The choice then reads registers only.
+  assign choice_pool = entry_idle & ~candidate_q & ~offered_q;
 
   always_comb begin
     choice = '0;
@@ -100,7 +101,7 @@ module line_match #(
       offered_q <= '0;
     end else begin
       match_valid <= request_valid;
-      match_entry <= match_miss ? candidate_entry_q : hit_entry;
+      match_entry <= hit_entry | (match_miss ? candidate_entry_q : 6'd0);
       match_allocated <= match_miss;
       hit_q <= match_hit;
       offered_q <= candidate_q;
@@ -115,12 +116,15 @@ module line_match #(
 
   // Count free entries for the ready decision
   // The count is one cycle old when ready is decided, and three allocations may come before the request
-  // that ready admits reaches this stage, so a fourth free entry is required.
+  // that ready admits reaches this stage. The choice leaves out two offered entries, so a fifth free entry
+  // is required. It counts the entries without their registered valid flag, less the one allocated at the
+  // last edge.
   always_comb begin
     free_count = 7'd0;
     for (int e = 0; e < ENTRIES; e++) begin
-      free_count = free_count + 7'(entry_free[e]);
+      free_count = free_count + 7'(entry_idle[e]);
     end
+    free_count = free_count - 7'(match_allocated);
   end
 
   always_ff @(posedge clk) begin
@@ -131,7 +135,7 @@ module line_match #(
     end
   end
 
-  assign entries_low = (free_entries < 7'd4);
+  assign entries_low = (free_entries < 7'd5);
 
   // Check the match
   always_ff @(posedge clk) begin

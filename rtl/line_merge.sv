@@ -15,6 +15,7 @@ module line_merge #(
   input  logic                    beat_half,
   input  logic [255:0]            beat_data,
   input  logic [31:0]             beat_byte_en,
+  input  logic [7:0]              beat_banks,
   input  logic [ENTRIES-1:0]      mask_written,
   input  logic                    next_beat_valid,
   input  logic                    next_beat_half,
@@ -355,7 +356,7 @@ module line_merge #(
     logic fill_here;
     logic [7:0] fill_bytes;
 
-    assign store_here = beat_valid && (beat_half == 1'(HALF));
+    assign store_here = beat_banks[b];
     assign fill_here = fill_write && (write_half == 1'(HALF));
     assign fill_bytes = ~write_cover[8*WORD +: 8];
     assign bank_write_enable[b] = store_here || fill_here;
@@ -373,6 +374,7 @@ module line_merge #(
       assert (!(f0_fill && !load_found));
       assert (!(fill_write && beat_valid && (beat_half == write_half)));
       assert (!(snoop_mask_read_enable && mask_write_enable && (snoop_mask_read_address == mask_write_address)));
+      assert (beat_banks == (beat_valid ? (beat_half ? 8'hf0 : 8'h0f) : 8'h00));
     end
   end
 

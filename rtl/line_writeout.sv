@@ -32,6 +32,7 @@ module line_writeout #(
   output logic                     commit_valid,
   output logic [5:0]               commit_entry,
   output logic                     commit_full,
+  output logic [ENTRIES-1:0]       commit_onehot,
   output logic                     store_commit_valid,
   output logic [ENTRIES-1:0]       line_testing,
   output logic                     full_held_valid,
@@ -183,6 +184,7 @@ module line_writeout #(
   assign commit_valid = store_commit_valid || state_commit_valid;
   assign commit_entry = store_commit_valid ? read_entry : pick_entry;
   assign commit_full = store_commit_valid || |(pick_onehot & commit_ready_full);
+  assign commit_onehot = (store_commit_valid ? read_onehot : '0) | (state_commit_valid ? pick_onehot : '0);
 
   // Read all eight data banks
   assign bank_read_enable = commit_valid;
@@ -206,6 +208,7 @@ module line_writeout #(
   assign write_entry = out_entry;
 
   // Load the line write from the bank outputs
+  // The port registers drive their pins alone, and the counters take flops of their own.
   clock_gate write_gate (
     .clock(clk),
     .enable(out_valid || core_reset),
@@ -229,15 +232,16 @@ module line_writeout #(
     if (core_reset) begin
       wr_valid <= 1'b0;
       st_resp_valid <= 1'b0;
+      event_line_write <= 1'b0;
       wr_full <= 1'b0;
     end else begin
       wr_valid <= out_valid;
       st_resp_valid <= out_valid;
+      event_line_write <= out_valid;
       wr_full <= out_valid && out_full;
     end
   end
 
-  assign event_line_write = wr_valid;
   assign event_full_line = wr_full;
 
   // Check that no row is read at the edge it is written

@@ -43,6 +43,7 @@ module mshr_file #(
   input  logic                     commit_valid,
   input  logic [5:0]               commit_entry,
   input  logic                     commit_full,
+  input  logic [ENTRIES-1:0]       commit_onehot,
   input  logic [ENTRIES-1:0]       line_testing,
   input  logic                     full_held_valid,
   input  logic [5:0]               full_held_entry,
@@ -60,7 +61,7 @@ module mshr_file #(
   output logic [ENTRIES-1:0]       entry_valid,
   output logic [ENTRIES-1:0]       entry_open,
   output logic [ENTRIES-1:0]       entry_open_held,
-  output logic [ENTRIES-1:0]       entry_free,
+  output logic [ENTRIES-1:0]       entry_idle,
   output logic [ENTRIES-1:0]       entry_committed,
   output logic [ENTRIES-1:0]       entry_written,
   output logic [ENTRIES-1:0]       entry_holds_granted,
@@ -110,9 +111,10 @@ module mshr_file #(
   logic [ENTRIES-1:0]       evict_vector;
   logic                     evict_now;
   logic                     train_load;
-  logic                     train_found;
   logic [ENTRIES-1:0]       train_flags;
-  logic [ENTRIES-1:0]       train_onehot;
+  logic [ENTRIES-1:0]       train_pool;
+  logic [ENTRIES-1:0]       train_pick;
+  logic                     train_pick_valid;
   logic [19:0]              train_next_pc_hash;
   logic                     train_next_up;
   logic                     any_release;
@@ -131,6 +133,11 @@ module mshr_file #(
       end
     end
     return kept;
+  endfunction
+
+  // Keep the lowest candidate
+  function automatic logic [ENTRIES-1:0] lowest_of(input logic [ENTRIES-1:0] candidates);
+    return candidates & (~candidates + 1'b1);
   endfunction
 
   // Count the age steps
@@ -175,7 +182,7 @@ module mshr_file #(
     assign grant_here = grant_valid && (arrival_entry == 6'(e));
     assign arrival_here = arrival_valid && (arrival_entry == 6'(e));
     assign done_here = fill_done_valid && (fill_done_entry == 6'(e));
-    assign commit_here = commit_valid && (commit_entry == 6'(e));
+    assign commit_here = commit_onehot[e];
     assign full_held_here = full_held_valid && (full_held_entry == 6'(e));
     assign write_here = write_launch && (write_entry == 6'(e));
     assign evict_here = evict_vector[e];
@@ -298,11 +305,11 @@ module mshr_file #(
     end
 
     // Derive the state seen by the other units
-    assign entry_free[e] = !entry_valid[e];
+    assign entry_idle[e] = !valid_q[e];
     assign entry_open[e] = entry_valid[e] && !entry_committed[e] && !closed[e];
     assign entry_open_held[e] = valid_q[e] && !entry_committed[e] && !closed[e];
-    assign entry_holds_granted[e] = entry_valid[e] && !entry_written[e] && make_unique[e] && granted[e] && !fallen[e];
-    assign entry_holds_data[e] = entry_valid[e] && !entry_written[e] && (&fill_arrived[e]);
+    assign entry_holds_granted[e] = valid_q[e] && !entry_written[e] && make_unique[e] && granted[e] && !fallen[e];
+    assign entry_holds_data[e] = valid_q[e] && !entry_written[e] && (&fill_arrived[e]);
 
     // Allow a commit once the entry's own request has left
     // A line write must leave after the request that the L2 hides it under, so a fallback that still waits
@@ -319,28 +326,28 @@ module mshr_file #(
 
   // Pick the oldest entry that may be evicted
   // Each age bit from the top keeps only the candidates that have it, where any do. The search takes two
-  // bits a stage over four registered stages, and the eviction checks its pick again.
+  // bits a stage over three registered stages, and the lowest entry is taken in a fourth, and the eviction checks its pick again.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       evict_candidates <= '0;
       evict_older <= '0;
       evict_old <= '0;
       evict_oldest <= '0;
+      evict_lowest <= '0;
     end else begin
       evict_candidates <= evict_eligible;
       evict_older <= keep_oldest(evict_candidates, 5, 4);
       evict_old <= keep_oldest(evict_older, 3, 2);
       evict_oldest <= keep_oldest(evict_old, 1, 0);
+      evict_lowest <= lowest_of(evict_oldest);
     end
   end
-
-  assign evict_lowest = evict_oldest & (~evict_oldest + 1'b1);
 
   // Evict the pick unless a snoop may release an entry or its line is being tested
   // A commit overrides an eviction, and a commit can only come from the line's test in this cycle, so a
   // tested line waits for the next cycle. The age and reserve conditions are taken from the registered
   // candidates, the state that a snoop or commit changes from the entry's flops.
-  assign evict_vector = (release_possible ? '0 : evict_lowest) & evict_candidates & entry_open & entry_holds_granted & ~line_testing;
+  assign evict_vector = (release_possible ? '0 : evict_lowest) & evict_candidates & entry_open_held & entry_holds_granted & ~line_testing;
   assign evict_now = |evict_vector;
 
   // Register the fallback events for the counters
@@ -355,22 +362,33 @@ module mshr_file #(
   end
 
   // Present one training event at a time
-  // An entry's down event goes before its up event, in the order they happened. The lowest entry with an
-  // event is isolated as a one-hot vector, which selects its PC hash.
+  // The lowest entry with an event is picked a cycle ahead as a one-hot vector, which selects its PC hash.
+  // The entry picked now is left out of the next pick, whether the predictor takes it or not, so that the
+  // predictor's ready stays out of the pick. An entry's down event goes before its up event, in the order
+  // they happened.
   assign train_flags = train_down_flag | train_up_flag;
-  assign train_onehot = train_flags & (~train_flags + 1'b1);
-  assign train_found = |train_flags;
-  assign train_load = train_found && (!train_valid || train_ready);
-  assign train_take = train_load ? train_onehot : '0;
+  assign train_load = train_pick_valid && (!train_valid || train_ready);
+  assign train_take = train_load ? train_pick : '0;
+  assign train_pool = train_flags & ~(train_pick_valid ? train_pick : '0);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      train_pick <= '0;
+      train_pick_valid <= 1'b0;
+    end else begin
+      train_pick <= lowest_of(train_pool);
+      train_pick_valid <= |train_pool;
+    end
+  end
 
   always_comb begin
     train_next_pc_hash = 20'd0;
     for (int e = 0; e < ENTRIES; e++) begin
-      train_next_pc_hash = train_next_pc_hash | (train_onehot[e] ? entry_pc_hash[e] : 20'd0);
+      train_next_pc_hash = train_next_pc_hash | (train_pick[e] ? entry_pc_hash[e] : 20'd0);
     end
   end
 
-  assign train_next_up = !(|(train_onehot & train_down_flag));
+  assign train_next_up = !(|(train_pick & train_down_flag));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

@@ -181,7 +181,15 @@ module request_slot #(
     end
   end
 
-  assign event_make_unique = l2_req_valid && l2_req_opcode;
-  assign event_read_unique = l2_req_valid && !l2_req_opcode;
+  // Count requests from flops of their own, so the port registers drive their pins alone
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      event_make_unique <= 1'b0;
+      event_read_unique <= 1'b0;
+    end else begin
+      event_make_unique <= m4_valid && m4_make_unique;
+      event_read_unique <= fallback_take || (m4_valid && !m4_make_unique);
+    end
+  end
 
 endmodule

@@ -54,6 +54,7 @@ module snoop_lookup #(
   logic [ENTRIES-1:0]       answer_ready;
   logic                     written_found;
   logic [ENTRIES-1:0]       written_onehot;
+  logic [ENTRIES-1:0]       written_pool;
   logic [7:0]               written_tag;
   logic                     written_answer;
 
@@ -124,8 +125,21 @@ module snoop_lookup #(
 
   // Answer one written line when no new answer may take the port
   // A snoop that might be answered in this cycle keeps the port, even if the late commit makes it wait.
-  assign written_onehot = answer_ready & (~answer_ready + 1'b1);
-  assign written_found = |answer_ready;
+  // Pick the written line to answer a cycle ahead
+  // The entry picked now is left out of the next pick, answered or not, so that the snoop decision stays
+  // out of the pick.
+
+  assign written_pool = answer_ready & ~(written_found ? written_onehot : '0);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      written_onehot <= '0;
+      written_found <= 1'b0;
+    end else begin
+      written_onehot <= written_pool & (~written_pool + 1'b1);
+      written_found <= |written_pool;
+    end
+  end
 
   always_comb begin
     written_tag = 8'd0;
@@ -153,6 +167,7 @@ module snoop_lookup #(
     if (!core_reset) begin
       assert ((holder & (holder - 1'b1)) == '0);
       assert ((wait_here & snoop_waiting) == '0);
+      assert (!written_answer || ((written_onehot & answer_ready) != '0));
     end
   end
 

@@ -25,6 +25,9 @@ module store_intake #(
   output logic         request_valid,
   output logic [39:0]  request_line_addr,
   output logic [19:0]  request_pc_hash,
+  output logic [1:0][39:0] request_compare_line_addr,
+  output logic         request_test_valid,
+  output logic [39:0]  request_test_line_addr,
 
   // Causes of a cycle with ready low
   input  logic         sweep_busy,
@@ -44,6 +47,7 @@ module store_intake #(
   output logic         beat_half,
   output logic [255:0] beat_data,
   output logic [31:0]  beat_byte_en,
+  output logic [7:0]   beat_banks,
   output logic         next_beat_valid,
   output logic         next_beat_half,
 
@@ -71,6 +75,7 @@ module store_intake #(
   logic [PAIR_BITS-1:0]  pair_write_pointer;
   logic [COUNT_BITS-1:0] pair_count;
   logic                  pair_empty;
+  logic                  pair_empty_copy;
   logic [5:0]            pair_head;
   logic [ENTRIES-1:0]    pair_head_onehot;
   logic [5:0]            pair_next_head;
@@ -93,15 +98,23 @@ module store_intake #(
   // Register the request port
   assign request_taken = st_req_valid && ready_q;
 
+  // Copies of the line address split its fan-out: two feed half of the match stage's comparators each, one
+  // the commit's comparators, and the first the entries' address registers.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       request_valid <= 1'b0;
       request_line_addr <= 40'd0;
       request_pc_hash <= 20'd0;
+      request_test_valid <= 1'b0;
+      request_test_line_addr <= 40'd0;
+      request_compare_line_addr <= '0;
     end else begin
       request_valid <= request_taken;
       request_line_addr <= st_req_line_addr;
       request_pc_hash <= st_req_pc_hash;
+      request_test_valid <= request_taken;
+      request_test_line_addr <= st_req_line_addr;
+      request_compare_line_addr <= {2{st_req_line_addr}};
     end
   end
 
@@ -170,19 +183,25 @@ module store_intake #(
     end
   end
 
+  // Register one select for each data bank
+  // Each of these drives the write multiplexers of one bank, so the beat register does not fan out to the
+  // 1,100 multiplexer selects of both halves.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       beat_valid <= 1'b0;
+      beat_banks <= 8'd0;
     end else begin
       beat_valid <= b0_valid;
+      beat_banks <= b0_valid ? (b0_half ? 8'hf0 : 8'h0f) : 8'h00;
     end
   end
 
   // Pair the beat with the oldest unpaired request
   // A beat that arrived with its request finds the queue empty and takes the entry from the match result.
-  // The queue's head and empty flag are registers, so the entry reaches the macros through one mux.
+  // The queue's head and empty flag are registers, so the entry reaches the macros through one mux. The
+  // empty flag has a copy for the 48 selects of the one-hot entry.
   assign beat_entry = pair_empty ? match_entry : pair_head;
-  assign beat_onehot = pair_empty ? match_onehot : pair_head_onehot;
+  assign beat_onehot = pair_empty_copy ? match_onehot : pair_head_onehot;
   assign pair_pop = beat_valid && !pair_empty;
   assign pair_push = match_valid && !(beat_valid && pair_empty);
   assign pair_count_next = pair_count + COUNT_BITS'(pair_push) - COUNT_BITS'(pair_pop);
@@ -197,6 +216,7 @@ module store_intake #(
       pair_write_pointer <= '0;
       pair_count <= '0;
       pair_empty <= 1'b1;
+      pair_empty_copy <= 1'b1;
       pair_head <= 6'd0;
       pair_head_onehot <= '0;
     end else begin
@@ -209,6 +229,7 @@ module store_intake #(
       end
       pair_count <= pair_count_next;
       pair_empty <= (pair_count_next == '0);
+      pair_empty_copy <= (pair_count_next == '0);
       if (pair_pop && (pair_count == COUNT_BITS'(1))) begin
         pair_head <= match_entry;
         pair_head_onehot <= match_onehot;
@@ -245,6 +266,7 @@ module store_intake #(
       assert (!(beat_valid && pair_empty && !match_valid));
       assert (!(pair_push && !pair_pop && (pair_count == COUNT_BITS'(PAIR_DEPTH))));
       assert (pair_empty == (pair_count == '0));
+      assert (pair_empty_copy == pair_empty);
       assert (pair_empty || (pair_head == pair_queue[pair_read_pointer]));
     end
   end

@@ -107,6 +107,9 @@ module store_mshr #(
   logic                     request_valid;
   logic [39:0]              request_line_addr;
   logic [19:0]              request_pc_hash;
+  logic [1:0][39:0]         request_compare_line_addr;
+  logic                     request_test_valid;
+  logic [39:0]              request_test_line_addr;
   logic [ENTRIES-1:0]       match_hit;
   logic                     match_miss;
   logic [5:0]               allocate_entry;
@@ -130,7 +133,7 @@ module store_mshr #(
   logic [ENTRIES-1:0]       entry_valid;
   logic [ENTRIES-1:0]       entry_open;
   logic [ENTRIES-1:0]       entry_open_held;
-  logic [ENTRIES-1:0]       entry_free;
+  logic [ENTRIES-1:0]       entry_idle;
   logic [ENTRIES-1:0]       entry_committed;
   logic [ENTRIES-1:0]       entry_written;
   logic [ENTRIES-1:0]       entry_holds_granted;
@@ -155,6 +158,7 @@ module store_mshr #(
   logic                     beat_half;
   logic [255:0]             beat_data;
   logic [31:0]              beat_byte_en;
+  logic [7:0]               beat_banks;
   logic                     next_beat_valid;
   logic                     next_beat_half;
   logic                     grant_valid;
@@ -171,6 +175,7 @@ module store_mshr #(
   logic                     commit_valid;
   logic [5:0]               commit_entry;
   logic                     commit_full;
+  logic [ENTRIES-1:0]       commit_onehot;
   logic                     store_commit_valid;
   logic [ENTRIES-1:0]       line_testing;
   logic                     full_held_valid;
@@ -308,6 +313,9 @@ module store_mshr #(
     .request_valid(request_valid),
     .request_line_addr(request_line_addr),
     .request_pc_hash(request_pc_hash),
+    .request_compare_line_addr(request_compare_line_addr),
+    .request_test_valid(request_test_valid),
+    .request_test_line_addr(request_test_line_addr),
     .sweep_busy(sweep_busy),
     .train_hold(train_hold),
     .slot_hold(slot_hold),
@@ -321,6 +329,7 @@ module store_mshr #(
     .beat_half(beat_half),
     .beat_data(beat_data),
     .beat_byte_en(beat_byte_en),
+    .beat_banks(beat_banks),
     .next_beat_valid(next_beat_valid),
     .next_beat_half(next_beat_half),
     .fill_waiting(fill_waiting),
@@ -334,10 +343,10 @@ module store_mshr #(
     .clk(clk),
     .core_reset(core_reset),
     .request_valid(request_valid),
-    .request_line_addr(request_line_addr),
+    .request_line_addr(request_compare_line_addr),
     .entry_line_addr(entry_line_addr),
     .entry_open(entry_open),
-    .entry_free(entry_free),
+    .entry_idle(entry_idle),
     .match_hit(match_hit),
     .match_miss(match_miss),
     .allocate_entry(allocate_entry),
@@ -412,6 +421,7 @@ module store_mshr #(
     .commit_valid(commit_valid),
     .commit_entry(commit_entry),
     .commit_full(commit_full),
+    .commit_onehot(commit_onehot),
     .line_testing(line_testing),
     .full_held_valid(full_held_valid),
     .full_held_entry(full_held_entry),
@@ -425,7 +435,7 @@ module store_mshr #(
     .entry_valid(entry_valid),
     .entry_open(entry_open),
     .entry_open_held(entry_open_held),
-    .entry_free(entry_free),
+    .entry_idle(entry_idle),
     .entry_committed(entry_committed),
     .entry_written(entry_written),
     .entry_holds_granted(entry_holds_granted),
@@ -485,6 +495,7 @@ module store_mshr #(
     .beat_half(beat_half),
     .beat_data(beat_data),
     .beat_byte_en(beat_byte_en),
+    .beat_banks(beat_banks),
     .mask_written(mask_written),
     .next_beat_valid(next_beat_valid),
     .next_beat_half(next_beat_half),
@@ -533,11 +544,12 @@ module store_mshr #(
     .commit_ready_full(commit_ready_full),
     .entry_open_held(entry_open_held),
     .entry_line_addr(entry_line_addr),
-    .request_valid(request_valid),
-    .request_line_addr(request_line_addr),
+    .request_valid(request_test_valid),
+    .request_line_addr(request_test_line_addr),
     .commit_valid(commit_valid),
     .commit_entry(commit_entry),
     .commit_full(commit_full),
+    .commit_onehot(commit_onehot),
     .store_commit_valid(store_commit_valid),
     .line_testing(line_testing),
     .full_held_valid(full_held_valid),
