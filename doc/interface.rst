@@ -291,8 +291,11 @@ The L2 tag pipeline must keep these rules:
   transaction has completed.
 - The data of a ReadUnique includes every line write for that line that the unit launched at or before the
   edge that launched the request. A write and a request launched at the same edge are ordered write first.
-- A line written before its entry's grant is kept hidden from other requesters until the grant has been
-  sent.
+- A line written while its entry's transaction is outstanding, MakeUnique or ReadUnique, is kept hidden
+  from other requesters until the L2 has sent that transaction's completion (the grant or the second data
+  beat).
+- The L2 serves this unit's transactions on one line in the order in which it received them. It may hold a
+  grant until the unit has answered a snoop, because the unit never waits for a grant.
 
 The unit keeps this rule: a request for a line never leaves before the line write of an older entry for
 the same line. Since an older entry can exist only once it is committed, its write leaves first.
@@ -306,8 +309,9 @@ its response, and never reuses a tag that is waiting for its response. A snoop o
 completion of one of this unit's transactions on the line arrives before that completion's fill, and one
 ordered after arrives after it.
 
-The unit holds a line once its transaction on it has completed: the grant of a MakeUnique, or both data
-beats of a ReadUnique. The answer depends on the entry that holds the line:
+The unit holds a line from the completion of its transaction on it (the grant of a MakeUnique, or both
+data beats of a ReadUnique) until the edge that launches that entry's line write. An entry that stays
+allocated after its write, or that was committed before its completion arrived, does not hold the line. The answer depends on the entry that holds the line:
 
 .. list-table::
    :header-rows: 1
