@@ -118,9 +118,8 @@ Obligations of the L2 tag pipeline
 The east channels carry no ready, so the L2 tag pipeline takes on the rules of *Store MSHR unit interface*,
 sections *L2 requests and fills* and *Snoops*. Two of them shape the L2's design more than the others:
 the hold on a request for a line on which this unit has a transaction outstanding, and the line that this
-unit writes before its transaction completes, which other requesters must not see until the L2 has sent
-that completion. The second applies to a ReadUnique as well as to a MakeUnique, as *Protocol models*
-shows.
+unit writes while its transaction is outstanding, MakeUnique or ReadUnique, which other requesters must
+not see until the L2 has sent that transaction's completion.
 
 Port timing
 -----------
