@@ -37,6 +37,7 @@ set macro_roles {
     data_bank fakeregfile_64x64 {data|bank}
 }
 
-# M1 loop: the request register through the comparators and the allocation into the entries
-set loop_from {intake.request_line_addr*}
+# M1 loop: the request register through the comparators into the registered miss, and that
+# register through the allocation into the entries
+set loop_from {intake.request_line_addr* match.*}
 set loop_to {match.* entries.*}
