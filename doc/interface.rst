@@ -32,7 +32,8 @@ When ``rst_n`` is asserted alone, every MSHR entry, the beat buffer, the trainin
 snoops are dropped, and the event counters clear. The configuration registers keep their values and the
 AXI4-Lite slave goes on serving them. A read of an event counter that arrives while the core domain is in
 reset is held (``axi_arready`` stays low) until the core domain has left reset, and then returns the
-counter's cleared value.
+counter's cleared value. A counter read whose address was offered before the core reset was asserted may
+still be accepted in the ``cfg_clk`` cycle in which the reset starts, and it also returns the cleared value.
 
 When ``cfg_rst_n`` is asserted alone, the AXI4-Lite slave accepts nothing and the configuration registers
 return to their reset values while the core domain goes on running. A register's reset value takes effect on

@@ -57,7 +57,6 @@ module config_regs (
   logic [1:0]  write_response;
   logic [9:0]  write_word;
   logic        read_address_ready;
-  logic        read_address_counter;
   logic        read_fetch;
   logic        read_response_valid;
   logic [1:0]  read_response;
@@ -69,7 +68,6 @@ module config_regs (
   logic        read_fire;
   logic        read_data_fire;
   logic        read_counter_request;
-  logic        read_hold_off;
   logic        write_writable;
   logic        write_byte_zero;
   logic        read_is_counter;
@@ -83,7 +81,7 @@ module config_regs (
   assign axi_awready = write_address_ready && port_open;
   assign axi_wready = write_data_ready && port_open;
   assign axi_bvalid = write_response_valid && port_open;
-  assign axi_arready = read_address_ready && port_open && !read_hold_off;
+  assign axi_arready = read_address_ready && port_open;
   assign axi_rvalid = read_response_valid && port_open;
   assign axi_bresp = write_response;
   assign axi_rresp = read_response;
@@ -153,23 +151,20 @@ module config_regs (
   end
 
   // Hold counter reads off while the core domain is in reset
-  // The read address is seen one edge before it is taken, so arready is a register. The same test on the
-  // taken address also gates the output, for a core reset that starts between the two edges.
+  // The read address is seen one edge before it is taken, so arready is a register. A core reset that
+  // starts between the two edges lets the read through, and it returns the cleared counter.
   assign read_counter_request = axi_araddr[11:2] >= WORD_COUNTER_FIRST && axi_araddr[11:2] <= WORD_COUNTER_LAST;
-  assign read_hold_off = read_address_counter && core_in_reset;
 
   // Take one read at a time
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
       read_address_ready <= 1'b0;
-      read_address_counter <= 1'b0;
       read_fetch <= 1'b0;
       read_response_valid <= 1'b0;
       read_word <= 10'd0;
       counter_select <= 4'd0;
     end else begin
       read_address_ready <= axi_arvalid && !read_fire && !read_fetch && !read_response_valid && !(read_counter_request && core_in_reset);
-      read_address_counter <= read_counter_request;
       read_fetch <= read_fire;
       if (read_fire) begin
         read_word <= axi_araddr[11:2];
