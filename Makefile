@@ -5,7 +5,7 @@ TOP := store_mshr
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all ci sim model synth floorplan place cts route final views signoff clean
+.PHONY: all ci ci-signoff sim model synth floorplan place cts route final views signoff clean
 
 all: final
 
@@ -15,3 +15,14 @@ include $(wildcard model/*.mk)
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Continuous integration
+# Each sign-off run gets its own folder, because a run empties the folder that it writes.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+
+ci: ci-signoff ci-flow ci-eqcheck ci-early
+	@echo "ci: every step passed"
+
+ci-signoff:
+	@echo "ci: sign-off checks $(SIGNOFF_CI_CHECKS)"
+	signoff run signoff/store_mshr.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
