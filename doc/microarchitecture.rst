@@ -56,8 +56,10 @@ request may store to the same line. The loop runs from the entries' address regi
 through the 40-bit comparators and the OR of the 48 hits to the miss flop. Everything else that an
 allocation changes is kept off the loop:
 
-- The free entry is offered a cycle ahead, as a one-hot register. The choice for the next cycle leaves out
-  the entry offered in this cycle and the one offered in the last, so it reads registers only.
+- The free entry is offered a cycle ahead, as a one-hot register. The choice for the next cycle is formed
+  from registers before the match result and leaves out the entry offered in this cycle. A miss takes the
+  offered entry and loads the choice in its place, and a hit keeps the offered entry, so the miss only
+  selects between two registered values and every free entry can be used.
 - The offered entry loads the request's line address and PC hash in every cycle it is offered, whether or
   not the request allocates it, through a clock gate enabled by the one-hot register. A free entry's
   fields are read by nobody.
@@ -90,8 +92,8 @@ request at edge *k* + 1. It is low in a cycle for any of these causes:
    * - predictor sweep
      - ``sweep_busy``
    * - free entries
-     - fewer than 5 free entries, in a count one cycle old: up to three allocations may come before the
-       admitted request reaches M1, and the choice of the offered entry leaves out two entries
+     - no more free entries, in an exact count of this cycle, than the requests that may take one before
+       the admitted request reaches M1: the one in M1 and one accepted at the next edge
    * - pairing places
      - more than 5 requests waiting for their beats, counted from the request port register: three more may
        be admitted before the count sees them, and the pairing queue holds 8
@@ -176,9 +178,11 @@ register, and the places exist only as a count. The loop from a credit to the wr
 five edges (credit register, the L1D's sample, the beat port, the beat register and the write), so 8 places
 sustain one beat a cycle with three to spare.
 
-A credit is sent only while the free places outnumber the fill beats waiting in the fill port register,
-the fill slots and the fill write register (rule 15), and none is sent while a fill slot waits for its mask
-read. `Fill slots`_ derives the bound that this gives.
+A credit is sent only while the free places outnumber the fill beats that wait for the data banks or for
+their mask read, which are the fill slots past their read (rule 15), and none is sent while a fill slot
+waits for its mask read. A fill on its normal way through the port register, its read and the fill write
+register is not counted, so a stream of fill beats that flows does not cost store beats. `Fill slots`_
+derives the bound that this gives.
 
 Mask writes
 ~~~~~~~~~~~
@@ -285,23 +289,22 @@ Fill beats have no ready, so the slots must hold every fill beat that can wait. 
 shared by both halves, each with a 256-bit data register (clock gated), its entry, half, state, a 32-bit
 cover and the covered flag.
 
-Take the sum of the waiting fill beats (port register, slots and fill write register) and the credited
-places whose beats are not yet written. A credit is sent only while the free places outnumber the waiting
-fill beats, so the sum is at most 8 right after any credit. A store beat written lowers it by one, and a fill
-beat written or dropped lowers it by one. A fill arriving raises it by one. In a cycle in which no store beat
-is written, both halves' ports are free, so a fill past its read leaves. Without a store beat the sum can
-therefore grow only by the fills still in the pipeline, which are at most 4 (port register, the slot in its
-read, the slot whose cover has just been registered, and the fill write register). The largest case is 8
-places credited but not yet used while fills stream: the 8 store beats then arrive in a row, each blocks one
-fill of its half and lowers the places by one. The sum stays at most 12, and once the store beats hold the
-port no fill is chosen, so the fill write register empties and at most 10 of the waiting fills are in
-slots. They then drain at one a cycle. A mask read held back happens only in a cycle with a store beat to the
-same entry, which also lowers the sum. The slot that leaves at an edge may take the fill arriving at that
-edge, so 10 slots are enough.
+Take the sum of all fill beats in the unit and the credited places whose beats are not yet written. A
+credit is sent only while the free places outnumber the counted fill beats, and at most 4 fill beats are on
+their way uncounted (port register, the slot in its read, the slot whose cover has just been registered and
+the fill write register), so the sum is at most 12 right after any credit. A store beat written lowers it by
+one, a fill beat written or dropped lowers it by one, and a fill arriving raises it by one. In a cycle in
+which no store beat is written, both halves' ports are free, so a fill past its read leaves, and the sum can
+only grow by fills still on their way. The largest case is 8 places credited but not yet used while fills
+stream: the 8 store beats then arrive in a row, each blocks one fill of its half and lowers the places by
+one, so the sum holds. Once the store beats hold the port no fill is chosen, the fill write register
+empties, and at most 10 of the fill beats are in slots. They then drain at one a cycle. A mask read held
+back happens only in a cycle with a store beat to the same entry, which also lowers the sum. The slot that
+leaves at an edge may take the fill arriving at that edge, so 10 slots are enough.
 
-A fill that finds no free slot fails an assertion. In the trial runs, half-0 fill beats of 20 ReadUnique
-entries streamed against 20 half-0 beats that completed predicted lines; the slots peaked at 8, with 10 fill
-beats waiting in all, and the same run overflowed with 7 slots.
+A fill that finds no free slot fails an assertion. In a trial run, half-0 fill beats of 20 ReadUnique
+entries streamed against 20 half-0 beats that completed predicted lines; the slots peaked at 9, and the
+same run overflowed with 8 slots.
 
 Line write-out
 --------------
@@ -511,8 +514,8 @@ The RTL holds immediate assertions on its invariants, which the simulator checks
 
 - no beat reaches B2 without a request to pair with, the pairing queue never overflows, and its registered
   head and empty flag match the queue;
-- a request never finds no offered entry, at most one open entry matches a line, and an offered or just
-  allocated entry is not valid;
+- a request that misses always finds an offered entry, at most one open entry matches a line, and an
+  offered or just allocated entry is not valid;
 - a fill always finds a free slot, and a fill is never written in a cycle in which a store beat writes its
   half;
 - no entry is committed twice, committed while it may not commit, or evicted in the cycle of its commit;

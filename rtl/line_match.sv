@@ -29,7 +29,7 @@ module line_match #(
   output logic [ENTRIES-1:0]       allocated,
 
   output logic [6:0]               free_entries,
-  output logic                     entries_low
+  output logic [6:0]               free_now
 );
 
   logic [ENTRIES-1:0] candidate_q;
@@ -42,6 +42,8 @@ module line_match #(
   logic [5:0]         choice_entry;
   logic [5:0]         hit_entry;
   logic [6:0]         free_count;
+  logic [ENTRIES-1:0] free_exact;
+  logic               replace;
 
   // Compare the line with every open entry
   for (genvar e = 0; e < ENTRIES; e++) begin : compare
@@ -55,9 +57,11 @@ module line_match #(
   assign candidate = candidate_q;
 
   // Choose the next free entry
-  // The entry offered in this cycle is left out, since this cycle's request may take it, and so is the one
-  // offered in the last cycle, which the last request may have taken. The choice then reads registers only.
-  assign choice_pool = entry_idle & ~candidate_q & ~offered_q;
+  // The choice leaves out the entry offered in this cycle and is formed from registers before the match
+  // result. A miss takes the offered entry and the choice replaces it, a hit keeps it on offer, so every
+  // free entry can be used.
+  assign free_exact = entry_idle & ~allocated;
+  assign choice_pool = free_exact & ~candidate_q;
 
   always_comb begin
     choice = '0;
@@ -71,12 +75,14 @@ module line_match #(
     end
   end
 
+  assign replace = match_miss || !candidate_valid_q;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       candidate_q <= '0;
       candidate_entry_q <= 6'd0;
       candidate_valid_q <= 1'b0;
-    end else begin
+    end else if (replace) begin
       candidate_q <= choice;
       candidate_entry_q <= choice_entry;
       candidate_valid_q <= |choice_pool;
@@ -114,18 +120,17 @@ module line_match #(
   assign allocated = match_allocated ? offered_q : '0;
   assign match_onehot = hit_q | allocated;
 
-  // Count free entries for the ready decision
-  // The count is one cycle old when ready is decided, and three allocations may come before the request
-  // that ready admits reaches this stage. The choice leaves out two offered entries, so a fifth free entry
-  // is required. It counts the entries without their registered valid flag, less the one allocated at the
-  // last edge.
+  // Count free entries
+  // The exact count feeds the ready decision in this cycle. The registered count, one cycle old, feeds the
+  // eviction reserve.
   always_comb begin
     free_count = 7'd0;
     for (int e = 0; e < ENTRIES; e++) begin
-      free_count = free_count + 7'(entry_idle[e]);
+      free_count = free_count + 7'(free_exact[e]);
     end
-    free_count = free_count - 7'(match_allocated);
   end
+
+  assign free_now = free_count;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -134,8 +139,6 @@ module line_match #(
       free_entries <= free_count;
     end
   end
-
-  assign entries_low = (free_entries < 7'd5);
 
   // Check the match
   always_ff @(posedge clk) begin

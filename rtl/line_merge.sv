@@ -330,11 +330,12 @@ module line_merge #(
     assign slot_data[s] = data_q;
   end
 
-  // Count the waiting fills, those in the port and write registers included
+  // Count the fills that wait for the data banks or for their mask read
+  // A fill on its way through the port register, its read and the write register is not counted.
   always_comb begin
-    waiting_count = 4'(f0_fill) + 4'(write_valid);
+    waiting_count = 4'd0;
     for (int s = 0; s < FILL_SLOTS; s++) begin
-      waiting_count = waiting_count + 4'(slot_valid[s]);
+      waiting_count = waiting_count + 4'(slot_valid[s] && (slot_state[s] != SLOT_READING));
     end
   end
 

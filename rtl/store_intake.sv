@@ -33,7 +33,7 @@ module store_intake #(
   input  logic         sweep_busy,
   input  logic         train_hold,
   input  logic         slot_hold,
-  input  logic         entries_low,
+  input  logic [6:0]   free_now,
 
   // Result of the match stage
   input  logic         match_valid,
@@ -62,6 +62,7 @@ module store_intake #(
 
   logic                  ready_q;
   logic                  ready_next;
+  logic                  entries_enough;
   logic                  request_taken;
   logic [COUNT_BITS-1:0] unpaired;
   logic                  b0_valid;
@@ -130,7 +131,10 @@ module store_intake #(
   end
 
   // Decide ready one cycle ahead
-  assign ready_next = !sweep_busy && !train_hold && !slot_hold && !entries_low && (unpaired <= COUNT_BITS'(PAIR_DEPTH - 3));
+  // The request in the match stage and one accepted at the next edge may each take a free entry before the
+  // request that this decision admits reaches the match stage, which needs one more.
+  assign entries_enough = (free_now > 7'(request_valid) + 7'(ready_q));
+  assign ready_next = !sweep_busy && !train_hold && !slot_hold && entries_enough && (unpaired <= COUNT_BITS'(PAIR_DEPTH - 3));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

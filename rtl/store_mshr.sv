@@ -120,7 +120,7 @@ module store_mshr #(
   logic [ENTRIES-1:0]       match_onehot;
   logic [ENTRIES-1:0]       allocated;
   logic [6:0]               free_entries;
-  logic                     entries_low;
+  logic [6:0]               free_now;
   logic                     slot_hold;
   logic                     fallback_take;
   logic [5:0]               fallback_entry;
@@ -319,7 +319,7 @@ module store_mshr #(
     .sweep_busy(sweep_busy),
     .train_hold(train_hold),
     .slot_hold(slot_hold),
-    .entries_low(entries_low),
+    .free_now(free_now),
     .match_valid(match_valid),
     .match_entry(match_entry),
     .match_onehot(match_onehot),
@@ -357,7 +357,7 @@ module store_mshr #(
     .match_onehot(match_onehot),
     .allocated(allocated),
     .free_entries(free_entries),
-    .entries_low(entries_low)
+    .free_now(free_now)
   );
 
   // L2 request slot
