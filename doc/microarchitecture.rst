@@ -88,7 +88,7 @@ request at edge *k* + 1. It is low in a cycle for any of these causes:
    * - cause
      - condition, seen in the cycle before the ready register is loaded
    * - reset
-     - ``core_reset``; the output is also gated by the synchronizer's asynchronous output
+     - ``core_reset``, and the output is also gated by the synchronizer's asynchronous output
    * - predictor sweep
      - ``sweep_busy``
    * - free entries
@@ -208,11 +208,11 @@ Commit
 
 In B4 an entry commits full by stores when all of these hold:
 
-- the row read at edge 3 is all ones;
-- its pending count is zero and it is not committed;
+- the row read at edge 3 is all ones
+- its pending count is zero and it is not committed
 - its own request has left, and no fallback ReadUnique of it is still waiting for the request slot
-  (rule 5);
-- M1 does not hit it in the same cycle (rule 12).
+  (rule 5)
+- M1 does not hit it in the same cycle (rule 12)
 
 The same-cycle hit is found by a comparator of its own, on the tested entry's line address fetched in B3
 and the commit's copy of the request address, so the commit does not wait for the 48 comparators of M1.
@@ -303,7 +303,7 @@ back happens only in a cycle with a store beat to the same entry, which also low
 leaves at an edge may take the fill arriving at that edge, so 10 slots are enough.
 
 A fill that finds no free slot fails an assertion. In a trial run, half-0 fill beats of 20 ReadUnique
-entries streamed against 20 half-0 beats that completed predicted lines; the slots peaked at 9, and the
+entries streamed against 20 half-0 beats that completed predicted lines. The slots peaked at 9, and the
 same run overflowed with 8 slots.
 
 Line write-out
@@ -383,7 +383,7 @@ valid flag.
      - meaning
    * - ``valid``
      - 1
-     - allocated; also taken from the match result register in the cycle after the allocation
+     - allocated, and taken from the match result register in the cycle after the allocation
    * - ``line_addr``
      - 40
      - line address (clock gated with the entry, loaded while the entry is offered)
@@ -413,13 +413,13 @@ valid flag.
      - each data beat has been merged or dropped
    * - ``committed``
      - 1
-     - the line write is decided; closed to new stores
+     - the line write is decided, and the entry is closed to new stores
    * - ``closed``
      - 1
      - closed to new stores by a snoop
    * - ``full_held``
      - 1
-     - full by its stores while its fallback had not left; commits from the state
+     - full by its stores while its fallback had not left, so it commits from the state
    * - ``written``
      - 1
      - the line write has launched
@@ -464,7 +464,7 @@ Eviction
 An entry may be evicted when it is open, holds its line after its grant, and either its age exceeds
 ``EVICT_AGE`` or the free entries are fewer than ``EVICT_RESERVE``. The candidates are registered each cycle,
 and the oldest is found over three more registered stages, two age bits a stage, keeping at each bit only the
-candidates that have it where any do; a fourth stage keeps the lowest entry number among equals. In the next
+candidates that have it where any do. A fourth stage keeps the lowest entry number among equals. In the next
 cycle that entry falls back if it is still a registered candidate, still open and holding its line, not
 tested in B4, and no snoop in S2 may release an entry. A commit can only come from that test, so a commit
 overrides an eviction, and a snoop overrides an eviction as its cause (rule 3). At most one entry falls back
@@ -513,11 +513,11 @@ Checks in the RTL
 The RTL holds immediate assertions on its invariants, which the simulator checks in every run:
 
 - no beat reaches B2 without a request to pair with, the pairing queue never overflows, and its registered
-  head and empty flag match the queue;
+  head and empty flag match the queue
 - a request that misses always finds an offered entry, at most one open entry matches a line, and an
-  offered or just allocated entry is not valid;
+  offered or just allocated entry is not valid
 - a fill always finds a free slot, and a fill is never written in a cycle in which a store beat writes its
-  half;
-- no entry is committed twice, committed while it may not commit, or evicted in the cycle of its commit;
-- at most one snoop releases an entry a cycle, and at most one entry holds a snooped line;
-- no macro row is read at the edge at which it is written, for both mask copies and the data banks.
+  half
+- no entry is committed twice, committed while it may not commit, or evicted in the cycle of its commit
+- at most one snoop releases an entry a cycle, and at most one entry holds a snooped line
+- no macro row is read at the edge at which it is written, for both mask copies and the data banks
