@@ -352,8 +352,9 @@ to the edge that launches the result at the other port.
 
 - From the edge that accepts an allocating request to the edge that launches its ``l2_req_valid``: at most
   5. A fallback request has no bound of this kind.
-- From the edge that samples the last beat of a line full by its stores, whose request was a MakeUnique, to
-  the edge that launches its ``wr_valid``: at most 6. The last beat is the one after which all 64 bytes are
+- From the edge that samples the last beat of a line full by its stores, whose request was a MakeUnique and
+  which has not fallen back, to the edge that launches its ``wr_valid``: at most 6. A line that fell back
+  before its last beat is written only after its ReadUnique has left, so it has no bound of this kind. The last beat is the one after which all 64 bytes are
   written and no beat of the entry is pending.
 
 The testbench prints these figures, each on a line of its own:
