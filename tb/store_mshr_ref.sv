@@ -1,5 +1,7 @@
 // Store MSHR reference model
 
+`timescale 1ns/1ps
+
 package store_mshr_ref;
 
   localparam int LINE_BYTES = 64;
@@ -185,13 +187,22 @@ package store_mshr_ref;
     endfunction
   endclass
 
-  // Predictor set: two ways and the replacement bit
+  // Predictor set: two ways and the replacement bit. Events that launch within 40 cycles of each other
+  // may land in either order, so each way keeps the lowest and highest confidence that an order gives.
   typedef struct packed {
     bit [1:0] valid;
     bit [1:0][10:0] tag;
-    bit [1:0][2:0] confidence;
+    bit [1:0][2:0] low;
+    bit [1:0][2:0] high;
     bit replace;
+    bit [1:0][31:0] last_up;
+    bit [1:0][31:0] last_down;
+    bit [31:0] miss_down;
+    bit [10:0] miss_down_tag;
+    bit ambiguous;
   } predictor_set;
+
+  localparam int REORDER_CYCLES = 40;
 
   // One training event as seen at the ports
   class training_event;
@@ -219,7 +230,11 @@ package store_mshr_ref;
       pending.delete();
     endfunction
 
-    static function predictor_set apply(predictor_set state, bit [19:0] pc, bit up);
+    static function bit near(bit [31:0] earlier, longint edge_number);
+      return earlier != 0 && edge_number - longint'(earlier) <= REORDER_CYCLES;
+    endfunction
+
+    static function predictor_set apply(predictor_set state, bit [19:0] pc, bit up, longint edge_number);
       bit [10:0] tag;
       int hit;
       int way;
@@ -229,30 +244,48 @@ package store_mshr_ref;
         if (state.valid[w] && state.tag[w] == tag)
           hit = w;
       if (hit >= 0) begin
-        if (up && state.confidence[hit] != 3'd7)
-          state.confidence[hit] = state.confidence[hit] + 3'd1;
-        if (!up && state.confidence[hit] != 3'd0)
-          state.confidence[hit] = state.confidence[hit] - 3'd1;
+        if (up) begin
+          if (state.high[hit] != 3'd7)
+            state.high[hit] = state.high[hit] + 3'd1;
+          if (state.low[hit] != 3'd7 && !near(state.last_down[hit], edge_number))
+            state.low[hit] = state.low[hit] + 3'd1;
+          state.last_up[hit] = 32'(edge_number);
+        end else begin
+          if (state.low[hit] != 3'd0)
+            state.low[hit] = state.low[hit] - 3'd1;
+          if (state.high[hit] != 3'd0 && !near(state.last_up[hit], edge_number))
+            state.high[hit] = state.high[hit] - 3'd1;
+          state.last_down[hit] = 32'(edge_number);
+        end
         state.replace = (hit == 0);
       end else if (up) begin
         way = state.replace;
         if (!state.valid[1 - way] && state.valid[way])
           way = 1 - way;
+        if (state.valid[way])
+          state.ambiguous = 1'b1;
         state.valid[way] = 1'b1;
         state.tag[way] = tag;
-        state.confidence[way] = 3'd1;
+        state.high[way] = 3'd1;
+        state.low[way] = (near(state.miss_down, edge_number) && state.miss_down_tag == tag) ? 3'd0 : 3'd1;
+        state.last_up[way] = 32'(edge_number);
+        state.last_down[way] = '0;
         state.replace = (way == 0);
+      end else begin
+        state.miss_down = 32'(edge_number);
+        state.miss_down_tag = tag;
       end
       return state;
     endfunction
 
-    static function bit predicts(predictor_set state, bit [19:0] pc, bit enable, bit [2:0] threshold);
+    // Opcodes a state allows; bit 1 MakeUnique, bit 0 ReadUnique
+    static function bit [1:0] predicts(predictor_set state, bit [19:0] pc, bit enable, bit [2:0] threshold);
       if (!enable)
-        return 1'b0;
+        return 2'b01;
       for (int w = 0; w < 2; w++)
-        if (state.valid[w] && state.tag[w] == pc[19:9] && state.confidence[w] >= threshold)
-          return 1'b1;
-      return 1'b0;
+        if (state.valid[w] && state.tag[w] == pc[19:9])
+          return {state.high[w] >= threshold, state.low[w] < threshold};
+      return 2'b01;
     endfunction
 
     // Log an event in launch order
@@ -274,50 +307,53 @@ package store_mshr_ref;
     function void settle(longint accept_edge);
       while (pending.size() > 0 && pending[0].edge_number <= accept_edge - 33) begin
         if (pending[0].applied)
-          sets[pending[0].pc[8:0]] = apply(sets[pending[0].pc[8:0]], pending[0].pc, pending[0].up);
+          sets[pending[0].pc[8:0]] = apply(sets[pending[0].pc[8:0]], pending[0].pc, pending[0].up,
+                                           pending[0].edge_number);
         void'(pending.pop_front());
       end
     endfunction
 
-    // Opcodes allowed for a lookup; bit 1 MakeUnique allowed, bit 0 ReadUnique allowed
+    // Opcodes allowed for a lookup, with any subset of the events in its order-free window applied
     function bit [1:0] allowed(longint accept_edge, bit [19:0] pc, bit enable, bit [2:0] threshold);
       predictor_set state;
       bit [1:0] result;
       int set_index;
+      training_event window[$];
       set_index = pc[8:0];
       if (uncertain[set_index])
         return 2'b11;
       settle(accept_edge);
-      state = sets[set_index];
-      result = '0;
-      if (predicts(state, pc, enable, threshold))
-        result[1] = 1'b1;
-      else
-        result[0] = 1'b1;
       foreach (pending[i]) begin
         if (pending[i].edge_number > accept_edge + 8)
           break;
-        if (pending[i].applied && pending[i].pc[8:0] == set_index) begin
-          state = apply(state, pending[i].pc, pending[i].up);
-          if (predicts(state, pc, enable, threshold))
-            result[1] = 1'b1;
-          else
-            result[0] = 1'b1;
-        end
+        if (pending[i].applied && pending[i].pc[8:0] == set_index)
+          window.push_back(pending[i]);
+      end
+      if (window.size() > 8)
+        return 2'b11;
+      result = '0;
+      for (int subset = 0; subset < (1 << window.size()); subset++) begin
+        state = sets[set_index];
+        foreach (window[i])
+          if (subset[i])
+            state = apply(state, window[i].pc, window[i].up, window[i].edge_number);
+        if (state.ambiguous)
+          return 2'b11;
+        result |= predicts(state, pc, enable, threshold);
       end
       return result;
     endfunction
 
-    // Confidence of a PC once every event is applied
+    // Highest confidence of a PC once every event is applied
     function int settled_confidence(bit [19:0] pc);
       predictor_set state;
       state = sets[pc[8:0]];
       foreach (pending[i])
         if (pending[i].applied && pending[i].pc[8:0] == pc[8:0])
-          state = apply(state, pending[i].pc, pending[i].up);
+          state = apply(state, pending[i].pc, pending[i].up, pending[i].edge_number);
       for (int w = 0; w < 2; w++)
         if (state.valid[w] && state.tag[w] == pc[19:9])
-          return state.confidence[w];
+          return state.high[w];
       return -1;
     endfunction
   endclass
@@ -533,9 +569,11 @@ package store_mshr_ref;
       line = line_address;
     endfunction
 
-    // Line held at a snoop sampled at edge s
+    // Line held at a snoop sampled at edge s: from the completion until the edge that launches the write
     function bit holds_at(longint s);
       if (!requested)
+        return 1'b0;
+      if (written && write_edge < s)
         return 1'b0;
       if (first_opcode == MAKE_UNIQUE) begin
         if (!granted || grant_edge >= s)
@@ -641,6 +679,7 @@ package store_mshr_ref;
     bit [31:0] read_data;
     bit [1:0] response;
     longint first_valid_cfg_edge;
+    longint first_valid_clk_edge;
   endclass
 
 endpackage

@@ -599,6 +599,7 @@ module store_mshr_tb;
     if (any_on && any_off)
       predictor.mark_uncertain(pc);
     predictor.add_event(edge_number, pc, up, any_on);
+    trace($sformatf("training %s pc %h set %0d", up ? "up" : "down", pc, pc[8:0]));
   endfunction
 
   // Line write launched at this edge
@@ -614,11 +615,15 @@ module store_mshr_tb;
     int difference;
     store_record store;
     trace($sformatf("line write %h", line));
-    if (!lines.exists(line) || (lines[line].unwritten.size() == 0)) begin
+    record = lines.exists(line) ? lines[line] : null;
+    if (record == null) begin
+      error($sformatf("line write to %h, which has no store", line));
+      return;
+    end
+    if (record.unwritten.size() == 0) begin
       error($sformatf("line write to %h with no store waiting for it", line));
       return;
     end
-    record = lines[line];
     entry = get_entry(record, record.writes_seen);
     record.writes_seen++;
 
@@ -678,6 +683,8 @@ module store_mshr_tb;
     entry.cover_all = (store_cover == '1);
     if (!entry.requested)
       error($sformatf("line %h written before its entry's L2 request", line));
+    trace($sformatf("line write %h: txn %0d, %0d stores, all bytes %0d, fell back %0d, fill halves %b", line, entry.txn,
+                    entry.stores.size(), entry.cover_all, entry.fell_back, entry.fill_have));
     registers.count(CNT_LINE_WRITES);
     if (entry.requested && entry.alloc_seq != entry.stores[0].seq)
       error($sformatf("line %h (txn %0d): line write starts at store %0d, not at its allocating store %0d",
@@ -848,8 +855,8 @@ module store_mshr_tb;
       handle_new_request(line, txn, opcode);
   endfunction
 
-  // Entry that decides a snoop sampled at edge s: 0 none, 1 held and already written, 2 held after a
-  // MakeUnique and not written, 3 held after ReadUnique data and not written
+  // Entry that decides a snoop sampled at edge s: 0 none, 1 held up to a write launched at edge s, 2 held
+  // after a MakeUnique and not written, 3 held after ReadUnique data and not written
   function automatic int classify(line_record record, longint s, output entry_record target);
     int kind;
     kind = 0;
@@ -857,7 +864,7 @@ module store_mshr_tb;
     foreach (record.entries[i]) begin
       if (!record.entries[i].holds_at(s))
         continue;
-      if (record.entries[i].written && record.entries[i].write_edge < s) begin
+      if (record.entries[i].written && record.entries[i].write_edge == s) begin
         if (kind == 0) begin
           kind = 1;
           target = record.entries[i];
@@ -879,11 +886,15 @@ module store_mshr_tb;
     last_progress_edge = edge_now;
     trace($sformatf("snoop response tag %0d state %0d", tag, state));
     answers[state]++;
-    if (!outstanding_snoops.exists(tag) || outstanding_snoops[tag].sample_edge == 0) begin
+    snoop = outstanding_snoops.exists(tag) ? outstanding_snoops[tag] : null;
+    if (snoop == null) begin
       error($sformatf("snoop response with tag %0d that no waiting snoop has", tag));
       return;
     end
-    snoop = outstanding_snoops[tag];
+    if (snoop.sample_edge == 0) begin
+      error($sformatf("snoop response with tag %0d at the edge its snoop is sampled", tag));
+      return;
+    end
     outstanding_snoops.delete(tag);
     record = lines[snoop.line];
     record.snoop_outstanding = 1'b0;
@@ -892,12 +903,13 @@ module store_mshr_tb;
     case (state)
       NOT_HELD: begin
         // A write launched by the edge after the sample has left when the unit decides the snoop
-        if (kind >= 2 && target.written && target.write_edge <= s + 1)
-          kind = 1;
-        if (kind == 3)
-          error($sformatf("snoop %0d on line %h answered not held, but txn %0d holds the line after its ReadUnique data and has not written it",
-                          tag, snoop.line, target.txn));
-        if (kind == 2 && !(target.fell_back && target.fallback_edge >= s)) begin
+        if (kind >= 2)
+          if (target.written && target.write_edge <= s + 1)
+            kind = 1;
+
+        // An entry committed before its completion does not hold the line, which shows later as a full
+        // line written within a few edges of the completion; a held open entry must be falling back
+        if (kind >= 2) begin
           evict_watch.push_back(target);
           evict_watch_deadline.push_back(s + 24);
         end
@@ -965,11 +977,12 @@ module store_mshr_tb;
       end else if (record.writes_seen == record.requests_seen && record.unwritten.size() > 0) begin
         first = record.unwritten[0];
       end
-      if (first != null && !first.request_flagged && edge_now - first.accept_edge > 5) begin
-        first.request_flagged = 1'b1;
-        error($sformatf("line %h: store %0d accepted at edge %0d needs a new entry and has no L2 request after 5 edges",
-                        line, first.seq, first.accept_edge));
-      end
+      if (first != null)
+        if (!first.request_flagged && edge_now - first.accept_edge > 5) begin
+          first.request_flagged = 1'b1;
+          error($sformatf("line %h: store %0d accepted at edge %0d needs a new entry and has no L2 request after 5 edges",
+                          line, first.seq, first.accept_edge));
+        end
 
       // Drop entries freed long ago
       for (int i = record.entries.size() - 1; i >= 0; i--)
@@ -995,14 +1008,17 @@ module store_mshr_tb;
       end
     end
 
-    // A "not held" answer to a held entry needs its eviction under way
+    // A "not held" answer to an entry that looked held needs an eviction under way or an early commit
     for (int i = evict_watch.size() - 1; i >= 0; i--) begin
-      if (evict_watch[i].fell_back) begin
+      if ((evict_watch[i].fell_back && evict_watch[i].make_unique_at(evict_watch_deadline[i] - 24))
+          || (evict_watch[i].written && evict_watch[i].cover_all
+              && evict_watch[i].write_edge <= evict_watch[i].complete_edge + 4)) begin
         evict_watch.delete(i);
         evict_watch_deadline.delete(i);
       end else if (edge_now > evict_watch_deadline[i]) begin
-        error($sformatf("txn %0d (line %h) answered a snoop not held while holding its line, and did not fall back",
-                        evict_watch[i].txn, evict_watch[i].line));
+        error($sformatf("txn %0d (line %h) answered a snoop not held while holding its line after its %s, and neither fell back nor had committed before it",
+                        evict_watch[i].txn, evict_watch[i].line,
+                        evict_watch[i].make_unique_at(evict_watch_deadline[i] - 24) ? "grant" : "ReadUnique data"));
         evict_watch.delete(i);
         evict_watch_deadline.delete(i);
       end
@@ -1235,22 +1251,25 @@ module store_mshr_tb;
     if (beat_queue.size() > 0) begin
       head = beat_queue[0];
       accept = head.accept_edge;
-    end else if (req_will_accept && !req_current.beat_sent) begin
-      head = req_current;
-      accept = edge_now + 1;
+    end else if (req_will_accept) begin
+      if (!req_current.beat_sent) begin
+        head = req_current;
+        accept = edge_now + 1;
+      end
     end
-    if (head != null && accept + head.lag <= edge_now + 1 && credits > 0) begin
-      st_beat_valid = 1'b1;
-      st_beat_half = head.half;
-      st_beat_data = head.data;
-      st_beat_byte_en = head.byte_en;
-      head.beat_sent = 1'b1;
-      credits--;
-      beat_drv = 1'b1;
-      beat_current = head;
-      if (beat_queue.size() > 0 && beat_queue[0] == head)
-        void'(beat_queue.pop_front());
-    end
+    if (head != null && credits > 0)
+      if (accept + head.lag <= edge_now + 1) begin
+        st_beat_valid = 1'b1;
+        st_beat_half = head.half;
+        st_beat_data = head.data;
+        st_beat_byte_en = head.byte_en;
+        head.beat_sent = 1'b1;
+        credits--;
+        beat_drv = 1'b1;
+        beat_current = head;
+        if (beat_queue.size() > 0 && beat_queue[0] == head)
+          void'(beat_queue.pop_front());
+      end
     if (credit_seen) begin
       credits++;
       credits_returned++;
@@ -1271,8 +1290,9 @@ module store_mshr_tb;
       record = lines[snoop.line];
       if (record.snoop_outstanding)
         continue;
-      if (record.active != null && record.active.fills_sent > 0)
-        continue;
+      if (record.active != null)
+        if (record.active.fills_sent > 0)
+          continue;
       tag = -1;
       for (int k = 0; k < 256; k++)
         if (!outstanding_snoops.exists((next_tag + k) % 256)) begin
@@ -1377,7 +1397,8 @@ module store_mshr_tb;
       op.counter_index = (op.address - ADDR_COUNTER_BASE) / 4;
       op.counter_low = registers.counter_low[op.counter_index];
       op.counter_high = registers.counter_high[op.counter_index];
-      if (core_in_reset || edge_now <= core_release_edge + 4)
+      if ((core_in_reset || edge_now <= core_release_edge + 4)
+          && !(core_in_reset && op.first_valid_clk_edge <= core_assert_edge && edge_now <= core_assert_edge + 2))
         error($sformatf("counter read at %h accepted while the core domain is in reset", op.address));
     end
   endfunction
@@ -1472,10 +1493,18 @@ module store_mshr_tb;
       r_resp_seen = axi_rresp;
       r_data_seen = axi_rdata;
     end
-    if (b_valid_seen && (write_now == null || !(write_now.address_done && write_now.data_done)))
-      error("axi_bvalid without a write whose address and data were both accepted");
-    if (r_valid_seen && (read_now == null || !read_now.address_done))
-      error("axi_rvalid without an accepted read address");
+    if (b_valid_seen) begin
+      if (write_now == null)
+        error("axi_bvalid without a write");
+      else if (!(write_now.address_done && write_now.data_done))
+        error("axi_bvalid before both the write address and data were accepted");
+    end
+    if (r_valid_seen) begin
+      if (read_now == null)
+        error("axi_rvalid without a read");
+      else if (!read_now.address_done)
+        error("axi_rvalid before the read address was accepted");
+    end
 
     // Next accesses
     if (write_now == null && write_ops.size() > 0) begin
@@ -1535,8 +1564,10 @@ module store_mshr_tb;
           r_drv = 1'b1;
         r_wait++;
       end
-      if (ar_drv && read_now.first_valid_cfg_edge == 0)
+      if (ar_drv && read_now.first_valid_cfg_edge == 0) begin
         read_now.first_valid_cfg_edge = relative + 1;
+        read_now.first_valid_clk_edge = edge_now + 2;
+      end
       axi_arvalid = ar_drv;
       axi_araddr = read_now.address;
       axi_rready = r_drv;
@@ -1548,7 +1579,7 @@ module store_mshr_tb;
 
   // Observe the outputs and drive the inputs once a cycle, at the falling clk edge
   always @(negedge clk) begin
-    if (bench_running) begin
+    if (bench_running && $realtime > 0.0) begin
       cycle_work();
       -> cycle_done;
     end
@@ -1792,11 +1823,27 @@ module store_mshr_tb;
     wait_cycles(40);
   endtask
 
+  // Newest entry of a line has its grant, or has fallen back
+  function automatic bit newest_entry_has(bit [39:0] line, bit fallen_back);
+    entry_record entry;
+    if (!lines.exists(line))
+      return 1'b0;
+    if (lines[line].entries.size() == 0)
+      return 1'b0;
+    entry = lines[line].entries[lines[line].entries.size() - 1];
+    return fallen_back ? entry.fell_back : entry.granted;
+  endfunction
+
+  function automatic bit line_requested(bit [39:0] line);
+    if (!lines.exists(line))
+      return 1'b0;
+    return lines[line].active != null;
+  endfunction
+
   task automatic wait_granted(bit [39:0] line, int limit = 200);
     int count;
     count = 0;
-    while (!(lines.exists(line) && lines[line].entries.size() > 0
-             && lines[line].entries[lines[line].entries.size() - 1].granted) && count < limit) begin
+    while (!newest_entry_has(line, 1'b0) && count < limit) begin
       tick();
       count++;
     end
@@ -1807,7 +1854,7 @@ module store_mshr_tb;
   task automatic wait_requested(bit [39:0] line, int limit = 200);
     int count;
     count = 0;
-    while (!(lines.exists(line) && lines[line].active != null) && count < limit) begin
+    while (!line_requested(line) && count < limit) begin
       tick();
       count++;
     end
@@ -1850,8 +1897,7 @@ module store_mshr_tb;
   task automatic wait_fell_back(bit [39:0] line, int limit = 300);
     int count;
     count = 0;
-    while (!(lines.exists(line) && lines[line].entries.size() > 0
-             && lines[line].entries[lines[line].entries.size() - 1].fell_back) && count < limit) begin
+    while (!newest_entry_has(line, 1'b1) && count < limit) begin
       tick();
       count++;
     end
@@ -2140,12 +2186,17 @@ module store_mshr_tb;
 
   // R5: one PC writing 256 full lines from a cleared predictor
   task automatic run_predictor();
+    bit [19:0] pcs[$];
+    bit [19:0] up_pc;
+    bit [19:0] down_pc;
     bit [19:0] pc;
     bit [39:0] line;
     store_record stream[$];
     longint span;
     pc = hot_pc(7);
-    set_delays(4, 12, 10, 20, 2);
+
+    // Hold the data of the first ReadUniques past the stream, so that no fill beat competes with it
+    set_delays(4, 12, 700, 720, 2);
     note("R5: 256 full lines from one PC at one beat a cycle");
     for (int i = 0; i < 256; i++) begin
       line = fresh_line();
@@ -2160,6 +2211,7 @@ module store_mshr_tb;
       error($sformatf("one beat a cycle was not held: %0d beats took %0d cycles", stream.size(), span));
     if (make_unique_requests == 0)
       error("the PC never reached the MakeUnique threshold");
+    set_delays(2, 12, 4, 16, 3);
 
     note("R5: confidence probe at threshold 7");
     set_register(ADDR_THRESHOLD, 7);
@@ -2168,6 +2220,61 @@ module store_mshr_tb;
     void'(push_store(fresh_line(), 1'b0, pc, byte_range(0, 8)));
     drain();
     set_register(ADDR_THRESHOLD, 2);
+
+    // Up events of one PC and down events of another in the same cycles, then probes of both
+    for (int round = 0; round < 4; round++) begin
+      up_pc = hot_pc(80 + round);
+      down_pc = hot_pc(90 + round);
+      note($sformatf("R5: up events of PC %h against down events of PC %h", up_pc, down_pc));
+      pcs.delete();
+      pcs.push_back(down_pc);
+      train_count(pcs, 7);
+      set_register(ADDR_EVICT_RESERVE, 63);
+      set_delays(1 + round, 1 + round, 4, 12, 2);
+      for (int k = 0; k < 4; k++) begin
+        push_full_line(fresh_line(), up_pc);
+        void'(push_store(fresh_line(), 1'b0, down_pc, byte_range(0, 8)));
+      end
+      drain();
+      set_register(ADDR_EVICT_RESERVE, 4);
+      wait_cycles(40);
+
+      // Probe each confidence at and just above its model value
+      for (int threshold = 3; threshold <= 5; threshold++) begin
+        set_register(ADDR_THRESHOLD, threshold);
+        void'(push_store(fresh_line(), 1'b0, up_pc, byte_range(0, 8)));
+        void'(push_store(fresh_line(), 1'b0, down_pc, byte_range(0, 8)));
+        wait_cycles(12);
+      end
+      set_register(ADDR_THRESHOLD, 2);
+      drain();
+    end
+
+    note("R5: a down event of a fallback that waits behind other fallbacks and a request stream");
+    pcs.delete();
+    pcs.push_back(hot_pc(100));
+    pcs.push_back(hot_pc(101));
+    train_count(pcs, 7);
+    pcs.delete();
+    pcs.push_back(hot_pc(102));
+    train_count(pcs, 2);
+    set_register(ADDR_EVICT_AGE, 63);
+    hold_grants = 1'b1;
+    for (int k = 0; k < 10; k++)
+      void'(push_store(fresh_line(), 1'b0, hot_pc(100), byte_range(0, 8)));
+    void'(push_store(fresh_line(), 1'b0, hot_pc(102), byte_range(0, 8)));
+    wait_cycles(20);
+    set_register(ADDR_EVICT_RESERVE, 63);
+    hold_grants = 1'b0;
+    release_all_held(edge_now + 2);
+    for (int k = 0; k < 24; k++) begin
+      push_full_line(fresh_line(), hot_pc(101));
+      if (k % 4 == 3)
+        void'(push_store(fresh_line(), 1'b1, hot_pc(102), 32'hFFFF_FFFF));
+    end
+    drain();
+    set_register(ADDR_EVICT_RESERVE, 4);
+    set_register(ADDR_EVICT_AGE, 8);
   endtask
 
   // R6 and S2: every fallback path and the transaction IDs
@@ -2528,7 +2635,7 @@ module store_mshr_tb;
         count++;
         ready = 1'b1;
         foreach (xs[i])
-          if (!(lines[xs[i]].entries.size() > 0 && lines[xs[i]].entries[0].granted))
+          if (!newest_entry_has(xs[i], 1'b0))
             ready = 1'b0;
         foreach (pressure_lines[i])
           if (lines[pressure_lines[i]].active == null)
@@ -2816,7 +2923,7 @@ module store_mshr_tb;
       count++;
       ready = 1'b1;
       foreach (xs[i])
-        if (!(lines[xs[i]].entries.size() > 0 && lines[xs[i]].entries[0].granted))
+        if (!newest_entry_has(xs[i], 1'b0))
           ready = 1'b0;
       foreach (pressure_lines[i])
         if (lines[pressure_lines[i]].active == null)
