@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+"""Scan chain tracer."""
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist  # noqa: E402
+
+SCAN_FLOP = re.compile(r"^SDF[HL]")
+BUFFER = re.compile(r"^(BUF|HB\d)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+
+
+def trace(design, chains):
+    # Index the loads of every net
+    alias = {}
+    for left, right in design.aliases:
+        alias[left] = right
+
+    def root(net):
+        while net in alias:
+            net = alias[net]
+        return net
+
+    loads = collections.defaultdict(list)
+    for instance, (master, pins) in design.instances.items():
+        for pin, bits in pins.items():
+            if len(bits) == 1:
+                loads[root(bits[0])].append((instance, pin))
+    ports_on = collections.defaultdict(list)
+    for port, direction in design.directions.items():
+        if direction == "output":
+            ports_on[root(port)].append(port)
+
+    # Follow a net through buffers and inverters to scan inputs and scan outputs
+    def successors(net, inverted, depth=0):
+        if depth > 64:
+            raise ValueError(f"buffer path from {net} is longer than 64 cells")
+        found = [("port", port, inverted) for port in ports_on[net] if port.startswith("scan_out[")]
+        for instance, pin in loads[net]:
+            master, pins = design.instances[instance]
+            if SCAN_FLOP.match(master) and pin == "SI":
+                found.append(("flop", instance, inverted))
+            elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)) and "Y" in pins:
+                found.extend(successors(root(pins["Y"][0]), inverted ^ bool(INVERTER.match(master)), depth + 1))
+        return found
+
+    results = []
+    on_chain = set()
+    for index in range(chains):
+        port = f"scan_in[{index}]"
+        if port not in design.directions:
+            raise ValueError(f"no port {port}")
+        flops, inverted, net = [], False, root(port)
+        while True:
+            found = successors(net, inverted)
+            if len(found) != 1:
+                where = flops[-1] if flops else port
+                if not found:
+                    raise ValueError(f"chain {index}: the link after {where} reaches no scan input or scan_out")
+                names = ", ".join(name for _, name, _ in found[:4])
+                raise ValueError(f"chain {index}: the link after {where} forks to {names}")
+            kind, name, inverted = found[0]
+            if kind == "port":
+                if name != f"scan_out[{index}]":
+                    raise ValueError(f"chain {index} ends on {name}")
+                break
+            if name in on_chain:
+                raise ValueError(f"chain {index}: {name} is on two chains or in a loop")
+            on_chain.add(name)
+            flops.append(name)
+            master, pins = design.instances[name]
+            output = "QN" if "QN" in pins else "Q"
+            if output not in pins:
+                raise ValueError(f"chain {index}: {name} has no output connected")
+            inverted ^= output == "QN"
+            net = root(pins[output][0])
+        results.append((index, flops, inverted))
+
+    unchained = sorted(name for name, (master, _) in design.instances.items()
+                       if SCAN_FLOP.match(master) and name not in on_chain)
+    return results, unchained
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="store_mshr")
+    parser.add_argument("--chains", type=int, default=32)
+    parser.add_argument("--table", required=True, help="chain table to write")
+    parser.add_argument("--header", required=True, help="SystemVerilog parameters to write")
+    args = parser.parse_args()
+
+    print(f"scan chains: reading {args.netlist}", flush=True)
+    try:
+        design = netlist.read(args.netlist, args.top)
+        print(f"scan chains: {len(design.instances)} instances", flush=True)
+        results, unchained = trace(design, args.chains)
+    except (OSError, ValueError, IndexError) as error:
+        print(f"scan chains: FAIL {error}", flush=True)
+        return 1
+
+    # Write the chain table and the bench parameters
+    os.makedirs(os.path.dirname(os.path.abspath(args.table)), exist_ok=True)
+    with open(args.table, "w") as table:
+        table.write(f"{'chain':<6} {'flops':>6} {'inverted':>9}  first / last\n")
+        for index, flops, inverted in results:
+            line = f"{index:<6} {len(flops):>6} {'yes' if inverted else 'no':>9}  {flops[0]} / {flops[-1]}"
+            table.write(line + "\n")
+            print(f"scan chains: {line}", flush=True)
+    lengths = ", ".join(str(len(flops)) for _, flops, _ in results)
+    inversions = ", ".join("1'b1" if inverted else "1'b0" for _, _, inverted in results)
+    with open(args.header, "w") as header:
+        header.write(f"// Generated by scripts/scan_chains.py from {args.netlist}\n")
+        header.write(f"localparam int CHAINS = {args.chains};\n")
+        header.write(f"localparam int LENGTH [CHAINS] = '{{{lengths}}};\n")
+        header.write(f"localparam bit INVERTED [CHAINS] = '{{{inversions}}};\n")
+
+    total = sum(len(flops) for _, flops, _ in results)
+    print(f"scan chains: {len(results)} chains, {total} flops, "
+          f"{min(len(f) for _, f, _ in results)} to {max(len(f) for _, f, _ in results)} a chain", flush=True)
+    if any(not flops for _, flops, _ in results):
+        print("scan chains: FAIL a chain holds no flop", flush=True)
+        return 1
+    if unchained:
+        print(f"scan chains: FAIL {len(unchained)} scan flops on no chain, such as {unchained[0]}", flush=True)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
