@@ -66,6 +66,22 @@ proc check_constraints {} {
     puts -nonewline $report $findings
     close $report
     set warnings [regexp -all -inline -line {^Warning:.*$} $findings]
+
+    # Pass over unread inputs
+    # Behind the clock tree an input delay has a reference pin, and the timer then lists an input
+    # that drives nothing (unused AXI data and address bits) as an unconstrained endpoint.
+    if {[regexp {Warning: There are (\d+) unconstrained endpoints\.\n((?:  \S+\n?)*)} $findings -> count names]} {
+        set unread [lmap name $names {
+            set port [get_ports -quiet $name]
+            if {[llength $port] && [get_property $port direction] eq "input" && ![llength [get_fanout -from $port -endpoints_only]]} {
+                set name
+            } else continue
+        }]
+        if {[llength $unread] == $count} {
+            set warnings [lsearch -all -inline -not -glob $warnings "*unconstrained endpoints*"]
+            puts "constraints: $count unread inputs listed as unconstrained endpoints, passed over"
+        }
+    }
     if {[llength $warnings]} {
         puts -nonewline $findings
         error "constraints: [join $warnings { }]"

@@ -1,0 +1,43 @@
+# Final stage
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/clock_reports.tcl
+set reports $::env(REPORTS)
+
+# Fill every row
+# Plain fillers close each gap; taps stay where they are. Decap cells are left out, since they
+# could break spacing to the routed wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+check_supplies
+check_macros
+
+# Save before extraction
+# Extraction drops the router's patches, so the database, DEF and netlist are written first.
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+write_verilog $::env(OUTPUT_NETLIST)
+
+# Extract parasitics
+# The platform's rules hold one model, so both corners read the same parasitics.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUTPUT_SPEF)
+foreach corner $corners { read_spef -corner $corner $::env(OUTPUT_SPEF) }
+
+# Report on extracted wires
+report_clock_slack $reports/final_clock_slack.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/final_worst_paths.txt
+foreach corner $corners {
+    report_checks -path_delay min -scene $corner -group_path_count 3 -digits 1 >> $reports/final_worst_paths.txt
+}
+report_clock_arrivals $reports/final_clock_arrivals.txt $corners
+report_macro_hold $reports/final_macro_hold.txt $corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/final_electrical.txt
+report_corner_slack $reports/final_summary.txt $corners
+with_output_to_variable area { report_design_area }
+set out [open $reports/final_summary.txt a]
+puts $out $area
+close $out
