@@ -12,20 +12,34 @@ REPORTS := $(PNR_DIR)/reports
 LOGS := $(PNR_DIR)/logs
 NETLIST := $(PNR_DIR)/1_synth.v
 TIMES := $(REPORTS)/times.txt
+VIEWS_DIR := $(PNR_DIR)/views
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                      flow/power.tcl flow/scan_swap.tcl flow/checks.tcl
 GLOBAL_PLACE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/global_place.tcl flow/scan_stitch.tcl \
                         flow/reports.tcl flow/checks.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/detail_place.tcl flow/reports.tcl flow/checks.tcl
+CTS_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/cts.tcl flow/clock_reports.tcl flow/checks.tcl flow/reports.tcl
+CTS_REPAIR_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/cts_repair.tcl flow/clock_reports.tcl flow/checks.tcl \
+                      flow/reports.tcl
+GLOBAL_ROUTE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/global_route.tcl flow/clock_reports.tcl flow/checks.tcl \
+                        flow/reports.tcl
+ROUTE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/detail_route.tcl flow/checks.tcl
+FINAL_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/final.tcl flow/clock_reports.tcl flow/checks.tcl flow/reports.tcl
 
-.PHONY: synth floorplan global_place place ci-flow ci-eqcheck ci-early check-constraints \
+.PHONY: synth floorplan global_place place cts global_route route final gds views signoff-run routed-picture ci-flow ci-eqcheck ci-early check-constraints \
         check-floorplan check-floorplan-fault picture FORCE
 
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/2_floorplan.odb
 global_place: $(PNR_DIR)/3_global_place.odb
 place: $(PNR_DIR)/3_place.odb
+cts: $(PNR_DIR)/4_cts.odb
+global_route: $(PNR_DIR)/5_global_route.odb
+route: $(PNR_DIR)/5_route.odb
+final: $(PNR_DIR)/6_final.odb
+gds: $(PNR_DIR)/6_final.gds
+views: $(VIEWS_DIR)/$(TOP).lef
 
 # Content stamps
 # A stamp holds the hash of a step's inputs and changes only when their content does, so a step
@@ -44,8 +58,16 @@ define timed
 	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(TIMES)
 endef
 
+# RTL snapshot
+# Synthesis reads the RTL as committed at HEAD, so edits in progress in the work tree never reach
+# the layout or the equivalence check.
+RTL_SNAPSHOT := $(SYNTH_DIR)/head
+SYNTH_RTL := $(addprefix $(RTL_SNAPSHOT)/,$(RTL_FILES))
+
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC))
+	@mkdir -p $(sort $(dir $(SYNTH_RTL)))
+	@for file in $(RTL_FILES); do git show HEAD:$$file > $(RTL_SNAPSHOT)/$$file || exit 1; done
+	$(call stamp,$(SYNTH_RTL) tools/synth.tcl $(FUNC_SDC))
 
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(FLOORPLAN_SCRIPTS) $(FUNC_SDC))
@@ -59,7 +81,7 @@ $(STAMPS)/place.sha: $(PNR_DIR)/3_global_place.odb FORCE
 # Synthesis
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
-	$(call timed,synth,gatesyn tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES),$(LOGS)/synth.log)
+	$(call timed,synth,gatesyn tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(SYNTH_RTL),$(LOGS)/synth.log)
 	cp $(SYNTH_DIR)/$(TOP).v $@
 
 # Placement stages
@@ -76,6 +98,99 @@ $(PNR_DIR)/3_global_place.odb: $(STAMPS)/global_place.sha
 $(PNR_DIR)/3_place.odb: $(STAMPS)/place.sha
 	$(call timed,place,env INPUT_DB=$(PNR_DIR)/3_global_place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
 	  OUTPUT_NETLIST=$(@:.odb=.v) $(LAYPNR) flow/detail_place.tcl,$(LOGS)/3_place.log)
+
+# Clock tree, routing and final stages
+# From the tree on, every stage times the slow and the fast corner, and reads the constraints with
+# the tree built, so that port budgets count from the registers' mean clock arrival.
+LAYPNR_BOTH = env CORNERS="slow fast" $(LAYPNR)
+LAYPNR_TREE = env CORNERS="slow fast" CLOCK_TREE_BUILT=1 $(LAYPNR)
+
+$(STAMPS)/cts.sha: $(PNR_DIR)/3_place.odb FORCE
+	$(call stamp,$(PNR_DIR)/3_place.odb $(CTS_SCRIPTS) $(FUNC_SDC))
+
+$(STAMPS)/cts_repair.sha: $(PNR_DIR)/4_1_cts.odb FORCE
+	$(call stamp,$(PNR_DIR)/4_1_cts.odb $(CTS_REPAIR_SCRIPTS) $(FUNC_SDC))
+
+$(STAMPS)/global_route.sha: $(PNR_DIR)/4_cts.odb FORCE
+	$(call stamp,$(PNR_DIR)/4_cts.odb $(GLOBAL_ROUTE_SCRIPTS) $(FUNC_SDC))
+
+$(STAMPS)/route.sha: $(PNR_DIR)/5_global_route.odb FORCE
+	$(call stamp,$(PNR_DIR)/5_global_route.odb $(ROUTE_SCRIPTS) $(FUNC_SDC))
+
+$(STAMPS)/final.sha: $(PNR_DIR)/5_route.odb FORCE
+	$(call stamp,$(PNR_DIR)/5_route.odb $(FINAL_SCRIPTS) $(FUNC_SDC))
+
+$(PNR_DIR)/4_1_cts.odb: $(STAMPS)/cts.sha
+	$(call timed,cts,env INPUT_DB=$(PNR_DIR)/3_place.odb OUTPUT_DB=$@ \
+	  $(LAYPNR_BOTH) flow/cts.tcl,$(LOGS)/4_1_cts.log)
+
+$(PNR_DIR)/4_cts.odb: $(STAMPS)/cts_repair.sha
+	$(call timed,cts_repair,env INPUT_DB=$(PNR_DIR)/4_1_cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  OUTPUT_NETLIST=$(@:.odb=.v) $(LAYPNR_TREE) flow/cts_repair.tcl,$(LOGS)/4_cts.log)
+
+$(PNR_DIR)/5_global_route.odb: $(STAMPS)/global_route.sha
+	$(call timed,global_route,env INPUT_DB=$(PNR_DIR)/4_cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  $(LAYPNR_TREE) flow/global_route.tcl,$(LOGS)/5_global_route.log)
+
+$(PNR_DIR)/5_route.odb: $(STAMPS)/route.sha
+	$(call timed,route,env INPUT_DB=$(PNR_DIR)/5_global_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  $(LAYPNR_TREE) flow/detail_route.tcl,$(LOGS)/5_route.log)
+
+$(PNR_DIR)/6_final.odb: $(STAMPS)/final.sha
+	$(call timed,final,env INPUT_DB=$(PNR_DIR)/5_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  OUTPUT_NETLIST=$(@:.odb=.v) OUTPUT_SPEF=$(@:.odb=.spef) $(LAYPNR_TREE) flow/final.tcl,$(LOGS)/6_final.log)
+
+$(PNR_DIR)/4_cts.def $(PNR_DIR)/4_cts.v: $(PNR_DIR)/4_cts.odb
+$(PNR_DIR)/5_global_route.def: $(PNR_DIR)/5_global_route.odb
+$(PNR_DIR)/5_route.def: $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
+
+# GDS
+# KLayout merges the routed DEF with the cells' layouts. The fakeregfile macros have no layout and
+# stay as their LEF abstracts, which the decks take as black boxes.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+            asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds)
+
+$(STAMPS)/gds.sha: $(PNR_DIR)/6_final.def FORCE
+	$(call stamp,$(PNR_DIR)/6_final.def scripts/def_to_gds.py)
+
+$(PNR_DIR)/6_final.gds: $(STAMPS)/gds.sha
+	$(call timed,gds,$(PYTHON) scripts/def_to_gds.py --def $(PNR_DIR)/6_final.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --allow-empty '^fakeregfile_' --out $@,$(LOGS)/6_gds.log)
+
+# Hand-off views
+# Each corner's timing view and parasitics come from a session that loads that corner alone, under
+# constraints without the ports' driving cell. The abstract and the constraints come last.
+VIEW_CORNERS := slow typical fast
+VIEWS_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/views.tcl
+
+$(STAMPS)/views.sha: $(PNR_DIR)/6_final.odb FORCE
+	$(call stamp,$(PNR_DIR)/6_final.odb $(VIEWS_SCRIPTS) $(FUNC_SDC))
+
+$(VIEWS_DIR)/undriven.sdc: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/undriven.sdc
+	$(call timed,views_$*,env INPUT_DB=$(PNR_DIR)/6_final.odb VIEWS=$(VIEWS_DIR) VIEW=timing CORNERS=$* \
+	  CLOCK_TREE_BUILT=1 SDC=$< THREADS=$(THREADS) REPORTS=$(REPORTS) laypnr -exit flow/views.tcl,$(LOGS)/views_$*.log)
+
+$(VIEWS_DIR)/$(TOP).lef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+	$(call timed,views_abstract,env INPUT_DB=$(PNR_DIR)/6_final.odb VIEWS=$(VIEWS_DIR) VIEW=abstract \
+	  $(LAYPNR_TREE) flow/views.tcl,$(LOGS)/views_abstract.log)
+
+# Sign-off of the final layout
+signoff-run: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full
+
+# Routed layout picture for the README
+routed-picture: $(PNR_DIR)/6_final.def
+	env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(realpath $(PNR_DIR))/routed_full.png openroad -gui -exit flow/routed_picture.tcl
+	magick $(PNR_DIR)/routed_full.png -resize 480x -colors 64 doc/routed.png
 
 $(PNR_DIR)/2_floorplan.def: $(PNR_DIR)/2_floorplan.odb
 $(PNR_DIR)/3_global_place.def $(PNR_DIR)/3_global_place.v: $(PNR_DIR)/3_global_place.odb
@@ -122,7 +237,7 @@ ci-eqcheck: $(PNR_DIR)/3_place.v
 	@test -n "$(realpath $(BUILD))" || { echo "ci-eqcheck: $(BUILD) does not resolve"; exit 1; }
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in $(LOGS)
 	$(call timed,eqcheck_ref,gatesyn ref --top $(TOP) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES),$(LOGS)/eqcheck_ref.log)
+	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(SYNTH_RTL),$(LOGS)/eqcheck_ref.log)
 	python3 scripts/remove_ports.py $< $(EQ_DIR)/in/placed.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
