@@ -6,13 +6,54 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Keep the M5 straps off the macro pin edges
+# Each macro faces its signal pins to a channel on one side. An M5 strap pair that stands just
+# outside that edge leaves the router too few ways into the pins, so the straps' offset is chosen
+# where the nearest pair outside any pin edge is farthest from it.
+set strap_pitch 5.4
+set strap_span 0.312
+set core_box [[ord::get_db_block] getCoreArea]
+set strap_origin [expr {[$core_box xMin] / double($dbu)}]
+set pin_edges {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pin [[$inst findITerm rclk] getBBox]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+        lappend pin_edges [list left [expr {[$box xMin] / double($dbu)}]]
+    } else {
+        lappend pin_edges [list right [expr {[$box xMax] / double($dbu)}]]
+    }
+}
+set strap_offset 0.0
+set best_clearance -1.0
+for {set offset 0.0} {$offset < $strap_pitch} {set offset [expr {$offset + 0.048}]} {
+    set clearance 1e9
+    foreach edge $pin_edges {
+        lassign $edge side x
+        set phase [expr {fmod($x - $strap_origin - $offset, $strap_pitch)}]
+        if {$phase < 0} { set phase [expr {$phase + $strap_pitch}] }
+        if {$side eq "left"} {
+            set gap [expr {$phase - $strap_span}]
+        } else {
+            set gap [expr {$phase < $strap_span ? $phase - $strap_span : $strap_pitch - $phase}]
+        }
+        set clearance [expr {min($clearance, $gap)}]
+    }
+    if {$clearance > $best_clearance} {
+        set best_clearance $clearance
+        set strap_offset [format %.3f $offset]
+    }
+}
+puts [format "power: M5 strap offset %.3f um, %.2f um clear of every macro pin edge" $strap_offset $best_clearance]
+
 # Build the core grid
 # Rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9, which carry nothing else.
 # The M5 straps run on over the macros, whose obstructions stop at M4.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
