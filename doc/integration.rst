@@ -141,8 +141,10 @@ straps may drop at most 0.5%. The block's IR analysis uses the power of its sign
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database into ``build/views/``. Revision A0 and revision
-B0 each have a full set.
+``make views`` writes the timing views, parasitics, abstract and constraints from the routed database into
+``build/pnr/views/``. ``make gds`` writes the layout as ``build/pnr/6_final.gds``, and ``make final`` the
+final netlist and parasitics beside it. ``make signoff`` rebuilds all of them from a clean checkout. The
+revision B0 database gets the same set.
 
 .. list-table::
    :header-rows: 1
@@ -154,18 +156,18 @@ B0 each have a full set.
      - The routed block. The 14 register-file macros have no layout in the kit and stay as black boxes, so
        you merge their layouts at the chip level.
    * - LEF
-     - Outline, pins and obstructions, for placement and routing at the chip level.
+     - Outline, pins and obstructions, for placement and routing at the chip level. The pin order, as
+       placed, is part of it.
    * - Liberty
-     - The timing abstract, one file for each corner: SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each
-       written on its own.
+     - The timing abstract, one file for each of the slow, typical and fast corners, each written in a
+       session of its own so that no corner takes another's delays.
    * - netlist
-     - The final Verilog netlist with scan chains stitched and the macros as instances.
+     - The final Verilog netlist with the scan chains stitched and the macros as instances.
    * - SPEF
      - Extracted parasitics, one file for each corner.
    * - SDC
-     - The block's constraints for each mode, ``func`` and ``shift``.
-
-The pin order, as placed, is part of the LEF.
+     - The block's functional constraints as the routed database holds them. The constraints of both
+       modes, ``func`` and ``shift``, stand in the repository's ``constraints`` folder.
 
 What the block does not check
 -----------------------------
