@@ -37,9 +37,35 @@ if {[llength $macros_left]} {
 
 # Snap to the grid
 # x goes to the site grid; y goes to the M4 track pitch, which keeps the macros' M4 pins on track.
+# Among the nearby sites, x is taken where the 24 nm column of pins at the macro's edge holds no
+# M3 or M5 track. With a track through that column the router stacks vias on neighbouring pins
+# and leaves hundreds of violations, as it did at the east predictor column.
 proc snap {value step} { expr {round($value / $step) * $step} }
+proc track_in {layer low high} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    foreach track [$grid getGridX] {
+        set x [expr {$track / double($dbu)}]
+        if {$x > $low - 1e-6 && $x < $high + 1e-6} { return 1 }
+    }
+    return 0
+}
+proc pin_column_x {inst x orientation} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set edge [expr {$orientation eq "MY" ? $width - 0.024 : 0.0}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+        set candidate [expr {[snap $x 0.054] + $step * 0.054}]
+        set low [expr {$candidate + $edge}]
+        if {![track_in M3 $low [expr {$low + 0.024}]] && ![track_in M5 $low [expr {$low + 0.024}]]} {
+            return $candidate
+        }
+    }
+    error "macros: no site near $x keeps the pins of [$inst getName] off the M3 and M5 tracks"
+}
 proc place_at {inst x y orientation} {
-    place_macro -macro_name [$inst getName] -location [list [snap $x 0.054] [snap $y 0.048]] \
+    place_macro -macro_name [$inst getName] -location [list [pin_column_x $inst $x $orientation] [snap $y 0.048]] \
         -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
