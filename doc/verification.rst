@@ -92,8 +92,9 @@ Checks
      - L2 requests and fills
    * - Each snoop is answered once, with its tag, as the snoop table states for the entry that holds the
        line at the snoop's edge, "not held" and "released" within 3 edges and "written" after the line
-       write. A released entry falls back. An entry that answers "written" takes no store accepted more
-       than 4 edges after the snoop.
+       write. An entry holds its line from its completion until the edge that launches its write. A
+       released entry falls back. An entry that answers "written" takes no store accepted more than 4 edges
+       after the snoop.
      - Snoops
    * - ``st_resp_valid`` pulses with each line write and names its line.
      - Store requests and beats
@@ -102,7 +103,7 @@ Checks
      - Store requests and beats
    * - The opcode of each allocating request is one that the predictor model allows, with every event
        applied that launched more than 32 cycles before the request, none that launched more than 8
-       cycles after it, and any in-order prefix of those between.
+       cycles after it, and any subset of those between.
      - Predictor
    * - A predicted full line is written at most 6 edges after its last beat.
      - Latency
@@ -110,8 +111,9 @@ Checks
        data, and each event counter against the model at the end of each run.
      - Configuration registers
    * - The handshake outputs fall as each reset is asserted and stay low through edge 4 after its
-       release. A counter read waits while the core domain is in reset. ``st_req_ready`` stays low through
-       the 128-cycle predictor sweep and rises after it.
+       release. A counter read waits while the core domain is in reset, unless it was offered before the
+       reset and is accepted in the ``cfg_clk`` cycle in which the reset starts. ``st_req_ready`` stays low
+       through the 128-cycle predictor sweep and rises after it.
      - Clocks and resets
    * - No control output is unknown after reset.
      - Ports
@@ -155,8 +157,11 @@ full_line_write_cycles``. Each run trains the PCs it needs from a cleared predic
        a later store to the line. 160 snoops on consecutive cycles against fills on most cycles.
      - R4, S1
    * - ``predictor``
-     - One PC writing 256 full lines from a cleared predictor at one beat a cycle, then a probe at
-       ``PRED_THRESHOLD`` 7.
+     - One PC writing 256 full lines from a cleared predictor at one beat a cycle, with the data of its
+       first ReadUniques held past the stream so that no fill beat competes, then a probe at
+       ``PRED_THRESHOLD`` 7. Four rounds of up events of one PC against fallbacks of another in the same
+       cycles, each probed at thresholds 3 to 5. A fallback that waits behind ten others and a request
+       stream, with a lookup of its PC in between.
      - R5
    * - ``fallback``
      - Eviction by age. A snoop after the grant. A snoop before the grant. A second snoop after a
@@ -209,8 +214,13 @@ Where the interface leaves a detail open, the bench accepts every outcome that a
 - A line whose stores cover all 64 bytes counts as a full line and trains the predictor up. If both data
   beats had also arrived before its write, the full-line counter may or may not count it, and the
   predictor set is no longer checked.
+- An entry that answers "not held" while the bench sees it holding must either fall back within 24 edges
+  or show, by a full line written within 4 edges of its completion, that it had committed before the
+  completion.
+- Training events that launch within 40 cycles of each other may land in either order, so for each way
+  the model keeps the lowest and highest confidence that an order gives. A set in which a third tag
+  replaces a way is no longer checked.
 - An eviction by age is accepted from ``16 * EVICT_AGE - 4`` cycles after the store that allocated it.
-- The order-free window of the predictor is applied to events in their launch order.
 
 What the bench does not cover
 -----------------------------

@@ -139,6 +139,7 @@ module store_mshr_tb;
   event cycle_done;
   longint edge_limit;
   int entries;
+  bit entries_known;
 
   // Edge counts and reset state
   longint edge_now;
@@ -984,10 +985,11 @@ module store_mshr_tb;
                           line, first.seq, first.accept_edge));
         end
 
-      // Drop entries freed long ago
-      for (int i = record.entries.size() - 1; i >= 0; i--)
-        if (record.entries[i].freed && edge_now - record.entries[i].freed_edge > 64)
-          record.entries.delete(i);
+      // Drop entries freed long ago, once no snoop of the line waits
+      if (!record.snoop_outstanding)
+        for (int i = record.entries.size() - 1; i >= 0; i--)
+          if (record.entries[i].freed && edge_now - record.entries[i].freed_edge > 64)
+            record.entries.delete(i);
       if (record.unwritten.size() == 0 && record.entries.size() == 0 && record.active == null
           && record.waiting.size() == 0 && !record.snoop_outstanding)
         idle.push_back(line);
@@ -1392,6 +1394,10 @@ module store_mshr_tb;
 
   function automatic void expect_read(axi_operation op);
     registers.read(op.address, op.expected_data, op.defined, op.expected_response);
+
+    // The first ID read tells the bench the entry count
+    if (op.address == ADDR_ID && !entries_known)
+      op.defined = 32'hFFFF_FF00;
     if (registers.is_counter(op.address)) begin
       op.counter_read = 1'b1;
       op.counter_index = (op.address - ADDR_COUNTER_BASE) / 4;
@@ -1433,7 +1439,6 @@ module store_mshr_tb;
 
   function automatic void axi_step();
     longint relative;
-    aw_drv = aw_drv && axi_awvalid;
     if (!cfg_started || cfg_in_reset) begin
       axi_idle_inputs();
       if (cfg_started)
@@ -2398,7 +2403,7 @@ module store_mshr_tb;
     foreach (held[i])
       push_snoop(held[i], edge_now + 1 + i);
     wait_snoops();
-    set_register(ADDR_EVICT_RESERVE, entries);
+    set_register(ADDR_EVICT_RESERVE, 63);
     drain();
     set_register(ADDR_EVICT_RESERVE, 4);
     set_register(ADDR_EVICT_AGE, 8);
@@ -2986,6 +2991,7 @@ module store_mshr_tb;
         error($sformatf("ID reports %0d entries, the unit was built with %0d", entries, `BENCH_ENTRIES));
 `endif
       registers.entries = entries;
+      entries_known = 1'b1;
     end
     note($sformatf("run %s: unit out of reset with %0d entries", test_name, entries));
   endtask
@@ -3073,6 +3079,7 @@ module store_mshr_tb;
     read_now = null;
     cfg_reset_change = null;
     entries = 48;
+    entries_known = 1'b0;
     edge_limit = 40000;
     set_delays(2, 12, 4, 16, 3);
 
@@ -3087,6 +3094,7 @@ module store_mshr_tb;
     low_ns = period_ns - high_ns;
     quarter_ns = period_ns / 4.0;
     rng = new(seed * 7919 + test_name.len());
+    flush_axi();
     predictor = new();
     registers = new(48);
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
