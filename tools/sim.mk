@@ -15,13 +15,15 @@ VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j
 
 .PHONY: sim sim-verilator sim-entries64
 
-# Run every plusargs set of a bench binary and judge each log by its last line
+# Run every plusargs set of a bench binary and judge each log by its last line. Verilator's own closing
+# report lines start with "- " and are left out.
 define run_bench
 	@fail=0; for run in $(2); do \
 	  log=$(1)/$$run.log; start=$$(date +%s.%N); \
 	  $(3) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|ERROR" $$log; then \
+	  last=$$(grep -v "^- " $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|ERROR" $$log; then \
 	    printf "bench %-14s pass  %6.2f s\n" $$run $$seconds; \
 	  else \
 	    printf "bench %-14s FAIL  %6.2f s  (%s)\n" $$run $$seconds $$log; grep -m 3 "BENCH FAIL\|%Error\|ERROR" $$log; fail=1; \
