@@ -631,6 +631,7 @@ package store_mshr_ref;
     bit snoop_on_request;
     int snoop_after_complete;
     store_record store_after_snoop;
+    int store_after_snoop_gap;
     longint fill_at;
     bit fill_first_half;
     bit hold_fills;

@@ -1310,7 +1310,7 @@ module store_mshr_tb;
       snp_tag = tag;
       record.snoop_outstanding = 1'b1;
       if (record.store_after_snoop != null) begin
-        record.store_after_snoop.not_before = edge_now + 2;
+        record.store_after_snoop.not_before = edge_now + 2 + record.store_after_snoop_gap;
         req_queue.push_back(record.store_after_snoop);
         record.store_after_snoop = null;
       end
@@ -2149,15 +2149,16 @@ module store_mshr_tb;
       drain();
     end
 
-    note("S1: snoop after the ReadUnique data with a store beat still pending");
+    note("S1: snoop after the ReadUnique data with a store beat still pending, then a store to the line");
     set_delays(1, 2, 1, 2, 0);
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       line = fresh_line();
       pc = cold_pc();
       lines[line].snoop_after_complete = 1;
+      lines[line].store_after_snoop = make_store(line, 1'b0, pc, byte_range(8, 8), 0, 0);
+      lines[line].store_after_snoop_gap = 2 + 2 * k;
       void'(push_store(line, 1'b0, pc, byte_range(0, 8)));
-      void'(push_store(line, 1'b1, pc, byte_range(0, 8), 16 + k));
-      void'(push_store(line, 1'b0, pc, byte_range(8, 8), 0, edge_now + 40));
+      void'(push_store(line, 1'b1, pc, byte_range(0, 8), 20));
       drain();
     end
     set_register(ADDR_EVICT_AGE, 1);
