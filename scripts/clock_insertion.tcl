@@ -50,14 +50,27 @@ if {$tree eq "no"} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Compare nominal insertion
+# The OCV derates scale both trees and are no part of their insertion delay.
+foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early 1.0 $kind
+    set_timing_derate -late 1.0 $kind
+}
+
+# Extract where the DEF is routed
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     puts $report "parasitics extracted"
 } else {
+    # Estimate clock wires on M5, where the tree is routed, not at the platform's mean of all layers
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     puts $report "parasitics estimated"
 }
