@@ -89,6 +89,7 @@ Checks
        busy ID is only a fallback ReadUnique, after the grant, before the line write.
      - Entries and lines, L2 requests and fills
    * - An eviction comes no earlier than ``EVICT_AGE`` steps of 16 cycles, unless the reserve explains it.
+       A granted open entry whose age exceeds ``EVICT_AGE`` falls back within 64 cycles of that.
      - L2 requests and fills
    * - Each snoop is answered once, with its tag, as the snoop table states for the entry that holds the
        line at the snoop's edge, "not held" and "released" within 3 edges and "written" after the line
@@ -165,7 +166,8 @@ full_line_write_cycles``. Each run trains the PCs it needs from a cleared predic
      - R5
    * - ``fallback``
      - Eviction by age. A snoop after the grant. A snoop before the grant. A second snoop after a
-       fallback. A late store joining a fallen-back entry. Snoops swept across the eviction instant. A
+       fallback. A late store joining a fallen-back entry. Eviction at ``EVICT_AGE`` 63. Snoops swept
+       across the eviction instant. A
        full line written before its grant followed by a partial store to it. Every entry busy with the
        grants held, every transaction ID used, then fallbacks on the highest IDs by snoop and on the rest
        by the reserve.
@@ -230,3 +232,9 @@ The bench does not check which of several evictable entries goes first for the r
 fallbacks in one cycle wait a cycle, which the single request port already forces. ``st_req_ready`` low
 cycles are allowed anywhere except in the workload stream and the run ``predictor``. Scan shift, the
 four-state netlist run and timing are outside this bench.
+
+Run time
+--------
+
+The twelve runs take about 2 seconds together in Verilator, after a build of about 6 minutes, and about
+3 seconds in the simulator. The workload run is the longest, at about 3,400 cycles.

@@ -378,6 +378,7 @@ package store_mshr_ref;
     int entries;
     config_values current;
     config_values initial_value;
+    longint last_change_edge;
     config_change history[$];
     longint counter_low[COUNTERS];
     longint counter_high[COUNTERS];
@@ -424,6 +425,7 @@ package store_mshr_ref;
       record.value = value;
       history.push_back(record);
       current = value;
+      last_change_edge = until_edge;
       while (history.size() > 8)
         initial_value = history.pop_front().value;
     endfunction
@@ -562,6 +564,7 @@ package store_mshr_ref;
     bit released;
     longint release_snoop_edge;
     bit latency_pending;
+    bit age_flagged;
     int fills_sent;
 
     function new(int entry_index, bit [39:0] line_address);

@@ -1028,6 +1028,19 @@ module store_mshr_tb;
 
     run_opcode_checks();
 
+    // A granted entry that stays open past its age limit must be evicted
+    if (edge_now % 16 == 0)
+      foreach (by_txn[txn]) begin
+        entry = by_txn[txn];
+        if (entry.first_opcode == MAKE_UNIQUE && entry.granted && !entry.fell_back && !entry.written
+            && edge_now - entry.alloc_accept_edge > 16 * (longint'(registers.current.evict_age) + 1) + 64
+            && edge_now - registers.last_change_edge > 64 && !entry.age_flagged) begin
+          entry.age_flagged = 1'b1;
+          error($sformatf("txn %0d (line %h): granted, open and %0d cycles old, not evicted at EVICT_AGE %0d", txn,
+                          entry.line, edge_now - entry.alloc_accept_edge, registers.current.evict_age));
+        end
+      end
+
     if (edge_now - last_progress_edge > 3000 && !bench_quiet()) begin
       error("no progress for 3000 cycles");
       report_leftovers();
@@ -1724,6 +1737,7 @@ module store_mshr_tb;
     cfg_reset_change.value = register_model::reset_values();
     registers.history.push_back(cfg_reset_change);
     registers.current = cfg_reset_change.value;
+    registers.last_change_edge = FAR;
     #(0.010);
     if (check_now)
       check_axi_handshakes_low("as cfg_rst_n falls");
@@ -1738,8 +1752,10 @@ module store_mshr_tb;
     cfg_in_reset = 1'b0;
     cfg_started = 1'b1;
     cfg_release_cfg_edge = cfg_edge_now;
-    if (cfg_reset_change != null)
+    if (cfg_reset_change != null) begin
       cfg_reset_change.until_edge = edge_now + 2 * 6;
+      registers.last_change_edge = edge_now + 2 * 6;
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -2351,6 +2367,17 @@ module store_mshr_tb;
     drain();
     void'(push_store(line, 1'b0, pcs[4], byte_range(4, 8)));
     drain();
+
+    note("R6: eviction at the largest EVICT_AGE");
+    set_register(ADDR_EVICT_AGE, 63);
+    void'(push_store(fresh_line(), 1'b0, pcs[4], byte_range(16, 8)));
+    wait_cycles(16 * 64 + 96);
+
+    // Release an entry that age did not evict, so the later cases still run
+    set_register(ADDR_EVICT_RESERVE, 63);
+    drain();
+    set_register(ADDR_EVICT_RESERVE, 0);
+    set_register(ADDR_EVICT_AGE, 1);
 
     note("R6: snoops swept across the eviction instant");
     base = edge_now + 2;
