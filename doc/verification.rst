@@ -89,7 +89,8 @@ Checks
        busy ID is only a fallback ReadUnique, after the grant, before the line write.
      - Entries and lines, L2 requests and fills
    * - An eviction comes no earlier than ``EVICT_AGE`` steps of 16 cycles, unless the reserve explains it.
-       A granted open entry whose age exceeds ``EVICT_AGE`` falls back within 64 cycles of that.
+       A granted open entry whose age exceeds ``EVICT_AGE`` by 64 cycles has fallen back, unless other
+       entries fell back in those 64 cycles.
      - L2 requests and fills
    * - Each snoop is answered once, with its tag, as the snoop table states for the entry that holds the
        line at the snoop's edge, "not held" and "released" within 3 edges and "written" after the line

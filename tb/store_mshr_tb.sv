@@ -181,6 +181,7 @@ module store_mshr_tb;
   int make_unique_requests;
   int answers[4];
   int fallbacks;
+  longint last_fallback_edge;
   longint last_progress_edge;
 
   // L1D model
@@ -824,6 +825,7 @@ module store_mshr_tb;
     record = lines[line];
     entry.fell_back = 1'b1;
     entry.fallback_edge = edge_now;
+    last_fallback_edge = edge_now;
     fallbacks++;
     entry.complete = 1'b0;
     registers.count(CNT_READ_UNIQUE);
@@ -1028,8 +1030,9 @@ module store_mshr_tb;
 
     run_opcode_checks();
 
-    // A granted entry that stays open past its age limit must be evicted
-    if (edge_now % 16 == 0)
+    // A granted entry that stays open past its age limit must be evicted; fallbacks of other entries may
+    // keep it waiting, since one entry falls back at a time
+    if (edge_now % 16 == 0 && edge_now - last_fallback_edge > 64)
       foreach (by_txn[txn]) begin
         entry = by_txn[txn];
         if (entry.first_opcode == MAKE_UNIQUE && entry.granted && !entry.fell_back && !entry.written
@@ -3086,6 +3089,7 @@ module store_mshr_tb;
     allocating_requests = 0;
     make_unique_requests = 0;
     fallbacks = 0;
+    last_fallback_edge = 0;
     answers = '{0, 0, 0, 0};
     pressure_half_first = 1'b0;
     pressure_half = 1'b0;
