@@ -7,9 +7,10 @@ source [file dirname [info script]]/clock_reports.tcl
 set reports $::env(REPORTS)
 
 # Fill every row
-# Plain fillers close each gap; taps stay where they are. Decap cells are left out, since they
-# could break spacing to the routed wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers of both thresholds close each gap, so each threshold's implant stays continuous;
+# taps stay where they are. Decap cells are left out, since they could break spacing to the
+# routed wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 check_supplies
