@@ -51,27 +51,29 @@ def main():
             sys.exit(f"power_sources: no {arguments.layer} straps of {net} in {arguments.def_file}")
 
     # Lay the bumps out
-    # Each rail's bumps stand on a square grid of the given pitch from the die's lower left corner,
-    # and the next rail's grid is offset by half a pitch in x and y, so the rails alternate. A bump
-    # counts when its pad centre lies over the die.
+    # Each rail's bumps stand on a square grid of the given pitch, and the rails' grids are offset
+    # by an equal share of the pitch in x and y, so the rails alternate. Where the chip's bump map
+    # meets the block is not known here, so the grids are centred on the die. A bump counts when its
+    # pad centre lies over the die.
     half_pad = arguments.pad / 2
+    centre_x = (die[0] + die[2]) / 2
+    centre_y = (die[1] + die[3]) / 2
+    steps = int(max(die[2] - die[0], die[3] - die[1]) / arguments.pitch) + 2
     lines = ["[power]", 'mode = "func"']
     for index, net in enumerate(nets):
-        start = arguments.pitch / 2 + index * arguments.pitch / len(nets)
+        shift = ((index + 0.5) / len(nets) - 0.5) * arguments.pitch
+        columns = [centre_x + shift + step * arguments.pitch for step in range(-steps, steps + 1)]
+        rows = [centre_y + shift + step * arguments.pitch for step in range(-steps, steps + 1)]
         points = []
         bumps = 0
-        y = start
-        while y <= die[3]:
-            x = start
-            while x <= die[2]:
+        for y in (row for row in rows if die[1] <= row <= die[3]):
+            for x in (column for column in columns if die[0] <= column <= die[2]):
                 # Feed each strap of the rail under the pad, at the bump's height
                 under = [box for box in straps[net]
                          if box[0] < x + half_pad and box[2] > x - half_pad and box[1] <= y <= box[3]]
                 for box in sorted(under):
                     points.append((round((box[0] + box[2]) / 2, 3), round(y, 3)))
                 bumps += 1 if under else 0
-                x += arguments.pitch
-            y += arguments.pitch
         print(f"power_sources: {net} has {bumps} bumps and {len(points)} feed points", file=sys.stderr)
         if not points:
             sys.exit(f"power_sources: no {net} bump lies over a {net} strap")
