@@ -66,6 +66,12 @@ foreach net [$block getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+    # Hand the parasitics to the timer
+    # The timer sees extracted parasitics only through SPEF; without it the wires count as nothing.
+    set spef [file rootname $report_path].spef
+    write_spef $spef
+    read_spef $spef
     puts $report "parasitics extracted"
 } else {
     # Estimate clock wires on M5, where the tree is routed, not at the platform's mean of all layers
