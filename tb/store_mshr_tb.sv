@@ -2373,13 +2373,13 @@ module store_mshr_tb;
 
     note("R6: eviction at the largest EVICT_AGE");
     set_register(ADDR_EVICT_AGE, 63);
-    void'(push_store(fresh_line(), 1'b0, pcs[4], byte_range(16, 8)));
+    line = fresh_line();
+    void'(push_store(line, 1'b0, pcs[4], byte_range(16, 8)));
     wait_cycles(16 * 64 + 96);
 
     // Release an entry that age did not evict, so the later cases still run
-    set_register(ADDR_EVICT_RESERVE, 63);
+    push_snoop(line, edge_now + 2);
     drain();
-    set_register(ADDR_EVICT_RESERVE, 0);
     set_register(ADDR_EVICT_AGE, 1);
 
     note("R6: snoops swept across the eviction instant");
