@@ -28,7 +28,7 @@ reset with it and send nothing that edges 1 to 4 would sample. The handshake out
 as soon as their domain's reset port falls, without waiting for a clock edge, and stay low until the
 domain has left reset. No transfer therefore completes while the logic behind the port is in reset.
 
-When ``rst_n`` is asserted alone, every MSHR entry, the beat buffer, the training queue and all pending
+When ``rst_n`` is asserted alone, every MSHR entry, the beat places and fill slots, the training queue and all pending
 snoops are dropped, and the event counters clear. The configuration registers keep their values and the
 AXI4-Lite slave goes on serving them. A read of an event counter that arrives while the core domain is in
 reset is held (``axi_arready`` stays low) until the core domain has left reset, and then returns the
@@ -311,7 +311,7 @@ completion of one of this unit's transactions on the line arrives before that co
 ordered after arrives after it.
 
 The unit holds a line from the completion of its transaction on it (the grant of a MakeUnique, or both
-data beats of a ReadUnique) until the edge that launches that entry's line write. An entry that stays
+data beats of a ReadUnique) until the edge that launches that entry's line write, or until the entry falls back. An entry that stays
 allocated after its write, or that was committed before its completion arrived, does not hold the line. The answer depends on the entry that holds the line:
 
 .. list-table::

@@ -1,5 +1,5 @@
-Protocol models
-===============
+Store MSHR unit protocol models
+===============================
 
 The coherence and ordering rules of the store MSHR unit are checked with two Murphi models before the RTL
 of ``mshr_file``, ``snoop_lookup`` and ``line_writeout`` is written. The message model covers the
