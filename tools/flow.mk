@@ -22,6 +22,7 @@ PLACE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/detail_place.tcl flow/reports
 CTS_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/cts.tcl flow/clock_reports.tcl flow/checks.tcl flow/reports.tcl
 CTS_REPAIR_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/cts_repair.tcl flow/clock_reports.tcl flow/checks.tcl \
                       flow/reports.tcl
+RESET_DELAY_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/reset_delay.tcl flow/clock_reports.tcl flow/checks.tcl
 GLOBAL_ROUTE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/global_route.tcl flow/clock_reports.tcl flow/checks.tcl \
                         flow/reports.tcl
 ROUTE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/detail_route.tcl flow/checks.tcl
@@ -111,6 +112,9 @@ $(STAMPS)/cts.sha: $(PNR_DIR)/3_place.odb FORCE
 $(STAMPS)/cts_repair.sha: $(PNR_DIR)/4_1_cts.odb FORCE
 	$(call stamp,$(PNR_DIR)/4_1_cts.odb $(CTS_REPAIR_SCRIPTS) $(FUNC_SDC))
 
+$(STAMPS)/reset_delay.sha: $(PNR_DIR)/4_2_cts_repair.odb FORCE
+	$(call stamp,$(PNR_DIR)/4_2_cts_repair.odb $(RESET_DELAY_SCRIPTS) $(SHIFT_SDC))
+
 $(STAMPS)/global_route.sha: $(PNR_DIR)/4_cts.odb FORCE
 	$(call stamp,$(PNR_DIR)/4_cts.odb $(GLOBAL_ROUTE_SCRIPTS) $(FUNC_SDC))
 
@@ -124,9 +128,15 @@ $(PNR_DIR)/4_1_cts.odb: $(STAMPS)/cts.sha
 	$(call timed,cts,env INPUT_DB=$(PNR_DIR)/3_place.odb OUTPUT_DB=$@ \
 	  $(LAYPNR_BOTH) flow/cts.tcl,$(LOGS)/4_1_cts.log)
 
-$(PNR_DIR)/4_cts.odb: $(STAMPS)/cts_repair.sha
+$(PNR_DIR)/4_2_cts_repair.odb: $(STAMPS)/cts_repair.sha
 	$(call timed,cts_repair,env INPUT_DB=$(PNR_DIR)/4_1_cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
-	  OUTPUT_NETLIST=$(@:.odb=.v) $(LAYPNR_TREE) flow/cts_repair.tcl,$(LOGS)/4_cts.log)
+	  OUTPUT_NETLIST=$(@:.odb=.v) $(LAYPNR_TREE) flow/cts_repair.tcl,$(LOGS)/4_2_cts_repair.log)
+
+# The reset removal step times the shift mode, where the tester moves the resets with the clocks.
+$(PNR_DIR)/4_cts.odb: $(STAMPS)/reset_delay.sha
+	$(call timed,reset_delay,env INPUT_DB=$(PNR_DIR)/4_2_cts_repair.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  OUTPUT_NETLIST=$(@:.odb=.v) CORNERS="slow fast" CLOCK_TREE_BUILT=1 SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
+	  REPORTS=$(REPORTS) laypnr -exit flow/reset_delay.tcl,$(LOGS)/4_cts.log)
 
 $(PNR_DIR)/5_global_route.odb: $(STAMPS)/global_route.sha
 	$(call timed,global_route,env INPUT_DB=$(PNR_DIR)/4_cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
