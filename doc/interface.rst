@@ -281,8 +281,10 @@ transaction ID, and completes through the fill. A fallback has two causes: a sno
 eviction.
 
 An entry is evicted when it has received its MakeUnique grant, is open and partial, and either its age
-exceeds ``EVICT_AGE`` or the number of free entries is below ``EVICT_RESERVE``. Its age counts in steps of
-16 cycles from its allocation. When several entries may be evicted for the reserve, the oldest goes first.
+exceeds ``EVICT_AGE`` or the number of free entries is below ``EVICT_RESERVE``. Its age counts the ticks of a
+free-running 16-cycle counter since its allocation and stops at 63, so an entry becomes old enough between
+16 x ``EVICT_AGE`` + 1 and 16 x (``EVICT_AGE`` + 1) cycles after its allocation, and an ``EVICT_AGE`` of 63
+turns eviction by age off. When several entries may be evicted for the reserve, the oldest goes first.
 At most one entry falls back per cycle.
 
 The L2 tag pipeline must keep these rules:
@@ -297,9 +299,14 @@ The L2 tag pipeline must keep these rules:
   beat).
 - The L2 serves this unit's transactions on one line in the order in which it received them. It may hold a
   grant until the unit has answered a snoop, because the unit never waits for a grant.
+- A request for a line on which the L2 is waiting for this unit's answer to a snoop is served only after
+  that answer. This is the usual order of a home node, which holds a line's later requests while it
+  completes an earlier one.
 
-The unit keeps this rule: a request for a line never leaves before the line write of an older entry for
-the same line. Since an older entry can exist only once it is committed, its write leaves first.
+The unit keeps this rule: a request for a line never leaves before the line write of an older committed
+entry for the same line. An older entry can also be one that a snoop closed while a beat of it was still
+pending (see `Snoops`_). Its write may then leave after the new entry's request, and the L2 serves that
+request only after the snoop's answer, which follows the write.
 
 Snoops
 ------
@@ -473,7 +480,7 @@ slave first decides whether the address may be served.
      - ``EVICT_AGE``
      - RW
      - 0x8
-     - ``[5:0]`` age limit in steps of 16 cycles
+     - ``[5:0]`` age limit in steps of 16 cycles; 63 turns eviction by age off
    * - 0x010
      - ``EVICT_RESERVE``
      - RW
