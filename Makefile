@@ -26,3 +26,13 @@ ci: ci-signoff ci-flow ci-eqcheck ci-early
 ci-signoff:
 	@echo "ci: sign-off checks $(SIGNOFF_CI_CHECKS)"
 	signoff run signoff/store_mshr.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
+
+# Full sign-off from a clean checkout
+# Every stage is rebuilt to GDS and the views; the sign-off command and the own checks then run on the
+# final layout, and the target fails if either fails.
+signoff:
+	$(MAKE) final gds views
+	@status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) own-checks BENCH_LOGS='$(BUILD)/signoff/full/bench/run.test=*.log' || status=1; \
+	echo "signoff: make exits $$status"; exit $$status
