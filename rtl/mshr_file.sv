@@ -95,7 +95,7 @@ module mshr_file #(
   logic [ENTRIES-1:0][3:0]  pending;
   logic [ENTRIES-1:0][3:0]  pending_now;
   logic [ENTRIES-1:0]       valid_q;
-  logic [ENTRIES-1:0][5:0]  age;
+  logic [ENTRIES-1:0][6:0]  age;
   logic [ENTRIES-1:0]       train_down_flag;
   logic [ENTRIES-1:0]       train_up_flag;
   logic [ENTRIES-1:0]       evict_eligible;
@@ -246,7 +246,7 @@ module mshr_file #(
         entry_written[e] <= 1'b0;
         mask_written[e] <= 1'b0;
         pending[e] <= 4'd0;
-        age[e] <= 6'd0;
+        age[e] <= 7'd0;
         train_down_flag[e] <= 1'b0;
         train_up_flag[e] <= 1'b0;
       end else begin
@@ -298,8 +298,9 @@ module mshr_file #(
           mask_written[e] <= 1'b1;
         end
         pending[e] <= pending_next;
-        if (tick && valid_q[e] && (age[e] != 6'd63)) begin
-          age[e] <= age[e] + 6'd1;
+        // The age stops at 64, one step past the largest EVICT_AGE, so that every limit can be exceeded.
+        if (tick && valid_q[e] && !age[e][6]) begin
+          age[e] <= age[e] + 7'd1;
         end
       end
     end
@@ -321,12 +322,12 @@ module mshr_file #(
     assign commit_ready_full[e] = full_held[e];
 
     // Offer the entry for eviction
-    assign evict_eligible[e] = entry_open[e] && entry_holds_granted[e] && ((age[e] > evict_age) || reserve_low);
+    assign evict_eligible[e] = entry_open[e] && entry_holds_granted[e] && ((age[e] > 7'(evict_age)) || reserve_low);
   end
 
   // Pick the oldest entry that may be evicted
-  // Each age bit from the top keeps only the candidates that have it, where any do. The search takes two
-  // bits a stage over three registered stages, and the lowest entry is taken in a fourth, and the eviction checks its pick again.
+  // Each age bit from the top keeps only the candidates that have it, where any do. The search takes the
+  // seven bits over three registered stages, and the lowest entry is taken in a fourth, and the eviction checks its pick again.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       evict_candidates <= '0;
@@ -336,7 +337,7 @@ module mshr_file #(
       evict_lowest <= '0;
     end else begin
       evict_candidates <= evict_eligible;
-      evict_older <= keep_oldest(evict_candidates, 5, 4);
+      evict_older <= keep_oldest(evict_candidates, 6, 4);
       evict_old <= keep_oldest(evict_older, 3, 2);
       evict_oldest <= keep_oldest(evict_old, 1, 0);
       evict_lowest <= lowest_of(evict_oldest);
