@@ -72,6 +72,7 @@ module mshr_file #(
   output logic [ENTRIES-1:0]       commit_ready,
   output logic [ENTRIES-1:0]       commit_ready_full,
   output logic [ENTRIES-1:0]       fallback_pending,
+  output logic                     close_hold,
 
   // Training events
   output logic                     train_valid,
@@ -91,6 +92,7 @@ module mshr_file #(
   logic [ENTRIES-1:0][1:0]  fill_arrived;
   logic [ENTRIES-1:0][1:0]  fill_done;
   logic [ENTRIES-1:0]       closed;
+  logic [ENTRIES-1:0]       match_closed;
   logic [ENTRIES-1:0]       full_held;
   logic [ENTRIES-1:0][3:0]  pending;
   logic [ENTRIES-1:0][3:0]  pending_now;
@@ -242,6 +244,7 @@ module mshr_file #(
         fill_done[e] <= 2'b00;
         entry_committed[e] <= 1'b0;
         closed[e] <= 1'b0;
+        match_closed[e] <= 1'b0;
         full_held[e] <= 1'b0;
         entry_written[e] <= 1'b0;
         mask_written[e] <= 1'b0;
@@ -291,6 +294,9 @@ module mshr_file #(
         if (snoop_close[e]) begin
           closed[e] <= 1'b1;
         end
+        // The match stage sees a snoop's close one cycle late, so that ready is already low for the first
+        // request that allocates a new entry behind it.
+        match_closed[e] <= closed[e];
         if (write_here) begin
           entry_written[e] <= 1'b1;
         end
@@ -307,8 +313,8 @@ module mshr_file #(
 
     // Derive the state seen by the other units
     assign entry_idle[e] = !valid_q[e];
-    assign entry_open[e] = entry_valid[e] && !entry_committed[e] && !closed[e];
-    assign entry_open_held[e] = valid_q[e] && !entry_committed[e] && !closed[e];
+    assign entry_open[e] = entry_valid[e] && !entry_committed[e] && !match_closed[e];
+    assign entry_open_held[e] = valid_q[e] && !entry_committed[e] && !match_closed[e];
     assign entry_holds_granted[e] = valid_q[e] && !entry_written[e] && make_unique[e] && granted[e] && !fallen[e];
     assign entry_holds_data[e] = valid_q[e] && !entry_written[e] && (&fill_arrived[e]);
 
@@ -324,6 +330,11 @@ module mshr_file #(
     // Offer the entry for eviction
     assign evict_eligible[e] = entry_open[e] && entry_holds_granted[e] && ((age[e] > 7'(evict_age)) || reserve_low);
   end
+
+  // Hold ready low while an entry closed by a snoop waits for its line write
+  // A request that misses such an entry allocates a new one, whose L2 request must not leave before that
+  // line write, which may wait on late beats, and must still meet its own latency bound.
+  assign close_hold = (|snoop_close) || (|(closed & ~entry_written));
 
   // Pick the oldest entry that may be evicted
   // Each age bit from the top keeps only the candidates that have it, where any do. The search takes the

@@ -33,6 +33,7 @@ module store_intake #(
   input  logic         sweep_busy,
   input  logic         train_hold,
   input  logic         slot_hold,
+  input  logic         close_hold,
   input  logic [6:0]   free_now,
 
   // Result of the match stage
@@ -134,7 +135,7 @@ module store_intake #(
   // The request in the match stage and one accepted at the next edge may each take a free entry before the
   // request that this decision admits reaches the match stage, which needs one more.
   assign entries_enough = (free_now > 7'(request_valid) + 7'(ready_q));
-  assign ready_next = !sweep_busy && !train_hold && !slot_hold && entries_enough && (unpaired <= COUNT_BITS'(PAIR_DEPTH - 3));
+  assign ready_next = !sweep_busy && !train_hold && !slot_hold && !close_hold && entries_enough && (unpaired <= COUNT_BITS'(PAIR_DEPTH - 3));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

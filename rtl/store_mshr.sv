@@ -122,6 +122,7 @@ module store_mshr #(
   logic [6:0]               free_entries;
   logic [6:0]               free_now;
   logic                     slot_hold;
+  logic                     close_hold;
   logic                     fallback_take;
   logic [5:0]               fallback_entry;
   logic                     launch_valid;
@@ -319,6 +320,7 @@ module store_mshr #(
     .sweep_busy(sweep_busy),
     .train_hold(train_hold),
     .slot_hold(slot_hold),
+    .close_hold(close_hold),
     .free_now(free_now),
     .match_valid(match_valid),
     .match_entry(match_entry),
@@ -446,6 +448,7 @@ module store_mshr #(
     .commit_ready(commit_ready),
     .commit_ready_full(commit_ready_full),
     .fallback_pending(fallback_pending),
+    .close_hold(close_hold),
     .train_valid(train_valid),
     .train_pc_hash(train_pc_hash),
     .train_up(train_up),
