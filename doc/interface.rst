@@ -282,9 +282,8 @@ eviction.
 
 An entry is evicted when it has received its MakeUnique grant, is open and partial, and either its age
 exceeds ``EVICT_AGE`` or the number of free entries is below ``EVICT_RESERVE``. Its age counts the ticks of a
-free-running 16-cycle counter since its allocation and stops at 63, so an entry becomes old enough between
-16 x ``EVICT_AGE`` + 1 and 16 x (``EVICT_AGE`` + 1) cycles after its allocation, and an ``EVICT_AGE`` of 63
-turns eviction by age off. When several entries may be evicted for the reserve, the oldest goes first.
+free-running 16-cycle counter since its allocation and stops at 64, so an entry becomes old enough between
+16 x ``EVICT_AGE`` + 1 and 16 x (``EVICT_AGE`` + 1) cycles after its allocation. When several entries may be evicted for the reserve, the oldest goes first.
 At most one entry falls back per cycle.
 
 The L2 tag pipeline must keep these rules:
@@ -299,14 +298,11 @@ The L2 tag pipeline must keep these rules:
   beat).
 - The L2 serves this unit's transactions on one line in the order in which it received them. It may hold a
   grant until the unit has answered a snoop, because the unit never waits for a grant.
-- A request for a line on which the L2 is waiting for this unit's answer to a snoop is served only after
-  that answer. This is the usual order of a home node, which holds a line's later requests while it
-  completes an earlier one.
 
-The unit keeps this rule: a request for a line never leaves before the line write of an older committed
-entry for the same line. An older entry can also be one that a snoop closed while a beat of it was still
-pending (see `Snoops`_). Its write may then leave after the new entry's request, and the L2 serves that
-request only after the snoop's answer, which follows the write.
+The unit keeps this rule: a request for a line never leaves before the line write of an older entry for
+the same line. An older entry is either committed, and then its write leaves at once, or closed by a snoop
+while a beat of it is still pending (see `Snoops`_). In the second case ``st_req_ready`` stays low until
+the closed entry's write has left, so no request can allocate behind it.
 
 Snoops
 ------
@@ -480,7 +476,7 @@ slave first decides whether the address may be served.
      - ``EVICT_AGE``
      - RW
      - 0x8
-     - ``[5:0]`` age limit in steps of 16 cycles; 63 turns eviction by age off
+     - ``[5:0]`` age limit in steps of 16 cycles
    * - 0x010
      - ``EVICT_RESERVE``
      - RW

@@ -187,10 +187,10 @@ Snoops and ownership (message model):
 5. An entry's line write leaves at an edge after the edge that launched the entry's own request, its
    allocating request or its fallback ReadUnique. This matters after a fallback, when the stores can fill
    the line before the ReadUnique has found a request slot.
-6. A request for a line leaves at or after the edge of the line write of every older committed entry of
-   that line. The message model closes an entry only by its commit, so it does not cover an older entry
-   closed by a snoop while a beat was pending. For that case the L2 holds the new request until the
-   snoop's answer, as the interface states, and the testbench's ``snoop`` run checks it.
+6. A request for a line leaves at or after the edge of the line write of every older entry of that line.
+   The message model closes an entry only by its commit, so it does not cover an older entry closed by a
+   snoop while a beat was pending. The RTL keeps ``st_req_ready`` low in that case until the closed entry's
+   write has left, and the testbench's ``snoop`` run checks the order.
 
 For the L2 tag pipeline (message model):
 

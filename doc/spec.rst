@@ -113,9 +113,9 @@ ports:
   transaction ID.
 - A committed entry is closed to new stores. A request that hits an entry in the cycle its commit is
   decided, or in the cycle its fill-completed line is picked, keeps the entry open.
-- A request for a line never leaves before the line write of an older committed entry of the same line.
-  The L2 tag pipeline holds a request for a line on which this unit has a transaction outstanding, and one
-  for a line whose snoop answer it still waits for, which covers an older entry closed by a snoop.
+- A request for a line never leaves before the line write of an older entry of the same line. While an
+  entry closed by a snoop waits for a late beat, ``st_req_ready`` stays low until its write has left. The
+  L2 tag pipeline holds a request for a line on which this unit has a transaction outstanding.
 - An entry's line write leaves after the entry's own request, which matters for a fallback whose ReadUnique
   waits for a request slot while the stores fill the line. The L2 keeps a line written before its
   transaction completes, whether a MakeUnique or a ReadUnique, hidden from other requesters until it has
