@@ -28,12 +28,13 @@ module reset_sync (
 
   // Delay the logic reset by two plain flops
   // These flops carry the synchronized reset to every register and to the other domain, so no register
-  // and no cross-domain path sees the asynchronous assertion.
+  // and no cross-domain path sees the asynchronous assertion. They take the synchronizer's own output and
+  // are scan flops, so in test mode the chains set the logic reset and the port reaches no register's data.
   always_ff @(posedge clock) begin
-    hold_first <= reset_sync_n;
+    hold_first <= stage_second;
     hold_second <= hold_first;
   end
 
-  assign reset = scan_mode ? !reset_in_n : !hold_second;
+  assign reset = !hold_second;
 
 endmodule

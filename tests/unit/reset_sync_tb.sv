@@ -64,13 +64,16 @@ module reset_sync_tb;
     @(posedge clock);
     check_release();
 
-    $display("reset_sync: scan mode hands the port through");
+    $display("reset_sync: scan mode hands the port to the handshake gate only");
     scan_mode = 1'b1;
     #1 expect_outputs("scan, port high", 1'b1, 1'b0);
     reset_in_n = 1'b0;
-    #1 expect_outputs("scan, port low", 1'b0, 1'b1);
+    #0.1 expect_outputs("scan, port low", 1'b0, 1'b0);
+    @(posedge clock);
+    @(posedge clock);
+    #1 expect_outputs("scan, two edges after the port fell", 1'b0, 1'b1);
     reset_in_n = 1'b1;
-    #1 expect_outputs("scan, port high again", 1'b1, 1'b0);
+    #0.1 expect_outputs("scan, port high again", 1'b1, 1'b1);
 
     if (errors != 0) begin
       $fatal(1, "reset_sync: FAIL, %0d errors", errors);
