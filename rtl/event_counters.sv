@@ -19,9 +19,11 @@ module event_counters (
 );
 
   localparam int COUNTERS = 9;
+  localparam int TABLE_BITS = 16 * 32;
 
   logic [COUNTERS-1:0] events;
-  logic [31:0]         count [COUNTERS];
+  logic [COUNTERS-1:0][31:0] count;
+  logic [15:0][31:0]   count_table;
   logic                clear;
   logic                request_enable;
   logic                line_enable;
@@ -117,13 +119,14 @@ module event_counters (
   end
 
   // Register the selected counter
+  // The counters are padded with zeros to every select value, so that no select reads past the last one.
+  assign count_table = TABLE_BITS'(count);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       counter_value <= 32'd0;
-    end else if (counter_select < 4'(COUNTERS)) begin
-      counter_value <= count[counter_select];
     end else begin
-      counter_value <= 32'd0;
+      counter_value <= count_table[counter_select];
     end
   end
 

@@ -59,6 +59,7 @@ module line_merge #(
 );
 
   localparam int SLOT_BITS = $clog2(FILL_SLOTS);
+  localparam int SLOT_TABLE = 2 ** SLOT_BITS;
 
   typedef enum logic [1:0] {
     SLOT_UNREAD  = 2'd0,
@@ -77,8 +78,8 @@ module line_merge #(
 
   logic [FILL_SLOTS-1:0]       slot_valid;
   slot_state_t                 slot_state [FILL_SLOTS];
-  logic [5:0]                  slot_entry [FILL_SLOTS];
-  logic                        slot_half [FILL_SLOTS];
+  logic [FILL_SLOTS-1:0][5:0]  slot_entry;
+  logic [FILL_SLOTS-1:0]       slot_half;
   logic [31:0]                 slot_cover [FILL_SLOTS];
   // A slot's covered flag follows its cover by one edge. Covers only grow, so a set flag is never wrong,
   // and a late one costs at most a write with an empty mask.
@@ -104,7 +105,12 @@ module line_merge #(
   logic [SLOT_BITS-1:0]        load_slot;
   logic                        action_valid;
   logic [SLOT_BITS-1:0]        action_slot;
-  logic [31:0]                 slot_cover_next [FILL_SLOTS];
+  logic [FILL_SLOTS-1:0][31:0] slot_cover_next;
+  logic [SLOT_TABLE-1:0][5:0]  slot_entry_table;
+  logic [SLOT_TABLE-1:0]       slot_half_table;
+  logic [SLOT_TABLE-1:0][31:0] slot_cover_table;
+  logic [SLOT_TABLE-1:0][255:0] slot_data_table;
+  logic [63:0]                 mask_written_table;
   logic                        write_load;
   logic                        write_clock;
   logic                        write_valid;
@@ -153,6 +159,14 @@ module line_merge #(
     assign slot_read_candidate[s] = slot_valid[s] && (slot_state[s] == SLOT_UNREAD) && !slot_beat_match[s];
   end
 
+  // Pad the slot fields and the entries' flags to every slot and entry number, so that no select reads
+  // past the last one
+  assign slot_entry_table = (SLOT_TABLE * 6)'(slot_entry);
+  assign slot_half_table = SLOT_TABLE'(slot_half);
+  assign slot_cover_table = (SLOT_TABLE * 32)'(slot_cover_next);
+  assign slot_data_table = (SLOT_TABLE * 256)'(slot_data);
+  assign mask_written_table = 64'(mask_written);
+
   // Read the snoop-side mask for one fill a cycle
   // A read of the row that a store beat writes at the same edge is held back. Fills already waiting for
   // their read go first.
@@ -170,7 +184,7 @@ module line_merge #(
   assign f0_collides = beat_valid && (beat_entry == f0_entry);
   assign read_from_fill = f0_fill && !f0_collides && !read_from_slot;
   assign snoop_mask_read_enable = read_from_slot || read_from_fill;
-  assign snoop_mask_read_address = read_from_slot ? slot_entry[read_slot] : f0_entry;
+  assign snoop_mask_read_address = read_from_slot ? slot_entry_table[read_slot] : f0_entry;
 
   // Track the read in flight
   // An entry whose mask has never been written reads as zero. Its flag cannot change at the read edge,
@@ -187,9 +201,9 @@ module line_merge #(
     end
   end
 
-  assign read_flag = mask_written[reading_entry];
+  assign read_flag = mask_written_table[reading_entry];
 
-  assign read_cover = read_flag ? (slot_half[reading_slot] ? snoop_mask_read_data[63:32] : snoop_mask_read_data[31:0]) : 32'd0;
+  assign read_cover = read_flag ? (slot_half_table[reading_slot] ? snoop_mask_read_data[63:32] : snoop_mask_read_data[31:0]) : 32'd0;
 
   // Choose one waiting fill to merge or drop
   // The choice is made a cycle ahead of the write, from the beat in the beat port register, which takes
@@ -231,10 +245,10 @@ module line_merge #(
       write_entry <= 6'd0;
       write_half <= 1'b0;
     end else begin
-      write_data <= slot_data[action_slot];
-      write_cover <= slot_cover_next[action_slot];
-      write_entry <= slot_entry[action_slot];
-      write_half <= slot_half[action_slot];
+      write_data <= slot_data_table[action_slot];
+      write_cover <= slot_cover_table[action_slot];
+      write_entry <= slot_entry_table[action_slot];
+      write_half <= slot_half_table[action_slot];
     end
   end
 

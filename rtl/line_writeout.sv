@@ -60,6 +60,8 @@ module line_writeout #(
   output logic                     event_line_write
 );
 
+  localparam int TABLE_BITS = 64 * 40;
+
   logic               test_valid;
   logic [5:0]         test_entry;
   logic               read_valid;
@@ -88,6 +90,10 @@ module line_writeout #(
   logic [39:0]        out_line_addr;
   logic               wr_full;
   logic               wr_clock;
+  logic [63:0][39:0]  line_addr_table;
+
+  // Pad the line addresses to every entry number, so that no select reads past the last entry
+  assign line_addr_table = TABLE_BITS'(entry_line_addr);
 
   // Remember the beat written at this edge
   always_ff @(posedge clk) begin
@@ -118,7 +124,7 @@ module line_writeout #(
       for (int e = 0; e < ENTRIES; e++) begin
         read_onehot[e] <= (test_entry == 6'(e));
       end
-      read_line_addr <= entry_line_addr[test_entry];
+      read_line_addr <= line_addr_table[test_entry];
     end
   end
 
@@ -173,7 +179,7 @@ module line_writeout #(
       pick_valid <= pick_early_valid;
       pick_entry <= pick_early_entry;
       pick_onehot <= pick_early_onehot;
-      pick_line_addr <= entry_line_addr[pick_early_entry];
+      pick_line_addr <= line_addr_table[pick_early_entry];
     end
   end
 

@@ -42,6 +42,7 @@ module request_slot #(
   // A hold makes a free slot five edges later, so holds are spaced by more than that.
   localparam logic [2:0] HOLD_GAP = 3'd6;
   localparam logic [2:0] HOLD_WAIT = 3'd4;
+  localparam int TABLE_BITS = 64 * 40;
 
   logic [5:0]  m2_entry;
   logic [39:0] m2_line_addr;
@@ -60,6 +61,7 @@ module request_slot #(
   logic [2:0]  wait_count;
   logic [2:0]  hold_gap;
   logic        hold_request;
+  logic [63:0][39:0] line_addr_table;
 
   // Register the lookup at the end of M1
   always_ff @(posedge clk) begin
@@ -116,6 +118,9 @@ module request_slot #(
     end
   end
 
+  // Pad the line addresses to every entry number, so that no select reads past the last entry
+  assign line_addr_table = TABLE_BITS'(entry_line_addr);
+
   // Stage the fallback and fetch its line address
   assign fallback_take = fallback_ready && !m4_valid;
 
@@ -132,7 +137,7 @@ module request_slot #(
       end else if (fallback_picked) begin
         fallback_picked <= 1'b0;
         fallback_ready <= 1'b1;
-        fallback_line_addr <= entry_line_addr[fallback_entry];
+        fallback_line_addr <= line_addr_table[fallback_entry];
       end else if (fallback_take) begin
         fallback_ready <= 1'b0;
       end
