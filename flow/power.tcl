@@ -49,15 +49,17 @@ puts [format "power: M5 strap offset %.3f um, %.2f um clear of every macro pin e
 
 # Build the core grid
 # Rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9, which carry nothing else.
-# The M5 straps run on over the macros, whose obstructions stop at M4.
+# The M5 straps run on over the macros, whose obstructions stop at M4. The mesh straps are 2 um
+# wide, the most that the rules allow, and cover two thirds of the die, since the bumps feed the
+# block through M9 alone and the macros draw most of its current.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
 # Join the layers
 # Vias from M6 up get wider cut pitches, since the kit's default arrays break the via spacing rules.

@@ -13,6 +13,8 @@ def parse_arguments():
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
     parser.add_argument("--nets", default="VDD,VSS", help="rails in bump order")
+    parser.add_argument("--along", type=float, nargs="+", default=[-6.0, -2.0, 2.0, 6.0],
+                        help="feed points along each strap from the bump's centre, um")
     return parser.parse_args()
 
 
@@ -68,11 +70,12 @@ def main():
         bumps = 0
         for y in (row for row in rows if die[1] <= row <= die[3]):
             for x in (column for column in columns if die[0] <= column <= die[2]):
-                # Feed each strap of the rail under the pad, at the bump's height
+                # Feed each strap of the rail under the pad at points spread along the pad
                 under = [box for box in straps[net]
                          if box[0] < x + half_pad and box[2] > x - half_pad and box[1] <= y <= box[3]]
                 for box in sorted(under):
-                    points.append((round((box[0] + box[2]) / 2, 3), round(y, 3)))
+                    for offset in arguments.along:
+                        points.append((round((box[0] + box[2]) / 2, 3), round(y + offset, 3)))
                 bumps += 1 if under else 0
         print(f"power_sources: {net} has {bumps} bumps and {len(points)} feed points", file=sys.stderr)
         if not points:
