@@ -39,7 +39,9 @@ drives every input at the falling ``clk`` edge and samples every output there, s
 edge ``n`` is the one that edge ``n`` launched, and an input driven then is sampled at edge ``n+1``. Both
 resets are asserted a quarter period after a falling edge and released a quarter period after one, so the
 next rising edge is edge 1 of the interface's count. No output is judged before the first reset has acted.
-Data inputs carry random values while their valid is low.
+Data inputs carry random values while their valid is low. Every variable of the bench and of its classes
+is given its value where it is declared, and no handle is tested in the same expression that follows it, so
+the bench also runs as sign-off builds it for coverage and mutants, from random or all-ones initial values.
 
 Models of the neighbours
 ------------------------
@@ -83,14 +85,17 @@ Checks
      - Entries and lines
    * - A store that needs a new entry reaches ``l2_req_valid`` within 5 edges. A request for a line leaves
        at or after the line write of the line's older entry, and an entry's line write after its own
-       request.
+       request. No store is accepted while an entry that a snoop closed with a beat still to come has not
+       written its line, from 5 edges after that snoop.
      - Latency, L2 requests and fills
    * - A transaction ID is below ``ENTRIES`` and carries one transaction at a time. A second request on a
        busy ID is only a fallback ReadUnique, after the grant, before the line write.
      - Entries and lines, L2 requests and fills
-   * - An eviction comes no earlier than ``EVICT_AGE`` steps of 16 cycles, unless the reserve explains it.
-       A granted open entry whose age exceeds ``EVICT_AGE`` by 64 cycles has fallen back, unless other
-       entries fell back in those 64 cycles.
+   * - An eviction comes no earlier than 16 x ``EVICT_AGE`` + 1 edges after the store that allocated the
+       entry, unless the reserve explains it. A granted, open and partial entry falls back within 32
+       edges of the instant it is old enough, plus 6 for each other fallback in between. That instant is
+       16 x (``EVICT_AGE`` + 1) edges after its request, or its grant, or the last change of
+       ``EVICT_AGE``, whichever comes last.
      - L2 requests and fills
    * - Each snoop is answered once, with its tag, as the snoop table states for the entry that holds the
        line at the snoop's edge, "not held" and "released" within 3 edges and "written" after the line
@@ -167,9 +172,10 @@ full_line_write_cycles``. Each run trains the PCs it needs from a cleared predic
      - R5
    * - ``fallback``
      - Eviction by age. A snoop after the grant. A snoop before the grant. A second snoop after a
-       fallback. A late store joining a fallen-back entry. Eviction at ``EVICT_AGE`` 63. Snoops swept
-       across the eviction instant. A
-       full line written before its grant followed by a partial store to it. Every entry busy with the
+       fallback. A late store joining a fallen-back entry. Eviction at ``EVICT_AGE`` 63, and an entry
+       whose grant is held until its age has stopped at 64, which falls back right after the grant.
+       Snoops swept across the eviction instant. A full line written before its grant followed by a
+       partial store to it. Every entry busy with the
        grants held, every transaction ID used, then fallbacks on the highest IDs by snoop and on the rest
        by the reserve.
      - R6, S2
@@ -223,7 +229,11 @@ Where the interface leaves a detail open, the bench accepts every outcome that a
 - Training events that launch within 40 cycles of each other may land in either order, so for each way
   the model keeps the lowest and highest confidence that an order gives. A set in which a third tag
   replaces a way is no longer checked.
-- An eviction by age is accepted from ``16 * EVICT_AGE - 4`` cycles after the store that allocated it.
+- The allocation of an entry is taken as the edge that accepts its allocating store, so an eviction by age
+  is accepted from 16 x ``EVICT_AGE`` + 1 edges after that edge.
+- The interface gives no bound on a fallback request. The bench allows 32 edges from the instant an entry
+  is old enough, and 6 more for each other fallback, since each takes a request slot ahead of it. An
+  entry with a beat received in the last 8 edges, or whose stores cover the line, is not judged.
 
 What the bench does not cover
 -----------------------------

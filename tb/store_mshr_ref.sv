@@ -83,7 +83,7 @@ package store_mshr_ref;
 
   // Deterministic random numbers
   class random_source;
-    int unsigned state;
+    int unsigned state = 0;
 
     function new(int unsigned seed);
       state = seed * 32'h9E3779B9 + 32'h7F4A7C15;
@@ -126,21 +126,21 @@ package store_mshr_ref;
 
   // One accepted store and its beat
   class store_record;
-    int seq;
-    bit [39:0] line;
-    bit half;
-    bit [19:0] pc;
-    bit [255:0] data;
-    bit [31:0] byte_en;
-    int lag;
-    longint not_before;
-    longint accept_edge;
-    longint beat_edge;
-    bit beat_sent;
-    bit request_flagged;
-    int trigger_kind;
-    bit [39:0] trigger_line;
-    int trigger_offset;
+    int seq = 0;
+    bit [39:0] line = '0;
+    bit half = 1'b0;
+    bit [19:0] pc = '0;
+    bit [255:0] data = '0;
+    bit [31:0] byte_en = '0;
+    int lag = 0;
+    longint not_before = 0;
+    longint accept_edge = 0;
+    longint beat_edge = 0;
+    bit beat_sent = 1'b0;
+    bit request_flagged = 1'b0;
+    int trigger_kind = 0;
+    bit [39:0] trigger_line = '0;
+    int trigger_offset = 0;
 
     function bit [63:0] line_mask();
       return half_mask(half, byte_en);
@@ -153,8 +153,8 @@ package store_mshr_ref;
 
   // Expected line image
   class line_image;
-    bit [511:0] data;
-    bit [63:0] known;
+    bit [511:0] data = '0;
+    bit [63:0] known = '0;
 
     function new(bit [511:0] initial_data = '0, bit [63:0] initial_known = '0);
       data = initial_data;
@@ -206,10 +206,10 @@ package store_mshr_ref;
 
   // One training event as seen at the ports
   class training_event;
-    longint edge_number;
-    bit [19:0] pc;
-    bit up;
-    bit applied;
+    longint edge_number = 0;
+    bit [19:0] pc = '0;
+    bit up = 1'b0;
+    bit applied = 1'b0;
   endclass
 
   // Predictor with the order-free window of training against lookups
@@ -368,17 +368,17 @@ package store_mshr_ref;
   } config_values;
 
   class config_change;
-    longint from_edge;
-    longint until_edge;
-    config_values value;
+    longint from_edge = 0;
+    longint until_edge = 0;
+    config_values value = '0;
   endclass
 
   // Register file, event counters and the history of configuration changes
   class register_model;
-    int entries;
-    config_values current;
-    config_values initial_value;
-    longint last_change_edge;
+    int entries = 0;
+    config_values current = '0;
+    config_values initial_value = '0;
+    longint last_change_edge = 0;
     config_change history[$];
     longint counter_low[COUNTERS];
     longint counter_high[COUNTERS];
@@ -533,39 +533,39 @@ package store_mshr_ref;
 
   // One MSHR entry as the ports show it
   class entry_record;
-    int index;
-    bit [39:0] line;
-    bit requested;
-    longint request_edge;
-    int txn;
-    bit first_opcode;
-    bit [19:0] pc;
-    int alloc_seq;
-    longint alloc_accept_edge;
-    bit granted;
-    longint grant_edge;
-    bit fell_back;
-    longint fallback_edge;
-    bit [1:0] fill_have;
-    longint fill_edge[2];
-    bit [511:0] fill_data;
-    bit ru_complete;
-    longint ru_complete_edge;
-    bit complete;
-    longint complete_edge;
-    bit written;
-    longint write_edge;
-    bit [511:0] write_data;
+    int index = 0;
+    bit [39:0] line = '0;
+    bit requested = 1'b0;
+    longint request_edge = 0;
+    int txn = 0;
+    bit first_opcode = 1'b0;
+    bit [19:0] pc = '0;
+    int alloc_seq = 0;
+    longint alloc_accept_edge = 0;
+    bit granted = 1'b0;
+    longint grant_edge = 0;
+    bit fell_back = 1'b0;
+    longint fallback_edge = 0;
+    bit [1:0] fill_have = '0;
+    longint fill_edge[2] = '{0, 0};
+    bit [511:0] fill_data = '0;
+    bit ru_complete = 1'b0;
+    longint ru_complete_edge = 0;
+    bit complete = 1'b0;
+    longint complete_edge = 0;
+    bit written = 1'b0;
+    longint write_edge = 0;
+    bit [511:0] write_data = '0;
     store_record stores[$];
-    bit cover_all;
-    bit visible;
-    bit freed;
-    longint freed_edge;
-    bit released;
-    longint release_snoop_edge;
-    bit latency_pending;
-    bit age_flagged;
-    int fills_sent;
+    bit cover_all = 1'b0;
+    bit visible = 1'b0;
+    bit freed = 1'b0;
+    longint freed_edge = 0;
+    bit released = 1'b0;
+    longint release_snoop_edge = 0;
+    bit latency_pending = 1'b0;
+    bit age_flagged = 1'b0;
+    int fills_sent = 0;
 
     function new(int entry_index, bit [39:0] line_address);
       index = entry_index;
@@ -595,50 +595,50 @@ package store_mshr_ref;
 
   // A request waiting in the L2 model
   class l2_request;
-    entry_record entry;
-    bit opcode;
-    longint arrival_edge;
+    entry_record entry = null;
+    bit opcode = 1'b0;
+    longint arrival_edge = 0;
   endclass
 
   // A fill beat or grant that the L2 model will send
   class fill_event;
-    entry_record entry;
-    bit dataless;
-    bit half;
-    longint due_edge;
-    bit [255:0] data;
+    entry_record entry = null;
+    bit dataless = 1'b0;
+    bit half = 1'b0;
+    longint due_edge = 0;
+    bit [255:0] data = '0;
   endclass
 
   // A snoop from another core
   class snoop_record;
-    bit [39:0] line;
-    bit [7:0] tag;
-    longint not_before;
-    longint sample_edge;
-    bit timeout_checked;
+    bit [39:0] line = '0;
+    bit [7:0] tag = '0;
+    longint not_before = 0;
+    longint sample_edge = 0;
+    bit timeout_checked = 1'b0;
   endclass
 
   // Per-line state of the scoreboard and the L2 model
   class line_record;
-    bit [39:0] line;
+    bit [39:0] line = '0;
     store_record unwritten[$];
     entry_record entries[$];
-    int requests_seen;
-    int writes_seen;
-    bit [511:0] memory;
-    line_image expected;
+    int requests_seen = 0;
+    int writes_seen = 0;
+    bit [511:0] memory = '0;
+    line_image expected = null;
     bit [7:0] last_value[LINE_BYTES];
-    entry_record active;
+    entry_record active = null;
     l2_request waiting[$];
-    bit snoop_outstanding;
-    bit snoop_on_request;
-    int snoop_after_complete;
-    store_record store_after_snoop;
-    int store_after_snoop_gap;
-    longint fill_at;
-    bit fill_first_half;
-    bit hold_fills;
-    bit excluded;
+    bit snoop_outstanding = 1'b0;
+    bit snoop_on_request = 1'b0;
+    int snoop_after_complete = 0;
+    store_record store_after_snoop = null;
+    int store_after_snoop_gap = 0;
+    longint fill_at = 0;
+    bit fill_first_half = 1'b0;
+    bit hold_fills = 1'b0;
+    bit excluded = 1'b0;
 
     function new(bit [39:0] line_address, bit [511:0] initial_data);
       line = line_address;
@@ -661,29 +661,29 @@ package store_mshr_ref;
 
   // One AXI4-Lite access
   class axi_operation;
-    bit write;
-    bit [11:0] address;
-    bit [31:0] data;
-    bit [3:0] strobe;
-    int address_delay;
-    int data_delay;
-    int response_delay;
-    bit address_done;
-    bit data_done;
-    bit applied;
-    bit done;
-    longint address_edge;
-    bit [31:0] expected_data;
-    bit [31:0] defined;
-    bit [1:0] expected_response;
-    bit counter_read;
-    longint counter_low;
-    longint counter_high;
-    int counter_index;
-    bit [31:0] read_data;
-    bit [1:0] response;
-    longint first_valid_cfg_edge;
-    longint first_valid_clk_edge;
+    bit write = 1'b0;
+    bit [11:0] address = '0;
+    bit [31:0] data = '0;
+    bit [3:0] strobe = '0;
+    int address_delay = 0;
+    int data_delay = 0;
+    int response_delay = 0;
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit applied = 1'b0;
+    bit done = 1'b0;
+    longint address_edge = 0;
+    bit [31:0] expected_data = '0;
+    bit [31:0] defined = '0;
+    bit [1:0] expected_response = '0;
+    bit counter_read = 1'b0;
+    longint counter_low = 0;
+    longint counter_high = 0;
+    int counter_index = 0;
+    bit [31:0] read_data = '0;
+    bit [1:0] response = '0;
+    longint first_valid_cfg_edge = 0;
+    longint first_valid_clk_edge = 0;
   endclass
 
 endpackage

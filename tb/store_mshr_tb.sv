@@ -8,23 +8,27 @@ module store_mshr_tb;
 
   localparam longint FAR = 64'd1 << 40;
 
+  // Edges allowed from the instant an entry is old enough to its fallback request, besides the slots that
+  // other fallbacks take
+  localparam longint EVICT_SLACK = 32;
+
   // Unit ports
-  logic clk;
-  logic cfg_clk;
-  logic rst_n;
-  logic cfg_rst_n;
-  logic scan_en;
-  logic scan_mode;
-  logic [31:0] scan_in;
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [31:0] scan_in = '0;
   logic [31:0] scan_out;
-  logic st_req_valid;
+  logic st_req_valid = 1'b0;
   logic st_req_ready;
-  logic [39:0] st_req_line_addr;
-  logic [19:0] st_req_pc_hash;
-  logic st_beat_valid;
-  logic st_beat_half;
-  logic [255:0] st_beat_data;
-  logic [31:0] st_beat_byte_en;
+  logic [39:0] st_req_line_addr = '0;
+  logic [19:0] st_req_pc_hash = '0;
+  logic st_beat_valid = 1'b0;
+  logic st_beat_half = 1'b0;
+  logic [255:0] st_beat_data = '0;
+  logic [31:0] st_beat_byte_en = '0;
   logic st_credit;
   logic st_resp_valid;
   logic [39:0] st_resp_line_addr;
@@ -32,35 +36,35 @@ module store_mshr_tb;
   logic l2_req_opcode;
   logic [39:0] l2_req_line_addr;
   logic [5:0] l2_req_txn_id;
-  logic snp_valid;
-  logic [39:0] snp_line_addr;
-  logic [7:0] snp_tag;
+  logic snp_valid = 1'b0;
+  logic [39:0] snp_line_addr = '0;
+  logic [7:0] snp_tag = '0;
   logic snp_resp_valid;
   logic [7:0] snp_resp_tag;
   logic [1:0] snp_resp_state;
-  logic fill_valid;
-  logic [5:0] fill_txn_id;
-  logic fill_dataless;
-  logic fill_beat;
-  logic [255:0] fill_data;
+  logic fill_valid = 1'b0;
+  logic [5:0] fill_txn_id = '0;
+  logic fill_dataless = 1'b0;
+  logic fill_beat = 1'b0;
+  logic [255:0] fill_data = '0;
   logic wr_valid;
   logic [39:0] wr_line_addr;
   logic [511:0] wr_data;
-  logic axi_awvalid;
+  logic axi_awvalid = 1'b0;
   logic axi_awready;
-  logic [11:0] axi_awaddr;
-  logic axi_wvalid;
+  logic [11:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
   logic axi_wready;
-  logic [31:0] axi_wdata;
-  logic [3:0] axi_wstrb;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
   logic axi_bvalid;
-  logic axi_bready;
+  logic axi_bready = 1'b0;
   logic [1:0] axi_bresp;
-  logic axi_arvalid;
+  logic axi_arvalid = 1'b0;
   logic axi_arready;
-  logic [11:0] axi_araddr;
+  logic [11:0] axi_araddr = '0;
   logic axi_rvalid;
-  logic axi_rready;
+  logic axi_rready = 1'b0;
   logic [31:0] axi_rdata;
   logic [1:0] axi_rresp;
 
@@ -127,38 +131,38 @@ module store_mshr_tb;
   );
 
   // Run settings
-  string test_name;
-  int seed;
-  real period_ns;
-  real high_ns;
-  real low_ns;
-  real quarter_ns;
-  bit clock_enable;
-  bit tracing;
-  bit bench_running;
+  string test_name = "";
+  int seed = 0;
+  real period_ns = 0.0;
+  real high_ns = 0.0;
+  real low_ns = 0.0;
+  real quarter_ns = 0.0;
+  bit clock_enable = 1'b0;
+  bit tracing = 1'b0;
+  bit bench_running = 1'b0;
   event cycle_done;
-  longint edge_limit;
-  int entries;
-  bit entries_known;
+  longint edge_limit = 40000;
+  int entries = 48;
+  bit entries_known = 1'b0;
 
   // Edge counts and reset state
-  longint edge_now;
-  longint cfg_edge_now;
-  bit core_started;
-  bit core_in_reset;
-  longint core_release_edge;
-  longint core_assert_edge;
-  bit cfg_started;
-  bit cfg_in_reset;
-  longint cfg_release_cfg_edge;
-  longint first_ready_edge;
-  bit sweep_checked;
+  longint edge_now = 0;
+  longint cfg_edge_now = 0;
+  bit core_started = 1'b0;
+  bit core_in_reset = 1'b0;
+  longint core_release_edge = 0;
+  longint core_assert_edge = 0;
+  bit cfg_started = 1'b0;
+  bit cfg_in_reset = 1'b0;
+  longint cfg_release_cfg_edge = 0;
+  longint first_ready_edge = 0;
+  bit sweep_checked = 1'b0;
 
   // Reference models
-  random_source rng;
-  predictor_model predictor;
-  register_model registers;
-  config_change cfg_reset_change;
+  random_source rng = null;
+  predictor_model predictor = null;
+  register_model registers = null;
+  config_change cfg_reset_change = null;
 
   // Scoreboard state
   line_record lines[bit [39:0]];
@@ -166,55 +170,56 @@ module store_mshr_tb;
   entry_record by_txn[int];
   longint txn_free_edge[int];
   bit txn_used[int];
-  int live_entries;
-  int unwritten_total;
-  int next_seq;
-  longint next_line_number;
-  int error_count;
-  string first_error;
+  int live_entries = 0;
+  int unwritten_total = 0;
+  int next_seq = 1;
+  longint next_line_number = 0;
+  int error_count = 0;
+  string first_error = "";
 
   // Figures
-  int max_miss_to_request;
-  int max_full_line_write;
-  int predicted_full_lines;
-  int allocating_requests;
-  int make_unique_requests;
-  int answers[4];
-  int fallbacks;
-  longint last_fallback_edge;
-  longint last_progress_edge;
+  int max_miss_to_request = 0;
+  int max_full_line_write = 0;
+  int predicted_full_lines = 0;
+  int allocating_requests = 0;
+  int make_unique_requests = 0;
+  int answers[4] = '{0, 0, 0, 0};
+  int fallbacks = 0;
+  longint fallback_edges[$];
+  longint last_progress_edge = 0;
 
   // L1D model
   store_record req_queue[$];
   store_record beat_queue[$];
-  store_record req_current;
-  store_record beat_current;
-  bit req_drv;
-  bit req_will_accept;
-  bit beat_drv;
-  int credits;
-  bit credit_seen;
-  int late_beats;
-  int credits_returned;
+  store_record req_current = null;
+  store_record beat_current = null;
+  store_record last_accepted = null;
+  bit req_drv = 1'b0;
+  bit req_will_accept = 1'b0;
+  bit beat_drv = 1'b0;
+  int credits = 0;
+  bit credit_seen = 1'b0;
+  int late_beats = 0;
+  int credits_returned = 0;
 
   // L2 model
   fill_event fill_events[$];
-  fill_event fill_sent;
+  fill_event fill_sent = null;
   snoop_record snoop_queue[$];
-  snoop_record snoop_sent;
+  snoop_record snoop_sent = null;
   snoop_record outstanding_snoops[int];
-  int next_tag;
-  int grant_delay_low;
-  int grant_delay_high;
-  int data_delay_low;
-  int data_delay_high;
-  int beat_gap_high;
-  bit hold_grants;
-  bit hold_data;
-  int snoop_on_request_percent;
+  int next_tag = 0;
+  int grant_delay_low = 2;
+  int grant_delay_high = 12;
+  int data_delay_low = 4;
+  int data_delay_high = 16;
+  int beat_gap_high = 3;
+  bit hold_grants = 1'b0;
+  bit hold_data = 1'b0;
+  int snoop_on_request_percent = 0;
   bit [39:0] pressure_lines[$];
-  bit pressure_half_first;
-  bit pressure_half;
+  bit pressure_half_first = 1'b0;
+  bit pressure_half = 1'b0;
 
   // Deferred checks of "not held" answers to entries that must be falling back
   entry_record evict_watch[$];
@@ -229,23 +234,23 @@ module store_mshr_tb;
   // AXI4-Lite master
   axi_operation write_ops[$];
   axi_operation read_ops[$];
-  axi_operation write_now;
-  axi_operation read_now;
-  bit aw_drv;
-  bit w_drv;
-  bit b_drv;
-  bit ar_drv;
-  bit r_drv;
-  bit aw_ready_seen;
-  bit w_ready_seen;
-  bit b_valid_seen;
-  bit [1:0] b_resp_seen;
-  bit ar_ready_seen;
-  bit r_valid_seen;
-  bit [1:0] r_resp_seen;
-  bit [31:0] r_data_seen;
-  int b_wait;
-  int r_wait;
+  axi_operation write_now = null;
+  axi_operation read_now = null;
+  bit aw_drv = 1'b0;
+  bit w_drv = 1'b0;
+  bit b_drv = 1'b0;
+  bit ar_drv = 1'b0;
+  bit r_drv = 1'b0;
+  bit aw_ready_seen = 1'b0;
+  bit w_ready_seen = 1'b0;
+  bit b_valid_seen = 1'b0;
+  bit [1:0] b_resp_seen = '0;
+  bit ar_ready_seen = 1'b0;
+  bit r_valid_seen = 1'b0;
+  bit [1:0] r_resp_seen = '0;
+  bit [31:0] r_data_seen = '0;
+  int b_wait = 0;
+  int r_wait = 0;
 
   // ------------------------------------------------------------------
   // Reporting
@@ -805,6 +810,8 @@ module store_mshr_tb;
     line_record record;
     longint age;
     int free_upper;
+    int age_low;
+    int reserve_high;
     entry = by_txn[txn];
     if (entry.line != line) begin
       error($sformatf("txn %0d sent for line %h while it is busy with line %h", txn, line, entry.line));
@@ -825,7 +832,6 @@ module store_mshr_tb;
     record = lines[line];
     entry.fell_back = 1'b1;
     entry.fallback_edge = edge_now;
-    last_fallback_edge = edge_now;
     fallbacks++;
     entry.complete = 1'b0;
     registers.count(CNT_READ_UNIQUE);
@@ -835,14 +841,32 @@ module store_mshr_tb;
     log_training(edge_now, entry.pc, 1'b0);
 
     // Check an eviction against its age and the reserve
+    fallback_edges.push_back(edge_now);
     if (!entry.released && !record.snoop_outstanding) begin
       age = edge_now - entry.alloc_accept_edge;
       free_upper = entries - by_txn.size();
-      if (age < 16 * longint'(registers.current.evict_age) - 4 && free_upper - 6 >= int'(registers.current.evict_reserve))
-        error($sformatf("txn %0d (line %h): evicted %0d cycles after allocation, EVICT_AGE %0d, at most %0d entries busy",
-                        txn, line, age, registers.current.evict_age, by_txn.size()));
+      evict_limits(age_low, reserve_high);
+      if (age < 16 * age_low + 1 && free_upper - 6 >= reserve_high)
+        error($sformatf("txn %0d (line %h): evicted %0d cycles after allocation, EVICT_AGE %0d allows it from %0d, at most %0d entries busy",
+                        txn, line, age, age_low, 16 * age_low + 1, by_txn.size()));
     end
     l2_enqueue(entry, READ_UNIQUE);
+  endfunction
+
+  // Smallest EVICT_AGE and largest EVICT_RESERVE that may have applied over the last few edges
+  function automatic void evict_limits(output int age_low, output int reserve_high);
+    config_values values[$];
+    age_low = 63;
+    reserve_high = 0;
+    for (longint e = edge_now - 4; e <= edge_now; e++) begin
+      registers.possible(e, values);
+      foreach (values[i]) begin
+        if (int'(values[i].evict_age) < age_low)
+          age_low = values[i].evict_age;
+        if (int'(values[i].evict_reserve) > reserve_high)
+          reserve_high = values[i].evict_reserve;
+      end
+    end
   endfunction
 
   function automatic void handle_request(bit [39:0] line, bit [5:0] txn, bit opcode);
@@ -968,6 +992,10 @@ module store_mshr_tb;
     bit [39:0] idle[$];
     int kind;
     entry_record target;
+    longint age_limit;
+    longint eligible;
+    int waiting;
+    snoop_record snoop;
 
     // A store that allocates reaches the L2 within 5 edges
     foreach (active_lines[line]) begin
@@ -1030,19 +1058,47 @@ module store_mshr_tb;
 
     run_opcode_checks();
 
-    // A granted entry that stays open past its age limit must be evicted; fallbacks of other entries may
-    // keep it waiting, since one entry falls back at a time
-    if (edge_now % 16 == 0 && edge_now - last_fallback_edge > 64)
-      foreach (by_txn[txn]) begin
-        entry = by_txn[txn];
-        if (entry.first_opcode == MAKE_UNIQUE && entry.granted && !entry.fell_back && !entry.written
-            && edge_now - entry.alloc_accept_edge > 16 * (longint'(registers.current.evict_age) + 1) + 64
-            && edge_now - registers.last_change_edge > 64 && !entry.age_flagged) begin
-          entry.age_flagged = 1'b1;
-          error($sformatf("txn %0d (line %h): granted, open and %0d cycles old, not evicted at EVICT_AGE %0d", txn,
-                          entry.line, edge_now - entry.alloc_accept_edge, registers.current.evict_age));
+    // A store accepted at this edge finds no entry that a snoop closed with a beat pending and that has not
+    // yet written its line, since ready stays low until that write
+    if (last_accepted != null)
+      if (last_accepted.accept_edge == edge_now)
+        foreach (outstanding_snoops[tag]) begin
+          snoop = outstanding_snoops[tag];
+          if (snoop.sample_edge == 0 || edge_now <= snoop.sample_edge + 4)
+            continue;
+          record = lines[snoop.line];
+          kind = classify(record, snoop.sample_edge, target);
+          if (kind != 3)
+            continue;
+          if (!target.written && beat_pending_at(record, snoop.sample_edge))
+            error($sformatf("store %0d accepted while txn %0d (line %h), closed by the snoop at edge %0d with a beat pending, has not written its line",
+                            last_accepted.seq, target.txn, record.line, snoop.sample_edge));
         end
-      end
+
+    // A granted open entry must fall back once it is old enough; each fallback in between may take a
+    // request slot ahead of it
+    age_limit = registers.current.evict_age;
+    foreach (by_txn[txn]) begin
+      entry = by_txn[txn];
+      if (entry.first_opcode != MAKE_UNIQUE || !entry.granted || entry.fell_back || entry.written
+          || entry.age_flagged)
+        continue;
+      eligible = max2(entry.request_edge + 16 * (age_limit + 1), max2(entry.grant_edge + 1,
+                      registers.last_change_edge + 2));
+      if (edge_now <= eligible + EVICT_SLACK)
+        continue;
+      waiting = 0;
+      foreach (fallback_edges[i])
+        if (fallback_edges[i] > eligible)
+          waiting++;
+      if (edge_now <= eligible + EVICT_SLACK + 6 * waiting || !line_open_partial(lines[entry.line]))
+        continue;
+      entry.age_flagged = 1'b1;
+      error($sformatf("txn %0d (line %h): granted, open and %0d cycles old, not evicted at EVICT_AGE %0d", txn,
+                      entry.line, edge_now - entry.alloc_accept_edge, age_limit));
+    end
+    while (fallback_edges.size() > 0 && fallback_edges[0] < edge_now - 4000)
+      void'(fallback_edges.pop_front());
 
     if (edge_now - last_progress_edge > 3000 && !bench_quiet()) begin
       error("no progress for 3000 cycles");
@@ -1050,6 +1106,28 @@ module store_mshr_tb;
       $display("BENCH FAIL watchdog: no progress");
       $finish;
     end
+  endfunction
+
+  // A store of the line accepted before an edge still had its beat to come at that edge
+  function automatic bit beat_pending_at(line_record record, longint s);
+    foreach (record.unwritten[i])
+      if (record.unwritten[i].accept_edge < s && (record.unwritten[i].beat_edge == 0 || record.unwritten[i].beat_edge > s))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Open and partial as the ports show it: every beat of the line's waiting stores is in, and they leave
+  // a byte unwritten
+  function automatic bit line_open_partial(line_record record);
+    bit [63:0] covered;
+    covered = '0;
+    foreach (record.unwritten[i]) begin
+      if (!record.unwritten[i].beat_sent || record.unwritten[i].beat_edge == 0
+          || record.unwritten[i].beat_edge > edge_now - 8)
+        return 1'b0;
+      covered |= record.unwritten[i].line_mask();
+    end
+    return covered != '1;
   endfunction
 
   function automatic bit bench_quiet();
@@ -1082,6 +1160,7 @@ module store_mshr_tb;
   function automatic void accept_store(store_record store);
     line_record record;
     store.accept_edge = edge_now;
+    last_accepted = store;
     trace($sformatf("store %0d accepted: line %h half %0d pc %h bytes %h lag %0d", store.seq, store.line, store.half,
                     store.pc, store.byte_en, store.lag));
     record = get_line(store.line);
@@ -1668,6 +1747,7 @@ module store_mshr_tb;
     beat_queue.delete();
     req_drv = 1'b0;
     req_will_accept = 1'b0;
+    last_accepted = null;
     beat_drv = 1'b0;
     credits = 0;
     credits_returned = 0;
@@ -1679,6 +1759,7 @@ module store_mshr_tb;
     outstanding_snoops.delete();
     evict_watch.delete();
     evict_watch_deadline.delete();
+    fallback_edges.delete();
     check_accept.delete();
     check_pc.delete();
     check_opcode.delete();
@@ -2306,6 +2387,7 @@ module store_mshr_tb;
   task automatic run_fallback();
     bit [19:0] pcs[$];
     bit [39:0] line;
+    bit [39:0] late;
     bit [39:0] held[$];
     longint base;
     int count;
@@ -2371,14 +2453,17 @@ module store_mshr_tb;
     void'(push_store(line, 1'b0, pcs[4], byte_range(4, 8)));
     drain();
 
-    note("R6: eviction at the largest EVICT_AGE");
+    note("R6: eviction at the largest EVICT_AGE, and an entry whose grant comes after its age has stopped at 64");
     set_register(ADDR_EVICT_AGE, 63);
     line = fresh_line();
     void'(push_store(line, 1'b0, pcs[4], byte_range(16, 8)));
-    wait_cycles(16 * 64 + 96);
-
-    // Release an entry that age did not evict, so the later cases still run
-    push_snoop(line, edge_now + 2);
+    late = fresh_line();
+    lines[late].hold_fills = 1'b1;
+    void'(push_store(late, 1'b1, pcs[4], byte_range(0, 8)));
+    wait_fell_back(line, 16 * 64 + 64);
+    wait_cycles(16 * 4);
+    release_fills(late, edge_now + 2);
+    wait_fell_back(late, 64);
     drain();
     set_register(ADDR_EVICT_AGE, 1);
 
@@ -3065,56 +3150,6 @@ module store_mshr_tb;
   endtask
 
   initial begin
-    edge_now = 0;
-    cfg_edge_now = 0;
-    core_started = 1'b0;
-    core_in_reset = 1'b0;
-    cfg_started = 1'b0;
-    cfg_in_reset = 1'b0;
-    core_release_edge = 0;
-    cfg_release_cfg_edge = 0;
-    first_ready_edge = 0;
-    sweep_checked = 1'b0;
-    clock_enable = 1'b0;
-    bench_running = 1'b0;
-    error_count = 0;
-    first_error = "";
-    live_entries = 0;
-    unwritten_total = 0;
-    next_seq = 1;
-    next_line_number = 0;
-    max_miss_to_request = 0;
-    max_full_line_write = 0;
-    predicted_full_lines = 0;
-    allocating_requests = 0;
-    make_unique_requests = 0;
-    fallbacks = 0;
-    last_fallback_edge = 0;
-    answers = '{0, 0, 0, 0};
-    pressure_half_first = 1'b0;
-    pressure_half = 1'b0;
-    last_progress_edge = 0;
-    req_drv = 1'b0;
-    req_will_accept = 1'b0;
-    beat_drv = 1'b0;
-    credits = 0;
-    credit_seen = 1'b0;
-    late_beats = 0;
-    credits_returned = 0;
-    fill_sent = null;
-    snoop_sent = null;
-    next_tag = 0;
-    snoop_on_request_percent = 0;
-    hold_grants = 1'b0;
-    hold_data = 1'b0;
-    write_now = null;
-    read_now = null;
-    cfg_reset_change = null;
-    entries = 48;
-    entries_known = 1'b0;
-    edge_limit = 40000;
-    set_delays(2, 12, 4, 16, 3);
-
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     tracing = $test$plusargs("trace");
