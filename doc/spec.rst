@@ -15,7 +15,7 @@ datapath, which holds the congested and timing-critical wiring. There is one ins
 
 What you see at the ports and registers, with every rule that a testbench needs, is specified in *Store
 MSHR unit interface*. The stage-by-stage tables of each pipeline are in *Store MSHR unit
-microarchitecture*, and the two protocol models with the rules that they settled in *Protocol models*.
+microarchitecture*, and the two protocol models with the rules that they settled in *Store MSHR unit protocol models*.
 This document is the plan. It gives the structure, the physical design and the budgets, and derives the
 sizes and margins that the other documents use.
 

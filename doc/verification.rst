@@ -204,7 +204,7 @@ full_line_write_cycles``. Each run trains the PCs it needs from a cleared predic
        ``EVICT_AGE`` of 1 or 2 and a reserve of 6 to 11.
      - all rules together
    * - ``protocol``
-     - The testbench cases of the protocol models, in the order of the chapter *Protocol models*.
+     - The testbench cases of the protocol models, in the order of the chapter *Store MSHR unit protocol models*.
      - R1, R3, R4, R6, R11, S1 to S5
 
 The runs ``fallback`` and ``protocol`` also run with ``ENTRIES`` at 64 in ``make sim-entries64``, which
