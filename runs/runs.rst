@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is a run that decided something, named by the commit it ran on. Timing figures are the worst
+over the slow and the fast corner, on estimated wires up to global route and on extracted wires at the
+final stage. Cell area is that of every cell but fillers, with its share of the core. Paths into and out
+of the macros rest on their typical-only views, so every figure that they bind is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - worst hold
+     - overflow
+     - router violations
+     - cell area
+     - record
+   * - ``bc5a39d``
+     - detailed route, not closed
+     - +67.9 ps at global route
+     - 0
+     - +7.1 ps
+     - 0
+     - 593
+     - 12,049 um2 (54%)
+     - `bc5a39d.rst <bc5a39d.rst>`_
+   * - ``aac78e3``
+     - detailed route, not closed
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 585
+     - not kept
+     - `aac78e3.rst <aac78e3.rst>`_
+   * - ``e64c5dc``
+     - detailed route, closed; fill failed
+     - +49.6 ps at global route
+     - 0
+     - +6.2 ps
+     - 0
+     - 0
+     - 12,019 um2 (54%)
+     - `e64c5dc.rst <e64c5dc.rst>`_
+   * - ``dbaaac2``
+     - GDS and full sign-off
+     - +90.7 ps final
+     - 0
+     - +5.3 ps final (func)
+     - 0
+     - 0
+     - 12,019 um2 (54%)
+     - `dbaaac2.rst <dbaaac2.rst>`_
+   * - ``14dcff2``
+     - final; ``slack``, ``electrical`` and ``ir`` checked
+     - +69.3 ps final
+     - 0
+     - +5.9 ps final (func and shift)
+     - 0
+     - 0
+     - 12,009 um2 (54%)
+     - `14dcff2.rst <14dcff2.rst>`_
+   * - ``4e04e12``
+     - GDS and views; ``ir`` checked
+     - +60.9 ps final
+     - 0
+     - +5.9 ps final
+     - 0
+     - 0
+     - 12,233 um2 (54%)
+     - `4e04e12.rst <4e04e12.rst>`_
