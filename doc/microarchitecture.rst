@@ -71,7 +71,9 @@ allocation changes is kept off the loop:
 - The line address is registered in four copies: two feed half of the comparators each, one feeds the
   commit's comparators (see `Commit`_), and one the entries' address registers.
 
-An entry is open from its allocation until it is committed or closed by a snoop. A request that hits an
+An entry is open from its allocation until it is committed or closed by a snoop. The match stage reads a
+per-entry copy of the closed flag (``match_closed``), one cycle late, so the last request admitted before
+ready falls still joins the closed entry, and the match-allocate loop reads only that flop. A request that hits an
 entry in the cycle its commit is decided keeps it open (rule 12): the hit blocks that entry's commit in the
 same cycle, and the entry commits later with the new store.
 
@@ -101,6 +103,10 @@ request at edge *k* + 1. It is low in a cycle for any of these causes:
      - one cycle when a fallback has waited 4 cycles for a free request slot
    * - training slot
      - one cycle when the predictor's training queue asks for a free lookup slot (``train_hold``)
+   * - closed by a snoop
+     - from the snoop's decision until the line write of an entry that the snoop closed while one of its
+       beats was pending, so that no later store to the line allocates an entry whose request would leave
+       before that write
 
 A cycle with ready low for the fallback or training cause leaves a later M4 cycle, or a later predictor
 read, empty, and the waiting fallback or training read takes it. Holds for a fallback are
@@ -430,8 +436,8 @@ valid flag.
      - 4
      - beats of joined requests still to be written
    * - ``age``
-     - 6
-     - age in steps of 16 cycles, saturating at 63
+     - 7
+     - age in steps of 16 cycles, stopping at 64, so that ``EVICT_AGE`` 63 still evicts
    * - ``train_down``, ``train_up``
      - 2
      - training events not yet taken by the predictor
@@ -463,7 +469,7 @@ Eviction
 
 An entry may be evicted when it is open, holds its line after its grant, and either its age exceeds
 ``EVICT_AGE`` or the free entries are fewer than ``EVICT_RESERVE``. The candidates are registered each cycle,
-and the oldest is found over three more registered stages, two age bits a stage, keeping at each bit only the
+and the oldest is found over three more registered stages, three age bits in the first and two in the others, keeping at each bit only the
 candidates that have it where any do. A fourth stage keeps the lowest entry number among equals. In the next
 cycle that entry falls back if it is still a registered candidate, still open and holding its line, not
 tested in B4, and no snoop in S2 may release an entry. A commit can only come from that test, so a commit
