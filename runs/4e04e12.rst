@@ -99,5 +99,7 @@ with none failing, and the macros led the registers by 96.1 ps at SS and 47.5 ps
 reached its registers 1.6 ps before ``clk``'s mean at SS and 10.6 ps after it at FF, and the port
 registers lay within 11 ps of the mean. The reset removal step took 9 buffers on each reset port.
 
-Only ``ir`` ran on this layout. The full sign-off was not run again, so DRC, LVS and the sign-off's own
-timing of this layout are unchecked.
+On this layout ``ir``, ``slack`` and ``electrical`` ran and passed: setup +68.4 ps and hold +5.6 ps over
+both modes and all three corners, with every removal check met and every port buffered. The full
+sign-off was not run again, so DRC, LVS, routing, clocks and the function checks of this layout are
+unchecked.

@@ -56,18 +56,18 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - `dbaaac2.rst <dbaaac2.rst>`_
    * - ``14dcff2``
      - final; ``slack``, ``electrical`` and ``ir`` checked
-     - +69.3 ps final
+     - +69.3 ps sign-off
      - 0
-     - +5.9 ps final (func and shift)
+     - +5.9 ps sign-off (func and shift)
      - 0
      - 0
      - 12,009 um2 (54%)
      - `14dcff2.rst <14dcff2.rst>`_
    * - ``4e04e12``
-     - GDS and views; ``ir`` checked
-     - +60.9 ps final
+     - GDS and views; ``ir``, ``slack`` and ``electrical`` checked
+     - +68.4 ps sign-off
      - 0
-     - +5.9 ps final
+     - +5.6 ps sign-off (func and shift)
      - 0
      - 0
      - 12,233 um2 (54%)
