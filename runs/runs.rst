@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is a run that decided something, named by the commit it ran on. Timing figures are the worst
-over the slow and the fast corner, on estimated wires up to global route and on extracted wires at the
-final stage. Cell area is that of every cell but fillers, with its share of the core. Paths into and out
+over the corners, from the flow's estimated wires at global route, from its extracted wires at the final
+stage, or from the sign-off's own extraction, as each row says. Cell area is that of every cell but fillers, with its share of the core. Paths into and out
 of the macros rest on their typical-only views, so every figure that they bind is an estimate.
 
 .. list-table::
