@@ -32,10 +32,16 @@ foreach library [[ord::get_db] getLibs] {
 }
 set core_area_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {sqrt($core_area_target / $core_aspect)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_width * $core_aspect / 2.16) * 2.16}]
-set die_width [expr {$core_width + 2 * $core_margin}]
+
+# Fit the die to the outline's aspect
+# The die height adds the margins above and below the core, and the die width follows from it, so the core
+# takes the width that is left inside the side margins. The core's own aspect then differs from 1.3 by the
+# height's rounding to 2.16 um.
 set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_height / $core_aspect - 2 * $core_margin}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

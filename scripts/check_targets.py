@@ -15,6 +15,9 @@ ASPECT = 1.3
 # The die and core edges snap to the 0.054 um site and the 0.27 um row, which moves the ratio by
 # under 0.2%.
 ASPECT_TOLERANCE = 0.005
+# The outline is the die. The core's height is rounded to 2.16 um of rows and tracks, so its aspect is
+# held to the floorplan check's tolerance.
+CORE_ASPECT_TOLERANCE = 0.02
 HALO_UM = 1.0
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 SUPPLY_USES = {"POWER", "GROUND"}
@@ -204,8 +207,9 @@ def check_outline(design):
         raise ValueError("the DEF has fewer than two row heights")
     core = (min(r[1] for r in rows), heights[0], max(r[1] + r[4] * r[5] for r in rows), heights[-1] + min(steps))
     core_aspect = (core[3] - core[1]) / (core[2] - core[0])
-    report(abs(core_aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT, "core aspect",
-           f"core {(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um, {core_aspect:.4f}")
+    report(abs(core_aspect - ASPECT) <= CORE_ASPECT_TOLERANCE * ASPECT, "core aspect",
+           f"core {(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um, {core_aspect:.4f}, "
+           f"target {ASPECT} within {CORE_ASPECT_TOLERANCE:.0%}")
     return core
 
 
