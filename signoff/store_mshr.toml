@@ -56,3 +56,10 @@ output_ns = [0.0, 0.5]
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "accesses are whole words, so the two low address bits carry nothing, and every register field lies in bits 5:0 of byte 0, so the higher data bits and strobes 1 to 3 have nothing to write"
+
+# Feed points: each rail's bumps on a 50 um grid centred on the die, four points on the M9 strap under each
+# 16 um pad. Written by scripts/power_sources.py from the final DEF.
+[power]
+mode = "func"
+sources.VDD = [["M9", 7.160, 20.060], ["M9", 7.160, 24.060], ["M9", 7.160, 28.060], ["M9", 7.160, 32.060], ["M9", 13.160, 20.060], ["M9", 13.160, 24.060], ["M9", 13.160, 28.060], ["M9", 13.160, 32.060], ["M9", 49.160, 20.060], ["M9", 49.160, 24.060], ["M9", 49.160, 28.060], ["M9", 49.160, 32.060], ["M9", 55.160, 20.060], ["M9", 55.160, 24.060], ["M9", 55.160, 28.060], ["M9", 55.160, 32.060], ["M9", 61.160, 20.060], ["M9", 61.160, 24.060], ["M9", 61.160, 28.060], ["M9", 61.160, 32.060], ["M9", 97.160, 20.060], ["M9", 97.160, 24.060], ["M9", 97.160, 28.060], ["M9", 97.160, 32.060], ["M9", 103.160, 20.060], ["M9", 103.160, 24.060], ["M9", 103.160, 28.060], ["M9", 103.160, 32.060], ["M9", 109.160, 20.060], ["M9", 109.160, 24.060], ["M9", 109.160, 28.060], ["M9", 109.160, 32.060], ["M9", 7.160, 70.060], ["M9", 7.160, 74.060], ["M9", 7.160, 78.060], ["M9", 7.160, 82.060], ["M9", 13.160, 70.060], ["M9", 13.160, 74.060], ["M9", 13.160, 78.060], ["M9", 13.160, 82.060], ["M9", 49.160, 70.060], ["M9", 49.160, 74.060], ["M9", 49.160, 78.060], ["M9", 49.160, 82.060], ["M9", 55.160, 70.060], ["M9", 55.160, 74.060], ["M9", 55.160, 78.060], ["M9", 55.160, 82.060], ["M9", 61.160, 70.060], ["M9", 61.160, 74.060], ["M9", 61.160, 78.060], ["M9", 61.160, 82.060], ["M9", 97.160, 70.060], ["M9", 97.160, 74.060], ["M9", 97.160, 78.060], ["M9", 97.160, 82.060], ["M9", 103.160, 70.060], ["M9", 103.160, 74.060], ["M9", 103.160, 78.060], ["M9", 103.160, 82.060], ["M9", 109.160, 70.060], ["M9", 109.160, 74.060], ["M9", 109.160, 78.060], ["M9", 109.160, 82.060], ["M9", 7.160, 120.060], ["M9", 7.160, 124.060], ["M9", 7.160, 128.060], ["M9", 7.160, 132.060], ["M9", 13.160, 120.060], ["M9", 13.160, 124.060], ["M9", 13.160, 128.060], ["M9", 13.160, 132.060], ["M9", 49.160, 120.060], ["M9", 49.160, 124.060], ["M9", 49.160, 128.060], ["M9", 49.160, 132.060], ["M9", 55.160, 120.060], ["M9", 55.160, 124.060], ["M9", 55.160, 128.060], ["M9", 55.160, 132.060], ["M9", 61.160, 120.060], ["M9", 61.160, 124.060], ["M9", 61.160, 128.060], ["M9", 61.160, 132.060], ["M9", 97.160, 120.060], ["M9", 97.160, 124.060], ["M9", 97.160, 128.060], ["M9", 97.160, 132.060], ["M9", 103.160, 120.060], ["M9", 103.160, 124.060], ["M9", 103.160, 128.060], ["M9", 103.160, 132.060], ["M9", 109.160, 120.060], ["M9", 109.160, 124.060], ["M9", 109.160, 128.060], ["M9", 109.160, 132.060]]
+sources.VSS = [["M9", 22.160, 45.060], ["M9", 22.160, 49.060], ["M9", 22.160, 53.060], ["M9", 22.160, 57.060], ["M9", 28.160, 45.060], ["M9", 28.160, 49.060], ["M9", 28.160, 53.060], ["M9", 28.160, 57.060], ["M9", 34.160, 45.060], ["M9", 34.160, 49.060], ["M9", 34.160, 53.060], ["M9", 34.160, 57.060], ["M9", 76.160, 45.060], ["M9", 76.160, 49.060], ["M9", 76.160, 53.060], ["M9", 76.160, 57.060], ["M9", 82.160, 45.060], ["M9", 82.160, 49.060], ["M9", 82.160, 53.060], ["M9", 82.160, 57.060], ["M9", 88.160, 45.060], ["M9", 88.160, 49.060], ["M9", 88.160, 53.060], ["M9", 88.160, 57.060], ["M9", 124.160, 45.060], ["M9", 124.160, 49.060], ["M9", 124.160, 53.060], ["M9", 124.160, 57.060], ["M9", 130.160, 45.060], ["M9", 130.160, 49.060], ["M9", 130.160, 53.060], ["M9", 130.160, 57.060], ["M9", 22.160, 95.060], ["M9", 22.160, 99.060], ["M9", 22.160, 103.060], ["M9", 22.160, 107.060], ["M9", 28.160, 95.060], ["M9", 28.160, 99.060], ["M9", 28.160, 103.060], ["M9", 28.160, 107.060], ["M9", 34.160, 95.060], ["M9", 34.160, 99.060], ["M9", 34.160, 103.060], ["M9", 34.160, 107.060], ["M9", 76.160, 95.060], ["M9", 76.160, 99.060], ["M9", 76.160, 103.060], ["M9", 76.160, 107.060], ["M9", 82.160, 95.060], ["M9", 82.160, 99.060], ["M9", 82.160, 103.060], ["M9", 82.160, 107.060], ["M9", 88.160, 95.060], ["M9", 88.160, 99.060], ["M9", 88.160, 103.060], ["M9", 88.160, 107.060], ["M9", 124.160, 95.060], ["M9", 124.160, 99.060], ["M9", 124.160, 103.060], ["M9", 124.160, 107.060], ["M9", 130.160, 95.060], ["M9", 130.160, 99.060], ["M9", 130.160, 103.060], ["M9", 130.160, 107.060], ["M9", 22.160, 145.060], ["M9", 22.160, 149.060], ["M9", 22.160, 153.060], ["M9", 22.160, 157.060], ["M9", 28.160, 145.060], ["M9", 28.160, 149.060], ["M9", 28.160, 153.060], ["M9", 28.160, 157.060], ["M9", 34.160, 145.060], ["M9", 34.160, 149.060], ["M9", 34.160, 153.060], ["M9", 34.160, 157.060], ["M9", 76.160, 145.060], ["M9", 76.160, 149.060], ["M9", 76.160, 153.060], ["M9", 76.160, 157.060], ["M9", 82.160, 145.060], ["M9", 82.160, 149.060], ["M9", 82.160, 153.060], ["M9", 82.160, 157.060], ["M9", 88.160, 145.060], ["M9", 88.160, 149.060], ["M9", 88.160, 153.060], ["M9", 88.160, 157.060], ["M9", 124.160, 145.060], ["M9", 124.160, 149.060], ["M9", 124.160, 153.060], ["M9", 124.160, 157.060], ["M9", 130.160, 145.060], ["M9", 130.160, 149.060], ["M9", 130.160, 153.060], ["M9", 130.160, 157.060]]
