@@ -194,8 +194,10 @@ $(VIEWS_DIR)/$(TOP).lef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(
 	  $(LAYPNR_TREE) flow/views.tcl,$(LOGS)/views_abstract.log)
 
 # Sign-off of the final layout
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run.
+SIGNOFF_RECORD ?=
 signoff-run: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full $(SIGNOFF_RECORD)
 
 # Routed layout picture for the README
 routed-picture: $(PNR_DIR)/6_final.def
