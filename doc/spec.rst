@@ -486,13 +486,17 @@ entries below it.
    * - figure set by the first synthesis
      - value
    * - cells after synthesis at 48 entries
-     - pending first synthesis
+     - 42,208 (run ``ec27c41``), 46,728 placed without taps
    * - ``ENTRIES``
-     - pending first synthesis
+     - 48
    * - standard-cell area at that count
-     - pending first synthesis
+     - 7,344 um\ :sup:`2` with scan flops
    * - core and die at RTL freeze
-     - pending first synthesis
+     - core 131.922 x 172.800 um, die 136.242 x 177.120 um (run ``d66e9eb``)
+
+At 48 entries the placed count after detailed placement came nearest 48,000, so the count stayed at 48.
+After the clock tree and repair the block holds about 54,000 cells, because hold repair adds about 6,500
+buffers on the scan inputs. That growth is a layout matter and is recorded with the runs.
 
 Revision B
 ----------
@@ -503,23 +507,22 @@ snoop leaves the confidence as it is, and one caused by an eviction takes two of
 ships without the rule and B0 carries it. Both are delivered and signed off.
 
 The cause joins the training event, each training queue entry and each of the stages T0, T1 and T2, and
-the read-modify-write and the bypass use it. The MSHR file keeps each entry's pending down event as two
-flags, one for each cause, which give the same event in revision A. Revision B then needs no new flop in the
-MSHR file, only the cause bit of the event, and its change is confined to the predictor channel between the
-predictor macros. The channel is placed at no more than 60% density and carries spare gates (inverters,
-NAND, NOR, AOI, OAI, XOR and multiplexer cells in small sizes), so that the change can be made on the
-routed A0 database.
+the read-modify-write and the bypass use it. The predictor channel is placed at no more than 60% density,
+so that the change can be made on the routed A0 database. The A0 RTL keeps one pending down flag for each
+entry, so the MSHR file also needs a cause flop for each entry, and the event register one more. That
+part of the change lies in the MSHR region, not in the predictor channel. No spare cells are placed in A0
+yet.
 
 Revision B0 is made as an ECO on that database, with these limits:
 
 - The macros, ports, power grid and clock tree are frozen.
 - At most 300 instances are added, resized or moved.
-- New flops take an existing leaf of the predictor's clock gate and are stitched into the predictor's scan
-  chain segment.
+- New flops join existing leaves of the clock tree beside them and existing scan chains.
 - The ECO netlist is proved equivalent to the revision-B RTL and is signed off to the same targets.
 
-The change is estimated at 8 new flops (the cause bit in the event register, in four queue entries and in
-three stages) and a few tens of gates, well inside the limit.
+The change is estimated at 57 new flops (a cause bit for each of the 48 entries, in the event register, in
+four queue entries and in three stages) with their multiplexers and a few tens of gates, about 170
+instances, inside the limit of 300.
 
 Sizes and margins
 -----------------
