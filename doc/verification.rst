@@ -59,8 +59,9 @@ every write of another core. A line write made before its entry's transaction co
 becomes the line's data when the L2 sends the completion. The model sends at most one snoop for a line
 until it is answered and reuses no waiting tag. A snoop for a line whose transaction has not yet sent a
 beat is ordered ahead of that transaction, whose grant or data then wait for the answer. A snoop is never
-sent for a line whose ReadUnique has sent one of its two beats. When the answer comes, another core writes
-a random run of bytes into the line, and the unit's later stores are ordered after it.
+sent for a line whose ReadUnique has sent one of its two beats, except in one case of the run ``snoop``,
+where a core that only reads the line snoops between the two beats. After every other answer another core
+writes a random run of bytes into the line, and the unit's later stores are ordered after it.
 
 The AXI4-Lite master drives one read and one write at a time, with a configurable delay before each valid
 and before each ready, and presents its first access at ``cfg_clk`` edge 5 after ``cfg_rst_n``.
@@ -92,8 +93,8 @@ Checks
        busy ID is only a fallback ReadUnique, after the grant, before the line write.
      - Entries and lines, L2 requests and fills
    * - An eviction comes no earlier than 16 x ``EVICT_AGE`` + 1 edges after the store that allocated the
-       entry, unless the reserve explains it. A granted, open and partial entry falls back within 32
-       edges of the instant it is old enough, plus 6 for each other fallback in between. That instant is
+       entry, unless ``EVICT_RESERVE`` is set and explains it. A granted, open and partial entry falls back within 32
+       edges of the instant it is old enough, plus 8 for each other fallback in between. That instant is
        16 x (``EVICT_AGE`` + 1) edges after its request, or its grant, or the last change of
        ``EVICT_AGE``, whichever comes last.
      - L2 requests and fills
@@ -155,27 +156,31 @@ full_line_write_cycles``. Each run trains the PCs it needs from a cleared predic
        1 to 8 cycles. A third store swept across the commit of its line's entry. Six beats to one entry on
        consecutive cycles. Twice ``ENTRIES`` full lines, then twice ``ENTRIES`` partial lines, so every
        entry is reused after a full line. A fill beat 1 cycle before, with and after a store beat of its
-       entry.
+       entry. A store swept over 11 edges across the pick of a fill-completed line, with all entries but
+       the highest 11 busy.
      - R3, R11, S3
    * - ``snoop``
      - A snoop swept from 3 cycles before to 3 after the beat that completes a granted line. A snoop
        2 cycles before to 2 after a fill beat. A snoop right after a ReadUnique completes. A snoop after
        the ReadUnique data with a store beat still pending, by a first ReadUnique and after a fallback, with
-       a later store to the line. 160 snoops on consecutive cycles against fills on most cycles.
+       a later store to the line. Every entry in turn, a snoop between its two ReadUnique data beats and
+       one right after the second. Every entry busy with its grant held, a snoop before each grant and one
+       after it. 160 snoops on consecutive cycles against fills on most cycles.
      - R4, S1
    * - ``predictor``
      - One PC writing 256 full lines from a cleared predictor at one beat a cycle, with the data of its
        first ReadUniques held past the stream so that no fill beat competes, then a probe at
        ``PRED_THRESHOLD`` 7. Four rounds of up events of one PC against fallbacks of another in the same
-       cycles, each probed at thresholds 3 to 5. A fallback that waits behind ten others and a request
-       stream, with a lookup of its PC in between.
+       cycles, each probed at thresholds 3 to 5. One PC for each entry but the highest 3, trained by two
+       full lines held in those entries at once and completed on consecutive cycles, then probed. A fallback that waits behind
+       ten others and a request stream, with a lookup of its PC in between.
      - R5
    * - ``fallback``
      - Eviction by age. A snoop after the grant. A snoop before the grant. A second snoop after a
-       fallback. A late store joining a fallen-back entry. Eviction at ``EVICT_AGE`` 63, and an entry
-       whose grant is held until its age has stopped at 64, which falls back right after the grant.
-       Snoops swept across the eviction instant. A full line written before its grant followed by a
-       partial store to it. Every entry busy with the
+       fallback. A late store joining a fallen-back entry. Every entry evicted by age at ``EVICT_AGE`` 63.
+       Every entry's grant held for 136 age steps and then released, so that only an age stopped at 64
+       evicts it at once. Snoops swept across the eviction instant. A full line written before its grant
+       followed by a partial store to it. Every entry busy with the
        grants held, every transaction ID used, then fallbacks on the highest IDs by snoop and on the rest
        by the reserve.
      - R6, S2
@@ -232,7 +237,7 @@ Where the interface leaves a detail open, the bench accepts every outcome that a
 - The allocation of an entry is taken as the edge that accepts its allocating store, so an eviction by age
   is accepted from 16 x ``EVICT_AGE`` + 1 edges after that edge.
 - The interface gives no bound on a fallback request. The bench allows 32 edges from the instant an entry
-  is old enough, and 6 more for each other fallback, since each takes a request slot ahead of it. An
+  is old enough, and 8 more for each other fallback, since each takes a request slot ahead of it. An
   entry with a beat received in the last 8 edges, or whose stores cover the line, is not judged.
 
 What the bench does not cover

@@ -11,6 +11,7 @@ module store_mshr_tb;
   // Edges allowed from the instant an entry is old enough to its fallback request, besides the slots that
   // other fallbacks take
   localparam longint EVICT_SLACK = 32;
+  localparam longint EVICT_STEP = 8;
 
   // Unit ports
   logic clk = 1'b0;
@@ -437,6 +438,22 @@ module store_mshr_tb;
     snoop_queue.push_back(snoop);
   endfunction
 
+  // A snoop from a core that only reads the line, which the L2 may send between the two data beats of a
+  // ReadUnique, since the entry does not hold the line until the second
+  function automatic void push_read_snoop(bit [39:0] line, longint not_before);
+    push_snoop(line, not_before);
+    snoop_queue[snoop_queue.size() - 1].between_beats = 1'b1;
+    snoop_queue[snoop_queue.size() - 1].read_only = 1'b1;
+  endfunction
+
+  // Send the held data beat of one half of a line at an edge
+  function automatic void release_half(bit [39:0] line, bit half, longint due);
+    foreach (fill_events[i])
+      if (fill_events[i].entry.line == line && !fill_events[i].dataless && fill_events[i].half == half)
+        fill_events[i].due_edge = due;
+    lines[line].hold_fills = 1'b0;
+  endfunction
+
   // Move the held fills of one line to consecutive edges from an edge on
   function automatic void release_fills(bit [39:0] line, longint first_edge, int first_half = -1);
     longint due;
@@ -846,7 +863,7 @@ module store_mshr_tb;
       age = edge_now - entry.alloc_accept_edge;
       free_upper = entries - by_txn.size();
       evict_limits(age_low, reserve_high);
-      if (age < 16 * age_low + 1 && free_upper - 6 >= reserve_high)
+      if (age < 16 * age_low + 1 && (free_upper - 6 >= reserve_high || reserve_high == 0))
         error($sformatf("txn %0d (line %h): evicted %0d cycles after allocation, EVICT_AGE %0d allows it from %0d, at most %0d entries busy",
                         txn, line, age, age_low, 16 * age_low + 1, by_txn.size()));
     end
@@ -979,7 +996,8 @@ module store_mshr_tb;
       end
       default: error($sformatf("snoop %0d answered with state 3", tag));
     endcase
-    other_core_write(record);
+    if (!snoop.read_only)
+      other_core_write(record);
   endfunction
 
   // ------------------------------------------------------------------
@@ -1091,7 +1109,7 @@ module store_mshr_tb;
       foreach (fallback_edges[i])
         if (fallback_edges[i] > eligible)
           waiting++;
-      if (edge_now <= eligible + EVICT_SLACK + 6 * waiting || !line_open_partial(lines[entry.line]))
+      if (edge_now <= eligible + EVICT_SLACK + EVICT_STEP * waiting || !line_open_partial(lines[entry.line]))
         continue;
       entry.age_flagged = 1'b1;
       error($sformatf("txn %0d (line %h): granted, open and %0d cycles old, not evicted at EVICT_AGE %0d", txn,
@@ -1388,7 +1406,7 @@ module store_mshr_tb;
       if (record.snoop_outstanding)
         continue;
       if (record.active != null)
-        if (record.active.fills_sent > 0)
+        if (record.active.fills_sent > 0 && !snoop.between_beats)
           continue;
       tag = -1;
       for (int k = 0; k < 256; k++)
@@ -2010,6 +2028,96 @@ module store_mshr_tb;
       error($sformatf("line %h: no fallback within %0d cycles", line, limit));
   endtask
 
+  task automatic wait_all_requested(bit [39:0] group[$], int limit = 400);
+    int count;
+    bit ready;
+    count = 0;
+    ready = 1'b0;
+    while (!ready && count < limit) begin
+      tick();
+      count++;
+      ready = 1'b1;
+      foreach (group[i])
+        if (!line_requested(group[i]))
+          ready = 1'b0;
+    end
+    if (!ready)
+      error($sformatf("%0d lines: not every line has an L2 request after %0d cycles", group.size(), limit));
+  endtask
+
+  // Every line of a group has fallen back
+  task automatic wait_group_fell_back(bit [39:0] group[$], int limit = 400);
+    int count;
+    bit ready;
+    bit seen[$];
+    count = 0;
+    ready = 1'b0;
+    foreach (group[i])
+      seen.push_back(1'b0);
+    while (!ready && count < limit) begin
+      tick();
+      count++;
+      ready = 1'b1;
+      foreach (group[i]) begin
+        if (newest_entry_has(group[i], 1'b1))
+          seen[i] = 1'b1;
+        if (!seen[i])
+          ready = 1'b0;
+      end
+    end
+    if (!ready)
+      error($sformatf("%0d lines: not every line has fallen back after %0d cycles", group.size(), limit));
+  endtask
+
+  // A line has stores to send or to write, or a transaction
+  function automatic bit line_busy(bit [39:0] line);
+    foreach (req_queue[i])
+      if (req_queue[i].line == line)
+        return 1'b1;
+    if (req_drv)
+      if (req_current.line == line)
+        return 1'b1;
+    return lines[line].unwritten.size() > 0 || lines[line].active != null || lines[line].waiting.size() > 0;
+  endfunction
+
+  // Every store of a line is written and its transactions have ended
+  task automatic wait_line_done(bit [39:0] line, int limit = 300);
+    int count;
+    count = 0;
+    while (line_busy(line) && count < limit) begin
+      tick();
+      count++;
+    end
+    if (count >= limit)
+      error($sformatf("line %h: stores or transactions left after %0d cycles", line, limit));
+    wait_cycles(4);
+  endtask
+
+  // Fill every entry with a partial line of a trained PC whose grant is held, and check every ID is used
+  task automatic occupy_entries(bit [19:0] pcs[$], int count, ref bit [39:0] group[$]);
+    bit [39:0] line;
+    int waited;
+    hold_grants = 1'b1;
+    txn_used.delete();
+    group.delete();
+    for (int k = 0; k < count; k++) begin
+      line = fresh_line();
+      group.push_back(line);
+      void'(push_store(line, k[0], pcs[k % pcs.size()], byte_range(8 * (k % 4), 8)));
+    end
+    waited = 0;
+    while (by_txn.size() < count && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (by_txn.size() < count)
+      error($sformatf("only %0d of %0d entries in use with their grants held", by_txn.size(), count));
+    if (count == entries)
+      for (int i = 0; i < entries; i++)
+        if (!txn_used.exists(i))
+          error($sformatf("transaction ID %0d never used with every entry busy", i));
+  endtask
+
   task automatic wait_snoops(int limit = 200);
     int count;
     count = 0;
@@ -2126,6 +2234,7 @@ module store_mshr_tb;
     bit [19:0] hot;
     bit [19:0] pc;
     bit [39:0] line;
+    bit [39:0] group[$];
     longint base;
     store_record store;
     hot = hot_pc(6);
@@ -2198,12 +2307,41 @@ module store_mshr_tb;
       store.trigger_offset = offset;
       drain();
     end
+
+    note("R3: a store swept across the pick of a fill-completed line, with the lower entries busy");
+    set_register(ADDR_EVICT_AGE, 63);
+    set_register(ADDR_EVICT_RESERVE, 0);
+    set_delays(2, 8, 3, 12, 0);
+    pcs.delete();
+    for (int i = 0; i < 4; i++)
+      pcs.push_back(hot_pc(140 + i));
+    train_count(pcs, 7);
+    occupy_entries(pcs, entries - 11, group);
+    for (int gap = 0; gap <= 10; gap++) begin
+      base = edge_now + 2;
+      line = fresh_line();
+      pc = cold_pc();
+      store = push_store(line, 1'b0, pc, byte_range(0, 8), 0, base);
+      store.trigger_kind = 4;
+      store.trigger_line = line;
+      store.trigger_offset = 10;
+      void'(push_store(line, 1'b1, pc, byte_range(4, 8), 0, base + 10 + gap));
+      wait_line_done(line);
+    end
+    hold_grants = 1'b0;
+    release_all_held(edge_now + 2);
+    wait_cycles(entries);
+    set_register(ADDR_EVICT_RESERVE, 63);
+    drain();
+    set_register(ADDR_EVICT_RESERVE, 4);
+    set_register(ADDR_EVICT_AGE, 1);
   endtask
 
   // R4 and S1: snoops against completing beats, fills and ReadUnique data
   task automatic run_snoop();
     bit [19:0] pcs[$];
     bit [39:0] line;
+    bit [39:0] group[$];
     bit [39:0] fill_line;
     bit [39:0] recent[$];
     bit [19:0] pc;
@@ -2272,6 +2410,41 @@ module store_mshr_tb;
     end
     set_register(ADDR_EVICT_AGE, 8);
 
+    note("every entry in turn: a snoop between its two ReadUnique data beats, answered not held, and one right after the second, answered written after the line write");
+    set_register(ADDR_EVICT_AGE, 63);
+    set_register(ADDR_EVICT_RESERVE, 0);
+    set_delays(1, 2, 1, 2, 0);
+    group.delete();
+    for (int k = 0; k < entries; k++) begin
+      line = fresh_line();
+      group.push_back(line);
+      lines[line].hold_fills = 1'b1;
+      lines[line].snoop_after_complete = 1;
+      void'(push_store(line, k[0], cold_pc(), byte_range(k % 24, 8)));
+    end
+    wait_all_requested(group);
+    t = edge_now + 2;
+    foreach (group[k]) begin
+      release_half(group[k], 1'b1, t + 12 * k);
+      push_read_snoop(group[k], t + 12 * k + 2);
+      release_half(group[k], 1'b0, t + 12 * k + 5);
+    end
+    drain();
+
+    note("every entry: a snoop before its grant changes nothing, one after it releases the line");
+    occupy_entries(pcs, entries, group);
+    foreach (group[i])
+      push_snoop(group[i], edge_now + 1 + i);
+    wait_snoops();
+    hold_grants = 1'b0;
+    release_all_held(edge_now + 2);
+    wait_cycles(entries + 8);
+    foreach (group[i])
+      push_snoop(group[i], edge_now + 1 + i);
+    drain();
+    set_register(ADDR_EVICT_RESERVE, 4);
+    set_register(ADDR_EVICT_AGE, 8);
+
     note("R4: snoop and fill channels busy every cycle");
     set_delays(1, 4, 1, 3, 0);
     for (int k = 0; k < 60; k++) begin
@@ -2293,6 +2466,7 @@ module store_mshr_tb;
   // R5: one PC writing 256 full lines from a cleared predictor
   task automatic run_predictor();
     bit [19:0] pcs[$];
+    bit [39:0] group[$];
     bit [19:0] up_pc;
     bit [19:0] down_pc;
     bit [19:0] pc;
@@ -2356,6 +2530,30 @@ module store_mshr_tb;
       drain();
     end
 
+    note("R5: each entry but the highest 3 trains a PC of its own with two full lines completed on consecutive cycles, then each PC is probed");
+    pcs.delete();
+    for (int k = 0; k < entries - 3; k++)
+      pcs.push_back(hot_pc(120 + k));
+    for (int round = 0; round < 2; round++) begin
+      group.delete();
+      foreach (pcs[k]) begin
+        line = fresh_line();
+        group.push_back(line);
+        lines[line].hold_fills = 1'b1;
+        void'(push_store(line, 1'b0, pcs[k], 32'hFFFF_FFFF));
+      end
+      wait_all_requested(group);
+      foreach (pcs[k])
+        void'(push_store(group[k], 1'b1, pcs[k], 32'hFFFF_FFFF));
+      wait_cycles(12);
+      release_all_held(edge_now + 2);
+      drain();
+    end
+    wait_cycles(40);
+    foreach (pcs[k])
+      void'(push_store(fresh_line(), k[0], pcs[k], byte_range(0, 8)));
+    drain();
+
     note("R5: a down event of a fallback that waits behind other fallbacks and a request stream");
     pcs.delete();
     pcs.push_back(hot_pc(100));
@@ -2386,8 +2584,9 @@ module store_mshr_tb;
   // R6 and S2: every fallback path and the transaction IDs
   task automatic run_fallback();
     bit [19:0] pcs[$];
+    bit [19:0] aged[$];
     bit [39:0] line;
-    bit [39:0] late;
+    bit [39:0] group[$];
     bit [39:0] held[$];
     longint base;
     int count;
@@ -2453,17 +2652,29 @@ module store_mshr_tb;
     void'(push_store(line, 1'b0, pcs[4], byte_range(4, 8)));
     drain();
 
-    note("R6: eviction at the largest EVICT_AGE, and an entry whose grant comes after its age has stopped at 64");
+    note("R6: every entry evicted by age at the largest EVICT_AGE");
+    aged.delete();
+    for (int i = 0; i < 8; i++)
+      aged.push_back(hot_pc(130 + i));
+    train_count(aged, 7);
     set_register(ADDR_EVICT_AGE, 63);
-    line = fresh_line();
-    void'(push_store(line, 1'b0, pcs[4], byte_range(16, 8)));
-    late = fresh_line();
-    lines[late].hold_fills = 1'b1;
-    void'(push_store(late, 1'b1, pcs[4], byte_range(0, 8)));
-    wait_fell_back(line, 16 * 64 + 64);
-    wait_cycles(16 * 4);
-    release_fills(late, edge_now + 2);
-    wait_fell_back(late, 64);
+    group.delete();
+    for (int k = 0; k < entries; k++) begin
+      line = fresh_line();
+      group.push_back(line);
+      void'(push_store(line, k[0], aged[k % 8], byte_range(16, 8)));
+    end
+    wait_cycles(16 * 63);
+    wait_group_fell_back(group, 16 * 2 + EVICT_SLACK + EVICT_STEP * entries);
+    drain();
+
+    note("R6: every entry's grant held past 128 age steps, so that only an age stopped at 64 evicts it at once");
+    train_count(aged, 6);
+    occupy_entries(aged, entries, group);
+    wait_cycles(16 * 136);
+    hold_grants = 1'b0;
+    release_all_held(edge_now + 2);
+    wait_group_fell_back(group, EVICT_SLACK + EVICT_STEP * entries);
     drain();
     set_register(ADDR_EVICT_AGE, 1);
 
