@@ -4,7 +4,9 @@ Store MSHR unit design review
 The plan was reviewed twice against the requirements, by reviewers who had no part in it, before design
 work. Each row is a failing case that held for the plan as it then stood, with the fix that the plan now
 carries and the run or check that shows the case closed. Rows R1 to R15 come from the first review and rows
-S1 to S5 from the second.
+S1 to S5 from the second. Rows C1 to C5 come from a third review, of the plan as changed during design (the
+beat buffer dropped, ten shared fill slots with held credits, waiting snoop tags per entry, the ready hold
+behind an entry closed by a snoop, and the extra reset flops).
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +156,41 @@ S1 to S5 from the second.
        fill slots, shared by both halves, hold every fill beat that can wait.
      - Runs ``fill_pressure`` and ``protocol`` (case ``fills_against_store_stream``). Pipeline model
        (``pipeline_ports`` run) and its variant for this case.
+   * - C1
+     - ``st_req_ready`` was held low only for an entry closed by a snoop with a beat pending at the decision.
+       A request admitted in the cycle of the close still joined the entry, and an entry that held its line
+       after ReadUnique data could still wait for a fill write. A new entry's ReadUnique then left before
+       the older entry's line write.
+     - serious
+     - Ready stays low from the snoop's decision until the line write of every entry that a snoop closed.
+     - Run ``snoop`` checks that no request for a line leaves before an older entry's write. The two cases
+       of the finding have no directed stimulus yet, and are listed in the README.
+   * - C2
+     - One held-back fill mask read left each later fill of a flowing stream one cycle behind, and no credit
+       was sent while any fill slot was unread, so store beats stopped for the length of the fill stream.
+     - minor
+     - Credits count unread slots with the waiting ones, where the fill-slot bound allows it; otherwise the
+       cost stands and is stated in the microarchitecture.
+     - Runs ``fill_pressure`` and ``random``. No run measures the store rate under a long fill stream.
+   * - C3
+     - A fill whose cover had just become full could still write its row, with an empty mask, at the edge at
+       which the commit read all eight banks of that row.
+     - minor
+     - A fill write whose own cover is full is dropped.
+     - The macro models' assertion on a row read at the edge it is written, in every run.
+   * - C4
+     - After an asynchronous reset assertion the logic keeps running for two edges behind the gated pins, so
+       an AXI write whose data the master still drives can take effect (a counter clear) although the pin
+       refused it.
+     - minor
+     - None in the RTL yet. The interface binds the neighbours to send nothing once their reset is
+       asserted, since they are reset with the unit.
+     - Runs ``reset_core`` and ``reset_cfg`` assert each reset during a handshake. The window is listed in
+       the README.
+   * - C5
+     - A waiting "written" answer takes the response register only in a cycle without an immediate answer,
+       so a snoop every cycle could starve it.
+     - minor
+     - None yet. A snoop stream of one per cycle for long is not expected from the L2; the bound is listed
+       in the README.
+     - Run ``snoop`` sends 160 snoops on consecutive cycles. No run holds the stream long enough to starve.
