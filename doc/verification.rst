@@ -172,14 +172,16 @@ full_line_write_cycles``. Each run trains the PCs it needs from a cleared predic
        first ReadUniques held past the stream so that no fill beat competes, then a probe at
        ``PRED_THRESHOLD`` 7. Four rounds of up events of one PC against fallbacks of another in the same
        cycles, each probed at thresholds 3 to 5. One PC for each entry but the highest 3, trained by two
-       full lines held in those entries at once and completed on consecutive cycles, then probed. A fallback that waits behind
-       ten others and a request stream, with a lookup of its PC in between.
+       full lines held in those entries at once and completed on consecutive cycles, then probed. Two PCs in
+       the two ways of one set. A fallback that waits behind ten others and a request stream, with a
+       lookup of its PC in between.
      - R5
    * - ``fallback``
      - Eviction by age. A snoop after the grant. A snoop before the grant. A second snoop after a
        fallback. A late store joining a fallen-back entry. Every entry evicted by age at ``EVICT_AGE`` 63.
        Every entry's grant held for 136 age steps and then released, so that only an age stopped at 64
-       evicts it at once. Snoops swept across the eviction instant. A full line written before its grant
+       evicts it at once. Eviction by age at ``EVICT_AGE`` 1 and 5 of entries above the lowest 8, which
+       hold ReadUnique lines whose data are held. Snoops swept across the eviction instant. A full line written before its grant
        followed by a partial store to it. Every entry busy with the
        grants held, every transaction ID used, then fallbacks on the highest IDs by snoop and on the rest
        by the reserve.

@@ -2554,6 +2554,15 @@ module store_mshr_tb;
       void'(push_store(fresh_line(), k[0], pcs[k], byte_range(0, 8)));
     drain();
 
+    note("R5: two PCs in the two ways of one set");
+    pcs.delete();
+    pcs.push_back(hot_pc(200));
+    pcs.push_back({hot_pc(200)[19:9] ^ 11'h5A5, hot_pc(200)[8:0]});
+    train_count(pcs, 3);
+    foreach (pcs[k])
+      void'(push_store(fresh_line(), k[0], pcs[k], byte_range(0, 8)));
+    drain();
+
     note("R5: a down event of a fallback that waits behind other fallbacks and a request stream");
     pcs.delete();
     pcs.push_back(hot_pc(100));
@@ -2585,6 +2594,7 @@ module store_mshr_tb;
   task automatic run_fallback();
     bit [19:0] pcs[$];
     bit [19:0] aged[$];
+    int age_limits[2];
     bit [39:0] line;
     bit [39:0] group[$];
     bit [39:0] held[$];
@@ -2652,6 +2662,7 @@ module store_mshr_tb;
     void'(push_store(line, 1'b0, pcs[4], byte_range(4, 8)));
     drain();
 
+    age_limits = '{1, 5};
     note("R6: every entry evicted by age at the largest EVICT_AGE");
     aged.delete();
     for (int i = 0; i < 8; i++)
@@ -2675,6 +2686,34 @@ module store_mshr_tb;
     hold_grants = 1'b0;
     release_all_held(edge_now + 2);
     wait_group_fell_back(group, EVICT_SLACK + EVICT_STEP * entries);
+    drain();
+    set_register(ADDR_EVICT_AGE, 1);
+
+    note("R6: eviction by age of entries above the lowest 8, which hold lines whose data are held");
+    aged.delete();
+    for (int i = 0; i < 4; i++)
+      aged.push_back(hot_pc(150 + i));
+    train_count(aged, 4);
+    group.delete();
+    for (int k = 0; k < 8; k++) begin
+      line = fresh_line();
+      group.push_back(line);
+      lines[line].hold_fills = 1'b1;
+      void'(push_store(line, 1'b0, cold_pc(), byte_range(0, 8)));
+    end
+    wait_all_requested(group);
+    foreach (age_limits[i]) begin
+      set_register(ADDR_EVICT_AGE, age_limits[i]);
+      for (int k = 0; k < 4; k++)
+        void'(push_store(fresh_line(), k[0], aged[k], byte_range(24, 8)));
+      wait_cycles(16 * (age_limits[i] + 1));
+      count = 0;
+      while (by_txn.size() > 8 && count < 16 * 4 + EVICT_SLACK + EVICT_STEP * 4) begin
+        tick();
+        count++;
+      end
+    end
+    release_all_held(edge_now + 2);
     drain();
     set_register(ADDR_EVICT_AGE, 1);
 
