@@ -87,11 +87,14 @@ module config_regs (
   assign axi_rresp = read_response;
   assign axi_rdata = read_data;
 
-  assign address_fire = axi_awvalid && axi_awready;
-  assign data_fire = axi_wvalid && axi_wready;
-  assign response_fire = axi_bvalid && axi_bready;
-  assign read_fire = axi_arvalid && axi_arready;
-  assign read_data_fire = axi_rvalid && axi_rready;
+  // Take transfers from the ready and valid registers, not from the gated pins
+  // The gate follows the reset port asynchronously, so using it here would let the port reach these
+  // registers' data between clock edges. The neighbours send nothing once their reset is asserted.
+  assign address_fire = axi_awvalid && write_address_ready;
+  assign data_fire = axi_wvalid && write_data_ready;
+  assign response_fire = write_response_valid && axi_bready;
+  assign read_fire = axi_arvalid && read_address_ready;
+  assign read_data_fire = read_response_valid && axi_rready;
 
   // Take the write address, then its data, then answer
   always_ff @(posedge cfg_clk) begin
