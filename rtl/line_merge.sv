@@ -55,7 +55,7 @@ module line_merge #(
 
   // Credit hold
   output logic [3:0]              fill_waiting,
-  output logic                    fill_read_held
+  output logic [3:0]              fill_unread
 );
 
   localparam int SLOT_BITS = $clog2(FILL_SLOTS);
@@ -82,7 +82,8 @@ module line_merge #(
   logic [FILL_SLOTS-1:0]       slot_half;
   logic [31:0]                 slot_cover [FILL_SLOTS];
   // A slot's covered flag follows its cover by one edge. Covers only grow, so a set flag is never wrong,
-  // and a late one costs at most a write with an empty mask.
+  // and a late one costs at most a cycle of waiting for the port. The fill write register drops a fill
+  // whose own cover is full, so no bank write goes out with an empty mask.
   logic [FILL_SLOTS-1:0]       slot_covered;
   logic [FILL_SLOTS-1:0][255:0] slot_data;
   logic [FILL_SLOTS-1:0]       slot_beat_match;
@@ -120,6 +121,7 @@ module line_merge #(
   logic                        write_half;
   logic                        fill_write;
   logic [3:0]                  waiting_count;
+  logic [3:0]                  unread_count;
 
   // Register the fill port
   always_ff @(posedge clk) begin
@@ -355,12 +357,15 @@ module line_merge #(
 
   assign fill_waiting = waiting_count;
 
+  // Count the fills whose mask read was held back
   always_comb begin
-    fill_read_held = 1'b0;
+    unread_count = 4'd0;
     for (int s = 0; s < FILL_SLOTS; s++) begin
-      fill_read_held = fill_read_held || (slot_valid[s] && (slot_state[s] == SLOT_UNREAD));
+      unread_count = unread_count + 4'(slot_valid[s] && (slot_state[s] == SLOT_UNREAD));
     end
   end
+
+  assign fill_unread = unread_count;
 
   // Drive the data banks
   // A store beat takes its half's banks. A fill is written only where its half's port is free.

@@ -333,7 +333,8 @@ module mshr_file #(
 
   // Hold ready low while an entry closed by a snoop waits for its line write
   // A request that misses such an entry allocates a new one, whose L2 request must not leave before that
-  // line write, which may wait on late beats, and must still meet its own latency bound.
+  // line write and must still meet its own latency bound. The write may wait on late beats, on a fill
+  // write or on the commit from the entry state, so every closed entry holds ready until it is written.
   assign close_hold = (|snoop_close) || (|(closed & ~entry_written));
 
   // Pick the oldest entry that may be evicted

@@ -54,7 +54,7 @@ module store_intake #(
 
   // Waiting fill beats
   input  logic [3:0]   fill_waiting,
-  input  logic         fill_read_held
+  input  logic [3:0]   fill_unread
 );
 
   localparam int PAIR_BITS = $clog2(PAIR_DEPTH);
@@ -249,9 +249,9 @@ module store_intake #(
   end
 
   // Return a credit for each free place
-  // One credit is held back for each fill beat that waits for the data banks, and all of them while a fill
-  // beat's mask read is held back, so that the store beats already credited are the last to take the port.
-  assign credit_next = (4'(places_free) > fill_waiting) && !fill_read_held;
+  // One credit is held back for each fill beat that waits for the data banks, and two for each fill beat
+  // whose mask read was held back, so that the store beats already credited are the last to take the port.
+  assign credit_next = (5'(places_free) > (5'(fill_waiting) + 5'(fill_unread)));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

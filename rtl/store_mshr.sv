@@ -170,7 +170,7 @@ module store_mshr #(
   logic [5:0]               fill_done_entry;
   logic                     fill_done_half;
   logic [3:0]               fill_waiting;
-  logic                     fill_read_held;
+  logic [3:0]               fill_unread;
 
   // Commit and line write
   logic                     commit_valid;
@@ -335,7 +335,7 @@ module store_mshr #(
     .next_beat_valid(next_beat_valid),
     .next_beat_half(next_beat_half),
     .fill_waiting(fill_waiting),
-    .fill_read_held(fill_read_held)
+    .fill_unread(fill_unread)
   );
 
   // Line match and allocation
@@ -526,7 +526,7 @@ module store_mshr #(
     .fill_done_entry(fill_done_entry),
     .fill_done_half(fill_done_half),
     .fill_waiting(fill_waiting),
-    .fill_read_held(fill_read_held)
+    .fill_unread(fill_unread)
   );
 
   // Commit and line write
