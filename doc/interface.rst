@@ -230,8 +230,9 @@ Store requests and beats
 A store request is accepted at a rising edge of ``clk`` at which ``st_req_valid`` and ``st_req_ready``
 are both high. The L1D holds a request's fields steady while it waits for ready. ``st_req_ready`` may be
 low in any cycle, and is low in these: reset, the predictor sweep, a cycle held for a fallback request or a
-training read, and while the unit has too few free entries or pairing places for another request. A
-request that has been accepted is never delayed by the unit.
+training read, while the unit has too few free entries or pairing places for another request, and while
+an entry closed by a snoop waits for its line write. A request that has been accepted is never delayed by
+the unit.
 
 Each accepted request stores into one half of one line and has exactly one beat. Beats are sent in the
 order of their requests. A beat is sampled at the edge that accepts its request or at a later one, never
@@ -301,8 +302,9 @@ The L2 tag pipeline must keep these rules:
 
 The unit keeps this rule: a request for a line never leaves before the line write of an older entry for
 the same line. An older entry is either committed, and then its write leaves at once, or closed by a snoop
-while a beat of it is still pending (see `Snoops`_). In the second case ``st_req_ready`` stays low until
-the closed entry's write has left, so no request can allocate behind it.
+(see `Snoops`_), and then its write may still wait for a beat, a fill or its commit. ``st_req_ready`` stays
+low from the snoop's decision until the line write of every entry that a snoop closed, so no request can
+allocate behind such an entry.
 
 Snoops
 ------

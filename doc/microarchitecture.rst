@@ -104,9 +104,9 @@ request at edge *k* + 1. It is low in a cycle for any of these causes:
    * - training slot
      - one cycle when the predictor's training queue asks for a free lookup slot (``train_hold``)
    * - closed by a snoop
-     - from the snoop's decision until the line write of an entry that the snoop closed while one of its
-       beats was pending, so that no later store to the line allocates an entry whose request would leave
-       before that write
+     - from the snoop's decision until the line write of every entry that a snoop closed, whether or not a
+       beat of it is pending, so that no later store to the line allocates an entry whose request would
+       leave before that write
 
 A cycle with ready low for the fallback or training cause leaves a later M4 cycle, or a later predictor
 read, empty, and the waiting fallback or training read takes it. Holds for a fallback are
@@ -184,10 +184,10 @@ register, and the places exist only as a count. The loop from a credit to the wr
 five edges (credit register, the L1D's sample, the beat port, the beat register and the write), so 8 places
 sustain one beat a cycle with three to spare.
 
-A credit is sent only while the free places outnumber the fill beats that wait for the data banks or for
-their mask read, which are the fill slots past their read (rule 15), and none is sent while a fill slot
-waits for its mask read. A fill on its normal way through the port register, its read and the fill write
-register is not counted, so a stream of fill beats that flows does not cost store beats. `Fill slots`_
+A credit is sent only while the free places outnumber the fill slots that wait (rule 15). A slot that
+waits for the data banks counts once, and a slot whose mask read was held back counts twice, once for the
+read still to come and once for its write. A fill on its normal way through the port register, its read
+and the fill write register is not counted, so a stream of fill beats that flows does not cost store beats. `Fill slots`_
 derives the bound that this gives.
 
 Mask writes
@@ -275,7 +275,10 @@ fill never overwrites a store's byte (rule 14). A fill beat written or dropped a
 and half to the MSHR file, which counts it done from that edge (rule 17).
 
 Each slot also keeps a covered flag, the AND of its cover, which follows the cover by one edge. Covers only
-grow, so a set flag is never wrong, and a late one costs at most a write with an empty mask.
+grow, so a set flag is never wrong, and a late one costs at most a cycle of waiting for the port. F4 drops a
+fill whose own cover in the fill write register is full, so no bank write goes out with an empty mask, and a
+fill whose cover filled up just before it was chosen never writes a row at the edge at which the commit
+reads it.
 
 Mask read retry
 ~~~~~~~~~~~~~~~
@@ -284,9 +287,11 @@ A snoop-side mask read is never issued at an edge that writes the same row. The 
 before that edge, when the beat in B2 names the row that it writes, so the check compares two entry
 numbers. A fill whose read is held back stays in its slot, marked unread, and is read again in a later
 cycle. Unread slots take the read port before a new fill. A read is held back only while store beats to the
-fill's own entry are written in consecutive cycles, and while any slot is unread no credit is returned, which
-ends such a run within the 8 places. The mask-written flag for a read is looked up in the cycle after the
-read, since no beat writes the row at the read edge and the flag cannot change there.
+fill's own entry are written in consecutive cycles. Credits go on while a slot is unread, so a stream of
+fills that runs one cycle behind a held read does not stop the store beats. A long run of store beats to the
+entry delays only that entry's commit through its fill, for which no latency bound is given. The
+mask-written flag for a read is looked up in the cycle after the read, since no beat writes the row at the
+read edge and the flag cannot change there.
 
 Fill slots
 ~~~~~~~~~~
@@ -296,9 +301,9 @@ shared by both halves, each with a 256-bit data register (clock gated), its entr
 cover and the covered flag.
 
 Take the sum of all fill beats in the unit and the credited places whose beats are not yet written. A
-credit is sent only while the free places outnumber the counted fill beats, and at most 4 fill beats are on
-their way uncounted (port register, the slot in its read, the slot whose cover has just been registered and
-the fill write register), so the sum is at most 12 right after any credit. A store beat written lowers it by
+credit is sent only while the free places outnumber the counted fill beats, each counted at least once, and
+at most 4 fill beats are on their way uncounted (port register, the slot in its read, the slot whose cover
+has just been registered and the fill write register), so the sum is at most 12 right after any credit. A store beat written lowers it by
 one, a fill beat written or dropped lowers it by one, and a fill arriving raises it by one. In a cycle in
 which no store beat is written, both halves' ports are free, so a fill past its read leaves, and the sum can
 only grow by fills still on their way. The largest case is 8 places credited but not yet used while fills
