@@ -180,7 +180,7 @@ full_line_write_cycles``. Each run trains the PCs it needs from a cleared predic
      - Eviction by age. A snoop after the grant. A snoop before the grant. A second snoop after a
        fallback. A late store joining a fallen-back entry. Every entry evicted by age at ``EVICT_AGE`` 63.
        Every entry's grant held for 136 age steps and then released, so that only an age stopped at 64
-       evicts it at once. Eviction by age at ``EVICT_AGE`` 1 and 5 of entries above the lowest 8, which
+       evicts it at once. Eviction by age at ``EVICT_AGE`` 2 and 8 of entries above the lowest 8, which
        hold ReadUnique lines whose data are held. Snoops swept across the eviction instant. A full line written before its grant
        followed by a partial store to it. Every entry busy with the
        grants held, every transaction ID used, then fallbacks on the highest IDs by snoop and on the rest

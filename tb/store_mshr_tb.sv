@@ -2662,7 +2662,7 @@ module store_mshr_tb;
     void'(push_store(line, 1'b0, pcs[4], byte_range(4, 8)));
     drain();
 
-    age_limits = '{1, 5};
+    age_limits = '{2, 8};
     note("R6: every entry evicted by age at the largest EVICT_AGE");
     aged.delete();
     for (int i = 0; i < 8; i++)
