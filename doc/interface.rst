@@ -23,7 +23,8 @@ be asserted at any time, without regard to the clock. Count the rising edges of 
 reset port rises as 1, 2, 3 and so on. The logic of that domain leaves reset after edge 4, so edge 5 is the
 first edge at which the unit samples a transfer on that domain's ports. The units on the other side of
 the port (the L1D write path and the L2 tag pipeline for ``rst_n``, the AXI master for ``cfg_rst_n``) are
-reset with it and send nothing that edges 1 to 4 would sample. The handshake outputs ``st_req_ready``,
+reset with it, asynchronously, so their valid signals and beats fall as soon as the reset port falls,
+and they send nothing that edges 1 to 4 would sample. The handshake outputs ``st_req_ready``,
 ``st_credit``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` fall
 as soon as their domain's reset port falls, without waiting for a clock edge, and stay low until the
 domain has left reset. No transfer therefore completes while the logic behind the port is in reset.
