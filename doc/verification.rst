@@ -246,13 +246,53 @@ What the bench does not cover
 -----------------------------
 
 A fill sent in the first cycle after ``rst_n`` is not tested, because no transaction is outstanding then.
+``scan_mode`` stays low in every run, so the scan-mode path of the reset synchronizer is the one branch of
+the RTL that the runs do not reach. The interface states nothing about ``wr_valid`` while ``rst_n`` is
+asserted, so a line write launched in the first edges of a core reset is not judged. A snoop between the
+two data beats of a ReadUnique comes only from a core that reads the line, since a writing core would have
+the L2 send beats of two different line images.
 The bench does not check which of several evictable entries goes first for the reserve, nor that two
 fallbacks in one cycle wait a cycle, which the single request port already forces. ``st_req_ready`` low
 cycles are allowed anywhere except in the workload stream and the run ``predictor``. Scan shift, the
 four-state netlist run and timing are outside this bench.
 
+Results
+-------
+
+The sign-off command's coverage and mutant checks build the bench from the RTL as Yosys reads it (mutants)
+or as written (coverage), with ``--x-initial unique``, and run every run with ``+verilator+seed+1``. The
+figures below come from the bench and RTL at commit 312533f, with the sign-off command at version 1.6d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bar
+   * - lines covered, all runs
+     - 100% (862 of 862)
+     - 90%
+   * - branches covered, all runs
+     - 99.7% (332 of 333)
+     - 90%
+   * - mutants caught, all modules
+     - 28 of 30 (2 more proved equivalent, 1 set aside)
+     - 26 of 30
+   * - mutants caught, control logic
+     - 18 of 20 (1 more proved equivalent)
+     - 14 of 20
+
+Four mutants survive. Two sit in the search for the oldest evictable entry (``mshr_file``): one inverts
+one age bit of one entry, the other keeps one entry in the search whatever its age. Both change only which
+of several evictable entries goes first, which the runs reach only with entries of equal higher age bits.
+One drops the hold of one entry's up-training flag, so its event is lost only when it waits behind lower
+entries' events, and the entry-per-PC case of the run ``predictor`` stops 3 entries short of that entry
+because ready stays low with every entry busy. The last keeps ``wr_valid`` out of reset for one edge, which
+the bench does not judge (see `What the bench does not cover`_).
+
 Run time
 --------
 
-The twelve runs take about 2 seconds together in Verilator, after a build of about 6 minutes, and about
-3 seconds in the simulator. The workload run is the longest, at about 3,400 cycles.
+The twelve runs take about 4 seconds together in Verilator, after a build of about 7 minutes, and about
+5 seconds in the simulator. They simulate about 27,500 cycles together, and the run ``fallback`` is the
+longest, at about 6,100 cycles.
