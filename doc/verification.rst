@@ -96,7 +96,8 @@ Checks
        entry, unless ``EVICT_RESERVE`` is set and explains it. A granted, open and partial entry falls back within 32
        edges of the instant it is old enough, plus 8 for each other fallback in between. That instant is
        16 x (``EVICT_AGE`` + 1) edges after its request, or its grant, or the last change of
-       ``EVICT_AGE``, whichever comes last.
+       ``EVICT_AGE``, whichever comes last. An entry evicted for the reserve leaves no granted, open and
+       partial entry behind whose store was accepted 16 or more edges before its own.
      - L2 requests and fills
    * - Each snoop is answered once, with its tag, as the snoop table states for the entry that holds the
        line at the snoop's edge, "not held" and "released" within 3 edges and "written" after the line
@@ -238,6 +239,8 @@ Where the interface leaves a detail open, the bench accepts every outcome that a
   replaces a way is no longer checked.
 - The allocation of an entry is taken as the edge that accepts its allocating store, so an eviction by age
   is accepted from 16 x ``EVICT_AGE`` + 1 edges after that edge.
+- An entry evicted for the reserve is compared only with entries granted at least 8 edges before, with
+  no beat in the last 8 edges and no snoop waiting, so that the eviction pipeline has seen them.
 - The interface gives no bound on a fallback request. The bench allows 32 edges from the instant an entry
   is old enough, and 8 more for each other fallback, since each takes a request slot ahead of it. An
   entry with a beat received in the last 8 edges, or whose stores cover the line, is not judged.
@@ -251,8 +254,9 @@ the RTL that the runs do not reach. The interface states nothing about ``wr_vali
 asserted, so a line write launched in the first edges of a core reset is not judged. A snoop between the
 two data beats of a ReadUnique comes only from a core that reads the line, since a writing core would have
 the L2 send beats of two different line images.
-The bench does not check which of several evictable entries goes first for the reserve, nor that two
-fallbacks in one cycle wait a cycle, which the single request port already forces. ``st_req_ready`` low
+The bench checks the order of reserve evictions only between entries allocated 16 or more edges apart,
+since closer ones may have the same age, and it does not check that two fallbacks in one cycle wait a
+cycle, which the single request port already forces. ``st_req_ready`` low
 cycles are allowed anywhere except in the workload stream and the run ``predictor``. Scan shift, the
 four-state netlist run and timing are outside this bench.
 

@@ -866,8 +866,29 @@ module store_mshr_tb;
       if (age < 16 * age_low + 1 && (free_upper - 6 >= reserve_high || reserve_high == 0))
         error($sformatf("txn %0d (line %h): evicted %0d cycles after allocation, EVICT_AGE %0d allows it from %0d, at most %0d entries busy",
                         txn, line, age, age_low, 16 * age_low + 1, by_txn.size()));
+      else if (age < 16 * age_low + 1)
+        check_oldest_first(entry);
     end
     l2_enqueue(entry, READ_UNIQUE);
+  endfunction
+
+  // An entry evicted for the reserve is the oldest that could be evicted. Allocations 16 or more edges
+  // apart are at least one age step apart.
+  function automatic void check_oldest_first(entry_record evicted);
+    entry_record other;
+    foreach (by_txn[txn]) begin
+      other = by_txn[txn];
+      if (other == evicted || other.first_opcode != MAKE_UNIQUE || !other.granted || other.fell_back
+          || other.written || other.released || other.alloc_accept_edge > evicted.alloc_accept_edge - 16
+          || other.grant_edge > edge_now - 8)
+        continue;
+      if (lines[other.line].snoop_outstanding || !line_open_partial(lines[other.line]))
+        continue;
+      error($sformatf("txn %0d (line %h) evicted for the reserve before txn %0d (line %h), allocated %0d edges earlier",
+                      evicted.txn, evicted.line, other.txn, other.line,
+                      evicted.alloc_accept_edge - other.alloc_accept_edge));
+      return;
+    end
   endfunction
 
   // Smallest EVICT_AGE and largest EVICT_RESERVE that may have applied over the last few edges
