@@ -104,6 +104,8 @@ module mshr_file #(
   logic [ENTRIES-1:0]       train_take;
   logic [3:0]               tick_count;
   logic                     tick;
+  logic [3:0]               tick_history;
+  logic                     search_stale;
   logic                     reserve_low;
   logic [ENTRIES-1:0]       evict_candidates;
   logic [ENTRIES-1:0]       evict_older;
@@ -148,8 +150,10 @@ module mshr_file #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       tick_count <= 4'd0;
+      tick_history <= 4'd0;
     end else begin
       tick_count <= tick_count + 4'd1;
+      tick_history <= {tick_history[2:0], tick};
     end
   end
 
@@ -360,7 +364,11 @@ module mshr_file #(
   // A commit overrides an eviction, and a commit can only come from the line's test in this cycle, so a
   // tested line waits for the next cycle. The age and reserve conditions are taken from the registered
   // candidates, the state that a snoop or commit changes from the entry's flops.
-  assign evict_vector = (release_possible ? '0 : evict_lowest) & evict_candidates & entry_open_held & entry_holds_granted & ~line_testing;
+  // Drop a pick whose search spanned an age step
+  // The search stages read the live ages, and a step between the first and the third stage carries into
+  // higher bits that an earlier stage has already judged, which can rank a younger entry first.
+  assign search_stale = tick_history[2] || tick_history[3];
+  assign evict_vector = (release_possible || search_stale ? '0 : evict_lowest) & evict_candidates & entry_open_held & entry_holds_granted & ~line_testing;
   assign evict_now = |evict_vector;
 
   // Register the fallback events for the counters
