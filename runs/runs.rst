@@ -72,3 +72,21 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - 12,233 um2 (54%)
      - `4e04e12.rst <4e04e12.rst>`_
+   * - ``d66e9eb``
+     - detailed placement; die fitted to the 1.3 outline (1.2878 before)
+     - +97.1 ps placed
+     - 0
+     -
+     -
+     -
+     - starting utilization 47.8%
+     -
+   * - ``e3c3934``
+     - ``make signoff`` from a clean checkout: SIGNOFF FAIL (crossings, mutants)
+     - +27.7 ps sign-off
+     - 0
+     - +5.8 ps sign-off (func and shift)
+     - 0
+     - 0
+     - 12,168 um2 (53%)
+     - `e3c3934.rst <e3c3934.rst>`_
