@@ -88,5 +88,5 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - +5.8 ps sign-off (func and shift)
      - 0
      - 0
-     - 12,168 um2 (53%)
+     - 12,190 um2 (53%)
      - `e3c3934.rst <e3c3934.rst>`_
