@@ -90,3 +90,12 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - 12,190 um2 (53%)
      - `e3c3934.rst <e3c3934.rst>`_
+   * - ``a497a2a``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, own checks pass
+     - +24.2 ps sign-off
+     - 0
+     - +5.1 ps sign-off (func and shift)
+     - 0
+     - 0
+     - 12,168 um2 (53%)
+     - `a497a2a.rst <a497a2a.rst>`_
