@@ -495,6 +495,8 @@ entries below it.
      - core 131.922 x 172.800 um, die 136.242 x 177.120 um (run ``d66e9eb``)
 
 At 48 entries the placed count after detailed placement came nearest 48,000, so the count stayed at 48.
+The RTL, ``ENTRIES`` and the outline are frozen from commit ``a497a2a``, and a later RTL change needs a
+reason from a report, a review or a failing test.
 After the clock tree and repair the block holds about 54,000 cells, because hold repair adds about 6,500
 buffers on the scan inputs. That growth is a layout matter and is recorded with the runs.
 
