@@ -18,7 +18,8 @@ clean:
 
 # Continuous integration
 # Each sign-off run gets its own folder, because a run empties the folder that it writes.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+# Coverage joined at the RTL freeze.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-signoff ci-flow ci-eqcheck ci-early
 	@echo "ci: every step passed"

@@ -56,7 +56,7 @@ Debian package `rumur`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through detailed placement with its constraint and floorplan checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout (about 13 minutes) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement with its constraint and floorplan checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout (about 13 minutes) |
 | `make sim`, `make sim-verilator` | the twelve testbench runs in the four-state simulator or in Verilator |
 | `make sim-entries64` | the transaction-ID runs with `ENTRIES` at 64 |
 | `make unit` | the unit benches of the predictor, configuration slave, counters and reset synchronizer |
