@@ -106,3 +106,9 @@ max = 5
 [[goal]]
 figure = "bench_max_full_line_write_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: die 136.242 x 177.120 um, north-south 1.3 times east-west, 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 24130.0
+max = 24132.0
