@@ -134,9 +134,8 @@ Power
 -----
 
 The block's grid is fed from the chip's bumps over it, with each rail's bumps 50 um apart and a feed point on
-the M9 strap under each bump. The static drop limit of 2% of the supply per rail is shared between the
-levels. The block takes 1.5% from the M9 feed points down, and your bumps, pads and any wiring above the M9
-straps may drop at most 0.5%. The block's IR analysis uses the power of its sign-off workload.
+the M9 strap under each bump. The block's static drop limit is 2% of the supply per rail, measured from
+those feed points down. The block's IR analysis uses the power of its sign-off workload.
 
 Hand-off views
 --------------

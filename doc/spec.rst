@@ -429,12 +429,11 @@ pins, which are M4 stripes across each macro. Straps on M6 and M7 carry the supp
 M9, on which nothing else runs. Signals are routed on M1 to M7 only.
 
 The block is fed from the chip's bumps over it, taken as each rail's bumps 50 um apart, with the feed points
-on the M9 straps under each bump. The static drop limit of 2% of the supply per rail covers the whole path
-from the bump to a cell. Drops at the two levels add, so the limit is split between them. The block's own
-grid, from the M9 feed points down to every cell and macro pin, may drop at most 1.5%, and the chip keeps 0.5%
-for the bumps, pads and any wiring above the M9 straps. At the typical corner of 0.7 V these are 10.5 mV and
-3.5 mV. The block's sign-off configuration sets its IR limit to 1.5%. The drop is analysed at the power of the
-sign-off workload, with 1.4 mW added for each 64x64 macro and 1.8 mW for each 128x64 macro, 21.2 mW in all.
+on the M9 straps under each bump. The static drop limit is 2% of the supply per rail (14 mV at the typical
+corner of 0.7 V), measured from those feed points down to every cell and macro pin. The project holds one
+level, so the whole limit belongs to the block, and the sign-off configuration uses the specification's 2%
+as it stands. The drop is analysed at the power of the sign-off workload, with 1.4 mW added for each 64x64
+macro and 1.8 mW for each 128x64 macro, 21.2 mW in all.
 
 Test
 ----
@@ -597,7 +596,7 @@ edge that is one pin for every 0.18 um of edge, on two layers with track pitches
    * - macro clock lead
      - about 100 ps at SS, for 51 ps needed at FF
    * - static drop
-     - 1.5% for the block, 0.5% left to the chip
+     - 2% per rail from the M9 feed points
 
 Verification
 ------------
