@@ -12,7 +12,6 @@ REPORTS := $(PNR_DIR)/reports
 LOGS := $(PNR_DIR)/logs
 NETLIST := $(PNR_DIR)/1_synth.v
 TIMES := $(REPORTS)/times.txt
-VIEWS_DIR := $(PNR_DIR)/views
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                      flow/power.tcl flow/scan_swap.tcl flow/checks.tcl
@@ -28,7 +27,7 @@ GLOBAL_ROUTE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/global_route.tcl flow/
 ROUTE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/detail_route.tcl flow/checks.tcl
 FINAL_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/final.tcl flow/clock_reports.tcl flow/checks.tcl flow/reports.tcl
 
-.PHONY: synth floorplan global_place place cts global_route route final gds views signoff-run routed-picture ci-flow ci-eqcheck ci-early check-constraints \
+.PHONY: synth floorplan global_place place cts global_route route final gds signoff-run routed-picture ci-flow ci-eqcheck ci-early check-constraints \
         check-floorplan check-floorplan-fault picture FORCE
 
 synth: $(NETLIST)
@@ -40,7 +39,6 @@ global_route: $(PNR_DIR)/5_global_route.odb
 route: $(PNR_DIR)/5_route.odb
 final: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
-views: $(VIEWS_DIR)/$(TOP).lef
 
 # Content stamps
 # A stamp holds the hash of a step's inputs and changes only when their content does, so a step
@@ -171,27 +169,6 @@ $(PNR_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	$(call timed,gds,$(PYTHON) scripts/def_to_gds.py --def $(PNR_DIR)/6_final.def \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 	  --allow-empty '^fakeregfile_' --out $@,$(LOGS)/6_gds.log)
-
-# Hand-off views
-# Each corner's timing view and parasitics come from a session that loads that corner alone, under
-# constraints without the ports' driving cell. The abstract and the constraints come last.
-VIEW_CORNERS := slow typical fast
-VIEWS_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/views.tcl
-
-$(STAMPS)/views.sha: $(PNR_DIR)/6_final.odb FORCE
-	$(call stamp,$(PNR_DIR)/6_final.odb $(VIEWS_SCRIPTS) $(FUNC_SDC))
-
-$(VIEWS_DIR)/undriven.sdc: $(STAMPS)/views.sha
-	@mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
-
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/undriven.sdc
-	$(call timed,views_$*,env INPUT_DB=$(PNR_DIR)/6_final.odb VIEWS=$(VIEWS_DIR) VIEW=timing CORNERS=$* \
-	  CLOCK_TREE_BUILT=1 SDC=$< THREADS=$(THREADS) REPORTS=$(REPORTS) laypnr -exit flow/views.tcl,$(LOGS)/views_$*.log)
-
-$(VIEWS_DIR)/$(TOP).lef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-	$(call timed,views_abstract,env INPUT_DB=$(PNR_DIR)/6_final.odb VIEWS=$(VIEWS_DIR) VIEW=abstract \
-	  $(LAYPNR_TREE) flow/views.tcl,$(LOGS)/views_abstract.log)
 
 # Sign-off of the final layout
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run.
