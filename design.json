@@ -61,10 +61,10 @@
       "+test=fallback",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=registers",
       "+test=fill_pressure",
       "+test=random",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=snoop_stream"
     ]
   },
   "spec": "doc/spec.rst",

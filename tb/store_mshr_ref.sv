@@ -616,6 +616,7 @@ package store_mshr_ref;
     longint not_before = 0;
     longint sample_edge = 0;
     bit timeout_checked = 1'b0;
+    bit late_checked = 1'b0;
     bit between_beats = 1'b0;
     bit read_only = 1'b0;
   endclass

@@ -13,6 +13,10 @@ module store_mshr_tb;
   localparam longint EVICT_SLACK = 32;
   localparam longint EVICT_STEP = 8;
 
+  // Edges from a line write to the "written" answer of a snoop that waited for it. The interface gives no
+  // bound yet, so the bench allows 8, four times the delay seen without a competing snoop stream.
+  localparam longint WRITTEN_ANSWER_BOUND = 8;
+
   // Unit ports
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -181,6 +185,7 @@ module store_mshr_tb;
   // Figures
   int max_miss_to_request = 0;
   int max_full_line_write = 0;
+  int max_written_answer = -1;
   int predicted_full_lines = 0;
   int allocating_requests = 0;
   int make_unique_requests = 0;
@@ -1009,11 +1014,18 @@ module store_mshr_tb;
         else if (!(target.written && target.write_edge < edge_now))
           error($sformatf("snoop %0d on line %h answered written before txn %0d launched its line write", tag,
                           snoop.line, target.txn));
-        else if (kind != 1)
-          foreach (target.stores[i])
-            if (target.stores[i].accept_edge > s + 4)
-              error($sformatf("line %h: store %0d accepted %0d edges after a snoop closed the entry is in its line write",
-                              snoop.line, target.stores[i].seq, target.stores[i].accept_edge - s));
+        else begin
+          if (edge_now - max2(target.write_edge, s) > max_written_answer)
+            max_written_answer = int'(edge_now - max2(target.write_edge, s));
+          if (!snoop.late_checked && edge_now > max2(target.write_edge, s) + WRITTEN_ANSWER_BOUND)
+            error($sformatf("snoop %0d on line %h answered written %0d edges after txn %0d launched its line write, bound %0d",
+                            tag, snoop.line, edge_now - target.write_edge, target.txn, WRITTEN_ANSWER_BOUND));
+          if (kind != 1)
+            foreach (target.stores[i])
+              if (target.stores[i].accept_edge > s + 4)
+                error($sformatf("line %h: store %0d accepted %0d edges after a snoop closed the entry is in its line write",
+                                snoop.line, target.stores[i].seq, target.stores[i].accept_edge - s));
+        end
       end
       default: error($sformatf("snoop %0d answered with state 3", tag));
     endcase
@@ -1076,6 +1088,21 @@ module store_mshr_tb;
         if (kind == 0)
           error($sformatf("snoop %0d on line %h, which no entry holds, has no answer after 3 edges", tag,
                           outstanding_snoops[tag].line));
+      end
+    end
+
+    // A "written" answer leaves within its bound of the line write it waited for
+    foreach (outstanding_snoops[tag]) begin
+      snoop = outstanding_snoops[tag];
+      if (snoop.sample_edge == 0 || snoop.late_checked)
+        continue;
+      kind = classify(lines[snoop.line], snoop.sample_edge, target);
+      if (kind == 0 || !target.written)
+        continue;
+      if (edge_now > max2(target.write_edge, snoop.sample_edge) + WRITTEN_ANSWER_BOUND) begin
+        snoop.late_checked = 1'b1;
+        error($sformatf("snoop %0d on line %h: no written answer %0d edges after txn %0d launched its line write, bound %0d",
+                        tag, snoop.line, edge_now - target.write_edge, target.txn, WRITTEN_ANSWER_BOUND));
       end
     end
 
@@ -2484,6 +2511,29 @@ module store_mshr_tb;
     drain();
   endtask
 
+  // C5: waiting "written" answers under a snoop in every cycle
+  task automatic run_snoop_stream();
+    bit [39:0] line;
+    bit [19:0] pc;
+    set_delays(1, 2, 1, 2, 0);
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("C5: a written answer waits for a late beat while snoops to other lines arrive every cycle, beat lag %0d",
+                     16 + 24 * round));
+      line = fresh_line();
+      pc = cold_pc();
+      lines[line].snoop_after_complete = 1;
+      void'(push_store(line, 1'b0, pc, byte_range(0, 8)));
+      void'(push_store(line, 1'b1, pc, byte_range(8, 8), 16 + 24 * round));
+
+      // Queue each stream snoop for the next edge only, so the line's own snoop is not held behind the stream
+      for (int k = 0; k < 240; k++) begin
+        push_snoop(fresh_line(), edge_now + 1);
+        tick();
+      end
+      drain();
+    end
+  endtask
+
   // R5: one PC writing 256 full lines from a cleared predictor
   task automatic run_predictor();
     bit [19:0] pcs[$];
@@ -3413,6 +3463,8 @@ module store_mshr_tb;
     $display("FIGURE miss_to_request_cycles %0d", max_miss_to_request);
     if (predicted_full_lines > 0)
       $display("FIGURE full_line_write_cycles %0d", max_full_line_write);
+    if (max_written_answer >= 0)
+      $display("FIGURE written_answer_cycles %0d", max_written_answer);
     if (error_count > 0)
       $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
     else
@@ -3455,11 +3507,14 @@ module store_mshr_tb;
       "predictor": run_predictor();
       "fallback": run_fallback();
       "reset_core": run_reset_core();
-      "reset_cfg": run_reset_cfg();
-      "registers": run_registers();
+      "reset_cfg": begin
+        run_registers();
+        run_reset_cfg();
+      end
       "fill_pressure": run_fill_pressure();
       "random": run_random();
       "protocol": run_protocol();
+      "snoop_stream": run_snoop_stream();
       default: error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
