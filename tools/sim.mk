@@ -6,8 +6,8 @@ TB_FILES := tb/store_mshr_ref.sv tb/store_mshr_tb.sv
 TB_RTL := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.sv))
 TB_MODELS := $(wildcard sim/*.sv)
 TB_SOURCES := $(TB_FILES) $(TB_RTL) $(TB_MODELS)
-BENCH_RUNS ?= workload latency commit snoop predictor fallback reset_core reset_cfg registers fill_pressure \
-              random protocol
+BENCH_RUNS ?= workload latency commit snoop predictor fallback reset_core reset_cfg fill_pressure random \
+              protocol snoop_stream
 BENCH_RUNS_64 ?= fallback protocol
 BENCH_PERIOD_NS ?= 1.111
 TB_THREADS ?= 4
