@@ -191,6 +191,9 @@ behind an entry closed by a snoop, and the extra reset flops).
      - A waiting "written" answer takes the response register only in a cycle without an immediate answer,
        so a snoop every cycle could starve it.
      - minor
-     - None yet. A snoop stream of one per cycle for long is not expected from the L2; the bound is listed
-       in the README.
-     - Run ``snoop`` sends 160 snoops on consecutive cycles. No run holds the stream long enough to starve.
+     - ``snp_ready`` is added. After 16 cycles in which written answers wait, it falls until they have
+       all left, so each leaves within ``ENTRIES`` + 19 cycles of its line write. The snoop port had no
+       backpressure, and without it a bounded wait would need a queue of up to ``ENTRIES`` immediate answers
+       and a longer bound on them.
+     - A directed run that sends a snoop in every cycle while a written answer waits. Message model and its
+       variant without the stall.

@@ -25,8 +25,8 @@ first edge at which the unit samples a transfer on that domain's ports. The unit
 the port (the L1D write path and the L2 tag pipeline for ``rst_n``, the AXI master for ``cfg_rst_n``) are
 reset with it, asynchronously, so their valid signals and beats fall as soon as the reset port falls,
 and they send nothing that edges 1 to 4 would sample. The handshake outputs ``st_req_ready``,
-``st_credit``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` fall
-as soon as their domain's reset port falls, without waiting for a clock edge, and stay low until the
+``st_credit``, ``snp_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` fall as soon as their domain's reset port falls, without waiting for a clock edge, and stay low until the
 domain has left reset. No transfer therefore completes while the logic behind the port is in reset.
 
 When ``rst_n`` is asserted alone, every MSHR entry, the beat places and fill slots, the training queue and all pending
@@ -160,6 +160,10 @@ Every port is registered at the block edge, except the clocks, the resets and th
      - in
      - 8
      - tag that the response returns
+   * - ``snp_ready``
+     - out
+     - 1
+     - snoop ready, registered
    * - ``snp_resp_valid``
      - out
      - 1
@@ -291,6 +295,7 @@ At most one entry falls back per cycle.
 The L2 tag pipeline must keep these rules:
 
 - It takes one request, one snoop and one fill-side slot per cycle, and one line write per cycle.
+- It holds a snoop's ``snp_valid``, ``snp_line_addr`` and ``snp_tag`` steady while ``snp_ready`` is low.
 - A request for a line on which this unit already has a transaction outstanding is served only after that
   transaction has completed.
 - The data of a ReadUnique includes every line write for that line that the unit launched at or before the
@@ -310,7 +315,9 @@ allocate behind such an entry.
 Snoops
 ------
 
-A snoop asks for the line ``snp_line_addr``. Each snoop is answered exactly once, with its ``snp_tag``.
+A snoop asks for the line ``snp_line_addr``. It is accepted at a rising edge of ``clk`` at which
+``snp_valid`` and ``snp_ready`` are both high. Each accepted snoop is answered exactly once, with its
+``snp_tag``.
 Responses to different snoops may come in any order. The L2 sends at most one snoop for a line until it has
 its response, and never reuses a tag that is waiting for its response. A snoop ordered by the L2 before the
 completion of one of this unit's transactions on the line arrives before that completion's fill, and one
@@ -342,6 +349,19 @@ allocated after its write, or that was committed before its completion arrived, 
 An entry that sent a ReadUnique and has not yet received both data beats does not hold the line, and a snoop
 to it is answered "not held". The stores that the unit writes after such an answer are ordered after the
 snooping request.
+
+A "written" answer is ready from the edge that launches its entry's line write. It takes the response
+register only in a cycle in which no snoop is being answered "not held" or "released", so a snoop in every
+cycle could hold it back. To bound that wait, the unit lowers ``snp_ready``:
+
+- ``snp_ready`` falls at the edge that ends the 16th cycle in a row in which at least one "written" answer
+  is ready and not yet launched.
+- It rises at the edge after the one that launches the last ready "written" answer.
+- Outside reset it is high at every other edge.
+
+While ``snp_ready`` is low, the snoops already accepted are answered first and then the waiting "written"
+answers, one per cycle. A "written" answer is therefore launched at least 2 and at most ``ENTRIES`` + 19
+edges (67 at 48 entries) after the edge that launched its entry's line write.
 
 Line writes
 -----------
@@ -408,6 +428,8 @@ Requests that meet
      - the store-completed line is written first
    * - a training event and a predictor lookup for the same set
      - order free (see `Predictor`_)
+   * - a snoop in every cycle while a "written" answer is ready
+     - the "written" answer waits at most as stated under `Snoops`_; ``snp_ready`` falls to let it out
    * - two entries fall back in the same cycle
      - one waits a cycle
    * - a request for a line with a transaction of this unit still outstanding

@@ -379,6 +379,16 @@ A waiting tag is answered "written" in a cycle after its entry's line write has 
 is picked a cycle ahead, and takes the response register in a cycle in which S2 has no snoop that may be
 answered at once. The entry is not freed while its tag waits.
 
+A snoop in every cycle would hold such an answer back for good, and the snoop port has no other way to make
+room, so the pipeline stops taking snoops for a while. A 4-bit counter counts the cycles in which some
+written tag is ready to answer and clears in a cycle in which none is. When it has counted 16, the stall
+flop is set and ``snp_ready`` falls. The snoops in S0 and S1 are answered in the next two cycles, and from
+then on the picked written tags take the response register, one per cycle, in entry order. The stall flop
+clears in the cycle after no written tag is ready. At most ``ENTRIES`` tags can be ready, so a written answer
+leaves at most 16 + 3 + ``ENTRIES`` cycles after its line write. The snoop port register takes a snoop from
+the valid pin and the stall flop, not from the gated ``snp_ready`` pin, so that the reset port never
+reaches its data between edges.
+
 Entry state
 -----------
 

@@ -92,7 +92,10 @@ of store beats written since the read. It is written in a cycle in which no stor
 fill for a half that the stores already cover is not written.
 
 A snoop is registered at the east edge, compared with every entry and answered from the entry's state
-flops. A snoop that must wait for a line write keeps its tag in its entry until the write has left.
+flops. A snoop that must wait for a line write keeps its tag in its entry until the write has left. Such a
+"written" answer takes the response register only in a cycle without an answer of a new snoop, so after 16
+cycles in which written answers wait, ``snp_ready`` is lowered until they have all left. Their wait is
+therefore bounded by ``ENTRIES`` + 19 cycles from the line write.
 
 Training events come from the MSHR file when a line is committed full by its stores and when an entry falls
 back. They wait in the training queue, read the predictor bank in stage T0, are modified in T1 and are
@@ -279,7 +282,7 @@ less the external budget and the uncertainty:
      - 500
      - 581
      - wire and setup
-   * - ``snp_resp_*`` out
+   * - ``snp_ready``, ``snp_resp_*`` out
      - 550
      - 531
      - clock to output and wire
@@ -576,7 +579,7 @@ write port. The microarchitecture derives both, 8 places and ten slots.
 Every snoop waits at most for one line write, and the L2 sends at most one snoop for a line until it has
 its answer, so one waiting tag for each entry is enough.
 
-The pin count is 1,496: 394 on the west edge, 926 on the east edge and 176 on the north edge. On the east
+The pin count is 1,497: 394 on the west edge, 927 on the east edge and 176 on the north edge. On the east
 edge that is one pin for every 0.18 um of edge, on two layers with track pitches of 48 nm and 64 nm.
 
 .. list-table::
