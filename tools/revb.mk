@@ -1,0 +1,42 @@
+# Revision B sources, synthesis and testbench runs
+
+REVB_BUILD ?= $(BUILD)/revb
+REVB_SRC := $(REVB_BUILD)/src
+REVB_BASE ?= HEAD
+REVB_PATCHES := eco/revb_rtl.patch $(wildcard eco/revb_bench.patch)
+REVB_RTL := $(addprefix $(REVB_SRC)/,$(RTL_FILES))
+REVB_SYNTH := $(REVB_BUILD)/synth
+REVB_CPUS ?= 0-2
+
+.PHONY: revb-src revb-synth revb-synth-a0
+
+# Copy the committed A0 sources and apply the patches
+# The copy comes from git, like the synthesis snapshot, so edits in progress never reach revision B.
+# Every hunk must apply exactly, and a reject stops the build.
+revb-src:
+	@rm -rf $(REVB_SRC) && mkdir -p $(REVB_SRC)
+	@git archive $(REVB_BASE) rtl tb | tar -x -C $(REVB_SRC)
+	@for patch_file in $(REVB_PATCHES); do \
+	  echo "revb-src: applying $$patch_file"; \
+	  patch -d $(REVB_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch_file \
+	    || { echo "revb-src: $$patch_file does not apply to $(REVB_BASE)"; exit 1; }; \
+	done
+	@if find $(REVB_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	  echo "revb-src: rejected hunks left in $(REVB_SRC)"; exit 1; fi
+	@echo "revb-src: $(REVB_SRC) holds revision B on $$(git rev-parse --short $(REVB_BASE))"
+
+# Synthesize revision B, and A0 with the same settings for the difference
+# The script's thread count is kept, so that the netlist is the one the A0 flow would give, and the
+# run is held to three processors instead.
+revb-synth: revb-src
+	@mkdir -p $(REVB_SYNTH)/b0
+	taskset -c $(REVB_CPUS) gatesyn tools/synth.tcl $(REVB_SYNTH)/b0 $(FUNC_SDC) $(REVB_RTL) > $(REVB_SYNTH)/b0/synth.log 2>&1 \
+	  || { tail -20 $(REVB_SYNTH)/b0/synth.log; exit 1; }
+	@cat $(REVB_SYNTH)/b0/results.txt
+
+revb-synth-a0:
+	@rm -rf $(REVB_SYNTH)/a0/head && mkdir -p $(REVB_SYNTH)/a0/head
+	@git archive $(REVB_BASE) rtl | tar -x -C $(REVB_SYNTH)/a0/head
+	taskset -c $(REVB_CPUS) gatesyn tools/synth.tcl $(REVB_SYNTH)/a0 $(FUNC_SDC) $(addprefix $(REVB_SYNTH)/a0/head/,$(RTL_FILES)) \
+	  > $(REVB_SYNTH)/a0/synth.log 2>&1 || { tail -20 $(REVB_SYNTH)/a0/synth.log; exit 1; }
+	@cat $(REVB_SYNTH)/a0/results.txt
