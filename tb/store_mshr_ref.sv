@@ -634,6 +634,7 @@ package store_mshr_ref;
     entry_record active = null;
     l2_request waiting[$];
     bit snoop_outstanding = 1'b0;
+    longint last_snoop_edge = 0;
     bit snoop_on_request = 1'b0;
     int snoop_after_complete = 0;
     store_record store_after_snoop = null;

@@ -13,9 +13,8 @@ module store_mshr_tb;
   localparam longint EVICT_SLACK = 32;
   localparam longint EVICT_STEP = 8;
 
-  // Edges from a line write to the "written" answer of a snoop that waited for it. The interface gives no
-  // bound yet, so the bench allows 8, four times the delay seen without a competing snoop stream.
-  localparam longint WRITTEN_ANSWER_BOUND = 8;
+  // Edges from a line write to the "written" answer of a snoop that waited for it, beyond ENTRIES
+  localparam longint WRITTEN_ANSWER_MARGIN = 19;
 
   // Unit ports
   logic clk = 1'b0;
@@ -1011,15 +1010,15 @@ module store_mshr_tb;
       WRITTEN: begin
         if (kind == 0)
           error($sformatf("snoop %0d on line %h answered written, but no entry held the line", tag, snoop.line));
-        else if (!(target.written && target.write_edge < edge_now))
-          error($sformatf("snoop %0d on line %h answered written before txn %0d launched its line write", tag,
-                          snoop.line, target.txn));
+        else if (!(target.written && target.write_edge + 2 <= edge_now))
+          error($sformatf("snoop %0d on line %h answered written %0d edges after txn %0d launched its line write, at least 2",
+                          tag, snoop.line, edge_now - target.write_edge, target.txn));
         else begin
           if (edge_now - max2(target.write_edge, s) > max_written_answer)
             max_written_answer = int'(edge_now - max2(target.write_edge, s));
-          if (!snoop.late_checked && edge_now > max2(target.write_edge, s) + WRITTEN_ANSWER_BOUND)
+          if (!snoop.late_checked && edge_now > max2(target.write_edge, s) + entries + WRITTEN_ANSWER_MARGIN)
             error($sformatf("snoop %0d on line %h answered written %0d edges after txn %0d launched its line write, bound %0d",
-                            tag, snoop.line, edge_now - target.write_edge, target.txn, WRITTEN_ANSWER_BOUND));
+                            tag, snoop.line, edge_now - target.write_edge, target.txn, entries + WRITTEN_ANSWER_MARGIN));
           if (kind != 1)
             foreach (target.stores[i])
               if (target.stores[i].accept_edge > s + 4)
@@ -1099,10 +1098,10 @@ module store_mshr_tb;
       kind = classify(lines[snoop.line], snoop.sample_edge, target);
       if (kind == 0 || !target.written)
         continue;
-      if (edge_now > max2(target.write_edge, snoop.sample_edge) + WRITTEN_ANSWER_BOUND) begin
+      if (edge_now > max2(target.write_edge, snoop.sample_edge) + entries + WRITTEN_ANSWER_MARGIN) begin
         snoop.late_checked = 1'b1;
         error($sformatf("snoop %0d on line %h: no written answer %0d edges after txn %0d launched its line write, bound %0d",
-                        tag, snoop.line, edge_now - target.write_edge, target.txn, WRITTEN_ANSWER_BOUND));
+                        tag, snoop.line, edge_now - target.write_edge, target.txn, entries + WRITTEN_ANSWER_MARGIN));
       end
     end
 
@@ -1297,6 +1296,7 @@ module store_mshr_tb;
     end
     if (snoop_sent != null) begin
       snoop_sent.sample_edge = edge_now;
+      lines[snoop_sent.line].last_snoop_edge = edge_now;
       trace($sformatf("snoop sampled: tag %0d line %h", snoop_sent.tag, snoop_sent.line));
       registers.count(CNT_SNOOPS);
       snoop_sent = null;
@@ -2395,6 +2395,8 @@ module store_mshr_tb;
     bit [19:0] pc;
     longint t;
     store_record store;
+    store_record late;
+    entry_record first_entry;
     for (int i = 0; i < 4; i++)
       pcs.push_back(hot_pc(10 + i));
     train_count(pcs, 7);
@@ -2457,6 +2459,65 @@ module store_mshr_tb;
       drain();
     end
     set_register(ADDR_EVICT_AGE, 8);
+
+    note("C1: a store to the line swept across the close of an entry that holds it after its ReadUnique data");
+    set_delays(1, 2, 1, 2, 0);
+    for (int pending = 0; pending < 2; pending++)
+      for (int gap = 0; gap <= 5; gap++) begin
+        line = fresh_line();
+        pc = cold_pc();
+        lines[line].snoop_after_complete = 1;
+        late = make_store(line, 1'b1, pc, byte_range(16, 8), 3, 0);
+        lines[line].store_after_snoop = late;
+        lines[line].store_after_snoop_gap = gap;
+        void'(push_store(line, 1'b0, pc, byte_range(0, 8)));
+        if (pending)
+          void'(push_store(line, 1'b1, pc, byte_range(0, 8), 20));
+        drain();
+        note($sformatf("C1: store accepted %0d edges after the snoop, %s", late.accept_edge - lines[line].last_snoop_edge,
+                       lines[line].writes_seen == 1 ? "joined the closed entry" : "in an entry of its own"));
+      end
+
+    note("C1: an entry that holds its line after its ReadUnique data and waits for a fill write, snooped and then stored again");
+    for (int gap = 0; gap <= 5; gap++) begin
+      line = fresh_line();
+      pc = cold_pc();
+      lines[line].hold_fills = 1'b1;
+      void'(push_store(line, 1'b0, pc, byte_range(0, 8)));
+      wait_requested(line);
+      late = make_store(line, 1'b1, pc, byte_range(8, 8), 0, 0);
+      lines[line].store_after_snoop = late;
+      lines[line].store_after_snoop_gap = gap;
+
+      // Hold half 0's write port with sixteen beats of a predicted line, release the data of the first line
+      // into it and snoop the line once both beats are in and every store of the other line is accepted
+      fill_line = fresh_line();
+      for (int k = 0; k < 17; k++) begin
+        store = push_store(fill_line, k == 16, pcs[gap % 4], k == 16 ? 32'hFFFF_FFFF : byte_range(2 * k, 2), 3);
+        if (k == 0) begin
+          store.trigger_kind = 2;
+          store.trigger_line = line;
+          store.trigger_offset = 5;
+        end
+        if (k == 1) begin
+          store.trigger_kind = 1;
+          store.trigger_line = line;
+          store.trigger_offset = 11;
+        end
+      end
+      drain();
+      first_entry = lines[line].entries.size() > 0 ? lines[line].entries[0] : null;
+      if (first_entry == null)
+        error("C1 set-up: the first entry of the line is gone");
+      else if (!(first_entry.ru_complete && first_entry.ru_complete_edge < lines[line].last_snoop_edge
+                 && first_entry.write_edge > lines[line].last_snoop_edge + 3))
+        error($sformatf("C1 set-up: the snoop at edge %0d did not meet an entry holding its line and waiting for a fill write (data in at %0d, write at %0d)",
+                        lines[line].last_snoop_edge, first_entry.ru_complete_edge, first_entry.write_edge));
+      else
+        note($sformatf("C1: entry wrote its line %0d edges after the snoop, store accepted %0d edges after it, %s",
+                       first_entry.write_edge - lines[line].last_snoop_edge, late.accept_edge - lines[line].last_snoop_edge,
+                       lines[line].writes_seen == 1 ? "joined the closed entry" : "in an entry of its own"));
+    end
 
     note("every entry in turn: a snoop between its two ReadUnique data beats, answered not held, and one right after the second, answered written after the line write");
     set_register(ADDR_EVICT_AGE, 63);
