@@ -635,6 +635,8 @@ package store_mshr_ref;
     l2_request waiting[$];
     bit snoop_outstanding = 1'b0;
     longint last_snoop_edge = 0;
+    longint first_data_edge = 0;
+    longint last_data_edge = 0;
     bit snoop_on_request = 1'b0;
     int snoop_after_complete = 0;
     store_record store_after_snoop = null;

@@ -16,6 +16,9 @@ module store_mshr_tb;
   // Edges from a line write to the "written" answer of a snoop that waited for it, beyond ENTRIES
   localparam longint WRITTEN_ANSWER_MARGIN = 19;
 
+  // Store rate while fill beats stream, in GB/s
+  localparam real STORE_GBPS_UNDER_FILL = 27.0;
+
   // Unit ports
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -191,6 +194,7 @@ module store_mshr_tb;
   int answers[4] = '{0, 0, 0, 0};
   int fallbacks = 0;
   longint fallback_edges[$];
+  longint fill_sample_edges[$];
   longint last_progress_edge = 0;
 
   // L1D model
@@ -1255,6 +1259,9 @@ module store_mshr_tb;
     record = lines[entry.line];
     trace($sformatf("fill sampled: txn %0d line %h %s half %0d", entry.txn, entry.line,
                     fill.dataless ? "grant" : "data", fill.half));
+    fill_sample_edges.push_back(edge_now);
+    if (fill_sample_edges.size() > 4096)
+      void'(fill_sample_edges.pop_front());
     if (fill.dataless) begin
       entry.granted = 1'b1;
       entry.grant_edge = edge_now;
@@ -1263,6 +1270,9 @@ module store_mshr_tb;
     end else begin
       entry.fill_have[fill.half] = 1'b1;
       entry.fill_edge[fill.half] = edge_now;
+      if (record.first_data_edge == 0)
+        record.first_data_edge = edge_now;
+      record.last_data_edge = edge_now;
       entry.fill_data[256*fill.half +: 256] = fill.data;
       if (entry.fill_have == 2'b11) begin
         entry.ru_complete = 1'b1;
@@ -3102,14 +3112,47 @@ module store_mshr_tb;
     drain();
   endtask
 
+  // Store beat rate over the span of the pressure lines' fill beats, at 32 bytes a beat
+  function automatic void measure_fill_window(store_record stream[$], output real rate);
+    longint first_fill;
+    longint last_fill;
+    int beats;
+    int fills;
+    first_fill = FAR;
+    last_fill = 0;
+    foreach (pressure_lines[k]) begin
+      if (lines[pressure_lines[k]].first_data_edge < first_fill)
+        first_fill = lines[pressure_lines[k]].first_data_edge;
+      last_fill = max2(last_fill, lines[pressure_lines[k]].last_data_edge);
+    end
+    beats = 0;
+    foreach (stream[i])
+      if (stream[i].beat_edge >= first_fill && stream[i].beat_edge <= last_fill)
+        beats++;
+    fills = 0;
+    foreach (fill_sample_edges[i])
+      if (fill_sample_edges[i] >= first_fill && fill_sample_edges[i] <= last_fill)
+        fills++;
+    rate = real'(32 * beats) / (real'(last_fill - first_fill + 1) * period_ns);
+    note($sformatf("fill beats from edge %0d to %0d with %0d fills and grants, %0d store beats in that span, %0.2f GB/s",
+                   first_fill, last_fill, fills, beats, rate));
+    if (stream[0].beat_edge > first_fill || stream[stream.size() - 1].beat_edge < last_fill)
+      error($sformatf("the store stream (edges %0d to %0d) does not span the fill stream", stream[0].beat_edge,
+                      stream[stream.size() - 1].beat_edge));
+  endfunction
+
   // S5 and R8: fills against completing beats, and a random mix
   task automatic run_fill_pressure();
     bit [19:0] pcs[$];
     bit [39:0] xs[$];
     bit [39:0] line;
     store_record store;
+    store_record stream[$];
+    real rate;
+    real worst_rate;
     int count;
     bit ready;
+    worst_rate = 1000.0;
     for (int i = 0; i < 4; i++)
       pcs.push_back(hot_pc(50 + i));
     train_count(pcs, 7);
@@ -3156,6 +3199,44 @@ module store_mshr_tb;
       drain();
       pressure_lines.delete();
     end
+
+    // C2: store beats against a long fill stream that starts behind a held-back mask read
+    for (int offset = 0; offset <= 2; offset++) begin
+      note($sformatf("C2: 160 beats of predicted full lines against 64 fill beats, the first %0d cycles after store beats to its own entry",
+                     offset));
+      stream.delete();
+      pressure_lines.delete();
+      for (int k = 0; k < 32; k++) begin
+        line = fresh_line();
+        pressure_lines.push_back(line);
+        lines[line].hold_fills = 1'b1;
+        void'(push_store(line, 1'b1, cold_pc(), byte_range(8, 4)));
+      end
+      wait_all_requested(pressure_lines);
+      for (int k = 0; k < 80; k++) begin
+        line = fresh_line();
+        stream.push_back(push_store(line, 1'b0, pcs[k % 4], 32'hFFFF_FFFF));
+        stream.push_back(push_store(line, 1'b1, pcs[k % 4], 32'hFFFF_FFFF));
+        if (k == 8)
+          for (int m = 0; m < 3; m++) begin
+            store = push_store(pressure_lines[0], 1'b0, cold_pc(), byte_range(8 * m, 8));
+            stream.push_back(store);
+            if (m == 0) begin
+              store.trigger_kind = 3;
+              store.trigger_offset = offset;
+            end
+          end
+      end
+      drain();
+      measure_fill_window(stream, rate);
+      if (rate < worst_rate)
+        worst_rate = rate;
+    end
+    pressure_lines.delete();
+    $display("FIGURE store_gbps_under_fill %0.2f", worst_rate);
+    if (worst_rate < STORE_GBPS_UNDER_FILL)
+      error($sformatf("store rate %0.2f GB/s while fill beats stream, the specification's bound is %0.2f", worst_rate,
+                      STORE_GBPS_UNDER_FILL));
 
     note("R8: random mix of fills and full lines");
     set_register(ADDR_EVICT_AGE, 2);
