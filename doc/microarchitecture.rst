@@ -190,6 +190,10 @@ read still to come and once for its write. A fill on its normal way through the 
 and the fill write register is not counted, so a stream of fill beats that flows does not cost store beats. `Fill slots`_
 derives the bound that this gives.
 
+While the fill port carries a fill beat or a grant in every cycle, the store beats of predicted full lines
+must keep at least 27.0 GB/s (15 beats in 16 cycles), which leaves one beat in 16 for the credits that a
+held-back mask read and the fill beats waiting behind it hold back.
+
 Mask writes
 ~~~~~~~~~~~
 
