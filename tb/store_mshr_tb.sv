@@ -2963,7 +2963,16 @@ module store_mshr_tb;
     assert_core_reset();
     control_read = axi_read(ADDR_CTRL);
     counter_read = axi_read(ADDR_COUNTER_BASE);
-    wait_cycles(14);
+    wait_cycles(4);
+
+    // In scan_mode the reset port gates the handshake outputs without the synchronizer
+    note("R7: scan_mode raised for four cycles while rst_n is asserted");
+    scan_mode = 1'b1;
+    #(0.010);
+    check_core_handshakes_low("as scan_mode rises during rst_n");
+    wait_cycles(4);
+    scan_mode = 1'b0;
+    wait_cycles(6);
     if (!control_read.done)
       error("CTRL read not served while rst_n is asserted alone");
     if (counter_read.address_done)
