@@ -465,6 +465,38 @@ The effect of an event on a lookup is fixed for requests accepted more than 32 c
 write or fallback request launched. For requests accepted up to 8 cycles before it, or up to 32 cycles
 after it, the order is free, because the prediction is only a hint.
 
+Revision B
+----------
+
+Revision B0 changes the training rule and nothing else: its ports, registers and the rules of every other
+section are those of revision A0. A down event carries its cause, which is the snoop that released the entry
+or the eviction that made it fall back. The table gives the change of a matching way's confidence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - event
+     - A0
+     - B0
+   * - up: the line write of an entry whose stores covered all 64 bytes
+     - +1, saturating at 7
+     - +1, saturating at 7
+   * - down: a fallback caused by a snoop
+     - -1, saturating at 0
+     - unchanged
+   * - down: a fallback caused by an eviction
+     - -1, saturating at 0
+     - -2, saturating at 0
+
+A down event of either cause still points the set's replacement bit at the other way when it matches a way,
+and changes nothing when it matches none. When a snoop and an eviction meet one entry in the same cycle, the
+snoop is the cause. An entry falls back at most once, so it gives at most one down event, and the up event of
+an entry whose stores cover the line after its fallback follows that down event.
+
+Two events of one set taken by the predictor in consecutive cycles leave the confidence that the same two
+events leave far apart, whatever their causes. The order-free window of `Predictor`_ applies to B0 unchanged.
+
 Configuration registers
 -----------------------
 
