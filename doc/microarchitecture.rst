@@ -504,6 +504,49 @@ PC hash. One event waits in a register in front of the predictor and is loaded f
 register is empty or the predictor takes its event, the down flag first. The picked entry is left out of the
 next pick, taken or not. No event is lost, because an entry with a flag is not freed.
 
+Revision B
+----------
+
+Revision B0 carries the cause of each fallback from its entry to the predictor's read-modify-write. The
+patch adds these registers to A0, and changes no other register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - register
+     - flops
+     - contents
+   * - ``train_evict_flag``, one per entry
+     - 48
+     - set by an eviction of the entry, cleared only when the entry is freed
+   * - ``train_evict``, beside ``train_up``
+     - 1
+     - cause of the event waiting in front of the predictor
+   * - ``queue[i]`` cause bit
+     - 4
+     - cause of each training queue entry
+   * - ``t1_event`` cause bit
+     - 1
+     - cause of the event in T1
+
+The pick selects the cause with the PC hash, from the same one-hot vector. A snoop that may release an entry
+holds every eviction off in its cycle (see `Eviction`_), so an eviction never meets a release and the flag
+needs the eviction alone as its input. The flag stays set after the down event is taken, because the
+predictor reads the cause only with a down event. The cause bit leads the event's fields, so the A0 bits of
+the queue entries and of ``t1_event`` keep their numbers.
+
+A training event reads its bank in T0, is modified in T1 and is written back in T2. Only T1 reads the
+cause, in the confidence step of the matching way: an up event adds one up to 7, a down event caused by an
+eviction takes two off down to 0, and a down event caused by a snoop leaves the confidence and still moves
+the replacement bit. An event one cycle behind another of its set takes T2's row into T1, and one two cycles
+behind takes the row written at the last edge. Both carry rows that already hold the first event's
+confidence, so the bypass needs no change and T2 holds no cause: the second event steps the value that the
+first one left, whatever either cause.
+
+The per-entry flags sit in the MSHR region with the other entry flags, and the six other flops in the
+predictor channel.
+
 Clock gates
 -----------
 
