@@ -1788,6 +1788,18 @@ module store_mshr_tb;
     end
   endfunction
 
+  // The neighbours send nothing while their domain's reset is asserted, nor at edges 1 to 4 after it
+  always @(posedge clk)
+    if (bench_running && (rst_n !== 1'b1 || (core_started && edge_now + 1 - core_release_edge < 5))
+        && (st_req_valid || st_beat_valid || snp_valid || fill_valid))
+      error($sformatf("L1D or L2 model drives a valid at edge %0d after rst_n", edge_now + 1 - core_release_edge));
+
+  always @(posedge cfg_clk)
+    if (bench_running && (cfg_rst_n !== 1'b1 || (cfg_started && cfg_edge_now + 1 - cfg_release_cfg_edge < 5))
+        && (axi_awvalid || axi_wvalid || axi_arvalid || axi_bready || axi_rready))
+      error($sformatf("AXI master drives a valid or ready at cfg_clk edge %0d after cfg_rst_n",
+                      cfg_edge_now + 1 - cfg_release_cfg_edge));
+
   // Wait for the next cycle's work to finish
   task automatic tick();
     @(cycle_done);
@@ -1855,6 +1867,8 @@ module store_mshr_tb;
     #(0.010);
     if (check_now)
       check_core_handshakes_low("as rst_n falls");
+    if (st_req_valid || st_beat_valid || snp_valid || fill_valid)
+      error("L1D or L2 model still drives a valid as rst_n falls");
   endtask
 
   task automatic release_core_reset();
@@ -1901,6 +1915,8 @@ module store_mshr_tb;
     #(0.010);
     if (check_now)
       check_axi_handshakes_low("as cfg_rst_n falls");
+    if (axi_awvalid || axi_wvalid || axi_arvalid || axi_bready || axi_rready)
+      error("AXI master still drives a valid or ready as cfg_rst_n falls");
   endtask
 
   // Release cfg_rst_n so that the next clk rise is cfg_clk edge 1
@@ -2696,6 +2712,35 @@ module store_mshr_tb;
       void'(push_store(fresh_line(), k[0], pcs[k], byte_range(0, 8)));
     drain();
 
+    note("R5: the entry above ENTRIES - 3 lines whose data are held trains a PC of its own with two full lines, then the PC is probed");
+    pc = hot_pc(180);
+    for (int round = 0; round < 2; round++) begin
+      group.delete();
+
+      // A first full line takes the entry left on offer, so that the held lines take the lowest entries
+      push_full_line(fresh_line(), hot_pc(183));
+      wait_cycles(4);
+      for (int k = 0; k < entries - 3; k++) begin
+        line = fresh_line();
+        group.push_back(line);
+        lines[line].hold_fills = 1'b1;
+        void'(push_store(line, k[0], cold_pc(), byte_range(0, 8)));
+      end
+      wait_all_requested(group);
+      line = fresh_line();
+      push_full_line(line, pc);
+      wait_requested(line);
+      if (lines[line].entries.size() > 0)
+        if (lines[line].entries[0].txn != entries - 3)
+          error($sformatf("set-up: full line in entry %0d, expected %0d", lines[line].entries[0].txn, entries - 3));
+      wait_cycles(20);
+      release_all_held(edge_now + 2);
+      drain();
+    end
+    wait_cycles(40);
+    void'(push_store(fresh_line(), 1'b0, pc, byte_range(0, 8)));
+    drain();
+
     note("R5: two PCs in the two ways of one set");
     pcs.delete();
     pcs.push_back(hot_pc(200));
@@ -2729,6 +2774,58 @@ module store_mshr_tb;
     end
     drain();
     set_register(ADDR_EVICT_RESERVE, 4);
+    set_register(ADDR_EVICT_AGE, 8);
+  endtask
+
+  // Two granted, open and partial lines in entries low and low + 1, the higher allocated 16 edges earlier, above
+  // lower entries whose ReadUnique data are held; the reserve must then evict the higher entry first
+  task automatic evict_younger_below(int low, int shift, bit [19:0] pc);
+    bit [39:0] held[$];
+    bit [39:0] line;
+    bit [39:0] older;
+    bit [39:0] younger;
+    store_record first;
+    bit [19:0] trained[$];
+    trained.push_back(pc);
+    train_count(trained, 4);
+    set_register(ADDR_EVICT_AGE, 63);
+    set_register(ADDR_EVICT_RESERVE, 0);
+    for (int k = 0; k < low; k++) begin
+      line = fresh_line();
+      held.push_back(line);
+      lines[line].hold_fills = 1'b1;
+      void'(push_store(line, k[0], cold_pc(), byte_range(0, 8)));
+    end
+    wait_all_requested(held);
+
+    // Take entry low with a full line and free it, so that a second full line takes the offer of low + 2
+    // and entry low is offered next
+    line = fresh_line();
+    push_full_line(line, pc);
+    older = fresh_line();
+    first = push_store(older, 1'b0, pc, byte_range(8, 8));
+    wait_line_done(line);
+    push_full_line(fresh_line(), pc);
+    younger = fresh_line();
+    void'(push_store(younger, 1'b1, pc, byte_range(16, 8), 0, first.accept_edge + 16));
+    wait_granted(younger);
+    if (lines[older].entries.size() == 0 || lines[younger].entries.size() == 0) begin
+      error("oldest-first set-up: a line has no entry");
+    end else begin
+      if (lines[older].entries[0].txn != low + 1 || lines[younger].entries[0].txn != low
+          || !lines[older].entries[0].granted || !lines[younger].entries[0].granted)
+        error($sformatf("oldest-first set-up: granted lines in entries %0d and %0d, expected %0d and %0d",
+                        lines[older].entries[0].txn, lines[younger].entries[0].txn, low + 1, low));
+      wait_cycles(24 + shift);
+      set_register(ADDR_EVICT_RESERVE, 63);
+      wait_fell_back(older);
+      wait_fell_back(younger);
+      note($sformatf("entry %0d fell back at edge %0d, entry %0d at edge %0d", low + 1,
+                     lines[older].entries[0].fallback_edge, low, lines[younger].entries[0].fallback_edge));
+    end
+    set_register(ADDR_EVICT_RESERVE, 4);
+    release_all_held(edge_now + 2);
+    drain();
     set_register(ADDR_EVICT_AGE, 8);
   endtask
 
@@ -2884,6 +2981,15 @@ module store_mshr_tb;
       wait_cycles(20);
       release_fills(line, edge_now + 2);
       drain();
+    end
+
+    foreach (age_limits[i]) begin
+      note($sformatf("R6: the reserve evicts entry 7 before entry 6, allocated 16 edges later, step %0d", i));
+      evict_younger_below(6, 16 * i, hot_pc(160 + i));
+    end
+    foreach (age_limits[i]) begin
+      note($sformatf("R6: the reserve evicts entry 37 before entry 36, allocated 16 edges later, step %0d", i));
+      evict_younger_below(36, 16 * i, hot_pc(162 + i));
     end
 
     note("R6: every transaction ID in use, then fallbacks on the highest");
