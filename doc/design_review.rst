@@ -163,15 +163,17 @@ behind an entry closed by a snoop, and the extra reset flops).
        the older entry's line write.
      - serious
      - Ready stays low from the snoop's decision until the line write of every entry that a snoop closed.
-     - Run ``snoop`` checks that no request for a line leaves before an older entry's write. The two cases
-       of the finding have no directed stimulus yet, and are listed in the README.
+     - Run ``snoop`` sweeps a store from 1 to 6 edges after the close of an entry that holds its line after
+       ReadUnique data, with and without a beat pending, and after the close of one that waits only for a
+       fill write. Every run checks that no request for a line leaves before an older entry's write.
    * - C2
      - One held-back fill mask read left each later fill of a flowing stream one cycle behind, and no credit
        was sent while any fill slot was unread, so store beats stopped for the length of the fill stream.
      - minor
      - Credits count unread slots with the waiting ones, where the fill-slot bound allows it; otherwise the
        cost stands and is stated in the microarchitecture.
-     - Runs ``fill_pressure`` and ``random``. No run measures the store rate under a long fill stream.
+     - Run ``fill_pressure`` measures the store rate across 64 fill beats behind a held-back mask read, with
+       the fill port busy in every cycle, and fails under the microarchitecture's 27.0 GB/s.
    * - C3
      - A fill whose cover had just become full could still write its row, with an empty mask, at the edge at
        which the commit read all eight banks of that row.
@@ -185,8 +187,9 @@ behind an entry closed by a snoop, and the extra reset flops).
      - minor
      - None in the RTL yet. The interface binds the neighbours to send nothing once their reset is
        asserted, since they are reset with the unit.
-     - Runs ``reset_core`` and ``reset_cfg`` assert each reset during a handshake. The window is listed in
-       the README.
+     - Runs ``reset_core`` and ``reset_cfg`` assert each reset during a handshake, and every run checks
+       that the neighbour models send nothing while their reset is asserted or at edges 1 to 4 after it.
+       The window is listed in the README.
    * - C5
      - A waiting "written" answer takes the response register only in a cycle without an immediate answer,
        so a snoop every cycle could starve it.
@@ -195,5 +198,6 @@ behind an entry closed by a snoop, and the extra reset flops).
        all left, so each leaves within ``ENTRIES`` + 19 cycles of its line write. The snoop port had no
        backpressure, and without it a bounded wait would need a queue of up to ``ENTRIES`` immediate answers
        and a longer bound on them.
-     - A directed run that sends a snoop in every cycle while a written answer waits. Message model and its
-       variant without the stall.
+     - Run ``snoop_stream`` sends a snoop in every cycle that ``snp_ready`` allows while written answers
+       wait, and every run checks each written answer within ``ENTRIES`` + 19 edges of its line write.
+       Message model and its variant without the stall.
