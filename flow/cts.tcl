@@ -4,6 +4,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/clock_reports.tcl
+source [file dirname [info script]]/scan_order.tcl
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -147,6 +148,10 @@ for {set round 0} {$round < 20} {incr round} {
 
 # Legalize the clock cells
 detailed_placement
+estimate_parasitics -placement
+
+# Restitch the scan chains by clock leaf
+reorder_scan_chains $reports/cts_scan_chains.txt
 estimate_parasitics -placement
 
 # Check and save the tree

@@ -2,60 +2,17 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Trace a clock pin back to its port
-# Clock gates pass the clock from CLK to GCLK; buffers and inverters pass it straight through.
-proc clock_port {net} {
-    global clock_of_net
-    set start $net
-    set seen {}
-    while {$net ne "NULL"} {
-        if {[info exists clock_of_net($net)]} { set port $clock_of_net($net); break }
-        lappend seen $net
-        set bterms [$net getBTerms]
-        if {[llength $bterms]} { set port [[lindex $bterms 0] getName]; break }
-        set driver ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-        if {$driver eq ""} { set port ""; break }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            set port ""
-            break
-        }
-    }
-    if {$net eq "NULL"} { set port "" }
-    foreach visited $seen { set clock_of_net($visited) $port }
-    return $port
-}
+source [file dirname [info script]]/scan_order.tcl
 
 # Find the reset synchronizer copies
-# The registers beside an asynchronously cleared stage, in the same module, are the synchronizer's
-# own; no chain may start or end on one.
-set synchronizer_modules {}
-foreach inst [$block getInsts] {
-    if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
-        lappend synchronizer_modules [string range [$inst getName] 0 [string last . [$inst getName]]]
-    }
-}
-proc in_synchronizer {inst} {
-    global synchronizer_modules
-    foreach prefix $synchronizer_modules {
-        if {$prefix ne "" && [string first $prefix [$inst getName]] == 0} { return 1 }
-    }
-    return 0
-}
+set synchronizer_modules [synchronizer_modules]
 
 # Sort the scan flops by clock
 set domains(clk) {}
 set domains(cfg_clk) {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set port [clock_port [[$inst findITerm CLK] getNet]]
+    set port [lindex [clock_path [[$inst findITerm CLK] getNet]] 0]
     if {![info exists domains($port)]} { error "scan stitch: [$inst getName] is clocked from '$port'" }
     lappend domains($port) $inst
 }
@@ -85,33 +42,10 @@ set chains [strip_chains $domains(clk) $core_scan_chains]
 lappend chains {*}[strip_chains $domains(cfg_clk) 1]
 
 # Keep synchronizer copies off the chain ends
-proc clear_ends {chain} {
-    set length [llength $chain]
-    foreach end [list 0 [expr {$length - 1}]] step {1 -1} {
-        set inner [expr {$end + $step}]
-        while {[in_synchronizer [lindex $chain $end]] && $inner >= 0 && $inner < $length} {
-            set swap [lindex $chain $inner]
-            lset chain $inner [lindex $chain $end]
-            lset chain $end $swap
-            incr inner $step
-        }
-        if {[in_synchronizer [lindex $chain $end]]} { error "scan stitch: a chain ends on a synchronizer copy" }
-    }
-    return $chain
-}
 set chains [lmap chain $chains { clear_ends $chain }]
 
 # Connect each chain
 # A flop's QN feeds the next SI; the last QN drives scan_out, whose tie cell goes.
-proc output_net {inst} {
-    set iterm [$inst findITerm QN]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
-        $iterm connect $net
-    }
-    return $net
-}
 set report [open $::env(REPORTS)/scan_chains.txt w]
 puts $report [format "%-6s %-8s %6s  %s" chain clock flops "first / last"]
 set index 0
