@@ -16,11 +16,12 @@ TIMES := $(REPORTS)/times.txt
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                      flow/power.tcl flow/scan_swap.tcl flow/checks.tcl
 GLOBAL_PLACE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/global_place.tcl flow/scan_stitch.tcl \
-                        flow/reports.tcl flow/checks.tcl
+                        flow/scan_order.tcl flow/reports.tcl flow/checks.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/detail_place.tcl flow/reports.tcl flow/checks.tcl
-CTS_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/cts.tcl flow/clock_reports.tcl flow/checks.tcl flow/reports.tcl
-CTS_REPAIR_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/cts_repair.tcl flow/clock_reports.tcl flow/checks.tcl \
-                      flow/reports.tcl
+CTS_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/cts.tcl flow/clock_reports.tcl flow/scan_order.tcl flow/checks.tcl \
+               flow/reports.tcl
+CTS_REPAIR_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/cts_repair.tcl flow/clock_reports.tcl flow/scan_order.tcl \
+                      flow/checks.tcl flow/reports.tcl
 RESET_DELAY_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/reset_delay.tcl flow/clock_reports.tcl flow/checks.tcl
 GLOBAL_ROUTE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/global_route.tcl flow/clock_reports.tcl flow/checks.tcl \
                         flow/reports.tcl
