@@ -5,9 +5,11 @@ module snoop_lookup #(
 ) (
   input  logic                     clk,
   input  logic                     core_reset,
+  input  logic                     core_reset_sync_n,
 
   // East snoop port
   input  logic                     snp_valid,
+  output logic                     snp_ready,
   input  logic [39:0]              snp_line_addr,
   input  logic [7:0]               snp_tag,
   output logic                     snp_resp_valid,
@@ -57,15 +59,23 @@ module snoop_lookup #(
   logic [ENTRIES-1:0]       written_pool;
   logic [7:0]               written_tag;
   logic                     written_answer;
+  logic                     written_ready;
+  logic [3:0]               written_wait;
+  logic                     snoop_stall;
+
+  // Gate the ready output while the domain is in reset
+  assign snp_ready = !snoop_stall && core_reset_sync_n && !core_reset;
 
   // Register the snoop port
+  // A snoop is taken from the stall flop, not the gated pin, so that the reset port never reaches s0_valid
+  // between edges.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       s0_valid <= 1'b0;
       s0_line_addr <= 40'd0;
       s0_tag <= 8'd0;
     end else begin
-      s0_valid <= snp_valid;
+      s0_valid <= snp_valid && !snoop_stall;
       s0_line_addr <= snp_line_addr;
       s0_tag <= snp_tag;
     end
@@ -149,6 +159,21 @@ module snoop_lookup #(
   end
 
   assign written_answer = written_found && !answer_early;
+
+  // Stall the snoop port after 16 cycles of waiting written answers
+  // New snoops take the response register ahead of written answers, so a snoop in every cycle would hold
+  // them back for good. The stall lasts until every ready written answer has left.
+  assign written_ready = |answer_ready;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      written_wait <= 4'd0;
+      snoop_stall <= 1'b0;
+    end else begin
+      written_wait <= written_ready ? written_wait + 1'b1 : 4'd0;
+      snoop_stall <= written_ready && (snoop_stall || written_wait == 4'd15);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

@@ -33,6 +33,7 @@ module store_mshr #(
   output logic [39:0]  l2_req_line_addr,
   output logic [5:0]   l2_req_txn_id,
   input  logic         snp_valid,
+  output logic         snp_ready,
   input  logic [39:0]  snp_line_addr,
   input  logic [7:0]   snp_tag,
   output logic         snp_resp_valid,
@@ -463,7 +464,9 @@ module store_mshr #(
   ) snoops (
     .clk(clk),
     .core_reset(core_reset),
+    .core_reset_sync_n(core_reset_sync_n),
     .snp_valid(snp_valid),
+    .snp_ready(snp_ready),
     .snp_line_addr(snp_line_addr),
     .snp_tag(snp_tag),
     .snp_resp_valid(snp_resp_valid),
