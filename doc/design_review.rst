@@ -185,8 +185,10 @@ behind an entry closed by a snoop, and the extra reset flops).
        an AXI write whose data the master still drives can take effect (a counter clear) although the pin
        refused it.
      - minor
-     - None in the RTL yet. The interface binds the neighbours to send nothing once their reset is
-       asserted, since they are reset with the unit.
+     - A configuration write takes effect two ``cfg_clk`` edges after its data is accepted, with
+       ``axi_bvalid``, so the reset drops a write that the logic took after the port fell. The core domain
+       resets at the third edge all that it took. No asynchronous path is added, and the interface no
+       longer relies on the neighbours' valids falling with the reset.
      - Runs ``reset_core`` and ``reset_cfg`` assert each reset during a handshake, and every run checks
        that the neighbour models send nothing while their reset is asserted or at edges 1 to 4 after it.
        The window is listed in the README.

@@ -21,13 +21,44 @@ rising edge of its clock. The AXI4-Lite ports are on ``cfg_clk``, all others on 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain. Both are active low and may
 be asserted at any time, without regard to the clock. Count the rising edges of a domain's clock after its
 reset port rises as 1, 2, 3 and so on. The logic of that domain leaves reset after edge 4, so edge 5 is the
-first edge at which the unit samples a transfer on that domain's ports. The units on the other side of
-the port (the L1D write path and the L2 tag pipeline for ``rst_n``, the AXI master for ``cfg_rst_n``) are
-reset with it, asynchronously, so their valid signals and beats fall as soon as the reset port falls,
-and they send nothing that edges 1 to 4 would sample. The handshake outputs ``st_req_ready``,
-``st_credit``, ``snp_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
-``axi_rvalid`` fall as soon as their domain's reset port falls, without waiting for a clock edge, and stay low until the
-domain has left reset. No transfer therefore completes while the logic behind the port is in reset.
+first edge at which the unit samples a transfer on that domain's ports.
+
+The units on the other side of the port (the L1D write path and the L2 tag pipeline for ``rst_n``, the AXI
+master for ``cfg_rst_n``) are normally reset with it, but the unit does not rely on that. From the instant
+a reset port falls until edge 4 after it rises, no transfer on that domain's ports completes and none that
+a neighbour offers has any effect, whether it is held at a low ready or is a store beat or a fill, which
+have no ready. The logic behind the ports still runs for two edges after the port falls, because its
+synchronous reset takes two edges to resolve the asynchronous fall, so a configuration write takes effect
+only two edges after its data is accepted (see `When a configuration change takes effect`_).
+
+The outputs behave as follows. Edge A1 is the first rising edge of the domain's clock after the reset
+port falls, A2 the next, and so on. An assertion within the setup window of an edge may count that edge as
+A1 or not. Edges 1 to 4 are counted after the port rises, as above. The table holds for a reset that stays
+low over A1 and A2, and a shorter one behaves the same from its release on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - outputs
+     - from the instant the port falls to edge A2
+     - from edge A3 while the port is low
+     - from the port's rise to edge 4
+   * - ``st_req_ready``, ``st_credit``, ``snp_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``,
+       ``axi_bvalid``, ``axi_rvalid``
+     - low, falling at once without a clock edge
+     - low
+     - low
+   * - ``st_resp_valid``, ``l2_req_valid``, ``snp_resp_valid``, ``wr_valid``
+     - unchanged until A1, and at A1 and A2 launched as in normal operation for the work that the unit
+       held before the port fell
+     - launched low at A3, then low
+     - low
+
+After edge 4, ``snp_ready`` and ``axi_awready`` are high in the cycle before edge 5, ``axi_arready`` rises
+one cycle after ``axi_arvalid`` as usual, and ``st_req_ready`` and ``st_credit`` follow the predictor
+sweep and the credit rule below. The other outputs stay low until new work reaches them. A neighbour that
+is reset with the unit ignores what the second row launches at A1 and A2.
 
 When ``rst_n`` is asserted alone, every MSHR entry, the beat places and fill slots, the training queue and all pending
 snoops are dropped, and the event counters clear. The configuration registers keep their values and the
@@ -37,7 +68,8 @@ counter's cleared value. A counter read whose address was offered before the cor
 still be accepted in the ``cfg_clk`` cycle in which the reset starts, and it also returns the cleared value.
 
 When ``cfg_rst_n`` is asserted alone, the AXI4-Lite slave accepts nothing and the configuration registers
-return to their reset values while the core domain goes on running. A register's reset value takes effect on
+return to their reset values while the core domain goes on running. A write whose data was accepted before
+the port fell takes effect at its usual edge, and its response is lost with the reset. A register's reset value takes effect on
 traffic as a write to it would (see `When a configuration change takes effect`_).
 
 After the core domain leaves reset, the unit clears the predictor. ``st_req_ready`` stays low for the 128
@@ -503,7 +535,7 @@ Configuration registers
 Accesses are 32 bits wide at word addresses. Writes honour ``axi_wstrb``. An access to an address that no
 register uses returns SLVERR (``2'b10``) and reads as 0; a write to a read-only register is ignored and
 returns SLVERR. Every other access returns OKAY. The slave takes one read and one write at a time. It accepts a write's data only after its address, and
-answers once both have been accepted. ``axi_arready`` rises one cycle after ``axi_arvalid``, because the
+answers two ``cfg_clk`` edges after it accepts the data. ``axi_arready`` rises one cycle after ``axi_arvalid``, because the
 slave first decides whether the address may be served.
 
 .. list-table::
@@ -595,7 +627,8 @@ Counters are 32 bits and wrap. They count on ``clk`` and are read through the co
 When a configuration change takes effect
 ----------------------------------------
 
-A register write takes effect at the ``cfg_clk`` edge that accepts its data, before ``axi_bvalid`` rises.
+A register write takes effect at the second ``cfg_clk`` edge after the one that accepts its data, which is
+also the edge that raises ``axi_bvalid``. A read accepted before that edge may return the old value.
 ``CTRL.predict`` and ``PRED_THRESHOLD`` apply to every request accepted after that edge; a request already
 accepted may use either value. ``CTRL.train`` applies to every event caused after that edge. ``EVICT_AGE``
 and ``EVICT_RESERVE`` apply from the next ``clk`` cycle to every entry, those already allocated included.

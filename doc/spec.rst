@@ -203,6 +203,12 @@ that the other domain samples comes from a register of this synchronous part, ne
 change, such as a mix of old and reset values of ``EVICT_AGE``, or a counter hold-off seen differently by
 two flops of the AXI slave.
 
+The cost of the two plain flops is that the logic keeps running for two edges after the port falls, while
+the gated pins already refuse every transfer. In the core domain nothing that those edges take outlives
+the reset, since every register is reset at the third edge and the predictor is swept. A configuration
+write would reach the running core domain, so the slave holds each write's data for two edges before the
+registers take it, and the reset drops a write taken in those two edges.
+
 The scan flops of ASAP7 have no asynchronous reset, so all other registers use the synchronous reset. In
 ``scan_mode`` the synchronizer hands the reset port straight to both outputs, so that the tester controls
 reset directly.
