@@ -56,6 +56,10 @@ module config_regs (
   logic        write_response_valid;
   logic [1:0]  write_response;
   logic [9:0]  write_word;
+  logic        write_held;
+  logic        write_due;
+  logic        write_apply;
+  logic [5:0]  write_value;
   logic        read_address_ready;
   logic        read_fetch;
   logic        read_response_valid;
@@ -112,8 +116,10 @@ module config_regs (
       end
       if (data_fire) begin
         write_data_ready <= 1'b0;
-        write_response_valid <= 1'b1;
         write_response <= write_writable ? RESP_OKAY : RESP_SLVERR;
+      end
+      if (write_due) begin
+        write_response_valid <= 1'b1;
       end
       if (response_fire) begin
         write_response_valid <= 1'b0;
@@ -124,7 +130,27 @@ module config_regs (
 
   // Decode the write address
   assign write_writable = write_word inside {WORD_CTRL, WORD_THRESHOLD, WORD_EVICT_AGE, WORD_EVICT_RESERVE, WORD_COUNTER_CLEAR};
-  assign write_byte_zero = data_fire && write_writable && axi_wstrb[0];
+
+  // Hold the write data for two edges before it takes effect
+  // Data taken at one of the two edges after a cfg_rst_n assertion, which the gated pin refused, is then
+  // dropped by the logic reset before any register that the core domain reads can change.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_reset) begin
+      write_held <= 1'b0;
+      write_due <= 1'b0;
+      write_apply <= 1'b0;
+      write_value <= 6'd0;
+    end else begin
+      write_held <= data_fire;
+      write_due <= write_held;
+      if (data_fire) begin
+        write_apply <= write_writable && axi_wstrb[0];
+        write_value <= axi_wdata[5:0];
+      end
+    end
+  end
+
+  assign write_byte_zero = write_due && write_apply;
 
   // Update the configuration registers
   always_ff @(posedge cfg_clk) begin
@@ -137,19 +163,19 @@ module config_regs (
       counter_clear <= 1'b0;
     end else begin
       if (write_byte_zero && write_word == WORD_CTRL) begin
-        predict_enable <= axi_wdata[0];
-        train_enable <= axi_wdata[1];
+        predict_enable <= write_value[0];
+        train_enable <= write_value[1];
       end
       if (write_byte_zero && write_word == WORD_THRESHOLD) begin
-        threshold <= axi_wdata[2:0];
+        threshold <= write_value[2:0];
       end
       if (write_byte_zero && write_word == WORD_EVICT_AGE) begin
-        evict_age <= axi_wdata[5:0];
+        evict_age <= write_value;
       end
       if (write_byte_zero && write_word == WORD_EVICT_RESERVE) begin
-        evict_reserve <= axi_wdata[5:0];
+        evict_reserve <= write_value;
       end
-      counter_clear <= write_byte_zero && write_word == WORD_COUNTER_CLEAR && axi_wdata[0];
+      counter_clear <= write_byte_zero && write_word == WORD_COUNTER_CLEAR && write_value[0];
     end
   end
 
