@@ -382,6 +382,8 @@ package store_mshr_ref;
     config_change history[$];
     longint counter_low[COUNTERS];
     longint counter_high[COUNTERS];
+    longint now_edge = 0;
+    longint uncertain_until = -1;
 
     function new(int entry_count);
       entries = entry_count;
@@ -405,10 +407,15 @@ package store_mshr_ref;
         counter_low[i] = 0;
         counter_high[i] = 0;
       end
+      uncertain_until = now_edge + 4;
     endfunction
 
+    // Events in the clk cycles of a clear may or may not be counted
     function void count(int index, int amount = 1);
-      counter_low[index] += amount;
+      if (now_edge > uncertain_until || amount < 0)
+        counter_low[index] += amount;
+      if (counter_low[index] < 0)
+        counter_low[index] = 0;
       counter_high[index] += amount;
     endfunction
 
@@ -679,6 +686,7 @@ package store_mshr_ref;
     bit applied = 1'b0;
     bit done = 1'b0;
     longint address_edge = 0;
+    longint data_cfg_edge = 0;
     bit [31:0] expected_data = '0;
     bit [31:0] defined = '0;
     bit [1:0] expected_response = '0;

@@ -44,6 +44,7 @@ module store_mshr_tb;
   logic [39:0] l2_req_line_addr;
   logic [5:0] l2_req_txn_id;
   logic snp_valid = 1'b0;
+  logic snp_ready;
   logic [39:0] snp_line_addr = '0;
   logic [7:0] snp_tag = '0;
   logic snp_resp_valid;
@@ -105,6 +106,7 @@ module store_mshr_tb;
     .l2_req_line_addr(l2_req_line_addr),
     .l2_req_txn_id(l2_req_txn_id),
     .snp_valid(snp_valid),
+    .snp_ready(snp_ready),
     .snp_line_addr(snp_line_addr),
     .snp_tag(snp_tag),
     .snp_resp_valid(snp_resp_valid),
@@ -216,6 +218,11 @@ module store_mshr_tb;
   fill_event fill_sent = null;
   snoop_record snoop_queue[$];
   snoop_record snoop_sent = null;
+  bit snoop_will_accept = 1'b0;
+  bit snp_ready_seen = 1'b1;
+  bit written_ready_seen = 1'b0;
+  int written_ready_run = 0;
+  int snoop_stalls = 0;
   snoop_record outstanding_snoops[int];
   int next_tag = 0;
   int grant_delay_low = 2;
@@ -229,6 +236,9 @@ module store_mshr_tb;
   bit [39:0] pressure_lines[$];
   bit pressure_half_first = 1'b0;
   bit pressure_half = 1'b0;
+
+  // Neighbours that go on offering transfers while the unit's domain is in reset
+  bit offer_in_reset = 1'b0;
 
   // Deferred checks of "not held" answers to entries that must be falling back
   entry_record evict_watch[$];
@@ -244,6 +254,7 @@ module store_mshr_tb;
   axi_operation write_ops[$];
   axi_operation read_ops[$];
   axi_operation write_now = null;
+  axi_operation write_in_reset = null;
   axi_operation read_now = null;
   bit aw_drv = 1'b0;
   bit w_drv = 1'b0;
@@ -1109,6 +1120,18 @@ module store_mshr_tb;
       end
     end
 
+    // Written answers ready and not launched at this edge
+    written_ready_seen = 1'b0;
+    foreach (outstanding_snoops[tag]) begin
+      snoop = outstanding_snoops[tag];
+      if (snoop.sample_edge == 0)
+        continue;
+      kind = classify(lines[snoop.line], snoop.sample_edge, target);
+      if (kind != 0 && target.written && target.write_edge <= edge_now)
+        written_ready_seen = 1'b1;
+    end
+    written_ready_run = written_ready_seen ? written_ready_run + 1 : 0;
+
     // A "not held" answer to an entry that looked held needs an eviction under way or an early commit
     for (int i = evict_watch.size() - 1; i >= 0; i--) begin
       if ((evict_watch[i].fell_back && evict_watch[i].make_unique_at(evict_watch_deadline[i] - 24))
@@ -1304,7 +1327,7 @@ module store_mshr_tb;
         late_beats++;
       beat_drv = 1'b0;
     end
-    if (snoop_sent != null) begin
+    if (snoop_sent != null && snoop_will_accept) begin
       snoop_sent.sample_edge = edge_now;
       lines[snoop_sent.line].last_snoop_edge = edge_now;
       trace($sformatf("snoop sampled: tag %0d line %h", snoop_sent.tag, snoop_sent.line));
@@ -1321,11 +1344,22 @@ module store_mshr_tb;
   // Outputs launched at this edge
 
   function automatic void observe_core();
-    if ($isunknown({st_req_ready, st_credit, st_resp_valid, l2_req_valid, snp_resp_valid, wr_valid})) begin
-      error($sformatf("unknown control output: ready %b credit %b resp %b l2_req %b snp_resp %b wr %b", st_req_ready,
-                      st_credit, st_resp_valid, l2_req_valid, snp_resp_valid, wr_valid));
+    if ($isunknown({st_req_ready, st_credit, st_resp_valid, l2_req_valid, snp_ready, snp_resp_valid, wr_valid})) begin
+      error($sformatf("unknown control output: ready %b credit %b resp %b l2_req %b snp_ready %b snp_resp %b wr %b",
+                      st_req_ready, st_credit, st_resp_valid, l2_req_valid, snp_ready, snp_resp_valid, wr_valid));
       return;
     end
+
+    // snp_ready falls only after 16 cycles in a row with a written answer ready, and rises once none is
+    if (snp_ready !== 1'b1) begin
+      if (!written_ready_seen)
+        error("snp_ready low with no written answer ready at the edge before");
+      else if (snp_ready_seen && written_ready_run < 16)
+        error($sformatf("snp_ready fell after %0d cycles with a written answer ready, expected 16", written_ready_run));
+      if (snp_ready_seen)
+        snoop_stalls++;
+    end
+    snp_ready_seen = snp_ready === 1'b1;
     if (wr_valid) begin
       if ($isunknown({wr_line_addr, wr_data}))
         error("unknown bits in a line write");
@@ -1355,8 +1389,15 @@ module store_mshr_tb;
   endfunction
 
   function automatic void check_core_handshakes_low(string when);
-    if (st_req_ready !== 1'b0 || st_credit !== 1'b0)
-      error($sformatf("handshake output high %s: st_req_ready %b st_credit %b", when, st_req_ready, st_credit));
+    if (st_req_ready !== 1'b0 || st_credit !== 1'b0 || snp_ready !== 1'b0)
+      error($sformatf("handshake output high %s: st_req_ready %b st_credit %b snp_ready %b", when, st_req_ready,
+                      st_credit, snp_ready));
+  endfunction
+
+  function automatic void check_core_valids_low(string when);
+    if (st_resp_valid !== 1'b0 || l2_req_valid !== 1'b0 || snp_resp_valid !== 1'b0 || wr_valid !== 1'b0)
+      error($sformatf("output valid high %s: st_resp_valid %b l2_req_valid %b snp_resp_valid %b wr_valid %b", when,
+                      st_resp_valid, l2_req_valid, snp_resp_valid, wr_valid));
   endfunction
 
   function automatic void check_axi_handshakes_low(string when);
@@ -1456,6 +1497,15 @@ module store_mshr_tb;
     line_record record;
     snoop_record snoop;
     int tag;
+
+    // Hold a snoop that snp_ready has not taken
+    if (snoop_sent != null) begin
+      snp_valid = 1'b1;
+      snp_line_addr = snoop_sent.line;
+      snp_tag = snoop_sent.tag;
+      snoop_will_accept = snp_ready === 1'b1;
+      return;
+    end
     foreach (snoop_queue[i]) begin
       snoop = snoop_queue[i];
       if (snoop.not_before > edge_now + 1)
@@ -1487,6 +1537,7 @@ module store_mshr_tb;
       end
       outstanding_snoops[tag] = snoop;
       snoop_sent = snoop;
+      snoop_will_accept = snp_ready === 1'b1;
       snoop_queue.delete(i);
       return;
     end
@@ -1541,6 +1592,12 @@ module store_mshr_tb;
     drive_idle_core();
     if (!core_started || core_in_reset || edge_now + 1 - core_release_edge < 5) begin
       credit_seen = 1'b0;
+      if (offer_in_reset) begin
+        st_req_valid = 1'b1;
+        st_beat_valid = 1'b1;
+        snp_valid = 1'b1;
+        fill_valid = 1'b1;
+      end
       return;
     end
     drive_l1d();
@@ -1565,6 +1622,11 @@ module store_mshr_tb;
 
   function automatic void expect_read(axi_operation op);
     registers.read(op.address, op.expected_data, op.defined, op.expected_response);
+
+    // A read taken before a write to its register takes effect may return either value
+    if (write_now != null)
+      if (write_now.data_done && !write_now.applied && write_now.address == op.address)
+        op.defined = '0;
 
     // The first ID read tells the bench the entry count
     if (op.address == ADDR_ID && !entries_known)
@@ -1608,10 +1670,31 @@ module store_mshr_tb;
     axi_araddr = rng.next();
   endfunction
 
+  // A counter clear and a counter read offered by a master that the reset does not stop
+  function automatic void axi_offer_in_reset();
+    axi_awvalid = 1'b1;
+    axi_awaddr = ADDR_COUNTER_CLEAR;
+    axi_wvalid = 1'b1;
+    axi_wdata = 32'h1;
+    axi_wstrb = 4'hF;
+    axi_arvalid = 1'b1;
+    axi_araddr = ADDR_COUNTER_BASE;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+  endfunction
+
   function automatic void axi_step();
     longint relative;
     if (!cfg_started || cfg_in_reset) begin
       axi_idle_inputs();
+      if (offer_in_reset)
+        axi_offer_in_reset();
+      if (write_in_reset != null)
+        if (cfg_edge_now >= write_in_reset.data_cfg_edge + 2) begin
+          if (write_in_reset.address == ADDR_COUNTER_CLEAR && write_in_reset.data[0] && write_in_reset.strobe[0])
+            registers.clear_counters();
+          write_in_reset = null;
+        end
       if (cfg_started)
         check_axi_handshakes_low("during cfg_rst_n");
       return;
@@ -1624,8 +1707,10 @@ module store_mshr_tb;
         write_now.address_done = 1'b1;
         write_now.address_edge = edge_now;
       end
-      if (w_drv && w_ready_seen)
+      if (w_drv && w_ready_seen) begin
         write_now.data_done = 1'b1;
+        write_now.data_cfg_edge = cfg_edge_now;
+      end
       if (b_drv && b_valid_seen) begin
         if (b_resp_seen != write_now.expected_response)
           error($sformatf("write of %h answered %b, expected %b", write_now.address, b_resp_seen,
@@ -1633,7 +1718,8 @@ module store_mshr_tb;
         write_now.response = b_resp_seen;
         write_now.done = 1'b1;
         write_now = null;
-      end else if (write_now.address_done && write_now.data_done && !write_now.applied) begin
+      end else if (write_now.address_done && write_now.data_done && !write_now.applied
+                   && cfg_edge_now >= write_now.data_cfg_edge + 2) begin
         apply_write(write_now);
       end
     end
@@ -1674,6 +1760,12 @@ module store_mshr_tb;
         error("axi_bvalid without a write");
       else if (!(write_now.address_done && write_now.data_done))
         error("axi_bvalid before both the write address and data were accepted");
+      else if (cfg_edge_now < write_now.data_cfg_edge + 2)
+        error($sformatf("axi_bvalid %0d cfg_clk edges after the write data, expected 2",
+                        cfg_edge_now - write_now.data_cfg_edge));
+    end else if (write_now != null) begin
+      if (write_now.data_done && cfg_edge_now == write_now.data_cfg_edge + 2)
+        error("no axi_bvalid two cfg_clk edges after the write data");
     end
     if (r_valid_seen) begin
       if (read_now == null)
@@ -1699,8 +1791,11 @@ module store_mshr_tb;
     b_drv = 1'b0;
     ar_drv = 1'b0;
     r_drv = 1'b0;
-    if (relative + 1 < 5)
+    if (relative + 1 < 5) begin
+      if (offer_in_reset)
+        axi_offer_in_reset();
       return;
+    end
     if (write_now != null) begin
       if (!write_now.address_done) begin
         if (write_now.address_delay > 0)
@@ -1764,19 +1859,26 @@ module store_mshr_tb;
   function automatic void cycle_work();
     bit cfg_rise;
     edge_now++;
+    registers.now_edge = edge_now;
     cfg_rise = (cfg_clk === 1'b1);
     if (cfg_rise)
       cfg_edge_now++;
     if (core_started && !core_in_reset) begin
       resolve_inputs();
-      if (edge_now - core_release_edge >= 4)
+      if (edge_now - core_release_edge >= 4) begin
         observe_core();
-      else
+      end else begin
         check_core_handshakes_low($sformatf("at edge %0d after rst_n", edge_now - core_release_edge));
+        check_core_valids_low($sformatf("at edge %0d after rst_n", edge_now - core_release_edge));
+      end
       check_sweep();
       periodic_checks();
     end else if (core_in_reset && edge_now > core_assert_edge + 1) begin
       check_core_handshakes_low("during rst_n");
+
+      // What the unit held before the reset may still leave at edges A1 and A2
+      if (edge_now >= core_assert_edge + 3)
+        check_core_valids_low($sformatf("at edge A%0d of rst_n", edge_now - core_assert_edge));
     end
     if (cfg_rise)
       axi_step();
@@ -1787,18 +1889,6 @@ module store_mshr_tb;
       $finish;
     end
   endfunction
-
-  // The neighbours send nothing while their domain's reset is asserted, nor at edges 1 to 4 after it
-  always @(posedge clk)
-    if (bench_running && (rst_n !== 1'b1 || (core_started && edge_now + 1 - core_release_edge < 5))
-        && (st_req_valid || st_beat_valid || snp_valid || fill_valid))
-      error($sformatf("L1D or L2 model drives a valid at edge %0d after rst_n", edge_now + 1 - core_release_edge));
-
-  always @(posedge cfg_clk)
-    if (bench_running && (cfg_rst_n !== 1'b1 || (cfg_started && cfg_edge_now + 1 - cfg_release_cfg_edge < 5))
-        && (axi_awvalid || axi_wvalid || axi_arvalid || axi_bready || axi_rready))
-      error($sformatf("AXI master drives a valid or ready at cfg_clk edge %0d after cfg_rst_n",
-                      cfg_edge_now + 1 - cfg_release_cfg_edge));
 
   // Wait for the next cycle's work to finish
   task automatic tick();
@@ -1844,6 +1934,10 @@ module store_mshr_tb;
     fill_sent = null;
     snoop_queue.delete();
     snoop_sent = null;
+    snoop_will_accept = 1'b0;
+    snp_ready_seen = 1'b1;
+    written_ready_seen = 1'b0;
+    written_ready_run = 0;
     outstanding_snoops.delete();
     evict_watch.delete();
     evict_watch_deadline.delete();
@@ -1867,8 +1961,6 @@ module store_mshr_tb;
     #(0.010);
     if (check_now)
       check_core_handshakes_low("as rst_n falls");
-    if (st_req_valid || st_beat_valid || snp_valid || fill_valid)
-      error("L1D or L2 model still drives a valid as rst_n falls");
   endtask
 
   task automatic release_core_reset();
@@ -1904,6 +1996,12 @@ module store_mshr_tb;
     #(quarter_ns);
     cfg_rst_n = 1'b0;
     cfg_in_reset = 1'b1;
+
+    // A write whose data was taken before the reset takes effect at its usual edge, where only a counter
+    // clear outlives the reset
+    if (write_now != null)
+      if (write_now.address_done && write_now.data_done && !write_now.applied)
+        write_in_reset = write_now;
     flush_axi();
     cfg_reset_change = new();
     cfg_reset_change.from_edge = edge_now - 8;
@@ -1915,8 +2013,6 @@ module store_mshr_tb;
     #(0.010);
     if (check_now)
       check_axi_handshakes_low("as cfg_rst_n falls");
-    if (axi_awvalid || axi_wvalid || axi_arvalid || axi_bready || axi_rready)
-      error("AXI master still drives a valid or ready as cfg_rst_n falls");
   endtask
 
   // Release cfg_rst_n so that the next clk rise is cfg_clk edge 1
@@ -3048,7 +3144,9 @@ module store_mshr_tb;
     axi_operation counter_read;
     snoop_record first_snoop;
     store_record first_store;
+    store_record last_store;
     bit [39:0] line;
+    bit [19:0] pc;
     int count;
     pcs.push_back(hot_pc(30));
     pcs.push_back(hot_pc(31));
@@ -3099,6 +3197,31 @@ module store_mshr_tb;
       error($sformatf("%0d credits returned by the end of the predictor sweep, expected 8", credits_returned));
     queue_mixed_traffic(pcs, 40, edge_now + 2);
     drain();
+
+    // A line write due at edge A3 or later must not leave
+    for (int offset = 0; offset <= 5; offset++) begin
+      note($sformatf("reset table: rst_n asserted %0d edges after the last beat of a full line%s", offset,
+                     offset % 2 == 1 ? ", with the neighbours offering transfers until edge 4 after the release" : ""));
+      line = fresh_line();
+      pc = cold_pc();
+      void'(push_store(line, 1'b0, pc, 32'hFFFF_FFFF));
+      last_store = push_store(line, 1'b1, pc, 32'hFFFF_FFFF);
+      count = 0;
+      while (last_store.beat_edge == 0 && count < 200) begin
+        tick();
+        count++;
+      end
+      wait_cycles(offset);
+      offer_in_reset = offset % 2 == 1;
+      assert_core_reset();
+      wait_cycles(6);
+      release_core_reset();
+      wait_cycles(5);
+      offer_in_reset = 1'b0;
+      wait_ready();
+    end
+    queue_mixed_traffic(pcs, 20, edge_now + 2);
+    drain();
   endtask
 
   // R7: cfg_rst_n alone in mid-handshake
@@ -3106,6 +3229,7 @@ module store_mshr_tb;
     bit [19:0] pcs[$];
     axi_operation first_read;
     axi_operation first_write;
+    axi_operation clear_write;
     int count;
     pcs.push_back(hot_pc(32));
     pcs.push_back(hot_pc(33));
@@ -3136,7 +3260,30 @@ module store_mshr_tb;
     if (first_read.first_valid_cfg_edge != 5 || first_write.first_valid_cfg_edge != 5)
       error($sformatf("first AXI accesses presented at cfg_clk edges %0d and %0d, expected 5",
                       first_read.first_valid_cfg_edge, first_write.first_valid_cfg_edge));
-    drain();
+
+    // A counter clear refused at the pins must not take effect, one taken before the reset must
+    for (int offset = 0; offset <= 3; offset++) begin
+      note($sformatf("C4: cfg_rst_n asserted %0d cycles after the master offers a COUNTER_CLEAR write's data%s", offset,
+                     offset % 2 == 1 ? ", with the master offering a clear until cfg_clk edge 4 after the release" : ""));
+      queue_mixed_traffic(pcs, 30, edge_now + 2);
+      wait_cycles(20);
+      clear_write = axi_write(ADDR_COUNTER_CLEAR, 32'h1, 4'hF, 0, 2, 0);
+      count = 0;
+      while (!w_drv && count < 40) begin
+        tick();
+        count++;
+      end
+      wait_cycles(offset);
+      note($sformatf("C4: write data %s before the reset", clear_write.data_done ? "taken" : "not taken"));
+      offer_in_reset = offset % 2 == 1;
+      assert_cfg_reset();
+      wait_cycles(9);
+      release_cfg_reset();
+      wait_cycles(10);
+      offer_in_reset = 1'b0;
+      drain();
+      check_counters();
+    end
   endtask
 
   // Configuration registers and their effect on traffic
@@ -3666,6 +3813,9 @@ module store_mshr_tb;
     core_assert_edge = 2;
     wait_cycles(8);
     release_cfg_reset();
+
+    // Release rst_n a quarter period after a falling edge, not at the rising edge after cfg_rst_n
+    tick();
     while (cfg_clk !== 1'b0)
       tick();
     release_core_reset();
@@ -3716,7 +3866,8 @@ module store_mshr_tb;
     end
     note($sformatf("%0d lines checked, %0d allocating requests (%0d MakeUnique), %0d fallbacks, %0d predicted full lines, %0d beats later than planned",
                    checked, allocating_requests, make_unique_requests, fallbacks, predicted_full_lines, late_beats));
-    note($sformatf("snoop answers: %0d not held, %0d released, %0d written", answers[0], answers[1], answers[2]));
+    note($sformatf("snoop answers: %0d not held, %0d released, %0d written, %0d cycles with snp_ready low", answers[0],
+                   answers[1], answers[2], snoop_stalls));
     $display("FIGURE miss_to_request_cycles %0d", max_miss_to_request);
     if (predicted_full_lines > 0)
       $display("FIGURE full_line_write_cycles %0d", max_full_line_write);
