@@ -1,4 +1,4 @@
-# Own checks: scan shift, reset X propagation and targets
+# Own checks: scan shift, reset X propagation, targets and the timing views
 
 # Inputs
 # NETLIST and DEF are taken from the command line only, because flow.mk already gives NETLIST to
@@ -105,7 +105,8 @@ check-targets-fault:
 
 # All of them, each run even when an earlier one fails
 own-checks:
-	@failed=""; for check in check-scan check-xprop check-targets check-scan-fault check-xprop-fault check-targets-fault; do \
+	@failed=""; for check in check-scan check-xprop check-targets check-abstract check-scan-fault check-xprop-fault check-targets-fault \
+	    check-abstract-fault; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
 	echo "own-checks: every check passed"
