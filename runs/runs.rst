@@ -99,3 +99,12 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - 12,168 um2 (53%)
      - `a497a2a.rst <a497a2a.rst>`_
+   * - ``3dffcf2``
+     - GDS; ``slack`` and ``electrical`` checked; scan chains restitched by clock leaf
+     - +23.5 ps sign-off
+     - 0
+     - +5.5 ps sign-off (func and shift)
+     - 0
+     - 0
+     - 11,705 um2 (51%) at the tree
+     - `3dffcf2.rst <3dffcf2.rst>`_
