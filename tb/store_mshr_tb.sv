@@ -2808,7 +2808,7 @@ module store_mshr_tb;
       void'(push_store(fresh_line(), k[0], pcs[k], byte_range(0, 8)));
     drain();
 
-    note("R5: the entry above ENTRIES - 3 lines whose data are held trains a PC of its own with two full lines, then the PC is probed");
+    note("R5: ENTRIES - 3 full lines completed on consecutive cycles, then a full line of one PC in entry ENTRIES - 3 whose up event waits behind theirs, twice, then the PC is probed");
     pc = hot_pc(180);
     for (int round = 0; round < 2; round++) begin
       group.delete();
@@ -2820,10 +2820,13 @@ module store_mshr_tb;
         line = fresh_line();
         group.push_back(line);
         lines[line].hold_fills = 1'b1;
-        void'(push_store(line, k[0], cold_pc(), byte_range(0, 8)));
+        void'(push_store(line, 1'b0, cold_pc(), 32'hFFFF_FFFF));
       end
       wait_all_requested(group);
+      foreach (group[k])
+        void'(push_store(group[k], 1'b1, lines[group[k]].unwritten[0].pc, 32'hFFFF_FFFF));
       line = fresh_line();
+      lines[line].hold_fills = 1'b1;
       push_full_line(line, pc);
       wait_requested(line);
       if (lines[line].entries.size() > 0)
