@@ -189,9 +189,10 @@ behind an entry closed by a snoop, and the extra reset flops).
        ``axi_bvalid``, so the reset drops a write that the logic took after the port fell. The core domain
        resets at the third edge all that it took. No asynchronous path is added, and the interface no
        longer relies on the neighbours' valids falling with the reset.
-     - Runs ``reset_core`` and ``reset_cfg`` assert each reset during a handshake, and every run checks
-       that the neighbour models send nothing while their reset is asserted or at edges 1 to 4 after it.
-       The window is listed in the README.
+     - Run ``reset_cfg`` asserts ``cfg_rst_n`` 0 to 3 cycles after the master offers a ``COUNTER_CLEAR``
+       write's data and checks the counters, and runs ``reset_core`` and ``reset_cfg`` let the neighbours go
+       on offering transfers through some resets. Every run checks the output valids against the
+       interface's reset table.
    * - C5
      - A waiting "written" answer takes the response register only in a cycle without an immediate answer,
        so a snoop every cycle could starve it.
