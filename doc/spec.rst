@@ -449,8 +449,12 @@ Test
 
 The unit has full scan. Every register except the two stages of each reset synchronizer is a scan flop
 (``SDFHx*``). There are 32 chains, each on one clock so that no lockup latch is needed: 31 of equal length
-on ``clk`` and one on ``cfg_clk``. At 48 entries a ``clk`` chain holds about 350 flops. The chains are
-stitched by placement after the first global placement, and ``scan_en`` has its own buffer tree.
+on ``clk`` and one on ``cfg_clk``. At 48 entries a ``clk`` chain holds 372 or 373 flops. The chains are
+first stitched by placement after the first global placement. Once the clock tree is built they are
+stitched again by clock leaf, so that consecutive flops share a leaf buffer or clock gate. A link between
+flops on leaves whose clock paths part near the root loses the derate on the unshared path as hold slack,
+and would need a hold buffer. Where a link must cross leaves, it goes from the earlier-clocked flop to the
+later one. ``scan_en`` has its own buffer tree.
 
 .. list-table::
    :header-rows: 1
@@ -513,26 +517,61 @@ Revision B
 
 Revision A0 trains the predictor up by one for each line committed full by its stores and down by one for
 each fallback. Revision B0 keeps the increment and changes the decrement by cause: a fallback caused by a
-snoop leaves the confidence as it is, and one caused by an eviction takes two off, saturating at zero. A0
-ships without the rule and B0 carries it. Both are delivered and signed off.
+snoop leaves the confidence as it is, and one caused by an eviction takes two off, saturating at zero. The
+core's performance team has not yet approved the rule on its traces, so A0 ships without it and B0 carries
+it. Both are delivered and signed off. *Store MSHR unit interface* states the rule, and *Store MSHR unit
+microarchitecture* the registers that carry the cause.
 
-The cause joins the training event, each training queue entry and each of the stages T0, T1 and T2, and
-the read-modify-write and the bypass use it. The predictor channel is placed at no more than 60% density,
-so that the change can be made on the routed A0 database. The A0 RTL keeps one pending down flag for each
-entry, so the MSHR file also needs a cause flop for each entry, and the event register one more. That
-part of the change lies in the MSHR region, not in the predictor channel. No spare cells are placed in A0
-yet.
+The cause is flagged in each MSHR entry with its down flag, and joins the training event, each training
+queue entry and T1, where the read-modify-write reads it. T2 and the bypass carry the modified row, which
+already holds the new confidence, so they need no cause. The per-entry flags lie in the MSHR region and the
+rest in the predictor channel, which is placed at no more than 60% density so that the change can be made
+on the routed A0 database.
 
-Revision B0 is made as an ECO on that database, with these limits:
+The A0 RTL, testbench and scripts stay as they are, so that make rebuilds the A0 database from them. The B0
+changes to the RTL and to the testbench are patches kept in ``eco/``. ``make revb-src`` copies the committed
+``rtl/`` and ``tb/`` into ``build/revb/src`` and applies the patches, and stops on any hunk that does not
+apply exactly. The B0 testbench holds both training rules in its reference model, and its predictor run
+goes on to the B0 training cases: each cause alone, saturation at zero and at seven, two events of one set
+through T0 one and two cycles apart for every ordered pair of causes, and an eviction held off by a snoop of
+another entry of the same PC in its cycle.
+
+Revision B0 is made as an ECO on the routed A0 database, with these limits:
 
 - The macros, ports, power grid and clock tree are frozen.
-- At most 300 instances are added, resized or moved.
+- At most 300 instances are added, resized or moved, repair included.
 - New flops join existing leaves of the clock tree beside them and existing scan chains.
-- The ECO netlist is proved equivalent to the revision-B RTL and is signed off to the same targets.
+- The ECO netlist is proved equivalent to the revision-B RTL and is signed off to the same targets, under
+  a sign-off configuration of its own with the same limits and a table of what is frozen.
 
-The change is estimated at 57 new flops (a cause bit for each of the 48 entries, in the event register, in
-four queue entries and in three stages) with their multiplexers and a few tens of gates, about 170
-instances, inside the limit of 300.
+Synthesis of both revisions from the RTL of commit ``9e8fd5b`` (``make revb-synth revb-synth-a0``) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - A0
+     - B0
+     - difference
+   * - registers
+     - 11,639
+     - 11,693
+     - +54
+   * - cells
+     - 43,335
+     - 43,219
+     - -116
+   * - area (um2)
+     - 9,985.9
+     - 10,007.7
+     - +21.8
+
+The 54 new registers are the 48 per-entry cause flags, the cause bit of the event register, of each of the
+four queue entries and of T1. The cell count of a whole new synthesis moves by more than the change itself,
+so it does not measure the ECO. Of the cells that feed the new registers, 93 feed no A0 register, so the ECO
+adds about 150 instances (54 flops and about 93 gates) and rewrites the confidence step of T1 (two ways of
+a few tens of gates), which leaves about 100 of the 300 for repair.
 
 Sizes and margins
 -----------------
