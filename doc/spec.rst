@@ -453,8 +453,8 @@ on ``clk`` and one on ``cfg_clk``. At 48 entries a ``clk`` chain holds 372 or 37
 first stitched by placement after the first global placement. Once the clock tree is built they are
 stitched again by clock leaf, so that consecutive flops share a leaf buffer or clock gate. A link between
 flops on leaves whose clock paths part near the root loses the derate on the unshared path as hold slack,
-and would need a hold buffer. Where a link must cross leaves, it goes from the earlier-clocked flop to the
-later one. ``scan_en`` has its own buffer tree.
+and would need a hold buffer. Where a link must cross leaves, it goes from the later-clocked flop to the
+earlier one. ``scan_en`` has its own buffer tree.
 
 .. list-table::
    :header-rows: 1
