@@ -8,63 +8,35 @@ the L2 tag pipeline and data array, and its north edge the L2 clock controller, 
 and the scan network. The L2 tag partition abuts the south edge, which has no pins.
 
 The ports, their encodings and the rules on both sides are specified in *Store MSHR unit interface*, and
-the budgets and floorplan in *Store MSHR unit specification*. This note covers what you need to place,
-connect, clock, reset and power the block.
+the budgets and floorplan in *Store MSHR unit specification*. These notes cover what you need to place,
+connect, clock, reset, power and time the block.
 
-Pins
-----
+Instantiation
+-------------
 
-Pins on the west and east edges are on M4 and M6, and pins on the north edge on M5 and M7, alternating
-between the two layers. Each pin stands as near as the pin pitch allows to the logic that it serves, so the
-order along an edge follows the floorplan. Within a group, bits run in ascending order from south to north
-on the side edges and from west to east on the north edge. The block's LEF holds the exact positions.
+The block is the module ``store_mshr``, with no parameters left open. Instantiate it from the netlist of
+its revision (see `Views by revision`_) and place it by its LEF abstract in orientation N, so that the
+edges below face their neighbours. The outline is 136.242 um wide and 177.120 um tall.
+
+Every port connects to the neighbour that its edge faces, and the two test controls come from the scan
+network:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 12 18
+   :widths: 20 80
 
-   * - edge
-     - group
-     - pins
-     - placed at
-   * - west
-     - ``st_beat_data`` and ``st_beat_byte_en``, each 64 data bits with their 8 enables at the row of the
-       data banks that they write
-     - 288
-     - bank rows 0 to 3
-   * - west
-     - ``st_req_*`` and ``st_resp_*``
-     - 103
-     - middle of the MSHR region
-   * - west
-     - ``st_beat_valid``, ``st_beat_half``, ``st_credit``
-     - 3
-     - middle of the bank rows
-   * - east
-     - ``wr_data`` and ``fill_data``, each 64-bit group at the row of its data banks
-     - 768
-     - bank rows 0 to 3
-   * - east
-     - ``l2_req_*``, ``snp_*``, ``snp_resp_*``, ``fill_*`` controls, ``wr_valid``, ``wr_line_addr``
-     - 158
-     - mask row, above the data
-   * - north
-     - ``axi_*``, ``cfg_clk``, ``cfg_rst_n``
-     - 108
-     - over the predictor channel
-   * - north
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``
-     - 4
-     - middle of the edge
-   * - north
-     - ``scan_in`` and ``scan_out``, chain by chain
-     - 64
-     - spread evenly
+   * - port
+     - connection
+   * - ``scan_en``
+     - The scan network's shift enable. It must be 0 in functional operation, where it also keeps every
+       clock gate under its functional enable.
+   * - ``scan_mode``
+     - The scan network's test mode. It must be 0 in functional operation. At 1 it hands both resets
+       to the ports, bypassing the synchronizers.
 
-The south edge has no pins.
-
-The block's area is closed to chip wiring on every layer: signals use M1 to M7 and the power mesh M8 and
-M9.
+The 32 scan chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 30 shift on ``clk`` and chain 31
+on ``cfg_clk``. The kit's scan flops have an inverted output, so a chain with an odd number of flops
+delivers its data inverted.
 
 Clocks
 ------
@@ -72,18 +44,49 @@ Clocks
 You supply two clocks from the L2 clock controller. ``clk`` runs at 1.111 ns. ``cfg_clk`` runs at 2.222 ns,
 is divided from ``clk``, and rises with every other rising edge of ``clk``. Paths between them are timed as
 synchronous single-cycle paths, so the two clocks must arrive at the block's clock pins with those rising
-edges aligned. Inside the block the insertion delay of ``cfg_clk`` matches that of ``clk`` within 30 ps. Any
-skew between the two pins is yours, and it adds to that figure. The Liberty views give each clock pin's
-insertion delay at each corner. In the ``shift`` mode both clocks run at 10 ns.
+edges aligned. Any skew between the two pins is yours, and it adds to the block's own. In the ``shift`` mode
+both clocks run at 10 ns.
+
+The block has its own clock trees. The macros hang on an early branch of ``clk``, so the least insertion
+delay on ``clk`` is that of the macros, and the registers come later. The timing views carry these figures
+as the clock pins' clock tree paths. Inside the block the ``cfg_clk`` tree is matched to the mean of ``clk``
+at the registers within 30 ps.
+
+.. list-table:: Clock insertion delay of the A0 views of ``18027ef``, from the clock pin, with no input slew
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` least (macros)
+     - ``clk`` most
+     - ``cfg_clk`` least
+     - ``cfg_clk`` most
+   * - SS, 0.63 V, 100 C
+     - 163 ps
+     - 316 ps
+     - 326 ps
+     - 336 ps
+   * - TT
+     - 119 ps
+     - 228 ps
+     - 239 ps
+     - 245 ps
+   * - FF
+     - 95 ps
+     - 178 ps
+     - 187 ps
+     - 192 ps
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain. You may assert either at any
 time, without regard to the clocks, and release it at any time, because the block synchronizes the release
-itself.
-Both clocks must run for at least four edges after the release. Count the rising edges of a domain's clock
-after its reset port rises as 1, 2, 3 and so on.
+itself. Both clocks must run for at least four edges after the release. Count the rising edges of a
+domain's clock after its reset port rises as 1, 2, 3 and so on. The domain's logic leaves reset after edge
+4, so edge 5 is the first edge at which the block samples a transfer on that domain's ports.
+
+The neighbours must be reset with the same port, asynchronously, so that their valid signals fall as soon
+as the reset port falls. After the release they must keep to the table below.
 
 .. list-table::
    :header-rows: 1
@@ -108,65 +111,244 @@ after its reset port rises as 1, 2, 3 and so on.
      - ``cfg_rst_n``
      - Starts no transfer that ``cfg_clk`` edges 1 to 4 would sample.
 
-The handshake outputs (``st_req_ready``, ``st_credit``, and the AXI ready and valid outputs) fall as soon
-as their domain's reset port falls. When you reset one domain alone, the other goes on running, and the
-interface specification states what each does.
+The handshake outputs (``st_req_ready``, ``st_credit``, ``snp_ready``, and the AXI ready and valid outputs)
+fall as soon as their domain's reset port falls, through a gate after their registers, so they have a
+combinational arc from the reset port in the timing views. When you reset one domain alone, the other
+goes on running, and the interface specification states what each does.
 
-Obligations of the L2 tag pipeline
-----------------------------------
+Pins and port budgets
+---------------------
 
-The east channels carry no ready, so the L2 tag pipeline takes on the rules of *Store MSHR unit interface*,
-sections *L2 requests and fills* and *Snoops*. Two of them shape the L2's design more than the others:
-the hold on a request for a line on which this unit has a transaction outstanding, and the line that this
-unit writes while its transaction is outstanding, MakeUnique or ReadUnique, which other requesters must
-not see until the L2 has sent that transaction's completion.
+Pins on the west and east edges are on M4 and M6, and pins on the north edge on M5 and M7, alternating
+between the two layers. Each pin stands as near as the pin pitch allows to the logic that it serves, so the
+order along an edge follows the floorplan. The pin order file of each revision lists every pin with its
+edge, layer and centre, in order along the edge (south to north on the side edges, west to east on the north
+edge). The table below gives the spans of the A0 pin order.
 
-Port timing
------------
+Each budget is the time that the neighbour may use outside the block, counted from the mean arrival of the
+clock at the block's registers, not from the clock pin. It assumes a ``BUFx4_ASAP7_75t_L`` driver on every
+input and a load of 5 fF on every output. The budgets are locked with the sign-off limits.
 
-Each port budget is the time that the neighbour may use outside the block. It counts from the mean arrival
-of the clock at the block's registers, not from the clock pin, and the Liberty views carry that insertion
-delay. The budgets are locked with the sign-off limits and tabled in the specification's section *Timing
-budgets*. The block assumes a ``BUFx4_ASAP7_75t_L`` driver on every input and a load of 5 fF on
-every output.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 10 8 16 14
+
+   * - edge
+     - ports
+     - pins
+     - direction
+     - budget
+     - span along the edge
+     - hold slack at FF
+   * - west
+     - ``st_req_valid``, ``st_req_line_addr``, ``st_req_pc_hash``
+     - 61
+     - in
+     - 500 ps
+     - y 53.6 to 59.5 um
+     - 15.2 ps
+   * - west
+     - ``st_beat_*``, each 64 data bits with their 8 enables at the row of the data banks that they write
+     - 290
+     - in
+     - 500 ps
+     - y 16.2 to 113.1 um
+     - 12.0 ps
+   * - west
+     - ``st_req_ready``, ``st_credit``, ``st_resp_*``
+     - 43
+     - out
+     - 500 ps
+     - y 59.4 to 63.8 um
+     - 52.1 ps
+   * - east
+     - ``l2_req_*``
+     - 48
+     - out
+     - 450 ps
+     - y 137.1 to 141.6 um
+     - 72.9 ps
+   * - east
+     - ``snp_valid``, ``snp_line_addr``, ``snp_tag``
+     - 49
+     - in
+     - 500 ps
+     - y 141.7 to 147.3 um
+     - 13.9 ps
+   * - east
+     - ``snp_resp_*`` (and ``snp_ready``, not yet in the A0 views)
+     - 11
+     - out
+     - 550 ps
+     - y 145.5 to 146.5 um
+     - 65.7 ps
+   * - east
+     - ``fill_*``, each 64-bit group of ``fill_data`` at the row of its data banks
+     - 265
+     - in
+     - 550 ps
+     - y 16.2 to 137.0 um
+     - 14.5 ps
+   * - east
+     - ``wr_*``, each 64-bit group of ``wr_data`` at the row of its data banks
+     - 553
+     - out
+     - 450 ps
+     - y 22.4 to 151.3 um
+     - 47.2 ps
+   * - north
+     - ``axi_*``, on ``cfg_clk``
+     - 106
+     - in, out
+     - 1,000 ps
+     - x 41.7 to 51.9 um
+     - 6.0 ps in, 48.1 ps out
+   * - north
+     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``scan_mode``
+     - 6
+     - in
+     - none
+     - x 51.9 to 68.6 um
+     - 
+   * - north
+     - ``scan_in`` and ``scan_out``, chain by chain
+     - 64
+     - in, out
+     - 500 ps, 3,000 ps in ``shift``
+     - x 4.4 to 132.2 um
+     - 11.6 ps in, 39.0 ps out
+
+The hold slack is the block's own at the FF corner with the budgets above (a neighbour that changes its
+data at the mean clock arrival), with 8 ps of uncertainty, from the parasitics of the A0 views of
+``18027ef`` (``make check-abstract REV=a0``). It is the
+margin that your clock skew between the neighbour and the block may use up. The supply pins are described
+under `Power`_, and the south edge has no pins.
+
+The block's area is closed to chip wiring on every layer: signals use M1 to M7 and the power mesh M8 and
+M9.
+
+Timing views
+------------
+
+Each corner's timing view is written from the routed block in a session that loads that corner alone, with
+the constraints of the ``func`` mode less the drivers on the ports, so no arc carries a driver's delay. Read
+each view in its own corner. The views count every setup, hold and clock-to-output arc from the clock pin,
+with the block's clock tree inside, and leave the uncertainty to your constraints. Time them as follows:
+
+- Derate the block's instance as your own cells (5% early and late). The clock-to-output arcs are written
+  without derate, and the setup and hold arcs with the block's derates already inside.
+- An output's load axis starts at the pin's own capacitance, which stands for the block's wire to the pin.
+- ``rst_n`` and ``cfg_rst_n`` have only combinational arcs to the handshake outputs and checks of their
+  own. Treat them as asynchronous, as the block does.
+
+``make check-abstract`` compares each view, port by port, with the block's own timing from its netlist and
+parasitics at the same corner. A view may be pessimistic by up to 15 ps and optimistic by 2 ps at most. On
+the A0 views no figure is optimistic by more than 0.3 ps, and every figure is within 1.2 ps but for the
+ports below, where the view is pessimistic. The cause of these differences has not been traced. They lie on
+the safe side, and the check bounds them.
+
+.. list-table:: Largest pessimism of the A0 views of ``18027ef``, in ps
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS
+     - TT
+     - FF
+   * - AXI4-Lite inputs
+     - hold
+     - 13.9
+     - 9.5
+     - 6.9
+   * - AXI4-Lite outputs
+     - clock to output, late
+     - 6.0
+     - 4.3
+     - 3.2
+   * - ``st_req_ready``, ``st_credit``, ``st_resp_*``
+     - clock to output, early
+     - 6.6
+     - 8.4
+     - 7.8
 
 Power
 -----
 
-The block's grid is fed from the chip's bumps over it, with each rail's bumps 50 um apart and a feed point on
-the M9 strap under each bump. The block's static drop limit is 2% of the supply per rail, measured from
-those feed points down. The block's IR analysis uses the power of its sign-off workload.
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh, 22 of each, 2 um wide at a 6 um
+pitch and running north to south over the whole block. You connect them from the chip's bumps directly
+above. The block was analysed with each rail's bumps 50 um apart on a grid centred on the die, and four
+feed points on the M9 strap under each 16 um pad. The sign-off configuration lists those points.
 
-Hand-off views
---------------
+In run ``a497a2a`` the block's static drop was 1.86% (13.0 mV) on each rail at the sign-off workload's
+109.5 mW, against the specification's 2% limit. Your own drop from the bumps to the M9 straps adds to it,
+so the chip's budget must leave room for the block's figure. The IR plan gives the block 1.5% of the 2%,
+which run ``a497a2a`` does not meet.
 
-``make views`` writes the timing views, parasitics, abstract and constraints from the routed database into
-``build/pnr/views/``. ``make gds`` writes the layout as ``build/pnr/6_final.gds``, and ``make final`` the
-final netlist and parasitics beside it. ``make signoff`` rebuilds all of them from a clean checkout. The
-revision B0 database gets the same set.
+Views by revision
+-----------------
+
+``make views REV=a0`` builds the hand-off views of revision A0 from its final layout, and ``make views
+REV=b0`` those of revision B0 from the layout of its ECO. Neither starts the flow: build the layout first
+(``make final gds`` for A0). ``make views-commit REV=...`` copies the views that are kept in the repository
+into ``views/a0/`` or ``views/b0/``, and the sign-off run checks that the committed ones equal a rebuild.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 22 48
 
    * - view
-     - contents
+     - file
+     - where
    * - GDS
-     - The routed block. The 14 register-file macros have no layout in the kit and stay as black boxes, so
-       you merge their layouts at the chip level.
-   * - LEF
-     - Outline, pins and obstructions, for placement and routing at the chip level. The pin order, as
-       placed, is part of it.
-   * - Liberty
-     - The timing abstract, one file for each of the slow, typical and fast corners, each written in a
-       session of its own so that no corner takes another's delays.
+     - ``store_mshr.gds``
+     - built. The 14 register-file macros have no layout in the kit and stay as black boxes, so you merge
+       their layouts at the chip level.
+   * - LEF abstract
+     - ``store_mshr.lef``
+     - built and committed
+   * - pin order
+     - ``store_mshr_pins.txt``
+     - built and committed
+   * - Liberty, SS, TT, FF
+     - ``store_mshr_slow.lib``, ``_typical``, ``_fast``
+     - built and committed
    * - netlist
-     - The final Verilog netlist with the scan chains stitched and the macros as instances.
-   * - SPEF
-     - Extracted parasitics, one file for each corner.
-   * - SDC
-     - The block's functional constraints as the routed database holds them. The constraints of both
-       modes, ``func`` and ``shift``, stand in the repository's ``constraints`` folder.
+     - ``store_mshr.v``
+     - built
+   * - SPEF, SS, TT, FF
+     - ``store_mshr_slow.spef``, ``_typical``, ``_fast``
+     - built. The kit has one set of extraction rules, so the three differ only in their headers.
+   * - SDC, ``func`` and ``shift``
+     - ``store_mshr_func.sdc``, ``store_mshr_shift.sdc``
+     - built. Each is the mode's constraints with the register that the budgets count from named in
+       place, so it reads nothing outside the repository and the kit.
+
+Built views go to ``build/pnr/views/`` for A0 and ``build/revb/pnr/views/`` for B0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - revision
+     - committed views
+     - state
+   * - A0
+     - ``views/a0/``
+     - Committed in ``18027ef`` from a final layout that predates the last scan chain order and the
+       ``snp_ready`` port. They are built and committed again from the final A0 layout.
+   * - B0
+     - ``views/b0/``
+     - Not yet built. The ECO's layout comes first.
+
+What is not signed off
+----------------------
+
+- The static drop of 1.86% meets the 2% limit but not the block's 1.5% share of the chip's budget.
+- Revision B0 has no views yet, and no sign-off pass.
+- The committed A0 views predate the final A0 layout, as above. The clock insertion, hold slack, pin spans
+  and pessimism in these notes come from them and change when they are built again.
+- The register-file macros have a typical-only Liberty view, timed with a 10% derate, so every figure on a
+  path through a macro is an estimate.
 
 What the block does not check
 -----------------------------
