@@ -65,6 +65,11 @@ set snoop_responses [get_ports snp_resp_*]
 set_output_delay {*}$core_clock -max 550 $snoop_responses
 set_output_delay {*}$core_clock -min 0 $snoop_responses
 
+# East edge: snoop ready
+# The L2's snoop sender samples it in its tag pipeline, so it gets the L2 request budget.
+set_output_delay {*}$core_clock -max 450 [get_ports snp_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports snp_ready]
+
 # East edge: fills
 set fills [get_ports fill_*]
 set_input_delay {*}$core_clock -max 550 $fills

@@ -51,6 +51,13 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# The snoop ready output joined the east edge for the bound on a waiting written answer; the locked snoop
+# group budgets inputs only, so it takes the L2 request output budget
+[[timing.port]]
+name = ["snp_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
 # Unread AXI4-Lite bits
 [[allow]]
 what = "unread_input"
