@@ -17,6 +17,11 @@ const
   FIX_WRITE_AFTER_REQUEST: true;
   FIX_HIDE_BEFORE_DATA: true;
   FIX_HOLD_UNTIL_WRITE: true;
+  FIX_SNOOP_STALL: true;
+
+  -- Snoops of other lines that may take the response register ahead of a
+  -- written answer before the snoop port stalls
+  PASS_LIMIT: 2;
 
 type
   EntryId: 0..ENTRIES-1;
@@ -91,6 +96,8 @@ var
   beat_count: 0..STORES;
   next_store: 1..STORES+1;
   snoop_stage: SnoopStage;
+  passed_over: 0..PASS_LIMIT;
+  snoop_stall: boolean;
 
   -- Home to unit: snoops and fills in one ordered channel
   channel: array [0..CHANNEL_DEPTH-1] of Message;
@@ -110,6 +117,12 @@ var
   ghost: Line;
   last_store: array [Half] of StoreCount;
   visible: StoreSet;
+
+function written_ready(): boolean;
+begin
+  return exists e: EntryId do
+    entries[e].valid & entries[e].snoop_waiting & entries[e].written end;
+end;
 
 function full(mask: Mask): boolean;
 begin
@@ -298,6 +311,8 @@ begin
   next_store := 1;
   undefine snoop_stage;
   snoop_stage.valid := false;
+  passed_over := 0;
+  snoop_stall := false;
   undefine channel;
   channel_count := 0;
   undefine queue;
@@ -477,6 +492,10 @@ ruleset e: EntryId do
   begin
     answer(WRITTEN);
     entries[e].snoop_waiting := false;
+    if !written_ready() then
+      passed_over := 0;
+      snoop_stall := false;
+    end;
   end;
 
   -- An entry may stay allocated after its write, while its training event
@@ -487,6 +506,23 @@ ruleset e: EntryId do
   ==>
   begin
     free(e);
+  end;
+end;
+
+-- Response register: a snoop of another line, answered at once, takes it
+-- ahead of a ready written answer. The port stalls such snoops after
+-- PASS_LIMIT of them, so without the stall the written answer can be passed
+-- over for good.
+rule "another line's snoop takes the response register"
+  written_ready() & (!snoop_stall | !FIX_SNOOP_STALL)
+==>
+begin
+  if passed_over = PASS_LIMIT then
+    error "written answer passed over past the stall";
+  end;
+  passed_over := passed_over + 1;
+  if passed_over = PASS_LIMIT then
+    snoop_stall := true;
   end;
 end;
 

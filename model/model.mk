@@ -11,7 +11,7 @@ PORTS_CONFIG := s/^  OTHER_FILLS: 0;/  OTHER_FILLS: 3;/; s/^  SNOOPS: true;/  SN
 
 # Variants without one fix, and the error that each must report
 MESSAGE_VARIANTS := R1 R4 R6 CASE1 CASE2_HOLD CASE2_ORDER WRITE_AFTER_REQUEST HIDE_BEFORE_DATA \
-  HOLD_UNTIL_WRITE
+  HOLD_UNTIL_WRITE SNOOP_STALL
 messages_R1 := deadlock
 messages_R4 := second transaction with one transaction ID
 messages_R6 := second transaction with one transaction ID
@@ -21,6 +21,7 @@ messages_CASE2_ORDER := line write without ownership
 messages_WRITE_AFTER_REQUEST := line write without ownership
 messages_HIDE_BEFORE_DATA := line write without ownership
 messages_HOLD_UNTIL_WRITE := answered written before the line write
+messages_SNOOP_STALL := written answer passed over past the stall
 
 PIPELINE_VARIANTS := R3_PENDING R3_SAME_CYCLE_HIT R3_MASK_WRITTEN R11 CASE3_STORE CASE3_FILL \
   FILL_PICK

@@ -36,6 +36,7 @@ type
   PlaceCount: 0..PLACES;
   SlotId: 0..FILL_SLOTS-1;
   SlotCount: 0..FILL_SLOTS;
+  WaitCount: 0..2*FILL_SLOTS;
   Half: 0..1;
   Value: 0..FILL_VALUE;
   Kind: enum { MAKE_UNIQUE, READ_UNIQUE };
@@ -161,16 +162,23 @@ begin
   return w0_valid & match(store_line[w0_store]) = ENTRIES;
 end;
 
-function unread_slots(): boolean;
+-- Count the slots that hold credits back: a slot that waits for the banks
+-- once, and a slot whose mask read was held back twice. A slot in its read
+-- is not counted.
+function held_slots(): WaitCount;
+var n: WaitCount;
 begin
+  n := 0;
   for i: SlotId do
     if i < slot_count then
       if slots[i].stage = 0 then
-        return true;
+        n := n + 2;
+      elsif slots[i].stage = 2 then
+        n := n + 1;
       end;
     end;
   end;
-  return false;
+  return n;
 end;
 
 function half_slots(h: Half): SlotCount;
@@ -496,7 +504,7 @@ begin
   -- Decide the credit from the state before the edge
   send_credit := owed > 0;
   if FIX_CASE5 then
-    send_credit := owed > slot_count & !unread_slots();
+    send_credit := owed > held_slots();
   end;
 
   -- Update: line write launched from the last bank read, and the commit
