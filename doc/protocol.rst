@@ -18,9 +18,10 @@ limit of five minutes. It runs outside CI, and each run leaves its model, verifi
 the limit. It also builds a variant for each adopted fix, with the fix's constant set to false, and fails
 unless that variant reports the error listed for it under `Counterexamples`_.
 
-The figures below are from one ``make model`` run on the project machine, with the fixed models on four
-threads and the variants on one. The whole target took about 8 minutes, most of it spent compiling the 21
-verifiers.
+The figures below are from one ``make model`` run of the models at commit ``a974f39`` on the project
+machine, with the fixed models on three threads (``MODEL_THREADS=3``) and the variants on one. The whole
+target took about 9 minutes, most of it spent compiling the 22 verifiers, and every model passed and every
+variant failed with its listed error.
 
 .. list-table::
    :header-rows: 1
@@ -31,25 +32,25 @@ verifiers.
      - rules fired
      - time
    * - ``messages``
-     - 2 entries, 1 line, 3 stores, 2 requests of another core
-     - 213,897
-     - 615,653
-     - 5.6 s
+     - 2 entries, 1 line, 3 stores, 2 requests of another core, snoop stall after 2 passes
+     - 221,649
+     - 639,989
+     - 3.4 s
    * - ``pipeline``
      - 2 entries, 1 line, 3 stores, 2 beat places, 4 fill slots, snoop events
-     - 109,887
-     - 320,031
-     - 11.4 s
+     - 111,701
+     - 323,285
+     - 15.6 s
    * - ``pipeline_lines``
      - as ``pipeline`` with 2 lines and without snoop events
-     - 1,458,701
-     - 4,018,361
-     - 126 s
+     - 1,501,669
+     - 4,063,609
+     - 175 s
    * - ``pipeline_ports``
      - as ``pipeline`` with 3 fill beats of other entries and without snoop events
-     - 843,142
-     - 3,122,434
-     - 59 s
+     - 841,116
+     - 3,101,259
+     - 74 s
 
 In every model a line has two bytes, one for each half.
 
@@ -88,6 +89,11 @@ The model checks these properties:
   transactions outstanding.
 - Deadlock. A state without an enabled rule is an error, except the idle state. A liveness property
   requires that the idle state can be reached from every state.
+
+The snoop response register is modelled only where a written answer is ready. Then a snoop of another
+line, answered at once, may take the register ahead of it, and after two such snoops the snoop port
+stalls until the written answers have left. A variant without the stall must report a written answer
+passed over a third time.
 
 The model leaves out time, so latency bounds, the fill slots and the write-out pipeline are the pipeline
 model's. It also leaves out the predictor, training, reset, the configuration registers, snoop tags (the
@@ -224,9 +230,13 @@ Pipeline (pipeline model):
     ready slot, the oldest that can go, is merged or dropped each cycle, and a slot whose cover holds its
     whole half is dropped without taking the write port.
 15. A store beat always takes its half's bank write port. A credit is sent only while the free beat places
-    outnumber the occupied fill slots and no slot is unread. The fill slots, shared by both halves, number
-    the beat places and two more: 10 at the unit's 8 places. The model overflows with 3 slots at 2 places,
-    passes with 4, and passes with 5 at 3 places.
+    outnumber the fill slots that hold credits back: a slot that waits for the banks counts once, a slot
+    whose mask read was held back counts twice, and a slot in its read is not counted. The fill slots,
+    shared by both halves, number the beat places and two more: 10 at the unit's 8 places. Under this rule
+    the model passes with 4 slots at 2 places (run ``a974f39``). Under the earlier rule, which counted
+    every occupied slot once and sent no credit while a slot was unread, the model overflowed with 3 slots
+    at 2 places, passed with 4, and passed with 5 at 3 places. Those three sizes have not been run again
+    under the current rule.
 16. A line completed through its fill is picked a cycle ahead, when both fill beats have been merged or
     dropped and its pending count is zero, and it commits in the next cycle unless a store commit takes the
     eight-bank read or M1 matches it. The pick must also skip an entry that M1 matches in the cycle of the
@@ -235,6 +245,13 @@ Pipeline (pipeline model):
     dropped, not when they arrive. A fill beat can still wait in its slot after the line has been written.
 18. ``st_req_ready`` is registered and high only while the free entries exceed the requests waiting in W0,
     so every accepted request finds an entry.
+
+Snoop response register (message model):
+
+19. A snoop answered at once takes the response register ahead of a ready "written" answer, so the unit
+    stops taking snoops once written answers have waited a fixed number of cycles, until they have all
+    left. The RTL lowers ``snp_ready`` after 16 such cycles. The model, which has no cycles, stalls after
+    two snoops of other lines have passed a ready written answer over.
 
 Counterexamples
 ---------------
@@ -323,6 +340,11 @@ pipeline traces edges are counted from the first edge of the trace, and store ``
      - Edge 1: store 1 to half 0 (ReadUnique). Edges 3 and 4: both fill beats. Edge 5: store 1's beat,
        written at edge 7. Edge 7: store 2 to half 0. The pick in the cycle of store 2's M1 sees a pending
        count of zero, the line commits at edge 9, and it carries store 1 where store 2 belongs.
+   * - ``messages``, rule 19 (no snoop stall)
+     - written answer passed over past the stall
+     - A ReadUnique entry receives both data beats and commits. A snoop of the line waits for its write,
+       and the entry writes. Snoops of other lines then take the response register three times in a row
+       ahead of the ready written answer.
    * - ``pipeline_ports``, second review case 5 (no credit holding, two slots for each half)
      - store beat displaced by a fill
      - Edges 1 and 2: half-0 fill beats of other entries. Edge 2: a store to half 0 with its beat. At edge
@@ -404,7 +426,7 @@ of a row at the edge it is written, and with the L2 model checking rules 7 to 9.
    * - ``fills_against_store_stream``
      - Stores to half 0 of new lines at every credit, while the L2 model sends half-0 fill beats of other
        entries every cycle. No store beat is delayed (``FIGURE full_line_write_cycles`` at most 6), no fill
-       is lost, and no credit is returned while a fill waits for its read or the occupied slots reach the
+       is lost, and no credit is returned while the fill slots that hold credits back (rule 15) reach the
        free places.
 
 Open points
