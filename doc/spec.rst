@@ -288,7 +288,11 @@ less the external budget and the uncertainty:
      - 500
      - 581
      - wire and setup
-   * - ``snp_ready``, ``snp_resp_*`` out
+   * - ``snp_ready`` out
+     - 450
+     - 631
+     - clock to output, gate and wire
+   * - ``snp_resp_*`` out
      - 550
      - 531
      - clock to output and wire
