@@ -61,10 +61,17 @@ until it is answered and reuses no waiting tag. A snoop for a line whose transac
 beat is ordered ahead of that transaction, whose grant or data then wait for the answer. A snoop is never
 sent for a line whose ReadUnique has sent one of its two beats, except in one case of the run ``snoop``,
 where a core that only reads the line snoops between the two beats. After every other answer another core
-writes a random run of bytes into the line, and the unit's later stores are ordered after it.
+writes a random run of bytes into the line, and the unit's later stores are ordered after it. A snoop
+that ``snp_ready`` does not take is held, with its line address and tag, until an edge at which it is
+high.
 
 The AXI4-Lite master drives one read and one write at a time, with a configurable delay before each valid
 and before each ready, and presents its first access at ``cfg_clk`` edge 5 after ``cfg_rst_n``.
+
+The neighbours normally drop their valids as a reset port falls. In some resets of the runs ``reset_core``
+and ``reset_cfg`` they go on offering transfers instead, until edge 4 after the release: the L1D and the
+L2 model hold every valid high with random fields, and the AXI master offers a ``COUNTER_CLEAR`` write of
+1, a counter read and both response readies. None of these may have an effect.
 
 Checks
 ------
@@ -100,10 +107,13 @@ Checks
        partial entry behind whose store was accepted 16 or more edges before its own.
      - L2 requests and fills
    * - Each snoop is answered once, with its tag, as the snoop table states for the entry that holds the
-       line at the snoop's edge, "not held" and "released" within 3 edges and "written" after the line
-       write. An entry holds its line from its completion until the edge that launches its write. A
-       released entry falls back. An entry that answers "written" takes no store accepted more than 4 edges
-       after the snoop.
+       line at the snoop's edge, "not held" and "released" within 3 edges and "written" 2 to ``ENTRIES`` +
+       19 edges after the line write. An entry holds its line from its completion until the edge that
+       launches its write. A released entry falls back. An entry that answers "written" takes no store
+       accepted more than 4 edges after the snoop.
+     - Snoops
+   * - ``snp_ready`` is low only in a cycle after one in which a "written" answer was ready and not yet
+       launched, and it falls only after 16 such cycles in a row.
      - Snoops
    * - ``st_resp_valid`` pulses with each line write and names its line.
      - Store requests and beats
@@ -116,13 +126,22 @@ Checks
      - Predictor
    * - A predicted full line is written at most 6 edges after its last beat.
      - Latency
-   * - Every register read and write, its response and its data, ``axi_bvalid`` only after both address and
-       data, and each event counter against the model at the end of each run.
-     - Configuration registers
+   * - While the fill port carries a fill or a grant in every cycle, the store beats of predicted full
+       lines keep at least 27.0 GB/s, the bound of the microarchitecture's credit rules.
+     - Store requests and beats
+   * - Every register read and write, its response and its data, ``axi_bvalid`` exactly two ``cfg_clk``
+       edges after the write data, and each event counter against the model at the end of each run. A
+       write takes effect at the edge of ``axi_bvalid``, a read of the register taken before that edge may
+       return either value, and events in the four ``clk`` cycles after a counter clear may or may not be
+       counted.
+     - Configuration registers, When a configuration change takes effect
    * - The handshake outputs fall as each reset is asserted and stay low through edge 4 after its
-       release. A counter read waits while the core domain is in reset, unless it was offered before the
-       reset and is accepted in the ``cfg_clk`` cycle in which the reset starts. ``st_req_ready`` stays low
-       through the 128-cycle predictor sweep and rises after it.
+       release. ``st_resp_valid``, ``l2_req_valid``, ``snp_resp_valid`` and ``wr_valid`` are low from edge A3
+       of a core reset through edge 4 after it, and what they launch at A1 and A2 is not judged. A counter
+       read waits while the core domain is in reset, unless it was offered before the reset and is accepted
+       in the ``cfg_clk`` cycle in which the reset starts. ``st_req_ready`` stays low through the 128-cycle
+       predictor sweep and rises after it. A configuration write whose data was taken before
+       ``cfg_rst_n`` fell still takes effect, and only its counter clear outlives the reset.
      - Clocks and resets
    * - No control output is unknown after reset.
      - Ports
@@ -132,8 +151,10 @@ The macro models flag a row read at the edge it is written, on every run.
 Runs
 ----
 
-Every run prints ``FIGURE miss_to_request_cycles`` and, when it had predicted full lines, ``FIGURE
-full_line_write_cycles``. Each run trains the PCs it needs from a cleared predictor.
+Every run prints ``FIGURE miss_to_request_cycles``, and ``FIGURE full_line_write_cycles`` when it had
+predicted full lines and ``FIGURE written_answer_cycles`` (the longest wait of a "written" answer after its
+line write) when it had such answers. Each run trains the PCs it needs from a cleared predictor. Sign-off
+allows twelve runs, so the register checks share the run ``reset_cfg``.
 
 .. list-table::
    :header-rows: 1
@@ -164,16 +185,22 @@ full_line_write_cycles``. Each run trains the PCs it needs from a cleared predic
      - A snoop swept from 3 cycles before to 3 after the beat that completes a granted line. A snoop
        2 cycles before to 2 after a fill beat. A snoop right after a ReadUnique completes. A snoop after
        the ReadUnique data with a store beat still pending, by a first ReadUnique and after a fallback, with
-       a later store to the line. Every entry in turn, a snoop between its two ReadUnique data beats and
+       a later store to the line. A store to the line swept from 1 to 6 edges after a snoop that closes an
+       entry holding its line after its ReadUnique data, with and without a beat pending, so that one is
+       admitted in the cycle of the close. The same sweep against an entry that waits only for a fill
+       write, held back by sixteen store beats on its half, which checks that the entry waited at least 4
+       edges after the snoop. Every entry in turn, a snoop between its two ReadUnique data beats and
        one right after the second. Every entry busy with its grant held, a snoop before each grant and one
        after it. 160 snoops on consecutive cycles against fills on most cycles.
-     - R4, S1
+     - R4, S1, C1
    * - ``predictor``
      - One PC writing 256 full lines from a cleared predictor at one beat a cycle, with the data of its
        first ReadUniques held past the stream so that no fill beat competes, then a probe at
        ``PRED_THRESHOLD`` 7. Four rounds of up events of one PC against fallbacks of another in the same
        cycles, each probed at thresholds 3 to 5. One PC for each entry but the highest 3, trained by two
-       full lines held in those entries at once and completed on consecutive cycles, then probed. Two PCs in
+       full lines held in those entries at once and completed on consecutive cycles, then probed. A PC
+       trained by two full lines in entry ``ENTRIES`` - 3 while the entries below hold lines whose data are
+       held, then probed. Two PCs in
        the two ways of one set. A fallback that waits behind ten others and a request stream, with a
        lookup of its PC in between.
      - R5
@@ -183,29 +210,39 @@ full_line_write_cycles``. Each run trains the PCs it needs from a cleared predic
        Every entry's grant held for 136 age steps and then released, so that only an age stopped at 64
        evicts it at once. Eviction by age at ``EVICT_AGE`` 2 and 8 of entries above the lowest 8, which
        hold ReadUnique lines whose data are held. Snoops swept across the eviction instant. A full line written before its grant
-       followed by a partial store to it. Every entry busy with the
+       followed by a partial store to it. Entries 7 and 37 evicted for the reserve before entries 6 and 36,
+       which were allocated 16 edges later above lower entries that cannot be evicted, each at two
+       phases of the age step. Every entry busy with the
        grants held, every transaction ID used, then fallbacks on the highest IDs by snoop and on the rest
        by the reserve.
      - R6, S2
    * - ``reset_core``
      - ``rst_n`` alone, asserted while a store request is being accepted, with stores, fills and snoops in
-       flight. A register read served and a counter read held during the reset. A snoop and a store
-       request presented at edge 5, then new traffic.
-     - R7, S4
+       flight. A register read served and a counter read held during the reset. ``scan_mode`` raised for
+       four cycles during the reset, with the handshake outputs still low. A snoop and a store request
+       presented at edge 5, then new traffic. Then ``rst_n`` asserted 0 to 5 edges after the last beat of a
+       full line, so that its line write falls before, on and after edge A3, with the neighbours offering
+       transfers through the odd cases.
+     - R7, S4, C4
    * - ``reset_cfg``
-     - ``cfg_rst_n`` alone, asserted while a register write is being accepted, with core traffic running
-       at non-reset settings. An AXI read and write presented at ``cfg_clk`` edge 5 after release. The
-       traffic goes on with the reset values.
-     - R7, S4
-   * - ``registers``
      - Every register's reset value, writes under every strobe pattern with channel delays, read-only
        and unused addresses, ``CTRL.predict`` and ``CTRL.train`` off, ``COUNTER_CLEAR`` with and without
-       its strobe, and ``EVICT_RESERVE`` at 63.
-     - configuration registers
+       its strobe, and ``EVICT_RESERVE`` at 63. Then ``cfg_rst_n`` alone, asserted while a register write
+       is being accepted, with core traffic running at non-reset settings. An AXI read and write presented
+       at ``cfg_clk`` edge 5 after release. The traffic goes on with the reset values. Then, four times,
+       ``cfg_rst_n`` asserted 0 to 3 cycles after the master offers the data of a ``COUNTER_CLEAR`` write,
+       with traffic running, so that the clear is refused at the pins or taken before the reset, with the
+       master offering a clear through the odd cases. The counters are read after each.
+     - configuration registers, R7, S4, C4
    * - ``fill_pressure``
      - Ten completing beats on one half against a stream of fill beats of other entries, on each half.
-       Then 300 lines mixing predicted full lines, partial ReadUnique lines and full ReadUnique lines.
-     - S5, R8, R15
+       Three times, 160 beats of predicted full lines against the 64 data beats of 32 held ReadUniques,
+       released one a cycle from 0, 1 and 2 cycles after three store beats to the first line's own entry,
+       so that its mask read is held back. The grants of the full lines fill the other fill cycles. Prints
+       ``FIGURE store_gbps_under_fill``, the lowest store rate over the span of the data beats, and fails
+       under 27.0. Then 300 lines mixing predicted full lines, partial ReadUnique lines and full
+       ReadUnique lines.
+     - S5, R8, R15, C2
    * - ``random``
      - 1,500 cycles of random full and partial lines from trained and untrained PCs, lines stored again,
        beat lags of 0 to 8 cycles, snoops on recent and new lines, grants and data after 1 to 30 cycles,
@@ -214,6 +251,11 @@ full_line_write_cycles``. Each run trains the PCs it needs from a cleared predic
    * - ``protocol``
      - The testbench cases of the protocol models, in the order of the chapter *Store MSHR unit protocol models*.
      - R1, R3, R4, R6, R11, S1 to S5
+   * - ``snoop_stream``
+     - Three times, an entry that holds its line after its ReadUnique data is snooped while a beat of it
+       lags 16, 40 or 64 cycles, and snoops to other lines arrive in every cycle that ``snp_ready`` allows,
+       240 of them, so that the "written" answer waits behind a snoop in every cycle.
+     - C5
 
 The runs ``fallback`` and ``protocol`` also run with ``ENTRIES`` at 64 in ``make sim-entries64``, which
 covers transaction ID 63 and the eviction before the grant at that size.
@@ -249,9 +291,9 @@ What the bench does not cover
 -----------------------------
 
 A fill sent in the first cycle after ``rst_n`` is not tested, because no transaction is outstanding then.
-``scan_mode`` stays low in every run, so the scan-mode path of the reset synchronizer is the one branch of
-the RTL that the runs do not reach. The interface states nothing about ``wr_valid`` while ``rst_n`` is
-asserted, so a line write launched in the first edges of a core reset is not judged. A snoop between the
+``scan_mode`` is raised only while ``rst_n`` is asserted, where the synchronizer's two paths agree, so the
+scan shift simulation remains the check of scan mode itself. What the output valids launch at edges A1 and
+A2 of a core reset is not judged, since the interface leaves it to the work that the unit held. A snoop between the
 two data beats of a ReadUnique comes only from a core that reads the line, since a writing core would have
 the L2 send beats of two different line images.
 The bench checks the order of reserve evictions only between entries allocated 16 or more edges apart,
@@ -265,7 +307,9 @@ Results
 
 The sign-off command's coverage and mutant checks build the bench from the RTL as Yosys reads it (mutants)
 or as written (coverage), with ``--x-initial unique``, and run every run with ``+verilator+seed+1``. The
-figures below come from the bench and RTL at commit 312533f, with the sign-off command at version 1.6d.
+figures below come from the bench and RTL at commit 497dd86, with the sign-off command at version 1.6d
+(``signoff run signoff/store_mshr.toml -j 3 --only bench``, then ``--only mutants`` and ``--only
+coverage``).
 
 .. list-table::
    :header-rows: 1
@@ -274,29 +318,34 @@ figures below come from the bench and RTL at commit 312533f, with the sign-off c
      - result
      - bar
    * - lines covered, all runs
-     - 100% (862 of 862)
+     - 100% (884 of 884)
      - 90%
    * - branches covered, all runs
-     - 99.7% (332 of 333)
+     - 100% (343 of 343)
      - 90%
    * - mutants caught, all modules
-     - 28 of 30 (2 more proved equivalent, 1 set aside)
+     - 30 of 30 (2 more proved equivalent, 1 set aside)
      - 26 of 30
    * - mutants caught, control logic
-     - 18 of 20 (1 more proved equivalent)
+     - 19 of 20 (1 more proved equivalent)
      - 14 of 20
 
-Four mutants survive. Two sit in the search for the oldest evictable entry (``mshr_file``): one inverts
-one age bit of one entry, the other keeps one entry in the search whatever its age. Both change only which
-of several evictable entries goes first, which the runs reach only with entries of equal higher age bits.
-One drops the hold of one entry's up-training flag, so its event is lost only when it waits behind lower
-entries' events, and the entry-per-PC case of the run ``predictor`` stops 3 entries short of that entry
-because ready stays low with every entry busy. The last keeps ``wr_valid`` out of reset for one edge, which
-the bench does not judge (see `What the bench does not cover`_).
+The scan-mode arm of the reset synchronizer is reached by the run ``reset_core``. Of the four mutants that
+survived at commit 312533f, the two in the search for the oldest evictable entry are caught by the run
+``fallback`` and the one that keeps ``wr_valid`` out of reset for one edge by the run ``reset_core``.
+One mutant survives. It drops the hold of the up-training flag of entry 45, so that entry's event is lost
+only when it waits a cycle behind the events of lower entries. The run ``predictor`` completes a full line
+in entry 45 right after 45 full lines in the entries below, but the training reads keep pace with one
+commit a cycle and the event never waits. A test that kills it needs the training reads held back while
+the flags pile up, for example by lookups to the same predictor bank in every cycle.
+
+The bench's own figures from the same run are ``store_gbps`` 28.8, ``store_gbps_under_fill`` 28.19,
+``miss_to_request_cycles`` 4, ``full_line_write_cycles`` 5 and ``written_answer_cycles`` 20 (2 to 20 over
+the runs). At commit e51e0c6, before ``snp_ready``, the run ``snoop_stream`` failed with a "written"
+answer 220 edges after its line write, and the run ``snoop`` waited 86 edges in its stream of 160 snoops.
 
 Run time
 --------
 
-The twelve runs take about 4 seconds together in Verilator, after a build of about 7 minutes, and about
-5 seconds in the simulator. They simulate about 27,500 cycles together, and the run ``fallback`` is the
-longest, at about 6,100 cycles.
+The twelve runs take about 2.3 seconds together in Verilator, and about 6 seconds in the simulator. They
+simulate about 34,000 cycles together, and the run ``fallback`` is the longest, at about 7,400 cycles.
