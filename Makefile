@@ -5,7 +5,7 @@ TOP := store_mshr
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all ci ci-signoff sim model synth floorplan place cts route final views signoff clean
+.PHONY: all ci ci-signoff ci-revb signoff-revb sim model synth floorplan place cts route final views signoff clean
 
 all: final
 
@@ -21,7 +21,7 @@ clean:
 # Coverage joined at the RTL freeze.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: ci-signoff ci-flow ci-eqcheck ci-early
+ci: ci-signoff ci-flow ci-eqcheck ci-early ci-revb
 	@echo "ci: every step passed"
 
 ci-signoff:
@@ -29,11 +29,28 @@ ci-signoff:
 	signoff run signoff/store_mshr.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # Full sign-off from a clean checkout
-# Every stage is rebuilt to GDS and the views; the sign-off command and the own checks then run on the
-# final layout, and the target fails if either fails.
+# Both revisions are rebuilt: A0 to GDS and the views, then B0 as the ECO of A0's routed layout. The
+# sign-off command and the own checks run on each, and the target fails if any of them fails.
+REVB_OUT := $(BUILD)/signoff/revb
+
 signoff:
 	$(MAKE) final gds views
+	$(MAKE) eco
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks BENCH_LOGS='$(BUILD)/signoff/full/bench/run.test=*.log' || status=1; \
+	$(MAKE) signoff-revb || status=1; \
+	$(MAKE) eco-scan || status=1; \
+	$(MAKE) eco-eqcheck || status=1; \
+	$(MAKE) own-checks NETLIST=$(BUILD)/revb/pnr/6_final.v DEF=$(BUILD)/revb/pnr/6_final.def BUILD=$(BUILD)/revb \
+	  OWN_REPORTS=$(BUILD)/pnr/reports BENCH_LOGS='$(REVB_OUT)/bench/run.test=*.log' || status=1; \
 	echo "signoff: make exits $$status"; exit $$status
+
+# Sign-off of revision B
+signoff-revb: $(BUILD)/revb/pnr/6_final.odb $(BUILD)/revb/pnr/6_final.gds
+	signoff run signoff/$(TOP)_revb.toml --out $(REVB_OUT) $(SIGNOFF_RECORD)
+
+# Revision B's lock, design and bench checks for CI
+ci-revb:
+	$(MAKE) --no-print-directory revb-src
+	signoff run signoff/$(TOP)_revb.toml --only lock,design,bench --out $(BUILD)/signoff/ci_revb
