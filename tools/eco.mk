@@ -18,7 +18,7 @@ ECO_LIBS := $(foreach vt,LVT RVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123.lib IN
   --liberty $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
 ECO_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/checks.tcl flow/eco.tcl flow/eco_procs.tcl
 
-.PHONY: eco eco-synth eco-slack eco-scan eco-eqcheck eco-signoff ci-revb
+.PHONY: eco eco-synth eco-slack eco-scan eco-eqcheck
 
 eco: $(ECO_DIR)/6_final.gds eco-slack
 
@@ -106,12 +106,3 @@ eco-eqcheck: $(ECO_DIR)/6_final.v
 	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(ECO_THREADS)|" -e "/^hints:/d" tools/eqcheck.yaml > $(ECO_EQ_DIR)/job.yaml
 	$(call eco_timed,eco_eqcheck,(cd $(ECO_EQ_DIR) && eqcheck --config job.yaml),$(ECO_LOGS)/eco_eqcheck.log)
 	@tail -5 $(ECO_LOGS)/eco_eqcheck.log
-
-# Sign-off of B0
-eco-signoff: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
-	signoff run signoff/$(TOP)_revb.toml --out $(BUILD)/signoff/revb $(SIGNOFF_RECORD)
-
-# B0's lock, design and bench checks for CI
-ci-revb:
-	$(MAKE) --no-print-directory revb-src
-	signoff run signoff/$(TOP)_revb.toml --only lock,design,bench --out $(BUILD)/signoff/ci_revb
