@@ -1,0 +1,91 @@
+{
+  "top": "store_mshr",
+  "files": [
+    "build/revb/src/rtl/reset_sync.sv",
+    "build/revb/src/rtl/clock_gate.sv",
+    "build/revb/src/rtl/sram_1r1w_64x64.sv",
+    "build/revb/src/rtl/sram_1r1w_128x64.sv",
+    "build/revb/src/rtl/store_intake.sv",
+    "build/revb/src/rtl/line_match.sv",
+    "build/revb/src/rtl/mshr_file.sv",
+    "build/revb/src/rtl/snoop_lookup.sv",
+    "build/revb/src/rtl/request_slot.sv",
+    "build/revb/src/rtl/store_predictor.sv",
+    "build/revb/src/rtl/line_merge.sv",
+    "build/revb/src/rtl/line_writeout.sv",
+    "build/revb/src/rtl/config_regs.sv",
+    "build/revb/src/rtl/event_counters.sv",
+    "build/revb/src/rtl/store_mshr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "store_mshr_tb",
+    "files": [
+      "build/revb/src/tb/store_mshr_ref.sv",
+      "build/revb/src/tb/store_mshr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=commit",
+      "+test=snoop",
+      "+test=predictor_training",
+      "+test=fallback",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=fill_pressure",
+      "+test=random",
+      "+test=protocol",
+      "+test=snoop_stream"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/revb/src/tb/store_mshr_ref.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
