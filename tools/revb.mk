@@ -40,3 +40,39 @@ revb-synth-a0:
 	taskset -c $(REVB_CPUS) gatesyn tools/synth.tcl $(REVB_SYNTH)/a0 $(FUNC_SDC) $(addprefix $(REVB_SYNTH)/a0/head/,$(RTL_FILES)) \
 	  > $(REVB_SYNTH)/a0/synth.log 2>&1 || { tail -20 $(REVB_SYNTH)/a0/synth.log; exit 1; }
 	@cat $(REVB_SYNTH)/a0/results.txt
+
+# Revision B testbench
+# The patched bench runs on the B0 copy under the B0 training rule, and on the A0 RTL under the A0 rule,
+# which shows that its reference model holds both. Its predictor run goes on to the training cases.
+REVB_TB_BUILD := $(REVB_BUILD)/tb
+REVB_TB_FILES := $(REVB_SRC)/tb/store_mshr_ref.sv $(REVB_SRC)/tb/store_mshr_tb.sv
+REVB_BENCH_RUNS ?= $(patsubst predictor,predictor_training,$(BENCH_RUNS))
+REVB_A0_RTL := $(addprefix $(REVB_BUILD)/a0/,$(RTL_FILES))
+
+.PHONY: sim-revb sim-revb-verilator sim-revb-a0
+
+$(REVB_TB_BUILD)/poppy/b0.f: revb-src
+	@mkdir -p $(@D)
+	@printf "%s\n" $(abspath $(REVB_TB_FILES) $(REVB_RTL) $(TB_MODELS)) > $@
+
+$(REVB_TB_BUILD)/poppy/a0.f: revb-src
+	@mkdir -p $(@D)
+	@rm -rf $(REVB_BUILD)/a0 && mkdir -p $(REVB_BUILD)/a0
+	@git archive $(REVB_BASE) rtl | tar -x -C $(REVB_BUILD)/a0
+	@printf "%s\n" $(abspath $(REVB_TB_FILES) $(REVB_A0_RTL) $(TB_MODELS)) > $@
+
+sim-revb: $(REVB_TB_BUILD)/poppy/b0.f
+	$(call run_bench,$(REVB_TB_BUILD)/poppy,$(REVB_BENCH_RUNS),poppy sim -f $< --top $(TB_TOP) --seed 1 \
+	  --cache $(REVB_TB_BUILD)/poppy/cache_b0 --threads $(TB_THREADS) +rule=b0)
+
+sim-revb-a0: $(REVB_TB_BUILD)/poppy/a0.f
+	@mkdir -p $(REVB_TB_BUILD)/poppy/a0
+	$(call run_bench,$(REVB_TB_BUILD)/poppy/a0,$(REVB_BENCH_RUNS),poppy sim -f $< --top $(TB_TOP) --seed 1 \
+	  --cache $(REVB_TB_BUILD)/poppy/cache_a0 --threads $(TB_THREADS) +rule=a0)
+
+sim-revb-verilator: $(REVB_TB_BUILD)/poppy/b0.f
+	@mkdir -p $(REVB_TB_BUILD)/verilator
+	@echo "bench: building revision B in Verilator"
+	verilator $(VERILATOR_FLAGS) -Mdir $(REVB_TB_BUILD)/verilator -f $< > $(REVB_TB_BUILD)/verilator/build.log 2>&1 \
+	  || (tail -20 $(REVB_TB_BUILD)/verilator/build.log; exit 1)
+	$(call run_bench,$(REVB_TB_BUILD)/verilator,$(REVB_BENCH_RUNS),$(REVB_TB_BUILD)/verilator/V$(TB_TOP))
