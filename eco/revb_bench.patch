@@ -139,7 +139,7 @@ diff -ru a/tb/store_mshr_ref.sv b/tb/store_mshr_ref.sv
        for (int w = 0; w < 2; w++)
          if (state.valid[w] && state.tag[w] == pc[19:9])
            return state.high[w];
-@@ -562,6 +592,7 @@
+@@ -569,6 +599,7 @@
      bit freed = 1'b0;
      longint freed_edge = 0;
      bit released = 1'b0;
@@ -150,7 +150,7 @@ diff -ru a/tb/store_mshr_ref.sv b/tb/store_mshr_ref.sv
 diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 --- a/tb/store_mshr_tb.sv
 +++ b/tb/store_mshr_tb.sv
-@@ -139,6 +139,7 @@
+@@ -141,6 +141,7 @@
  
    // Run settings
    string test_name = "";
@@ -158,7 +158,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
    int seed = 0;
    real period_ns = 0.0;
    real high_ns = 0.0;
-@@ -616,7 +617,7 @@
+@@ -627,7 +628,7 @@
        error($sformatf("line %h (txn %0d): %0d edges from its last beat to wr_valid, bound 6", entry.line, entry.txn, latency));
    endfunction
  
@@ -167,7 +167,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
      config_values values[$];
      bit any_on;
      bit any_off;
-@@ -630,8 +631,8 @@
+@@ -641,8 +642,8 @@
          any_off = 1'b1;
      if (any_on && any_off)
        predictor.mark_uncertain(pc);
@@ -178,7 +178,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
    endfunction
  
    // Line write launched at this edge
-@@ -734,7 +735,7 @@
+@@ -745,7 +746,7 @@
        end else begin
          registers.count(CNT_FULL_LINES);
        end
@@ -187,7 +187,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
      end
  
      if (entry.requested)
-@@ -762,7 +763,8 @@
+@@ -773,7 +774,8 @@
    function automatic void run_opcode_checks();
      config_values values[$];
      bit [1:0] allowed;
@@ -197,7 +197,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
        registers.possible(check_accept[0], values);
        allowed = '0;
        foreach (values[i])
-@@ -863,7 +865,7 @@
+@@ -874,7 +876,7 @@
      registers.count(CNT_FALLBACK_EVICT);
      if (entry.released)
        registers.count(CNT_FALLBACK_EVICT, -1);
@@ -206,7 +206,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
  
      // Check an eviction against its age and the reserve
      fallback_edges.push_back(edge_now);
-@@ -1003,6 +1005,8 @@
+@@ -1014,6 +1016,8 @@
          else begin
            target.released = 1'b1;
            target.release_snoop_edge = s;
@@ -215,7 +215,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
            registers.count(CNT_FALLBACK_SNOOP);
            if (target.fell_back)
              registers.count(CNT_FALLBACK_EVICT, -1);
-@@ -3539,6 +3543,319 @@
+@@ -3795,6 +3799,367 @@
      set_register(ADDR_EVICT_AGE, 8);
    endtask
  
@@ -226,6 +226,8 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +  localparam int CAUSE_UP = 0;
 +  localparam int CAUSE_SNOOP = 1;
 +  localparam int CAUSE_EVICT = 2;
++
++  int trigger_latency[3];
 +
 +  function automatic string cause_name(int cause);
 +    case (cause)
@@ -382,11 +384,51 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +      tick();
 +  endtask
 +
++  // Measure each trigger's delay to what the ports show of it
++  // The pairs below are placed by these delays, so that a change in the configuration, snoop or store path
++  // that moves a trigger does not move the pairs off their cases. An eviction and a snoop show as the
++  // fallback request, a line write as the write.
++  task automatic measure_triggers();
++    bit [19:0] pcs[$];
++    bit [19:0] pc;
++    bit [39:0] line;
++    entry_record entry;
++    longint start;
++    int count;
++    for (int cause = 0; cause < 3; cause++) begin
++      pc = cause_pc(30 + cause);
++      pcs = '{pc};
++      set_delays(4, 4, 6, 6, 0);
++      train_count(pcs, 4);
++      line = fresh_line();
++      open_granted(pc, line, "trigger delay");
++      entry = newest_entry(line);
++      wait_cycles(20);
++      align_to_age_step();
++      start = edge_now;
++      trigger_cause(cause, line, pc);
++      count = 0;
++      while (!(cause == CAUSE_UP ? entry.written : entry.fell_back) && count < 200) begin
++        tick();
++        count++;
++      end
++      if (count >= 200)
++        error($sformatf("trigger delay: no %s within 200 cycles", cause_name(cause)));
++      trigger_latency[cause] = int'((cause == CAUSE_UP ? entry.write_edge : entry.fallback_edge) - start);
++      note($sformatf("trigger delay: %s shows %0d cycles after its trigger", cause_name(cause),
++                     trigger_latency[cause]));
++      set_register(ADDR_EVICT_AGE, 63);
++      drain();
++      wait_cycles(40);
++    end
++  endtask
++
 +  // Two entries of one PC give events of one set in cycles close together
 +  // The PC starts at confidence 4, where no order of two events reaches a limit, so the pair must leave the
-+  // value that the two events give far apart. The second trigger follows the first by the given cycles.
-+  // Allocating requests of another PC in the same bank may hold the first event in T0 for a few cycles.
-+  task automatic run_pair(int first, int second, int delay, int hold_start, int hold_cycles, int index);
++  // value that the two events give far apart. The second trigger shows the given cycles after the first,
++  // and allocating requests of another PC in the same bank, from the given cycles around the first's
++  // showing, may hold the first event in T0 for a few cycles.
++  task automatic run_pair(int first, int second, int gap, int hold_start, int hold_cycles, int index);
 +    bit [19:0] pc;
 +    bit [19:0] other_pc;
 +    bit [39:0] pair_lines[2];
@@ -394,9 +436,13 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    bit [19:0] pcs[$];
 +    int confidence;
 +    string label;
++    int delay;
 +    pc = cause_pc(40 + index);
 +    other_pc = bank_pc(pc);
-+    label = $sformatf("%s then %s, %0d cycles apart", cause_name(first), cause_name(second), delay);
++    delay = trigger_latency[first] - trigger_latency[second] + gap;
++    if (delay < 0)
++      error($sformatf("pair %0d: the second trigger would have to go first", index));
++    label = $sformatf("%s then %s, shown %0d cycles apart", cause_name(first), cause_name(second), gap);
 +    note($sformatf("training: pair %0d, %s", index, label));
 +    pcs.push_back(pc);
 +    set_delays(4, 4, 6, 6, 0);
@@ -418,7 +464,8 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    // Trigger both events, with allocating requests in the same bank around them
 +    align_to_age_step();
 +    for (int k = 0; k < hold_cycles; k++)
-+      void'(push_store(fresh_line(), 1'b0, other_pc, byte_range(0, 8), 0, edge_now + hold_start + k));
++      void'(push_store(fresh_line(), 1'b0, other_pc, byte_range(0, 8), 0,
++                       edge_now + trigger_latency[first] + hold_start + k));
 +    trigger_cause(first, pair_lines[0], pc);
 +    wait_cycles(delay);
 +    trigger_cause(second, pair_lines[1], pc);
@@ -506,24 +553,25 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    confidence = stepped(confidence, CAUSE_EVICT);
 +    pin_confidence(pc, confidence, "after a snoop and an eviction at confidence 7");
 +
-+    // Each row is the first trigger, the second, the cycles between them, and the start and length of
-+    // the same-bank requests. With the RTL of revision B0 the rows send each ordered pair of causes through
-+    // T0 one cycle apart (the T1 bypass) and two cycles apart (the written-row bypass). The eviction and
-+    // snoop rows at 7 cycles meet in one cycle, so the snoop holds the eviction off. The bench cannot see T0,
-+    // so a change of the pipeline's timing can move these rows off their cases without failing.
++    // Each row is the first trigger, the second, the cycles from the first's showing to the second's, and
++    // the start and length of the same-bank requests. The rows send each ordered pair of causes through T0
++    // one cycle apart (the T1 bypass) and two cycles apart (the written-row bypass), and in the eviction and
++    // snoop row at 0 the snoop holds the eviction off in its cycle. The bench cannot see T0, so a change of
++    // the training pipeline's own timing can move a row off its case without failing.
 +    note("training: two events of one set back to back, for every pair of causes");
++    measure_triggers();
 +    pair_plan = '{
 +      '{CAUSE_UP, CAUSE_UP, 0, 0, 0}, '{CAUSE_UP, CAUSE_UP, 2, 0, 0},
-+      '{CAUSE_UP, CAUSE_SNOOP, 2, 0, 0}, '{CAUSE_UP, CAUSE_SNOOP, 3, 0, 0},
-+      '{CAUSE_UP, CAUSE_SNOOP, 4, 0, 0}, '{CAUSE_SNOOP, CAUSE_UP, 0, 0, 0},
++      '{CAUSE_UP, CAUSE_SNOOP, 1, 0, 0}, '{CAUSE_UP, CAUSE_SNOOP, 3, 0, 0},
++      '{CAUSE_UP, CAUSE_SNOOP, 4, 0, 0}, '{CAUSE_UP, CAUSE_SNOOP, 0, 0, 0},
 +      '{CAUSE_SNOOP, CAUSE_SNOOP, 0, 0, 0}, '{CAUSE_SNOOP, CAUSE_SNOOP, 2, 0, 0},
-+      '{CAUSE_EVICT, CAUSE_UP, 3, 0, 0}, '{CAUSE_EVICT, CAUSE_UP, 4, 0, 0},
-+      '{CAUSE_EVICT, CAUSE_UP, 6, 0, 0}, '{CAUSE_EVICT, CAUSE_UP, 7, 0, 0},
-+      '{CAUSE_EVICT, CAUSE_SNOOP, 5, 0, 0}, '{CAUSE_EVICT, CAUSE_SNOOP, 6, 0, 0},
-+      '{CAUSE_EVICT, CAUSE_SNOOP, 7, 0, 0}, '{CAUSE_EVICT, CAUSE_SNOOP, 8, 0, 0},
-+      '{CAUSE_EVICT, CAUSE_SNOOP, 9, 0, 0},
-+      '{CAUSE_EVICT, CAUSE_EVICT, 0, 12, 8}, '{CAUSE_EVICT, CAUSE_EVICT, 0, 11, 6},
-+      '{CAUSE_EVICT, CAUSE_EVICT, 0, 13, 4}
++      '{CAUSE_EVICT, CAUSE_UP, -4, 0, 0}, '{CAUSE_EVICT, CAUSE_UP, -3, 0, 0},
++      '{CAUSE_EVICT, CAUSE_UP, -1, 0, 0}, '{CAUSE_EVICT, CAUSE_UP, 0, 0, 0},
++      '{CAUSE_EVICT, CAUSE_SNOOP, -2, 0, 0}, '{CAUSE_EVICT, CAUSE_SNOOP, -1, 0, 0},
++      '{CAUSE_EVICT, CAUSE_SNOOP, 0, 0, 0}, '{CAUSE_EVICT, CAUSE_SNOOP, 1, 0, 0},
++      '{CAUSE_EVICT, CAUSE_SNOOP, 2, 0, 0},
++      '{CAUSE_EVICT, CAUSE_EVICT, 0, -4, 10}, '{CAUSE_EVICT, CAUSE_EVICT, 0, -3, 6},
++      '{CAUSE_EVICT, CAUSE_EVICT, 0, -5, 8}
 +    };
 +    index = 0;
 +    foreach (pair_plan[i]) begin
@@ -535,7 +583,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
    // ------------------------------------------------------------------
    // Start, run, finish
  
-@@ -3636,9 +3953,13 @@
+@@ -3896,9 +4261,13 @@
      quarter_ns = period_ns / 4.0;
      rng = new(seed * 7919 + test_name.len());
      flush_axi();
@@ -551,7 +599,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
  
      // Stop a run whose cycle loop no longer advances
      fork
-@@ -3666,6 +3987,17 @@
+@@ -3926,6 +4295,17 @@
        "random": run_random();
        "protocol": run_protocol();
        "snoop_stream": run_snoop_stream();
