@@ -85,8 +85,11 @@ itself. Both clocks must run for at least four edges after the release. Count th
 domain's clock after its reset port rises as 1, 2, 3 and so on. The domain's logic leaves reset after edge
 4, so edge 5 is the first edge at which the block samples a transfer on that domain's ports.
 
-The neighbours must be reset with the same port, asynchronously, so that their valid signals fall as soon
-as the reset port falls. After the release they must keep to the table below.
+The neighbours are normally reset with the same port, but the block does not rely on that. From the instant
+a reset port falls until edge 4 after it rises, no transfer on that domain's ports completes, and none that a
+neighbour offers has any effect. The interface specification gives, in its section on clocks and resets, what
+every output valid and ready does over that time. After the release the neighbours must keep to the table
+below.
 
 .. list-table::
    :header-rows: 1
