@@ -69,7 +69,7 @@ diff -ru a/rtl/mshr_file.sv b/rtl/mshr_file.sv
 diff -ru a/rtl/store_mshr.sv b/rtl/store_mshr.sv
 --- a/rtl/store_mshr.sv
 +++ b/rtl/store_mshr.sv
-@@ -100,6 +100,7 @@
+@@ -101,6 +101,7 @@
    logic                     train_valid;
    logic [19:0]              train_pc_hash;
    logic                     train_up;
@@ -77,7 +77,7 @@ diff -ru a/rtl/store_mshr.sv b/rtl/store_mshr.sv
    logic                     train_ready;
    logic                     train_hold;
  
-@@ -290,6 +291,7 @@
+@@ -291,6 +292,7 @@
      .train_valid(train_valid),
      .train_pc_hash(train_pc_hash),
      .train_up(train_up),
@@ -85,7 +85,7 @@ diff -ru a/rtl/store_mshr.sv b/rtl/store_mshr.sv
      .train_ready(train_ready),
      .train_hold(train_hold)
    );
-@@ -452,6 +454,7 @@
+@@ -453,6 +455,7 @@
      .train_valid(train_valid),
      .train_pc_hash(train_pc_hash),
      .train_up(train_up),
