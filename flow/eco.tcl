@@ -42,15 +42,19 @@ check_placement -verbose
 connect_new_flops $reports/eco_scan.txt
 
 # Route the touched nets
-set rerouted [touched_nets]
-foreach net $rerouted {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+route_touched [touched_nets] eco
+
+# Repair timing where the patch broke it
+# Repair sees the extracted wires; only the cells that it adds, resizes or moves are placed and
+# their nets routed again.
+extract_eco_parasitics $corners $::env(OUTPUT_SPEF)
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts "eco: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps after the first route"
+if {$setup < 0 || $hold < 0} {
+    repair_eco_timing $corners
+    extract_eco_parasitics $corners $::env(OUTPUT_SPEF)
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-detailed_route -check_only -output_drc $reports/eco_route_drc_check.rpt
-check_antennas -report_file $reports/eco_antennas.rpt
-check_wiring
 
 # Fill and check
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
@@ -60,11 +64,11 @@ check_supplies
 check_macros
 
 # Save
+# Extraction drops the router's patches, so the database, DEF and netlist are written first.
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
 write_verilog $::env(OUTPUT_NETLIST)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUTPUT_SPEF)
+extract_eco_parasitics $corners $::env(OUTPUT_SPEF)
 
 # Report the change
-report_eco_counts $reports/eco_counts.txt $rerouted
+report_eco_counts $reports/eco_counts.txt [dict values $::eco_nets]

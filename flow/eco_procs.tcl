@@ -334,6 +334,67 @@ proc connect_new_flops {file} {
     close $report
 }
 
+# Route again the touched nets
+# Their wires are taken off, and the incremental session routes them globally, then the router
+# mends the tracks.
+proc route_touched {nets tag} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS)/${tag}_congestion.rpt
+    detailed_route -output_drc $::env(REPORTS)/${tag}_route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -check_only -output_drc $::env(REPORTS)/${tag}_route_drc_check.rpt
+    set report [open $::env(REPORTS)/${tag}_route_drc_check.rpt]
+    set markers [regexp -all -line {^violation type} [read $report]]
+    close $report
+    if {$markers} { error "eco: $markers router violations after $tag routing" }
+    check_antennas -report_file $::env(REPORTS)/${tag}_antennas.rpt
+    check_wiring
+    puts "eco: [llength $nets] nets routed again ($tag)"
+}
+
+proc extract_eco_parasitics {corners spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $corners { read_spef -corner $corner $spef }
+}
+
+# One round of timing repair on extracted wires
+proc repair_eco_timing {corners} {
+    set block [eco_block]
+    foreach inst [$block getInsts] {
+        set round_master([$inst getName]) [[$inst getMaster] getName]
+        set round_place([$inst getName]) [$inst getLocation]
+    }
+    remove_fillers
+    global_route -start_incremental
+    # Repair only the kind of check that fails, and pad no end that already meets hold
+    set options {-skip_placing_again -skip_remap -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
+    if {[sta::worst_slack -max] < 0} { repair_timing -setup {*}$options }
+    if {[sta::worst_slack -min] < 0} { repair_timing -hold -hold_margin 1 -hold_missed_only -max_buffer_percent 1 {*}$options }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists round_master($name)] && $round_master($name) eq [[$inst getMaster] getName]
+            && $round_place($name) eq [$inst getLocation]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        }
+    }
+    detailed_placement
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED; continue }
+        if {[info exists round_master($name)] && $round_master($name) eq [[$inst getMaster] getName]
+            && $round_place($name) eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { touch $net; lappend nets $net }
+        }
+    }
+    route_touched [lsort -unique $nets] repair
+}
+
 # Nets to route again: those whose pins changed, and those of every new, resized or moved cell
 proc touched_nets {} {
     set block [eco_block]
