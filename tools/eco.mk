@@ -5,7 +5,8 @@ ECO_A0 ?= $(BUILD)/pnr
 ECO_DIR ?= $(BUILD)/revb/pnr
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_LOGS := $(ECO_DIR)/logs
-ECO_B0_SYNTH := $(BUILD)/revb/synth/b0
+ECO_B0_SYNTH ?= $(BUILD)/revb/synth/b0
+ECO_B0_SRC ?= $(BUILD)/revb/src
 ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
 ECO_THREADS ?= 4
 ECO_LIMIT ?= 300
@@ -89,19 +90,19 @@ eco-slack: $(ECO_DIR)/6_final.odb $(ECO_A0)/6_final.odb
 
 # Scan shift on B0's netlist, chains traced from the netlist
 eco-scan: $(ECO_DIR)/6_final.v
-	$(MAKE) --no-print-directory check-scan NETLIST=$< BUILD=$(BUILD)/revb
-	@cp $(BUILD)/revb/checks/6_final/chains.txt $(ECO_REPORTS)/scan_chains.txt
+	$(MAKE) --no-print-directory check-scan NETLIST=$< BUILD=$(dir $(ECO_DIR))
+	@cp $(dir $(ECO_DIR))checks/6_final/chains.txt $(ECO_REPORTS)/scan_chains.txt
 
 # Equivalence of B0's layout netlist and B0's RTL
 # As for A0, in the real build folder with the inputs one level below. The B0 synthesis hints do not
 # describe the patched A0 netlist, so none are given.
-ECO_EQ_DIR = $(realpath $(BUILD))/revb/eqcheck
+ECO_EQ_DIR = $(realpath $(ECO_DIR))/eqcheck
 
 eco-eqcheck: $(ECO_DIR)/6_final.v
-	@test -n "$(realpath $(BUILD))" || { echo "eco-eqcheck: $(BUILD) does not resolve"; exit 1; }
+	@test -n "$(realpath $(ECO_DIR))" || { echo "eco-eqcheck: $(ECO_DIR) does not resolve"; exit 1; }
 	@rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
 	$(call eco_timed,eco_eqcheck_ref,gatesyn ref --top $(TOP) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(ECO_EQ_DIR)/in/ref.v $(addprefix $(BUILD)/revb/src/,$(RTL_FILES)),$(ECO_LOGS)/eco_eqcheck_ref.log)
+	  --remove-port scan_out -o $(ECO_EQ_DIR)/in/ref.v $(addprefix $(ECO_B0_SRC)/,$(RTL_FILES)),$(ECO_LOGS)/eco_eqcheck_ref.log)
 	python3 scripts/remove_ports.py $< $(ECO_EQ_DIR)/in/placed.v scan_out
 	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(ECO_THREADS)|" -e "/^hints:/d" tools/eqcheck.yaml > $(ECO_EQ_DIR)/job.yaml
 	$(call eco_timed,eco_eqcheck,(cd $(ECO_EQ_DIR) && eqcheck --config job.yaml),$(ECO_LOGS)/eco_eqcheck.log)
