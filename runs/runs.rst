@@ -108,3 +108,12 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - 11,705 um2 (51%) at the tree
      - `3dffcf2.rst <3dffcf2.rst>`_
+   * - ``8d95340``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, own checks pass (head before the A0 closure)
+     - +27.9 ps sign-off
+     - 0
+     - +5.4 ps sign-off (func and shift)
+     - 0
+     - 0
+     - 12,101 um2 (53%)
+     - `8d95340.rst <8d95340.rst>`_
