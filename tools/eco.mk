@@ -71,7 +71,7 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def scripts/def_to_gds.py
 # Slack before and after, each mode and corner from its own session on the extracted parasitics
 ECO_SLACK_RUNS := a0_func a0_shift b0_func b0_shift
 
-eco-slack: $(ECO_DIR)/6_final.odb $(ECO_A0)/6_final.odb
+eco-slack: $(ECO_DIR)/6_final.odb
 	@for run in $(ECO_SLACK_RUNS); do \
 	  case $$run in a0_*) db=$(ECO_A0);; *) db=$(ECO_DIR);; esac; \
 	  case $$run in *_shift) sdc=constraints/shift.sdc;; *) sdc=constraints/func.sdc;; esac; \
@@ -89,8 +89,12 @@ eco-slack: $(ECO_DIR)/6_final.odb $(ECO_A0)/6_final.odb
 	  echo "eco-slack: B0 misses timing"; exit 1; fi
 
 # Scan shift on B0's netlist, chains traced from the netlist
-eco-scan: $(ECO_DIR)/6_final.v
-	$(MAKE) --no-print-directory check-scan NETLIST=$< BUILD=$(dir $(ECO_DIR))
+# The checks take the layout as built and never rebuild it.
+eco_need = @test -f $(1) || { echo "$@: no input $(1)"; exit 1; }
+
+eco-scan:
+	$(call eco_need,$(ECO_DIR)/6_final.v)
+	$(MAKE) --no-print-directory check-scan NETLIST=$(ECO_DIR)/6_final.v BUILD=$(dir $(ECO_DIR))
 	@cp $(dir $(ECO_DIR))checks/6_final/chains.txt $(ECO_REPORTS)/scan_chains.txt
 
 # Equivalence of B0's layout netlist and B0's RTL
@@ -98,12 +102,13 @@ eco-scan: $(ECO_DIR)/6_final.v
 # describe the patched A0 netlist, so none are given.
 ECO_EQ_DIR = $(realpath $(ECO_DIR))/eqcheck
 
-eco-eqcheck: $(ECO_DIR)/6_final.v
+eco-eqcheck:
+	$(call eco_need,$(ECO_DIR)/6_final.v)
 	@test -n "$(realpath $(ECO_DIR))" || { echo "eco-eqcheck: $(ECO_DIR) does not resolve"; exit 1; }
 	@rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
 	$(call eco_timed,eco_eqcheck_ref,gatesyn ref --top $(TOP) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(ECO_EQ_DIR)/in/ref.v $(addprefix $(ECO_B0_SRC)/,$(RTL_FILES)),$(ECO_LOGS)/eco_eqcheck_ref.log)
-	python3 scripts/remove_ports.py $< $(ECO_EQ_DIR)/in/placed.v scan_out
+	python3 scripts/remove_ports.py $(ECO_DIR)/6_final.v $(ECO_EQ_DIR)/in/placed.v scan_out
 	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(ECO_THREADS)|" -e "/^hints:/d" tools/eqcheck.yaml > $(ECO_EQ_DIR)/job.yaml
 	$(call eco_timed,eco_eqcheck,(cd $(ECO_EQ_DIR) && eqcheck --config job.yaml),$(ECO_LOGS)/eco_eqcheck.log)
 	@tail -5 $(ECO_LOGS)/eco_eqcheck.log
