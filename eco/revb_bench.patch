@@ -215,7 +215,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
            registers.count(CNT_FALLBACK_SNOOP);
            if (target.fell_back)
              registers.count(CNT_FALLBACK_EVICT, -1);
-@@ -3795,6 +3799,367 @@
+@@ -3795,6 +3799,480 @@
      set_register(ADDR_EVICT_AGE, 8);
    endtask
  
@@ -375,6 +375,117 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +      default: void'(axi_write(ADDR_EVICT_AGE, 0));
 +    endcase
 +  endfunction
++
++  // Lines and entry records of the every-entry cases
++  // The records are kept, because the scoreboard lets go of an entry once it is freed.
++  bit [39:0] every_lines[$];
++  entry_record every_entries[$];
++
++  // Every kept entry is in the given state: 1 granted, 2 fallen back, 3 written
++  task automatic wait_every(int state, string label, int least = 0, int limit = 600);
++    int count;
++    int done;
++    count = 0;
++    done = 0;
++    if (least == 0)
++      least = every_entries.size();
++    while (done < least && count < limit) begin
++      tick();
++      count++;
++      done = 0;
++      foreach (every_entries[i])
++        if (state == 1 ? every_entries[i].granted : state == 2 ? every_entries[i].fell_back : every_entries[i].written)
++          done++;
++    end
++    if (done < least)
++      error($sformatf("%s: %0d of %0d entries reached state %0d within %0d cycles", label, done, least, state, limit));
++  endtask
++
++  // Send a line of each PC, with its fills held if asked, and keep its entry once requested
++  task automatic open_every_entry(bit [19:0] pcs[$], bit full, string label);
++    int count;
++    every_lines.delete();
++    every_entries.delete();
++    foreach (pcs[k]) begin
++      every_lines.push_back(fresh_line());
++      if (full) begin
++        lines[every_lines[k]].hold_fills = 1'b1;
++        push_full_line(every_lines[k], pcs[k]);
++      end else begin
++        void'(push_store(every_lines[k], k[0], pcs[k], byte_range(0, 8)));
++      end
++    end
++    foreach (every_lines[k]) begin
++      count = 0;
++      while (!line_requested(every_lines[k]) && count < 600) begin
++        tick();
++        count++;
++      end
++      every_entries.push_back(newest_entry(every_lines[k]));
++      if (every_entries[k] == null)
++        error($sformatf("%s: line %h has no entry", label, every_lines[k]));
++    end
++  endtask
++
++  // Check that every kept entry sent the given opcode
++  function automatic void expect_every(bit opcode, string label);
++    foreach (every_lines[k])
++      expect_opcode(every_lines[k], opcode, label);
++  endfunction
++
++  // Training from every entry
++  // Each entry in turn holds a line of each PC, so an entry whose cause or up flag is lost or inverted
++  // leaves its PC one step off, which the next probes at that PC's threshold show.
++  task automatic run_every_entry();
++    bit [19:0] pcs[$];
++    int confidence;
++    for (int k = 0; k < entries; k++)
++      pcs.push_back(cause_pc(100 + k));
++    set_delays(4, 4, 6, 6, 0);
++
++    // Hold all but the last line's fills until the last line is in, since a full unit takes no request
++    note("training: every entry writes full lines of each PC, four rounds with the fills held");
++    for (int round = 0; round < 4; round++) begin
++      open_every_entry(pcs, 1'b1, "line writes from every entry");
++      wait_every(3, "line writes from every entry", entries - 1);
++      release_all_held(edge_now + 2);
++      wait_every(3, "line writes from every entry");
++      drain();
++    end
++    wait_cycles(40);
++    confidence = 4;
++
++    note("training: every entry falls back by a snoop");
++    set_register(ADDR_THRESHOLD, confidence);
++    open_every_entry(pcs, 1'b0, "snoop from every entry");
++    expect_every(MAKE_UNIQUE, "snoop from every entry");
++    wait_every(1, "snoop from every entry");
++    foreach (every_lines[k])
++      push_snoop(every_lines[k], edge_now + 1 + k);
++    wait_every(2, "snoop from every entry");
++    drain();
++    wait_cycles(40);
++    confidence = stepped(confidence, CAUSE_SNOOP);
++
++    note("training: every entry falls back by an eviction");
++    set_register(ADDR_THRESHOLD, confidence);
++    open_every_entry(pcs, 1'b0, "eviction from every entry");
++    expect_every(MAKE_UNIQUE, "eviction from every entry");
++    wait_every(1, "eviction from every entry");
++    set_register(ADDR_EVICT_AGE, 0);
++    wait_every(2, "eviction from every entry");
++    set_register(ADDR_EVICT_AGE, 63);
++    drain();
++    wait_cycles(40);
++    confidence = stepped(confidence, CAUSE_EVICT);
++
++    note("training: every PC probed one step above its confidence");
++    set_register(ADDR_THRESHOLD, confidence + 1);
++    open_every_entry(pcs, 1'b0, "probe after the fallbacks");
++    expect_every(READ_UNIQUE, "probe after the fallbacks");
++    drain();
++    set_register(ADDR_THRESHOLD, 1);
++  endtask
 +
 +  // Wait for the start of an age step
 +  // The eviction search drops a pick that spans a step, and configuration writes cross to cfg_clk, so an
@@ -553,6 +664,8 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    confidence = stepped(confidence, CAUSE_EVICT);
 +    pin_confidence(pc, confidence, "after a snoop and an eviction at confidence 7");
 +
++    run_every_entry();
++
 +    // Each row is the first trigger, the second, the cycles from the first's showing to the second's, and
 +    // the start and length of the same-bank requests. The rows send each ordered pair of causes through T0
 +    // one cycle apart (the T1 bypass) and two cycles apart (the written-row bypass), and in the eviction and
@@ -583,7 +696,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
    // ------------------------------------------------------------------
    // Start, run, finish
  
-@@ -3896,9 +4261,13 @@
+@@ -3896,9 +4374,13 @@
      quarter_ns = period_ns / 4.0;
      rng = new(seed * 7919 + test_name.len());
      flush_axi();
@@ -599,7 +712,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
  
      // Stop a run whose cycle loop no longer advances
      fork
-@@ -3926,6 +4295,17 @@
+@@ -3926,6 +4408,17 @@
        "random": run_random();
        "protocol": run_protocol();
        "snoop_stream": run_snoop_stream();
