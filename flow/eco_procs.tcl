@@ -368,8 +368,9 @@ proc repair_eco_timing {corners} {
     }
     remove_fillers
     global_route -start_incremental
-    # Repair only the kind of check that fails, and pad no end that already meets hold
-    set options {-skip_placing_again -skip_remap -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
+    # Repair only the kind of check that fails, pad no end that already meets hold, and leave the
+    # clock tree as it is
+    set options {-skip_placing_again -skip_remap -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_last_gasp}
     if {[sta::worst_slack -max] < 0} { repair_timing -setup {*}$options }
     if {[sta::worst_slack -min] < 0} { repair_timing -hold -hold_margin 1 -hold_missed_only -max_buffer_percent 1 {*}$options }
     foreach inst [$block getInsts] {
