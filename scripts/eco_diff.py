@@ -28,7 +28,8 @@ CONSTANT = re.compile(r"^\d+'[bB]([01])$")
 ASYNC_PINS = ("SETN", "RESETN")
 WIDTH = 2048
 MASK = (1 << WIDTH) - 1
-REUSE_TRIES = 4
+REUSE_TRIES = 8
+INVERTER_CELL = "INVx1_ASAP7_75t_R"
 TRIAL_LIMIT = 20000
 
 
@@ -295,9 +296,11 @@ class Prover:
             stack.pop()
         return self.literals[key]
 
-    def equal(self, first_logic, first_net, second_logic, second_net):
+    def equal(self, first_logic, first_net, second_logic, second_net, inverted=False):
         first = self.literal(first_logic, first_net)
         second = self.literal(second_logic, second_net)
+        if inverted:
+            second = -second
         if first == second:
             return True
         select = self.fresh()
@@ -400,15 +403,17 @@ def main():
     # Pair the registers
     # A paired register keeps its layout instance under the new name; its input is compared below.
     pairs = correspond(old, new, functions, log)
-    renamed = {match: flop for flop, match in pairs.items() if match != flop}
+    # A register whose name differs only in the suffix that synthesis appends keeps its layout name
+    renamed = {match: flop for flop, match in pairs.items() if match.split("$")[0] != flop.split("$")[0]}
     added_flops = [flop for flop in new.flops if flop not in pairs]
     removed_flops = [flop for flop in old.flops if flop not in set(pairs.values())]
     for flop in list(pairs.values()) + removed_flops:
         if flop not in layout.instances:
             raise RuntimeError(f"register {flop} of the old netlist is not in the layout")
-    final_name = {match: flop for flop, match in pairs.items()}
+    layout_name = {flop: (flop if match in renamed else match) for flop, match in pairs.items()}
+    final_name = {match: layout_name[flop] for flop, match in pairs.items()}
     old_logic = Logic(old, functions, lambda name: final_name.get(name, "removed:" + name))
-    new_logic = Logic(new, functions, lambda name: name)
+    new_logic = Logic(new, functions, lambda name: layout_name.get(name, name))
     prover = Prover()
 
     # Find the points whose function changed
@@ -455,6 +460,7 @@ def main():
     ties = []
     source = {}
     reuse_count = 0
+    inverted_count = 0
 
     def layout_port(port):
         # An input port reaches the logic through its input buffer
@@ -464,7 +470,7 @@ def main():
         return ("net", port)
 
     def reference(net):
-        nonlocal reuse_count
+        nonlocal reuse_count, inverted_count
         if net in source:
             return source[net]
         constant = CONSTANT.match(net)
@@ -476,19 +482,34 @@ def main():
         elif net in new.driver:
             instance, pin = new.driver[net]
             master = new.masters[instance]
-            if FLOP.match(master) or MACRO.match(master):
+            if FLOP.match(master):
+                found = ("pin", layout_name.get(instance, instance), pin)
+            elif MACRO.match(master):
                 found = ("pin", instance, pin)
             elif TIE.match(master):
                 name = f"eco_tie_{len(ties)}"
                 ties.append((name, master))
                 found = ("pin", name, pin)
+            elif BUFFER.match(master):
+                # Buffers of B0's netlist are left out; repair adds what the layout needs
+                found = reference(new.net(instance, "A"))
             else:
                 found = None
-                for old_instance, old_pin, old_net in existing.get(new_logic.value(net), [])[:REUSE_TRIES]:
+                value = new_logic.value(net)
+                for old_instance, old_pin, old_net in existing.get(value, [])[:REUSE_TRIES]:
                     if prover.equal(new_logic, net, old_logic, old_net):
                         found = ("pin", old_instance, old_pin)
                         reuse_count += 1
                         break
+                if found is None:
+                    # Take the complement of an existing net through one inverter
+                    for old_instance, old_pin, old_net in existing.get(MASK ^ value, [])[:REUSE_TRIES]:
+                        if prover.equal(new_logic, net, old_logic, old_net, inverted=True):
+                            cell = f"eco_inv_{len(cells)}"
+                            cells.append((cell, INVERTER_CELL, [("A", ("pin", old_instance, old_pin))]))
+                            found = ("pin", cell, "Y")
+                            inverted_count += 1
+                            break
                 if found is None:
                     cell = f"eco_{instance.strip('_')}"
                     found = ("pin", cell, pin)
@@ -533,7 +554,7 @@ def main():
 
     added = len(cells) + len(ties) + len(added_flops)
     log(f"cells: {len(cells)} logic, {len(ties)} ties and {len(added_flops)} registers to add, "
-        f"{reuse_count} nets reused; {len(removed_flops)} registers to remove; {len(rewires)} pins to reconnect")
+        f"{reuse_count} nets reused, {inverted_count} through an inverter; {len(removed_flops)} registers to remove; {len(rewires)} pins to reconnect")
 
     # Write the patch
     def text(ref):
