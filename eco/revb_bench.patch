@@ -215,7 +215,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
            registers.count(CNT_FALLBACK_SNOOP);
            if (target.fell_back)
              registers.count(CNT_FALLBACK_EVICT, -1);
-@@ -3795,6 +3799,480 @@
+@@ -3795,6 +3799,560 @@
      set_register(ADDR_EVICT_AGE, 8);
    endtask
  
@@ -487,6 +487,84 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    set_register(ADDR_THRESHOLD, 1);
 +  endtask
 +
++  // An up flag set in the cycle of a lower entry's snoop release
++  // Held lines fill every entry, and the lines of entries ENTRIES - 4, ENTRIES - 3 and ENTRIES - 1 are let
++  // go, so the pair takes the first two and a third stays free for the line's second half. The lower
++  // entry's down event is picked first, and the up flag must wait for the next pick. The snoop and the
++  // line write are placed by their measured delays, and one of the two gaps sets both flags in one cycle.
++  task automatic run_entry_pair(int gap, int index);
++    bit [19:0] pcs[$];
++    bit [19:0] snoop_pc;
++    bit [19:0] up_pc;
++    bit [39:0] snoop_line;
++    bit [39:0] up_line;
++    entry_record snoop_entry;
++    entry_record up_entry;
++    int delay;
++    string label;
++    label = $sformatf("snoop in entry %0d and line write in entry %0d, shown %0d cycles apart", entries - 4,
++                      entries - 3, gap);
++    note($sformatf("training: %s", label));
++    snoop_pc = cause_pc(160 + 2 * index);
++    up_pc = cause_pc(161 + 2 * index);
++    pcs = '{snoop_pc, up_pc};
++    set_delays(4, 4, 6, 6, 0);
++    train_count(pcs, 4);
++
++    // Fill every entry with a held line, then let three go
++    pcs.delete();
++    for (int k = 0; k < entries; k++)
++      pcs.push_back(cold_pc());
++    every_lines.delete();
++    every_entries.delete();
++    foreach (pcs[k]) begin
++      every_lines.push_back(fresh_line());
++      lines[every_lines[k]].hold_fills = 1'b1;
++      void'(push_store(every_lines[k], 1'b0, pcs[k], byte_range(0, 8)));
++    end
++    wait_all_requested(every_lines);
++    foreach (every_lines[k])
++      every_entries.push_back(newest_entry(every_lines[k]));
++    // Free the lower entry first, so that it is the one offered to the next request
++    foreach (every_entries[k])
++      if (every_entries[k].txn == entries - 4)
++        release_fills(every_lines[k], edge_now + 2);
++    wait_cycles(40);
++    foreach (every_entries[k])
++      if (every_entries[k].txn == entries - 3 || every_entries[k].txn == entries - 1)
++        release_fills(every_lines[k], edge_now + 2 + k % 2);
++    wait_cycles(40);
++
++    // Open the pair's entries
++    snoop_line = fresh_line();
++    open_granted(snoop_pc, snoop_line, label);
++    snoop_entry = newest_entry(snoop_line);
++    up_line = fresh_line();
++    open_granted(up_pc, up_line, label);
++    up_entry = newest_entry(up_line);
++    if (snoop_entry.txn != entries - 4 || up_entry.txn != entries - 3)
++      error($sformatf("%s: the pair took entries %0d and %0d", label, snoop_entry.txn, up_entry.txn));
++    wait_cycles(4);
++
++    // Trigger both, the line write shown the gap after the fallback request
++    delay = trigger_latency[CAUSE_SNOOP] - trigger_latency[CAUSE_UP] + gap;
++    if (delay >= 0) begin
++      trigger_cause(CAUSE_SNOOP, snoop_line, snoop_pc);
++      wait_cycles(delay);
++      trigger_cause(CAUSE_UP, up_line, up_pc);
++    end else begin
++      trigger_cause(CAUSE_UP, up_line, up_pc);
++      wait_cycles(-delay);
++      trigger_cause(CAUSE_SNOOP, snoop_line, snoop_pc);
++    end
++    wait_cycles(40);
++    release_all_held(edge_now + 2);
++    drain();
++    wait_cycles(40);
++    pin_confidence(snoop_pc, trained_by(4, snoop_entry), label);
++    pin_confidence(up_pc, trained_by(4, up_entry), label);
++  endtask
++
 +  // Wait for the start of an age step
 +  // The eviction search drops a pick that spans a step, and configuration writes cross to cfg_clk, so an
 +  // eviction's delay after its trigger repeats only from the same phase of both.
@@ -673,6 +751,8 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    // the training pipeline's own timing can move a row off its case without failing.
 +    note("training: two events of one set back to back, for every pair of causes");
 +    measure_triggers();
++    for (int gap = -2; gap < 0; gap++)
++      run_entry_pair(gap, gap + 2);
 +    pair_plan = '{
 +      '{CAUSE_UP, CAUSE_UP, 0, 0, 0}, '{CAUSE_UP, CAUSE_UP, 2, 0, 0},
 +      '{CAUSE_UP, CAUSE_SNOOP, 1, 0, 0}, '{CAUSE_UP, CAUSE_SNOOP, 3, 0, 0},
@@ -696,7 +776,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
    // ------------------------------------------------------------------
    // Start, run, finish
  
-@@ -3896,9 +4374,13 @@
+@@ -3896,9 +4454,13 @@
      quarter_ns = period_ns / 4.0;
      rng = new(seed * 7919 + test_name.len());
      flush_axi();
@@ -712,7 +792,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
  
      // Stop a run whose cycle loop no longer advances
      fork
-@@ -3926,6 +4408,17 @@
+@@ -3926,6 +4488,17 @@
        "random": run_random();
        "protocol": run_protocol();
        "snoop_stream": run_snoop_stream();
