@@ -536,9 +536,11 @@ The A0 RTL, testbench and scripts stay as they are, so that make rebuilds the A0
 changes to the RTL and to the testbench are patches kept in ``eco/``. ``make revb-src`` copies the committed
 ``rtl/`` and ``tb/`` into ``build/revb/src`` and applies the patches, and stops on any hunk that does not
 apply exactly. The B0 testbench holds both training rules in its reference model, and its predictor run
-goes on to the B0 training cases: each cause alone, saturation at zero and at seven, two events of one set
-through T0 one and two cycles apart for every ordered pair of causes, and an eviction held off by a snoop of
-another entry of the same PC in its cycle.
+goes on to the B0 training cases: each cause alone, saturation at zero and at seven, a snoop and an
+eviction fallback from every entry, two events of one set through T0 one and two cycles apart for every
+ordered pair of causes, an eviction held off by a snoop of another entry of the same PC in its cycle, and
+an up flag set in the cycle of a snoop release in the entry below. The same testbench passes on the A0 RTL
+under the A0 rule.
 
 Revision B0 is made as an ECO on the routed A0 database, with these limits:
 
