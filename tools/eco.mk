@@ -98,8 +98,8 @@ eco-scan:
 	@cp $(dir $(ECO_DIR))checks/6_final/chains.txt $(ECO_REPORTS)/scan_chains.txt
 
 # Equivalence of B0's layout netlist and B0's RTL
-# As for A0, in the real build folder with the inputs one level below. The B0 synthesis hints do not
-# describe the patched A0 netlist, so none are given.
+# As for A0, in the real build folder with the inputs one level below. B0's synthesis stages serve as
+# hints: without them the search for the register pairing ran out of its budget.
 ECO_EQ_DIR = $(realpath $(ECO_DIR))/eqcheck
 
 eco-eqcheck:
@@ -109,6 +109,7 @@ eco-eqcheck:
 	$(call eco_timed,eco_eqcheck_ref,gatesyn ref --top $(TOP) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(ECO_EQ_DIR)/in/ref.v $(addprefix $(ECO_B0_SRC)/,$(RTL_FILES)),$(ECO_LOGS)/eco_eqcheck_ref.log)
 	python3 scripts/remove_ports.py $(ECO_DIR)/6_final.v $(ECO_EQ_DIR)/in/placed.v scan_out
-	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(ECO_THREADS)|" -e "/^hints:/d" tools/eqcheck.yaml > $(ECO_EQ_DIR)/job.yaml
+	cp -r $(ECO_B0_SYNTH)/stages $(ECO_EQ_DIR)/in/stages
+	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(ECO_THREADS)|" tools/eqcheck.yaml > $(ECO_EQ_DIR)/job.yaml
 	$(call eco_timed,eco_eqcheck,(cd $(ECO_EQ_DIR) && eqcheck --config job.yaml),$(ECO_LOGS)/eco_eqcheck.log)
 	@tail -5 $(ECO_LOGS)/eco_eqcheck.log
