@@ -18,7 +18,8 @@ bit, the cause bit of the four queue entries and of T1. Of 14,628 points (regist
 clock gate enables and output ports), 60 differ from A0: the 54 new registers and the six confidence bits
 of T2's row. Each pairing and each unchanged point was proved by SAT after random simulation had matched
 it. The B0 cones of the 60 points were copied into the database, cut at 231 nets that the layout already
-had with a proved equal function, 24 of them through one inverter, and 38 A0 cells that only the old
+had with a proved equal function and at 24 more whose complement it had, each taken through one new
+inverter, and 38 A0 cells that only the old
 confidence step used were removed.
 
 Change
