@@ -15,6 +15,24 @@ source [file dirname [info script]]/scan_stitch.tcl
 buffer_ports
 global_placement -timing_driven -incremental -density $region_density_limit
 
+# Buffer the inputs left bare
+# The timing-driven placement took the port buffer off one store byte enable, which then drove its
+# gate directly. Clocks, resets and test controls keep their own trees.
+set unbuffered 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in {clk cfg_clk rst_n cfg_rst_n scan_en scan_mode}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set masters [lmap iterm [$net getITerms] { [$iterm getInst] getMaster }]
+    set others [lsearch -all -inline -not -regexp [lmap master $masters { $master getName }] {^BUF}]
+    if {[llength $others] == 0} continue
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name input_buffer_$unbuffered \
+        -net_name input_buffer_${unbuffered}_net
+    incr unbuffered
+}
+puts "global place: $unbuffered inputs buffered after placement"
+
 # Check the stitched design
 check_constraints
 check_supplies 0

@@ -225,13 +225,16 @@ proc scan_input_net {net} {
 }
 
 # Follow a scan output back through buffers to the pin that a chain's last flop drives
+# The walk stops at a net with any other load, since a buffer there also serves the flop's
+# functional fanout and must stay on that flop.
 proc scan_output_pin {bterm} {
     set net [$bterm getNet]
     set pin $bterm
     while {1} {
         set driver ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return $pin }
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads } }
+        if {$loads > 1 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return $pin }
         set pin [$driver findITerm A]
         set net [$pin getNet]
     }
