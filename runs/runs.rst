@@ -117,3 +117,12 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - 12,101 um2 (53%)
      - `8d95340.rst <8d95340.rst>`_
+   * - ``6297739``
+     - ``make signoff`` from a clean checkout: SIGNOFF FAIL (equiv, rtl, gatesim, electrical), stopped
+     - met (``slack`` passed)
+     - 0
+     - met
+     - 0
+     - 0
+     - not kept
+     - `6297739.rst <6297739.rst>`_
