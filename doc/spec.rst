@@ -550,7 +550,7 @@ Revision B0 is made as an ECO on the routed A0 database, with these limits:
 - The ECO netlist is proved equivalent to the revision-B RTL and is signed off to the same targets, under
   a sign-off configuration of its own with the same limits and a table of what is frozen.
 
-Synthesis of both revisions from the RTL of commit ``9e8fd5b`` (``make revb-synth revb-synth-a0``) gives:
+Synthesis of both revisions from the RTL of commit ``abfebf8`` (``make revb-synth revb-synth-a0``) gives:
 
 .. list-table::
    :header-rows: 1
@@ -561,17 +561,17 @@ Synthesis of both revisions from the RTL of commit ``9e8fd5b`` (``make revb-synt
      - B0
      - difference
    * - registers
-     - 11,639
-     - 11,693
+     - 11,653
+     - 11,707
      - +54
    * - cells
-     - 43,335
-     - 43,219
-     - -116
+     - 43,194
+     - 43,264
+     - +70
    * - area (um2)
-     - 9,985.9
-     - 10,007.7
-     - +21.8
+     - 9,991.7
+     - 10,011.5
+     - +19.8
 
 The 54 new registers are the 48 per-entry cause flags, the cause bit of the event register, of each of the
 four queue entries and of T1. The cell count of a whole new synthesis moves by more than the change itself,
