@@ -76,3 +76,20 @@ sim-revb-verilator: $(REVB_TB_BUILD)/poppy/b0.f
 	verilator $(VERILATOR_FLAGS) -Mdir $(REVB_TB_BUILD)/verilator -f $< > $(REVB_TB_BUILD)/verilator/build.log 2>&1 \
 	  || (tail -20 $(REVB_TB_BUILD)/verilator/build.log; exit 1)
 	$(call run_bench,$(REVB_TB_BUILD)/verilator,$(REVB_BENCH_RUNS),$(REVB_TB_BUILD)/verilator/V$(TB_TOP))
+
+# Synthesize the predictor alone in both revisions, without timing, to size the change of its T1 step
+REVB_PREDICTOR_FILES := rtl/sram_1r1w_128x64.sv rtl/store_predictor.sv
+REVB_PREDICTOR_LIBS = $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib))
+
+.PHONY: revb-synth-predictor
+
+revb-synth-predictor: revb-src revb-synth-a0
+	@mkdir -p $(REVB_SYNTH)/predictor
+	@for rev in a0 b0; do \
+	  if [ $$rev = a0 ]; then dir=$(REVB_SYNTH)/a0/head; else dir=$(REVB_SRC); fi; \
+	  taskset -c $(REVB_CPUS) gatesyn --top store_predictor $(REVB_PREDICTOR_LIBS) --threads 3 --same-polarity \
+	    --dont-use 'DFFHQx4_*' --dont-use 'SDFH*' -o $(REVB_SYNTH)/predictor/$$rev.v \
+	    $(addprefix $$dir/,$(REVB_PREDICTOR_FILES)) > $(REVB_SYNTH)/predictor/$$rev.log 2>&1 \
+	    || { tail -20 $(REVB_SYNTH)/predictor/$$rev.log; exit 1; }; \
+	  echo "$$rev: $$(grep FLOW-040 $(REVB_SYNTH)/predictor/$$rev.log)"; \
+	done
