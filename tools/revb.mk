@@ -93,3 +93,9 @@ revb-synth-predictor: revb-src revb-synth-a0
 	    || { tail -20 $(REVB_SYNTH)/predictor/$$rev.log; exit 1; }; \
 	  echo "$$rev: $$(grep FLOW-040 $(REVB_SYNTH)/predictor/$$rev.log)"; \
 	done
+
+# Count the gates that feed only the registers new in B0
+.PHONY: revb-cones
+
+revb-cones: revb-synth revb-synth-a0
+	python3 scripts/new_register_cones.py $(REVB_SYNTH)/a0/$(TOP).v $(REVB_SYNTH)/b0/$(TOP).v
