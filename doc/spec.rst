@@ -575,7 +575,8 @@ Synthesis of both revisions from the RTL of commit ``abfebf8`` (``make revb-synt
 
 The 54 new registers are the 48 per-entry cause flags, the cause bit of the event register, of each of the
 four queue entries and of T1. The cell count of a whole new synthesis moves by more than the change itself,
-so it does not measure the ECO. Of the cells that feed the new registers, 93 feed no A0 register. The
+so it does not measure the ECO. Of the cells that feed the new registers, 93 feed no A0 register
+(``make revb-cones``). The
 predictor synthesized alone, without timing (``make revb-synth-predictor`` at the same commit), has 1,069
 cells in A0 and 1,070 in B0, 5 of the difference being registers, so the new confidence step takes no more
 gates than the old one. The ECO therefore adds
