@@ -36,14 +36,15 @@ REVB_OUT := $(BUILD)/signoff/revb
 signoff:
 	$(MAKE) final gds views
 	$(MAKE) eco
+	$(MAKE) views REV=b0
 	@status=0; \
-	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -j2 -k signoff-run signoff-revb || status=1; \
 	$(MAKE) own-checks BENCH_LOGS='$(BUILD)/signoff/full/bench/run.test=*.log' || status=1; \
-	$(MAKE) signoff-revb || status=1; \
 	$(MAKE) eco-scan || status=1; \
 	$(MAKE) eco-eqcheck || status=1; \
 	$(MAKE) own-checks NETLIST=$(BUILD)/revb/pnr/6_final.v DEF=$(BUILD)/revb/pnr/6_final.def BUILD=$(BUILD)/revb \
-	  OWN_REPORTS=$(BUILD)/pnr/reports BENCH_LOGS='$(REVB_OUT)/bench/run.test=*.log' || status=1; \
+	  REV=b0 PNR_DIR=$(BUILD)/revb/pnr OWN_REPORTS=$(BUILD)/pnr/reports \
+	  BENCH_LOGS='$(REVB_OUT)/bench/run.test=*.log' || status=1; \
 	echo "signoff: make exits $$status"; exit $$status
 
 # Sign-off of revision B

@@ -87,3 +87,16 @@ reason = "accesses are whole words, so the two low address bits carry nothing, a
 mode = "func"
 sources.VDD = [["M9", 7.160, 20.060], ["M9", 7.160, 24.060], ["M9", 7.160, 28.060], ["M9", 7.160, 32.060], ["M9", 13.160, 20.060], ["M9", 13.160, 24.060], ["M9", 13.160, 28.060], ["M9", 13.160, 32.060], ["M9", 49.160, 20.060], ["M9", 49.160, 24.060], ["M9", 49.160, 28.060], ["M9", 49.160, 32.060], ["M9", 55.160, 20.060], ["M9", 55.160, 24.060], ["M9", 55.160, 28.060], ["M9", 55.160, 32.060], ["M9", 61.160, 20.060], ["M9", 61.160, 24.060], ["M9", 61.160, 28.060], ["M9", 61.160, 32.060], ["M9", 97.160, 20.060], ["M9", 97.160, 24.060], ["M9", 97.160, 28.060], ["M9", 97.160, 32.060], ["M9", 103.160, 20.060], ["M9", 103.160, 24.060], ["M9", 103.160, 28.060], ["M9", 103.160, 32.060], ["M9", 109.160, 20.060], ["M9", 109.160, 24.060], ["M9", 109.160, 28.060], ["M9", 109.160, 32.060], ["M9", 7.160, 70.060], ["M9", 7.160, 74.060], ["M9", 7.160, 78.060], ["M9", 7.160, 82.060], ["M9", 13.160, 70.060], ["M9", 13.160, 74.060], ["M9", 13.160, 78.060], ["M9", 13.160, 82.060], ["M9", 49.160, 70.060], ["M9", 49.160, 74.060], ["M9", 49.160, 78.060], ["M9", 49.160, 82.060], ["M9", 55.160, 70.060], ["M9", 55.160, 74.060], ["M9", 55.160, 78.060], ["M9", 55.160, 82.060], ["M9", 61.160, 70.060], ["M9", 61.160, 74.060], ["M9", 61.160, 78.060], ["M9", 61.160, 82.060], ["M9", 97.160, 70.060], ["M9", 97.160, 74.060], ["M9", 97.160, 78.060], ["M9", 97.160, 82.060], ["M9", 103.160, 70.060], ["M9", 103.160, 74.060], ["M9", 103.160, 78.060], ["M9", 103.160, 82.060], ["M9", 109.160, 70.060], ["M9", 109.160, 74.060], ["M9", 109.160, 78.060], ["M9", 109.160, 82.060], ["M9", 7.160, 120.060], ["M9", 7.160, 124.060], ["M9", 7.160, 128.060], ["M9", 7.160, 132.060], ["M9", 13.160, 120.060], ["M9", 13.160, 124.060], ["M9", 13.160, 128.060], ["M9", 13.160, 132.060], ["M9", 49.160, 120.060], ["M9", 49.160, 124.060], ["M9", 49.160, 128.060], ["M9", 49.160, 132.060], ["M9", 55.160, 120.060], ["M9", 55.160, 124.060], ["M9", 55.160, 128.060], ["M9", 55.160, 132.060], ["M9", 61.160, 120.060], ["M9", 61.160, 124.060], ["M9", 61.160, 128.060], ["M9", 61.160, 132.060], ["M9", 97.160, 120.060], ["M9", 97.160, 124.060], ["M9", 97.160, 128.060], ["M9", 97.160, 132.060], ["M9", 103.160, 120.060], ["M9", 103.160, 124.060], ["M9", 103.160, 128.060], ["M9", 103.160, 132.060], ["M9", 109.160, 120.060], ["M9", 109.160, 124.060], ["M9", 109.160, 128.060], ["M9", 109.160, 132.060]]
 sources.VSS = [["M9", 22.160, 45.060], ["M9", 22.160, 49.060], ["M9", 22.160, 53.060], ["M9", 22.160, 57.060], ["M9", 28.160, 45.060], ["M9", 28.160, 49.060], ["M9", 28.160, 53.060], ["M9", 28.160, 57.060], ["M9", 34.160, 45.060], ["M9", 34.160, 49.060], ["M9", 34.160, 53.060], ["M9", 34.160, 57.060], ["M9", 76.160, 45.060], ["M9", 76.160, 49.060], ["M9", 76.160, 53.060], ["M9", 76.160, 57.060], ["M9", 82.160, 45.060], ["M9", 82.160, 49.060], ["M9", 82.160, 53.060], ["M9", 82.160, 57.060], ["M9", 88.160, 45.060], ["M9", 88.160, 49.060], ["M9", 88.160, 53.060], ["M9", 88.160, 57.060], ["M9", 124.160, 45.060], ["M9", 124.160, 49.060], ["M9", 124.160, 53.060], ["M9", 124.160, 57.060], ["M9", 130.160, 45.060], ["M9", 130.160, 49.060], ["M9", 130.160, 53.060], ["M9", 130.160, 57.060], ["M9", 22.160, 95.060], ["M9", 22.160, 99.060], ["M9", 22.160, 103.060], ["M9", 22.160, 107.060], ["M9", 28.160, 95.060], ["M9", 28.160, 99.060], ["M9", 28.160, 103.060], ["M9", 28.160, 107.060], ["M9", 34.160, 95.060], ["M9", 34.160, 99.060], ["M9", 34.160, 103.060], ["M9", 34.160, 107.060], ["M9", 76.160, 95.060], ["M9", 76.160, 99.060], ["M9", 76.160, 103.060], ["M9", 76.160, 107.060], ["M9", 82.160, 95.060], ["M9", 82.160, 99.060], ["M9", 82.160, 103.060], ["M9", 82.160, 107.060], ["M9", 88.160, 95.060], ["M9", 88.160, 99.060], ["M9", 88.160, 103.060], ["M9", 88.160, 107.060], ["M9", 124.160, 95.060], ["M9", 124.160, 99.060], ["M9", 124.160, 103.060], ["M9", 124.160, 107.060], ["M9", 130.160, 95.060], ["M9", 130.160, 99.060], ["M9", 130.160, 103.060], ["M9", 130.160, 107.060], ["M9", 22.160, 145.060], ["M9", 22.160, 149.060], ["M9", 22.160, 153.060], ["M9", 22.160, 157.060], ["M9", 28.160, 145.060], ["M9", 28.160, 149.060], ["M9", 28.160, 153.060], ["M9", 28.160, 157.060], ["M9", 34.160, 145.060], ["M9", 34.160, 149.060], ["M9", 34.160, 153.060], ["M9", 34.160, 157.060], ["M9", 76.160, 145.060], ["M9", 76.160, 149.060], ["M9", 76.160, 153.060], ["M9", 76.160, 157.060], ["M9", 82.160, 145.060], ["M9", 82.160, 149.060], ["M9", 82.160, 153.060], ["M9", 82.160, 157.060], ["M9", 88.160, 145.060], ["M9", 88.160, 149.060], ["M9", 88.160, 153.060], ["M9", 88.160, 157.060], ["M9", 124.160, 145.060], ["M9", 124.160, 149.060], ["M9", 124.160, 153.060], ["M9", 124.160, 157.060], ["M9", 130.160, 145.060], ["M9", 130.160, 149.060], ["M9", 130.160, 153.060], ["M9", 130.160, 157.060]]
+
+# Hand-off views of revision B, committed by make views-commit REV=b0
+[[rebuilt]]
+committed = "views/b0/store_mshr.lef"
+built = "build/revb/pnr/views/store_mshr.lef"
+
+[[rebuilt]]
+committed = "views/b0/store_mshr_*.lib"
+built = "build/revb/pnr/views/store_mshr_*.lib"
+
+[[rebuilt]]
+committed = "views/b0/store_mshr_pins.txt"
+built = "build/revb/pnr/views/store_mshr_pins.txt"
