@@ -2721,6 +2721,7 @@ module store_mshr_tb;
   task automatic run_predictor();
     bit [19:0] pcs[$];
     bit [39:0] group[$];
+    bit [39:0] snooped[$];
     bit [19:0] up_pc;
     bit [19:0] down_pc;
     bit [19:0] pc;
@@ -2836,6 +2837,69 @@ module store_mshr_tb;
       release_all_held(edge_now + 2);
       drain();
     end
+    wait_cycles(40);
+    void'(push_store(fresh_line(), 1'b0, pc, byte_range(0, 8)));
+    drain();
+
+    note("R5: 12 full lines and 16 released entries below entry ENTRIES - 3 make training events pile up, while a full line of one PC commits in entry ENTRIES - 3, twice, then the PC is probed");
+    pc = hot_pc(190);
+    set_register(ADDR_EVICT_AGE, 63);
+    set_register(ADDR_EVICT_RESERVE, 0);
+    for (int round = 0; round < 2; round++) begin
+      up_pc = hot_pc(191 + 2 * round);
+      down_pc = hot_pc(192 + 2 * round);
+      pcs.delete();
+      pcs.push_back(down_pc);
+      train_count(pcs, 2);
+      group.delete();
+      snooped.delete();
+
+      // Take the entry left on offer, so that the lines below take the lowest entries
+      push_full_line(fresh_line(), hot_pc(183));
+      wait_cycles(4);
+
+      // Fill every entry below ENTRIES - 3: half lines whose data are held, then granted partial lines
+      for (int k = 0; k < entries - 3; k++) begin
+        line = fresh_line();
+        if (k < 12 || k >= 28) begin
+          lines[line].hold_fills = 1'b1;
+          void'(push_store(line, 1'b0, k < 12 ? up_pc : cold_pc(), 32'hFFFF_FFFF));
+          group.push_back(line);
+        end else begin
+          snooped.push_back(line);
+          void'(push_store(line, k[0], down_pc, byte_range(8 * (k % 4), 8)));
+        end
+      end
+      wait_all_requested(group);
+      foreach (snooped[k])
+        wait_granted(snooped[k]);
+
+      // Complete the first 12 on consecutive cycles, then the full line above them, while snoops release the others
+      for (int k = 0; k < 12; k++)
+        void'(push_store(group[k], 1'b1, up_pc, 32'hFFFF_FFFF));
+      line = fresh_line();
+      lines[line].hold_fills = 1'b1;
+      push_full_line(line, pc);
+      foreach (snooped[k])
+        push_snoop(snooped[k], edge_now + 2);
+      wait_requested(line);
+      if (lines[line].entries.size() > 0)
+        if (lines[line].entries[0].txn != entries - 3)
+          error($sformatf("set-up: full line in entry %0d, expected %0d", lines[line].entries[0].txn, entries - 3));
+      foreach (snooped[k])
+        group.push_back(snooped[k]);
+      foreach (group[k])
+        if (lines[group[k]].entries.size() > 0)
+          if (lines[group[k]].entries[0].txn >= entries - 3)
+            error($sformatf("set-up: line %h in entry %0d, expected one below %0d", group[k],
+                            lines[group[k]].entries[0].txn, entries - 3));
+      wait_snoops();
+      wait_cycles(20);
+      release_all_held(edge_now + 2);
+      drain();
+    end
+    set_register(ADDR_EVICT_RESERVE, 4);
+    set_register(ADDR_EVICT_AGE, 1);
     wait_cycles(40);
     void'(push_store(fresh_line(), 1'b0, pc, byte_range(0, 8)));
     drain();
