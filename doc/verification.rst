@@ -200,9 +200,11 @@ allows twelve runs, so the register checks share the run ``reset_cfg``.
        cycles, each probed at thresholds 3 to 5. One PC for each entry but the highest 3, trained by two
        full lines held in those entries at once and completed on consecutive cycles, then probed. A PC
        trained by two full lines in entry ``ENTRIES`` - 3 while the entries below hold lines whose data are
-       held, then probed. Two PCs in
-       the two ways of one set. A fallback that waits behind ten others and a request stream, with a
-       lookup of its PC in between.
+       held, then probed. Twice, 12 full lines completed on consecutive cycles and 16 granted partial lines
+       released by snoops in the same cycles, all in entries below ``ENTRIES`` - 3, while a full line of
+       one PC commits in entry ``ENTRIES`` - 3, so that its up event waits behind theirs, then that PC
+       probed. Two PCs in the two ways of one set. A fallback that waits behind ten others and a request
+       stream, with a lookup of its PC in between.
      - R5
    * - ``fallback``
      - Eviction by age. A snoop after the grant. A snoop before the grant. A second snoop after a
@@ -307,7 +309,7 @@ Results
 
 The sign-off command's coverage and mutant checks build the bench from the RTL as Yosys reads it (mutants)
 or as written (coverage), with ``--x-initial unique``, and run every run with ``+verilator+seed+1``. The
-figures below come from the bench and RTL at commit 497dd86, with the sign-off command at version 1.6d
+figures below come from the bench and RTL at commit ad46e20, with the sign-off command at version 1.6d
 (``signoff run signoff/store_mshr.toml -j 3 --only bench``, then ``--only mutants`` and ``--only
 coverage``).
 
@@ -327,17 +329,19 @@ coverage``).
      - 30 of 30 (2 more proved equivalent, 1 set aside)
      - 26 of 30
    * - mutants caught, control logic
-     - 19 of 20 (1 more proved equivalent)
+     - 20 of 20 (1 more proved equivalent)
      - 14 of 20
 
 The scan-mode arm of the reset synchronizer is reached by the run ``reset_core``. Of the four mutants that
 survived at commit 312533f, the two in the search for the oldest evictable entry are caught by the run
 ``fallback`` and the one that keeps ``wr_valid`` out of reset for one edge by the run ``reset_core``.
-One mutant survives. It drops the hold of the up-training flag of entry 45, so that entry's event is lost
-only when it waits a cycle behind the events of lower entries. The run ``predictor`` completes a full line
-in entry 45 right after 45 full lines in the entries below, but the training reads keep pace with one
-commit a cycle and the event never waits. A test that kills it needs the training reads held back while
-the flags pile up, for example by lookups to the same predictor bank in every cycle.
+No mutant survives. The last survivor, at commit 497dd86, dropped the hold of the up-training flag of
+entry 45, so that entry's event was lost only when it waited behind the events of lower entries. A full
+line in entry 45 right after 45 full lines below it did not catch it, because the training reads keep pace
+with one commit a cycle and the event never waits. The run ``predictor`` now lets up events of full lines
+and down events of snoop releases in the entries below arrive together, two a cycle, while entry 45
+commits, so that its event waits behind more than ten others. The mutant then loses the event of both
+rounds, and the probe of that PC is sent as a ReadUnique where the model allows only a MakeUnique.
 
 The bench's own figures from the same run are ``store_gbps`` 28.8, ``store_gbps_under_fill`` 28.19,
 ``miss_to_request_cycles`` 4, ``full_line_write_cycles`` 5 and ``written_answer_cycles`` 20 (2 to 20 over
@@ -347,5 +351,5 @@ answer 220 edges after its line write, and the run ``snoop`` waited 86 edges in 
 Run time
 --------
 
-The twelve runs take about 2.3 seconds together in Verilator, and about 6 seconds in the simulator. They
-simulate about 34,000 cycles together, and the run ``fallback`` is the longest, at about 7,400 cycles.
+The twelve runs take about 2.5 seconds together in Verilator, and about 6 seconds in the simulator. They
+simulate about 35,000 cycles together, and the run ``fallback`` is the longest, at about 7,400 cycles.
