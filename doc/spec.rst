@@ -10,7 +10,7 @@ partial line that is snooped or evicted falls back to a data fetch, and the fill
 mask. The unit takes one store miss and one 32-byte beat per cycle, which is 28.8 GB/s at 900 MHz.
 
 The unit is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C), and is hardened as one
-flat block of about 48,000 placed cells and 14 SRAM macros. A partition would cut through the merge
+flat block of about 51,000 placed cells and 14 SRAM macros. A partition would cut through the merge
 datapath, which holds the congested and timing-critical wiring. There is one instance in each core.
 
 What you see at the ports and registers, with every rule that a testbench needs, is specified in *Store
@@ -355,7 +355,7 @@ The core area follows from the estimated areas:
      - 21,385
 
 The core is therefore about 128.3 um by 166.3 um, with its height a whole number of 2.16 um steps, and the
-die about 132.6 um by 170.6 um. The clock tree and timing repair then bring the block to about 48,000 cells
+die about 132.6 um by 170.6 um. The clock tree and timing repair then bring the block to about 48,000 cells in the first estimate (51,000 in the layout, see `Entry count`_)
 and 7,300 um\ :sup:`2`, or about 50% of the core. These figures rest on the estimated cell area, and the
 first synthesis replaces them (see `Entry count`_).
 
@@ -513,6 +513,12 @@ entries below it.
 At 48 entries the placed count after detailed placement came nearest 48,000, so the count stayed at 48.
 The RTL, ``ENTRIES`` and the outline are frozen from commit ``a497a2a``, and a later RTL change needs a
 reason from a report, a review or a failing test.
+
+The 48,000 placed cells were an estimate made before the first layout. With ``ENTRIES`` at 48, the block
+needs about 51,000 once the tree is built and timing and hold are repaired: 50,802 cells without fill, taps
+or macros in the layout of ``f656028``, of which about 11,650 are scan flops and about 1,300 hold buffers (run ``3dffcf2``).
+Until the chains were stitched by clock leaf, hold repair added about 4,700 buffers on the scan inputs
+alone, and the block held 55,000 to 55,500 cells.
 After the clock tree and repair the block holds about 54,000 cells, because hold repair adds about 6,500
 buffers on the scan inputs. That growth is a layout matter and is recorded with the runs.
 
