@@ -203,4 +203,5 @@ behind an entry closed by a snoop, and the extra reset flops).
        and a longer bound on them.
      - Run ``snoop_stream`` sends a snoop in every cycle that ``snp_ready`` allows while written answers
        wait, and every run checks each written answer within ``ENTRIES`` + 19 edges of its line write.
-       Message model and its variant without the stall.
+       On the RTL before the fix the run failed, with one answer passed over for 220 edges (commit
+       ``e51e0c6``). Message model and its variant without the stall.
