@@ -16,6 +16,7 @@ GROUPS = [
     ("east L2 request", "output", ["l2_req_*"]),
     ("east snoop", "input", ["snp_valid", "snp_line_addr[*", "snp_tag[*"]),
     ("east snoop response", "output", ["snp_resp_*"]),
+    ("east snoop ready", "output", ["snp_ready"]),
     ("east fill", "input", ["fill_*"]),
     ("east line write", "output", ["wr_*"]),
     ("north AXI4-Lite in", "input", ["axi_*"]),
