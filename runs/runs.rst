@@ -126,3 +126,12 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - not kept
      - `6297739.rst <6297739.rst>`_
+   * - ``db86bf9``
+     - A0 sign-off from a clean checkout: every design check passes, record and abstract check fail
+     - +30.9 ps sign-off
+     - 0
+     - +7.6 ps sign-off (func and shift)
+     - 0
+     - 0
+     - 8,197 um2 (sign-off cell area)
+     - `db86bf9.rst <db86bf9.rst>`_
