@@ -204,3 +204,12 @@ was left to ``make signoff``. Of the own checks, the reset X propagation passed 
 ``make check-xprop``); the targets check was not run on B0, and B0 has no
 hand-off views yet, so its configuration has no ``[[rebuilt]]`` entry. The stage ran in 4 minutes:
 142 s to find the patch, 53 s for the layout and 61 s for the GDS.
+
+Later finding
+-------------
+
+The cause of the ``equiv`` failure above was later found in the scan stitch by clock leaf, not in the timing
+repair: the walk back from two scan outputs passed a repair buffer that also fed functional loads and moved
+those loads to the new last flop of the chain (run ``6297739``, fixed in ``f656028``). The AO21 inputs named
+above were the repair's rewiring of those moved nets. With the fix and with the equivalence job started from
+the resets (``306b65e``), the equivalence checker proved B0's layout netlist equal to B0's RTL.
