@@ -52,7 +52,7 @@ delay on ``clk`` is that of the macros, and the registers come later. The timing
 as the clock pins' clock tree paths. Inside the block the ``cfg_clk`` tree is matched to the mean of ``clk``
 at the registers within 30 ps.
 
-.. list-table:: Clock insertion delay of the A0 views of ``18027ef``, from the clock pin, with no input slew
+.. list-table:: Clock insertion delay of the A0 views of ``a600a29``, from the clock pin, with no input slew
    :header-rows: 1
 
    * - corner
@@ -61,20 +61,22 @@ at the registers within 30 ps.
      - ``cfg_clk`` least
      - ``cfg_clk`` most
    * - SS, 0.63 V, 100 C
-     - 163 ps
-     - 316 ps
-     - 326 ps
-     - 336 ps
+     - 164 ps
+     - 322 ps
+     - 309 ps
+     - 320 ps
    * - TT
-     - 119 ps
-     - 228 ps
-     - 239 ps
-     - 245 ps
+     - 120 ps
+     - 231 ps
+     - 221 ps
+     - 229 ps
    * - FF
-     - 95 ps
-     - 178 ps
-     - 187 ps
-     - 192 ps
+     - 96 ps
+     - 181 ps
+     - 170 ps
+     - 176 ps
+
+The B0 views give the same figures to within 0.5 ps.
 
 Resets
 ------
@@ -126,7 +128,8 @@ Pins on the west and east edges are on M4 and M6, and pins on the north edge on 
 between the two layers. Each pin stands as near as the pin pitch allows to the logic that it serves, so the
 order along an edge follows the floorplan. The pin order file of each revision lists every pin with its
 edge, layer and centre, in order along the edge (south to north on the side edges, west to east on the north
-edge). The table below gives the spans of the A0 pin order.
+edge). The table below gives the spans of the A0 pin order. B0 keeps the pins and the order of A0, and the
+two pin order files differ only in their first line.
 
 Each budget is the time that the neighbour may use outside the block, counted from the mean arrival of the
 clock at the block's registers, not from the clock pin. It assumes a ``BUFx4_ASAP7_75t_L`` driver on every
@@ -149,63 +152,70 @@ input and a load of 5 fF on every output. The budgets are locked with the sign-o
      - in
      - 500 ps
      - y 53.6 to 59.5 um
-     - 15.2 ps
+     - 26.0 ps
    * - west
      - ``st_beat_*``, each 64 data bits with their 8 enables at the row of the data banks that they write
      - 290
      - in
      - 500 ps
      - y 16.2 to 113.1 um
-     - 12.0 ps
+     - 12.1 ps
    * - west
      - ``st_req_ready``, ``st_credit``, ``st_resp_*``
      - 43
      - out
      - 500 ps
      - y 59.4 to 63.8 um
-     - 52.1 ps
+     - 49.1 ps
    * - east
      - ``l2_req_*``
      - 48
      - out
      - 450 ps
      - y 137.1 to 141.6 um
-     - 72.9 ps
+     - 73.9 ps
    * - east
      - ``snp_valid``, ``snp_line_addr``, ``snp_tag``
      - 49
      - in
      - 500 ps
-     - y 141.7 to 147.3 um
-     - 13.9 ps
+     - y 141.7 to 147.5 um
+     - 22.2 ps
    * - east
-     - ``snp_resp_*`` (and ``snp_ready``, not yet in the A0 views)
+     - ``snp_resp_*``
      - 11
      - out
      - 550 ps
-     - y 145.5 to 146.5 um
-     - 65.7 ps
+     - y 145.6 to 146.6 um
+     - 67.7 ps
+   * - east
+     - ``snp_ready``, which the L2 samples in its tag pipeline
+     - 1
+     - out
+     - 450 ps
+     - y 145.5 um
+     - 75.9 ps
    * - east
      - ``fill_*``, each 64-bit group of ``fill_data`` at the row of its data banks
      - 265
      - in
      - 550 ps
      - y 16.2 to 137.0 um
-     - 14.5 ps
+     - 20.6 ps
    * - east
      - ``wr_*``, each 64-bit group of ``wr_data`` at the row of its data banks
      - 553
      - out
      - 450 ps
-     - y 22.4 to 151.3 um
-     - 47.2 ps
+     - y 22.4 to 151.4 um
+     - 44.0 ps
    * - north
      - ``axi_*``, on ``cfg_clk``
      - 106
      - in, out
      - 1,000 ps
      - x 41.7 to 51.9 um
-     - 6.0 ps in, 48.1 ps out
+     - 7.7 ps in, 48.5 ps out
    * - north
      - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``scan_mode``
      - 6
@@ -219,13 +229,14 @@ input and a load of 5 fF on every output. The budgets are locked with the sign-o
      - in, out
      - 500 ps, 3,000 ps in ``shift``
      - x 4.4 to 132.2 um
-     - 11.6 ps in, 39.0 ps out
+     - 13.7 ps in, 41.7 ps out
 
 The hold slack is the block's own at the FF corner with the budgets above (a neighbour that changes its
 data at the mean clock arrival), with 8 ps of uncertainty, from the parasitics of the A0 views of
-``18027ef`` (``make check-abstract REV=a0``). It is the
-margin that your clock skew between the neighbour and the block may use up. The supply pins are described
-under `Power`_, and the south edge has no pins.
+``a600a29`` (``make check-abstract REV=a0``). It is the margin that your clock skew between the neighbour
+and the block may use up. The B0 views leave slack within 2.5 ps of these figures, and the least is again
+7.7 ps on the AXI4-Lite inputs. The supply pins are described under `Power`_, and the south edge has no
+pins.
 
 The block's area is closed to chip wiring on every layer: signals use M1 to M7 and the power mesh M8 and
 M9.
@@ -246,11 +257,11 @@ with the block's clock tree inside, and leave the uncertainty to your constraint
 
 ``make check-abstract`` compares each view, port by port, with the block's own timing from its netlist and
 parasitics at the same corner. A view may be pessimistic by up to 15 ps and optimistic by 2 ps at most. On
-the A0 views no figure is optimistic by more than 0.3 ps, and every figure is within 1.2 ps but for the
-ports below, where the view is pessimistic. The cause of these differences has not been traced. They lie on
-the safe side, and the check bounds them.
+the views of ``a600a29`` no figure is optimistic by more than 0.2 ps, and every figure is within 0.9 ps but
+for the ports below, where the view is pessimistic. The A0 and B0 views give the same figures here. The
+cause of these differences has not been traced. They lie on the safe side, and the check bounds them.
 
-.. list-table:: Largest pessimism of the A0 views of ``18027ef``, in ps
+.. list-table:: Largest pessimism of the views of ``a600a29``, in ps
    :header-rows: 1
 
    * - ports
@@ -260,19 +271,19 @@ the safe side, and the check bounds them.
      - FF
    * - AXI4-Lite inputs
      - hold
-     - 13.9
-     - 9.5
-     - 6.9
+     - 14.4
+     - 9.8
+     - 7.2
    * - AXI4-Lite outputs
      - clock to output, late
-     - 6.0
-     - 4.3
-     - 3.2
+     - 4.2
+     - 5.0
+     - 3.5
    * - ``st_req_ready``, ``st_credit``, ``st_resp_*``
-     - clock to output, early
-     - 6.6
-     - 8.4
-     - 7.8
+     - clock to output, late
+     - 5.9
+     - 4.1
+     - 3.2
 
 Power
 -----
@@ -282,18 +293,19 @@ pitch and running north to south over the whole block. You connect them from the
 above. The block was analysed with each rail's bumps 50 um apart on a grid centred on the die, and four
 feed points on the M9 strap under each 16 um pad. The sign-off configuration lists those points.
 
-In run ``a497a2a`` the block's static drop was 1.86% (13.0 mV) on each rail at the sign-off workload's
-109.5 mW, against the specification's 2% limit. Your own drop from the bumps to the M9 straps adds to it,
-so the chip's budget must leave room for the block's figure. The IR plan gives the block 1.5% of the 2%,
-which run ``a497a2a`` does not meet.
+In run ``db86bf9`` the block's static drop was 1.86% (13.0 mV) on ``VSS``, the worse rail, and 1.61% on
+``VDD``, at the sign-off workload's 109.6 mW. The specification's limit is 2% per rail, measured from the
+feed points. The project holds one level, so the whole 2% belongs to the block. Any drop of yours above the
+feed points, from the bumps to the M9 straps, lies outside that limit and adds to the block's figure.
 
 Views by revision
 -----------------
 
 ``make views REV=a0`` builds the hand-off views of revision A0 from its final layout, and ``make views
-REV=b0`` those of revision B0 from the layout of its ECO. Neither starts the flow: build the layout first
-(``make final gds`` for A0). ``make views-commit REV=...`` copies the views that are kept in the repository
-into ``views/a0/`` or ``views/b0/``, and the sign-off run checks that the committed ones equal a rebuild.
+REV=b0`` those of revision B0 from the layout of its ECO. Neither starts the flow, so build the layout first
+(``make final gds`` for A0, ``make eco`` for B0). ``make views-commit REV=...`` copies the views that are
+kept in the repository into ``views/a0/`` or ``views/b0/``, and the sign-off run checks that the committed
+ones equal a rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -337,19 +349,19 @@ Built views go to ``build/pnr/views/`` for A0 and ``build/revb/pnr/views/`` for 
      - state
    * - A0
      - ``views/a0/``
-     - Committed in ``18027ef`` from a final layout that predates the last scan chain order and the
-       ``snp_ready`` port. They are built and committed again from the final A0 layout.
+     - Committed in ``02dc8cf`` from the final A0 layout. They equal the views that ``a600a29`` builds.
    * - B0
      - ``views/b0/``
-     - Not yet built. The ECO's layout comes first.
+     - Committed in ``d2972e1`` from the layout of the ECO on that A0 layout. They equal the views that
+       ``a600a29`` builds. The abstract and the pin order equal A0's apart from their first line.
 
 What is not signed off
 ----------------------
 
-- The static drop of 1.86% meets the 2% limit but not the block's 1.5% share of the chip's budget.
-- Revision B0 has no views yet, and no sign-off pass.
-- The committed A0 views predate the final A0 layout, as above. The clock insertion, hold slack, pin spans
-  and pessimism in these notes come from them and change when they are built again.
+- The layouts of ``a600a29``, from which the views come, have no complete sign-off pass yet, in either
+  revision. Run ``db86bf9`` passed every design check of the sign-off on A0. It failed on its record, which
+  held the figures of ``a497a2a``, and on the timing view check, which had no port group for ``snp_ready``
+  until ``a600a29``.
 - The register-file macros have a typical-only Liberty view, timed with a 10% derate, so every figure on a
   path through a macro is an estimate.
 
