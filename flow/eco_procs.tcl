@@ -13,8 +13,18 @@ proc touch {net} {
 
 proc find_inst {name} {
     set inst [[eco_block] findInst $name]
+    if {$inst eq "NULL"} { set inst [[eco_block] findInst [layout_name $name]] }
     if {$inst eq "NULL"} { error "eco: no instance $name" }
     return $inst
+}
+
+# Write a synthesis name as the layout writes its own
+# The layout keeps the brackets of a flattened name escaped. A new cell named with bare brackets
+# reads back from the DEF as another name than the netlist's, and sign-off then finds no
+# parasitics on its pins.
+proc layout_name {name} {
+    if {[string first "\\\[" $name] >= 0} { return $name }
+    return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
 }
 
 proc find_iterm {inst pin} {
@@ -119,6 +129,7 @@ proc apply_patch {file} {
                 regsub {^DFF([HL])QNx(\d)} $master {SDF\1x\2} scan_master
                 set cell [[ord::get_db] findMaster $scan_master]
                 if {$cell eq "NULL"} { error "eco: no scan twin $scan_master for $name" }
+                set name [layout_name $name]
                 set inst [odb::dbInst_create $block $cell $name]
                 connect_pin [find_iterm $inst SE] [$block findNet scan_en]
                 lappend ::eco_added $name
@@ -128,6 +139,7 @@ proc apply_patch {file} {
                 lassign $words - name master
                 set cell [[ord::get_db] findMaster $master]
                 if {$cell eq "NULL"} { error "eco: no master $master" }
+                set name [layout_name $name]
                 odb::dbInst_create $block $cell $name
                 lappend ::eco_added $name
             }

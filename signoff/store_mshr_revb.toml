@@ -18,7 +18,7 @@ gds = "build/revb/pnr/6_final.gds"
 start = "build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["entries.train_evict_flag*", "entries.train_evict$*", "predictor.queue*[21]*", "predictor.t1_event[21]*"]
+except = ["entries.train_evict*", "predictor.queue*21*", "predictor.t1_event*21*"]
 reason = "revision B's flag per entry, its event register and the cause bit of the four queue entries and T1 join existing clock leaves"
 
 # ECO budget of the specification: cells added, resized or moved, repair included
