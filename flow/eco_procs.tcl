@@ -335,6 +335,10 @@ proc connect_new_flops {file} {
             set next_pin [lindex $next 1]
             connect_pin [find_iterm $inst SI] [$next_pin getNet]
             connect_pin $next_pin [patch_net pin [$inst getName] QN]
+
+            # Take the scan enable from the neighbour's branch of its buffer tree
+            # The port net feeds only the tree's roots, and 54 more loads on it broke the slew limit.
+            connect_pin [find_iterm $inst SE] [[$flop findITerm SE] getNet]
             puts $report [format "%-44s %-40s after %s, before %s" [$inst getName] [$leaf getName] \
                 [$flop getName] [[$next_pin getInst] getName]]
             set placed 1
