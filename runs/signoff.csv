@@ -1,18 +1,20 @@
 name,figure,value
-store_mshr,bench_cycles,3277
+store_mshr,bench_cycles,3273
 store_mshr,bench_full_line_write_cycles,5
 store_mshr,bench_miss_to_request_cycles,4
 store_mshr,bench_store_gbps,28.8
-store_mshr,cell_area_um2,8557.95
+store_mshr,bench_store_gbps_under_fill,28.19
+store_mshr,bench_written_answer_cycles,20
+store_mshr,cell_area_um2,8197.17
 store_mshr,core_area_um2,22796.1
 store_mshr,die_area_um2,24131.2
-store_mshr,excepted_endpoints,26
+store_mshr,excepted_endpoints,28
 store_mshr,exceptions,8
-store_mshr,hold_slack_ns,0.005096
+store_mshr,hold_slack_ns,0.007588
 store_mshr,max_delays_ns,3.333
 store_mshr,period_ns,1.111
-store_mshr,power_mw,109.487
-store_mshr,setup_slack_ns,0.024244
-store_mshr,synth_cells,43094
-store_mshr,timed_endpoints,51600
-store_mshr,wire_length_um,473373
+store_mshr,power_mw,109.628
+store_mshr,setup_slack_ns,0.030928
+store_mshr,synth_cells,43180
+store_mshr,timed_endpoints,51674
+store_mshr,wire_length_um,502028
