@@ -293,7 +293,7 @@ pitch and running north to south over the whole block. You connect them from the
 above. The block was analysed with each rail's bumps 50 um apart on a grid centred on the die, and four
 feed points on the M9 strap under each 16 um pad. The sign-off configuration lists those points.
 
-In run ``db86bf9`` the block's static drop was 1.86% (13.0 mV) on ``VSS``, the worse rail, and 1.61% on
+In sign-off run ``d37ca98`` the block's static drop was 1.86% (13.0 mV) on ``VSS``, the worse rail, and 1.61% on
 ``VDD``, at the sign-off workload's 109.6 mW. The specification's limit is 2% per rail, measured from the
 feed points. The project holds one level, so the whole 2% belongs to the block. Any drop of yours above the
 feed points, from the bumps to the M9 straps, lies outside that limit and adds to the block's figure.
@@ -352,16 +352,14 @@ Built views go to ``build/pnr/views/`` for A0 and ``build/revb/pnr/views/`` for 
      - Committed in ``02dc8cf`` from the final A0 layout. They equal the views that ``a600a29`` builds.
    * - B0
      - ``views/b0/``
-     - Committed in ``d2972e1`` from the layout of the ECO on that A0 layout. They equal the views that
-       ``a600a29`` builds. The abstract and the pin order equal A0's apart from their first line.
+     - Committed in ``5323b56`` from the layout of the ECO on that A0 layout, after the new flops took their
+       scan enable from the tree. The abstract and the pin order equal A0's apart from their first line.
 
 What is not signed off
 ----------------------
 
-- The layouts of ``a600a29``, from which the views come, have no complete sign-off pass yet, in either
-  revision. Run ``db86bf9`` passed every design check of the sign-off on A0. It failed on its record, which
-  held the figures of ``a497a2a``, and on the timing view check, which had no port group for ``snp_ready``
-  until ``a600a29``.
+- A0 passed the sign-off command and every own check in run ``d37ca98``, whose layout equals the one of
+  ``a600a29`` from which the views come. B0 is not yet signed off (see the README's status).
 - The register-file macros have a typical-only Liberty view, timed with a 10% derate, so every figure on a
   path through a macro is an estimate.
 
