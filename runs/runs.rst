@@ -135,3 +135,12 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - 8,197 um2 (sign-off cell area)
      - `db86bf9.rst <db86bf9.rst>`_
+   * - ``d37ca98``
+     - ``make signoff`` from a clean checkout: A0 SIGNOFF PASS and own checks pass; B0 failed ``electrical``
+     - +30.9 ps sign-off
+     - 0
+     - +7.6 ps sign-off (func and shift)
+     - 0
+     - 0
+     - 8,197 um2 (sign-off cell area)
+     - `d37ca98.rst <d37ca98.rst>`_
