@@ -144,3 +144,12 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - 8,197 um2 (sign-off cell area)
      - `d37ca98.rst <d37ca98.rst>`_
+   * - ``5323b56``
+     - B0 sign-off and own checks after the scan-enable fix: SIGNOFF PASS, own checks pass
+     - +30.9 ps sign-off
+     - 0
+     - +7.6 ps sign-off (func and shift)
+     - 0
+     - 0
+     - 8,235 um2 (sign-off cell area)
+     - `5323b56.rst <5323b56.rst>`_

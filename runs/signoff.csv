@@ -18,3 +18,23 @@ store_mshr,setup_slack_ns,0.030928
 store_mshr,synth_cells,43180
 store_mshr,timed_endpoints,51674
 store_mshr,wire_length_um,502028
+store_mshr_revb,bench_cycles,3273
+store_mshr_revb,bench_full_line_write_cycles,5
+store_mshr_revb,bench_miss_to_request_cycles,4
+store_mshr_revb,bench_store_gbps,28.8
+store_mshr_revb,bench_store_gbps_under_fill,28.19
+store_mshr_revb,bench_written_answer_cycles,20
+store_mshr_revb,cell_area_um2,8234.59
+store_mshr_revb,core_area_um2,22796.1
+store_mshr_revb,die_area_um2,24131.2
+store_mshr_revb,eco_cells,275
+store_mshr_revb,excepted_endpoints,28
+store_mshr_revb,exceptions,8
+store_mshr_revb,hold_slack_ns,0.007588
+store_mshr_revb,max_delays_ns,3.333
+store_mshr_revb,period_ns,1.111
+store_mshr_revb,power_mw,109.718
+store_mshr_revb,setup_slack_ns,0.030917
+store_mshr_revb,synth_cells,43250
+store_mshr_revb,timed_endpoints,51890
+store_mshr_revb,wire_length_um,506331
