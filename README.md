@@ -75,8 +75,7 @@ T1's), 219 gates, and 1 cell resized by the repair round; it removes the 38 gate
 step and moves none. It routes 679 nets again. Setup slack at SS stays at +23.7 ps in the stage's own
 timing and hold at FF at +7.4 ps. Each new flop joins the clock leaf and the scan chain of the nearest flop
 on its clock, and takes that flop's branch of the scan-enable tree; chains 3 to 16 grew by 1 to 9 flops, to
-at most 381. The equivalence checker proves B0's layout netlist equal to B0's RTL (`make eco-eqcheck`), and
-run `d37ca98` passed B0's `frozen`, `equiv`, `rtl`, `lvs`, `slack` and bench checks before its one failure.
+at most 381. The equivalence checker proves B0's layout netlist equal to B0's RTL (`make eco-eqcheck`), and run `5323b56` signed B0 off; sign-off's own count of the change is 275 cells, with one moved.
 
 ## Using the repository
 
