@@ -30,7 +30,8 @@ ci-signoff:
 
 # Full sign-off from a clean checkout
 # Both revisions are rebuilt: A0 to GDS and the views, then B0 as the ECO of A0's routed layout. The
-# sign-off command and the own checks run on each, and the target fails if any of them fails.
+# sign-off command and the own checks run on each, and the target fails if any of them fails. The two
+# sign-off runs go one after the other: side by side they outgrew the machine's 47 GB and one was killed.
 REVB_OUT := $(BUILD)/signoff/revb
 
 signoff:
@@ -38,7 +39,8 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) views REV=b0
 	@status=0; \
-	$(MAKE) -j2 -k signoff-run signoff-revb || status=1; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) signoff-revb || status=1; \
 	$(MAKE) own-checks BENCH_LOGS='$(BUILD)/signoff/full/bench/run.test=*.log' || status=1; \
 	$(MAKE) eco-scan || status=1; \
 	$(MAKE) eco-eqcheck || status=1; \

@@ -95,7 +95,7 @@ runs, in `tools/README.rst`), OpenROAD, Verilator, KLayout and Python 3 with the
 | `make place`, `make final`, `make gds` | A0's flow to detailed placement, to the final routed database and to GDS |
 | `make eco` | B0 as the ECO of A0's final database, to GDS |
 | `make views REV=a0`, `make views REV=b0` | the hand-off views of a revision from its final layout |
-| `make signoff` | both revisions from a clean checkout, then the sign-off command and the own checks on each: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, and for B0 the equivalence checker's proof of the ECO netlist (about 80 minutes; the two sign-off runs go side by side and need about 40 GB together) |
+| `make signoff` | both revisions from a clean checkout, then the sign-off command and the own checks on each: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, and for B0 the equivalence checker's proof of the ECO netlist (about 100 minutes; the two sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB) |
 
 Build products go to `build/`, which you can make a link to a roomy disk. Nothing in `build/` is committed.
 
