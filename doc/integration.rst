@@ -293,7 +293,7 @@ pitch and running north to south over the whole block. You connect them from the
 above. The block was analysed with each rail's bumps 50 um apart on a grid centred on the die, and four
 feed points on the M9 strap under each 16 um pad. The sign-off configuration lists those points.
 
-In sign-off run ``d37ca98`` the block's static drop was 1.86% (13.0 mV) on ``VSS``, the worse rail, and 1.61% on
+In sign-off runs ``d37ca98`` and ``add199b`` (release 1.0, the same layout) the block's static drop was 1.86% (13.0 mV) on ``VSS``, the worse rail, and 1.61% on
 ``VDD``, at the sign-off workload's 109.6 mW. The specification's limit is 2% per rail, measured from the
 feed points. The project holds one level, so the whole 2% belongs to the block. Any drop of yours above the
 feed points, from the bumps to the M9 straps, lies outside that limit and adds to the block's figure.
@@ -349,17 +349,23 @@ Built views go to ``build/pnr/views/`` for A0 and ``build/revb/pnr/views/`` for 
      - state
    * - A0
      - ``views/a0/``
-     - Committed in ``02dc8cf`` from the final A0 layout. They equal the views that ``a600a29`` builds.
+     - Committed in ``02dc8cf`` from the final A0 layout. They equal the views that release 1.0
+       (``add199b``) builds.
    * - B0
      - ``views/b0/``
      - Committed in ``5323b56`` from the layout of the ECO on that A0 layout, after the new flops took their
-       scan enable from the tree. The abstract and the pin order equal A0's apart from their first line.
+       scan enable from the tree. They equal the views that release 1.0 (``add199b``) builds. The
+       abstract and the pin order equal A0's apart from their first line.
 
 What is not signed off
 ----------------------
 
-- A0 passed the sign-off command and every own check in run ``d37ca98``, whose layout equals the one of
-  ``a600a29`` from which the views come. B0 is not yet signed off (see the README's status).
+- Both revisions passed the sign-off command and every own check in one ``make signoff`` from a fresh clone
+  of release 1.0 (run ``add199b``), and its release runs (``--release``) passed on both. The views above are
+  that build's.
+- No timing of the block inside a chip (flat, with the chip's wires around it) was run. Hold inside a
+  block can come out a few ps worse there than in the block alone; the block keeps 7.6 ps at FF inside,
+  and its ports' hold margins are in `Pins and port budgets`_.
 - The register-file macros have a typical-only Liberty view, timed with a 10% derate, so every figure on a
   path through a macro is an estimate.
 

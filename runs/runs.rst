@@ -153,3 +153,12 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - 8,235 um2 (sign-off cell area)
      - `5323b56.rst <5323b56.rst>`_
+   * - ``add199b``
+     - ``make signoff`` from a fresh clone: A0 and B0 SIGNOFF PASS, own checks pass; release runs (``--release``) pass on both
+     - +30.9 ps sign-off (both)
+     - 0
+     - +7.6 ps sign-off (both, func and shift)
+     - 0
+     - 0
+     - 8,197 um2 A0, 8,235 um2 B0 (sign-off cell area)
+     - `add199b.rst <add199b.rst>`_

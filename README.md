@@ -9,38 +9,39 @@ about 51,000 placed cells and 14 register-file macros, built for 900 MHz at the 
 
 ![Routed block](doc/routed.png)
 
-The picture shows the routed A0 layout that run `d37ca98` signed off, with the register-file macros in light
-green.
+The picture shows the routed A0 layout that run `d37ca98` signed off and run `add199b` rebuilt unchanged
+(the same DEF, byte for byte), with the register-file macros in light green.
 
 Two revisions are planned. A0 is the design as frozen. B0 changes the predictor's training rule and is made
 as a functional ECO of A0's routed layout (see [Revision B](#revision-b)).
 
-**Status: both revisions signed off, in two runs; no release yet.** Revision A0 passed the sign-off command
-(SIGNOFF PASS, recorded) and every own check in run `d37ca98`, `make signoff` from a clean checkout. In that
-run B0 failed one check (`electrical`: its 54 new flops hung on the scan-enable port net). After the fix
-(`6998fd7`), B0 passed the sign-off command (SIGNOFF PASS, recorded) and every own check in run `5323b56`,
-which ran `make signoff-revb` and B0's own checks at that commit, not a whole `make signoff`. The release
-runs (`--release`) and release 1.0 have not been made.
+**Status: release 1.0 is commit `add199b`; both revisions are signed off.** One `make signoff` from a fresh
+clone of `add199b` (run `add199b`) rebuilt A0 and its ECO B0, and both ended in SIGNOFF PASS, recorded in
+`runs/signoff.csv`, with every own check passing. The release runs of the sign-off command (`--release`)
+then passed on both revisions on that build (SIGNOFF PASS, every recorded figure matched). Later commits
+change only the README, the integration notes and the run records.
 
 ## Targets and results
 
-Figures of A0 come from run `d37ca98`, and those of B0 from run `5323b56` unless the row names another. Paths into and out of the macros rest on their typical-only timing views, so every timing
-figure that they bind is an estimate.
+Every figure comes from run `add199b` (`make signoff` at commit `add199b`, release 1.0) unless its row names
+another run; the layouts there are byte for byte those of runs `d37ca98` (A0) and `5323b56` (B0), whose
+recorded figures are the same. Paths into and out of the macros rest on their typical-only timing views, so
+every timing figure that they bind is an estimate.
 
-| target | specification | A0 (run `d37ca98`) | B0 (run `5323b56`) |
+| target | specification | A0 (run and commit `add199b`) | B0 (run and commit `add199b`) |
 | --- | --- | --- | --- |
 | core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns | slack +30.9 ps | slack +30.9 ps |
 | hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.6 ps (FF, both modes) | +7.6 ps |
 | scan shift at 10 ns | met | setup slack +3,722 ps | setup slack +3,722 ps |
-| throughput, workload run | >= 28.8 GB/s | 28.80 GB/s | 28.80 GB/s  |
+| throughput, workload run | >= 28.8 GB/s | 28.80 GB/s | 28.80 GB/s |
 | store rate under a 64-beat fill stream | >= 27.0 GB/s | 28.19 GB/s | 28.19 GB/s  |
 | store miss to L2 request | <= 5 cycles | 4 | 4  |
 | last beat of a predicted full line to its line write | <= 6 cycles | 5 | 5  |
 | written snoop answer after its line write | <= `ENTRIES` + 19 edges | 20 | 20  |
 | SLVT share of cells | <= 25% | 0% | 0%, no cell swapped |
 | die | 24,130 to 24,132 um2, 1.3 north-south over east-west | 136.242 x 177.120 um, 24,131 um2, 1.3000 | frozen (sign-off `frozen` check) |
-| `cfg_clk` insertion against `clk` | within 30 ps | -15.5 ps | clock tree frozen, targets check passes |
-| static IR drop per rail, from the M9 feed points | <= 2% | 1.86% on VSS, 1.61% on VDD | 1.86% |
+| `cfg_clk` insertion against `clk` | within 30 ps | -15.5 ps | -16.0 ps (clock tree frozen) |
+| static IR drop per rail, from the M9 feed points | <= 2% | 1.86% on VSS, 1.61% on VDD | 1.86% on VSS, 1.61% on VDD |
 | power at the workload | | 109.6 mW | 109.7 mW |
 | cells after synthesis, registers | about 40,000 | 43,180, 11,653 | 43,250, 11,707 |
 | placed cells, without fill, taps and macros | about 51,000 | 50,802 | 51,037 |
@@ -50,8 +51,21 @@ figure that they bind is an estimate.
 | line and branch coverage | >= 90% | 100% and 100% | 100% and 100% |
 | mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 |
 
-`runs/runs.rst` has the table of runs and a record of each run that decided something, `runs/d37ca98.rst`
-the record of this one, and `runs/5323b56.rst` that of B0, and `runs/signoff.csv` the recorded figures of both revisions.
+`runs/runs.rst` has the table of runs and a record of each run that decided something, `runs/add199b.rst`
+the record of the release run, and `runs/signoff.csv` the recorded figures of both revisions.
+
+## Release 1.0
+
+Release 1.0 is commit `add199b` (tagged `release-1.0` in the repository where it was made). Both revisions
+were built from a fresh clone of it and signed off there, and the release runs judged that build:
+
+| revision | configuration | `make signoff` (recorded) | `signoff run --release` |
+| --- | --- | --- | --- |
+| A0 | `signoff/store_mshr.toml` | SIGNOFF PASS, every own check passed | SIGNOFF PASS, 30 checks passed, record 21 of 21 matched (06:36 to 07:19) |
+| B0 | `signoff/store_mshr_revb.toml` | SIGNOFF PASS, every own check passed, equivalence proved | SIGNOFF PASS, 31 checks passed, record 22 of 22 matched (07:19 to 07:59) |
+
+The hand-off views below are those of that build; the committed abstract, timing views and pin order in
+`views/a0/` and `views/b0/` equal the rebuilt ones (the sign-off command's `rebuilt` check).
 
 ## Revision B
 
@@ -69,7 +83,7 @@ and scan chains beside them, routes the touched nets and writes B0's layout. B0 
 pins and their order, outline, clock tree, the M8 and M9 grid) and a goal of at most 300 cells added,
 resized or moved.
 
-The ECO at the head (`make eco`, commit `6998fd7`) adds, resizes or moves 274 cells against the limit of
+The ECO (`make eco`, unchanged since commit `6998fd7`, and the same in run `add199b`) adds, resizes or moves 274 cells against the limit of
 300: 54 flops (the 48 per-entry cause flags, the event register's cause bit, the four queue entries' and
 T1's), 219 gates, and 1 cell resized by the repair round; it removes the 38 gates of the old confidence
 step and moves none. It routes 679 nets again. Setup slack at SS stays at +23.7 ps in the stage's own
@@ -95,7 +109,7 @@ runs, in `tools/README.rst`), OpenROAD, Verilator, KLayout and Python 3 with the
 | `make place`, `make final`, `make gds` | A0's flow to detailed placement, to the final routed database and to GDS |
 | `make eco` | B0 as the ECO of A0's final database, to GDS |
 | `make views REV=a0`, `make views REV=b0` | the hand-off views of a revision from its final layout |
-| `make signoff` | both revisions from a clean checkout, then the sign-off command and the own checks on each: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, and for B0 the equivalence checker's proof of the ECO netlist (about 100 minutes; the two sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB) |
+| `make signoff` | both revisions from a clean checkout, then the sign-off command and the own checks on each: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, and for B0 the equivalence checker's proof of the ECO netlist (about 2 h 20 min in run `add199b`; the two sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB) |
 
 Build products go to `build/`, which you can make a link to a roomy disk. Nothing in `build/` is committed.
 
@@ -115,7 +129,7 @@ Build products go to `build/`, which you can make a link to a roomy disk. Nothin
 
 Each corner's timing view and parasitics come from a session that loads that corner alone. The sign-off
 command compares the committed abstract, timing views and pin order with the ones it rebuilds (both
-revisions passed that in run `d37ca98`), and `make check-abstract` compares each timing view's arcs with
+revisions passed that in run `add199b`), and `make check-abstract` compares each timing view's arcs with
 the block's own timing at that corner. `doc/integration.rst` tells how to use them.
 
 ## Documents
@@ -145,8 +159,12 @@ needs a reason from a report, a review or a failing test. These have been made s
 
 ## Closed since the last sign-off
 
-- A0 passes the sign-off command and every own check from a clean checkout at the head of this work (run
-  `d37ca98`), with its figures recorded in `runs/signoff.csv`.
+- Both revisions pass `make signoff` from one fresh clone (run `add199b`), and the release runs
+  (`signoff run --release`) pass on both; release 1.0 is commit `add199b`.
+- `make signoff` runs the two sign-off runs one after the other: side by side, A0's run was killed for memory
+  at `9dbab35` with nothing else running.
+- A0 passed the sign-off command and every own check from a clean checkout in run `d37ca98`, and B0 after
+  its scan-enable fix in run `5323b56`; run `add199b` rebuilt both layouts unchanged.
 - Third review, each with its run in `doc/design_review.rst`: C1 (stores swept across a snoop's close, run
   `snoop`), C2 (store rate under a 64-beat fill stream, at least 27.0 GB/s, run `fill_pressure`), C4 (the
   RTL fix above, with a counter-clear write cut by the reset, run `reset_cfg`) and C5 (the RTL fix above,
@@ -169,13 +187,10 @@ needs a reason from a report, a review or a failing test. These have been made s
 
 ## Open items
 
-- No single `make signoff` has yet passed both revisions: A0 passed in run `d37ca98`, and B0 in run
-  `5323b56` after a fix that came out of the first.
-- The release run of the sign-off command (`--release`) has not been made for either revision, and release
-  1.0 has not been made. The command refuses `--release` together with `--record`, so a release needs a run
-  of its own after the recorded one, about 40 minutes for each revision.
-- `make signoff` runs the two sign-offs side by side. Together they need about 40 GB, and two attempts were
-  lost to the out-of-memory killer while other work ran beside them.
+- A sign-off run needs about 25 GB. `make signoff` runs the two one after the other and takes about 2 h 20
+  min; nothing heavy may run beside it on a machine of 47 GB.
+- The command refuses `--release` together with `--record`, so a release needs runs of its own after the
+  recorded one, about 40 minutes for each revision.
 - The flow stitches the chains again at the clock tree, after CI's last layout step, so CI's equivalence
   job does not see that step. A fault there was found only by sign-off (run `6297739`).
 - The equivalence job compares from the resets, so a difference that shows only from a state that no reset
