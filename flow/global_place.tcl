@@ -8,6 +8,13 @@ set reports $::env(REPORTS)
 # The density target is the plan's regional limit, so no region packs above it.
 global_placement -timing_driven -density $region_density_limit
 
+# Insert the spare cells
+# A plan with spare cells gets them here, so that the spare flops join the chains stitched next.
+if {[info exists spare_clusters]} {
+    source [file dirname [info script]]/spares.tcl
+    insert_spares
+}
+
 # Stitch the scan chains by placement
 source [file dirname [info script]]/scan_stitch.tcl
 
@@ -32,6 +39,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     incr unbuffered
 }
 puts "global place: $unbuffered inputs buffered after placement"
+
+# Put the spare cells back at their clusters, which the incremental placement moved
+if {[info exists spare_clusters]} { place_spares }
 
 # Check the stitched design
 check_constraints
