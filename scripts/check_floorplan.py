@@ -470,9 +470,16 @@ def check_chains(design, outputs):
 
 
 def main():
+    global UTILIZATION, REGION_DENSITY, CHANNEL_UM
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--plan", required=True, help="the flow's plan settings (flow/plan.tcl)")
+    parser.add_argument("--plan", required=True, nargs="+",
+                        help="the flow's plan settings (flow/plan.tcl), and a level's own plan after it, whose settings win")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="starting utilization of the plan (the compact derivative's fixed outline gives its own)")
+    parser.add_argument("--region-density", type=float, default=REGION_DENSITY,
+                        help="highest region density of the plan before the clock tree")
+    parser.add_argument("--channel", type=float, default=CHANNEL_UM, help="least channel in front of a macro's pins, in um")
     parser.add_argument("--stage", choices=("floorplan", "placed"), required=True)
     parser.add_argument("--floorplan-report", help="default: reports/floorplan.txt beside the DEF")
     arguments = parser.parse_args()
@@ -484,7 +491,10 @@ def main():
     try:
         print(f"check_floorplan: reading {arguments.def_file}", flush=True)
         sizes, outputs = read_lef(lefs)
-        settings = read_plan(arguments.plan)
+        UTILIZATION, REGION_DENSITY, CHANNEL_UM = arguments.utilization, arguments.region_density, arguments.channel
+        settings = {}
+        for plan in arguments.plan:
+            settings.update(read_plan(plan))
         design = read_def(arguments.def_file)
         unknown = {c["master"] for c in design["components"].values()} - set(sizes)
         if unknown:

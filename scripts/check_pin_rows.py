@@ -55,6 +55,9 @@ def main():
     parser.add_argument("--built", required=True, help="pin-order file of the layout under check")
     parser.add_argument("--reference", required=True, help="committed pin-order file to match")
     parser.add_argument("--limit", type=int, default=20, help="FAIL lines printed, 0 for all")
+    parser.add_argument("--positions", choices=("all", "sides"), default="all",
+                        help="compare every pin's position, or only the distance from the south edge of the west and "
+                             "east pins, for an outline of another size")
     args = parser.parse_args()
 
     # Read both files
@@ -77,7 +80,9 @@ def main():
         if found is None:
             failures.append(f"FAIL pin {name}: missing from the built file, reference {describe(expected)}")
             continue
-        fields = [field for field in FIELDS if found[field] != expected[field]]
+        compared = FIELDS if args.positions == "all" else \
+            ("edge", "order", "direction", "layer") + (("y",) if expected["edge"] in ("west", "east") else ())
+        fields = [field for field in compared if found[field] != expected[field]]
         if fields:
             built_text = " ".join(f"{field} {found[field]}" for field in fields)
             reference_text = " ".join(f"{field} {expected[field]}" for field in fields)

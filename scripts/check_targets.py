@@ -218,7 +218,8 @@ def check_outline(design, die):
 
 
 # Check utilization against the flow's reports
-def check_utilization(design, core, sizes, blocks, reports, hold):
+def check_utilization(design, core, sizes, blocks, reports, hold, target=UTILIZATION, tolerance=UTILIZATION_TOLERANCE,
+                      region_limit=REGION_DENSITY):
     dbu = design["dbu"]
     floorplan = os.path.join(reports, "floorplan.txt")
     with open(floorplan) as handle:
@@ -233,8 +234,8 @@ def check_utilization(design, core, sizes, blocks, reports, hold):
            f"the DEF {width:.3f} x {height:.3f} um")
     value = float(start.group(1))
     if hold:
-        report(abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE, "starting utilization",
-               f"{value:.3f} of synthesized cells with scan and macros over the core, target {UTILIZATION}")
+        report(abs(value - target) <= tolerance, "starting utilization",
+               f"{value:.3f} of synthesized cells with scan and macros over the core, target {target} within {tolerance}")
     else:
         note("starting utilization", f"{value:.3f} of synthesized cells with scan and macros over the core, "
              "recorded and not held, because the outline is given")
@@ -256,8 +257,8 @@ def check_utilization(design, core, sizes, blocks, reports, hold):
     if not regions:
         raise ValueError(f"{regions_path} lists no region")
     for name, density, _ in regions:
-        report(density <= REGION_DENSITY, "region density",
-               f"{name} {density:.3f} at global placement, at most {REGION_DENSITY}")
+        report(density <= region_limit, "region density",
+               f"{name} {density:.3f} at global placement, at most {region_limit}")
 
     missing = sorted({c["master"] for c in design["components"] if c["master"] not in sizes})
     if missing:
@@ -435,6 +436,11 @@ def main():
     parser.add_argument("--final", action="store_true", help="require signal routing and a clock tree")
     parser.add_argument("--utilization", choices=("hold", "record"), default="hold",
                         help="hold the starting utilization to its target, or only record it where the outline is given")
+    parser.add_argument("--utilization-target", type=float, default=UTILIZATION,
+                        help="starting utilization that --utilization hold holds, such as a given outline's")
+    parser.add_argument("--utilization-tolerance", type=float, default=UTILIZATION_TOLERANCE)
+    parser.add_argument("--region-density", type=float, default=REGION_DENSITY,
+                        help="highest region density at global placement")
     parser.add_argument("--store-gbps-min", type=float, default=FIGURE_BOUNDS["store_gbps"][0])
     parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="required die size in um")
     args = parser.parse_args()
@@ -449,7 +455,8 @@ def main():
               f"{design['nets_routed']} routed nets", flush=True)
         check_vt(design, blocks)
         core = check_outline(design, args.die)
-        regions = check_utilization(design, core, sizes, blocks, args.reports, args.utilization == "hold")
+        regions = check_utilization(design, core, sizes, blocks, args.reports, args.utilization == "hold",
+                                    args.utilization_target, args.utilization_tolerance, args.region_density)
         note_vt_regions(design, sizes, blocks, regions)
         check_halos(design, sizes, blocks)
         check_layers(design, args.final)
