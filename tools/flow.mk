@@ -8,6 +8,10 @@ SHIFT_SDC := constraints/shift.sdc
 # The plan file and what it reads; the 1.0 GHz grade names its own
 PLAN_FILE ?= flow/plan.tcl
 PLAN_INPUTS ?= $(PLAN_FILE)
+# Synthesis reads the plan for its thresholds alone; a level whose layout plan changes often names a
+# shorter plan here, so that a layout change does not synthesize again
+SYNTH_PLAN_FILE ?= $(PLAN_FILE)
+SYNTH_PLAN_INPUTS ?= $(PLAN_INPUTS)
 # Where synthesis takes the RTL from: the committed files, or a patched copy (RTL_SOURCE)
 RTL_SOURCE ?=
 SYNTH_DIR ?= $(BUILD)/synth
@@ -20,7 +24,7 @@ TIMES := $(REPORTS)/times.txt
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                      flow/power.tcl flow/scan_swap.tcl flow/checks.tcl flow/pins_fixed.tcl $(PLAN_INPUTS)
-GLOBAL_PLACE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/global_place.tcl flow/scan_stitch.tcl \
+GLOBAL_PLACE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
                         flow/scan_order.tcl flow/reports.tcl flow/checks.tcl $(PLAN_INPUTS)
 PLACE_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/detail_place.tcl flow/reports.tcl flow/checks.tcl $(PLAN_INPUTS)
 CTS_SCRIPTS := flow/setup.tcl flow/plan.tcl flow/cts.tcl flow/clock_reports.tcl flow/scan_order.tcl flow/checks.tcl \
@@ -72,7 +76,7 @@ SYNTH_RTL := $(addprefix $(RTL_SNAPSHOT)/,$(RTL_FILES))
 $(STAMPS)/synth.sha: FORCE
 	@mkdir -p $(sort $(dir $(SYNTH_RTL)))
 	@for file in $(RTL_FILES); do $(if $(RTL_SOURCE),cat $(RTL_SOURCE)/$$file,git show HEAD:$$file) > $(RTL_SNAPSHOT)/$$file || exit 1; done
-	$(call stamp,$(SYNTH_RTL) tools/synth.tcl $(FUNC_SDC) $(PLAN_INPUTS))
+	$(call stamp,$(SYNTH_RTL) tools/synth.tcl $(FUNC_SDC) $(SYNTH_PLAN_INPUTS))
 
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(FLOORPLAN_SCRIPTS) $(FUNC_SDC))
@@ -86,7 +90,7 @@ $(STAMPS)/place.sha: $(PNR_DIR)/3_global_place.odb FORCE
 # Synthesis
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
-	$(call timed,synth,env PLAN=$(PLAN_FILE) gatesyn tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(SYNTH_RTL),$(LOGS)/synth.log)
+	$(call timed,synth,env PLAN=$(SYNTH_PLAN_FILE) gatesyn tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(SYNTH_RTL),$(LOGS)/synth.log)
 	cp $(SYNTH_DIR)/$(TOP).v $@
 
 # Placement stages
@@ -260,6 +264,7 @@ ci-flow: $(PNR_DIR)/3_place.odb check-constraints check-floorplan check-floorpla
 
 # Layout picture for the README
 # Cells show only at full width, so the picture is drawn large and then shrunk.
+PLACED_PICTURE ?= doc/placed.png
 picture: $(PNR_DIR)/3_place.def
 	env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(realpath $(PNR_DIR))/placed_full.png openroad -gui -exit flow/picture.tcl
-	magick $(PNR_DIR)/placed_full.png -resize 480x -colors 32 doc/placed.png
+	magick $(PNR_DIR)/placed_full.png -resize 480x -colors 32 $(PLACED_PICTURE)

@@ -50,6 +50,10 @@ set_design_rules -same_polarity
 set_thread_count 8
 
 # Read the design
+# A study run with MODULE_AREAS=1 keeps every module, with logic optimised across their borders, to
+# measure each module's cell area for the floorplan's region plan; the flow's runs stay flat.
+set module_areas [expr {[info exists ::env(MODULE_AREAS)] && $::env(MODULE_AREAS)}]
+if {$module_areas} { set_keep_hierarchy -all -across }
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -64,5 +68,6 @@ write_register_record $out_dir/registers.tsv
 # Report
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
+if {$module_areas} { report_cell_usage > $out_dir/cells_by_module.txt }
 report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt

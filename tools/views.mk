@@ -8,6 +8,7 @@ REV ?= a0
 VIEWS_PNR_a0 := $(BUILD)/pnr
 VIEWS_PNR_b0 := $(BUILD)/revb/pnr
 VIEWS_PNR_1ghz := $(BUILD)/grade/pnr
+VIEWS_PNR_compact := $(BUILD)/compact/pnr
 VIEWS_PNR := $(if $(filter command line,$(origin PNR_DIR)),$(PNR_DIR),$(VIEWS_PNR_$(REV)))
 VIEWS_DIR ?= $(VIEWS_PNR)/views
 VIEWS_COMMITTED := views/$(REV)
@@ -25,8 +26,8 @@ VIEWS_RUN = env INPUT_DB=$(VIEWS_PNR)/6_final.odb VIEWS=$(VIEWS_DIR) REV=$(REV) 
 
 .PHONY: views views-commit check-abstract check-abstract-fault
 
-ifeq ($(filter a0 b0 1ghz,$(REV)),)
-$(error REV must be a0, b0 or 1ghz, not '$(REV)')
+ifeq ($(filter a0 b0 1ghz compact,$(REV)),)
+$(error REV must be a0, b0, 1ghz or compact, not '$(REV)')
 endif
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_ALL))
