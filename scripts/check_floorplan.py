@@ -143,7 +143,9 @@ def read_def(path):
     nets, signal_layers = {}, set()
     for item in parts["NETS"]:
         name = plain(re.match(r"- (\S+)", item).group(1))
-        nets[name] = [(plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", item)]
+        # Connections come before the first '+'; routed wiring after it holds coordinates in brackets too
+        connections = re.split(r"\s\+\s", item, maxsplit=1)[0]
+        nets[name] = [(plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
         signal_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+)", item))
     design["nets"] = nets
     design["signal_layers"] = signal_layers

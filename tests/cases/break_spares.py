@@ -25,7 +25,9 @@ def main():
     gone, cut, joined, untied = (f"spare_{index:02d}_" for index in clusters[:4])
 
     # Take out a cluster: its components and every connection to them
-    text, removed = re.subn(rf"^\s*- {gone}\S+ [^;]*;\n", "", text, flags=re.M)
+    start, end = text.index("\nCOMPONENTS "), text.index("\nEND COMPONENTS")
+    section, removed = re.subn(rf"^\s*- {gone}\S+ [^;]*;\n", "", text[start:end], flags=re.M)
+    text = text[:start] + section + text[end:]
     text = re.sub(rf" \( {gone}\S+ \S+ \)", "", text)
     print(f"break spares: {removed} cells of cluster {gone[:-1]} taken out")
 
