@@ -84,5 +84,60 @@ foreach name $layers {
         [expr {$capacity > 0 ? $used / double($capacity) : 0.0}] - \
         [dict get $totals "$name over90"] [dict get $totals "$name over100"]]
 }
+
+# Use over each region of the plan
+# With the plan (PLAN), the regions that the placement reports name get the same figures on every
+# signal layer from M2 to M7, over the gcells whose centres lie in the region.
+if {[info exists ::env(PLAN)]} {
+    source $::env(PLAN)
+    source [file dirname [info script]]/reports.tcl
+    set centres_x {}
+    for {set i 0} {$i < [llength $xs]} {incr i} {
+        set next [expr {$i + 1 < [llength $xs] ? [lindex $xs [expr {$i + 1}]] : [[$block getDieArea] xMax]}]
+        lappend centres_x [expr {([lindex $xs $i] + $next) / 2.0 / $dbu}]
+    }
+    set centres_y {}
+    for {set j 0} {$j < [llength $ys]} {incr j} {
+        set next [expr {$j + 1 < [llength $ys] ? [lindex $ys [expr {$j + 1}]] : [[$block getDieArea] yMax]}]
+        lappend centres_y [expr {([lindex $ys $j] + $next) / 2.0 / $dbu}]
+    }
+    puts $out ""
+    puts $out "# Global-route use over each region of the plan, every signal layer"
+    puts $out [format "%-22s %-6s %9s %9s %6s %6s %5s %5s" region layer used capacity share max >90% >100%]
+    foreach region [plan_regions] {
+        lassign $region name x0 y0 x1 y1
+        foreach layer_name {M2 M3 M4 M5 M6 M7} {
+            set layer [$tech findLayer $layer_name]
+            set used 0.0
+            set capacity 0.0
+            set worst 0.0
+            set over90 0
+            set over100 0
+            for {set i 0} {$i < [llength $centres_x]} {incr i} {
+                set x [lindex $centres_x $i]
+                if {$x < $x0 || $x >= $x1} continue
+                for {set j 0} {$j < [llength $centres_y]} {incr j} {
+                    set y [lindex $centres_y $j]
+                    if {$y < $y0 || $y >= $y1} continue
+                    set c [$grid getCapacity $layer $i $j]
+                    set u [$grid getUsage $layer $i $j]
+                    set used [expr {$used + $u}]
+                    set capacity [expr {$capacity + $c}]
+                    if {$c > 0} {
+                        set ratio [expr {$u / double($c)}]
+                        if {$ratio > $worst} { set worst $ratio }
+                        if {$ratio > 0.9} { incr over90 }
+                        if {$u > $c} { incr over100 }
+                    } elseif {$u > 0} {
+                        incr over100
+                        set worst 9.99
+                    }
+                }
+            }
+            puts $out [format "%-22s %-6s %9.0f %9.0f %6.3f %6.3f %5d %5d" $name $layer_name $used $capacity \
+                [expr {$capacity > 0 ? $used / $capacity : 0.0}] $worst $over90 $over100]
+        }
+    }
+}
 close $out
 puts "column_congestion: wrote $::env(REPORTS)/column_congestion.txt for $macros macros"

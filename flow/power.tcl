@@ -10,7 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Each macro faces its signal pins to a channel on one side. An M5 strap pair that stands just
 # outside that edge leaves the router too few ways into the pins, so the straps' offset is chosen
 # where the nearest pair outside any pin edge is farthest from it.
-set strap_pitch 5.4
+# A plan can set denser M5 and M7 straps over the logic (core_m5_pitch, core_m7_pitch); the defaults are
+# B0's grid.
+if {![info exists core_m5_pitch]} { set core_m5_pitch 5.4 }
+if {![info exists core_m7_pitch]} { set core_m7_pitch 10.8 }
+set strap_pitch $core_m5_pitch
 set strap_span 0.312
 set core_box [[ord::get_db_block] getCoreArea]
 set strap_origin [expr {[$core_box xMin] / double($dbu)}]
@@ -55,9 +59,9 @@ puts [format "power: M5 strap offset %.3f um, %.2f um clear of every macro pin e
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $strap_offset
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_m5_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $core_m7_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
