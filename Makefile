@@ -21,9 +21,11 @@ clean:
 # Coverage joined at the RTL freeze.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# A0's steps and B0's checks run in turn; the 1.0 GHz grade's steps run beside them on the free cores.
+# A0's steps and B0's checks run in turn; the 1.0 GHz grade's and the compact derivative's steps run beside
+# them on the free cores.
 ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-a0 grade-ci
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-a0 grade-ci compact-ci
+	@mkdir -p $(BUILD) && $(MAKE) --no-print-directory check-requirements-fault
 	@echo "ci: every step passed"
 
 ci-a0: ci-signoff ci-flow ci-eqcheck ci-early ci-revb
@@ -33,23 +35,27 @@ ci-signoff:
 	signoff run signoff/store_mshr.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # Full sign-off from a clean checkout
-# All three levels are rebuilt: A0 to GDS and the views, B0 as the ECO of A0's routed layout, and the
-# 1.0 GHz grade from B0's RTL in B0's outline. The sign-off command and the own checks run on each, and the
-# target fails if any of them fails. The sign-off runs go one after the other: side by side they outgrew
-# the machine's 47 GB and one was killed.
+# All four levels are rebuilt: A0 to GDS and the views, B0 as the ECO of A0's routed layout, the 1.0 GHz
+# grade from B0's RTL in B0's outline, and the compact derivative from B0's RTL in its own outline. The
+# three layouts are built side by side, each on a third of the cores (the layouts do not depend on the
+# thread count). The sign-off command and the own checks then run on each level in turn, and the target
+# fails if any of them fails. The sign-off runs go one after the other: side by side they outgrew the
+# machine's 47 GB and one was killed.
 REVB_OUT := $(BUILD)/signoff/revb
 GRADE_OUT := $(BUILD)/signoff/grade
+COMPACT_OUT := $(BUILD)/signoff/compact
+SIGNOFF_BUILD_THREADS ?= 5
 
-signoff:
-	$(MAKE) final gds views
-	$(MAKE) eco
-	$(MAKE) views REV=b0
-	$(MAKE) grade-gds
-	$(MAKE) grade-views
+.PHONY: check-requirements check-requirements-fault signoff-build signoff-build-b0 signoff-build-grade signoff-build-compact \
+        signoff-compact
+
+signoff: check-requirements
+	$(MAKE) signoff-build
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) signoff-revb || status=1; \
 	$(MAKE) signoff-grade || status=1; \
+	$(MAKE) signoff-compact || status=1; \
 	$(MAKE) own-checks BENCH_LOGS='$(BUILD)/signoff/full/bench/run.test=*.log' || status=1; \
 	$(MAKE) eco-scan || status=1; \
 	$(MAKE) eco-eqcheck || status=1; \
@@ -58,7 +64,42 @@ signoff:
 	  BENCH_LOGS='$(REVB_OUT)/bench/run.test=*.log' || status=1; \
 	$(MAKE) grade-eqcheck || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
+	$(MAKE) compact-eqcheck || status=1; \
+	$(MAKE) compact-own-checks || status=1; \
 	echo "signoff: make exits $$status"; exit $$status
+
+# The layouts and views of all four levels, three builds side by side
+signoff-build:
+	$(MAKE) -j3 --output-sync=recurse signoff-build-b0 signoff-build-grade signoff-build-compact THREADS=$(SIGNOFF_BUILD_THREADS)
+
+signoff-build-b0:
+	$(MAKE) final gds views
+	$(MAKE) eco
+	$(MAKE) views REV=b0
+
+signoff-build-grade:
+	$(MAKE) grade-gds
+	$(MAKE) grade-views
+
+signoff-build-compact:
+	$(MAKE) compact-gds
+	$(MAKE) compact-views
+
+# The Python packages that the ECO imports, checked before anything is built
+check-requirements:
+	@python3 scripts/check_requirements.py
+
+# The check must fail on a requirements file whose pin no installed package meets
+check-requirements-fault:
+	@mkdir -p $(BUILD); if python3 scripts/check_requirements.py --requirements tests/cases/requirements_unmet.txt > $(BUILD)/requirements_fault.log 2>&1; then \
+	  echo "check-requirements-fault: the check passed an unmet requirement"; exit 1; fi
+	@grep "pip install -r tests/cases/requirements_unmet.txt" $(BUILD)/requirements_fault.log
+	@echo "check-requirements-fault: the check failed on the unmet requirement, as it must"
+
+# Sign-off of the compact derivative
+signoff-compact:
+	$(MAKE) --no-print-directory compact-gds
+	signoff run signoff/$(TOP)_compact.toml --out $(COMPACT_OUT) $(SIGNOFF_RECORD)
 
 # Sign-off of the 1.0 GHz grade
 signoff-grade:
