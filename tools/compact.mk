@@ -120,4 +120,4 @@ compact-module-areas: compact-src
 	env MODULE_AREAS=1 PLAN=flow/plan.tcl gatesyn tools/synth.tcl $(COMPACT_BUILD)/module_areas $(FUNC_SDC) \
 	  $(addprefix $(COMPACT_SRC)/,$(RTL_FILES)) > $(COMPACT_BUILD)/module_areas/synth.log 2>&1 \
 	  || { tail -20 $(COMPACT_BUILD)/module_areas/synth.log; exit 1; }
-	@head -60 $(COMPACT_BUILD)/module_areas/cells_by_module.txt
+	python3 scripts/module_areas.py $(COMPACT_BUILD)/module_areas/cells_by_module.txt | tee $(COMPACT_BUILD)/module_areas/regions.txt

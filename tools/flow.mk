@@ -198,7 +198,7 @@ routed-picture: $(PNR_DIR)/6_final.def
 
 # Global-route use over the macros, layer by layer, from the globally routed database
 column-congestion: $(PNR_DIR)/5_global_route.odb
-	env INPUT_DB=$< REPORTS=$(REPORTS) laypnr -exit flow/column_congestion.tcl > $(LOGS)/column_congestion.log 2>&1 \
+	env INPUT_DB=$< REPORTS=$(REPORTS) PLAN=$(PLAN_FILE) laypnr -exit flow/column_congestion.tcl > $(LOGS)/column_congestion.log 2>&1 \
 	  || { tail -5 $(LOGS)/column_congestion.log; exit 1; }
 	@tail -5 $(REPORTS)/column_congestion.txt
 
