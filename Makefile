@@ -38,9 +38,9 @@ ci-signoff:
 # All four levels are rebuilt: A0 to GDS and the views, B0 as the ECO of A0's routed layout, the 1.0 GHz
 # grade from B0's RTL in B0's outline, and the compact derivative from B0's RTL in its own outline. The
 # three layouts are built side by side, each on a third of the cores (the layouts do not depend on the
-# thread count). The sign-off command and the own checks then run on each level in turn, and the target
-# fails if any of them fails. The sign-off runs go one after the other: side by side they outgrew the
-# machine's 47 GB and one was killed.
+# thread count). The sign-off command then runs on each level in turn, and each level's own checks beside
+# the next level's run; the target fails if any of them fails. The sign-off runs go one after the other:
+# side by side they outgrew the machine's 47 GB and one was killed.
 REVB_OUT := $(BUILD)/signoff/revb
 GRADE_OUT := $(BUILD)/signoff/grade
 COMPACT_OUT := $(BUILD)/signoff/compact
@@ -49,24 +49,51 @@ SIGNOFF_BUILD_THREADS ?= 5
 .PHONY: check-requirements check-requirements-fault signoff-build signoff-build-b0 signoff-build-grade signoff-build-compact \
         signoff-compact
 
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+SIGNOFF_STEPS := so-a0 so-b0 so-grade so-compact oc-a0 oc-b0 oc-grade oc-compact
+
 signoff: check-requirements
 	$(MAKE) signoff-build
-	@status=0; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) signoff-revb || status=1; \
-	$(MAKE) signoff-grade || status=1; \
-	$(MAKE) signoff-compact || status=1; \
-	$(MAKE) own-checks BENCH_LOGS='$(BUILD)/signoff/full/bench/run.test=*.log' || status=1; \
-	$(MAKE) eco-scan || status=1; \
-	$(MAKE) eco-eqcheck || status=1; \
-	$(MAKE) own-checks NETLIST=$(BUILD)/revb/pnr/6_final.v DEF=$(BUILD)/revb/pnr/6_final.def BUILD=$(BUILD)/revb \
-	  REV=b0 PNR_DIR=$(BUILD)/revb/pnr OWN_REPORTS=$(BUILD)/pnr/reports \
-	  BENCH_LOGS='$(REVB_OUT)/bench/run.test=*.log' || status=1; \
-	$(MAKE) grade-eqcheck || status=1; \
-	$(MAKE) grade-own-checks || status=1; \
-	$(MAKE) compact-eqcheck || status=1; \
-	$(MAKE) compact-own-checks || status=1; \
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) -j2 --output-sync=recurse signoff-steps
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo "not run"); \
+	  echo "signoff: $$step $$result"; [ "$$result" = pass ] || status=1; done; \
 	echo "signoff: make exits $$status"; exit $$status
+
+# Checking steps
+# The four sign-off runs go one after the other (so-*), each after the one before; each level's own
+# checks (oc-*) start once its sign-off run has written the bench logs that they read, beside the next
+# sign-off run. Every step writes pass or fail into $(SIGNOFF_STATUS), so a failure stops no other step.
+# $(call signoff_step,NAME,COMMANDS)
+define signoff_step
+	@echo "signoff: $(1) starts at $$(date +%H:%M:%S)"
+	@if { $(2); }; then echo pass > $(SIGNOFF_STATUS)/$(1); else echo fail > $(SIGNOFF_STATUS)/$(1); fi
+	@echo "signoff: $(1) $$(cat $(SIGNOFF_STATUS)/$(1)) at $$(date +%H:%M:%S)"
+endef
+
+.PHONY: signoff-steps $(SIGNOFF_STEPS)
+signoff-steps: $(SIGNOFF_STEPS)
+
+so-a0:
+	$(call signoff_step,so-a0,$(MAKE) signoff-run)
+so-b0: so-a0
+	$(call signoff_step,so-b0,$(MAKE) signoff-revb)
+so-grade: so-b0
+	$(call signoff_step,so-grade,$(MAKE) signoff-grade)
+so-compact: so-grade
+	$(call signoff_step,so-compact,$(MAKE) signoff-compact)
+
+oc-a0: so-a0
+	$(call signoff_step,oc-a0,$(MAKE) own-checks BENCH_LOGS='$(BUILD)/signoff/full/bench/run.test=*.log')
+oc-b0: so-b0
+	$(call signoff_step,oc-b0,$(MAKE) eco-scan && $(MAKE) eco-eqcheck && $(MAKE) own-checks NETLIST=$(BUILD)/revb/pnr/6_final.v \
+	  DEF=$(BUILD)/revb/pnr/6_final.def BUILD=$(BUILD)/revb REV=b0 PNR_DIR=$(BUILD)/revb/pnr OWN_REPORTS=$(BUILD)/pnr/reports \
+	  BENCH_LOGS='$(REVB_OUT)/bench/run.test=*.log')
+oc-grade: so-grade
+	$(call signoff_step,oc-grade,$(MAKE) grade-eqcheck && $(MAKE) grade-own-checks)
+oc-compact: so-compact
+	$(call signoff_step,oc-compact,$(MAKE) compact-eqcheck && $(MAKE) compact-own-checks)
 
 # The layouts and views of all four levels, three builds side by side
 signoff-build:
