@@ -37,6 +37,25 @@ store_mshr_1ghz,setup_slack_ns,0.048641
 store_mshr_1ghz,synth_cells,45423
 store_mshr_1ghz,timed_endpoints,51890
 store_mshr_1ghz,wire_length_um,515696
+store_mshr_compact,bench_cycles,3273
+store_mshr_compact,bench_full_line_write_cycles,5
+store_mshr_compact,bench_miss_to_request_cycles,4
+store_mshr_compact,bench_store_gbps,28.8
+store_mshr_compact,bench_store_gbps_under_fill,28.19
+store_mshr_compact,bench_written_answer_cycles,20
+store_mshr_compact,cell_area_um2,8273.93
+store_mshr_compact,core_area_um2,17937.6
+store_mshr_compact,die_area_um2,19124.1
+store_mshr_compact,excepted_endpoints,28
+store_mshr_compact,exceptions,8
+store_mshr_compact,hold_slack_ns,0.004777
+store_mshr_compact,max_delays_ns,3.333
+store_mshr_compact,period_ns,1.111
+store_mshr_compact,power_mw,109.957
+store_mshr_compact,setup_slack_ns,0.068887
+store_mshr_compact,synth_cells,43250
+store_mshr_compact,timed_endpoints,51950
+store_mshr_compact,wire_length_um,515286
 store_mshr_revb,bench_cycles,3273
 store_mshr_revb,bench_full_line_write_cycles,5
 store_mshr_revb,bench_miss_to_request_cycles,4
