@@ -7,7 +7,7 @@ carries and the run or check that shows the case closed. Rows R1 to R15 come fro
 S1 to S5 from the second. Rows C1 to C5 come from a third review, of the plan as changed during design (the
 beat buffer dropped, ten shared fill slots with held credits, waiting snoop tags per entry, the ready hold
 behind an entry closed by a snoop, and the extra reset flops). Rows G1 to G6 come from a review of the plan
-for the 1.0 GHz grade.
+for the 1.0 GHz grade, and rows H1 to H5 from a review of the plan for the compact derivative.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,45 @@ for the 1.0 GHz grade.
      - minor
      - The grade's limits hold ``bench_store_gbps_under_fill`` at 30.0 GB/s.
      - Sign-off's ``goals`` check of the grade (31.32 GB/s under fill in run ``51a3bc0``).
+   * - H1
+     - The first plan took the 1.3 ratio on the core, which gave a die of 122.310 x 157.680 um at a ratio of
+       1.2892, 0.83% short of the 0.5% bound on the die's ratio.
+     - serious
+     - The die is 121.284 x 157.680 um (19,124 um\ :sup:`2`, ratio 1.3001) around a core of 116.964 x
+       153.360 um, worked out from the height as B0's was, and the plan gives it as fixed.
+     - The compact's targets check (die size, ratio 1.3001, starting utilization 0.610) and sign-off's
+       ``die_area_um2`` goal, in run ``3d9ac66``.
+   * - H2
+     - Kept as in B0, the MSHR region shrinks to about 53 x 83 um and is 76 to 86% full before the tree.
+     - serious
+     - The width is shared: the east band goes to 12.42 um and the west band to 4.32 um, the MSHR logic uses
+       the strips beside the predictor columns, and the merge channel keeps its 21.6 um. Every region is at
+       most 65% before the tree, and the specification's compact section gives the reason for each above 60%.
+     - The compact's floorplan check (``make check-compact-floorplan``, region densities after global
+       placement, at most 65%: MSHR 63.1%, predictor 62.9%) and the congestion at global route, in the
+       record of run ``3d9ac66``.
+   * - H3
+     - 6 bumps a rail where B0 had 9, each carrying half as much current again; scaled from the speed grade's
+       grid the drop is about 1.9 to 2.3%.
+     - serious
+     - A grid study on the first layout, feed points unchanged: the speed grade's grid over the macros
+       dropped 2.08% on VSS; denser M7 and M5 over the logic took 0.05 points and denser M5 straps down to
+       the macros' M4 bars 0.17 more. The compact takes the last (see the specification's compact section).
+     - Sign-off's ``ir`` on each study layout and on run ``3d9ac66``, with the bumps per rail and the worst
+       points in its record.
+   * - H4
+     - Spare flops off the chains fail the scan-chain and floorplan checks and leave a later ECO flop
+       unscanned.
+     - serious
+     - Each spare flop is clocked from ``clk`` with its data tied low, joins the chains stitched after the
+       first placement and its leaf's chain after the tree, and is not dont_touch.
+     - Scan shift through every chain (``check-scan``), the compact's floorplan check (scan coverage) and
+       the spare-cell check (``make check-compact-spares``) with its fault twin, in run ``3d9ac66``.
+   * - H5
+     - The pin script takes each pin's layer from the parity of its slot, so spreading the pins on a
+       narrower core moves 32 to 48 north pins between M5 and M7 and swaps pins in the order.
+     - minor
+     - The pins come from B0's rows: west and east at B0's positions, north pins on B0's layers in B0's order,
+       each on a slot of its own layer (``scripts/compact_pins.py``).
+     - The compact's pin-row check (``make check-compact-pins``) and its fault twin, which fails on one west
+       pin moved by a track, in run ``3d9ac66``.

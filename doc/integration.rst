@@ -361,6 +361,11 @@ the 1.0 GHz grade.
      - ``views/1ghz/``
      - Committed in ``51a3bc0`` from the grade's final layout (``make grade-gds`` at ``727fc02``). The pin
        rows equal B0's.
+   * - compact derivative
+     - ``views/compact/``
+     - Committed in ``3d9ac66`` from the compact's final layout (``make compact-gds`` at ``170370f``, final
+       DEF SHA-1 ``27318ec1``), and signed off in run ``3d9ac66``. The pin rows equal B0's on edge, order,
+       name, direction and layer, and on position on the west and east edges.
 
 The 1.0 GHz grade
 -----------------
@@ -408,6 +413,295 @@ delay across corners differ slightly from B0's; use its own timing views, not B0
 power grid has more M5 and M7 straps over the macros than B0's. The supply pins, the M8 and M9 mesh and the
 feed points are the same, and the macros' power in the grade's analysis is scaled with the clock (1.56 mW
 for each 64x64 macro, 2.00 mW for each 128x64).
+
+The compact derivative
+----------------------
+
+The compact derivative is revision B's function at 900 MHz in a smaller slot: a die of 121.284 x
+157.680 um (19,124 um\ :sup:`2`, 79.3% of B0's), with B0's clocks, port budgets, interface, resets and scan
+chains, and spare cells for later changes in the metal layers. It is a new layout from B0's RTL.
+``make compact-gds`` builds it in ``build/compact/pnr`` from A0's sources with revision B's patches (in
+``build/compact/src``), and ``make compact-views`` writes its views into ``build/compact/pnr/views/``, the
+same set of files as for the other levels. The committed abstract, timing views and pin order are in
+``views/compact/``; the sign-off command checks that they equal a rebuild.
+
+Pins
+~~~~
+
+Every pin keeps B0's edge, order, name, direction and layer, so the buses keep their order and layers at
+the edges. The 394 west and 927 east pins keep B0's distances from the south edge (y 16.2 to 151.4 um);
+the east pins stand on the compact's east edge, 14.958 um west of B0's. The 176 north pins keep their order
+and layers and are spread along the shorter north edge, each near its B0 position scaled to the compact
+core; the AXI group, which B0 packs at the minimum pitch, keeps its pitch and moves west with the
+predictor channel. ``make check-compact-pins`` compares the built pin order with B0's. The north pins'
+positions, from ``views/b0/store_mshr_pins.txt`` and ``views/compact/store_mshr_pins.txt`` (written by
+``scripts/compact_tables.py``; y is 177.078 or 177.085 um in B0 and 157.638 or 157.645 um in the compact,
+for M5 and M7):
+
+=====  ====================  =====  ========  ==========
+order  pin                   layer  B0 x um   compact x
+=====  ====================  =====  ========  ==========
+1      scan_in[0]            M5        4.428       4.428
+2      scan_out[0]           M7        4.496       4.496
+3      scan_in[1]            M5        8.652       8.076
+4      scan_out[1]           M7        8.720       8.144
+5      scan_in[2]            M5       12.876      11.916
+6      scan_out[2]           M7       12.944      11.984
+7      scan_in[3]            M7       17.168      15.632
+8      scan_out[3]           M5       17.292      15.756
+9      scan_in[4]            M7       21.392      19.280
+10     scan_out[4]           M5       21.516      19.404
+11     scan_in[5]            M7       25.616      23.120
+12     scan_out[5]           M5       25.740      23.244
+13     scan_in[6]            M5       29.964      26.892
+14     scan_out[6]           M7       30.032      26.960
+15     scan_in[7]            M5       34.188      30.732
+16     scan_out[7]           M7       34.256      30.800
+17     scan_in[8]            M5       38.412      34.380
+18     scan_out[8]           M7       38.480      34.448
+19     axi_araddr[0]         M7       41.744      37.328
+20     axi_araddr[1]         M5       41.868      37.452
+21     axi_araddr[2]         M7       41.936      37.520
+22     axi_araddr[3]         M5       42.060      37.644
+23     axi_araddr[4]         M7       42.128      37.712
+24     axi_araddr[5]         M5       42.252      37.836
+25     axi_araddr[6]         M7       42.320      37.904
+26     axi_araddr[7]         M5       42.444      38.028
+27     axi_araddr[8]         M7       42.512      38.096
+28     axi_araddr[9]         M5       42.636      38.220
+29     axi_araddr[10]        M7       42.704      38.288
+30     axi_araddr[11]        M5       42.828      38.412
+31     axi_arready           M7       42.896      38.480
+32     axi_arvalid           M5       43.020      38.604
+33     axi_awaddr[0]         M7       43.088      38.672
+34     axi_awaddr[1]         M5       43.212      38.796
+35     axi_awaddr[2]         M7       43.280      38.864
+36     axi_awaddr[3]         M5       43.404      38.988
+37     axi_awaddr[4]         M7       43.472      39.056
+38     axi_awaddr[5]         M5       43.596      39.180
+39     axi_awaddr[6]         M7       43.664      39.248
+40     axi_awaddr[7]         M5       43.788      39.372
+41     axi_awaddr[8]         M7       43.856      39.440
+42     axi_awaddr[9]         M5       43.980      39.564
+43     axi_awaddr[10]        M7       44.048      39.632
+44     axi_awaddr[11]        M5       44.172      39.756
+45     axi_awready           M7       44.240      39.824
+46     axi_awvalid           M5       44.364      39.948
+47     axi_bready            M7       44.432      40.016
+48     axi_bresp[0]          M5       44.556      40.140
+49     axi_bresp[1]          M7       44.624      40.208
+50     axi_bvalid            M5       44.748      40.332
+51     axi_rdata[0]          M7       44.816      40.400
+52     axi_rdata[1]          M5       44.940      40.524
+53     axi_rdata[2]          M7       45.008      40.592
+54     axi_rdata[3]          M5       45.132      40.716
+55     axi_rdata[4]          M7       45.200      40.784
+56     axi_rdata[5]          M5       45.324      40.908
+57     axi_rdata[6]          M7       45.392      40.976
+58     axi_rdata[7]          M5       45.516      41.100
+59     axi_rdata[8]          M7       45.584      41.168
+60     axi_rdata[9]          M5       45.708      41.292
+61     axi_rdata[10]         M7       45.776      41.360
+62     axi_rdata[11]         M5       45.900      41.484
+63     axi_rdata[12]         M7       45.968      41.552
+64     axi_rdata[13]         M5       46.092      41.676
+65     axi_rdata[14]         M7       46.160      41.744
+66     axi_rdata[15]         M5       46.284      41.868
+67     axi_rdata[16]         M7       46.352      41.936
+68     axi_rdata[17]         M5       46.476      42.060
+69     axi_rdata[18]         M7       46.544      42.128
+70     axi_rdata[19]         M5       46.668      42.252
+71     axi_rdata[20]         M7       46.736      42.320
+72     axi_rdata[21]         M5       46.860      42.444
+73     axi_rdata[22]         M7       46.928      42.512
+74     axi_rdata[23]         M5       47.052      42.636
+75     axi_rdata[24]         M7       47.120      42.704
+76     axi_rdata[25]         M5       47.244      42.828
+77     axi_rdata[26]         M7       47.312      42.896
+78     axi_rdata[27]         M5       47.436      43.020
+79     axi_rdata[28]         M7       47.504      43.088
+80     axi_rdata[29]         M5       47.628      43.212
+81     axi_rdata[30]         M7       47.696      43.280
+82     axi_rdata[31]         M5       47.820      43.404
+83     axi_rready            M7       47.888      43.472
+84     axi_rresp[0]          M5       48.012      43.596
+85     axi_rresp[1]          M7       48.080      43.664
+86     axi_rvalid            M5       48.204      43.788
+87     axi_wdata[0]          M7       48.272      43.856
+88     axi_wdata[1]          M5       48.396      43.980
+89     axi_wdata[2]          M7       48.464      44.048
+90     axi_wdata[3]          M5       48.588      44.172
+91     axi_wdata[4]          M7       48.656      44.240
+92     axi_wdata[5]          M5       48.780      44.364
+93     axi_wdata[6]          M7       48.848      44.432
+94     axi_wdata[7]          M5       48.972      44.556
+95     axi_wdata[8]          M7       49.040      44.624
+96     axi_wdata[9]          M5       49.164      44.748
+97     axi_wdata[10]         M7       49.232      44.816
+98     axi_wdata[11]         M5       49.356      44.940
+99     axi_wdata[12]         M7       49.424      45.008
+100    axi_wdata[13]         M5       49.548      45.132
+101    axi_wdata[14]         M7       49.616      45.200
+102    axi_wdata[15]         M5       49.740      45.324
+103    axi_wdata[16]         M7       49.808      45.392
+104    axi_wdata[17]         M5       49.932      45.516
+105    axi_wdata[18]         M7       50.000      45.584
+106    axi_wdata[19]         M5       50.124      45.708
+107    axi_wdata[20]         M7       50.192      45.776
+108    axi_wdata[21]         M5       50.316      45.900
+109    axi_wdata[22]         M7       50.384      45.968
+110    axi_wdata[23]         M5       50.508      46.092
+111    axi_wdata[24]         M7       50.576      46.160
+112    axi_wdata[25]         M5       50.700      46.284
+113    axi_wdata[26]         M7       50.768      46.352
+114    axi_wdata[27]         M5       50.892      46.476
+115    axi_wdata[28]         M7       50.960      46.544
+116    axi_wdata[29]         M5       51.084      46.668
+117    axi_wdata[30]         M7       51.152      46.736
+118    axi_wdata[31]         M5       51.276      46.860
+119    axi_wready            M7       51.344      46.928
+120    axi_wstrb[0]          M5       51.468      47.052
+121    axi_wstrb[1]          M7       51.536      47.120
+122    axi_wstrb[2]          M5       51.660      47.244
+123    axi_wstrb[3]          M7       51.728      47.312
+124    axi_wvalid            M5       51.852      47.436
+125    cfg_clk               M7       51.920      47.504
+126    cfg_rst_n             M5       52.044      47.628
+127    scan_in[31]           M7       52.112      47.696
+128    scan_out[31]          M5       52.236      47.820
+129    scan_in[9]            M7       52.304      47.888
+130    scan_out[9]           M5       52.428      48.012
+131    scan_in[10]           M7       52.496      48.080
+132    scan_out[10]          M5       52.620      48.204
+133    scan_in[11]           M7       52.688      48.272
+134    scan_out[11]          M5       52.812      48.396
+135    scan_in[12]           M5       55.500      49.548
+136    scan_out[12]          M7       55.568      49.616
+137    scan_in[13]           M5       59.724      53.388
+138    scan_out[13]          M7       59.792      53.456
+139    scan_in[14]           M5       63.948      57.036
+140    scan_out[14]          M7       64.016      57.104
+141    clk                   M7       68.240      60.944
+142    rst_n                 M5       68.364      61.068
+143    scan_en               M7       68.432      61.136
+144    scan_in[15]           M5       68.556      61.260
+145    scan_mode             M7       68.624      61.328
+146    scan_out[15]          M5       68.748      61.452
+147    scan_in[16]           M7       72.464      64.592
+148    scan_out[16]          M5       72.588      64.716
+149    scan_in[17]           M7       76.688      68.432
+150    scan_out[17]          M5       76.812      68.556
+151    scan_in[18]           M5       81.036      72.204
+152    scan_out[18]          M7       81.104      72.272
+153    scan_in[19]           M5       85.260      76.044
+154    scan_out[19]          M7       85.328      76.112
+155    scan_in[20]           M5       89.484      79.692
+156    scan_out[20]          M7       89.552      79.760
+157    scan_in[21]           M7       93.776      83.600
+158    scan_out[21]          M5       93.900      83.724
+159    scan_in[22]           M7       98.000      87.248
+160    scan_out[22]          M5       98.124      87.372
+161    scan_in[23]           M7      102.224      91.088
+162    scan_out[23]          M5      102.348      91.212
+163    scan_in[24]           M5      106.572      94.860
+164    scan_out[24]          M7      106.640      94.928
+165    scan_in[25]           M5      110.796      98.700
+166    scan_out[25]          M7      110.864      98.768
+167    scan_in[26]           M5      115.020     102.348
+168    scan_out[26]          M7      115.088     102.416
+169    scan_in[27]           M7      119.312     106.256
+170    scan_out[27]          M5      119.436     106.380
+171    scan_in[28]           M7      123.536     109.904
+172    scan_out[28]          M5      123.660     110.028
+173    scan_in[29]           M7      127.760     113.744
+174    scan_out[29]          M5      127.884     113.868
+175    scan_in[30]           M5      132.108     117.516
+176    scan_out[30]          M7      132.176     117.584
+=====  ====================  =====  ========  ==========
+
+.. list-table:: Clock insertion delay of the compact's views (``views/compact/``), from the clock pin, with
+   no input slew
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` least (macros)
+     - ``clk`` most
+     - ``cfg_clk`` least
+     - ``cfg_clk`` most
+   * - SS, 0.63 V, 100 C
+     - 166 ps
+     - 318 ps
+     - 323 ps
+     - 335 ps
+   * - TT
+     - 121 ps
+     - 228 ps
+     - 231 ps
+     - 240 ps
+   * - FF
+     - 96 ps
+     - 179 ps
+     - 177 ps
+     - 184 ps
+
+The supply pins, the M8 and M9 mesh and the feed-point rule are B0's. The grid below the mesh is denser than
+B0's (the specification's compact section), and the die holds 6 bumps a rail where B0's held 9.
+
+Spare cells
+~~~~~~~~~~~
+
+The compact carries 30 clusters of spare cells, 510 cells in all, for a later change in the metal layers.
+Every cluster holds the same cells: two INVx1, an INVx4, two BUFx2, a BUFx4f, three NAND2x1, two NOR2x1, an
+AOI21x1, an OAI21x1, an AOI22x1, an OAI22x1 and an XOR2x1 (all RVT), an SDFHx1 scan flop (LVT), and five
+TIELOx1 cells that tie the spare inputs low, at most eight inputs each. A cluster's instances are named
+``spare_NN_<cell>_<copy>`` (such as ``spare_07_NAND2x1_2``), its ties ``spare_NN_tie_<k>`` and their nets
+``spare_NN_low_<k>``. The gate outputs are open. Each spare flop is clocked from a ``clk`` leaf of the
+tree, its data input is tied low, its scan enable is ``scan_en`` and it sits in the scan chain of its
+leaf, so a flop taken into use is already scanned; its output ``QN`` drives the chain's next scan input.
+
+Every standard-cell site lies within 17.7 um of a cluster's centre. The centres below are the means of the
+cluster cells' centres in the final layout of run ``3d9ac66``, in um from the die's south-west corner, and
+the spread is the farthest cell from its centre (the spare check's cluster table, written by
+``scripts/check_spares.py``):
+
+=======  =========  =========  ========
+cluster  centre x   centre y   spread
+=======  =========  =========  ========
+00           12.59      15.86      1.49
+01           12.53      40.76      1.45
+02           12.58      64.44      1.36
+03           10.57      88.30      2.03
+04            9.36     116.27      1.33
+05            9.39     143.39      1.50
+06           34.18      14.79      2.00
+07           34.36      39.59      1.83
+08           33.10      66.59      1.42
+09           35.29      90.36      1.42
+10           36.29     116.44      1.70
+11           36.53     142.23      1.42
+12           54.73      15.93      2.47
+13           53.64      39.65      1.37
+14           53.68      63.39      1.63
+15           55.92      84.91      2.20
+16           60.28     115.23      1.32
+17           61.14     145.62      1.69
+18           84.94      15.89      1.70
+19           84.83      40.73      2.40
+20           85.03      66.58      1.71
+21           84.89      92.43      1.93
+22           84.28     117.00      2.72
+23           86.10     143.28      1.51
+24          113.09      14.87      1.38
+25          113.06      40.76      1.61
+26          113.15      65.57      1.49
+27          113.06      92.50      1.42
+28          113.07     118.38      1.37
+29          112.02     144.30      1.49
+=======  =========  =========  ========
+
+A change takes a cluster's cells by cutting their inputs from the tie net and wiring them, and their
+outputs, to its signals in the metal and via layers; the cells themselves do not move. The spare check
+(``make check-compact-spares``) lists what is left after a change.
 
 What is not signed off
 ----------------------

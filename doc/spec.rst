@@ -663,6 +663,261 @@ of its tracks and M7 from 22% to 47%, while M6 stays at 48 to 49% and the overfl
 A denser variant, with the M5 straps every 1.08 um, dropped 1.51% on VSS but took 68% of M5 over the macros
 and overflowed three edges, so the grade keeps the first.
 
+Compact derivative
+------------------
+
+The compact derivative carries revision B's function at 900 MHz into a slot of at most 80% of B0's die
+area, 19,305 um\ :sup:`2` of 24,131 um\ :sup:`2`, so that the 96 copies on the L2's die take less room. It
+keeps B0's clocks, port budgets, pins and pin order, and is a new layout from B0's RTL, not an ECO. It also
+carries spare cells, because later functional changes to it are to be made in the metal layers alone.
+Everything else in this specification holds for it, with these targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - target
+   * - ``clk``
+     - 1.111 ns at SS, 30 ps setup and 8 ps hold uncertainty, 5% derates; hold also at FF
+   * - ``cfg_clk``
+     - 2.222 ns, divided from ``clk``, synchronous; insertion within 30 ps of that of ``clk``
+   * - scan shift
+     - 10 ns on both clocks; full scan, spare flops included
+   * - port budgets
+     - B0's, unchanged
+   * - store rate
+     - at least 28.8 GB/s, and 27.0 GB/s under a 64-beat fill stream
+   * - latency
+     - miss to request at most 5 cycles, last beat to line write at most 6
+   * - SLVT
+     - at most 25% of the cells
+   * - static IR drop
+     - at most 2% per rail, with 1.4 mW per 64x64 macro and 1.8 mW per 128x64 macro, from the feed points of
+       `Power grid`_ (each rail's bumps on a 50 um grid centred on the die)
+   * - outline
+     - die at most 19,305 um\ :sup:`2`, its north-south side 1.3 times its east-west side within 0.5%
+   * - pins
+     - every pin of B0 on the same edge, in the same order, with the same name, direction and layer; west
+       and east pins at B0's distances from the south edge; north pins spread along the shorter edge; no
+       south pins
+   * - spare cells
+     - about 1% of the placed cells in about 30 clusters, every standard-cell site within 20 um of one
+   * - cells
+     - about 51,500 placed, 102,000 at most
+
+The compact's sources are A0's with B0's two patches applied (``make compact-src`` into
+``build/compact/src``), and its design description is ``eco/design_compact.json``. No RTL change was needed,
+so there is no patch of the compact's own and ``rtl/`` is unchanged. Synthesis reads B0's plan and
+thresholds (LVT and RVT), and the compact's layout uses no SLVT cell.
+
+Outline
+~~~~~~~
+
+The die is the largest within 80% of B0's whose north-south side is 1.3 times its east-west side, worked
+out from the height as B0's was: a core of 71 steps of 2.16 um (153.360 um, eight rows and 45 M4 tracks a
+step), a die 4.32 um taller (157.680 um), a die width of 157.680 / 1.3 = 121.292 um snapped to the site,
+121.284 um, and a core width 4.32 um less, 116.964 um (2,166 sites). The die is 19,124 um\ :sup:`2`
+(99.1% of the ceiling) at a ratio of 1.3001. A core taken at 1.3 instead gives a die ratio of 1.2892, which
+the 0.5% bound fails. The plan file ``flow/plan_compact.tcl`` gives this core as fixed, so the flow does not
+size it from the synthesized area. The starting utilization that it gives, 7,471 um\ :sup:`2` of cells with
+scan flops and 3,464 um\ :sup:`2` of macros over 17,938 um\ :sup:`2` of core, is 0.610, held to the plan's
+0.615 within 0.01.
+
+Regions
+~~~~~~~
+
+The macro columns keep their 10.4 um and their place on the south core edge, 148 um tall with 4.4 um of
+rows above their halo; the predictor columns keep their 70.2 um under the north edge. The 14.96 um of width
+that the core loses is taken from the bands and from the MSHR and predictor regions, in proportion to
+their room: B0's east band was 41 to 45% full and its west band 30 to 32%, so the east band goes from
+16.6 to 12.42 um and the west band from 6 to 4.32 um, and the MSHR and predictor regions from 66.8 to
+57.7 um. The merge channel keeps its 21.6 um, which the 512-bit bank read and the 256-bit fill and beat
+buses cross, and which the placer uses for the logic that the narrower regions push out. The MSHR logic
+uses the strips beside the predictor columns, as the placer finds it.
+
+A synthesis that keeps the modules (``make compact-module-areas``, ``scripts/module_areas.py``) gives each
+region's share of the cells, with the registers at their scan flops' area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 14
+
+   * - region
+     - modules
+     - um\ :sup:`2`
+   * - west band
+     - ``store_intake``
+     - 431
+   * - MSHR region
+     - ``mshr_file``, ``snoop_lookup``, ``request_slot``, ``line_match``, the reset synchronizers
+     - 3,371
+   * - predictor region
+     - ``store_predictor``, ``event_counters``, ``config_regs``
+     - 463
+   * - merge channel
+     - ``line_merge``
+     - 1,777
+   * - east band
+     - ``line_writeout``
+     - 690
+   * - spread
+     - logic that synthesis moved across the modules' borders into the top
+     - 624
+
+The placement measures the regions by the cells whose centres lie in them, over their area less the macros
+and halos, after global placement and before the clock tree (placement at ``d585c9e``, spare cells
+included). Every region is at most 65%, and the two above 60% are the MSHR file's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 12 12 32
+
+   * - region
+     - x, y (um from the core's south-west corner)
+     - free um\ :sup:`2`
+     - density
+     - reason above 60%
+   * - west band
+     - 0 to 4.32
+     - 663
+     - 50.5%
+     -
+   * - MSHR region
+     - 4.32 to 62.0, y 0 to 83.1
+     - 4,802
+     - 63.1%
+     - the MSHR file and both comparator arrays, the densest logic, in a region 12% smaller than B0's
+   * - predictor region
+     - 4.32 to 62.0, y 83.1 to the top
+     - 2,601
+     - 62.9%
+     - the strips beside the predictor columns take MSHR logic, as the plan allows
+   * - western macro column
+     - 62.0 to 72.4
+     - 45
+     -
+     -
+   * - merge channel
+     - 72.4 to 94.2
+     - 3,339
+     - 56.5%
+     -
+   * - eastern macro column
+     - 94.2 to 104.5
+     - 45
+     -
+     -
+   * - east band
+     - 104.5 to 116.96
+     - 1,902
+     - 59.4%
+     -
+
+The placer's density target is the plan's limit of 65% (``region_density_limit``), against B0's 60%.
+Global routing of that placement left 3 tracks short on 3 gcell edges (the 1.0 GHz grade left 1), with 2.7%
+of the die above 100% of what detailed routing can fill, and detailed routing ended without a violation.
+
+Pins
+~~~~
+
+Every pin of B0 keeps its edge, order, name, direction and layer. The west and east pins lie between y 16.2
+and 151.4 um in B0, inside the compact's shorter side edges, so they keep their distances from the south
+edge, and the east pins their distance from the east edge. The north pins are spread along the shorter north
+edge from B0's rows: each aims at its B0 position scaled to the compact core, takes the nearest slot of its
+own layer (M5 on even and M7 on odd slots of 0.096 um), and moves east past its predecessor, so no pin
+changes layer and the order holds. ``scripts/compact_pins.py`` writes this pin plan into
+``flow/compact_pins.txt``, which the floorplan places before the macros. The pin-row check compares the
+built pin order with B0's on edge, order, name, direction and layer, and on position for the side pins.
+
+Grid of the compact
+~~~~~~~~~~~~~~~~~~~
+
+The feed points follow `Power grid`_: each rail's bumps on a 50 um grid centred on the die, the rails'
+grids offset by a quarter pitch, with four points on each M9 strap under a bump's 16 um pad. The compact
+die holds two columns of bumps for each rail where B0 held three: VDD at x 48.1 and 98.1 um and VSS at
+x 23.1 and 73.1 um, each at three heights, 6 bumps and 72 points a rail. The east column and band lie 28
+to 46 um east of the nearest VSS bumps.
+
+The grid study placed and routed the first floorplan, spare cells included, with five grids, and judged each
+by sign-off's ``ir`` check and by its congestion at global route over the macros and the regions
+(``make compact-column-congestion``). M6 over the columns keeps B0's straps, left to the buses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 10 24 24
+
+   * - grid
+     - VSS drop
+     - VDD drop
+     - M5 / M6 / M7 used over the macros
+     - M5 / M7 used over the regions
+   * - g0: the speed grade's grid (M5 macro straps 0.312 um every 2.16 um, M7 pairs every 2.7 um over
+       the macros), B0's over the logic
+     - 2.079%
+     - 1.749%
+     - 44 / 57 / 49%
+     - 35 / 39%
+   * - g1: g0 with M7 pairs every 5.4 um over the logic
+     - 2.048%
+     - 1.612%
+     - 44 / 57 / 49%
+     - 36 / 45%
+   * - g2: g1 with M5 pairs every 2.7 um over the logic
+     - 2.032%
+     - 1.474%
+     - 45 / 57 / 50%
+     - 41 / 47%
+   * - g3: g2 with the M5 macro straps every 1.08 um
+     - 1.863%
+     - 1.363%
+     - 70 / 52 / 54%
+     - 46 / 48%
+   * - g4: g3 with M7 pairs every 1.35 um over the macros
+     - 1.789%
+     - 1.310%
+     - 72 / 52 / 81%
+     - 48 / 55%
+
+In g0 the drop builds up east of the VSS bumps: cells of the east band sit at 9 to 12 mV and the east
+column's macros at 11 to 14.6 mV, against 1 to 3 mV in the western half, which has VSS bumps at x 23.1 and
+73.1 um. Most of it lies in the M8 and M9 mesh between the bumps and the east band, which is already at its
+widest, and the rest in the macros' own straps, 1.6 mV at data bank 4 over the cells beside it. Denser
+straps over the logic (g1, g2) took 0.05 points, and denser M5 straps down to the macros' M4 bars (g3) 0.17
+more. At global route the router left 2 to 9 tracks short, one on each of as many gcell edges (3 with g0 and
+g3, 9 with g1, 5 with g2, 2 with g4), and all five routed without a violation. The compact takes g3, with 0.14 points of margin on VSS. g4 gains 0.07 points more but takes 81%
+of M7 over the macros, where a later metal-only change needs free tracks to reach its spares.
+
+Spare cells
+~~~~~~~~~~~
+
+Thirty clusters of spare cells are spread over the standard-cell area (``flow/spares.tcl``). The core is
+cut into a grid of about 30 cells in its own proportions; each grid cell that holds rows outside the macro
+halos seeds a cluster at the centroid of that area, and eight rounds of nearest-centre assignment even out
+the reach. Every site then lies within 17.7 um of a cluster's centre (20 um allowed). Each cluster holds
+17 spare cells, 510 in all, about 1% of the placed cells: two INVx1, an INVx4, two BUFx2, a BUFx4f, three
+NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an OAI22x1 and an XOR2x1 (RVT), and an SDFHx1
+scan flop (LVT, as every register). The gates' inputs are tied low through TIELOx1 cells of at most eight
+loads each (five a cluster), and their outputs are open. Gates and tie cells are dont_touch, so that repair
+leaves them as they are.
+
+The spare cells are placed after the first global placement, at their clusters, and put back there after
+the incremental placement that follows the port buffering; detailed placement then fits them into the
+nearest free sites. Each spare flop is clocked from ``clk``, takes ``scan_en`` like every scan flop and has
+its data input tied low. It joins the chains stitched after that placement, becomes a sink of the clock
+tree, and joins its nearest leaf's chain when the chains are stitched again by leaf after the tree, so full
+scan still holds every flop and the 31 ``clk`` chains stay within one flop of each other. The spare flops are
+not dont_touch, because the tree builder stops on such a sink.
+
+A metal-only change uses them as follows. The change's new logic is mapped onto the nearest clusters' cells
+(the integration notes list each cluster's cells and place); a gate is taken into use by cutting its inputs
+from the tie net and wiring them to the new signals, and its output to its loads, all in the metal and via
+layers. A spare flop taken into use keeps its clock leaf, scan enable and place in its chain; its data input
+is cut from the tie and wired to the new logic, and its output, which already drives the chain's next scan
+input, also drives the new loads. The layers below M1 do not change, so the change's masks are the metal and
+via masks alone. Its own sign-off then checks the changed nets as an ECO's, with the spare check showing
+which spares are left.
+
 Sizes and margins
 -----------------
 

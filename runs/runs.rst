@@ -198,3 +198,30 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - 8,197 um2 A0, 8,235 um2 B0, 8,291 um2 grade (sign-off cell area)
      - `1e82909.rst <1e82909.rst>`_
+   * - ``d585c9e``
+     - compact: first layout of the plan with spare cells and the grade's grid (study g0); regions at most 0.631 at global placement; ``ir`` 2.079% on VSS fails
+     - +38.4 ps at the final stage (flow)
+     - 0
+     - +5.3 ps at the final stage (flow)
+     - 3 tracks on 3 edges
+     - 0
+     - 11,877 um2 (66%, flow)
+     - `3d9ac66.rst <3d9ac66.rst>`_
+   * - ``c9d2605``
+     - compact grid study g1 to g4 (study plans over ``d585c9e``'s); g3 passes ``ir`` at 1.863% on VSS and is chosen
+     - +56.3 ps g3 at the final stage (flow)
+     - 0
+     - +5.6 ps g3 (flow)
+     - 3 tracks on 3 edges g3
+     - 0
+     - 11,876 um2 g3 (66%, flow)
+     - `3d9ac66.rst <3d9ac66.rst>`_
+   * - ``3d9ac66``
+     - compact sign-off with ``--record``: SIGNOFF PASS; equivalence proved, own checks pass
+     - +68.9 ps sign-off
+     - 0
+     - +4.8 ps sign-off
+     - 3 tracks on 3 edges
+     - 0
+     - 8,274 um2 (sign-off cell area)
+     - `3d9ac66.rst <3d9ac66.rst>`_

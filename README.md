@@ -14,9 +14,14 @@ The picture shows the routed A0 layout that run `d37ca98` signed off and run `ad
 
 Two revisions are planned. A0 is the design as frozen. B0 changes the predictor's training rule and is made
 as a functional ECO of A0's routed layout (see [Revision B](#revision-b)). A speed grade of B0 at 1.0 GHz
-is a new layout of B0's RTL in B0's outline and pins (see [The 1.0 GHz grade](#the-10-ghz-grade)).
+is a new layout of B0's RTL in B0's outline and pins (see [The 1.0 GHz grade](#the-10-ghz-grade)), and a
+compact derivative is a new layout of B0's RTL at 900 MHz in 80% of B0's die area, with B0's pins and spare
+cells for metal-only changes (see [The compact derivative](#the-compact-derivative)).
 
-**Status: release 1.1 is commit `1e82909`; A0, B0 and the 1.0 GHz grade are signed off.** One `make
+**Status: release 1.1 is commit `1e82909`; A0, B0 and the 1.0 GHz grade are signed off. The compact
+derivative is signed off in run `3d9ac66` (SIGNOFF PASS, recorded, every own check passing); release 1.2,
+one `make signoff` of all four levels from a clean checkout and the compact's release run, has not been
+run yet.** One `make
 signoff` from a fresh clone of `1e82909` (run `1e82909`) signed off all three levels with every own check,
 and the grade's release run passed on that build (see [Release 1.1](#release-11)). Release 1.0 is commit
 `add199b`. One `make signoff` from a fresh
@@ -33,29 +38,29 @@ another run; the layouts there are byte for byte those of runs `d37ca98` (A0) an
 recorded figures are the same. Paths into and out of the macros rest on their typical-only timing views, so
 every timing figure that they bind is an estimate.
 
-| target | specification | A0 (run and commit `add199b`) | B0 (run and commit `add199b`) | 1.0 GHz grade (run `51a3bc0`) |
-| --- | --- | --- | --- | --- |
-| core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns; grade 1.000 ns | slack +30.9 ps | slack +30.9 ps | slack +48.6 ps at 1.000 ns |
-| hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.6 ps (FF, both modes) | +7.6 ps | +5.4 ps (FF, both modes) |
-| scan shift at 10 ns | met | setup slack +3,722 ps | setup slack +3,722 ps | met (sign-off `slack`, 45 of 45 items) |
-| throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | 28.80 GB/s | 32.00 GB/s |
-| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | 28.19 GB/s | 28.19 GB/s  | 31.32 GB/s |
-| store miss to L2 request | <= 5 cycles | 4 | 4  | 4 |
-| last beat of a predicted full line to its line write | <= 6 cycles | 5 | 5  | 5 |
-| written snoop answer after its line write | <= `ENTRIES` + 19 edges | 20 | 20  | 20 |
-| SLVT share of cells | <= 25% | 0% | 0%, no cell swapped | 2.3% (1,232 of 53,053) |
-| die | 24,130 to 24,132 um2, 1.3 north-south over east-west; grade: B0's die and pins | 136.242 x 177.120 um, 24,131 um2, 1.3000 | frozen (sign-off `frozen` check) | 136.242 x 177.120 um, every pin row equal to B0's |
-| `cfg_clk` insertion against `clk` | within 30 ps | -15.5 ps | -16.0 ps (clock tree frozen) | -0.7 ps |
-| static IR drop per rail, from the M9 feed points | <= 2% (grade: macro power 1.56 and 2.00 mW) | 1.86% on VSS, 1.61% on VDD | 1.86% on VSS, 1.61% on VDD | 1.71% on VSS, 1.44% on VDD |
-| power at the workload | | 109.6 mW | 109.7 mW | 121.9 mW |
-| leakage at TT (`flow/leakage.tcl`) | | | 1.841 mW | 1.853 mW |
-| cells after synthesis, registers | about 40,000 | 43,180, 11,653 | 43,250, 11,707 | 45,423, 11,707 |
-| placed cells, without fill, taps and macros | about 51,000; grade at most 102,000 | 50,802 | 51,037 | 53,053 |
-| hold buffers on scan inputs | | 319 (run `3dffcf2`, against 4,715 before) | as A0 | 319 (1,950 hold buffers in all) |
-| ECO cells added, resized or moved | <= 300 | | 275 (273 added, 1 resized, 1 moved) | |
-| DRC, LVS, router violations | clean | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 |
-| line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% |
-| mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 |
+| target | specification | A0 (run and commit `add199b`) | B0 (run and commit `add199b`) | 1.0 GHz grade (run `51a3bc0`) | compact derivative (run `3d9ac66`) |
+| --- | --- | --- | --- | --- | --- |
+| core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns; grade 1.000 ns | slack +30.9 ps | slack +30.9 ps | slack +48.6 ps at 1.000 ns | slack +68.9 ps at 1.111 ns |
+| hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.6 ps (FF, both modes) | +7.6 ps | +5.4 ps (FF, both modes) | +4.8 ps (FF, both modes) |
+| scan shift at 10 ns | met | setup slack +3,722 ps | setup slack +3,722 ps | met (sign-off `slack`, 45 of 45 items) | setup slack +3,726 ps |
+| throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | 28.80 GB/s | 32.00 GB/s | 28.80 GB/s |
+| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | 28.19 GB/s | 28.19 GB/s  | 31.32 GB/s | 28.19 GB/s |
+| store miss to L2 request | <= 5 cycles | 4 | 4  | 4 | 4 |
+| last beat of a predicted full line to its line write | <= 6 cycles | 5 | 5  | 5 | 5 |
+| written snoop answer after its line write | <= `ENTRIES` + 19 edges | 20 | 20  | 20 | 20 |
+| SLVT share of cells | <= 25% | 0% | 0%, no cell swapped | 2.3% (1,232 of 53,053) | 0% |
+| die | 24,130 to 24,132 um2, 1.3 north-south over east-west; grade: B0's die and pins; compact: at most 19,305 um2 at 1.3, B0's pins | 136.242 x 177.120 um, 24,131 um2, 1.3000 | frozen (sign-off `frozen` check) | 136.242 x 177.120 um, every pin row equal to B0's | 121.284 x 157.680 um, 19,124 um2 (79.3% of B0), 1.3001; every pin row equal to B0 in edge, order, name, direction and layer, side pins at B0's positions |
+| `cfg_clk` insertion against `clk` | within 30 ps | -15.5 ps | -16.0 ps (clock tree frozen) | -0.7 ps | +0.9 ps |
+| static IR drop per rail, from the M9 feed points | <= 2% (grade: macro power 1.56 and 2.00 mW) | 1.86% on VSS, 1.61% on VDD | 1.86% on VSS, 1.61% on VDD | 1.71% on VSS, 1.44% on VDD | 1.86% on VSS, 1.36% on VDD (6 bumps a rail) |
+| power at the workload | | 109.6 mW | 109.7 mW | 121.9 mW | 110.0 mW |
+| leakage at TT (`flow/leakage.tcl`) | | | 1.841 mW | 1.853 mW | 1.841 mW |
+| cells after synthesis, registers | about 40,000 | 43,180, 11,653 | 43,250, 11,707 | 45,423, 11,707 | 43,250, 11,707 |
+| placed cells, without fill, taps and macros | about 51,000; grade and compact at most 102,000; compact about 1% spare cells | 50,802 | 51,037 | 53,053 | 51,414, with 510 spare cells in 30 clusters and 150 spare tie cells |
+| hold buffers on scan inputs | | 319 (run `3dffcf2`, against 4,715 before) | as A0 | 319 (1,950 hold buffers in all) | 378 (2,082 hold buffers in all) |
+| ECO cells added, resized or moved | <= 300 | | 275 (273 added, 1 resized, 1 moved) | | |
+| DRC, LVS, router violations | clean | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 |
+| line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 |
 
 `runs/runs.rst` has the table of runs and a record of each run that decided something, `runs/add199b.rst`
 the record of the release run, `runs/8e97582.rst` and `runs/51a3bc0.rst` those of the grade (B0 timed at
@@ -136,6 +141,32 @@ straps hidden, register-file macros in light green).
 B0's layout at 1.0 GHz missed setup at 189 register endpoints by up to 87.3 ps (run `8e97582`). The grade's
 layout meets setup by 48.6 ps and hold by 5.4 ps in sign-off, with 2.3% SLVT cells (run `51a3bc0`).
 
+## The compact derivative
+
+The compact derivative is revision B's function at 900 MHz in a die of 121.284 x 157.680 um (19,124 um2,
+79.3% of B0's and under the 19,305 um2 ceiling), at B0's 1.3 ratio, with B0's clocks, port budgets and
+pins: every pin on B0's edge, in B0's order and on B0's layer, the west and east pins at B0's distances
+from the south edge and the north pins spread along the shorter edge (`scripts/compact_pins.py` writes
+the pin plan `flow/compact_pins.txt` from B0's pin order). It is a new layout from B0's RTL, with no RTL
+change of its own and no SLVT cell. Its plan (`flow/plan_compact.tcl`) gives the outline as fixed, narrows
+the east and west bands, keeps the merge channel, allows 65% per region before the tree, strengthens the
+power grid, and places 30 clusters of spare cells after the first global placement (`flow/spares.tcl`).
+Its design description is `eco/design_compact.json`, and `signoff/store_mshr_compact.toml` signs it off
+with its own locked limits. The specification's compact section gives the targets, the outline, the
+regions, the grid and the spare cells.
+
+![Routed compact derivative](doc/routed_compact.png)
+
+The picture is the compact's routed layout of run `3d9ac66`, drawn by `make compact-routed-picture`
+(supply straps hidden, register-file macros in light green).
+
+The die holds 6 bumps a rail where B0's held 9, and the east column lies 28 to 46 um from the nearest VSS
+bumps. With the grade's grid the drop was 2.08% on VSS; M5 straps every 1.08 um down to the macros' M4 bars
+and denser M5 and M7 over the logic bring it to 1.86% (grid study in `runs/3d9ac66.rst`). Every region is at
+most 63% before the tree. Each spare cluster holds inverters, buffers, NAND2, NOR2, AOI, OAI and XOR gates
+with tied inputs and open outputs, and a scan flop on a `clk` leaf and on a chain; every site lies within
+17.7 um of a cluster. The integration notes list the clusters and the north pins' positions against B0's.
+
 ## Using the repository
 
 You need the tools of the ASAP7 flow on this machine's image: the sign-off command `signoff`, the team's
@@ -145,7 +176,7 @@ runs, in `tools/README.rst`), OpenROAD, Verilator, KLayout and Python 3 with the
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement with its constraint and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and B0's lock, design and bench checks; beside them the grade's lock, design and bench checks, synthesis, placement, constraint check and early sign-off (19 minutes from a clean clone of `3edc800` and 22 from one of `23219f8`, each with other runs on the machine) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement with its constraint and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and B0's lock, design and bench checks; beside them the grade's lock, design and bench checks, synthesis, placement, constraint check and early sign-off, and the compact's lock, design and bench checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off (19 minutes from a clean clone of `3edc800` and 22 from one of `23219f8`, each with other runs on the machine) |
 | `make sim`, `make sim-verilator` | the twelve A0 testbench runs in the four-state simulator or in Verilator |
 | `make sim-revb` | the B0 testbench on the B0 RTL |
 | `make sim-entries64` | the transaction-ID runs with `ENTRIES` at 64 |
@@ -157,21 +188,24 @@ runs, in `tools/README.rst`), OpenROAD, Verilator, KLayout and Python 3 with the
 | `make grade-gds`, `make grade-views` | the 1.0 GHz grade from B0's RTL to GDS in `build/grade/pnr`, and its views |
 | `make grade-eqcheck`, `make grade-own-checks` | the grade's routed netlist proved equal to its RTL, and its own checks (those of A0 and B0, the pin rows against B0's, the targets with the grade's options) |
 | `make grade-column-congestion` | global-route use on M4 to M7 over each macro |
-| `make signoff` | A0, B0 and the 1.0 GHz grade from a clean checkout, then the sign-off command and the own checks on each: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, and for B0 and the grade the equivalence checker's proof (3 h 21 min for the three levels in run `1e82909`; the sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB) |
+| `make compact-gds`, `make compact-views` | the compact derivative from B0's RTL to GDS in `build/compact/pnr`, and its views |
+| `make compact-eqcheck`, `make compact-own-checks` | the compact's routed netlist proved equal to its RTL, and its own checks (those of A0 and B0, the pin rows against B0's, the targets and floorplan with the compact's outline, the spare cells), each with its fault twin |
+| `make compact-column-congestion`, `make compact-module-areas`, `make compact-pin-plan` | global-route use over the macros and regions; cell area by module and region; the pin plan from B0's pin order |
+| `make signoff` | first checks that the Python packages of `requirements.txt` are installed, and stops with the install command if not; then builds A0 and B0, the 1.0 GHz grade and the compact derivative from a clean checkout, three builds side by side, and runs the sign-off command on each level in turn, with each level's own checks beside the next level's run: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, for B0, the grade and the compact the equivalence checker's proof, and for the compact its pin, floorplan and spare checks (3 h 21 min for three levels in run `1e82909`; not yet timed for four; the sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB) |
 
 Build products go to `build/`, which you can make a link to a roomy disk. Nothing in `build/` is committed.
 
 ## Hand-off views
 
-`make views REV=a0` (or `REV=b0`, or `make grade-views`) writes into `build/pnr/views/` (or
-`build/revb/pnr/views/`, or `build/grade/pnr/views/`):
+`make views REV=a0` (or `REV=b0`, or `make grade-views`, or `make compact-views`) writes into
+`build/pnr/views/` (or `build/revb/pnr/views/`, `build/grade/pnr/views/`, `build/compact/pnr/views/`):
 
 | view | file | committed |
 | --- | --- | --- |
 | layout | `store_mshr.gds` | no |
-| abstract | `store_mshr.lef` | `views/a0/`, `views/b0/`, `views/1ghz/` |
-| timing at SS, TT and FF | `store_mshr_slow.lib`, `store_mshr_typical.lib`, `store_mshr_fast.lib` | `views/a0/`, `views/b0/`, `views/1ghz/` |
-| pin order: every pin with its edge, layer and position, in order along each edge | `store_mshr_pins.txt` | `views/a0/`, `views/b0/`, `views/1ghz/` |
+| abstract | `store_mshr.lef` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/` |
+| timing at SS, TT and FF | `store_mshr_slow.lib`, `store_mshr_typical.lib`, `store_mshr_fast.lib` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/` |
+| pin order: every pin with its edge, layer and position, in order along each edge | `store_mshr_pins.txt` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/` |
 | netlist | `store_mshr.v` | no |
 | parasitics at each corner | `store_mshr_slow.spef`, `store_mshr_typical.spef`, `store_mshr_fast.spef` | no |
 | constraints for each mode | `store_mshr_func.sdc`, `store_mshr_shift.sdc` | no |
@@ -180,7 +214,9 @@ Each corner's timing view and parasitics come from a session that loads that cor
 command compares the committed abstract, timing views and pin order with the ones it rebuilds (both
 revisions passed that in run `add199b`, the grade in run `51a3bc0`), and `make check-abstract` compares
 each timing view's arcs with the block's own timing at that corner. The grade's pin order names its
-revision in its first line, so `make check-grade-pins` compares its pin rows with B0's instead. `doc/integration.rst` tells how to use them.
+revision in its first line, so `make check-grade-pins` compares its pin rows with B0's instead, and
+`make check-compact-pins` the compact's (its side pins' positions, and edge, order, name, direction and
+layer of every pin). `doc/integration.rst` tells how to use them.
 
 ## Documents
 
@@ -208,6 +244,12 @@ needs a reason from a report, a review or a failing test. These have been made s
   refused after `cfg_rst_n` fell. No asynchronous path was added.
 
 ## Closed since the last sign-off
+
+- The compact derivative: signed off in run `3d9ac66` (SIGNOFF PASS, recorded in `runs/signoff.csv`, every
+  own check passing, equivalence proved), its views committed in `views/compact/`, its CI steps beside the
+  others, and review rows H1 to H5 closed (`doc/design_review.rst`). `make signoff` checks the Python
+  packages before it builds anything, builds the layouts side by side and runs each level's own checks
+  beside the next sign-off run.
 
 - Release 1.1 (`1e82909`): one `make signoff` from a fresh clone signed off A0, B0 and the 1.0 GHz grade
   with every own check, and the grade's release run passed (run `1e82909`).
@@ -244,6 +286,26 @@ checked on the flow of `727fc02`).
 - Hand-off views of both revisions, the pin order, the timing view check and the integration notes.
 
 ## Open items
+
+- Release 1.2 is not made yet: `make signoff` of all four levels from a clean checkout, with the side-by-side
+  builds and checks of this version, has not been run or timed, and neither has the compact's release run.
+  A0's, B0's and the grade's layouts were not rebuilt with this version's flow changes (spare-cell hook,
+  optional grid pitches, congestion report); their defaults leave them as they were, which the release
+  run is to show by their final DEFs.
+- The compact's VSS drop is 1.86%, 0.14 points inside the limit; M7 pairs every 1.35 um over the macros
+  gave 1.79% but used 81% of M7 there (study g4 in `runs/3d9ac66.rst`). The drop builds up in the M8 and M9
+  mesh between the VSS bumps at x 73 um and the east band, which no grid change below the mesh removes.
+- The compact's MSHR and predictor regions are at 63% before the tree and 65% after it, and its hold margin
+  at FF is +4.8 ps (AXI inputs into the configuration slave), the thinnest of the four levels.
+- The plan's review took B0's east band as 20% full (the specification's estimate); B0's placement measured
+  it at 40 to 45%, so the east band gave up less width than the plan's review assumed, and the merge
+  channel took the logic that the narrower regions pushed out.
+- The compact's spare check measures each site's distance to the nearest cluster centre, not to the
+  nearest spare of each kind. No metal-only change has been made with the spares; how to make one is
+  written in the specification and the integration notes, not tried.
+- The compact's worst setup path is a reset input through the scan-mode reset mux to `st_req_ready`
+  (+68.9 ps), bounded from the tree's reference pin as in B0; the grade's constraints count that bound from
+  the port instead, and the compact keeps B0's.
 
 - Release 1.1 ran no release run of A0 or B0, whose layouts, configurations and records are release
   1.0's. Its `make signoff` needed the SAT package of `requirements.txt` installed first (it stopped at B0's
