@@ -96,11 +96,13 @@ oc-compact: so-compact
 	$(call signoff_step,oc-compact,$(MAKE) compact-eqcheck && $(MAKE) compact-own-checks)
 
 # The layouts and views of all four levels, three builds side by side
+# Each build's steps go in turn, since the views never start the flow that they read.
 signoff-build:
 	$(MAKE) -j3 --output-sync=recurse signoff-build-b0 signoff-build-grade signoff-build-compact THREADS=$(SIGNOFF_BUILD_THREADS)
 
 signoff-build-b0:
-	$(MAKE) final gds views
+	$(MAKE) final gds
+	$(MAKE) views
 	$(MAKE) eco
 	$(MAKE) views REV=b0
 
