@@ -176,7 +176,7 @@ runs, in `tools/README.rst`), OpenROAD, Verilator, KLayout and Python 3 with the
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement with its constraint and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and B0's lock, design and bench checks; beside them the grade's lock, design and bench checks, synthesis, placement, constraint check and early sign-off, and the compact's lock, design and bench checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off (19 minutes from a clean clone of `3edc800` and 22 from one of `23219f8`, each with other runs on the machine) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement with its constraint and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and B0's lock, design and bench checks; beside them the grade's lock, design and bench checks, synthesis, placement, constraint check and early sign-off, and the compact's lock, design and bench checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off (16 minutes, 980 s, from a clean clone of `9daebca` with an empty `HOME` and nothing else on the machine; earlier 19 and 22 minutes without the compact's steps, at `3edc800` and `23219f8`, each with other runs beside it) |
 | `make sim`, `make sim-verilator` | the twelve A0 testbench runs in the four-state simulator or in Verilator |
 | `make sim-revb` | the B0 testbench on the B0 RTL |
 | `make sim-entries64` | the transaction-ID runs with `ENTRIES` at 64 |
@@ -317,7 +317,8 @@ checked on the flow of `727fc02`).
   on another path (the oldest-pick search); the layouts differ from placement on, and the cause was not
   analysed further. Sign-off keeps +48.6 ps.
 - The CI time with the grade's steps (19 and 22 minutes) was measured with other runs beside it (drop
-  analyses and a layout build, then a sign-off run), not alone.
+  analyses and a layout build, then a sign-off run), not alone; with the compact's steps it took 16 minutes
+  alone (`9daebca`).
 - The timing-view check had read only LVT and RVT libraries, which the grade's SLVT cells broke; it now
   reads every threshold that the layout uses and stops on a cell without a view (`e086b12`). A0's and B0's
   results are unchanged, since they have no SLVT cell.
