@@ -18,10 +18,11 @@ is a new layout of B0's RTL in B0's outline and pins (see [The 1.0 GHz grade](#t
 compact derivative is a new layout of B0's RTL at 900 MHz in 80% of B0's die area, with B0's pins and spare
 cells for metal-only changes (see [The compact derivative](#the-compact-derivative)).
 
-**Status: release 1.1 is commit `1e82909`; A0, B0 and the 1.0 GHz grade are signed off. The compact
-derivative is signed off in run `3d9ac66` (SIGNOFF PASS, recorded, every own check passing); release 1.2,
-one `make signoff` of all four levels from a clean checkout and the compact's release run, has not been
-run yet.** One `make
+**Status: A0, B0, the 1.0 GHz grade and the compact derivative are signed off. Release 1.1 is commit
+`1e82909`. For release 1.2, one `make signoff` from a fresh clone of `072f123` signed off all four levels
+with every own check (run `072f123`, 2 h 40 min); the compact's release run (`--release`) is still to run
+on that build, so release 1.2 is not yet made.** The compact derivative was first signed off in run
+`3d9ac66`. One `make
 signoff` from a fresh clone of `1e82909` (run `1e82909`) signed off all three levels with every own check,
 and the grade's release run passed on that build (see [Release 1.1](#release-11)). Release 1.0 is commit
 `add199b`. One `make signoff` from a fresh
@@ -94,6 +95,24 @@ check; `runs/signoff.csv` came out unchanged. The grade's release run followed o
 | A0 | `signoff/store_mshr.toml` | SIGNOFF PASS, every own check passed (2,655 s) | not repeated: same layout, configuration and record as release 1.0, whose release run passed |
 | B0 | `signoff/store_mshr_revb.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,255 s) | not repeated, as for A0 |
 | 1.0 GHz grade | `signoff/store_mshr_1ghz.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,706 s) | SIGNOFF PASS, 30 checks passed, record 21 of 21 matched (15:57 to 16:54) |
+
+## Release 1.2
+
+Release 1.2 is to be commit `072f123`, which adds the compact derivative. One `make signoff THREADS=8
+SIGNOFF_RECORD=--record` in a fresh clone of it, with an empty `HOME`, rebuilt all four levels (every
+final DEF equal to the one signed off before), signed each off and ran every own check and equivalence
+proof; `runs/signoff.csv` came out unchanged (`runs/072f123.rst`). The compact's release run has not run
+yet.
+
+| level | configuration | `make signoff` (recorded) | `signoff run --release` |
+| --- | --- | --- | --- |
+| A0 | `signoff/store_mshr.toml` | SIGNOFF PASS, every own check passed (2,228 s) | not repeated: same layout, configuration and record as release 1.0 |
+| B0 | `signoff/store_mshr_revb.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,179 s) | not repeated, as for A0 |
+| 1.0 GHz grade | `signoff/store_mshr_1ghz.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,233 s) | not repeated: same layout, configuration and record as release 1.1 |
+| compact derivative | `signoff/store_mshr_compact.toml` | SIGNOFF PASS, every own check passed, equivalence proved (1,793 s) | not run yet |
+
+In that clone, which stands outside the project's parent folder, sign-off's `lock` check was not
+applicable; it passes in the working copy.
 
 ## Revision B
 
@@ -191,7 +210,7 @@ runs, in `tools/README.rst`), OpenROAD, Verilator, KLayout and Python 3 with the
 | `make compact-gds`, `make compact-views` | the compact derivative from B0's RTL to GDS in `build/compact/pnr`, and its views |
 | `make compact-eqcheck`, `make compact-own-checks` | the compact's routed netlist proved equal to its RTL, and its own checks (those of A0 and B0, the pin rows against B0's, the targets and floorplan with the compact's outline, the spare cells), each with its fault twin |
 | `make compact-column-congestion`, `make compact-module-areas`, `make compact-pin-plan` | global-route use over the macros and regions; cell area by module and region; the pin plan from B0's pin order |
-| `make signoff` | first checks that the Python packages of `requirements.txt` are installed, and stops with the install command if not; then builds A0 and B0, the 1.0 GHz grade and the compact derivative from a clean checkout, three builds side by side, and runs the sign-off command on each level in turn, with each level's own checks beside the next level's run: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, for B0, the grade and the compact the equivalence checker's proof, and for the compact its pin, floorplan and spare checks (3 h 21 min for three levels in run `1e82909`; not yet timed for four; the sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB) |
+| `make signoff` | first checks that the Python packages of `requirements.txt` are installed, and stops with the install command if not; then builds A0 and B0, the 1.0 GHz grade and the compact derivative from a clean checkout, three builds side by side, and runs the sign-off command on each level in turn, with each level's own checks beside the next level's run: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, for B0, the grade and the compact the equivalence checker's proof, and for the compact its pin, floorplan and spare checks (2 h 40 min for the four levels in run `072f123`, against 3 h 21 min for three in run `1e82909`; the sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB) |
 
 Build products go to `build/`, which you can make a link to a roomy disk. Nothing in `build/` is committed.
 
@@ -287,11 +306,10 @@ checked on the flow of `727fc02`).
 
 ## Open items
 
-- Release 1.2 is not made yet: `make signoff` of all four levels from a clean checkout, with the side-by-side
-  builds and checks of this version, has not been run or timed, and neither has the compact's release run.
-  A0's, B0's and the grade's layouts were not rebuilt with this version's flow changes (spare-cell hook,
-  optional grid pitches, congestion report); their defaults leave them as they were, which the release
-  run is to show by their final DEFs.
+- Release 1.2 is not made yet: `make signoff` of all four levels passed from a fresh clone of `072f123`
+  (run `072f123`), and every final DEF equals the earlier one, but the compact's release run has not run
+  on that build. In that clone sign-off's `lock` check was not applicable (the clone stands outside the
+  project's parent folder).
 - The compact's VSS drop is 1.86%, 0.14 points inside the limit; M7 pairs every 1.35 um over the macros
   gave 1.79% but used 81% of M7 there (study g4 in `runs/3d9ac66.rst`). The drop builds up in the M8 and M9
   mesh between the VSS bumps at x 73 um and the east band, which no grid change below the mesh removes.
