@@ -226,7 +226,7 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 8,274 um2 (sign-off cell area)
      - `3d9ac66.rst <3d9ac66.rst>`_
    * - ``072f123``
-     - release 1.2's ``make signoff`` from a fresh clone: A0, B0, the grade and the compact SIGNOFF PASS, own checks and proofs pass (9,629 s); the compact's release run not yet run
+     - release 1.2's ``make signoff`` from a fresh clone: A0, B0, the grade and the compact SIGNOFF PASS, own checks and proofs pass (9,629 s); the compact's release run passed on that build (1,886 s, record 21 of 21 matched)
      - +30.9 ps A0 and B0, +48.6 ps grade, +68.9 ps compact (sign-off)
      - 0
      - +7.6 ps A0 and B0, +5.4 ps grade, +4.8 ps compact (sign-off)

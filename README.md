@@ -18,11 +18,11 @@ is a new layout of B0's RTL in B0's outline and pins (see [The 1.0 GHz grade](#t
 compact derivative is a new layout of B0's RTL at 900 MHz in 80% of B0's die area, with B0's pins and spare
 cells for metal-only changes (see [The compact derivative](#the-compact-derivative)).
 
-**Status: A0, B0, the 1.0 GHz grade and the compact derivative are signed off. Release 1.1 is commit
-`1e82909`. For release 1.2, one `make signoff` from a fresh clone of `072f123` signed off all four levels
-with every own check (run `072f123`, 2 h 40 min); the compact's release run (`--release`) is still to run
-on that build, so release 1.2 is not yet made.** The compact derivative was first signed off in run
-`3d9ac66`. One `make
+**Status: A0, B0, the 1.0 GHz grade and the compact derivative are signed off. Release 1.2 is commit
+`072f123`: one `make signoff` from a fresh clone of it signed off all four levels with every own check
+(run `072f123`, 2 h 40 min), and the compact's release run (`--release`) passed on that build (see
+[Release 1.2](#release-12)). Release 1.1 is commit `1e82909`.** The compact derivative was first signed
+off in run `3d9ac66`. One `make
 signoff` from a fresh clone of `1e82909` (run `1e82909`) signed off all three levels with every own check,
 and the grade's release run passed on that build (see [Release 1.1](#release-11)). Release 1.0 is commit
 `add199b`. One `make signoff` from a fresh
@@ -98,21 +98,22 @@ check; `runs/signoff.csv` came out unchanged. The grade's release run followed o
 
 ## Release 1.2
 
-Release 1.2 is to be commit `072f123`, which adds the compact derivative. One `make signoff THREADS=8
+Release 1.2 is commit `072f123`, which adds the compact derivative. One `make signoff THREADS=8
 SIGNOFF_RECORD=--record` in a fresh clone of it, with an empty `HOME`, rebuilt all four levels (every
 final DEF equal to the one signed off before), signed each off and ran every own check and equivalence
-proof; `runs/signoff.csv` came out unchanged (`runs/072f123.rst`). The compact's release run has not run
-yet.
+proof; `runs/signoff.csv` came out unchanged (`runs/072f123.rst`). The compact's release run then passed
+on the same build, with the recorded figures matched.
 
 | level | configuration | `make signoff` (recorded) | `signoff run --release` |
 | --- | --- | --- | --- |
 | A0 | `signoff/store_mshr.toml` | SIGNOFF PASS, every own check passed (2,228 s) | not repeated: same layout, configuration and record as release 1.0 |
 | B0 | `signoff/store_mshr_revb.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,179 s) | not repeated, as for A0 |
 | 1.0 GHz grade | `signoff/store_mshr_1ghz.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,233 s) | not repeated: same layout, configuration and record as release 1.1 |
-| compact derivative | `signoff/store_mshr_compact.toml` | SIGNOFF PASS, every own check passed, equivalence proved (1,793 s) | not run yet |
+| compact derivative | `signoff/store_mshr_compact.toml` | SIGNOFF PASS, every own check passed, equivalence proved (1,793 s) | SIGNOFF PASS, 30 checks passed, lock passed, record 21 of 21 matched (23:17 to 23:48, 1,886 s) |
 
-In that clone, which stands outside the project's parent folder, sign-off's `lock` check was not
-applicable; it passes in the working copy.
+While the clone stood outside the project's parent folder, sign-off's `lock` check was not applicable in
+`make signoff`'s four runs. The clone was then moved beside the working copy: there the release run's `lock`
+check passed, and `signoff run --only lock` passed for A0, B0 and the grade.
 
 ## Revision B
 
@@ -306,10 +307,9 @@ checked on the flow of `727fc02`).
 
 ## Open items
 
-- Release 1.2 is not made yet: `make signoff` of all four levels passed from a fresh clone of `072f123`
-  (run `072f123`), and every final DEF equals the earlier one, but the compact's release run has not run
-  on that build. In that clone sign-off's `lock` check was not applicable (the clone stands outside the
-  project's parent folder).
+- In a clone outside the project's parent folder, sign-off's `lock` check is not applicable (release
+  1.2's `make signoff` runs, run `072f123`); the release run was made after moving the clone beside the
+  working copy, where it passed.
 - The compact's VSS drop is 1.86%, 0.14 points inside the limit; M7 pairs every 1.35 um over the macros
   gave 1.79% but used 81% of M7 there (study g4 in `runs/3d9ac66.rst`). The drop builds up in the M8 and M9
   mesh between the VSS bumps at x 73 um and the east band, which no grid change below the mesh removes.
