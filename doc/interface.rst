@@ -529,6 +529,63 @@ an entry whose stores cover the line after its fallback follows that down event.
 Two events of one set taken by the predictor in consecutive cycles leave the confidence that the same two
 events leave far apart, whatever their causes. The order-free window of `Predictor`_ applies to B0 unchanged.
 
+Revision B1
+-----------
+
+Revision B1 adds one register bit to revision B0, ``CTRL.base_rule`` (bit 2), and changes nothing else: its
+ports, the other registers and the rules of every other section are those of B0. While the bit is 0 the
+predictor trains with B0's rule. While it is 1, every down event that matches a way takes one off that way's
+confidence, saturating at 0, whatever its cause, which is A0's rule. Up events, the replacement bit and a
+down event that matches no way are the same under both settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - event
+     - ``base_rule`` = 0
+     - ``base_rule`` = 1
+   * - up
+     - +1, saturating at 7
+     - +1, saturating at 7
+   * - down: a fallback caused by a snoop
+     - unchanged
+     - -1, saturating at 0
+   * - down: a fallback caused by an eviction
+     - -2, saturating at 0
+     - -1, saturating at 0
+
+The bit's reset value is 0, so ``CTRL`` still resets to 0x3. Bits 3 to 7 of ``CTRL`` read 0 and ignore
+writes, and a write of 0 to bit 2 keeps B0's rule, so software that leaves the reserved bits at 0 sees no
+change from B0. A write that leaves ``axi_wstrb[0]`` low changes none of the three bits.
+
+When the bit takes effect. As for every register, a write of ``CTRL`` takes effect at the second ``cfg_clk``
+edge after the edge that accepts its data, the edge that raises ``axi_bvalid``; bit 2 changes at that edge
+together with bits 1 and 0, so a read of ``CTRL`` returns either the whole old value or the whole new one.
+The predictor reads the bit in the ``clk`` cycle in which an event is in its T1 stage. An event in T1 in the
+``clk`` cycle that begins at the effect edge, or in any later cycle, is applied with the new rule; an event
+in T1 in an earlier cycle is applied with the old one. An event already in the training queue at the effect
+edge is applied with the rule that holds when it reaches T1, so an event caused before that edge may be
+applied with either rule. Every event caused after that edge is applied with the new rule.
+
+Resets. The bit belongs to the configuration domain, like ``CTRL.predict`` and ``CTRL.train``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - reset
+     - ``CTRL.base_rule``
+   * - ``cfg_rst_n`` alone
+     - returns to 0. From the ``cfg_clk`` edge at which ``CTRL.predict`` and ``CTRL.train`` take their reset
+       values, events are applied with B0's rule; between the assertion of ``cfg_rst_n`` and that edge
+       either rule may apply. The first read after the reset ends returns 0x3 unless ``CTRL`` was written
+       since.
+   * - ``rst_n`` alone
+     - keeps its value; the core domain's events after the reset are applied with the rule it names.
+   * - both
+     - returns to 0.
+
 Configuration registers
 -----------------------
 
@@ -555,7 +612,8 @@ slave first decides whether the address may be served.
      - ``CTRL``
      - RW
      - 0x3
-     - ``[0]`` predict: allow MakeUnique; ``[1]`` train: apply training events
+     - ``[0]`` predict: allow MakeUnique; ``[1]`` train: apply training events; ``[2]`` base_rule: train
+       with the base rule (revision B1 only, see `Revision B1`_; reads 0 and ignores writes elsewhere)
    * - 0x008
      - ``PRED_THRESHOLD``
      - RW
