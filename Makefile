@@ -21,10 +21,10 @@ clean:
 # Coverage joined at the RTL freeze.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# A0's steps and B0's checks run in turn; the 1.0 GHz grade's and the compact derivative's steps run beside
-# them on the free cores.
+# A0's steps and B0's checks run in turn; the 1.0 GHz grade's, the compact derivative's and B1's steps run
+# beside them on the free cores.
 ci:
-	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-a0 grade-ci compact-ci
+	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-a0 grade-ci compact-ci compact-b1-ci
 	@mkdir -p $(BUILD) && $(MAKE) --no-print-directory check-requirements-fault
 	@echo "ci: every step passed"
 
@@ -35,8 +35,9 @@ ci-signoff:
 	signoff run signoff/store_mshr.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # Full sign-off from a clean checkout
-# All four levels are rebuilt: A0 to GDS and the views, B0 as the ECO of A0's routed layout, the 1.0 GHz
-# grade from B0's RTL in B0's outline, and the compact derivative from B0's RTL in its own outline. The
+# All five levels are rebuilt: A0 to GDS and the views, B0 as the ECO of A0's routed layout, the 1.0 GHz
+# grade from B0's RTL in B0's outline, the compact derivative from B0's RTL in its own outline, and B1 as the
+# metal-only ECO of the compact's routed layout. The
 # three layouts are built side by side, each on a third of the cores (the layouts do not depend on the
 # thread count). The sign-off command then runs on each level in turn, and each level's own checks beside
 # the next level's run; the target fails if any of them fails. The sign-off runs go one after the other:
@@ -50,7 +51,7 @@ SIGNOFF_BUILD_THREADS ?= 5
         signoff-compact
 
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-SIGNOFF_STEPS := so-a0 so-b0 so-grade so-compact oc-a0 oc-b0 oc-grade oc-compact
+SIGNOFF_STEPS := so-a0 so-b0 so-grade so-compact so-compact-b1 oc-a0 oc-b0 oc-grade oc-compact oc-compact-b1
 
 signoff: check-requirements
 	$(MAKE) signoff-build
@@ -62,7 +63,7 @@ signoff: check-requirements
 	echo "signoff: make exits $$status"; exit $$status
 
 # Checking steps
-# The four sign-off runs go one after the other (so-*), each after the one before; each level's own
+# The five sign-off runs go one after the other (so-*), each after the one before; each level's own
 # checks (oc-*) start once its sign-off run has written the bench logs that they read, beside the next
 # sign-off run. Every step writes pass or fail into $(SIGNOFF_STATUS), so a failure stops no other step.
 # $(call signoff_step,NAME,COMMANDS)
@@ -83,6 +84,8 @@ so-grade: so-b0
 	$(call signoff_step,so-grade,$(MAKE) signoff-grade)
 so-compact: so-grade
 	$(call signoff_step,so-compact,$(MAKE) signoff-compact)
+so-compact-b1: so-compact
+	$(call signoff_step,so-compact-b1,$(MAKE) signoff-compact-b1)
 
 oc-a0: so-a0
 	$(call signoff_step,oc-a0,$(MAKE) own-checks BENCH_LOGS='$(BUILD)/signoff/full/bench/run.test=*.log')
@@ -94,9 +97,12 @@ oc-grade: so-grade
 	$(call signoff_step,oc-grade,$(MAKE) grade-eqcheck && $(MAKE) grade-own-checks)
 oc-compact: so-compact
 	$(call signoff_step,oc-compact,$(MAKE) compact-eqcheck && $(MAKE) compact-own-checks)
+oc-compact-b1: so-compact-b1
+	$(call signoff_step,oc-compact-b1,$(MAKE) compact-b1-eqcheck && $(MAKE) compact-b1-own-checks)
 
-# The layouts and views of all four levels, three builds side by side
-# Each build's steps go in turn, since the views never start the flow that they read.
+# The layouts and views of all five levels, three builds side by side
+# Each build's steps go in turn, since the views never start the flow that they read. B1 follows the
+# compact, whose routed database it starts from.
 signoff-build:
 	$(MAKE) -j3 --output-sync=recurse signoff-build-b0 signoff-build-grade signoff-build-compact THREADS=$(SIGNOFF_BUILD_THREADS)
 
@@ -113,6 +119,8 @@ signoff-build-grade:
 signoff-build-compact:
 	$(MAKE) compact-gds
 	$(MAKE) compact-views
+	$(MAKE) compact-b1-gds
+	$(MAKE) compact-b1-views
 
 # The Python packages that the ECO imports, checked before anything is built
 check-requirements:
