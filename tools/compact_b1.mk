@@ -10,17 +10,20 @@ COMPACT_B1_PATCHES := eco/revb_rtl.patch eco/revb_bench.patch eco/b1_rtl.patch $
 .PHONY: compact-b1-src
 
 # Copy the committed A0 sources and apply revision B's patches, then B1's
-# Every hunk must apply exactly, and a reject stops the build.
+# Every hunk must apply exactly, and a reject stops the build. The copy is made beside the old one and
+# replaces it only when its content differs, so that a run still reading the old copy is not disturbed.
 compact-b1-src:
-	@rm -rf $(COMPACT_B1_SRC) && mkdir -p $(COMPACT_B1_SRC)
-	@git archive HEAD rtl tb | tar -x -C $(COMPACT_B1_SRC)
+	@rm -rf $(COMPACT_B1_SRC).new && mkdir -p $(COMPACT_B1_SRC).new
+	@git archive HEAD rtl tb | tar -x -C $(COMPACT_B1_SRC).new
 	@for patch_file in $(COMPACT_B1_PATCHES); do \
 	  echo "compact-b1-src: applying $$patch_file"; \
-	  patch -d $(COMPACT_B1_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch_file \
+	  patch -d $(COMPACT_B1_SRC).new -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch_file \
 	    || { echo "compact-b1-src: $$patch_file does not apply to HEAD"; exit 1; }; \
 	done
-	@if find $(COMPACT_B1_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then \
-	  echo "compact-b1-src: rejected hunks left in $(COMPACT_B1_SRC)"; exit 1; fi
+	@if find $(COMPACT_B1_SRC).new -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	  echo "compact-b1-src: rejected hunks left in $(COMPACT_B1_SRC).new"; exit 1; fi
+	@if diff -rq $(COMPACT_B1_SRC).new $(COMPACT_B1_SRC) > /dev/null 2>&1; then rm -rf $(COMPACT_B1_SRC).new; \
+	else rm -rf $(COMPACT_B1_SRC) && mv $(COMPACT_B1_SRC).new $(COMPACT_B1_SRC); fi
 	@echo "compact-b1-src: $(COMPACT_B1_SRC) holds revision B1 on $$(git rev-parse --short HEAD)"
 
 # Synthesis of B1's RTL
@@ -138,7 +141,9 @@ compact-b1-views-commit:
 
 # Equivalence of B1's routed netlist and B1's RTL
 # As for the compact: scan shift held off and the scan outputs compared on neither side. B1's synthesis
-# stages serve as hints.
+# stages serve as hints. The two spare flops keep their spare names in the layout, so a copy of the netlist
+# gives them the names that synthesis gave their registers, with nothing else changed; without it the
+# search for the register pairing ran out of its budget.
 COMPACT_B1_EQ_DIR = $(realpath $(COMPACT_B1_BUILD))/eqcheck
 
 .PHONY: compact-b1-eqcheck
@@ -151,7 +156,9 @@ compact-b1-eqcheck: compact-b1-src
 	gatesyn ref --top $(TOP) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(COMPACT_B1_EQ_DIR)/in/ref.v $(addprefix $(COMPACT_B1_SRC)/,$(RTL_FILES)) > $(COMPACT_B1_LOGS)/eqcheck_ref.log 2>&1 \
 	  || { tail -20 $(COMPACT_B1_LOGS)/eqcheck_ref.log; exit 1; }
-	python3 scripts/remove_ports.py $(COMPACT_B1_PNR)/6_final.v $(COMPACT_B1_EQ_DIR)/in/placed.v scan_out
+	python3 scripts/remove_ports.py $(COMPACT_B1_PNR)/6_final.v $(COMPACT_B1_EQ_DIR)/unnamed.v scan_out
+	python3 scripts/rename_registers.py --points eco/b1_points.txt --synthesis $(COMPACT_B1_PNR)/1_synth.v \
+	  --netlist $(COMPACT_B1_EQ_DIR)/unnamed.v --output $(COMPACT_B1_EQ_DIR)/in/placed.v
 	cp -r $(COMPACT_B1_SYNTH)/stages $(COMPACT_B1_EQ_DIR)/in/stages
 	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(COMPACT_EQ_THREADS)|" tools/eqcheck.yaml > $(COMPACT_B1_EQ_DIR)/job.yaml
 	@set -o pipefail; start=$$(date +%s); (cd $(COMPACT_B1_EQ_DIR) && eqcheck --config job.yaml) > $(COMPACT_B1_LOGS)/eqcheck.log 2>&1; \
