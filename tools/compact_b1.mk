@@ -228,3 +228,13 @@ compact-b1-own-checks:
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "compact-b1-own-checks: FAIL$$failed"; exit 1; fi; \
 	echo "compact-b1-own-checks: every check passed"
+
+# Layout picture of B1 with the rerouted nets alone, north half of the die
+.PHONY: compact-b1-picture
+
+compact-b1-picture: $(COMPACT_B1_PNR)/6_final.odb
+	python3 scripts/def_keep_nets.py --def $(COMPACT_B1_PNR)/6_final.def --nets $(COMPACT_B1_REPORTS)/b1_rerouted.txt \
+	  --output $(COMPACT_B1_PNR)/rerouted.def
+	env QT_QPA_PLATFORM=offscreen DEF=$(COMPACT_B1_PNR)/rerouted.def IMAGE=$(realpath $(COMPACT_B1_PNR))/rerouted_full.png \
+	  openroad -gui -exit flow/eco_b1_picture.tcl > $(COMPACT_B1_LOGS)/picture.log 2>&1 || { tail -5 $(COMPACT_B1_LOGS)/picture.log; exit 1; }
+	magick $(COMPACT_B1_PNR)/rerouted_full.png -resize 600x -colors 64 doc/routed_compact_b1.png
