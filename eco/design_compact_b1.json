@@ -54,23 +54,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=commit",
-      "+test=snoop",
-      "+test=predictor_training",
+      "+test=latency +then=b1_register",
+      "+test=commit +then=b1_read_race",
+      "+test=snoop +then=b1_write_midtraffic",
+      "+test=predictor_training +then=b1_rule",
       "+test=fallback",
-      "+test=reset_core",
+      "+test=reset_core +then=b1_resets",
       "+test=reset_cfg",
-      "+test=fill_pressure",
+      "+test=fill_pressure +then=traffic_base_rule",
       "+test=random",
       "+test=protocol",
-      "+test=snoop_stream",
-      "+test=b1_register",
-      "+test=b1_rule",
-      "+test=b1_write_midtraffic",
-      "+test=b1_read_race",
-      "+test=b1_resets",
-      "+test=workload_base_rule"
+      "+test=snoop_stream"
     ]
   },
   "spec": "doc/spec.rst",

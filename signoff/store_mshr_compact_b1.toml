@@ -87,6 +87,8 @@ reason = "accesses are whole words, so the two low address bits carry nothing, a
 # 16 um pad; the compact die holds 6 bumps a rail. Written by scripts/power_sources.py from the compact's DEF.
 [power]
 mode = "func"
+# The workload's own run; the other runs' names do not hold the word
+workload = "test=workload"
 sources.VDD = [["M9", 43.160, 10.340], ["M9", 43.160, 14.340], ["M9", 43.160, 18.340], ["M9", 43.160, 22.340], ["M9", 49.160, 10.340], ["M9", 49.160, 14.340], ["M9", 49.160, 18.340], ["M9", 49.160, 22.340], ["M9", 55.160, 10.340], ["M9", 55.160, 14.340], ["M9", 55.160, 18.340], ["M9", 55.160, 22.340], ["M9", 91.160, 10.340], ["M9", 91.160, 14.340], ["M9", 91.160, 18.340], ["M9", 91.160, 22.340], ["M9", 97.160, 10.340], ["M9", 97.160, 14.340], ["M9", 97.160, 18.340], ["M9", 97.160, 22.340], ["M9", 103.160, 10.340], ["M9", 103.160, 14.340], ["M9", 103.160, 18.340], ["M9", 103.160, 22.340], ["M9", 43.160, 60.340], ["M9", 43.160, 64.340], ["M9", 43.160, 68.340], ["M9", 43.160, 72.340], ["M9", 49.160, 60.340], ["M9", 49.160, 64.340], ["M9", 49.160, 68.340], ["M9", 49.160, 72.340], ["M9", 55.160, 60.340], ["M9", 55.160, 64.340], ["M9", 55.160, 68.340], ["M9", 55.160, 72.340], ["M9", 91.160, 60.340], ["M9", 91.160, 64.340], ["M9", 91.160, 68.340], ["M9", 91.160, 72.340], ["M9", 97.160, 60.340], ["M9", 97.160, 64.340], ["M9", 97.160, 68.340], ["M9", 97.160, 72.340], ["M9", 103.160, 60.340], ["M9", 103.160, 64.340], ["M9", 103.160, 68.340], ["M9", 103.160, 72.340], ["M9", 43.160, 110.340], ["M9", 43.160, 114.340], ["M9", 43.160, 118.340], ["M9", 43.160, 122.340], ["M9", 49.160, 110.340], ["M9", 49.160, 114.340], ["M9", 49.160, 118.340], ["M9", 49.160, 122.340], ["M9", 55.160, 110.340], ["M9", 55.160, 114.340], ["M9", 55.160, 118.340], ["M9", 55.160, 122.340], ["M9", 91.160, 110.340], ["M9", 91.160, 114.340], ["M9", 91.160, 118.340], ["M9", 91.160, 122.340], ["M9", 97.160, 110.340], ["M9", 97.160, 114.340], ["M9", 97.160, 118.340], ["M9", 97.160, 122.340], ["M9", 103.160, 110.340], ["M9", 103.160, 114.340], ["M9", 103.160, 118.340], ["M9", 103.160, 122.340]]
 sources.VSS = [["M9", 16.160, 35.340], ["M9", 16.160, 39.340], ["M9", 16.160, 43.340], ["M9", 16.160, 47.340], ["M9", 22.160, 35.340], ["M9", 22.160, 39.340], ["M9", 22.160, 43.340], ["M9", 22.160, 47.340], ["M9", 28.160, 35.340], ["M9", 28.160, 39.340], ["M9", 28.160, 43.340], ["M9", 28.160, 47.340], ["M9", 64.160, 35.340], ["M9", 64.160, 39.340], ["M9", 64.160, 43.340], ["M9", 64.160, 47.340], ["M9", 70.160, 35.340], ["M9", 70.160, 39.340], ["M9", 70.160, 43.340], ["M9", 70.160, 47.340], ["M9", 76.160, 35.340], ["M9", 76.160, 39.340], ["M9", 76.160, 43.340], ["M9", 76.160, 47.340], ["M9", 16.160, 85.340], ["M9", 16.160, 89.340], ["M9", 16.160, 93.340], ["M9", 16.160, 97.340], ["M9", 22.160, 85.340], ["M9", 22.160, 89.340], ["M9", 22.160, 93.340], ["M9", 22.160, 97.340], ["M9", 28.160, 85.340], ["M9", 28.160, 89.340], ["M9", 28.160, 93.340], ["M9", 28.160, 97.340], ["M9", 64.160, 85.340], ["M9", 64.160, 89.340], ["M9", 64.160, 93.340], ["M9", 64.160, 97.340], ["M9", 70.160, 85.340], ["M9", 70.160, 89.340], ["M9", 70.160, 93.340], ["M9", 70.160, 97.340], ["M9", 76.160, 85.340], ["M9", 76.160, 89.340], ["M9", 76.160, 93.340], ["M9", 76.160, 97.340], ["M9", 16.160, 135.340], ["M9", 16.160, 139.340], ["M9", 16.160, 143.340], ["M9", 16.160, 147.340], ["M9", 22.160, 135.340], ["M9", 22.160, 139.340], ["M9", 22.160, 143.340], ["M9", 22.160, 147.340], ["M9", 28.160, 135.340], ["M9", 28.160, 139.340], ["M9", 28.160, 143.340], ["M9", 28.160, 147.340], ["M9", 64.160, 135.340], ["M9", 64.160, 139.340], ["M9", 64.160, 143.340], ["M9", 64.160, 147.340], ["M9", 70.160, 135.340], ["M9", 70.160, 139.340], ["M9", 70.160, 143.340], ["M9", 70.160, 147.340], ["M9", 76.160, 135.340], ["M9", 76.160, 139.340], ["M9", 76.160, 143.340], ["M9", 76.160, 147.340]]
 
