@@ -7,7 +7,8 @@ carries and the run or check that shows the case closed. Rows R1 to R15 come fro
 S1 to S5 from the second. Rows C1 to C5 come from a third review, of the plan as changed during design (the
 beat buffer dropped, ten shared fill slots with held credits, waiting snoop tags per entry, the ready hold
 behind an entry closed by a snoop, and the extra reset flops). Rows G1 to G6 come from a review of the plan
-for the 1.0 GHz grade, and rows H1 to H5 from a review of the plan for the compact derivative.
+for the 1.0 GHz grade, rows H1 to H5 from a review of the plan for the compact derivative, and rows J1 and
+J2 from a review of the plan for its metal-only revision B1.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +295,23 @@ for the 1.0 GHz grade, and rows H1 to H5 from a review of the plan for the compa
        each on a slot of its own layer (``scripts/compact_pins.py``).
      - The compact's pin-row check (``make check-compact-pins``) and its fault twin, which fails on one west
        pin moved by a track, in run ``3d9ac66``.
+   * - J1
+     - Only clusters 09, 10 and 11 lie in the channel between the predictor's macro columns, with 39 logic
+       cells and six AOI22 or OAI22 between them, fewer than the plan's 40 to 60 gates. Four of six selects
+       would sit about 26 um from the T1 logic or across a macro column, and no repair spare would be left
+       near it.
+     - serious
+     - Both cones are mapped by master before clusters are chosen: the T1 cone takes clusters 09 to 11, the
+       configuration cone cluster 11's remainder and the north clusters. The confidence path's slack in the
+       compact's sign-off is read before the binding is fixed. The change has 35 gates, and each select takes
+       two stages of one kind per way (AOI22, OAI22, AOI21), so all six fit clusters 10 and 11.
+     - The binding table and the touched paths' timing before and after, in the record of the ECO run;
+       ``slack`` of B1's sign-off.
+   * - J2
+     - The slave's write term is high for a whole ``cfg_clk`` cycle, so a ``clk`` register loading on it
+       changes half a cycle before bits 1 and 0, and a read firing then returns a value never written (0x3
+       written with 0x4 reads 0x7).
+     - serious
+     - A second spare flop marks the term's first ``clk`` cycle, and bit 2 loads in the second, at the
+       ``cfg_clk`` edge where bits 1 and 0 change.
+     - The bench's read of ``CTRL`` that fires in the cycle the write takes effect, in both directions.

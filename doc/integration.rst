@@ -701,7 +701,62 @@ cluster  centre x   centre y   spread
 
 A change takes a cluster's cells by cutting their inputs from the tie net and wiring them, and their
 outputs, to its signals in the metal and via layers; the cells themselves do not move. The spare check
-(``make check-compact-spares``) lists what is left after a change.
+(``make check-compact-spares``) lists what is left after a change; `Revision B1`_ gives what B1 used.
+
+Revision B1
+-----------
+
+Revision B1 is the compact with one register bit more, ``CTRL.base_rule`` (bit 2 of ``CTRL`` at 0x004,
+reset 0). It chooses the predictor's training rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``CTRL.base_rule``
+     - training rule
+   * - 0 (reset)
+     - revision B's: a down event caused by a snoop leaves the matching way's confidence unchanged, one caused
+       by an eviction takes two off, saturating at 0
+   * - 1
+     - A0's: every down event that matches a way takes one off, saturating at 0, whatever its cause
+
+Up events are the same under both. ``CTRL`` still resets to 0x3, and bits 3 to 7 read 0, so software that
+writes ``CTRL`` with bit 2 at 0 keeps revision B's behaviour. Like bits 1 and 0, the bit takes effect at
+the edge that raises ``axi_bvalid`` of its write, and a read of ``CTRL`` returns the whole old or the whole
+new value. A training event already queued at that edge may be applied with either rule. The bit returns to
+0 under ``cfg_rst_n`` and keeps its value under ``rst_n`` alone. The interface's section on revision B1
+gives the exact rules.
+
+B1 is a metal-only change of the compact's routed layout. Its cells, their places, the fill and taps, the
+clock tree, the pins and the M8 and M9 mesh are the compact's; only metal and vias up to M7 changed.
+``make compact-b1-gds`` builds it in ``build/compact_b1/pnr`` from the compact's final database, and
+``make compact-b1-views`` writes its views; the committed ones are in ``views/compact_b1/``. B1's abstract
+and pin rows equal the compact's but for their first line, which names the revision
+(``make check-compact-b1-views``), so a slot laid out for the compact takes B1 unchanged. Its timing views
+are written from B1's own layout, and the rerouted nets change some of their table entries slightly, so
+use B1's views for B1; no figure of that difference was measured.
+
+The change routed 76 nets again, and the router moved the wires of two neighbouring nets while it fitted
+them, so 78 nets differ from the compact's (the sign-off's ``nets_rerouted``). It bound 35 spare gates and
+took two spare flops into use (``spare_11_SDFHx1_0``
+holds the bit, ``spare_17_SDFHx1_0`` marks the first ``clk`` cycle of a ``CTRL`` write). The spares used and
+those left, from the spare check of B1's layout (``make check-compact-b1-spares``):
+
+=======  ====  ====  ==================================================================================
+cluster  used  left  left in the cluster
+=======  ====  ====  ==================================================================================
+09       2     15    every kind, one NAND2 and one NOR2 fewer
+10       13    4     two BUFx2, a BUFx4f and the SDFHx1
+11       14    3     two BUFx2 and a BUFx4f
+17       7     10    an INVx1, an INVx4, two NAND2, two BUFx2, a BUFx4f, the AOI22, OAI22 and XOR2
+23       1     16    every kind, one NOR2 fewer
+others   0     17    every kind
+=======  ====  ====  ==================================================================================
+
+37 of the 510 spares are used and 473 are left. The channel between the predictor's macro columns
+(clusters 09 to 11) now has only buffers left in clusters 10 and 11, so a later change near the predictor's
+T1 stage has to take its gates from cluster 09 or from beyond a macro column.
 
 What is not signed off
 ----------------------

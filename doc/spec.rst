@@ -918,6 +918,94 @@ input, also drives the new loads. The layers below M1 do not change, so the chan
 via masks alone. Its own sign-off then checks the changed nets as an ECO's, with the spare check showing
 which spares are left.
 
+Revision B1
+-----------
+
+Revision B1 is the compact's next stepping. It adds ``CTRL.base_rule`` (bit 2), with which software chooses
+between revision B's training rule (0, the reset value) and A0's (1); the interface's section on revision B1
+gives the bit's function, the edge from which it applies and its resets. B1 is made in the metal and via
+layers alone on the compact's released routed database (final DEF SHA-1 ``27318ec1``): no cell is added,
+removed, resized or moved, fillers and taps included, and the change takes only spare cells into use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - target
+   * - function
+     - B0's, plus ``CTRL.base_rule``; bits 3 to 7 of ``CTRL`` read 0
+   * - clocks, modes, budgets, rates, latency, IR drop, outline, pins, layers, DRC, LVS, coverage, mutants
+     - the compact's, unchanged
+   * - cells
+     - none added, removed, resized or moved
+   * - frozen against the compact
+     - ports, pins, pin order, outline, clock tree, placement and base layers; V7, M8, V8 and M9
+   * - equivalence
+     - the routed netlist proved equal to B1's RTL
+   * - spare use
+     - every gate of the change on a spare cell; spares used and left reported per cluster
+
+B1's RTL and bench are patches after B0's, ``eco/b1_rtl.patch`` and ``eco/b1_bench.patch``, applied to a copy
+in ``build/compact_b1/src`` (``make compact-b1-src``), with the design description ``eco/design_compact_b1.json``.
+``rtl/`` and the compact's plan and scripts are unchanged, so make still rebuilds the database that B1 starts
+from.
+
+Register
+~~~~~~~~
+
+The configuration registers run on ``cfg_clk``, but the compact's only spare flops are the 30 SDFHx1 flops on
+``clk`` leaves, so the bit is a ``clk`` register in the configuration slave, cleared by the configuration
+domain's logic reset. The slave's ``CTRL`` write term is high for one whole ``cfg_clk`` cycle, from the edge
+after the data is held to the effect edge. A ``clk`` register that loaded on the term alone would change at
+the ``clk`` edge in the middle of that cycle, half a ``cfg_clk`` cycle before bits 1 and 0, and a read
+registered at the effect edge would return the new bit 2 with the old bits 1 and 0 (0x3 written with 0x4
+would read 0x7). A second spare flop therefore marks the term's first ``clk`` cycle, and the bit loads only
+in the second, at the effect edge itself. Both flops keep their clock leaf and their place in their scan
+chain. ``cfg_clk`` is divided from ``clk``, so the paths between the slave and the two flops are timed as
+related clocks with a full ``clk`` cycle and no synchronizer. The read mux of ``CTRL`` returns the register
+in bit 2.
+
+Rule select
+~~~~~~~~~~~
+
+The select sits in T1's read-modify-write. For a down event that matches a way, with the bit set, the way's
+new confidence is the saturating decrement of the confidence read (from the macro, the written-row bypass or
+T2); otherwise it is B0's. The change is made at the data inputs of the six confidence bits of T2's row
+register: each takes ``select ? decrement : old input``, where the select is the bit, T1 valid outside core
+reset, a down event, and a match of that way (way 1 only without a match of way 0). The event fields, the
+queue and the bypasses are unchanged, because the row that leaves T1 already carries the stepped confidence.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The ECO is a scripted stage on the compact's final database (``make compact-b1-eco``):
+
+#. B1's RTL is synthesized with the compact's settings, and the registers whose inputs differ from the
+   compact's synthesis are found by function (``scripts/eco_diff.py``): the six row bits, bit 2 of the read
+   data register, and the two new registers. The synthesis's own cones for them hold 62 cells of masters
+   that no spare has, so they are not copied.
+#. The change is written once as a netlist of the spare masters (``eco/b1_change.v``, 35 gates): two
+   saturating decrements, the select term, six two-stage selects, the register's load, hold and clear, and
+   the read bit. Its inputs are functions that the compact's logic already computes: each way's confidence
+   read and its complement, both matches, T1 valid outside reset, the event's direction, the write term, the
+   held data bit, the read decode and the resets. ``scripts/eco_taps.py`` finds every net of the routed
+   netlist equal to each of them or its complement by simulation and proves each with a SAT solver; the
+   nearest is taken.
+#. Both cones are mapped by master before clusters are chosen. Only clusters 09, 10 and 11 lie in the
+   channel between the predictor's macro columns, each with one AOI22, OAI22, AOI21 and OAI21. The data
+   input of each row bit is its latest signal, so each select takes two stages near its register with no
+   inverter of its own beyond a partner gate, and each way uses one select of each kind (AOI22 and OAI22
+   with an inverter, AOI21 with a NOR2); the six selects then fit clusters 10 and 11, 10 to 15 um from the
+   row register. The configuration cone has a full cycle and takes cluster 11's remainder and the north
+   clusters 17 and 23. ``scripts/eco_bind.py`` binds each gate to the nearest free spare of its master in
+   its cone's clusters, the gates next to the registers first (``eco/b1_points.txt`` names the layout point
+   of every port and each cone's clusters).
+#. ``flow/eco_b1.tcl`` releases the bound spares from dont_touch, cuts their inputs from the tie nets,
+   wires them and the two flops, routes the changed nets again in an incremental session, checks that no
+   cell was added, removed, resized or moved, extracts and times both corners. Timing is repaired only by
+   binding other spares, by spare buffers or by restructuring the mapped logic; no repair command runs.
+
 Sizes and margins
 -----------------
 
