@@ -56,6 +56,26 @@ store_mshr_compact,setup_slack_ns,0.068887
 store_mshr_compact,synth_cells,43250
 store_mshr_compact,timed_endpoints,51950
 store_mshr_compact,wire_length_um,515286
+store_mshr_compact_b1,bench_cycles,3273
+store_mshr_compact_b1,bench_full_line_write_cycles,5
+store_mshr_compact_b1,bench_miss_to_request_cycles,4
+store_mshr_compact_b1,bench_store_gbps,28.8
+store_mshr_compact_b1,bench_store_gbps_under_fill,28.19
+store_mshr_compact_b1,bench_written_answer_cycles,20
+store_mshr_compact_b1,cell_area_um2,8273.93
+store_mshr_compact_b1,core_area_um2,17937.6
+store_mshr_compact_b1,die_area_um2,19124.1
+store_mshr_compact_b1,eco_cells,0
+store_mshr_compact_b1,excepted_endpoints,28
+store_mshr_compact_b1,exceptions,8
+store_mshr_compact_b1,hold_slack_ns,0.004777
+store_mshr_compact_b1,max_delays_ns,3.333
+store_mshr_compact_b1,period_ns,1.111
+store_mshr_compact_b1,power_mw,109.96
+store_mshr_compact_b1,setup_slack_ns,0.067757
+store_mshr_compact_b1,synth_cells,43382
+store_mshr_compact_b1,timed_endpoints,51954
+store_mshr_compact_b1,wire_length_um,516045
 store_mshr_revb,bench_cycles,3273
 store_mshr_revb,bench_full_line_write_cycles,5
 store_mshr_revb,bench_miss_to_request_cycles,4
