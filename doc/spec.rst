@@ -993,10 +993,10 @@ The ECO is a scripted stage on the compact's final database (``make compact-b1-e
    netlist equal to each of them or its complement by simulation and proves each with a SAT solver; the
    nearest is taken.
 #. Both cones are mapped by master before clusters are chosen. Only clusters 09, 10 and 11 lie in the
-   channel between the predictor's macro columns, each with one AOI22, OAI22, AOI21 and OAI21. The data
-   input of each row bit is its latest signal, so each select takes two stages near its register with no
-   inverter of its own beyond a partner gate, and each way uses one select of each kind (AOI22 and OAI22
-   with an inverter, AOI21 with a NOR2); the six selects then fit clusters 10 and 11, 10 to 15 um from the
+   channel between the predictor's macro columns, each with one AOI22, OAI22, AOI21 and OAI21. The old data
+   input of each row bit is its latest signal, so each select is two stages near its register, a partner
+   gate on the old input and the select itself, and each way uses one select of each kind (AOI22 and OAI22
+   after an inverter, AOI21 after a NOR2). The six selects then fit clusters 10 and 11, 10 to 15 um from the
    row register. The configuration cone has a full cycle and takes cluster 11's remainder and the north
    clusters 17 and 23. ``scripts/eco_bind.py`` binds each gate to the nearest free spare of its master in
    its cone's clusters, the gates next to the registers first (``eco/b1_points.txt`` names the layout point
@@ -1005,6 +1005,12 @@ The ECO is a scripted stage on the compact's final database (``make compact-b1-e
    wires them and the two flops, routes the changed nets again in an incremental session, checks that no
    cell was added, removed, resized or moved, extracts and times both corners. Timing is repaired only by
    binding other spares, by spare buffers or by restructuring the mapped logic; no repair command runs.
+
+The change takes 37 of the 510 spares (35 gates and both flops of clusters 11 and 17) and routes 76 nets
+again; the router also moved two neighbouring nets' wires. The row bits keep at least +119 ps of setup at SS
+(+216 ps in the compact), so the block's worst paths stay the compact's, and every target of the table above
+is met in run ``bc35337``. A first binding with single-stage selects put two of them in cluster 09 and
+missed setup by up to 48.6 ps; its record gives the cause.
 
 Sizes and margins
 -----------------

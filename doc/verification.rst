@@ -262,6 +262,56 @@ allows twelve runs, so the register checks share the run ``reset_cfg``.
 The runs ``fallback`` and ``protocol`` also run with ``ENTRIES`` at 64 in ``make sim-entries64``, which
 covers transaction ID 63 and the eviction before the grant at that size.
 
+Revision B1's runs
+~~~~~~~~~~~~~~~~~~
+
+Revision B1's bench is this bench with revision B's patch and ``eco/b1_bench.patch``. Its reference model
+holds ``CTRL.base_rule``: the register with bits 3 to 7 reading 0, the rule of each event, and the freedom
+that the interface's section on revision B1 gives. An event caused at or before the write's effect edge may
+take either rule, so the model keeps the lowest and highest confidence that the two rules give, and a read of
+any register taken while a write to it waits for its effect edge must return the whole old or the whole new
+value. The sign-off command allows twelve runs, so each B1 scenario runs after one of the twelve tests, in
+the same simulation, after both resets (``+then=NAME``); the run passes only if both parts pass, and the
+second part prints its figures as notes, so that the figures stay those of the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - run
+     - B1 part
+     - findings
+   * - ``latency``, then ``b1_register``
+     - ``CTRL`` reads 0x3 after reset; bit 2 written both ways, alone and with bits 1 and 0; ones written to
+       bits 3 to 7 read 0; writes with ``axi_wstrb[0]`` low change nothing; writes to other registers leave
+       ``CTRL`` alone; random writes and reads.
+     -
+   * - ``commit``, then ``b1_read_race``
+     - Ten writes of ``CTRL`` (0x3 to 0x7, 0x7 to 0x3, 0x3 to 0x4 and seven more), each with a read swept
+       from two ``cfg_clk`` edges before the effect edge to four after: never a mix of old and new bits, and
+       the new value from the effect edge on.
+     - J2
+   * - ``snoop``, then ``b1_write_midtraffic``
+     - Writes of the bit in both directions during snoop sweeps (one snoop a cycle, from 12 edges before to 3
+       after the effect edge), with and without lookups that hold events in the training queue, and two
+       eviction series; each event's rule checked against what the interface allows it.
+     -
+   * - ``predictor_training``, then ``b1_rule``
+     - With the bit at 1, a way walked down by snoops and by evictions, one a step, to 0 and twice more at
+       0; with the bit at 0, snoops leave it and evictions take two; back-to-back event pairs on one set
+       through both bypasses.
+     -
+   * - ``reset_core``, then ``b1_resets``
+     - ``rst_n`` alone in mid-traffic with the bit at 1 keeps it (``CTRL`` reads 0x7), with a snoop and a
+       store at the first edge after; ``cfg_rst_n`` alone returns it to 0 and revision B's rule, and the
+       first read reads 0x3; both resets.
+     -
+   * - ``fill_pressure``, then ``traffic_base_rule``
+     - The workload's traffic with the bit at 1 (28.80 GB/s, as a note).
+     -
+
+Every part fails on the compact's RTL, which has no bit 2, and the B0 tests pass there.
+
 Readings of the interface
 -------------------------
 
