@@ -767,6 +767,9 @@ What is not signed off
 - The 1.0 GHz grade passed the sign-off command and every own check in release 1.1's ``make signoff`` from a
   fresh clone (run ``1e82909``), beside A0 and B0 again, and its release run passed. Its views in
   ``views/1ghz/`` equal that build's.
+- Revision B1 passed the sign-off command, with its frozen table and zero-cell goal, and every own check in
+  release 1.3's ``make signoff`` from a fresh clone (run ``bc35337``), beside the four other levels rebuilt
+  unchanged. Its views in ``views/compact_b1/`` equal that build's.
 - No timing of the block inside a chip (flat, with the chip's wires around it) was run. Hold inside a
   block can come out a few ps worse there than in the block alone; the block keeps 7.6 ps at FF inside,
   and its ports' hold margins are in `Pins and port budgets`_.

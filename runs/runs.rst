@@ -234,3 +234,12 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - as recorded in ``runs/signoff.csv`` (unchanged)
      - `072f123.rst <072f123.rst>`_
+   * - ``bc35337``
+     - release 1.3's ``make signoff`` from a fresh clone: A0, B0, the grade, the compact and revision B1 SIGNOFF PASS, own checks and proofs pass (12,279 s); B1 is the compact's metal-only ECO with 0 cells added, removed, resized or moved and 78 nets rerouted; B1's release run passed on that build (2,326 s, record 22 of 22 matched)
+     - +30.9 ps A0 and B0, +48.6 ps grade, +68.9 ps compact, +67.8 ps B1 (sign-off)
+     - 0
+     - +7.6 ps A0 and B0, +5.4 ps grade, +4.8 ps compact and B1 (sign-off)
+     - 0 A0; 1 track on 1 edge grade; 3 tracks on 3 edges compact; B1 routed incrementally
+     - 0
+     - as recorded in ``runs/signoff.csv``, B1's 8,274 um2 (sign-off cell area), its rows added in ``cd11a72``
+     - `bc35337.rst <bc35337.rst>`_

@@ -16,12 +16,16 @@ Two revisions are planned. A0 is the design as frozen. B0 changes the predictor'
 as a functional ECO of A0's routed layout (see [Revision B](#revision-b)). A speed grade of B0 at 1.0 GHz
 is a new layout of B0's RTL in B0's outline and pins (see [The 1.0 GHz grade](#the-10-ghz-grade)), and a
 compact derivative is a new layout of B0's RTL at 900 MHz in 80% of B0's die area, with B0's pins and spare
-cells for metal-only changes (see [The compact derivative](#the-compact-derivative)).
+cells for metal-only changes (see [The compact derivative](#the-compact-derivative)). Revision B1 adds a
+register bit that chooses the training rule, made in the metal and via layers alone on the compact's routed
+layout with its spare cells (see [Revision B1](#revision-b1)).
 
-**Status: A0, B0, the 1.0 GHz grade and the compact derivative are signed off. Release 1.2 is commit
-`072f123`: one `make signoff` from a fresh clone of it signed off all four levels with every own check
-(run `072f123`, 2 h 40 min), and the compact's release run (`--release`) passed on that build (see
-[Release 1.2](#release-12)). Release 1.1 is commit `1e82909`.** The compact derivative was first signed
+**Status: A0, B0, the 1.0 GHz grade, the compact derivative and its revision B1 are signed off. Release 1.3 is commit `bc35337`: one `make signoff` from a fresh
+clone of it signed off all five levels with every own check (run `bc35337`, 3 h 25 min), and B1's release run
+(`--release`) passed on that build (see [Release 1.3](#release-13)).
+Release 1.2 is commit `072f123`: one `make signoff` from a fresh clone of it signed off the first four levels
+with every own check (run `072f123`, 2 h 40 min), and the compact's release run (`--release`) passed on that
+build (see [Release 1.2](#release-12)). Release 1.1 is commit `1e82909`.** The compact derivative was first signed
 off in run `3d9ac66`. One `make
 signoff` from a fresh clone of `1e82909` (run `1e82909`) signed off all three levels with every own check,
 and the grade's release run passed on that build (see [Release 1.1](#release-11)). Release 1.0 is commit
@@ -39,29 +43,29 @@ another run; the layouts there are byte for byte those of runs `d37ca98` (A0) an
 recorded figures are the same. Paths into and out of the macros rest on their typical-only timing views, so
 every timing figure that they bind is an estimate.
 
-| target | specification | A0 (run and commit `add199b`) | B0 (run and commit `add199b`) | 1.0 GHz grade (run `51a3bc0`) | compact derivative (run `3d9ac66`) |
-| --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns; grade 1.000 ns | slack +30.9 ps | slack +30.9 ps | slack +48.6 ps at 1.000 ns | slack +68.9 ps at 1.111 ns |
-| hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.6 ps (FF, both modes) | +7.6 ps | +5.4 ps (FF, both modes) | +4.8 ps (FF, both modes) |
-| scan shift at 10 ns | met | setup slack +3,722 ps | setup slack +3,722 ps | met (sign-off `slack`, 45 of 45 items) | setup slack +3,726 ps |
-| throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | 28.80 GB/s | 32.00 GB/s | 28.80 GB/s |
-| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | 28.19 GB/s | 28.19 GB/s  | 31.32 GB/s | 28.19 GB/s |
-| store miss to L2 request | <= 5 cycles | 4 | 4  | 4 | 4 |
-| last beat of a predicted full line to its line write | <= 6 cycles | 5 | 5  | 5 | 5 |
-| written snoop answer after its line write | <= `ENTRIES` + 19 edges | 20 | 20  | 20 | 20 |
-| SLVT share of cells | <= 25% | 0% | 0%, no cell swapped | 2.3% (1,232 of 53,053) | 0% |
-| die | 24,130 to 24,132 um2, 1.3 north-south over east-west; grade: B0's die and pins; compact: at most 19,305 um2 at 1.3, B0's pins | 136.242 x 177.120 um, 24,131 um2, 1.3000 | frozen (sign-off `frozen` check) | 136.242 x 177.120 um, every pin row equal to B0's | 121.284 x 157.680 um, 19,124 um2 (79.3% of B0), 1.3001; every pin row equal to B0 in edge, order, name, direction and layer, side pins at B0's positions |
-| `cfg_clk` insertion against `clk` | within 30 ps | -15.5 ps | -16.0 ps (clock tree frozen) | -0.7 ps | +0.9 ps |
-| static IR drop per rail, from the M9 feed points | <= 2% (grade: macro power 1.56 and 2.00 mW) | 1.86% on VSS, 1.61% on VDD | 1.86% on VSS, 1.61% on VDD | 1.71% on VSS, 1.44% on VDD | 1.86% on VSS, 1.36% on VDD (6 bumps a rail) |
-| power at the workload | | 109.6 mW | 109.7 mW | 121.9 mW | 110.0 mW |
-| leakage at TT (`flow/leakage.tcl`) | | | 1.841 mW | 1.853 mW | 1.841 mW |
-| cells after synthesis, registers | about 40,000 | 43,180, 11,653 | 43,250, 11,707 | 45,423, 11,707 | 43,250, 11,707 |
-| placed cells, without fill, taps and macros | about 51,000; grade and compact at most 102,000; compact about 1% spare cells | 50,802 | 51,037 | 53,053 | 51,414, with 510 spare cells in 30 clusters and 150 spare tie cells |
-| hold buffers on scan inputs | | 319 (run `3dffcf2`, against 4,715 before) | as A0 | 319 (1,950 hold buffers in all) | 378 (2,082 hold buffers in all) |
-| ECO cells added, resized or moved | <= 300 | | 275 (273 added, 1 resized, 1 moved) | | |
-| DRC, LVS, router violations | clean | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 |
-| line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
-| mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 |
+| target | specification | A0 (run and commit `add199b`) | B0 (run and commit `add199b`) | 1.0 GHz grade (run `51a3bc0`) | compact derivative (run `3d9ac66`) | revision B1 (run `bc35337`) |
+| --- | --- | --- | --- | --- | --- | --- |
+| core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns; grade 1.000 ns | slack +30.9 ps | slack +30.9 ps | slack +48.6 ps at 1.000 ns | slack +68.9 ps at 1.111 ns | slack +67.8 ps at 1.111 ns |
+| hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.6 ps (FF, both modes) | +7.6 ps | +5.4 ps (FF, both modes) | +4.8 ps (FF, both modes) | +4.8 ps (FF, both modes) |
+| scan shift at 10 ns | met | setup slack +3,722 ps | setup slack +3,722 ps | met (sign-off `slack`, 45 of 45 items) | setup slack +3,726 ps | setup slack +3,726 ps; both new flops on their chains |
+| throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | 28.80 GB/s | 32.00 GB/s | 28.80 GB/s | 28.80 GB/s (`CTRL.base_rule` at 0); 28.80 with the bit at 1, a note of run `fill_pressure` |
+| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | 28.19 GB/s | 28.19 GB/s  | 31.32 GB/s | 28.19 GB/s | 28.19 GB/s |
+| store miss to L2 request | <= 5 cycles | 4 | 4  | 4 | 4 | 4 |
+| last beat of a predicted full line to its line write | <= 6 cycles | 5 | 5  | 5 | 5 | 5 |
+| written snoop answer after its line write | <= `ENTRIES` + 19 edges | 20 | 20  | 20 | 20 | 20 |
+| SLVT share of cells | <= 25% | 0% | 0%, no cell swapped | 2.3% (1,232 of 53,053) | 0% | 0% |
+| die | 24,130 to 24,132 um2, 1.3 north-south over east-west; grade: B0's die and pins; compact: at most 19,305 um2 at 1.3, B0's pins | 136.242 x 177.120 um, 24,131 um2, 1.3000 | frozen (sign-off `frozen` check) | 136.242 x 177.120 um, every pin row equal to B0's | 121.284 x 157.680 um, 19,124 um2 (79.3% of B0), 1.3001; every pin row equal to B0 in edge, order, name, direction and layer, side pins at B0's positions | frozen: the compact's outline, pins and pin order (sign-off `frozen`) |
+| `cfg_clk` insertion against `clk` | within 30 ps | -15.5 ps | -16.0 ps (clock tree frozen) | -0.7 ps | +0.9 ps | +1.0 ps (clock tree frozen) |
+| static IR drop per rail, from the M9 feed points | <= 2% (grade: macro power 1.56 and 2.00 mW) | 1.86% on VSS, 1.61% on VDD | 1.86% on VSS, 1.61% on VDD | 1.71% on VSS, 1.44% on VDD | 1.86% on VSS, 1.36% on VDD (6 bumps a rail) | 1.86% on VSS, 1.36% on VDD |
+| power at the workload | | 109.6 mW | 109.7 mW | 121.9 mW | 110.0 mW | 110.0 mW |
+| leakage at TT (`flow/leakage.tcl`) | | | 1.841 mW | 1.853 mW | 1.841 mW | not measured |
+| cells after synthesis, registers | about 40,000 | 43,180, 11,653 | 43,250, 11,707 | 45,423, 11,707 | 43,250, 11,707 | 43,396, 11,709 (the resynthesized RTL, for the equivalence checks only) |
+| placed cells, without fill, taps and macros | about 51,000; grade and compact at most 102,000; compact about 1% spare cells | 50,802 | 51,037 | 53,053 | 51,414, with 510 spare cells in 30 clusters and 150 spare tie cells | 51,414, the compact's; 37 of the 510 spares taken into use |
+| hold buffers on scan inputs | | 319 (run `3dffcf2`, against 4,715 before) | as A0 | 319 (1,950 hold buffers in all) | 378 (2,082 hold buffers in all) | the compact's |
+| ECO cells added, resized or moved | <= 300 | | 275 (273 added, 1 resized, 1 moved) | | | 0 added, removed, resized or moved (goal at most 0); 78 nets rerouted |
+| DRC, LVS, router violations | clean | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 |
+| line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 |
 
 `runs/runs.rst` has the table of runs and a record of each run that decided something, `runs/add199b.rst`
 the record of the release run, `runs/8e97582.rst` and `runs/51a3bc0.rst` those of the grade (B0 timed at
@@ -95,6 +99,26 @@ check; `runs/signoff.csv` came out unchanged. The grade's release run followed o
 | A0 | `signoff/store_mshr.toml` | SIGNOFF PASS, every own check passed (2,655 s) | not repeated: same layout, configuration and record as release 1.0, whose release run passed |
 | B0 | `signoff/store_mshr_revb.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,255 s) | not repeated, as for A0 |
 | 1.0 GHz grade | `signoff/store_mshr_1ghz.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,706 s) | SIGNOFF PASS, 30 checks passed, record 21 of 21 matched (15:57 to 16:54) |
+
+## Release 1.3
+
+Release 1.3 is commit `bc35337`, which adds revision B1. One `make signoff THREADS=8
+SIGNOFF_RECORD=--record` in a fresh clone of it beside the working copy, with an empty `HOME`, rebuilt all
+five levels (the four released final DEFs unchanged, B1's `9f8a9c70`), signed each off and ran every own
+check and equivalence proof in 12,279 s; it wrote B1's rows into `runs/signoff.csv`, committed in `cd11a72`,
+and left the other rows unchanged (`runs/bc35337.rst`). B1's release run then passed on the same build, reading
+the record that this `make signoff` had written in the clone, the file that `cd11a72` commits (SIGNOFF PASS,
+31 checks passed, lock passed, record 22 of 22 matched, 05:30 to 06:09, 2,326 s).
+
+| level | configuration | `make signoff` (recorded) | `signoff run --release` |
+| --- | --- | --- | --- |
+| A0 | `signoff/store_mshr.toml` | SIGNOFF PASS, every own check passed (2,237 s) | not repeated: same layout, configuration and record as release 1.0 |
+| B0 | `signoff/store_mshr_revb.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,567 s) | not repeated, as for A0 |
+| 1.0 GHz grade | `signoff/store_mshr_1ghz.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,270 s) | not repeated: same layout, configuration and record as release 1.1 |
+| compact derivative | `signoff/store_mshr_compact.toml` | SIGNOFF PASS, every own check passed, equivalence proved (1,784 s) | not repeated: same layout, configuration and record as release 1.2 |
+| revision B1 | `signoff/store_mshr_compact_b1.toml` | SIGNOFF PASS, 30 checks passed with the frozen table and the zero-cell goal, every own check passed, equivalence proved (1,992 s) | SIGNOFF PASS, 31 checks passed, lock passed, record 22 of 22 matched (05:30 to 06:09, 2,326 s) |
+
+The clone stood beside the working copy, so sign-off's `lock` check applied in every run and passed.
 
 ## Release 1.2
 
@@ -187,6 +211,36 @@ most 63% before the tree. Each spare cluster holds inverters, buffers, NAND2, NO
 with tied inputs and open outputs, and a scan flop on a `clk` leaf and on a chain; every site lies within
 17.7 um of a cluster. The integration notes list the clusters and the north pins' positions against B0's.
 
+## Revision B1
+
+Revision B1 is the compact's next stepping. It adds `CTRL.base_rule` (bit 2 of `CTRL`, reset 0): at 0 the
+predictor trains with revision B's rule, at 1 every down event takes one off the matching way's confidence,
+saturating at 0, whatever its cause (A0's rule). The bit is a `clk` register loaded in the second `clk`
+cycle of the configuration slave's write term, so it changes at the same `cfg_clk` edge as bits 1 and 0,
+and it follows the configuration domain's reset. The interface's section on revision B1 gives its rules,
+and the specification's section how it is made.
+
+B1 is made in the metal and via layers alone on the compact's routed database: no cell is added, removed,
+resized or moved, and only spare cells are taken into use. B1's RTL and bench are patches after B0's
+(`eco/b1_rtl.patch`, `eco/b1_bench.patch`) on a copy in `build/compact_b1/src`, with the design description
+`eco/design_compact_b1.json`; `rtl/` and the compact's plan and scripts are unchanged. `make compact-b1-gds`
+runs the ECO stage on the compact's final database: it synthesizes B1's RTL and finds the changed registers
+(`scripts/eco_diff.py`), finds the nets of the compact's layout that equal the change's inputs and proves
+them (`scripts/eco_taps.py`), binds the change's 35 gates (`eco/b1_change.v`, on the spare masters alone)
+and two spare flops to spares by cluster (`scripts/eco_bind.py`, `eco/b1_points.txt`), and rewires and routes
+the changed nets (`flow/eco_b1.tcl`), then writes the GDS. `signoff/store_mshr_compact_b1.toml` signs it off
+with the compact's locked limits, a table of what must stay frozen against the compact's final DEF (ports,
+pins, pin order, outline, clock tree, placement, base layers, and V7, M8, V8, M9) and a goal of zero cells
+added, removed, resized or moved.
+
+![Revision B1, rerouted nets](doc/routed_compact_b1.png)
+
+The picture shows the north part of B1's layout with only the 78 rerouted nets drawn (run `bc35337`'s
+layout, `make compact-b1-picture`). 37 spares are used, in clusters 09, 10, 11, 17 and 23. The six row bits
+of T2's register lost 57 to 103 ps of setup and keep at least +119 ps at SS; the block's worst paths are the
+compact's. `runs/bc35337.rst` has the binding table, the first binding's miss and its cause, and the timing of
+the touched paths before and after.
+
 ## Using the repository
 
 You need the tools of the ASAP7 flow on this machine's image: the sign-off command `signoff`, the team's
@@ -196,7 +250,7 @@ runs, in `tools/README.rst`), OpenROAD, Verilator, KLayout and Python 3 with the
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement with its constraint and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and B0's lock, design and bench checks; beside them the grade's lock, design and bench checks, synthesis, placement, constraint check and early sign-off, and the compact's lock, design and bench checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off (16 minutes, 980 s, from a clean clone of `9daebca` with an empty `HOME` and nothing else on the machine; earlier 19 and 22 minutes without the compact's steps, at `3edc800` and `23219f8`, each with other runs beside it) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement with its constraint and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and B0's lock, design and bench checks; beside them the grade's lock, design and bench checks, synthesis, placement, constraint check and early sign-off, and the compact's lock, design and bench checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off, and B1's lock, design, bench, coverage and mutant checks (25 minutes, 1,509 s, from a clean clone of `5157fb1` with an empty `HOME`, beside release 1.3's `make signoff`; without B1's steps 16 minutes, 980 s, from a clean clone of `9daebca` with nothing else on the machine) |
 | `make sim`, `make sim-verilator` | the twelve A0 testbench runs in the four-state simulator or in Verilator |
 | `make sim-revb` | the B0 testbench on the B0 RTL |
 | `make sim-entries64` | the transaction-ID runs with `ENTRIES` at 64 |
@@ -210,8 +264,11 @@ runs, in `tools/README.rst`), OpenROAD, Verilator, KLayout and Python 3 with the
 | `make grade-column-congestion` | global-route use on M4 to M7 over each macro |
 | `make compact-gds`, `make compact-views` | the compact derivative from B0's RTL to GDS in `build/compact/pnr`, and its views |
 | `make compact-eqcheck`, `make compact-own-checks` | the compact's routed netlist proved equal to its RTL, and its own checks (those of A0 and B0, the pin rows against B0's, the targets and floorplan with the compact's outline, the spare cells), each with its fault twin |
+| `make compact-b1-gds`, `make compact-b1-views` | revision B1 as the metal-only ECO of the compact's final database, to GDS in `build/compact_b1/pnr`, and its views |
+| `make compact-b1-eqcheck`, `make compact-b1-own-checks` | B1's routed netlist proved equal to B1's RTL, and its own checks (the compact's, with its pin rows against B0's, its abstract and pin rows against the compact's, and the spares used and left), each with its fault twin |
+| `make compact-b1-picture` | B1's layout with the rerouted nets alone (`doc/routed_compact_b1.png`) |
 | `make compact-column-congestion`, `make compact-module-areas`, `make compact-pin-plan` | global-route use over the macros and regions; cell area by module and region; the pin plan from B0's pin order |
-| `make signoff` | first checks that the Python packages of `requirements.txt` are installed, and stops with the install command if not; then builds A0 and B0, the 1.0 GHz grade and the compact derivative from a clean checkout, three builds side by side, and runs the sign-off command on each level in turn, with each level's own checks beside the next level's run: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, for B0, the grade and the compact the equivalence checker's proof, and for the compact its pin, floorplan and spare checks (2 h 40 min for the four levels in run `072f123`, against 3 h 21 min for three in run `1e82909`; the sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB) |
+| `make signoff` | first checks that the Python packages of `requirements.txt` are installed, and stops with the install command if not; then builds A0 and B0, the 1.0 GHz grade, the compact derivative and B1 from a clean checkout, three builds side by side (B1 after the compact), and runs the sign-off command on each level in turn, with each level's own checks beside the next level's run: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, for B0, the grade, the compact and B1 the equivalence checker's proof, for the compact its pin, floorplan and spare checks, and for B1 its pin rows, abstract against the compact's and spares used and left (3 h 25 min for the five levels in run `bc35337`, 2 h 40 min for four in run `072f123`; the sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB) |
 
 Build products go to `build/`, which you can make a link to a roomy disk. Nothing in `build/` is committed.
 
@@ -223,9 +280,9 @@ Build products go to `build/`, which you can make a link to a roomy disk. Nothin
 | view | file | committed |
 | --- | --- | --- |
 | layout | `store_mshr.gds` | no |
-| abstract | `store_mshr.lef` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/` |
-| timing at SS, TT and FF | `store_mshr_slow.lib`, `store_mshr_typical.lib`, `store_mshr_fast.lib` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/` |
-| pin order: every pin with its edge, layer and position, in order along each edge | `store_mshr_pins.txt` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/` |
+| abstract | `store_mshr.lef` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/`, `views/compact_b1/` |
+| timing at SS, TT and FF | `store_mshr_slow.lib`, `store_mshr_typical.lib`, `store_mshr_fast.lib` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/`, `views/compact_b1/` |
+| pin order: every pin with its edge, layer and position, in order along each edge | `store_mshr_pins.txt` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/`, `views/compact_b1/` |
 | netlist | `store_mshr.v` | no |
 | parasitics at each corner | `store_mshr_slow.spef`, `store_mshr_typical.spef`, `store_mshr_fast.spef` | no |
 | constraints for each mode | `store_mshr_func.sdc`, `store_mshr_shift.sdc` | no |
@@ -264,6 +321,11 @@ needs a reason from a report, a review or a failing test. These have been made s
   refused after `cfg_rst_n` fell. No asynchronous path was added.
 
 ## Closed since the last sign-off
+
+- Revision B1: signed off in run `bc35337` (SIGNOFF PASS, recorded in `runs/signoff.csv`, every own check
+  passing, equivalence proved) as a metal-only ECO of the compact with zero cells added, removed, resized or
+  moved; its views committed in `views/compact_b1/`, its CI steps beside the others, and review rows J1 and
+  J2 closed (`doc/design_review.rst`).
 
 - The compact derivative: signed off in run `3d9ac66` (SIGNOFF PASS, recorded in `runs/signoff.csv`, every
   own check passing, equivalence proved), its views committed in `views/compact/`, its CI steps beside the
@@ -318,12 +380,34 @@ checked on the flow of `727fc02`).
 - The plan's review took B0's east band as 20% full (the specification's estimate); B0's placement measured
   it at 40 to 45%, so the east band gave up less width than the plan's review assumed, and the merge
   channel took the logic that the narrower regions pushed out.
-- The compact's spare check measures each site's distance to the nearest cluster centre, not to the
-  nearest spare of each kind. No metal-only change has been made with the spares; how to make one is
-  written in the specification and the integration notes, not tried.
+- The compact's spare check measures each site's distance to the nearest cluster centre; B1's also gives,
+  for each master, the farthest site from a cluster that still has a free spare of it (29.1 um for NAND2,
+  INV, AOI22, OAI22 and XOR2, 37.1 um for AOI21, OAI21, NOR2 and the flop, in the channel between
+  clusters 10 and 11 and at its north end), which is informational and bounded by no limit.
+- After B1, clusters 10 and 11 in the predictor's channel have only buffers left, so a later metal-only change
+  near T1 must take its gates 26 um away in cluster 09 or beyond a macro column, and a repair there has only
+  buffers near.
+- B1's ECO stage needs the compact's routed database, which CI does not build, so CI runs B1's lock, design,
+  bench, coverage and mutant checks but not its ECO; `make signoff` runs the ECO (3.5 minutes alone in the
+  working copy, synthesis, changed points, taps, binding, layout and GDS). CI's time with B1's steps was
+  measured only beside release 1.3's `make signoff` (1,509 s), not with nothing else on the machine.
+- The equivalence checker proves B1 on a copy of the routed netlist in which the two spare flops carry the
+  names that synthesis gave their registers (`scripts/rename_registers.py`); on the netlist as routed, the
+  pairing search ran out of its 900 s budget without an answer (exit 2). Sign-off's `equiv` and `rtl`
+  checks passed on the netlist as routed.
+- B1's timing views come from its own layout and differ slightly from the compact's; the difference was
+  not measured. Leakage at TT was not measured for B1.
+- The interface ties the predictor's order-free window to the launch of a fallback's request, but the RTL
+  applies the down event when it decides the fallback, and under load the request can leave 30 to 40
+  cycles later: in a scratch run outside the bench, a lookup accepted 16 cycles before a snooped entry's
+  request already saw its down event. This holds for B0, the compact and B1 alike; no bench run checks it,
+  and neither the interface nor the RTL was changed.
+- The interface does not define when an eviction "causes" its down event, which the ports cannot show; B1's
+  bench bounds it by the grant and the age limit, and accepts either rule for an event caused at the effect
+  edge.
 - The compact's worst setup path is a reset input through the scan-mode reset mux to `st_req_ready`
-  (+68.9 ps), bounded from the tree's reference pin as in B0; the grade's constraints count that bound from
-  the port instead, and the compact keeps B0's.
+  (+68.9 ps; +67.8 ps in B1), bounded from the tree's reference pin as in B0; the grade's constraints count
+  that bound from the port instead, and the compact keeps B0's.
 
 - Release 1.1 ran no release run of A0 or B0, whose layouts, configurations and records are release
   1.0's. Its `make signoff` needed the SAT package of `requirements.txt` installed first (it stopped at B0's
