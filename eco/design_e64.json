@@ -1,0 +1,91 @@
+{
+  "top": "store_mshr",
+  "files": [
+    "build/e64/src/rtl/reset_sync.sv",
+    "build/e64/src/rtl/clock_gate.sv",
+    "build/e64/src/rtl/sram_1r1w_64x64.sv",
+    "build/e64/src/rtl/sram_1r1w_128x64.sv",
+    "build/e64/src/rtl/store_intake.sv",
+    "build/e64/src/rtl/line_match.sv",
+    "build/e64/src/rtl/mshr_file.sv",
+    "build/e64/src/rtl/snoop_lookup.sv",
+    "build/e64/src/rtl/request_slot.sv",
+    "build/e64/src/rtl/store_predictor.sv",
+    "build/e64/src/rtl/line_merge.sv",
+    "build/e64/src/rtl/line_writeout.sv",
+    "build/e64/src/rtl/config_regs.sv",
+    "build/e64/src/rtl/event_counters.sv",
+    "build/e64/src/rtl/store_mshr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "store_mshr_tb",
+    "files": [
+      "build/e64/src/tb/store_mshr_ref.sv",
+      "build/e64/src/tb/store_mshr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency +then=b1_register",
+      "+test=commit +then=b1_read_race",
+      "+test=snoop +then=b1_write_midtraffic",
+      "+test=predictor_training +then=b1_rule",
+      "+test=fallback",
+      "+test=reset_core +then=b1_resets",
+      "+test=reset_cfg",
+      "+test=fill_pressure +then=traffic_base_rule",
+      "+test=random",
+      "+test=protocol",
+      "+test=snoop_stream"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/e64/src/tb/store_mshr_ref.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
