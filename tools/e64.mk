@@ -78,3 +78,50 @@ e64-module-areas: e64-src
 	  $(addprefix $(E64_SRC)/,$(RTL_FILES)) > $(E64_BUILD)/module_areas/synth.log 2>&1 \
 	  || { tail -20 $(E64_BUILD)/module_areas/synth.log; exit 1; }
 	python3 scripts/module_areas.py $(E64_BUILD)/module_areas/cells_by_module.txt | tee $(E64_BUILD)/module_areas/regions.txt
+
+# Hand-off views
+.PHONY: e64-views e64-views-commit
+
+e64-views:
+	$(MAKE) --no-print-directory views REV=$(E64) $(E64_FLOW_VARS)
+
+e64-views-commit:
+	$(MAKE) --no-print-directory views-commit REV=$(E64) $(E64_FLOW_VARS)
+
+# Equivalence of the routed netlist and the derivative's RTL
+# As for the compact: scan shift held off and the scan outputs compared on neither side.
+E64_EQ_DIR = $(realpath $(E64_BUILD))/eqcheck
+E64_EQ_THREADS ?= 8
+
+.PHONY: e64-eqcheck e64-eqcheck-run
+
+e64-eqcheck: e64-src
+	$(MAKE) --no-print-directory e64-eqcheck-run SS_VTS="$(E64_VTS)"
+
+e64-eqcheck-run:
+	@test -f $(E64_PNR)/6_final.v || { echo "e64-eqcheck: no $(E64_PNR)/6_final.v"; exit 1; }
+	@test -n "$(realpath $(E64_BUILD))" || { echo "e64-eqcheck: $(E64_BUILD) does not resolve"; exit 1; }
+	@rm -rf $(E64_EQ_DIR) && mkdir -p $(E64_EQ_DIR)/in $(E64_PNR)/logs
+	gatesyn ref --top $(TOP) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(E64_EQ_DIR)/in/ref.v $(addprefix $(E64_SRC)/,$(RTL_FILES)) > $(E64_PNR)/logs/eqcheck_ref.log 2>&1 \
+	  || { tail -20 $(E64_PNR)/logs/eqcheck_ref.log; exit 1; }
+	python3 scripts/remove_ports.py $(E64_PNR)/6_final.v $(E64_EQ_DIR)/in/placed.v scan_out
+	cp -r $(E64_BUILD)/synth/stages $(E64_EQ_DIR)/in/stages
+	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(E64_EQ_THREADS)|" tools/eqcheck.yaml > $(E64_EQ_DIR)/job.yaml
+	@set -o pipefail; start=$$(date +%s); (cd $(E64_EQ_DIR) && eqcheck --config job.yaml) > $(E64_PNR)/logs/eqcheck.log 2>&1; \
+	  status=$$?; echo "e64-eqcheck: $$(( $$(date +%s) - start )) s, exit $$status"; tail -5 $(E64_PNR)/logs/eqcheck.log; exit $$status
+
+# The derivative's part of continuous integration
+# Its lock, design, bench, coverage and mutants, the pin plan, then its synthesis, placement, constraint
+# check, floorplan check and early sign-off on the placed layout.
+E64_CI_THREADS ?= 4
+
+.PHONY: e64-ci
+
+e64-ci: e64-src check-e64-pin-plan
+	signoff run signoff/$(TOP)_$(E64).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_e64
+	$(MAKE) --no-print-directory place check-constraints $(E64_PNR)/3_place.def $(E64_FLOW_VARS) THREADS=$(E64_CI_THREADS)
+	$(MAKE) --no-print-directory check-e64-floorplan check-e64-floorplan-fault
+	@set -o pipefail; signoff run signoff/$(TOP)_$(E64).toml --early $(E64_PNR)/3_place.def > $(E64_PNR)/logs/signoff_early.log 2>&1 \
+	  || { tail -20 $(E64_PNR)/logs/signoff_early.log; exit 1; }
+	@tail -3 $(E64_PNR)/logs/signoff_early.log

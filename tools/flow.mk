@@ -268,3 +268,15 @@ PLACED_PICTURE ?= doc/placed.png
 picture: $(PNR_DIR)/3_place.def
 	env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(realpath $(PNR_DIR))/placed_full.png openroad -gui -exit flow/picture.tcl
 	magick $(PNR_DIR)/placed_full.png -resize 480x -colors 32 $(PLACED_PICTURE)
+
+# Leakage at the typical corner, from the final database
+# Typical libraries and default activity; the report gives the leakage and the cells of each threshold.
+.PHONY: leakage
+# The database is read as it stands, so that reading it never starts the flow.
+leakage:
+	@test -f $(PNR_DIR)/6_final.odb || { echo "leakage: no $(PNR_DIR)/6_final.odb"; exit 1; }
+	@mkdir -p $(REPORTS) $(LOGS)
+	env INPUT_DB=$(PNR_DIR)/6_final.odb CORNERS=typical SDC=$(FUNC_SDC) PLAN=$(PLAN_FILE) THREADS=$(THREADS) \
+	  REPORT=$(REPORTS)/leakage.txt \
+	  laypnr -exit flow/leakage.tcl > $(LOGS)/leakage.log 2>&1 || { tail -20 $(LOGS)/leakage.log; exit 1; }
+	@cat $(REPORTS)/leakage.txt
