@@ -423,6 +423,27 @@ def check_figures(patterns, bounds):
         report(ok, f"figure {name}", f"{worst[0]:g} in {worst[1]}, worst of {len(values)} runs, {bound}")
 
 
+# Check the entry count that the ID register reports in every bench log
+def check_entries(patterns, required):
+    paths = sorted({path for pattern in patterns for path in glob.glob(pattern)})
+    paths = [path for path in paths if not path.endswith(".cmd")]
+    counts = {}
+    for path in paths:
+        with open(path, errors="replace") as handle:
+            found = re.findall(r"unit out of reset with (\d+) entries", handle.read())
+        if not found:
+            report(False, "ID entries", f"{os.path.basename(path)} prints no entry count from the ID register")
+            continue
+        for value in found:
+            counts.setdefault(int(value), []).append(os.path.basename(path))
+    if not counts:
+        report(False, "ID entries", f"no bench log matches {' '.join(patterns)}")
+        return
+    for value, names in sorted(counts.items()):
+        report(value == required, "ID entries",
+               f"ID reports {value} entries in {len(names)} resets of {len(set(names))} logs, required {required}")
+
+
 def main():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     parser = argparse.ArgumentParser(description=__doc__)
@@ -443,6 +464,7 @@ def main():
                         help="highest region density at global placement")
     parser.add_argument("--store-gbps-min", type=float, default=FIGURE_BOUNDS["store_gbps"][0])
     parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="required die size in um")
+    parser.add_argument("--entries", type=int, help="entry count that the ID register must report in every bench log")
     args = parser.parse_args()
     bounds = dict(FIGURE_BOUNDS, store_gbps=(args.store_gbps_min, None))
 
@@ -462,6 +484,8 @@ def main():
         check_layers(design, args.final)
         check_insertion(args.insertion, args.final)
         check_figures(args.bench_logs, bounds)
+        if args.entries is not None:
+            check_entries(args.bench_logs, args.entries)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL unreadable: {error}", flush=True)
         failures.append("unreadable")
