@@ -2,7 +2,8 @@
 
 # Revision and its final layout
 # REV=a0 takes the layout of the frozen RTL, REV=b0 that of the ECO and REV=1ghz that of the 1.0 GHz
-# grade (make grade-views); compact and compact_b1 those of the compact and its metal-only revision.
+# grade (make grade-views); compact and compact_b1 those of the compact and its metal-only revision, and
+# e64 that of the 64-entry derivative.
 # The views are built from the final database as it stands, so run the flow or the ECO first: make
 # views never starts it.
 REV ?= a0
@@ -11,6 +12,7 @@ VIEWS_PNR_b0 := $(BUILD)/revb/pnr
 VIEWS_PNR_1ghz := $(BUILD)/grade/pnr
 VIEWS_PNR_compact := $(BUILD)/compact/pnr
 VIEWS_PNR_compact_b1 := $(BUILD)/compact_b1/pnr
+VIEWS_PNR_e64 := $(BUILD)/e64/pnr
 VIEWS_PNR := $(if $(filter command line,$(origin PNR_DIR)),$(PNR_DIR),$(VIEWS_PNR_$(REV)))
 VIEWS_DIR ?= $(VIEWS_PNR)/views
 VIEWS_COMMITTED := views/$(REV)
@@ -28,8 +30,8 @@ VIEWS_RUN = env INPUT_DB=$(VIEWS_PNR)/6_final.odb VIEWS=$(VIEWS_DIR) REV=$(REV) 
 
 .PHONY: views views-commit check-abstract check-abstract-fault
 
-ifeq ($(filter a0 b0 1ghz compact compact_b1,$(REV)),)
-$(error REV must be a0, b0, 1ghz, compact or compact_b1, not '$(REV)')
+ifeq ($(filter a0 b0 1ghz compact compact_b1 e64,$(REV)),)
+$(error REV must be a0, b0, 1ghz, compact, compact_b1 or e64, not '$(REV)')
 endif
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_ALL))
