@@ -21,10 +21,10 @@ clean:
 # Coverage joined at the RTL freeze.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# A0's steps and B0's checks run in turn; the 1.0 GHz grade's, the compact derivative's and B1's steps run
-# beside them on the free cores.
+# A0's steps and B0's checks run in turn; the 1.0 GHz grade's, the compact derivative's, B1's and the
+# 64-entry derivative's steps run beside them on the free cores.
 ci:
-	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-a0 grade-ci compact-ci compact-b1-ci
+	$(MAKE) --no-print-directory -j5 --output-sync=recurse ci-a0 grade-ci compact-ci compact-b1-ci e64-ci
 	@mkdir -p $(BUILD) && $(MAKE) --no-print-directory check-requirements-fault
 	@echo "ci: every step passed"
 
@@ -35,23 +35,25 @@ ci-signoff:
 	signoff run signoff/store_mshr.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # Full sign-off from a clean checkout
-# All five levels are rebuilt: A0 to GDS and the views, B0 as the ECO of A0's routed layout, the 1.0 GHz
-# grade from B0's RTL in B0's outline, the compact derivative from B0's RTL in its own outline, and B1 as the
-# metal-only ECO of the compact's routed layout. The
-# three layouts are built side by side, each on a third of the cores (the layouts do not depend on the
-# thread count). The sign-off command then runs on each level in turn, and each level's own checks beside
+# All six levels are rebuilt: A0 to GDS and the views, B0 as the ECO of A0's routed layout, the 1.0 GHz
+# grade from B0's RTL in B0's outline, the compact derivative from B0's RTL in its own outline, B1 as the
+# metal-only ECO of the compact's routed layout, and the 64-entry derivative from B1's RTL in its own
+# outline. Three builds go side by side, each on a third of the cores, and the 64-entry derivative follows
+# the grade. The thread count is pinned, because the router's result depends on it. The sign-off command then runs on each level in turn, and each level's own checks beside
 # the next level's run; the target fails if any of them fails. The sign-off runs go one after the other:
 # side by side they outgrew the machine's 47 GB and one was killed.
 REVB_OUT := $(BUILD)/signoff/revb
 GRADE_OUT := $(BUILD)/signoff/grade
 COMPACT_OUT := $(BUILD)/signoff/compact
+E64_OUT := $(BUILD)/signoff/e64
 SIGNOFF_BUILD_THREADS ?= 5
 
 .PHONY: check-requirements check-requirements-fault signoff-build signoff-build-b0 signoff-build-grade signoff-build-compact \
-        signoff-compact
+        signoff-compact signoff-e64
 
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-SIGNOFF_STEPS := so-a0 so-b0 so-grade so-compact so-compact-b1 oc-a0 oc-b0 oc-grade oc-compact oc-compact-b1
+SIGNOFF_STEPS := so-a0 so-b0 so-grade so-compact so-compact-b1 so-e64 oc-a0 oc-b0 oc-grade oc-compact oc-compact-b1 \
+  oc-e64
 
 signoff: check-requirements
 	$(MAKE) signoff-build
@@ -63,7 +65,7 @@ signoff: check-requirements
 	echo "signoff: make exits $$status"; exit $$status
 
 # Checking steps
-# The five sign-off runs go one after the other (so-*), each after the one before; each level's own
+# The six sign-off runs go one after the other (so-*), each after the one before; each level's own
 # checks (oc-*) start once its sign-off run has written the bench logs that they read, beside the next
 # sign-off run. Every step writes pass or fail into $(SIGNOFF_STATUS), so a failure stops no other step.
 # $(call signoff_step,NAME,COMMANDS)
@@ -86,6 +88,8 @@ so-compact: so-grade
 	$(call signoff_step,so-compact,$(MAKE) signoff-compact)
 so-compact-b1: so-compact
 	$(call signoff_step,so-compact-b1,$(MAKE) signoff-compact-b1)
+so-e64: so-compact-b1
+	$(call signoff_step,so-e64,$(MAKE) signoff-e64)
 
 oc-a0: so-a0
 	$(call signoff_step,oc-a0,$(MAKE) own-checks BENCH_LOGS='$(BUILD)/signoff/full/bench/run.test=*.log')
@@ -99,8 +103,10 @@ oc-compact: so-compact
 	$(call signoff_step,oc-compact,$(MAKE) compact-eqcheck && $(MAKE) compact-own-checks)
 oc-compact-b1: so-compact-b1
 	$(call signoff_step,oc-compact-b1,$(MAKE) compact-b1-eqcheck && $(MAKE) compact-b1-own-checks)
+oc-e64: so-e64
+	$(call signoff_step,oc-e64,$(MAKE) e64-eqcheck && $(MAKE) e64-own-checks)
 
-# The layouts and views of all five levels, three builds side by side
+# The layouts and views of all six levels, three builds side by side
 # Each build's steps go in turn, since the views never start the flow that they read. B1 follows the
 # compact, whose routed database it starts from.
 signoff-build:
@@ -115,6 +121,8 @@ signoff-build-b0:
 signoff-build-grade:
 	$(MAKE) grade-gds
 	$(MAKE) grade-views
+	$(MAKE) e64-gds
+	$(MAKE) e64-views
 
 signoff-build-compact:
 	$(MAKE) compact-gds
@@ -132,6 +140,11 @@ check-requirements-fault:
 	  echo "check-requirements-fault: the check passed an unmet requirement"; exit 1; fi
 	@grep "pip install -r tests/cases/requirements_unmet.txt" $(BUILD)/requirements_fault.log
 	@echo "check-requirements-fault: the check failed on the unmet requirement, as it must"
+
+# Sign-off of the 64-entry derivative
+signoff-e64:
+	$(MAKE) --no-print-directory e64-gds
+	signoff run signoff/$(TOP)_e64.toml --out $(E64_OUT) $(SIGNOFF_RECORD)
 
 # Sign-off of the compact derivative
 signoff-compact:
