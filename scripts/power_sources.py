@@ -71,11 +71,14 @@ def main():
         for y in (row for row in rows if die[1] <= row <= die[3]):
             for x in (column for column in columns if die[0] <= column <= die[2]):
                 # Feed each strap of the rail under the pad at points spread along the pad
+                # A pad near the die's edge overhangs the strap's end, and its points past that end are
+                # left out, since they lie on no wire.
                 under = [box for box in straps[net]
                          if box[0] < x + half_pad and box[2] > x - half_pad and box[1] <= y <= box[3]]
                 for box in sorted(under):
                     for offset in arguments.along:
-                        points.append((round((box[0] + box[2]) / 2, 3), round(y + offset, 3)))
+                        if box[1] <= y + offset <= box[3]:
+                            points.append((round((box[0] + box[2]) / 2, 3), round(y + offset, 3)))
                 bumps += 1 if under else 0
         print(f"power_sources: {net} has {bumps} bumps and {len(points)} feed points", file=sys.stderr)
         if not points:

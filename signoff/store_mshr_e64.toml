@@ -75,7 +75,7 @@ reason = "accesses are whole words, so the two low address bits carry nothing, a
 # derivative's floorplan DEF.
 [power]
 mode = "func"
-sources.VDD = [["M9", 7.160, 25.460], ["M9", 7.160, 29.460], ["M9", 7.160, 33.460], ["M9", 7.160, 37.460], ["M9", 13.160, 25.460], ["M9", 13.160, 29.460], ["M9", 13.160, 33.460], ["M9", 13.160, 37.460], ["M9", 55.160, 25.460], ["M9", 55.160, 29.460], ["M9", 55.160, 33.460], ["M9", 55.160, 37.460], ["M9", 61.160, 25.460], ["M9", 61.160, 29.460], ["M9", 61.160, 33.460], ["M9", 61.160, 37.460], ["M9", 67.160, 25.460], ["M9", 67.160, 29.460], ["M9", 67.160, 33.460], ["M9", 67.160, 37.460], ["M9", 103.160, 25.460], ["M9", 103.160, 29.460], ["M9", 103.160, 33.460], ["M9", 103.160, 37.460], ["M9", 109.160, 25.460], ["M9", 109.160, 29.460], ["M9", 109.160, 33.460], ["M9", 109.160, 37.460], ["M9", 115.160, 25.460], ["M9", 115.160, 29.460], ["M9", 115.160, 33.460], ["M9", 115.160, 37.460], ["M9", 7.160, 75.460], ["M9", 7.160, 79.460], ["M9", 7.160, 83.460], ["M9", 7.160, 87.460], ["M9", 13.160, 75.460], ["M9", 13.160, 79.460], ["M9", 13.160, 83.460], ["M9", 13.160, 87.460], ["M9", 55.160, 75.460], ["M9", 55.160, 79.460], ["M9", 55.160, 83.460], ["M9", 55.160, 87.460], ["M9", 61.160, 75.460], ["M9", 61.160, 79.460], ["M9", 61.160, 83.460], ["M9", 61.160, 87.460], ["M9", 67.160, 75.460], ["M9", 67.160, 79.460], ["M9", 67.160, 83.460], ["M9", 67.160, 87.460], ["M9", 103.160, 75.460], ["M9", 103.160, 79.460], ["M9", 103.160, 83.460], ["M9", 103.160, 87.460], ["M9", 109.160, 75.460], ["M9", 109.160, 79.460], ["M9", 109.160, 83.460], ["M9", 109.160, 87.460], ["M9", 115.160, 75.460], ["M9", 115.160, 79.460], ["M9", 115.160, 83.460], ["M9", 115.160, 87.460], ["M9", 7.160, 125.460], ["M9", 7.160, 129.460], ["M9", 7.160, 133.460], ["M9", 7.160, 137.460], ["M9", 13.160, 125.460], ["M9", 13.160, 129.460], ["M9", 13.160, 133.460], ["M9", 13.160, 137.460], ["M9", 55.160, 125.460], ["M9", 55.160, 129.460], ["M9", 55.160, 133.460], ["M9", 55.160, 137.460], ["M9", 61.160, 125.460], ["M9", 61.160, 129.460], ["M9", 61.160, 133.460], ["M9", 61.160, 137.460], ["M9", 67.160, 125.460], ["M9", 67.160, 129.460], ["M9", 67.160, 133.460], ["M9", 67.160, 137.460], ["M9", 103.160, 125.460], ["M9", 103.160, 129.460], ["M9", 103.160, 133.460], ["M9", 103.160, 137.460], ["M9", 109.160, 125.460], ["M9", 109.160, 129.460], ["M9", 109.160, 133.460], ["M9", 109.160, 137.460], ["M9", 115.160, 125.460], ["M9", 115.160, 129.460], ["M9", 115.160, 133.460], ["M9", 115.160, 137.460], ["M9", 7.160, 175.460], ["M9", 7.160, 179.460], ["M9", 7.160, 183.460], ["M9", 7.160, 187.460], ["M9", 13.160, 175.460], ["M9", 13.160, 179.460], ["M9", 13.160, 183.460], ["M9", 13.160, 187.460], ["M9", 55.160, 175.460], ["M9", 55.160, 179.460], ["M9", 55.160, 183.460], ["M9", 55.160, 187.460], ["M9", 61.160, 175.460], ["M9", 61.160, 179.460], ["M9", 61.160, 183.460], ["M9", 61.160, 187.460], ["M9", 67.160, 175.460], ["M9", 67.160, 179.460], ["M9", 67.160, 183.460], ["M9", 67.160, 187.460], ["M9", 103.160, 175.460], ["M9", 103.160, 179.460], ["M9", 103.160, 183.460], ["M9", 103.160, 187.460], ["M9", 109.160, 175.460], ["M9", 109.160, 179.460], ["M9", 109.160, 183.460], ["M9", 109.160, 187.460], ["M9", 115.160, 175.460], ["M9", 115.160, 179.460], ["M9", 115.160, 183.460], ["M9", 115.160, 187.460]]
-sources.VSS = [["M9", 28.160, 0.460], ["M9", 28.160, 4.460], ["M9", 28.160, 8.460], ["M9", 28.160, 12.460], ["M9", 34.160, 0.460], ["M9", 34.160, 4.460], ["M9", 34.160, 8.460], ["M9", 34.160, 12.460], ["M9", 40.160, 0.460], ["M9", 40.160, 4.460], ["M9", 40.160, 8.460], ["M9", 40.160, 12.460], ["M9", 76.160, 0.460], ["M9", 76.160, 4.460], ["M9", 76.160, 8.460], ["M9", 76.160, 12.460], ["M9", 82.160, 0.460], ["M9", 82.160, 4.460], ["M9", 82.160, 8.460], ["M9", 82.160, 12.460], ["M9", 88.160, 0.460], ["M9", 88.160, 4.460], ["M9", 88.160, 8.460], ["M9", 88.160, 12.460], ["M9", 130.160, 0.460], ["M9", 130.160, 4.460], ["M9", 130.160, 8.460], ["M9", 130.160, 12.460], ["M9", 136.160, 0.460], ["M9", 136.160, 4.460], ["M9", 136.160, 8.460], ["M9", 136.160, 12.460], ["M9", 142.160, 0.460], ["M9", 142.160, 4.460], ["M9", 142.160, 8.460], ["M9", 142.160, 12.460], ["M9", 28.160, 50.460], ["M9", 28.160, 54.460], ["M9", 28.160, 58.460], ["M9", 28.160, 62.460], ["M9", 34.160, 50.460], ["M9", 34.160, 54.460], ["M9", 34.160, 58.460], ["M9", 34.160, 62.460], ["M9", 40.160, 50.460], ["M9", 40.160, 54.460], ["M9", 40.160, 58.460], ["M9", 40.160, 62.460], ["M9", 76.160, 50.460], ["M9", 76.160, 54.460], ["M9", 76.160, 58.460], ["M9", 76.160, 62.460], ["M9", 82.160, 50.460], ["M9", 82.160, 54.460], ["M9", 82.160, 58.460], ["M9", 82.160, 62.460], ["M9", 88.160, 50.460], ["M9", 88.160, 54.460], ["M9", 88.160, 58.460], ["M9", 88.160, 62.460], ["M9", 130.160, 50.460], ["M9", 130.160, 54.460], ["M9", 130.160, 58.460], ["M9", 130.160, 62.460], ["M9", 136.160, 50.460], ["M9", 136.160, 54.460], ["M9", 136.160, 58.460], ["M9", 136.160, 62.460], ["M9", 142.160, 50.460], ["M9", 142.160, 54.460], ["M9", 142.160, 58.460], ["M9", 142.160, 62.460], ["M9", 28.160, 100.460], ["M9", 28.160, 104.460], ["M9", 28.160, 108.460], ["M9", 28.160, 112.460], ["M9", 34.160, 100.460], ["M9", 34.160, 104.460], ["M9", 34.160, 108.460], ["M9", 34.160, 112.460], ["M9", 40.160, 100.460], ["M9", 40.160, 104.460], ["M9", 40.160, 108.460], ["M9", 40.160, 112.460], ["M9", 76.160, 100.460], ["M9", 76.160, 104.460], ["M9", 76.160, 108.460], ["M9", 76.160, 112.460], ["M9", 82.160, 100.460], ["M9", 82.160, 104.460], ["M9", 82.160, 108.460], ["M9", 82.160, 112.460], ["M9", 88.160, 100.460], ["M9", 88.160, 104.460], ["M9", 88.160, 108.460], ["M9", 88.160, 112.460], ["M9", 130.160, 100.460], ["M9", 130.160, 104.460], ["M9", 130.160, 108.460], ["M9", 130.160, 112.460], ["M9", 136.160, 100.460], ["M9", 136.160, 104.460], ["M9", 136.160, 108.460], ["M9", 136.160, 112.460], ["M9", 142.160, 100.460], ["M9", 142.160, 104.460], ["M9", 142.160, 108.460], ["M9", 142.160, 112.460], ["M9", 28.160, 150.460], ["M9", 28.160, 154.460], ["M9", 28.160, 158.460], ["M9", 28.160, 162.460], ["M9", 34.160, 150.460], ["M9", 34.160, 154.460], ["M9", 34.160, 158.460], ["M9", 34.160, 162.460], ["M9", 40.160, 150.460], ["M9", 40.160, 154.460], ["M9", 40.160, 158.460], ["M9", 40.160, 162.460], ["M9", 76.160, 150.460], ["M9", 76.160, 154.460], ["M9", 76.160, 158.460], ["M9", 76.160, 162.460], ["M9", 82.160, 150.460], ["M9", 82.160, 154.460], ["M9", 82.160, 158.460], ["M9", 82.160, 162.460], ["M9", 88.160, 150.460], ["M9", 88.160, 154.460], ["M9", 88.160, 158.460], ["M9", 88.160, 162.460], ["M9", 130.160, 150.460], ["M9", 130.160, 154.460], ["M9", 130.160, 158.460], ["M9", 130.160, 162.460], ["M9", 136.160, 150.460], ["M9", 136.160, 154.460], ["M9", 136.160, 158.460], ["M9", 136.160, 162.460], ["M9", 142.160, 150.460], ["M9", 142.160, 154.460], ["M9", 142.160, 158.460], ["M9", 142.160, 162.460]]
+sources.VDD = [["M9", 7.160, 25.460], ["M9", 7.160, 29.460], ["M9", 7.160, 33.460], ["M9", 7.160, 37.460], ["M9", 13.160, 25.460], ["M9", 13.160, 29.460], ["M9", 13.160, 33.460], ["M9", 13.160, 37.460], ["M9", 55.160, 25.460], ["M9", 55.160, 29.460], ["M9", 55.160, 33.460], ["M9", 55.160, 37.460], ["M9", 61.160, 25.460], ["M9", 61.160, 29.460], ["M9", 61.160, 33.460], ["M9", 61.160, 37.460], ["M9", 67.160, 25.460], ["M9", 67.160, 29.460], ["M9", 67.160, 33.460], ["M9", 67.160, 37.460], ["M9", 103.160, 25.460], ["M9", 103.160, 29.460], ["M9", 103.160, 33.460], ["M9", 103.160, 37.460], ["M9", 109.160, 25.460], ["M9", 109.160, 29.460], ["M9", 109.160, 33.460], ["M9", 109.160, 37.460], ["M9", 115.160, 25.460], ["M9", 115.160, 29.460], ["M9", 115.160, 33.460], ["M9", 115.160, 37.460], ["M9", 7.160, 75.460], ["M9", 7.160, 79.460], ["M9", 7.160, 83.460], ["M9", 7.160, 87.460], ["M9", 13.160, 75.460], ["M9", 13.160, 79.460], ["M9", 13.160, 83.460], ["M9", 13.160, 87.460], ["M9", 55.160, 75.460], ["M9", 55.160, 79.460], ["M9", 55.160, 83.460], ["M9", 55.160, 87.460], ["M9", 61.160, 75.460], ["M9", 61.160, 79.460], ["M9", 61.160, 83.460], ["M9", 61.160, 87.460], ["M9", 67.160, 75.460], ["M9", 67.160, 79.460], ["M9", 67.160, 83.460], ["M9", 67.160, 87.460], ["M9", 103.160, 75.460], ["M9", 103.160, 79.460], ["M9", 103.160, 83.460], ["M9", 103.160, 87.460], ["M9", 109.160, 75.460], ["M9", 109.160, 79.460], ["M9", 109.160, 83.460], ["M9", 109.160, 87.460], ["M9", 115.160, 75.460], ["M9", 115.160, 79.460], ["M9", 115.160, 83.460], ["M9", 115.160, 87.460], ["M9", 7.160, 125.460], ["M9", 7.160, 129.460], ["M9", 7.160, 133.460], ["M9", 7.160, 137.460], ["M9", 13.160, 125.460], ["M9", 13.160, 129.460], ["M9", 13.160, 133.460], ["M9", 13.160, 137.460], ["M9", 55.160, 125.460], ["M9", 55.160, 129.460], ["M9", 55.160, 133.460], ["M9", 55.160, 137.460], ["M9", 61.160, 125.460], ["M9", 61.160, 129.460], ["M9", 61.160, 133.460], ["M9", 61.160, 137.460], ["M9", 67.160, 125.460], ["M9", 67.160, 129.460], ["M9", 67.160, 133.460], ["M9", 67.160, 137.460], ["M9", 103.160, 125.460], ["M9", 103.160, 129.460], ["M9", 103.160, 133.460], ["M9", 103.160, 137.460], ["M9", 109.160, 125.460], ["M9", 109.160, 129.460], ["M9", 109.160, 133.460], ["M9", 109.160, 137.460], ["M9", 115.160, 125.460], ["M9", 115.160, 129.460], ["M9", 115.160, 133.460], ["M9", 115.160, 137.460], ["M9", 7.160, 175.460], ["M9", 7.160, 179.460], ["M9", 7.160, 183.460], ["M9", 13.160, 175.460], ["M9", 13.160, 179.460], ["M9", 13.160, 183.460], ["M9", 55.160, 175.460], ["M9", 55.160, 179.460], ["M9", 55.160, 183.460], ["M9", 61.160, 175.460], ["M9", 61.160, 179.460], ["M9", 61.160, 183.460], ["M9", 67.160, 175.460], ["M9", 67.160, 179.460], ["M9", 67.160, 183.460], ["M9", 103.160, 175.460], ["M9", 103.160, 179.460], ["M9", 103.160, 183.460], ["M9", 109.160, 175.460], ["M9", 109.160, 179.460], ["M9", 109.160, 183.460], ["M9", 115.160, 175.460], ["M9", 115.160, 179.460], ["M9", 115.160, 183.460]]
+sources.VSS = [["M9", 28.160, 4.460], ["M9", 28.160, 8.460], ["M9", 28.160, 12.460], ["M9", 34.160, 4.460], ["M9", 34.160, 8.460], ["M9", 34.160, 12.460], ["M9", 40.160, 4.460], ["M9", 40.160, 8.460], ["M9", 40.160, 12.460], ["M9", 76.160, 4.460], ["M9", 76.160, 8.460], ["M9", 76.160, 12.460], ["M9", 82.160, 4.460], ["M9", 82.160, 8.460], ["M9", 82.160, 12.460], ["M9", 88.160, 4.460], ["M9", 88.160, 8.460], ["M9", 88.160, 12.460], ["M9", 130.160, 4.460], ["M9", 130.160, 8.460], ["M9", 130.160, 12.460], ["M9", 136.160, 4.460], ["M9", 136.160, 8.460], ["M9", 136.160, 12.460], ["M9", 142.160, 4.460], ["M9", 142.160, 8.460], ["M9", 142.160, 12.460], ["M9", 28.160, 50.460], ["M9", 28.160, 54.460], ["M9", 28.160, 58.460], ["M9", 28.160, 62.460], ["M9", 34.160, 50.460], ["M9", 34.160, 54.460], ["M9", 34.160, 58.460], ["M9", 34.160, 62.460], ["M9", 40.160, 50.460], ["M9", 40.160, 54.460], ["M9", 40.160, 58.460], ["M9", 40.160, 62.460], ["M9", 76.160, 50.460], ["M9", 76.160, 54.460], ["M9", 76.160, 58.460], ["M9", 76.160, 62.460], ["M9", 82.160, 50.460], ["M9", 82.160, 54.460], ["M9", 82.160, 58.460], ["M9", 82.160, 62.460], ["M9", 88.160, 50.460], ["M9", 88.160, 54.460], ["M9", 88.160, 58.460], ["M9", 88.160, 62.460], ["M9", 130.160, 50.460], ["M9", 130.160, 54.460], ["M9", 130.160, 58.460], ["M9", 130.160, 62.460], ["M9", 136.160, 50.460], ["M9", 136.160, 54.460], ["M9", 136.160, 58.460], ["M9", 136.160, 62.460], ["M9", 142.160, 50.460], ["M9", 142.160, 54.460], ["M9", 142.160, 58.460], ["M9", 142.160, 62.460], ["M9", 28.160, 100.460], ["M9", 28.160, 104.460], ["M9", 28.160, 108.460], ["M9", 28.160, 112.460], ["M9", 34.160, 100.460], ["M9", 34.160, 104.460], ["M9", 34.160, 108.460], ["M9", 34.160, 112.460], ["M9", 40.160, 100.460], ["M9", 40.160, 104.460], ["M9", 40.160, 108.460], ["M9", 40.160, 112.460], ["M9", 76.160, 100.460], ["M9", 76.160, 104.460], ["M9", 76.160, 108.460], ["M9", 76.160, 112.460], ["M9", 82.160, 100.460], ["M9", 82.160, 104.460], ["M9", 82.160, 108.460], ["M9", 82.160, 112.460], ["M9", 88.160, 100.460], ["M9", 88.160, 104.460], ["M9", 88.160, 108.460], ["M9", 88.160, 112.460], ["M9", 130.160, 100.460], ["M9", 130.160, 104.460], ["M9", 130.160, 108.460], ["M9", 130.160, 112.460], ["M9", 136.160, 100.460], ["M9", 136.160, 104.460], ["M9", 136.160, 108.460], ["M9", 136.160, 112.460], ["M9", 142.160, 100.460], ["M9", 142.160, 104.460], ["M9", 142.160, 108.460], ["M9", 142.160, 112.460], ["M9", 28.160, 150.460], ["M9", 28.160, 154.460], ["M9", 28.160, 158.460], ["M9", 28.160, 162.460], ["M9", 34.160, 150.460], ["M9", 34.160, 154.460], ["M9", 34.160, 158.460], ["M9", 34.160, 162.460], ["M9", 40.160, 150.460], ["M9", 40.160, 154.460], ["M9", 40.160, 158.460], ["M9", 40.160, 162.460], ["M9", 76.160, 150.460], ["M9", 76.160, 154.460], ["M9", 76.160, 158.460], ["M9", 76.160, 162.460], ["M9", 82.160, 150.460], ["M9", 82.160, 154.460], ["M9", 82.160, 158.460], ["M9", 82.160, 162.460], ["M9", 88.160, 150.460], ["M9", 88.160, 154.460], ["M9", 88.160, 158.460], ["M9", 88.160, 162.460], ["M9", 130.160, 150.460], ["M9", 130.160, 154.460], ["M9", 130.160, 158.460], ["M9", 130.160, 162.460], ["M9", 136.160, 150.460], ["M9", 136.160, 154.460], ["M9", 136.160, 158.460], ["M9", 136.160, 162.460], ["M9", 142.160, 150.460], ["M9", 142.160, 154.460], ["M9", 142.160, 158.460], ["M9", 142.160, 162.460]]
 # The workload's own run; the other runs' names do not hold the word
 workload = "test=workload"
