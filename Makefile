@@ -39,8 +39,9 @@ ci-signoff:
 # grade from B0's RTL in B0's outline, the compact derivative from B0's RTL in its own outline, B1 as the
 # metal-only ECO of the compact's routed layout, and the 64-entry derivative from B1's RTL in its own
 # outline. Three builds go side by side, each on a third of the cores, and the 64-entry derivative follows
-# the grade. The thread count is pinned, because the router's result depends on it. The sign-off command then runs on each level in turn, and each level's own checks beside
-# the next level's run; the target fails if any of them fails. The sign-off runs go one after the other:
+# the grade. The thread count is pinned, so that a rebuild repeats exactly. The sign-off command then runs
+# on each level in turn, and each level's own checks beside the next level's run; the target fails if any
+# of them fails. The sign-off runs go one after the other:
 # side by side they outgrew the machine's 47 GB and one was killed.
 REVB_OUT := $(BUILD)/signoff/revb
 GRADE_OUT := $(BUILD)/signoff/grade
