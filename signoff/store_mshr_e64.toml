@@ -79,3 +79,12 @@ sources.VDD = [["M9", 7.160, 25.460], ["M9", 7.160, 29.460], ["M9", 7.160, 33.46
 sources.VSS = [["M9", 28.160, 4.460], ["M9", 28.160, 8.460], ["M9", 28.160, 12.460], ["M9", 34.160, 4.460], ["M9", 34.160, 8.460], ["M9", 34.160, 12.460], ["M9", 40.160, 4.460], ["M9", 40.160, 8.460], ["M9", 40.160, 12.460], ["M9", 76.160, 4.460], ["M9", 76.160, 8.460], ["M9", 76.160, 12.460], ["M9", 82.160, 4.460], ["M9", 82.160, 8.460], ["M9", 82.160, 12.460], ["M9", 88.160, 4.460], ["M9", 88.160, 8.460], ["M9", 88.160, 12.460], ["M9", 130.160, 4.460], ["M9", 130.160, 8.460], ["M9", 130.160, 12.460], ["M9", 136.160, 4.460], ["M9", 136.160, 8.460], ["M9", 136.160, 12.460], ["M9", 142.160, 4.460], ["M9", 142.160, 8.460], ["M9", 142.160, 12.460], ["M9", 28.160, 50.460], ["M9", 28.160, 54.460], ["M9", 28.160, 58.460], ["M9", 28.160, 62.460], ["M9", 34.160, 50.460], ["M9", 34.160, 54.460], ["M9", 34.160, 58.460], ["M9", 34.160, 62.460], ["M9", 40.160, 50.460], ["M9", 40.160, 54.460], ["M9", 40.160, 58.460], ["M9", 40.160, 62.460], ["M9", 76.160, 50.460], ["M9", 76.160, 54.460], ["M9", 76.160, 58.460], ["M9", 76.160, 62.460], ["M9", 82.160, 50.460], ["M9", 82.160, 54.460], ["M9", 82.160, 58.460], ["M9", 82.160, 62.460], ["M9", 88.160, 50.460], ["M9", 88.160, 54.460], ["M9", 88.160, 58.460], ["M9", 88.160, 62.460], ["M9", 130.160, 50.460], ["M9", 130.160, 54.460], ["M9", 130.160, 58.460], ["M9", 130.160, 62.460], ["M9", 136.160, 50.460], ["M9", 136.160, 54.460], ["M9", 136.160, 58.460], ["M9", 136.160, 62.460], ["M9", 142.160, 50.460], ["M9", 142.160, 54.460], ["M9", 142.160, 58.460], ["M9", 142.160, 62.460], ["M9", 28.160, 100.460], ["M9", 28.160, 104.460], ["M9", 28.160, 108.460], ["M9", 28.160, 112.460], ["M9", 34.160, 100.460], ["M9", 34.160, 104.460], ["M9", 34.160, 108.460], ["M9", 34.160, 112.460], ["M9", 40.160, 100.460], ["M9", 40.160, 104.460], ["M9", 40.160, 108.460], ["M9", 40.160, 112.460], ["M9", 76.160, 100.460], ["M9", 76.160, 104.460], ["M9", 76.160, 108.460], ["M9", 76.160, 112.460], ["M9", 82.160, 100.460], ["M9", 82.160, 104.460], ["M9", 82.160, 108.460], ["M9", 82.160, 112.460], ["M9", 88.160, 100.460], ["M9", 88.160, 104.460], ["M9", 88.160, 108.460], ["M9", 88.160, 112.460], ["M9", 130.160, 100.460], ["M9", 130.160, 104.460], ["M9", 130.160, 108.460], ["M9", 130.160, 112.460], ["M9", 136.160, 100.460], ["M9", 136.160, 104.460], ["M9", 136.160, 108.460], ["M9", 136.160, 112.460], ["M9", 142.160, 100.460], ["M9", 142.160, 104.460], ["M9", 142.160, 108.460], ["M9", 142.160, 112.460], ["M9", 28.160, 150.460], ["M9", 28.160, 154.460], ["M9", 28.160, 158.460], ["M9", 28.160, 162.460], ["M9", 34.160, 150.460], ["M9", 34.160, 154.460], ["M9", 34.160, 158.460], ["M9", 34.160, 162.460], ["M9", 40.160, 150.460], ["M9", 40.160, 154.460], ["M9", 40.160, 158.460], ["M9", 40.160, 162.460], ["M9", 76.160, 150.460], ["M9", 76.160, 154.460], ["M9", 76.160, 158.460], ["M9", 76.160, 162.460], ["M9", 82.160, 150.460], ["M9", 82.160, 154.460], ["M9", 82.160, 158.460], ["M9", 82.160, 162.460], ["M9", 88.160, 150.460], ["M9", 88.160, 154.460], ["M9", 88.160, 158.460], ["M9", 88.160, 162.460], ["M9", 130.160, 150.460], ["M9", 130.160, 154.460], ["M9", 130.160, 158.460], ["M9", 130.160, 162.460], ["M9", 136.160, 150.460], ["M9", 136.160, 154.460], ["M9", 136.160, 158.460], ["M9", 136.160, 162.460], ["M9", 142.160, 150.460], ["M9", 142.160, 154.460], ["M9", 142.160, 158.460], ["M9", 142.160, 162.460]]
 # The workload's own run; the other runs' names do not hold the word
 workload = "test=workload"
+
+# Hand-off views: the committed abstract and timing views must equal the ones rebuilt from the layout
+[[rebuilt]]
+committed = "views/e64/store_mshr.lef"
+built = "build/e64/pnr/views/store_mshr.lef"
+
+[[rebuilt]]
+committed = "views/e64/store_mshr_*.lib"
+built = "build/e64/pnr/views/store_mshr_*.lib"
