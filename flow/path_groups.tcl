@@ -31,7 +31,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # * leaves that side open. GROUPS names a file of such lines in place of this list.
 set groups {
     {design            *                                          *}
-    {loop              {intake.request_line_addr* match.*}        {match.* entries.*}}
+    {loop              {intake.request_*line_addr* match.*}        {match.* entries.*}}
     {loop_compare      {intake.request_compare_line_addr*}        {match.*}}
     {loop_choice       {match.* entries.*}                        {match.candidate_q* match.candidate_valid_q*}}
     {loop_choice_entry {match.* entries.*}                        {match.candidate_entry_q*}}
