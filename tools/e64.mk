@@ -112,13 +112,15 @@ e64-eqcheck-run:
 	  status=$$?; echo "e64-eqcheck: $$(( $$(date +%s) - start )) s, exit $$status"; tail -5 $(E64_PNR)/logs/eqcheck.log; exit $$status
 
 # The derivative's part of continuous integration
-# Its lock, design, bench, coverage and mutants, the pin plan, then its synthesis, placement, constraint
-# check, floorplan check and early sign-off on the placed layout.
+# The window probe on B1's function at 48 entries and on its mutant, the derivative's lock, design, bench,
+# coverage and mutants, the pin plan, then its synthesis, placement, constraint check, floorplan check and
+# early sign-off on the placed layout.
 E64_CI_THREADS ?= 4
 
 .PHONY: e64-ci
 
 e64-ci: e64-src check-e64-pin-plan
+	$(MAKE) --no-print-directory e64-window-b1 e64-window-mutant
 	signoff run signoff/$(TOP)_$(E64).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_e64
 	$(MAKE) --no-print-directory place check-constraints $(E64_PNR)/3_place.def $(E64_FLOW_VARS) THREADS=$(E64_CI_THREADS)
 	$(MAKE) --no-print-directory check-e64-floorplan check-e64-floorplan-fault
