@@ -493,9 +493,39 @@ replacement bit names, with confidence 1, unless the other way is invalid and th
 which case the invalid way is taken; the replacement bit then points at the other way. A down event that
 matches no way changes nothing. Events are applied only while ``CTRL.train`` is 1.
 
-The effect of an event on a lookup is fixed for requests accepted more than 32 cycles after the event's line
-write or fallback request launched. For requests accepted up to 8 cycles before it, or up to 32 cycles
-after it, the order is free, because the prediction is only a hint.
+An event and a lookup meet in a free order within a window around the event, because the prediction is
+only a hint. A lookup for a request accepted before the window opens never sees the event, and one for a
+request accepted after it closes always does. The window is set by edges that the ports show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - event
+     - window opens for requests accepted from
+     - window closes after requests accepted up to
+   * - up
+     - 8 cycles before its line write launched
+     - 32 cycles after its line write launched
+   * - down, fallback caused by a snoop
+     - 8 cycles before the edge that accepted the snoop
+     - 32 cycles after the fallback request launched
+   * - down, fallback caused by an eviction
+     - 8 cycles before the eviction bound
+     - 32 cycles after the fallback request launched
+
+The eviction bound is the edge that delivered the entry's MakeUnique grant. If ``EVICT_RESERVE`` has been 0
+ever since that edge, the eviction was by age, and the bound is no earlier than 16 x ``EVICT_AGE`` + 1
+cycles after the edge that accepted the entry's allocating store, with the smallest ``EVICT_AGE`` in force
+since the grant. When a snoop meets an entry that an eviction has already made fall back, the snoop becomes
+the cause, but the window still opens at the eviction bound.
+
+Erratum, every revision. Up to release 1.3 this section opened and closed a down event's window around the
+launch of the fallback request. The unit applies a down event when it decides the fallback, and under load
+the request then waits for the L2 request port, so the decision can come 30 to 40 cycles before the launch,
+and a lookup accepted well before the launch could already see the event. The window now opens at the
+earliest edge at which the ports show that the fallback can have been decided. The closing edge, the
+rule for up events and the unit itself are unchanged.
 
 Revision B
 ----------

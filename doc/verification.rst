@@ -312,6 +312,60 @@ second part prints its figures as notes, so that the figures stay those of the f
 
 Every part fails on the compact's RTL, which has no bit 2, and the B0 tests pass there.
 
+The 64-entry derivative's runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's bench is B1's with ``eco/e64_bench.patch``, which adds three parts, each after one of the
+twelve tests (``eco/design_e64.json``). Every part reads the entry count from the ``ID`` register, so each
+also runs at 48 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - run
+     - added part
+     - findings
+   * - ``random``, then ``long_latency``
+     - The workload's stream of 1,500 full lines with every grant and fill 100 cycles after its request
+       (``+l2_latency=N`` sets another latency). It prints the rate as ``FIGURE store_gbps_long_latency``
+       and the most entries in use as ``FIGURE entries_in_use_long_latency``. These two are the part's own
+       figures, so they are printed as figures although the part is a second part. The rate is judged by
+       the sign-off goal, not by the part.
+     - K2
+   * - ``reset_cfg``, then ``fill_all``
+     - Partial lines with their grants held take every entry, every transaction ID from 0 to ``ENTRIES`` - 1
+       is used, and a store to another line waits 60 cycles without being accepted or requested. The grants
+       are then released and every entry is evicted by age, and the waiting store must be accepted.
+     - K1
+   * - ``protocol``, then ``order_window``
+     - The order-free window of a down event, once for a snoop (``CTRL.base_rule`` at 1) and once for an
+       eviction by age (at 0). The probed PC stands at the threshold, so that one down event drops it
+       below. Ten other entries fall back just ahead, so that the probed entry's request waits behind
+       theirs, and its data comes 60 cycles after its request. Lookups of the PC are accepted every sixth
+       cycle across the window: those accepted more than 8 cycles before the decision's bound must still
+       send MakeUnique, and those accepted more than 32 cycles after the fallback request must send
+       ReadUnique. The part needs at least two lookups on each side and a request at least 16 cycles after
+       the bound, and prints where the first lookup saw the event. The reference model ties the window to
+       the request alone, so the part takes the probed PC's set out of the model's opcode check and
+       judges those lookups itself.
+     - V1
+
+``make e64-window-b1`` runs ``order_window`` on B1's function at 48 entries, and ``make
+e64-window-mutant`` on the same RTL with ``tests/cases/window_mutant.patch``, which holds a down event until
+the fallback's first data beat. The probe must fail on the mutant, and it does in both cases: lookups
+accepted 36 to 67 cycles after the fallback request still send MakeUnique. CI runs both.
+
+On the RTL the snoop's event reached a lookup accepted 9 cycles after the snoop and 30 cycles before the
+fallback request, which the interface's window before its erratum did not allow. The eviction's event was
+first seen by a lookup accepted 3 cycles after the request at 64 entries and 6 at 48, well after its bound;
+why it reached the predictor so late was not traced.
+
+At 64 entries B0's training run first failed in its pair cases: the PCs of the pairs (indices 160 to 163)
+collided with those of the every-entry cases (100 to 163), so a pair's snoop found a way that another case
+had trained (``snoop in entry 60 and line write in entry 61 ... expects 4``). The patch moves the pairs'
+PCs to indices 200 to 203. This is the patch's only change to an existing line, and no check changes.
+
 Readings of the interface
 -------------------------
 

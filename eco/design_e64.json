@@ -60,10 +60,10 @@
       "+test=predictor_training +then=b1_rule",
       "+test=fallback",
       "+test=reset_core +then=b1_resets",
-      "+test=reset_cfg",
+      "+test=reset_cfg +then=fill_all",
       "+test=fill_pressure +then=traffic_base_rule",
-      "+test=random",
-      "+test=protocol",
+      "+test=random +then=long_latency",
+      "+test=protocol +then=order_window",
       "+test=snoop_stream"
     ]
   },
