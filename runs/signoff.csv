@@ -76,6 +76,27 @@ store_mshr_compact_b1,setup_slack_ns,0.067757
 store_mshr_compact_b1,synth_cells,43382
 store_mshr_compact_b1,timed_endpoints,51954
 store_mshr_compact_b1,wire_length_um,516045
+store_mshr_e64,bench_cycles,3273
+store_mshr_e64,bench_entries_in_use_long_latency,50
+store_mshr_e64,bench_full_line_write_cycles,5
+store_mshr_e64,bench_miss_to_request_cycles,4
+store_mshr_e64,bench_store_gbps,28.8
+store_mshr_e64,bench_store_gbps_long_latency,28.8
+store_mshr_e64,bench_store_gbps_under_fill,28.19
+store_mshr_e64,bench_written_answer_cycles,21
+store_mshr_e64,cell_area_um2,9741.31
+store_mshr_e64,core_area_um2,25747.7
+store_mshr_e64,die_area_um2,27165.3
+store_mshr_e64,excepted_endpoints,28
+store_mshr_e64,exceptions,8
+store_mshr_e64,hold_slack_ns,0.0069
+store_mshr_e64,max_delays_ns,3.333
+store_mshr_e64,period_ns,1.111
+store_mshr_e64,power_mw,111.956
+store_mshr_e64,setup_slack_ns,0.065177
+store_mshr_e64,synth_cells,52108
+store_mshr_e64,timed_endpoints,59298
+store_mshr_e64,wire_length_um,595927
 store_mshr_revb,bench_cycles,3273
 store_mshr_revb,bench_full_line_write_cycles,5
 store_mshr_revb,bench_miss_to_request_cycles,4
