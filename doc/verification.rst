@@ -315,7 +315,7 @@ Every part fails on the compact's RTL, which has no bit 2, and the B0 tests pass
 The 64-entry derivative's runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's bench is B1's with ``eco/e64_bench.patch``, which adds three parts, each after one of the
+The derivative's bench is B1's with ``eco/e64_bench.patch``, which adds five parts, each after one of the
 twelve tests (``eco/design_e64.json``). Every part reads the entry count from the ``ID`` register, so each
 also runs at 48 entries.
 
@@ -350,16 +350,41 @@ also runs at 48 entries.
        the request alone, so the part takes the probed PC's set out of the model's opcode check and
        judges those lookups itself.
      - V1
+   * - ``fallback``, then ``age_order``
+     - Every other entry waits for a held grant while entry *e* takes a line early in an age step and entry
+       *e* - 1 a line in the next step; entries are freed by a snoop after their grant, because with every
+       entry busy the unit takes no store. ``EVICT_RESERVE`` then rises to 1 in the step where the older
+       entry's age is 3 and the younger's 2, so that they differ in the lowest age bit alone. The
+       scoreboard's oldest-first check judges each eviction, for every *e* from 1 to ``ENTRIES`` - 1, and
+       the part requires every pair to be one step apart. ``PRED_THRESHOLD`` is 0 meanwhile, so that the
+       evictions' down events leave every line a MakeUnique.
+     - survivor of run ``66ef4d5``
+   * - ``snoop_stream``, then ``commit_every_entry``
+     - Every entry but two waits for a held grant. A partial ReadUnique line takes entry *e*, its data comes
+       7 and 8 cycles after its request, and a second store to the line follows 9 to 13 cycles after the
+       request, across the pick of the entry for its commit, for every entry and every offset.
+     - survivor of run ``66ef4d5``
 
 ``make e64-window-b1`` runs ``order_window`` on B1's function at 48 entries, and ``make
 e64-window-mutant`` on the same RTL with ``tests/cases/window_mutant.patch``, which holds a down event until
 the fallback's first data beat. The probe must fail on the mutant, and it does in both cases: lookups
 accepted 36 to 67 cycles after the fallback request still send MakeUnique. CI runs both.
 
-On the RTL the snoop's event reached a lookup accepted 9 cycles after the snoop and 30 cycles before the
-fallback request, which the interface's window before its erratum did not allow. The eviction's event was
-first seen by a lookup accepted 3 cycles after the request at 64 entries and 6 at 48, well after its bound;
-why it reached the predictor so late was not traced.
+In the derivative's sign-off run ``66ef4d5`` the snoop's event reached a lookup accepted 9 cycles after the
+snoop and 31 cycles before the fallback request, which the interface's window before its erratum did not
+allow. The eviction's event was first seen by a lookup accepted 4 cycles after the request there, and 6 cycles
+after it at 48 entries (``make e64-window-b1``), long after its bound; why it reached the predictor so late
+was not traced.
+
+The mutant check of run ``66ef4d5`` left three survivors at 64 entries. Bit 0 of entry 20's age inverted in
+the last stage of the oldest search shows only when entry 20 is one age step older than a lower entry at an
+odd age; ``age_order`` makes that pair for every entry, and the mutant fails it (``txn 19 evicted for the
+reserve before txn 20``). ``write_launch`` stuck at 1 in entry 37's written flag shows only when entry 37 is
+picked for its commit and a store to its line holds the commit back; ``commit_every_entry`` makes that in
+every entry, and the mutant fails it (``txn 37 sent for line ... while it is busy``). Both were run in the
+simulator on the mutated RTL. The third, the core reset stuck at 0 in fill slot 8's data clock gate, cannot
+be killed at the ports: the slot's data register is loaded whole with every fill and read only while the
+slot is valid, so its reset value never reaches an output.
 
 At 64 entries B0's training run first failed in its pair cases: the PCs of the pairs (indices 160 to 163)
 collided with those of the every-entry cases (100 to 163), so a pair's snoop found a way that another case

@@ -58,13 +58,13 @@
       "+test=commit +then=b1_read_race",
       "+test=snoop +then=b1_write_midtraffic",
       "+test=predictor_training +then=b1_rule",
-      "+test=fallback",
+      "+test=fallback +then=age_order",
       "+test=reset_core +then=b1_resets",
       "+test=reset_cfg +then=fill_all",
       "+test=fill_pressure +then=traffic_base_rule",
       "+test=random +then=long_latency",
       "+test=protocol +then=order_window",
-      "+test=snoop_stream"
+      "+test=snoop_stream +then=commit_every_entry"
     ]
   },
   "spec": "doc/spec.rst",

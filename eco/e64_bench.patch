@@ -1,9 +1,10 @@
 64-entry derivative: testbench patch, applied after eco/revb_bench.patch and eco/b1_bench.patch
-It adds three parts, each run after one of B1's runs: long_latency (the workload's stream with every
+It adds five parts, each run after one of B1's runs: long_latency (the workload's stream with every
 grant and fill 100 cycles after its request), fill_all (every entry busy, the highest transaction ID in
-use) and order_window (a down event's order-free window, by snoop and by eviction). The one change to an
-existing line moves the PCs of the training pairs, which collided at 64 entries with those of the
-every-entry cases.
+use), order_window (a down event's order-free window, by snoop and by eviction), age_order (each entry one
+age step older than the entry below it, judged by the oldest-first check) and commit_every_entry (a store
+that meets its line's commit, in every entry). The one change to an existing line moves the PCs of the
+training pairs, which collided at 64 entries with those of the every-entry cases.
 
 diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 --- a/tb/store_mshr_tb.sv
@@ -20,7 +21,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
      pcs = '{snoop_pc, up_pc};
      set_delays(4, 4, 6, 6, 0);
      train_count(pcs, 4);
-@@ -5256,6 +5257,307 @@
+@@ -5256,6 +5257,565 @@
      $finish;
    endtask
  
@@ -136,6 +137,264 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +      push_full_line(group[i], pcs[i % pcs.size()]);
 +    push_full_line(extra, pcs[0]);
 +    drain();
++  endtask
++
++  // Oldest pick one age step apart
++  // Every entry e is made one age step older than entry e - 1 while every other entry waits for a held
++  // grant, so that only the pair can be evicted. EVICT_RESERVE then rises to 1 with no entry free, in a
++  // step where the older entry's age is odd and the younger's even, so that the two differ in the lowest
++  // age bit alone and the lower index must not win. The scoreboard's oldest-first check judges the eviction.
++  function automatic bit [39:0] line_of_txn(int txn);
++    if (!by_txn.exists(txn))
++      return '0;
++    return by_txn[txn].line;
++  endfunction
++
++  // Free the entry of a transaction ID by a snoop after its grant
++  // With every entry busy the unit takes no store, so the line cannot be completed, and the entry must
++  // fall back and merge its fill instead.
++  task automatic free_txn(int txn, string label);
++    bit [39:0] line;
++    entry_record entry;
++    int count;
++    if (!by_txn.exists(txn)) begin
++      error($sformatf("%s: no entry holds txn %0d", label, txn));
++      return;
++    end
++    entry = by_txn[txn];
++    line = entry.line;
++    release_fills(line, edge_now + 1);
++    count = 0;
++    while (!entry.granted && count < 50) begin
++      tick();
++      count++;
++    end
++    push_snoop(line, edge_now + 1);
++    count = 0;
++    while (by_txn.exists(txn) && count < 200) begin
++      tick();
++      count++;
++    end
++    if (by_txn.exists(txn))
++      error($sformatf("%s: txn %0d not freed within 200 cycles of its snoop", label, txn));
++  endtask
++
++  // Fill every free entry with a partial line whose grant is held
++  task automatic refill_entries(bit [19:0] pc, string label);
++    int count;
++    for (int k = by_txn.size(); k < entries; k++)
++      void'(push_store(fresh_line(), 1'b0, pc, byte_range(0, 8)));
++    count = 0;
++    while (by_txn.size() < entries && count < 400) begin
++      tick();
++      count++;
++    end
++    if (by_txn.size() < entries)
++      error($sformatf("%s: only %0d of %0d entries busy", label, by_txn.size(), entries));
++  endtask
++
++  // A store that meets its line's commit, in every entry
++  // Every entry but two waits for a held grant. A partial line of an untrained PC takes entry e or the
++  // spare, and its data comes 7 and 8 cycles after its request. A second store to the line is sent 9 to 13
++  // cycles after the request, over the cycles around the pick of the entry for its commit, so that in one
++  // try it meets the pick and the commit must wait for it. The free entry on offer alternates between e
++  // and the spare, so each offset is tried until entry e has taken it.
++  localparam int COMMIT_FIRST_OFFSET = 5;
++  localparam int COMMIT_OFFSETS = 5;
++
++  task automatic run_commit_every_entry();
++    bit [19:0] pcs[$];
++    bit [19:0] cold;
++    bit [39:0] group[$];
++    bit [39:0] line;
++    entry_record entry;
++    int spare;
++    int count;
++    int tries;
++    string label;
++    for (int i = 0; i < 4; i++)
++      pcs.push_back(hot_pc(90 + i));
++    cold = cause_pc(490);
++    train_count(pcs, 7);
++    set_delays(2, 6, 6, 6, 0);
++    set_register(ADDR_EVICT_AGE, 63);
++    set_register(ADDR_EVICT_RESERVE, 0);
++    note($sformatf("commit in every entry: a store swept across the commit of a line in each of %0d entries",
++                   entries));
++    occupy_entries(pcs, entries, group);
++    tries = 0;
++    for (int e = 0; e < entries; e++) begin
++      label = $sformatf("commit in entry %0d", e);
++      spare = (e == entries - 1) ? entries - 2 : entries - 1;
++      free_txn(e, label);
++      free_txn(spare, label);
++      for (int offset = COMMIT_FIRST_OFFSET; offset < COMMIT_FIRST_OFFSET + COMMIT_OFFSETS; offset++) begin
++        for (int attempt = 0; attempt < 3; attempt++) begin
++          line = fresh_line();
++          void'(push_store(line, 1'b0, cold, byte_range(0, 8)));
++          wait_requested(line);
++          entry = newest_entry(line);
++          if (entry == null) begin
++            error($sformatf("%s: no entry for line %h", label, line));
++            break;
++          end
++          void'(push_store(line, 1'b1, cold, byte_range(8, 8), 0, entry.request_edge + 4 + offset));
++          wait_line_done(line);
++          if (entry.txn == e) begin
++            tries++;
++            break;
++          end
++        end
++      end
++      refill_entries(pcs[0], label);
++    end
++    note($sformatf("commit in every entry: %0d of %0d offsets tried in their entry", tries, entries * COMMIT_OFFSETS));
++    if (tries < entries * COMMIT_OFFSETS)
++      error($sformatf("commit in every entry: only %0d of %0d offsets were tried in their entry", tries,
++                      entries * COMMIT_OFFSETS));
++
++    // Let every entry go, completing the held lines before their grants come
++    free_txn(0, "commit in every entry, end");
++    free_txn(1, "commit in every entry, end");
++    foreach (by_txn[txn])
++      if (!by_txn[txn].fell_back)
++        push_full_line(by_txn[txn].line, pcs[0]);
++    count = 0;
++    while (req_queue.size() > 0 || req_drv || beat_queue.size() > 0 || unwritten_total > 0) begin
++      tick();
++      count++;
++      if (count >= 2000) begin
++        error("commit in every entry: the held lines were not all written within 2000 cycles");
++        break;
++      end
++    end
++    hold_grants = 1'b0;
++    release_all_held(edge_now + 2);
++    drain(8000);
++  endtask
++
++  task automatic run_age_order();
++    bit [19:0] pcs[$];
++    bit [39:0] group[$];
++    bit [39:0] older_line;
++    bit [39:0] younger_line;
++    entry_record older;
++    entry_record younger;
++    entry_record below;
++    store_record store;
++    longint step;
++    longint older_step;
++    longint younger_step;
++    int count;
++    int judged;
++    string label;
++    for (int i = 0; i < 4; i++)
++      pcs.push_back(hot_pc(80 + i));
++    train_count(pcs, 7);
++    set_delays(2, 6, 4, 4, 0);
++    set_register(ADDR_EVICT_AGE, 63);
++    set_register(ADDR_EVICT_RESERVE, 0);
++    note($sformatf("age order: entries 1 to %0d each one age step older than the entry below", entries - 1));
++    occupy_entries(pcs, entries, group);
++
++    // Keep every trained PC predicting MakeUnique, whatever the evictions take off
++    set_register(ADDR_THRESHOLD, 0);
++    judged = 0;
++    for (int e = 1; e < entries; e++) begin
++      label = $sformatf("age order, entries %0d and %0d", e, e - 1);
++
++      // Let entry e take a line early in a step, then entry e - 1 in the next step
++      free_txn(e, label);
++      below = by_txn[e - 1];
++      release_fills(below.line, edge_now + 1);
++      align_to_age_step();
++      step = edge_now;
++      older_line = fresh_line();
++      store = push_store(older_line, 1'b0, pcs[1], byte_range(0, 8), 0, step + 2);
++      count = 0;
++      while ((store.accept_edge == 0 || !below.granted) && count < 100) begin
++        tick();
++        count++;
++      end
++      push_snoop(below.line, edge_now + 1);
++      count = 0;
++      while (by_txn.exists(e - 1) && count < 200) begin
++        tick();
++        count++;
++      end
++      younger_line = fresh_line();
++      void'(push_store(younger_line, 1'b0, pcs[2], byte_range(0, 8), 0, store.accept_edge + 16));
++      count = 0;
++      while (!line_requested(younger_line) && count < 100) begin
++        tick();
++        count++;
++      end
++      older = newest_entry(older_line);
++      younger = newest_entry(younger_line);
++      if (older == null || younger == null || !older.requested || !younger.requested
++          || older.txn != e || younger.txn != e - 1) begin
++        error($sformatf("%s: the pair did not take entries %0d and %0d (%0d and %0d)", label, e, e - 1,
++                        older == null ? -1 : older.txn, younger == null ? -1 : younger.txn));
++        break;
++      end
++      older_step = (older.alloc_accept_edge - core_release_edge) / 16;
++      younger_step = (younger.alloc_accept_edge - core_release_edge) / 16;
++      release_fills(older_line, edge_now + 1);
++      release_fills(younger_line, edge_now + 1);
++
++      // Raise the reserve with no entry free, in the step where the older entry's age is 3
++      while (edge_now < step + 42)
++        tick();
++      void'(axi_write(ADDR_EVICT_RESERVE, 1));
++      count = 0;
++      while (!older.fell_back && !younger.fell_back && count < 200) begin
++        tick();
++        count++;
++      end
++      axi_wait();
++      set_register(ADDR_EVICT_RESERVE, 0);
++      if (!older.fell_back && !younger.fell_back)
++        error($sformatf("%s: neither entry was evicted for the reserve", label));
++      else if (younger_step - older_step == 1 && younger.alloc_accept_edge - older.alloc_accept_edge >= 16)
++        judged++;
++      else
++        note($sformatf("%s: allocated at edges %0d and %0d, not one step apart", label, older.alloc_accept_edge,
++                       younger.alloc_accept_edge));
++
++      // Free the pair's entries and fill every entry again
++      count = 0;
++      while (by_txn.exists(older.fell_back ? e : e - 1) && count < 200) begin
++        tick();
++        count++;
++      end
++      free_txn(older.fell_back ? e - 1 : e, label);
++      refill_entries(pcs[0], label);
++    end
++    note($sformatf("age order: %0d of %0d pairs one step apart", judged, entries - 1));
++    if (judged < entries - 1)
++      error($sformatf("age order: only %0d of %0d pairs were one age step apart", judged, entries - 1));
++
++    // Let every entry go
++    // The held lines are completed before their grants come, since an open line granted this late is old
++    // enough to be evicted at once, and sixty evictions in a row would outlast the scoreboard's bound.
++    set_register(ADDR_THRESHOLD, 2);
++    free_txn(0, "age order, end");
++    free_txn(1, "age order, end");
++    foreach (by_txn[txn])
++      if (!by_txn[txn].fell_back)
++        push_full_line(by_txn[txn].line, pcs[0]);
++    count = 0;
++    while (req_queue.size() > 0 || req_drv || beat_queue.size() > 0 || unwritten_total > 0) begin
++      tick();
++      count++;
++      if (count >= 2000) begin
++        error("age order: the held lines were not all written within 2000 cycles");
++        break;
++      end
++    end
++    hold_grants = 1'b0;
++    release_all_held(edge_now + 2);
++    drain(8000);
 +  endtask
 +
 +  // Order-free window of a down event
@@ -328,13 +587,15 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
    task automatic run_test();
      case (test_name)
        "workload": run_workload();
-@@ -5289,6 +5591,9 @@
+@@ -5289,6 +5849,11 @@
        "b1_write_midtraffic": run_b1_write_midtraffic();
        "b1_read_race": run_b1_read_race();
        "b1_resets": run_b1_resets();
 +      "long_latency": run_long_latency();
 +      "fill_all": run_fill_all();
 +      "order_window": run_order_window();
++      "age_order": run_age_order();
++      "commit_every_entry": run_commit_every_entry();
        "traffic_base_rule": begin
          require_base_rule();
          figures_as_notes = "with CTRL.base_rule set";
