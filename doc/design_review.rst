@@ -7,8 +7,10 @@ carries and the run or check that shows the case closed. Rows R1 to R15 come fro
 S1 to S5 from the second. Rows C1 to C5 come from a third review, of the plan as changed during design (the
 beat buffer dropped, ten shared fill slots with held credits, waiting snoop tags per entry, the ready hold
 behind an entry closed by a snoop, and the extra reset flops). Rows G1 to G6 come from a review of the plan
-for the 1.0 GHz grade, rows H1 to H5 from a review of the plan for the compact derivative, and rows J1 and
-J2 from a review of the plan for its metal-only revision B1.
+for the 1.0 GHz grade, rows H1 to H5 from a review of the plan for the compact derivative, rows J1 and
+J2 from a review of the plan for its metal-only revision B1, and rows K1 to K5 from a review of the plan for
+the 64-entry derivative. Row V1 comes from B1's testbench, whose author found that the interface and the
+RTL disagree on the predictor's order-free window.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +317,51 @@ J2 from a review of the plan for its metal-only revision B1.
      - A second spare flop marks the term's first ``clk`` cycle, and bit 2 loads in the second, at the
        ``cfg_clk`` edge where bits 1 and 0 change.
      - The bench's read of ``CTRL`` that fires in the cycle the write takes effect, in both directions.
+   * - K1
+     - A design description sets no parameter, the RTL sets 48 entries and the testbench may not override
+       it, and the testbench accepts any count from 32 to 64, so a build left at 48 would pass every run
+       under the derivative's name. Only two runs had ever run at 64 entries.
+     - serious
+     - The derivative's RTL patch sets the default of ``ENTRIES`` to 64. All twelve runs of B1's testbench
+       ran at 64 entries before the outline was fixed, and the one that failed was fixed in the testbench
+       (a PC index collision that shows only at 64). The targets check reads 64 from the ``ID`` value in
+       every bench log.
+     - The derivative's ``bench`` in run ``66ef4d5``; the targets check (``make check-e64-targets``) with its
+       fault twin on a 48-entry bench log.
+   * - K2
+     - The workload keeps about 13 entries in use, and no run measured a rate with 64 lines in flight, which
+       is the derivative's purpose.
+     - serious
+     - A long-latency part of the workload, with every grant and fill 100 cycles after its request, prints
+       the rate and the most entries in use, and the specification derives the longest latency at which
+       28.8 GB/s holds.
+     - Sign-off's goal ``bench_store_gbps_long_latency`` and the entries-in-use figure in run ``66ef4d5``.
+   * - K3
+     - A core fitted to 1.3 gives a die ratio of 1.291, outside the 0.5% bound.
+     - moderate
+     - The outline is worked from the die height: core of 85 steps, die 144.558 x 187.920 um, ratio 1.2999.
+     - The targets check's die ratio and starting utilization, with its fault twin on an outline at 50%.
+   * - K4
+     - A floor taken from A0 would drop the 27.0 GB/s under a fill stream, which matters more with 64 data
+       fetches outstanding.
+     - moderate
+     - Both floors, 28.8 GB/s and 27.0 GB/s under a fill stream, are kept in the derivative's limits.
+     - Sign-off's goal ``bench_store_gbps_under_fill`` in run ``66ef4d5``.
+   * - K5
+     - CI was already past its 20 minutes with B1's steps, measured beside a release run, and the derivative
+       adds the largest synthesis and its bench at 64.
+     - moderate
+     - The derivative's CI steps are named and run beside the other levels', and CI is measured alone.
+     - CI alone on a clean clone of ``0316838``: 1,156 s, within the 20 minutes (record of run ``66ef4d5``).
+   * - V1
+     - The interface tied a down event's order-free window to the launch of the fallback request, while the
+       unit applies the event when it decides the fallback, up to 30 to 40 cycles earlier under load, and no
+       run checked the window.
+     - moderate
+     - The interface is corrected for every revision: the window opens 8 cycles before the edge that
+       accepted the snoop, or before the eviction bound, and closes 32 cycles after the fallback request
+       launched. The unit is unchanged.
+     - The testbench's ``order_window`` part, run by sign-off at 64 entries (run ``66ef4d5``) and by CI on
+       B1's function at 48 (``make e64-window-b1``), and its mutant that holds the event until the
+       fallback's data and fails (``make e64-window-mutant``). Still open: a scratch stress case outside the
+       bench missed the closing edge by up to 5 cycles under a training backlog.

@@ -366,6 +366,11 @@ the 1.0 GHz grade.
      - Committed in ``3d9ac66`` from the compact's final layout (``make compact-gds`` at ``170370f``, final
        DEF SHA-1 ``27318ec1``), and signed off in run ``3d9ac66``. The pin rows equal B0's on edge, order,
        name, direction and layer, and on position on the west and east edges.
+   * - 64-entry derivative
+     - ``views/e64/``
+     - Committed in ``18e0c44`` from the derivative's final layout (``make e64-gds``, final DEF SHA-1
+       ``ac1903a6``), and signed off in run ``66ef4d5``. The pin rows equal B0's on edge, order, name,
+       direction and layer, and on distance from the south edge on the west and east edges.
 
 The 1.0 GHz grade
 -----------------
@@ -758,6 +763,98 @@ others   0     17    every kind
 (clusters 09 to 11) now has only buffers left in clusters 10 and 11, so a later change near the predictor's
 T1 stage has to take its gates from cluster 09 or from beyond a macro column.
 
+The 64-entry derivative
+-----------------------
+
+The 64-entry derivative is revision B1's function with 64 MSHR entries, for a core whose L2 answers come
+later: it keeps 28.8 GB/s of stores with every L2 grant and fill 100 cycles after its request, where a
+48-entry block falls short. Its clocks, port budgets, interface, registers, resets and scan ports are B1's,
+and it is a new layout at 900 MHz in its own die of 144.558 x 187.920 um (27,165 um\ :sup:`2`), 8.3 um wider
+and 10.8 um taller than B0's. ``make e64-gds`` builds it in ``build/e64/pnr`` from A0's sources with the
+patches of revisions B0 and B1 and the derivative's own (in ``build/e64/src``), and ``make e64-views`` writes
+its views into ``build/e64/pnr/views/``; the committed abstract, timing views and pin order are in
+``views/e64/``, and the sign-off command checks that the abstract and timing views equal a rebuild.
+
+What software and the L2 see:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - item
+     - 64-entry derivative
+   * - ``ID`` register
+     - reports 64 entries
+   * - transaction IDs
+     - 0 to 63, still 6 bits; every ID names an entry
+   * - lines in flight
+     - up to 64
+   * - written snoop answer
+     - at most ``ENTRIES`` + 19 = 83 edges after its line write
+   * - L2 latency at which 28.8 GB/s holds
+     - up to 117 cycles from each request to its grant or fill (85 for a 48-entry block); at 100 cycles
+       it keeps 28.80 GB/s
+   * - ``CTRL.base_rule``
+     - as in B1
+
+Pins
+~~~~
+
+Every pin keeps B0's edge, order, name, direction and layer. The 394 west and 927 east pins keep B0's
+distances from the south edge (y 16.2 to 151.4 um), beside the same macro rows; the east pins stand on the
+derivative's east edge, 8.316 um east of B0's. The 176 north pins keep their order and layers and are spread
+along the 144.6 um north edge, from x 4.8 to 140.6 um, by the compact's rule. ``views/e64/store_mshr_pins.txt``
+gives every position, and ``make check-e64-pins`` compares its rows with B0's.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries the compact's cluster 35 times, 595 cells in all, named as in the compact
+(``spare_NN_<cell>_<copy>``). Every standard-cell site lies within 19.4 um of a cluster's centre. Cluster 21's
+flop was sized up to SDFHx2 by timing repair; it is still a spare, on its leaf and chain. The centres below
+are from the spare check of the final layout (``make check-e64-spares``), in um from the die's south-west
+corner:
+
+=======  =========  =========  ========
+cluster  centre x   centre y   spread
+=======  =========  =========  ========
+00           15.86      15.87      1.30
+01           15.85      41.84      1.41
+02           15.87      67.72      1.40
+03           15.86      94.66      1.41
+04           14.78     119.50      1.29
+05           14.78     146.55      1.41
+06           14.78     173.55      1.30
+07           43.89      15.79      2.19
+08           43.98      41.85      1.63
+09           43.94      67.81      1.61
+10           41.69      92.63      1.65
+11           46.11     116.36      1.44
+12           46.09     144.39      1.58
+13           46.12     172.49      1.59
+14           69.87      15.86      1.30
+15           70.95      41.79      1.30
+16           69.87      68.80      1.72
+17           69.91      93.60      1.57
+18           73.13     119.55      1.43
+19           75.20     147.63      1.41
+20           77.43     173.54      1.30
+21          105.55      15.91      1.97
+22          105.52      41.81      1.87
+23          105.50      68.79      1.56
+24          105.51      94.71      1.29
+25          105.39     120.47      2.04
+26          104.40     148.84      1.57
+27          102.26     173.55      1.30
+28          134.64      15.73      1.92
+29          134.64      41.84      1.64
+30          134.63      68.73      1.45
+31          134.71      94.75      1.31
+32          134.68     122.75      1.30
+33          133.58     150.87      1.30
+34          128.18     174.63      1.30
+=======  =========  =========  ========
+
 What is not signed off
 ----------------------
 
@@ -770,6 +867,9 @@ What is not signed off
 - Revision B1 passed the sign-off command, with its frozen table and zero-cell goal, and every own check in
   release 1.3's ``make signoff`` from a fresh clone (run ``bc35337``), beside the four other levels rebuilt
   unchanged. Its views in ``views/compact_b1/`` equal that build's.
+- The 64-entry derivative passed the sign-off command and every own check in run ``66ef4d5``, in the
+  working copy, not yet in a ``make signoff`` of all six levels from a fresh clone, and it is not released.
+  Its views in ``views/e64/`` equal that run's rebuild.
 - No timing of the block inside a chip (flat, with the chip's wires around it) was run. Hold inside a
   block can come out a few ps worse there than in the block alone; the block keeps 7.6 ps at FF inside,
   and its ports' hold margins are in `Pins and port budgets`_.

@@ -1012,6 +1012,414 @@ again; the router also moved two neighbouring nets' wires. The row bits keep at 
 is met in run ``bc35337``. A first binding with single-stage selects put two of them in cluster 09 and
 missed setup by up to 48.6 ps; its record gives the cause.
 
+64-entry derivative
+-------------------
+
+The 64-entry derivative is for a core whose L2 misses wait longer, behind a farther memory or a larger
+mesh. It keeps one store beat a cycle, 28.8 GB/s, with every L2 answer 100 cycles after its request, which
+48 entries can't sustain (see `Long L2 latency`_). It carries revision B1's function with ``ENTRIES`` at 64,
+and is a new layout at 900 MHz in its own outline, at 48% starting utilization, with the compact's spare
+cells. Everything else in this specification holds for it, with these targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - target
+   * - function
+     - B1's, with 64 entries: the ``ID`` register reports 64, 64 lines in flight, transaction ID 63 in use
+   * - clocks, modes, uncertainty, derates, port budgets, layers, halo, Vt mix, IR drop with the macro powers
+     - the compact's and B1's
+   * - store rate
+     - at least 28.8 GB/s in the workload and with every grant and fill 100 cycles after its request, and
+       27.0 GB/s under a 64-beat fill stream
+   * - latency
+     - miss to request at most 5 cycles, last beat to line write at most 6, a written snoop answer at most
+       ``ENTRIES`` + 19 = 83 edges
+   * - outline
+     - a die 1.3 times as tall as wide within 0.5%, at 48% starting utilization, at most 28,000 um\ :sup:`2`
+   * - pins
+     - B0's edges, names, directions, layers and order; none on the south edge
+   * - spare cells
+     - the compact's scheme: about 1% of the placed cells in clusters, every site within 20 um of one, a scan
+       flop on a ``clk`` leaf in each
+   * - scan
+     - 32 chains (31 on ``clk`` and the ``cfg_clk`` chain), shift at 100 MHz
+   * - cells
+     - about 56,300 placed and 570 spares (estimate), at most 114,000
+
+The derivative's sources are A0's with B0's and B1's patches and its own two, ``eco/e64_rtl.patch`` and
+``eco/e64_bench.patch``, applied to a copy in ``build/e64/src`` (``make e64-src``), with the design
+description ``eco/design_e64.json``. The RTL patch sets the default of ``ENTRIES`` in ``store_mshr`` to 64
+and changes nothing else, because neither a design description nor the testbench may override a parameter.
+No timing fix was needed at 64 entries, so the patch holds no other change. Synthesis reads B0's plan and
+thresholds (LVT and RVT), and the layout uses no SLVT cell.
+
+The first synthesis at 64 entries gives 52,122 cells with 13,533 registers; placement adds the taps, the
+clock gates' buffers and 595 spare cells, for 58,213 cells without taps before the clock tree, against the
+estimate of 56,300 and 570 spares.
+
+Outline
+~~~~~~~
+
+The outline follows from the first synthesis at 64 entries by A0's rule, worked from the die height as for
+B0 and the compact. The cells with their scan flops take 8,839.4 um\ :sup:`2` and the macros
+3,464.4 um\ :sup:`2`, 12,303.8 um\ :sup:`2` in all, so a core of 25,633 um\ :sup:`2` gives 48%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - 84 steps
+     - 85 steps
+   * - core height (2.16 um steps)
+     - 181.440 um
+     - 183.600 um
+   * - die height (core + 4.32 um)
+     - 185.760 um
+     - 187.920 um
+   * - die width (height / 1.3, snapped to the site)
+     - 142.884 um
+     - 144.558 um
+   * - core width (die - 4.32 um)
+     - 138.564 um
+     - 140.238 um
+   * - core area
+     - 25,141 um\ :sup:`2`
+     - 25,748 um\ :sup:`2`
+   * - starting utilization
+     - 48.9%
+     - 47.8%
+
+Eighty-five steps come nearer 48%, so the core is 140.238 x 183.600 um and the die 144.558 x 187.920 um,
+27,165 um\ :sup:`2` at a ratio of 1.2999, under the ceiling of 28,000 um\ :sup:`2`. The plan file
+``flow/plan_e64.tcl`` gives this core as fixed and the starting utilization as 0.478. A core fitted to a
+ratio of 1.3 would give a die ratio of 1.291, outside the 0.5% bound.
+
+Regions
+~~~~~~~
+
+The derivative keeps B0's bands, channels and macro columns: the west band of 6 um, the merge channel of
+21.6 um between the two 64x64 columns on the south core edge, the east band of 16.6 um and the predictor
+columns flush with the north edge. The MSHR and predictor regions take all the added width and the MSHR
+region the added height, so it is 75.4 x 113.3 um against B0's 66.8 x 102.5 um, 25% larger. The 64x64
+columns now have about 33 um of rows above them.
+
+A synthesis that keeps the modules at 64 entries (``make e64-module-areas``) gives each region's cells,
+with the registers at their scan flops' area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 14 14
+
+   * - region
+     - modules
+     - 48 entries, um\ :sup:`2`
+     - 64 entries, um\ :sup:`2`
+   * - west band
+     - ``store_intake``
+     - 431
+     - 446
+   * - MSHR region
+     - ``mshr_file``, ``snoop_lookup``, ``request_slot``, ``line_match``, the reset synchronizers
+     - 3,371
+     - 4,423
+   * - predictor region
+     - ``store_predictor``, ``event_counters``, ``config_regs``
+     - 463
+     - 469
+   * - merge channel
+     - ``line_merge``
+     - 1,777
+     - 1,780
+   * - east band
+     - ``line_writeout``
+     - 690
+     - 808
+   * - spread
+     - logic that synthesis moved across the modules' borders into the top
+     - 624
+     - 795
+
+The MSHR region's modules grow by 1,052 um\ :sup:`2`, 31%, against the region's 25%. Measured after placement and before the clock tree (run ``66ef4d5``), with the spares, every region
+is below the 60% limit, which the placer also takes as its density target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 14 14
+
+   * - region
+     - x, y (um from the die's south-west corner)
+     - free um\ :sup:`2`
+     - density
+   * - west band
+     - 2.2 to 8.2
+     - 1,102
+     - 26.5%
+   * - MSHR region
+     - 8.2 to 83.6, y 2.2 to 115.5
+     - 8,550
+     - 52.3%
+   * - predictor region
+     - 8.2 to 83.6, y 115.5 to 185.8
+     - 3,840
+     - 52.0%
+   * - merge channel
+     - 93.9 to 115.5
+     - 3,957
+     - 38.6%
+   * - east band
+     - 125.8 to 142.4
+     - 3,040
+     - 40.2%
+
+Pins
+~~~~
+
+Every pin of B0 keeps its edge, order, name, direction and layer. The die is 10.8 um taller than B0's and
+the macro rows stand where B0's stood, so the west and east pins keep their distances from the south edge
+(y 16.2 to 151.4 um), next to the banks that they serve. The north pins are spread along the 144.6 um north
+edge by the compact's rule (x 4.8 to 140.6 um). ``scripts/compact_pins.py`` writes the pin plan into
+``flow/e64_pins.txt``.
+
+Entry-count paths
+~~~~~~~~~~~~~~~~~
+
+Five places scale with the entry count: the one-cycle line-match and allocation loop (the address fan-out
+to every comparator, the hit, the free-entry choice made a cycle ahead and the entry's write enable), the
+oldest-pick search for eviction, the commit pick from the pending flags, the snoop lookup with its one-hot,
+and the wait of a "written" answer, whose bound grows to ``ENTRIES`` + 19 edges. The table gives each
+path's setup slack at SS in the final databases of B0, the compact and the derivative, twice: from the
+flow's timing of the group's worst path with the database's own parasitics (``make path-groups``, with the
+groups of ``flow/path_groups.tcl``), and from sign-off's timing table, which lists only each endpoint's
+worst path (``scripts/signoff_path_groups.py``). The second is not available (n/a) where no endpoint's worst
+path starts in the group.
+
+.. list-table:: Setup slack at SS, in ps
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9
+
+   * - path
+     - B0 flow
+     - B0 sign-off
+     - compact flow
+     - compact sign-off
+     - estimate at 64
+     - 64 flow
+     - 64 sign-off
+   * - match loop: address to comparators
+     - 94.8
+     - 112.0
+     - 94.0
+     - 114.1
+     - 71
+     - 80.6
+     - 96.9
+   * - match loop: free-entry choice, one-hot
+     - 128.8
+     - n/a
+     - 97.1
+     - 115.5
+     - 73
+     - 94.2
+     - 105.9
+   * - match loop: free-entry choice, encoded
+     - 92.5
+     - 103.8
+     - 123.5
+     - n/a
+     - 101
+     - 86.3
+     - 99.4
+   * - match loop: entry write enable
+     - 154.9
+     - 191.8
+     - 175.2
+     - 195.6
+     - 150
+     - 136.9
+     - 155.1
+   * - match loop: free count
+     - 79.2
+     - 97.6
+     - 75.3
+     - 95.7
+     - 53
+     - 66.4
+     - 81.0
+   * - oldest pick: age search
+     - 89.6
+     - 102.2
+     - 93.5
+     - 101.1
+     - 72
+     - 83.4
+     - 105.0
+   * - oldest pick: lowest oldest entry
+     - 91.8
+     - 100.5
+     - 132.3
+     - 141.0
+     - 111
+     - 63.2
+     - 71.8
+   * - commit pick from the pending flags
+     - 120.9
+     - 141.6
+     - 94.3
+     - 109.0
+     - 72
+     - 64.4
+     - 73.4
+   * - snoop lookup: compare
+     - 177.2
+     - 199.2
+     - 129.5
+     - 143.8
+     - 100
+     - 104.7
+     - 124.7
+   * - snoop lookup: one-hot
+     - 114.4
+     - n/a
+     - 163.0
+     - n/a
+     - 139
+     - 189.4
+     - n/a
+   * - written answer: wait
+     - 408.2
+     - n/a
+     - 309.7
+     - 326.3
+     - 286
+     - 396.8
+     - n/a
+   * - written answer: pick
+     - 81.3
+     - 91.9
+     - 65.9
+     - 77.2
+     - 44
+     - 72.1
+     - 82.2
+
+The trees over the entries keep their depth at 64 (six levels of two-input logic, or three of four-input
+logic, cover both 48 and 64), so the estimate takes one more buffer level on the larger loads, 20 ps, and
+15% more wire at 0.25 ps/um on the compact's path, from the compact's slack. Every path kept a positive
+slack at 64 entries, and placed timing closed without a change to the RTL. The oldest pick's last stage lost
+69 ps against the compact and 47 ps more than the estimate, the most of any path, and the encoded
+free-entry choice, the write enable and the commit pick lost 8 to 15 ps more than estimated; the others
+lost less. The estimate was written after the first placement at 64 entries had been seen, not before it as
+the plan asked, so it is not a blind prediction. The table's figures come from the databases of the runs
+named in `Result of the derivative`_.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The compact's cluster (17 gates, an SDFHx1 scan flop and the tie cells) is placed 35 times, 595 cells or
+1.0% of the placed cells, and every site lies within 19.4 um of a cluster centre in the final layout. Scan has 32 chains:
+13,469 flops on ``clk`` in 31 chains of 434 or 435, and 95 on ``cfg_clk``.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the compact's. Each rail's bumps stand on the 50 um grid centred on the die, 12 for VDD and 12
+for VSS on this die against B0's 9, each fed at the points of its M9 strap under the 16 um pad.
+With the workload's power (111.96 mW) and the macro powers of the limits, the static drop is 0.87% on VDD
+and 0.71% on VSS (run ``66ef4d5``), against 1.86% on VSS with the compact's 6 bumps a rail.
+
+Long L2 latency
+~~~~~~~~~~~~~~~
+
+An entry is held from its allocation to its free for *L* + 4 cycles when every grant and fill comes *L*
+cycles after its request: 4 cycles to the request, *L* to the grant, which completes the full line already
+written (104 cycles at *L* = 100 in a traced scratch run). A stream of one 32-byte beat a cycle brings a new line every other cycle. The rate breaks fit
+*L* + 11 cycles for each line, 7 more than the entry is held, which amounts to about 3.5 entries that the
+stream cannot use: ``st_req_ready`` falls while too few entries are free for the requests still in the
+pipeline, and a freed entry is chosen a cycle ahead. This split was read from the rate breaks, not traced
+in the RTL. 28.8 GB/s holds while (*L* + 11) / 2 is at most ``ENTRIES``, so the longest
+latency is 2 x ``ENTRIES`` - 11 cycles, 117 at 64 entries and 85 at 48. The part ``long_latency`` at other
+latencies (``+l2_latency=N``, scratch runs on the RTL at commit ``66ef4d5``) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - entries
+     - L2 latency, cycles
+     - store rate, GB/s
+     - most entries in use, as the testbench counts them
+   * - 64
+     - 100
+     - 28.80
+     - 50
+   * - 64
+     - 117
+     - 28.80
+     - 59
+   * - 64
+     - 118
+     - 28.58
+     - 59
+   * - 64
+     - 130
+     - 26.19
+     - 64
+   * - 48
+     - 85
+     - 28.80
+     - 43
+   * - 48
+     - 86
+     - 28.51
+     - 43
+   * - 48
+     - 100
+     - 24.94
+     - 48
+
+The testbench counts an entry from its L2 request to the later of its grant and its line write, about 5
+cycles fewer at each end than the unit holds it, so at the limit it counts 59 where the unit uses all 64.
+At 100 cycles the derivative keeps 17 cycles of latency in hand; 48 entries fall short by 15.
+
+Result of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``66ef4d5`` signed the derivative off (SIGNOFF PASS, recorded) on its layout of final DEF SHA-1
+``ac1903a6``, with every target of the table above met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - run ``66ef4d5``
+   * - setup at SS, worst path
+     - +65.2 ps (reset input to ``st_req_ready``); +71.8 ps on a register path (the oldest pick)
+   * - hold, worst at FF
+     - +6.9 ps (AXI4-Lite input into the configuration slave)
+   * - store rate: workload, long latency, under fill
+     - 28.80, 28.80 and 28.19 GB/s
+   * - latency: miss to request, last beat to write, written answer
+     - 4, 5 and 21 cycles
+   * - cells
+     - 52,108 after synthesis in sign-off's count, 61,251 placed with 595 spares and 175 tie cells
+   * - die
+     - 144.558 x 187.920 um, 27,165 um\ :sup:`2`, ratio 1.2999, starting utilization 47.8%
+   * - static IR drop
+     - 0.87% on VDD, 0.71% on VSS
+   * - power at the workload, leakage at TT
+     - 111.96 mW, 1.847 mW
+
+The placed count is 8.8% above the estimate of 56,300 and 570 spares. Synthesis alone grew by 8,726 cells
+from B1's RTL at 48 entries (43,396), 545 cells for each added entry, where the plan took about 330 placed
+cells. The thinnest margins are the hold
+of the AXI4-Lite inputs at FF, as in the compact, and M4 over the predictor's macros, 98.6 to 98.8% used at
+global route.
+
 Sizes and margins
 -----------------
 

@@ -243,3 +243,21 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - as recorded in ``runs/signoff.csv``, B1's 8,274 um2 (sign-off cell area), its rows added in ``cd11a72``
      - `bc35337.rst <bc35337.rst>`_
+   * - ``66ef4d5``
+     - 64-entry derivative's sign-off with ``--record``: SIGNOFF PASS (29 checks, 1,994 s); equivalence proved, own checks pass; bench at 64 entries first, with one bench defect fixed
+     - +65.2 ps sign-off
+     - 0
+     - +6.9 ps sign-off
+     - 2 tracks on 2 edges
+     - 0
+     - 9,741 um2 (sign-off cell area)
+     - `66ef4d5.rst <66ef4d5.rst>`_
+   * - ``0316838``
+     - 64-entry derivative's lock, design, bench, coverage and mutant checks with the two parts for the survivors of ``66ef4d5``: mutants 30 of 30 and 19 of 20 (684 s)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `66ef4d5.rst <66ef4d5.rst>`_

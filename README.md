@@ -18,23 +18,25 @@ is a new layout of B0's RTL in B0's outline and pins (see [The 1.0 GHz grade](#t
 compact derivative is a new layout of B0's RTL at 900 MHz in 80% of B0's die area, with B0's pins and spare
 cells for metal-only changes (see [The compact derivative](#the-compact-derivative)). Revision B1 adds a
 register bit that chooses the training rule, made in the metal and via layers alone on the compact's routed
-layout with its spare cells (see [Revision B1](#revision-b1)).
+layout with its spare cells (see [Revision B1](#revision-b1)). The 64-entry derivative carries B1's function
+with 64 entries, for L2 answers up to 117 cycles late, as a new layout in its own outline (see
+[The 64-entry derivative](#the-64-entry-derivative)).
 
-**Status: A0, B0, the 1.0 GHz grade, the compact derivative and its revision B1 are signed off. Release 1.3 is commit `bc35337`: one `make signoff` from a fresh
-clone of it signed off all five levels with every own check (run `bc35337`, 3 h 25 min), and B1's release run
-(`--release`) passed on that build (see [Release 1.3](#release-13)).
-Release 1.2 is commit `072f123`: one `make signoff` from a fresh clone of it signed off the first four levels
-with every own check (run `072f123`, 2 h 40 min), and the compact's release run (`--release`) passed on that
-build (see [Release 1.2](#release-12)). Release 1.1 is commit `1e82909`.** The compact derivative was first signed
-off in run `3d9ac66`. One `make
-signoff` from a fresh clone of `1e82909` (run `1e82909`) signed off all three levels with every own check,
-and the grade's release run passed on that build (see [Release 1.1](#release-11)). Release 1.0 is commit
-`add199b`. One `make signoff` from a fresh
-clone of `add199b` (run `add199b`) rebuilt A0 and its ECO B0, and both ended in SIGNOFF PASS, recorded in
-`runs/signoff.csv`, with every own check passing. The release runs of the sign-off command (`--release`)
-then passed on both revisions on that build (SIGNOFF PASS, every recorded figure matched). The 1.0 GHz grade of revision B was first signed
-off in run `51a3bc0` (SIGNOFF PASS, recorded, every own check passing after the timing-view check's fix in
-`e086b12`), and release 1.1 rebuilt it to the same DEF.
+**Status: release 1.3 (commit `bc35337`) is the latest release and holds A0, B0, the 1.0 GHz grade, the
+compact derivative and B1, each signed off from one fresh clone. The 64-entry derivative is signed off in run
+`66ef4d5` (SIGNOFF PASS, recorded, every own check and the equivalence proof passing) but not yet released:
+release 1.4 needs one `make signoff` of all six levels from a clean checkout and the derivative's release
+run, which have not been run. Of three mutants that survived at 64 entries, two now have better tests and
+one cannot be killed at the ports (see [Open items](#open-items)).**
+
+Release 1.3 is commit `bc35337`: one `make signoff` from a fresh clone of it signed off all five levels with
+every own check (run `bc35337`, 3 h 25 min), and B1's release run (`--release`) passed on that build (see
+[Release 1.3](#release-13)). Release 1.2 is commit `072f123`: one `make signoff` from a fresh clone of it
+signed off the first four levels with every own check (run `072f123`, 2 h 40 min), and the compact's release
+run passed on that build (see [Release 1.2](#release-12)). Release 1.1 is commit `1e82909`, which added the
+1.0 GHz grade (first signed off in run `51a3bc0`), and release 1.0 is commit `add199b`, with A0 and B0 (see
+[Release 1.1](#release-11) and [Release 1.0](#release-10)). The compact derivative was first signed off in
+run `3d9ac66`.
 
 ## Targets and results
 
@@ -43,29 +45,30 @@ another run; the layouts there are byte for byte those of runs `d37ca98` (A0) an
 recorded figures are the same. Paths into and out of the macros rest on their typical-only timing views, so
 every timing figure that they bind is an estimate.
 
-| target | specification | A0 (run and commit `add199b`) | B0 (run and commit `add199b`) | 1.0 GHz grade (run `51a3bc0`) | compact derivative (run `3d9ac66`) | revision B1 (run `bc35337`) |
-| --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns; grade 1.000 ns | slack +30.9 ps | slack +30.9 ps | slack +48.6 ps at 1.000 ns | slack +68.9 ps at 1.111 ns | slack +67.8 ps at 1.111 ns |
-| hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.6 ps (FF, both modes) | +7.6 ps | +5.4 ps (FF, both modes) | +4.8 ps (FF, both modes) | +4.8 ps (FF, both modes) |
-| scan shift at 10 ns | met | setup slack +3,722 ps | setup slack +3,722 ps | met (sign-off `slack`, 45 of 45 items) | setup slack +3,726 ps | setup slack +3,726 ps; both new flops on their chains |
-| throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | 28.80 GB/s | 32.00 GB/s | 28.80 GB/s | 28.80 GB/s (`CTRL.base_rule` at 0); 28.80 with the bit at 1, a note of run `fill_pressure` |
-| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | 28.19 GB/s | 28.19 GB/s  | 31.32 GB/s | 28.19 GB/s | 28.19 GB/s |
-| store miss to L2 request | <= 5 cycles | 4 | 4  | 4 | 4 | 4 |
-| last beat of a predicted full line to its line write | <= 6 cycles | 5 | 5  | 5 | 5 | 5 |
-| written snoop answer after its line write | <= `ENTRIES` + 19 edges | 20 | 20  | 20 | 20 | 20 |
-| SLVT share of cells | <= 25% | 0% | 0%, no cell swapped | 2.3% (1,232 of 53,053) | 0% | 0% |
-| die | 24,130 to 24,132 um2, 1.3 north-south over east-west; grade: B0's die and pins; compact: at most 19,305 um2 at 1.3, B0's pins | 136.242 x 177.120 um, 24,131 um2, 1.3000 | frozen (sign-off `frozen` check) | 136.242 x 177.120 um, every pin row equal to B0's | 121.284 x 157.680 um, 19,124 um2 (79.3% of B0), 1.3001; every pin row equal to B0 in edge, order, name, direction and layer, side pins at B0's positions | frozen: the compact's outline, pins and pin order (sign-off `frozen`) |
-| `cfg_clk` insertion against `clk` | within 30 ps | -15.5 ps | -16.0 ps (clock tree frozen) | -0.7 ps | +0.9 ps | +1.0 ps (clock tree frozen) |
-| static IR drop per rail, from the M9 feed points | <= 2% (grade: macro power 1.56 and 2.00 mW) | 1.86% on VSS, 1.61% on VDD | 1.86% on VSS, 1.61% on VDD | 1.71% on VSS, 1.44% on VDD | 1.86% on VSS, 1.36% on VDD (6 bumps a rail) | 1.86% on VSS, 1.36% on VDD |
-| power at the workload | | 109.6 mW | 109.7 mW | 121.9 mW | 110.0 mW | 110.0 mW |
-| leakage at TT (`flow/leakage.tcl`) | | | 1.841 mW | 1.853 mW | 1.841 mW | not measured |
-| cells after synthesis, registers | about 40,000 | 43,180, 11,653 | 43,250, 11,707 | 45,423, 11,707 | 43,250, 11,707 | 43,396, 11,709 (the resynthesized RTL, for the equivalence checks only) |
-| placed cells, without fill, taps and macros | about 51,000; grade and compact at most 102,000; compact about 1% spare cells | 50,802 | 51,037 | 53,053 | 51,414, with 510 spare cells in 30 clusters and 150 spare tie cells | 51,414, the compact's; 37 of the 510 spares taken into use |
-| hold buffers on scan inputs | | 319 (run `3dffcf2`, against 4,715 before) | as A0 | 319 (1,950 hold buffers in all) | 378 (2,082 hold buffers in all) | the compact's |
-| ECO cells added, resized or moved | <= 300 | | 275 (273 added, 1 resized, 1 moved) | | | 0 added, removed, resized or moved (goal at most 0); 78 nets rerouted |
-| DRC, LVS, router violations | clean | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 |
-| line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
-| mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 |
+| target | specification | A0 (run and commit `add199b`) | B0 (run and commit `add199b`) | 1.0 GHz grade (run `51a3bc0`) | compact derivative (run `3d9ac66`) | revision B1 (run `bc35337`) | 64-entry derivative (run `66ef4d5`) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns; grade 1.000 ns | slack +30.9 ps | slack +30.9 ps | slack +48.6 ps at 1.000 ns | slack +68.9 ps at 1.111 ns | slack +67.8 ps at 1.111 ns | slack +65.2 ps at 1.111 ns |
+| hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.6 ps (FF, both modes) | +7.6 ps | +5.4 ps (FF, both modes) | +4.8 ps (FF, both modes) | +4.8 ps (FF, both modes) | +6.9 ps (FF, both modes) |
+| scan shift at 10 ns | met | setup slack +3,722 ps | setup slack +3,722 ps | met (sign-off `slack`, 45 of 45 items) | setup slack +3,726 ps | setup slack +3,726 ps; both new flops on their chains | setup slack +3,721 ps |
+| throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | 28.80 GB/s | 32.00 GB/s | 28.80 GB/s | 28.80 GB/s (`CTRL.base_rule` at 0); 28.80 with the bit at 1, a note of run `fill_pressure` | 28.80 GB/s |
+| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | 28.19 GB/s | 28.19 GB/s  | 31.32 GB/s | 28.19 GB/s | 28.19 GB/s | 28.19 GB/s |
+| store rate with every grant and fill 100 cycles after its request | >= 28.8 GB/s (64-entry derivative) | not run | not run | not run | not run | not run | 28.80 GB/s, at most 50 entries in use as the bench counts them; holds up to 117 cycles |
+| store miss to L2 request | <= 5 cycles | 4 | 4  | 4 | 4 | 4 | 4 |
+| last beat of a predicted full line to its line write | <= 6 cycles | 5 | 5  | 5 | 5 | 5 | 5 |
+| written snoop answer after its line write | <= `ENTRIES` + 19 edges | 20 | 20  | 20 | 20 | 20 | 21 (bound 83) |
+| SLVT share of cells | <= 25% | 0% | 0%, no cell swapped | 2.3% (1,232 of 53,053) | 0% | 0% | 0% |
+| die | 24,130 to 24,132 um2, 1.3 north-south over east-west; grade: B0's die and pins; compact: at most 19,305 um2 at 1.3, B0's pins | 136.242 x 177.120 um, 24,131 um2, 1.3000 | frozen (sign-off `frozen` check) | 136.242 x 177.120 um, every pin row equal to B0's | 121.284 x 157.680 um, 19,124 um2 (79.3% of B0), 1.3001; every pin row equal to B0 in edge, order, name, direction and layer, side pins at B0's positions | frozen: the compact's outline, pins and pin order (sign-off `frozen`) | 144.558 x 187.920 um, 27,165 um2 (ceiling 28,000), 1.2999, 47.8% starting utilization; every pin row equal to B0 in edge, order, name, direction and layer, side pins at B0's positions |
+| `cfg_clk` insertion against `clk` | within 30 ps | -15.5 ps | -16.0 ps (clock tree frozen) | -0.7 ps | +0.9 ps | +1.0 ps (clock tree frozen) | -3.0 ps |
+| static IR drop per rail, from the M9 feed points | <= 2% (grade: macro power 1.56 and 2.00 mW) | 1.86% on VSS, 1.61% on VDD | 1.86% on VSS, 1.61% on VDD | 1.71% on VSS, 1.44% on VDD | 1.86% on VSS, 1.36% on VDD (6 bumps a rail) | 1.86% on VSS, 1.36% on VDD | 0.87% on VDD, 0.71% on VSS (12 bumps a rail) |
+| power at the workload | | 109.6 mW | 109.7 mW | 121.9 mW | 110.0 mW | 110.0 mW | 112.0 mW |
+| leakage at TT (`flow/leakage.tcl`) | | | 1.841 mW | 1.853 mW | 1.841 mW | 1.841 mW (`make leakage` on B1's layout as released, DEF `9f8a9c70`, rebuilt at `9ce2d02`) | 1.847 mW (`make leakage`, layout of run `66ef4d5`) |
+| cells after synthesis, registers | about 40,000 | 43,180, 11,653 | 43,250, 11,707 | 45,423, 11,707 | 43,250, 11,707 | 43,396, 11,709 (the resynthesized RTL, for the equivalence checks only) | 52,122, 13,533 |
+| placed cells, without fill, taps and macros | about 51,000; grade and compact at most 102,000; compact about 1% spare cells | 50,802 | 51,037 | 53,053 | 51,414, with 510 spare cells in 30 clusters and 150 spare tie cells | 51,414, the compact's; 37 of the 510 spares taken into use | 61,251, with 595 spare cells in 35 clusters and 175 spare tie cells (estimate 56,300 and 570; ceiling 114,000) |
+| hold buffers on scan inputs | | 319 (run `3dffcf2`, against 4,715 before) | as A0 | 319 (1,950 hold buffers in all) | 378 (2,082 hold buffers in all) | the compact's | 362 |
+| ECO cells added, resized or moved | <= 300 | | 275 (273 added, 1 resized, 1 moved) | | | 0 added, removed, resized or moved (goal at most 0); 78 nets rerouted |  |
+| DRC, LVS, router violations | clean | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 |
+| line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 19 of 20 (checks of commit `0316838`; 28 of 30 in run `66ef4d5`, before two better tests; the control survivor cannot be killed at the ports) |
 
 `runs/runs.rst` has the table of runs and a record of each run that decided something, `runs/add199b.rst`
 the record of the release run, `runs/8e97582.rst` and `runs/51a3bc0.rst` those of the grade (B0 timed at
@@ -100,6 +103,25 @@ check; `runs/signoff.csv` came out unchanged. The grade's release run followed o
 | B0 | `signoff/store_mshr_revb.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,255 s) | not repeated, as for A0 |
 | 1.0 GHz grade | `signoff/store_mshr_1ghz.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,706 s) | SIGNOFF PASS, 30 checks passed, record 21 of 21 matched (15:57 to 16:54) |
 
+## Release 1.2
+
+Release 1.2 is commit `072f123`, which adds the compact derivative. One `make signoff THREADS=8
+SIGNOFF_RECORD=--record` in a fresh clone of it, with an empty `HOME`, rebuilt all four levels (every
+final DEF equal to the one signed off before), signed each off and ran every own check and equivalence
+proof; `runs/signoff.csv` came out unchanged (`runs/072f123.rst`). The compact's release run then passed
+on the same build, with the recorded figures matched.
+
+| level | configuration | `make signoff` (recorded) | `signoff run --release` |
+| --- | --- | --- | --- |
+| A0 | `signoff/store_mshr.toml` | SIGNOFF PASS, every own check passed (2,228 s) | not repeated: same layout, configuration and record as release 1.0 |
+| B0 | `signoff/store_mshr_revb.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,179 s) | not repeated, as for A0 |
+| 1.0 GHz grade | `signoff/store_mshr_1ghz.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,233 s) | not repeated: same layout, configuration and record as release 1.1 |
+| compact derivative | `signoff/store_mshr_compact.toml` | SIGNOFF PASS, every own check passed, equivalence proved (1,793 s) | SIGNOFF PASS, 30 checks passed, lock passed, record 21 of 21 matched (23:17 to 23:48, 1,886 s) |
+
+While the clone stood outside the project's parent folder, sign-off's `lock` check was not applicable in
+`make signoff`'s four runs. The clone was then moved beside the working copy: there the release run's `lock`
+check passed, and `signoff run --only lock` passed for A0, B0 and the grade.
+
 ## Release 1.3
 
 Release 1.3 is commit `bc35337`, which adds revision B1. One `make signoff THREADS=8
@@ -119,25 +141,6 @@ the record that this `make signoff` had written in the clone, the file that `cd1
 | revision B1 | `signoff/store_mshr_compact_b1.toml` | SIGNOFF PASS, 30 checks passed with the frozen table and the zero-cell goal, every own check passed, equivalence proved (1,992 s) | SIGNOFF PASS, 31 checks passed, lock passed, record 22 of 22 matched (05:30 to 06:09, 2,326 s) |
 
 The clone stood beside the working copy, so sign-off's `lock` check applied in every run and passed.
-
-## Release 1.2
-
-Release 1.2 is commit `072f123`, which adds the compact derivative. One `make signoff THREADS=8
-SIGNOFF_RECORD=--record` in a fresh clone of it, with an empty `HOME`, rebuilt all four levels (every
-final DEF equal to the one signed off before), signed each off and ran every own check and equivalence
-proof; `runs/signoff.csv` came out unchanged (`runs/072f123.rst`). The compact's release run then passed
-on the same build, with the recorded figures matched.
-
-| level | configuration | `make signoff` (recorded) | `signoff run --release` |
-| --- | --- | --- | --- |
-| A0 | `signoff/store_mshr.toml` | SIGNOFF PASS, every own check passed (2,228 s) | not repeated: same layout, configuration and record as release 1.0 |
-| B0 | `signoff/store_mshr_revb.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,179 s) | not repeated, as for A0 |
-| 1.0 GHz grade | `signoff/store_mshr_1ghz.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,233 s) | not repeated: same layout, configuration and record as release 1.1 |
-| compact derivative | `signoff/store_mshr_compact.toml` | SIGNOFF PASS, every own check passed, equivalence proved (1,793 s) | SIGNOFF PASS, 30 checks passed, lock passed, record 21 of 21 matched (23:17 to 23:48, 1,886 s) |
-
-While the clone stood outside the project's parent folder, sign-off's `lock` check was not applicable in
-`make signoff`'s four runs. The clone was then moved beside the working copy: there the release run's `lock`
-check passed, and `signoff run --only lock` passed for A0, B0 and the grade.
 
 ## Revision B
 
@@ -241,6 +244,42 @@ of T2's register lost 57 to 103 ps of setup and keep at least +119 ps at SS; the
 compact's. `runs/bc35337.rst` has the binding table, the first binding's miss and its cause, and the timing of
 the touched paths before and after.
 
+## The 64-entry derivative
+
+The 64-entry derivative is revision B1's function with `ENTRIES` at 64, for a core whose L2 misses wait
+longer: it keeps 28.8 GB/s of stores with every L2 grant and fill 100 cycles after its request, which 48
+entries can't sustain. It is a new layout at 900 MHz in its own die of 144.558 x 187.920 um (27,165 um2,
+ratio 1.2999) at 47.8% starting utilization, worked out from the first synthesis at 64 entries by A0's rule
+from the die height, with B0's clocks, port budgets, pins and pin order, and the compact's spare-cell scheme
+(35 clusters, 595 cells, every site within 19.4 um of one). Its RTL is B1's with `eco/e64_rtl.patch`, which
+sets the default of `ENTRIES` to 64 and changes nothing else, on a copy in `build/e64/src`; its bench adds
+`eco/e64_bench.patch`; its plan is `flow/plan_e64.tcl`, its design description `eco/design_e64.json`, and
+`signoff/store_mshr_e64.toml` signs it off with its own locked limits. The specification's section on the
+derivative gives the outline arithmetic, the region plan from the module areas, the entry-count paths at 48
+and 64 entries, and the longest L2 latency at which the rate holds.
+
+![Routed 64-entry derivative](doc/routed_e64.png)
+
+The picture is the derivative's routed layout of run `66ef4d5`, drawn by `make e64-routed-picture` (supply
+straps hidden, register-file macros in light green).
+
+The first synthesis at 64 entries gave 52,122 cells, 8,726 more than B1's RTL at 48 entries. All twelve of
+B1's bench runs ran at 64 entries before the outline was fixed; one failed on a bench defect that shows only
+at 64 (two groups of cases drew the same PCs), which the derivative's bench patch fixes. Every region is at
+most 52.3% before the clock tree, and every entry-count path kept a positive slack at 64 entries, so the RTL
+patch holds no timing fix: the lowest oldest-entry pick lost the most, to +71.8 ps in sign-off. The derivative
+keeps 28.80 GB/s with every L2 answer 100 cycles late and holds the rate up to 117 cycles (85 with 48
+entries). Its 12 bumps a rail leave a static drop of 0.87% on VDD and 0.71% on VSS. `runs/66ef4d5.rst` has
+the outline arithmetic, the regions, the entry-count paths, the five worst paths per mode, the congestion and
+what limits the derivative.
+
+The order-free window of a down event is corrected for every revision (*Store MSHR unit interface*,
+section Predictor): the window now opens 8 cycles before the edge that accepts the snoop, or before the eviction
+bound, since the unit applies the event when it decides the fallback, and closes 32 cycles after the
+fallback request as before. The bench part `order_window` checks both edges on the derivative in sign-off
+and on B1's function at 48 entries in CI, and fails on a mutant that holds the event until the fallback's
+data.
+
 ## Using the repository
 
 You need the tools of the ASAP7 flow on this machine's image: the sign-off command `signoff`, the team's
@@ -250,7 +289,7 @@ runs, in `tools/README.rst`), OpenROAD, Verilator, KLayout and Python 3 with the
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement with its constraint and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and B0's lock, design and bench checks; beside them the grade's lock, design and bench checks, synthesis, placement, constraint check and early sign-off, and the compact's lock, design and bench checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off, and B1's lock, design, bench, coverage and mutant checks (25 minutes, 1,509 s, from a clean clone of `5157fb1` with an empty `HOME`, beside release 1.3's `make signoff`; without B1's steps 16 minutes, 980 s, from a clean clone of `9daebca` with nothing else on the machine) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement with its constraint and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and B0's lock, design and bench checks; beside them the grade's lock, design and bench checks, synthesis, placement, constraint check and early sign-off, and the compact's lock, design and bench checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off, and B1's lock, design, bench, coverage and mutant checks, and the 64-entry derivative's order-window probe on B1's function at 48 entries and on its mutant, its lock, design, bench, coverage and mutant checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off (19 minutes, 1,156 s, from a clean clone of `0316838` with an empty `HOME` and nothing else on the machine; 1,127 s at `7c4b9b4`, before the two bench parts for the mutants) |
 | `make sim`, `make sim-verilator` | the twelve A0 testbench runs in the four-state simulator or in Verilator |
 | `make sim-revb` | the B0 testbench on the B0 RTL |
 | `make sim-entries64` | the transaction-ID runs with `ENTRIES` at 64 |
@@ -268,7 +307,12 @@ runs, in `tools/README.rst`), OpenROAD, Verilator, KLayout and Python 3 with the
 | `make compact-b1-eqcheck`, `make compact-b1-own-checks` | B1's routed netlist proved equal to B1's RTL, and its own checks (the compact's, with its pin rows against B0's, its abstract and pin rows against the compact's, and the spares used and left), each with its fault twin |
 | `make compact-b1-picture` | B1's layout with the rerouted nets alone (`doc/routed_compact_b1.png`) |
 | `make compact-column-congestion`, `make compact-module-areas`, `make compact-pin-plan` | global-route use over the macros and regions; cell area by module and region; the pin plan from B0's pin order |
-| `make signoff` | first checks that the Python packages of `requirements.txt` are installed, and stops with the install command if not; then builds A0 and B0, the 1.0 GHz grade, the compact derivative and B1 from a clean checkout, three builds side by side (B1 after the compact), and runs the sign-off command on each level in turn, with each level's own checks beside the next level's run: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, for B0, the grade, the compact and B1 the equivalence checker's proof, for the compact its pin, floorplan and spare checks, and for B1 its pin rows, abstract against the compact's and spares used and left (3 h 25 min for the five levels in run `bc35337`, 2 h 40 min for four in run `072f123`; the sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB) |
+| `make e64-gds`, `make e64-views` | the 64-entry derivative from B1's RTL with its own patch to GDS in `build/e64/pnr`, and its views |
+| `make e64-eqcheck`, `make e64-own-checks` | the derivative's routed netlist proved equal to its RTL, and its own checks (those of A0 and B0, the pin rows against B0's, the targets with 48%, its die and 64 entries from the `ID` value, the floorplan, the spare cells), each with its fault twin |
+| `make e64-window-b1`, `make e64-window-mutant` | the order-window probe on B1's function at 48 entries, and on a mutant that holds a down event until the fallback's data, where it must fail |
+| `make e64-module-areas`, `make e64-pin-plan`, `make e64-routed-picture` | cell area by module and region at 64 entries; the pin plan from B0's pin order; the picture `doc/routed_e64.png` |
+| `make path-groups PG_DB=... PG_PLAN=...`, `make leakage PNR_DIR=...` | slack of the entry-count path groups on any level's database; leakage at TT on any level's final database |
+| `make signoff` | first checks that the Python packages of `requirements.txt` are installed, and stops with the install command if not; then builds A0 and B0, the 1.0 GHz grade, the compact derivative, B1 and the 64-entry derivative from a clean checkout, three builds side by side (B1 after the compact, the 64-entry derivative after the grade), and runs the sign-off command on each level in turn, with each level's own checks beside the next level's run: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, for B0, the grade, the compact and B1 the equivalence checker's proof, for the compact its pin, floorplan and spare checks, for B1 its pin rows, abstract against the compact's and spares used and left, and for the 64-entry derivative its pin, targets, floorplan and spare checks (not yet run for six levels; 3 h 25 min for five levels in run `bc35337`, 2 h 40 min for four in run `072f123`; the sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB) |
 
 Build products go to `build/`, which you can make a link to a roomy disk. Nothing in `build/` is committed.
 
@@ -280,9 +324,9 @@ Build products go to `build/`, which you can make a link to a roomy disk. Nothin
 | view | file | committed |
 | --- | --- | --- |
 | layout | `store_mshr.gds` | no |
-| abstract | `store_mshr.lef` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/`, `views/compact_b1/` |
-| timing at SS, TT and FF | `store_mshr_slow.lib`, `store_mshr_typical.lib`, `store_mshr_fast.lib` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/`, `views/compact_b1/` |
-| pin order: every pin with its edge, layer and position, in order along each edge | `store_mshr_pins.txt` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/`, `views/compact_b1/` |
+| abstract | `store_mshr.lef` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/`, `views/compact_b1/`, `views/e64/` |
+| timing at SS, TT and FF | `store_mshr_slow.lib`, `store_mshr_typical.lib`, `store_mshr_fast.lib` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/`, `views/compact_b1/`, `views/e64/` |
+| pin order: every pin with its edge, layer and position, in order along each edge | `store_mshr_pins.txt` | `views/a0/`, `views/b0/`, `views/1ghz/`, `views/compact/`, `views/compact_b1/`, `views/e64/` |
 | netlist | `store_mshr.v` | no |
 | parasitics at each corner | `store_mshr_slow.spef`, `store_mshr_typical.spef`, `store_mshr_fast.spef` | no |
 | constraints for each mode | `store_mshr_func.sdc`, `store_mshr_shift.sdc` | no |
@@ -321,6 +365,14 @@ needs a reason from a report, a review or a failing test. These have been made s
   refused after `cfg_rst_n` fell. No asynchronous path was added.
 
 ## Closed since the last sign-off
+
+- The 64-entry derivative: signed off in run `66ef4d5` (SIGNOFF PASS, recorded in `runs/signoff.csv`, every
+  own check passing, equivalence proved), its views committed in `views/e64/`, its CI steps beside the
+  others, and review rows K1 to K5 closed (`doc/design_review.rst`). Leakage at TT is now measured for B1
+  (1.841 mW) and the derivative (1.847 mW).
+
+- The order-free window of a down event: the interface is corrected for every revision, and the bench part
+  `order_window` checks it with a mutant that fails (review row V1).
 
 - Revision B1: signed off in run `bc35337` (SIGNOFF PASS, recorded in `runs/signoff.csv`, every own check
   passing, equivalence proved) as a metal-only ECO of the compact with zero cells added, removed, resized or
@@ -389,22 +441,45 @@ checked on the flow of `727fc02`).
   buffers near.
 - B1's ECO stage needs the compact's routed database, which CI does not build, so CI runs B1's lock, design,
   bench, coverage and mutant checks but not its ECO; `make signoff` runs the ECO (3.5 minutes alone in the
-  working copy, synthesis, changed points, taps, binding, layout and GDS). CI's time with B1's steps was
-  measured only beside release 1.3's `make signoff` (1,509 s), not with nothing else on the machine.
+  working copy, synthesis, changed points, taps, binding, layout and GDS).
 - The equivalence checker proves B1 on a copy of the routed netlist in which the two spare flops carry the
   names that synthesis gave their registers (`scripts/rename_registers.py`); on the netlist as routed, the
   pairing search ran out of its 900 s budget without an answer (exit 2). Sign-off's `equiv` and `rtl`
   checks passed on the netlist as routed.
 - B1's timing views come from its own layout and differ slightly from the compact's; the difference was
-  not measured. Leakage at TT was not measured for B1.
-- The interface ties the predictor's order-free window to the launch of a fallback's request, but the RTL
-  applies the down event when it decides the fallback, and under load the request can leave 30 to 40
-  cycles later: in a scratch run outside the bench, a lookup accepted 16 cycles before a snooped entry's
-  request already saw its down event. This holds for B0, the compact and B1 alike; no bench run checks it,
-  and neither the interface nor the RTL was changed.
-- The interface does not define when an eviction "causes" its down event, which the ports cannot show; B1's
-  bench bounds it by the grant and the age limit, and accepts either rule for an event caused at the effect
-  edge.
+  not measured.
+- The order-free window's closing edge (32 cycles after the fallback request) is not always met: in a
+  scratch stress case outside the bench, eight lower entries committing full lines back to back while
+  lookups in the same bank came every cycle, lookups accepted 33 and 37 cycles after a snooped entry's
+  fallback request still sent MakeUnique. Training events are picked lowest entry first and wait in a
+  queue of four. This holds for every revision, as did the rule before the erratum; the bench has no such
+  case, and neither the interface's closing edge nor the RTL was changed.
+- The bench's reference model still ties a down event's window to the fallback request, so under load other
+  runs could flag an early effect that the corrected interface allows; `order_window` takes its own PC's set
+  out of the model's check. Its eviction case exercises only the closing edge, since the ten older entries
+  ahead of it are evicted first and the probed eviction is decided just before its request.
+- Three mutants survived on the 64-entry derivative in run `66ef4d5` (28 of 30 and 19 of 20 caught, above
+  the limits of 85% and 70%). Two now have better tests in the derivative's bench, `age_order` (bit 0 of
+  entry 20's age inverted in the oldest search) and `commit_every_entry` (`write_launch` stuck at 1 in entry
+  37's written flag), each seen to fail on the mutated RTL in the simulator, and sign-off's mutant check on commit `0316838`
+  (lock, design, bench, coverage and mutants only) caught 30 of 30 and 19 of 20. The third, the core
+  reset stuck at 0 in fill slot 8's data clock gate, cannot be killed at the ports, since the slot's data
+  register is loaded whole with every fill and read only while the slot is valid; the mutant check could not
+  prove it equivalent.
+- The entry-count estimate at 64 entries was written after the first placement had been seen, not before
+  it. Sign-off's timing table lists each endpoint's worst path only, so its column of the specification's
+  path table is missing where no endpoint's worst path starts in a group. The plan's `loop_from` pattern
+  (`flow/plan.tcl`) does not name the comparators' own copy of the request address; the path-group study
+  does, and the plan was left as it is because every released layout reads it.
+- `fill_all` checks that a store waits while every entry is busy, but not that `st_req_ready` stays high
+  while an entry is free. At 64 entries the run `predictor_training` then `b1_rule` takes 33,265 of the
+  40,000 edges that the bench's watchdog allows.
+- The derivative's placed count (61,251 with spares) is 8.8% above the plan's estimate; cluster 21's spare
+  flop was sized up to SDFHx2 by repair after the clock tree.
+- CI alone takes 1,156 s, 44 s inside its 20 minutes; the derivative's bench at 64 entries with its coverage
+  and mutants is its largest part.
+- Release 1.4 has not been made: `make signoff` has not yet run on all six levels from a clean checkout, and
+  the derivative's release run has not run.
 - The compact's worst setup path is a reset input through the scan-mode reset mux to `st_req_ready`
   (+68.9 ps; +67.8 ps in B1), bounded from the tree's reference pin as in B0; the grade's constraints count
   that bound from the port instead, and the compact keeps B0's.
