@@ -10,6 +10,11 @@ faults and record not applicable), in 1,994 s, and wrote the derivative's 21 fig
 RTL (EQUIVALENT, 21 s at 4 threads, on this layout before the run), and ``make e64-own-checks`` ran the derivative's own checks on
 that layout with the bench logs of this run (see `Own checks`_).
 
+The released layouts were rebuilt in the same working copy with the shared flow scripts as committed here
+(their stage inputs unchanged since ``9ce2d02``): A0, B0, the grade, the compact and B1 came out with their
+released final DEFs (``59135475``, ``5f46e66b``, ``7f925e84``, ``27318ec1``, ``9f8a9c70``). This is not
+the release check, which is a ``make signoff`` from a clean checkout.
+
 Bench at 64 entries first
 -------------------------
 
@@ -236,7 +241,8 @@ clock gate. Two bench parts were added for the first two (``age_order`` and ``co
 ``0316838``), each seen to fail on the mutated RTL in the simulator; sign-off's lock, design, bench,
 coverage and mutant checks on ``0316838`` then caught 30 of 30 and 19 of 20. The third cannot be killed
 at the ports: the slot's data register is loaded whole with every fill and read only while the slot is
-valid. The layout and every other check of this run are unchanged by the two parts.
+valid. The layout and every other check of this run are unchanged by the two parts; sign-off's bench and
+gate-level checks passed again with them on ``71d1189`` (16 of 16 and 24 of 24 items).
 
 Continuous integration
 ----------------------
