@@ -73,8 +73,8 @@ the port fell takes effect at its usual edge, and its response is lost with the 
 traffic as a write to it would (see `When a configuration change takes effect`_).
 
 After the core domain leaves reset, the unit clears the predictor. ``st_req_ready`` stays low for the 128
-cycles of that sweep and then rises. Snoops and fills are accepted from edge 5 on. A snoop during the sweep
-finds no entry and is answered "not held".
+cycles of that sweep and then rises. It is first launched high at edge 133. Snoops and fills are accepted
+from edge 5 on. A snoop during the sweep finds no entry and is answered "not held".
 
 Ports
 -----
@@ -321,8 +321,9 @@ eviction.
 An entry is evicted when it has received its MakeUnique grant, is open and partial, and either its age
 exceeds ``EVICT_AGE`` or the number of free entries is below ``EVICT_RESERVE``. Its age counts the ticks of a
 free-running 16-cycle counter since its allocation and stops at 64, so an entry becomes old enough between
-16 x ``EVICT_AGE`` + 1 and 16 x (``EVICT_AGE`` + 1) cycles after its allocation. When several entries may be evicted for the reserve, the oldest goes first.
-At most one entry falls back per cycle.
+16 x ``EVICT_AGE`` + 1 and 16 x (``EVICT_AGE`` + 1) cycles after its allocation. When several entries may be
+evicted for the reserve, the oldest goes first (the highest age; among equal ages the order is free). At most
+one entry falls back per cycle.
 
 The L2 tag pipeline must keep these rules:
 
@@ -353,7 +354,8 @@ A snoop asks for the line ``snp_line_addr``. It is accepted at a rising edge of 
 Responses to different snoops may come in any order. The L2 sends at most one snoop for a line until it has
 its response, and never reuses a tag that is waiting for its response. A snoop ordered by the L2 before the
 completion of one of this unit's transactions on the line arrives before that completion's fill, and one
-ordered after arrives after it.
+ordered after arrives after it. A snoop sampled at the same edge as the fill that completes a transaction on
+its line is ordered after that completion.
 
 The unit holds a line from the completion of its transaction on it (the grant of a MakeUnique, or both
 data beats of a ReadUnique) until the edge that launches that entry's line write, or until the entry falls back. An entry that stays
@@ -517,8 +519,8 @@ request accepted after it closes always does. The window is set by edges that th
 The eviction bound is the edge that delivered the entry's MakeUnique grant. If ``EVICT_RESERVE`` has been 0
 ever since that edge, the eviction was by age, and the bound is no earlier than 16 x ``EVICT_AGE`` + 1
 cycles after the edge that accepted the entry's allocating store, with the smallest ``EVICT_AGE`` in force
-since the grant. When a snoop meets an entry that an eviction has already made fall back, the snoop becomes
-the cause, but the window still opens at the eviction bound.
+since the grant. A snoop that meets an entry after an eviction has made it fall back is answered "not held",
+and the eviction stays the cause.
 
 Erratum, every revision. Up to release 1.3 this section opened and closed a down event's window around the
 launch of the fallback request. The unit applies a down event when it decides the fallback, and under load
@@ -595,8 +597,9 @@ together with bits 1 and 0, so a read of ``CTRL`` returns either the whole old v
 The predictor reads the bit in the ``clk`` cycle in which an event is in its T1 stage. An event in T1 in the
 ``clk`` cycle that begins at the effect edge, or in any later cycle, is applied with the new rule; an event
 in T1 in an earlier cycle is applied with the old one. An event already in the training queue at the effect
-edge is applied with the rule that holds when it reaches T1, so an event caused before that edge may be
-applied with either rule. Every event caused after that edge is applied with the new rule.
+edge is applied with the rule that holds when it reaches T1. For an event caused before that edge, either
+value of ``train`` and either rule may apply, each independently of the other. Every event caused after that
+edge is applied with the new rule.
 
 Resets. The bit belongs to the configuration domain, like ``CTRL.predict`` and ``CTRL.train``:
 
@@ -623,7 +626,8 @@ Accesses are 32 bits wide at word addresses. Writes honour ``axi_wstrb``. An acc
 register uses returns SLVERR (``2'b10``) and reads as 0; a write to a read-only register is ignored and
 returns SLVERR. Every other access returns OKAY. The slave takes one read and one write at a time. It accepts a write's data only after its address, and
 answers two ``cfg_clk`` edges after it accepts the data. ``axi_arready`` rises one cycle after ``axi_arvalid``, because the
-slave first decides whether the address may be served.
+slave first decides whether the address may be served. It launches a read's response at the ``cfg_clk`` edge
+after the one that accepts its address.
 
 .. list-table::
    :header-rows: 1
@@ -710,7 +714,8 @@ slave first decides whether the address may be served.
      - 0
      - fallbacks caused by an eviction
 
-Counters are 32 bits and wrap. They count on ``clk`` and are read through the configuration slave.
+Bits outside a register's fields read 0 and ignore writes. Counters are 32 bits and wrap. They count on
+``clk`` and are read through the configuration slave.
 
 When a configuration change takes effect
 ----------------------------------------
