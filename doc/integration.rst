@@ -288,15 +288,17 @@ cause of these differences has not been traced. They lie on the safe side, and t
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh, 22 of each, 2 um wide at a 6 um
-pitch and running north to south over the whole block. You connect them from the chip's bumps directly
-above. The block was analysed with each rail's bumps 50 um apart on a grid centred on the die, and four
-feed points on the M9 strap under each 16 um pad. The sign-off configuration lists those points.
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh, running north to south over the
+whole block: 2 um wide at a 6 um pitch (22 of each on A0's die), or on the compact derivative and B1 0.48 um
+wide at a 1.04 um pitch. You connect them from the chip's bumps directly above. The block was analysed with
+each rail's bumps 50 um apart on a grid centred on the die, and four feed points on each M9 strap under each
+16 um pad. The sign-off configuration lists those points.
 
-In sign-off runs ``d37ca98`` and ``add199b`` (release 1.0, the same layout) the block's static drop was 1.86% (13.0 mV) on ``VSS``, the worse rail, and 1.61% on
-``VDD``, at the sign-off workload's 109.6 mW. The specification's limit is 2% per rail, measured from the
-feed points. The project holds one level, so the whole 2% belongs to the block. Any drop of yours above the
-feed points, from the bumps to the M9 straps, lies outside that limit and adds to the block's figure.
+The 2% static drop limit is shared between the chip and the block. The block's grid may drop at most 1.5%
+per rail (10.5 mV at 0.7 V), from the feed points down to every cell and macro pin, and its sign-off holds it
+to that. Your drop above the feed points, from the bumps through the pads and your wiring down to the M9
+straps, must stay within 0.5% (3.5 mV), at every one of the 96 instances. Each level's figure is in the
+README's table of targets.
 
 Views by revision
 -----------------

@@ -439,14 +439,23 @@ Power grid
 
 The standard-cell rails are on M1 and M2. Straps on M5 run across the macros and reach the macros' supply
 pins, which are M4 stripes across each macro. Straps on M6 and M7 carry the supply down from a mesh on M8 and
-M9, on which nothing else runs. Signals are routed on M1 to M7 only.
+M9, on which nothing else runs. Signals are routed on M1 to M7 only. Over the macros the M5 straps are
+0.312 um wide every 1.08 um and M7 strap pairs stand every 2.7 um; over the logic M5 pairs stand every 2.7 um
+and M7 pairs every 5.4 um. The mesh straps are 2 um wide at 6 um pitch.
 
 The block is fed from the chip's bumps over it, taken as each rail's bumps 50 um apart, with the feed points
 on the M9 straps under each bump. The static drop limit is 2% of the supply per rail (14 mV at the typical
-corner of 0.7 V), measured from those feed points down to every cell and macro pin. The project holds one
-level, so the whole limit belongs to the block, and the sign-off configuration uses the specification's 2%
-as it stands. The drop is analysed at the power of the sign-off workload, with 1.4 mW added for each 64x64
-macro and 1.8 mW for each 128x64 macro, 21.2 mW in all.
+corner of 0.7 V). The block is one level of the chip's hierarchy and the drops of the levels add, so the
+limit is shared: the block's grid, from the feed points down to every cell and macro pin, may drop 1.5%
+(10.5 mV), and the chip, from its bumps through the pads and its wiring down to the feed points, 0.5%
+(3.5 mV). The locked limits carry the whole 2%, so each level's sign-off configuration adds a goal of at
+most 1.5% on the drop figure. The drop is analysed at the power of the sign-off workload, with 1.4 mW added
+for each 64x64 macro and 1.8 mW for each 128x64 macro, 21.2 mW in all.
+
+B0's first grid, with M5 macro straps 0.12 um wide every 2.16 um, no M7 over the macros and M5 and M7 over
+the logic every 5.4 and 10.8 um, dropped 1.86% on VSS and 1.61% on VDD (run ``add199b``), at the two south
+data banks, which reach the mesh through those straps. With the grid above, a study layout of A0 dropped
+1.32% on VSS and 1.19% on VDD, and kept its timing (run ``4059ce7``, grid study).
 
 Test
 ----
@@ -619,8 +628,8 @@ layout. Everything else in this specification holds for it, with these targets:
    * - SLVT
      - at most 25% of the cells
    * - static IR drop
-     - at most 2% per rail from the same M9 feed points, with 1.56 mW per 64x64 macro and 2.00 mW per
-       128x64 macro
+     - at most 1.5% per rail, the block's share, from the same M9 feed points, with 1.56 mW per 64x64
+       macro and 2.00 mW per 128x64 macro
    * - outline and pins
      - die 136.242 x 177.120 um; every pin of B0 at the same edge, layer and position, in the same order
    * - cells
@@ -651,17 +660,14 @@ pin's 380 ps of insertion from the port. At 1.0 GHz that left 118 ps for the res
 ``st_req_ready`` and ``st_credit``, which the timer takes through the scan-mode reset mux although
 ``scan_mode`` is held at 0.
 
-The power grid keeps B0's M8 and M9 mesh, already at its widest and densest, and its feed points. At the
-grade's macro power (1.56 mW for each 64x64 macro, 2.00 mW for each 128x64) B0's grid drops 2.07% on VSS,
-14.5 mV at data bank 4, which is over the 2% limit. The grade's plan therefore strengthens the grid between
-the mesh and the macros' M4 supply bars: the macro grid's M5 straps are 0.312 um wide instead of 0.12 (at the
-same 2.16 um pitch, with their vias down to the bars), and M7 strap pairs 0.544 um wide stand every 2.7 um
-over each macro, joined to the M6 straps below and the M8 mesh above. M6 over the columns gets nothing new,
-because the 512-bit and 256-bit buses cross the columns there. Sign-off's drop is then 1.71% on VSS and 1.44%
-on VDD (sign-off run ``51a3bc0``). At global route the straps take M5 over the macros from 24% to 41%
-of its tracks and M7 from 22% to 47%, while M6 stays at 48 to 49% and the overflow at one track on one edge.
-A denser variant, with the M5 straps every 1.08 um, dropped 1.51% on VSS but took 68% of M5 over the macros
-and overflowed three edges, so the grade keeps the first.
+The grade takes the block's grid (`Power grid`_) and its feed points. At the grade's macro power (1.56 mW
+for each 64x64 macro, 2.00 mW for each 128x64) B0's first grid dropped 2.07% on VSS, 14.5 mV at data bank
+4, and a grid with the M5 macro straps 0.312 um wide every 2.16 um and M7 pairs every 2.7 um over the
+macros dropped 1.71% on VSS and 1.44% on VDD (sign-off run ``51a3bc0``), over the block's 1.5% share. A
+study layout with the block's grid dropped 1.42% on VSS and 1.33% on VDD, with its flow setup slack at
++42.8 ps against +41.6 ps before (run ``4059ce7``, grid study). An earlier variant with the M5 macro straps
+every 1.08 um but the logic's straps every 5.4 and 10.8 um took 68% of M5 over the macros and overflowed three
+gcell edges at global route.
 
 Compact derivative
 ------------------
@@ -693,8 +699,8 @@ Everything else in this specification holds for it, with these targets:
    * - SLVT
      - at most 25% of the cells
    * - static IR drop
-     - at most 2% per rail, with 1.4 mW per 64x64 macro and 1.8 mW per 128x64 macro, from the feed points of
-       `Power grid`_ (each rail's bumps on a 50 um grid centred on the die)
+     - at most 1.5% per rail, the block's share, with 1.4 mW per 64x64 macro and 1.8 mW per 128x64 macro,
+       from the feed points of `Power grid`_ (each rail's bumps on a 50 um grid centred on the die)
    * - outline
      - die at most 19,305 um\ :sup:`2`, its north-south side 1.3 times its east-west side within 0.5%
    * - pins
@@ -878,6 +884,11 @@ by sign-off's ``ir`` check and by its congestion at global route over the macros
      - 1.310%
      - 72 / 52 / 81%
      - 48 / 55%
+   * - m1: g3 with the mesh of straps 0.48 um wide at 0.04 um spacing
+     - 1.547%
+     - 1.185%
+     - not measured
+     - not measured
 
 In g0 the drop builds up east of the VSS bumps: cells of the east band sit at 9 to 12 mV and the east
 column's macros at 11 to 14.6 mV, against 1 to 3 mV in the western half, which has VSS bumps at x 23.1 and
@@ -885,8 +896,16 @@ column's macros at 11 to 14.6 mV, against 1 to 3 mV in the western half, which h
 widest, and the rest in the macros' own straps, 1.6 mV at data bank 4 over the cells beside it. Denser
 straps over the logic (g1, g2) took 0.05 points, and denser M5 straps down to the macros' M4 bars (g3) 0.17
 more. At global route the router left 2 to 9 tracks short, one on each of as many gcell edges (3 with g0 and
-g3, 9 with g1, 5 with g2, 2 with g4), and all five routed without a violation. The compact takes g3, with 0.14 points of margin on VSS. g4 gains 0.07 points more but takes 81%
-of M7 over the macros, where a later metal-only change needs free tracks to reach its spares.
+g3, 9 with g1, 5 with g2, 2 with g4), and all five routed without a violation. g4 gains 0.07 points over g3
+but takes 81% of M7 over the macros, where a later metal-only change needs free tracks to reach its spares.
+
+The mesh rules ask for 1.0 um of spacing beside a strap 1.0 um wide or more, but only 0.04 um beside one
+narrower than 0.5 um, so straps 0.48 um wide at a 1.04 um pitch give each rail 46% of M8 and M9 instead of a
+third. With that mesh over g3 (m1) the drop fell to 1.547% on VSS, with setup slack at +28.3 ps in the flow
+and no router violation (run ``4059ce7``, grid study), and the compact takes it. The drop is still 0.05
+points over the block's 1.5% share: the east band and column sit at 8 to 10 mV, 35 to 48 um east of the VSS
+bumps at x 73.1 um, along M8 straps that are now at their densest. This is a listed miss of the compact and
+of B1, which keeps the compact's grid.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1326,10 +1345,10 @@ The compact's cluster (17 gates, an SDFHx1 scan flop and the tie cells) is place
 Power grid
 ~~~~~~~~~~
 
-The grid is the compact's. Each rail's bumps stand on the 50 um grid centred on the die, 12 for VDD and 12
-for VSS on this die against B0's 9, each fed at the points of its M9 strap under the 16 um pad.
-With the workload's power (111.96 mW) and the macro powers of the limits, the static drop is 0.87% on VDD
-and 0.71% on VSS (run ``66ef4d5``), against 1.86% on VSS with the compact's 6 bumps a rail.
+The grid is the block's (`Power grid`_), with B0's mesh. Each rail's bumps stand on the 50 um grid centred
+on the die, 12 for VDD and 12 for VSS on this die against B0's 9, each fed at the points of its M9 strap
+under the 16 um pad. With the workload's power (111.96 mW) and the macro powers of the limits, the static
+drop is 0.87% on VDD and 0.71% on VSS (run ``66ef4d5``), within the block's 1.5% share.
 
 Long L2 latency
 ~~~~~~~~~~~~~~~
@@ -1491,7 +1510,7 @@ edge that is one pin for every 0.18 um of edge, on two layers with track pitches
    * - macro clock lead
      - about 100 ps at SS, for 51 ps needed at FF
    * - static drop
-     - 2% per rail from the M9 feed points
+     - 1.5% per rail from the M9 feed points, the block's share
 
 Verification
 ------------

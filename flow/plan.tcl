@@ -37,6 +37,17 @@ set macro_roles {
     data_bank fakeregfile_64x64 {data|bank}
 }
 
+# Power grid
+# The block's share of the static drop limit is 1.5% per rail. Over the macros, M5 straps 0.312 um wide
+# every 1.08 um reach down to the macros' M4 bars and M7 strap pairs stand every 2.7 um; over the logic, M5
+# pairs stand every 2.7 um and M7 pairs every 5.4 um. M6 over the columns stays with the buses.
+set macro_m5_width 0.312
+set macro_m5_pitch 1.08
+set macro_m7_pitch 2.7
+set macro_m7_offset 1.0
+set core_m5_pitch 2.7
+set core_m7_pitch 5.4
+
 # M1 loop: the request register through the comparators into the registered miss, and that
 # register through the allocation into the entries
 set loop_from {intake.request_line_addr* match.*}

@@ -13,11 +13,3 @@ set pin_order_file views/b0/store_mshr_pins.txt
 
 # Thresholds: SLVT joins LVT and RVT for logic; registers and the clock tree stay LVT
 set cell_vts {LVT RVT SLVT}
-
-# Power grid
-# The M8 and M9 mesh is already at its widest, so the margin for the faster clock comes from the straps
-# between it and the macros' M4 bars: wider M5 straps over the macros, with their vias down to the bars,
-# and M7 strap pairs every 2.7 um over each macro.
-set macro_m5_width 0.312
-set macro_m7_pitch 2.7
-set macro_m7_offset 1.0

@@ -26,18 +26,14 @@ set region_density_limit 0.65
 set core_utilization 0.615
 
 # Power grid
-# The compact die holds 6 bumps a rail where B0 held 9, and the east column and band lie 30 to 46 um from
-# the nearest VSS bumps, so the grid is the speed grade's over the macros and denser still: M5 macro straps
-# 0.312 um wide every 1.08 um down to the macros' M4 bars, M7 strap pairs every 2.7 um over each macro, and
-# over the logic M7 pairs every 5.4 um and M5 pairs every 2.7 um. M6 over the columns stays with the buses.
-# The grid study of the specification's compact section chose it (1.86% on VSS against 2.08% with the
-# grade's grid).
-set macro_m5_width 0.312
-set macro_m5_pitch 1.08
-set macro_m7_pitch 2.7
-set macro_m7_offset 1.0
-set core_m5_pitch 2.7
-set core_m7_pitch 5.4
+# The compact die holds 6 bumps a rail where B0 held 9, and its east column and band lie 30 to 46 um from
+# the nearest VSS bumps, so the drop builds up along the M8 straps. The mesh is made of straps 0.48 um wide
+# at 0.04 um spacing, below the width at which the rules ask for 1.0 um spacing, so each rail takes 46% of
+# M8 and M9 instead of a third. Below the mesh the grid is the block's.
+set mesh_width 0.48
+set mesh_spacing 0.04
+set mesh_pitch 1.04
+set mesh_offset 0.5
 
 # Spare cells for metal-only changes
 # About 1% of the placed cells in 30 clusters, every site within 20 um of one. Each cluster: inverters,

@@ -18,16 +18,6 @@ set pin_order_file flow/e64_pins.txt
 # B0's bands and channels; the MSHR region takes the added width and height.
 set region_density_limit 0.60
 
-# Power grid
-# The compact's grid: M5 macro straps 0.312 um wide every 1.08 um, M7 strap pairs every 2.7 um over each
-# macro, and over the logic M7 pairs every 5.4 um and M5 pairs every 2.7 um.
-set macro_m5_width 0.312
-set macro_m5_pitch 1.08
-set macro_m7_pitch 2.7
-set macro_m7_offset 1.0
-set core_m5_pitch 2.7
-set core_m7_pitch 5.4
-
 # Spare cells for metal-only changes
 # About 1% of the placed cells in 35 clusters, every site within 20 um of one, as in the compact.
 set spare_clusters 35

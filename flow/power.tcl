@@ -10,10 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Each macro faces its signal pins to a channel on one side. An M5 strap pair that stands just
 # outside that edge leaves the router too few ways into the pins, so the straps' offset is chosen
 # where the nearest pair outside any pin edge is farthest from it.
-# A plan can set denser M5 and M7 straps over the logic (core_m5_pitch, core_m7_pitch); the defaults are
-# B0's grid.
-if {![info exists core_m5_pitch]} { set core_m5_pitch 5.4 }
-if {![info exists core_m7_pitch]} { set core_m7_pitch 10.8 }
+# The plan gives the M5 and M7 strap pitches over the logic (core_m5_pitch, core_m7_pitch).
 set strap_pitch $core_m5_pitch
 set strap_span 0.312
 set core_box [[ord::get_db_block] getCoreArea]
@@ -53,17 +50,21 @@ puts [format "power: M5 strap offset %.3f um, %.2f um clear of every macro pin e
 
 # Build the core grid
 # Rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9, which carry nothing else.
-# The M5 straps run on over the macros, whose obstructions stop at M4. The mesh straps are 2 um
-# wide, the most that the rules allow, and cover two thirds of the die, since the bumps feed the
-# block through M9 alone and the macros draw most of its current.
+# The M5 straps run on over the macros, whose obstructions stop at M4. The bumps feed the block
+# through M9 alone and the macros draw most of its current, so the mesh straps are as wide as the rules
+# allow, 2 um at 1 um spacing. A plan can name narrower straps that need less spacing.
+if {![info exists mesh_width]} { set mesh_width 2.0 }
+if {![info exists mesh_spacing]} { set mesh_spacing 1.0 }
+if {![info exists mesh_pitch]} { set mesh_pitch 6.0 }
+if {![info exists mesh_offset]} { set mesh_offset 2.0 }
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_m5_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $core_m7_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 
 # Join the layers
 # Vias from M6 up get wider cut pitches, since the kit's default arrays break the via spacing rules.
@@ -76,23 +77,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the macros
 # Each macro's supply pins are M4 bars across its width; the M5 straps above them take vias down.
-# A plan can widen those straps and add M7 straps over the macros, which join the M6 and M8 straps
-# of the core grid. M6 gets nothing over the macros, because the buses cross the columns there.
-if {![info exists macro_m5_width]} { set macro_m5_width 0.12 }
-if {![info exists macro_m5_pitch]} { set macro_m5_pitch 2.16 }
-if {![info exists macro_m7_pitch]} { set macro_m7_pitch {} }
-if {![info exists macro_m7_offset]} { set macro_m7_offset 1.0 }
+# The plan gives their width and pitch, and the pitch of M7 straps over the macros, which join the M6 and
+# M8 straps of the core grid. M6 gets nothing over the macros, because the buses cross the columns there.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
     -cells {fakeregfile_64x64 fakeregfile_128x64} -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -spacing 0.072 -pitch $macro_m5_pitch -offset 1.0
-if {$macro_m7_pitch ne ""} {
-    add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.096 -pitch $macro_m7_pitch -offset $macro_m7_offset
-}
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.096 -pitch $macro_m7_pitch -offset $macro_m7_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-if {$macro_m7_pitch ne ""} {
-    add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
-    add_pdn_connect -grid macros -layers {M7 M8}
-}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen

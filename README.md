@@ -59,7 +59,7 @@ every timing figure that they bind is an estimate.
 | SLVT share of cells | <= 25% | 0% | 0%, no cell swapped | 2.3% (1,232 of 53,053) | 0% | 0% | 0% |
 | die | 24,130 to 24,132 um2, 1.3 north-south over east-west; grade: B0's die and pins; compact: at most 19,305 um2 at 1.3, B0's pins | 136.242 x 177.120 um, 24,131 um2, 1.3000 | frozen (sign-off `frozen` check) | 136.242 x 177.120 um, every pin row equal to B0's | 121.284 x 157.680 um, 19,124 um2 (79.3% of B0), 1.3001; every pin row equal to B0 in edge, order, name, direction and layer, side pins at B0's positions | frozen: the compact's outline, pins and pin order (sign-off `frozen`) | 144.558 x 187.920 um, 27,165 um2 (ceiling 28,000), 1.2999, 47.8% starting utilization; every pin row equal to B0 in edge, order, name, direction and layer, side pins at B0's positions |
 | `cfg_clk` insertion against `clk` | within 30 ps | -15.5 ps | -16.0 ps (clock tree frozen) | -0.7 ps | +0.9 ps | +1.0 ps (clock tree frozen) | -3.0 ps |
-| static IR drop per rail, from the M9 feed points | <= 2% (grade: macro power 1.56 and 2.00 mW) | 1.86% on VSS, 1.61% on VDD | 1.86% on VSS, 1.61% on VDD | 1.71% on VSS, 1.44% on VDD | 1.86% on VSS, 1.36% on VDD (6 bumps a rail) | 1.86% on VSS, 1.36% on VDD | 0.87% on VDD, 0.71% on VSS (12 bumps a rail) |
+| static IR drop per rail, from the M9 feed points | <= 1.5%, the block's share of the 2% limit (grade: macro power 1.56 and 2.00 mW) | missed: 1.86% on VSS, 1.61% on VDD; 1.32% and 1.19% in a study layout with the new grid (`runs/4059ce7-grid.rst`) | missed: as A0 | missed: 1.71% on VSS, 1.44% on VDD; study 1.42% and 1.33% | missed: 1.86% on VSS, 1.36% on VDD (6 bumps a rail); study with the narrow mesh 1.547% and 1.185%, still over | missed: as the compact | 0.87% on VDD, 0.71% on VSS (12 bumps a rail) |
 | power at the workload | | 109.6 mW | 109.7 mW | 121.9 mW | 110.0 mW | 110.0 mW | 112.0 mW |
 | leakage at TT (`flow/leakage.tcl`) | | | 1.841 mW | 1.853 mW | 1.841 mW | 1.841 mW (`make leakage` on B1's layout as released, DEF `9f8a9c70`, rebuilt at `9ce2d02`) | 1.847 mW (`make leakage`, layout of run `66ef4d5`) |
 | cells after synthesis, registers | about 40,000 | 43,180, 11,653 | 43,250, 11,707 | 45,423, 11,707 | 43,250, 11,707 | 43,396, 11,709 (the resynthesized RTL, for the equivalence checks only) | 52,122, 13,533 |
@@ -176,7 +176,8 @@ so the grade has no patch of its own and `rtl/` is unchanged. Its plan (`flow/pl
 core and die as given, places every pin from B0's committed pin order before the macros, lets synthesis and
 repair use SLVT cells for logic (registers and clock gates stay LVT), and strengthens the power grid over
 the macros (wider M5 straps and M7 strap pairs), which took the drop from 2.07% to 1.71% on VSS at the
-grade's macro power. Its constraints are `constraints/func_1ghz.sdc`, its design description
+grade's macro power, over the block's 1.5% share; the block's grid now set in `flow/plan.tcl` gave 1.42% in
+a study layout. Its constraints are `constraints/func_1ghz.sdc`, its design description
 `eco/design_1ghz.json`, and it is signed off by `signoff/store_mshr_1ghz.toml` with its own locked limits.
 The specification's 1.0 GHz grade section gives the targets and the reasons.
 
@@ -209,7 +210,9 @@ The picture is the compact's routed layout of run `3d9ac66`, drawn by `make comp
 
 The die holds 6 bumps a rail where B0's held 9, and the east column lies 28 to 46 um from the nearest VSS
 bumps. With the grade's grid the drop was 2.08% on VSS; M5 straps every 1.08 um down to the macros' M4 bars
-and denser M5 and M7 over the logic bring it to 1.86% (grid study in `runs/3d9ac66.rst`). Every region is at
+and denser M5 and M7 over the logic bring it to 1.86% (grid study in `runs/3d9ac66.rst`), and a mesh of
+straps 0.48 um wide at 0.04 um spacing, now in its plan, to 1.547% in a study layout, still over the block's
+1.5% share (`runs/4059ce7-grid.rst`). Every region is at
 most 63% before the tree. Each spare cluster holds inverters, buffers, NAND2, NOR2, AOI, OAI and XOR gates
 with tied inputs and open outputs, and a scan flop on a `clk` leaf and on a chain; every site lies within
 17.7 um of a cluster. The integration notes list the clusters and the north pins' positions against B0's.
@@ -415,8 +418,6 @@ checked on the flow of `727fc02`).
 - Scan hold buffers: the chains are stitched again by clock leaf after the tree, so hold repair puts 319
   buffers on scan inputs instead of 4,715 (run `3dffcf2`), and the block holds 50,802 placed cells. The
   specification now plans about 51,000.
-- IR drop: the specification gives the whole 2% per rail to the block, since the project holds one level.
-  The drop is 1.86% on VSS and 1.61% on VDD, and `signoff/pending` is empty.
 - Hand-off views of both revisions, the pin order, the timing view check and the integration notes.
 
 ## Open items
@@ -424,9 +425,14 @@ checked on the flow of `727fc02`).
 - In a clone outside the project's parent folder, sign-off's `lock` check is not applicable (release
   1.2's `make signoff` runs, run `072f123`); the release run was made after moving the clone beside the
   working copy, where it passed.
-- The compact's VSS drop is 1.86%, 0.14 points inside the limit; M7 pairs every 1.35 um over the macros
-  gave 1.79% but used 81% of M7 there (study g4 in `runs/3d9ac66.rst`). The drop builds up in the M8 and M9
-  mesh between the VSS bumps at x 73 um and the east band, which no grid change below the mesh removes.
+- The block's share of the static drop limit is 1.5% per rail, 0.5% being the chip's above the feed
+  points, and every level's sign-off configuration holds the drop figure to it with a goal. The released
+  layouts of A0, B0, the compact and B1 drop 1.86% on VSS and the grade 1.71%, so they miss it. The flow now
+  builds the denser grid below the mesh for every level, and the narrow mesh for the compact; study layouts
+  gave 1.32% (A0), 1.42% (grade) and 1.547% (compact), but no layout with the new grid has been signed off.
+  The compact's and B1's miss of 0.05 points stands in `signoff/pending`; its east band lies 35 to 48 um
+  from the VSS bumps along M8 straps at their densest. The narrow mesh has not been through the sign-off
+  DRC deck.
 - The compact's MSHR and predictor regions are at 63% before the tree and 65% after it, and its hold margin
   at FF is +4.8 ps (AXI inputs into the configuration slave), the thinnest of the four levels.
 - The plan's review took B0's east band as 20% full (the specification's estimate); B0's placement measured
@@ -487,9 +493,6 @@ checked on the flow of `727fc02`).
 - Release 1.1 ran no release run of A0 or B0, whose layouts, configurations and records are release
   1.0's. Its `make signoff` needed the SAT package of `requirements.txt` installed first (it stopped at B0's
   patch search on a machine set up again, and ran through after the install).
-- The grade's drop is 1.71% on VSS, 0.29 points inside the limit; a denser M5 macro grid gave 1.51% but
-  took two thirds of M5 over the macros (run `51a3bc0`). The study did not split the drop between the mesh
-  and the straps below it.
 - The grade's worst setup slack in the flow fell from +82.7 ps (B0's grid) to +41.6 ps with the new grid,
   on another path (the oldest-pick search); the layouts differ from placement on, and the cause was not
   analysed further. Sign-off keeps +48.6 ps.
