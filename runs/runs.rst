@@ -261,3 +261,21 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - not run
      - not run
      - `66ef4d5.rst <66ef4d5.rst>`_
+   * - ``fc98e8c``
+     - release 1.4's ``make signoff`` from a fresh clone: the six layouts rebuilt to their released DEFs; A0, B0, the grade, the compact and the 64-entry derivative SIGNOFF PASS, own checks and proofs pass; B1's run killed for memory, then SIGNOFF PASS alone on the same build (1,398 s); the derivative's release run passed (1,920 s, record 23 of 23 matched)
+     - +30.9 ps A0 and B0, +48.6 ps grade, +68.9 ps compact, +67.8 ps B1, +65.2 ps derivative (sign-off)
+     - 0
+     - +7.6 ps A0 and B0, +5.4 ps grade, +4.8 ps compact and B1, +6.9 ps derivative (sign-off)
+     - as released
+     - 0
+     - as recorded in ``runs/signoff.csv`` (unchanged)
+     - `fc98e8c.rst <fc98e8c.rst>`_
+   * - ``4059ce7`` grid study
+     - layouts of the released RTL to the final stage with denser grids, judged by the drop analysis alone: A0 1.32%, grade 1.42%, compact with the narrow mesh 1.547% on VSS
+     - +36.0 ps A0, +42.8 ps grade, +28.3 ps compact (flow, final)
+     - 0
+     - +6.7 ps A0, +4.7 ps grade, +5.2 ps compact (flow, FF)
+     - not read
+     - 0
+     - not read
+     - `4059ce7-grid.rst <4059ce7-grid.rst>`_

@@ -22,14 +22,16 @@ layout with its spare cells (see [Revision B1](#revision-b1)). The 64-entry deri
 with 64 entries, for L2 answers up to 117 cycles late, as a new layout in its own outline (see
 [The 64-entry derivative](#the-64-entry-derivative)).
 
-**Status: release 1.3 (commit `bc35337`) is the latest release and holds A0, B0, the 1.0 GHz grade, the
-compact derivative and B1, each signed off from one fresh clone. The 64-entry derivative is signed off in run
-`66ef4d5` (SIGNOFF PASS, recorded, every own check and the equivalence proof passing) but not yet released:
-release 1.4 needs one `make signoff` of all six levels from a clean checkout and the derivative's release
-run, which have not been run. Of three mutants that survived at 64 entries, two now have better tests and
-one cannot be killed at the ports (see [Open items](#open-items)).**
+**Status: release 1.4 (commit `fc98e8c`) is the latest release and holds all six levels, each signed off
+from one fresh clone against the specification as it then stood; B1's sign-off in that `make signoff` was
+killed for memory and passed when run again on the same build (see [Release 1.4](#release-14)). The
+specification now gives the block 1.5% of the 2% drop limit, which every released layout but the 64-entry
+derivative's misses, and the flow builds a denser grid for it that no signed-off layout carries yet (see
+[Open items](#open-items)).**
 
-Release 1.3 is commit `bc35337`: one `make signoff` from a fresh clone of it signed off all five levels with
+Release 1.4 is commit `fc98e8c`: one `make signoff` from a fresh clone of it rebuilt all six layouts to their
+released final DEFs and signed off five levels with every own check, B1 passed in a second run on the same
+build, and the 64-entry derivative's release run passed (run `fc98e8c`). Release 1.3 is commit `bc35337`: one `make signoff` from a fresh clone of it signed off all five levels with
 every own check (run `bc35337`, 3 h 25 min), and B1's release run (`--release`) passed on that build (see
 [Release 1.3](#release-13)). Release 1.2 is commit `072f123`: one `make signoff` from a fresh clone of it
 signed off the first four levels with every own check (run `072f123`, 2 h 40 min), and the compact's release
@@ -121,6 +123,29 @@ on the same build, with the recorded figures matched.
 While the clone stood outside the project's parent folder, sign-off's `lock` check was not applicable in
 `make signoff`'s four runs. The clone was then moved beside the working copy: there the release run's `lock`
 check passed, and `signoff run --only lock` passed for A0, B0 and the grade.
+
+## Release 1.4
+
+Release 1.4 is commit `fc98e8c`, which adds the 64-entry derivative. One `make signoff THREADS=8
+SIGNOFF_RECORD=--record` in a fresh clone of it beside the working copy, with an empty `HOME`, rebuilt all
+six levels (every final DEF equal to the one signed off before, the derivative's `ac1903a6`), ran every
+level's own checks and equivalence proof, and signed off five levels; `runs/signoff.csv` came out unchanged.
+B1's sign-off run was killed by the kernel for memory in its `power` check, with jobs outside the release
+beside it, so that `make signoff` ended with exit 1. `make signoff-compact-b1 THREADS=8 SIGNOFF_RECORD=--record`
+then signed B1 off on the same build. The derivative's release run followed on that build
+(`runs/fc98e8c.rst`).
+
+| level | configuration | `make signoff` (recorded) | `signoff run --release` |
+| --- | --- | --- | --- |
+| A0 | `signoff/store_mshr.toml` | SIGNOFF PASS, every own check passed (1,213 s) | not repeated: same layout, configuration and record as release 1.0 |
+| B0 | `signoff/store_mshr_revb.toml` | SIGNOFF PASS, every own check passed, equivalence proved (1,380 s) | not repeated, as for A0 |
+| 1.0 GHz grade | `signoff/store_mshr_1ghz.toml` | SIGNOFF PASS, every own check passed, equivalence proved (1,555 s) | not repeated: same layout, configuration and record as release 1.1 |
+| compact derivative | `signoff/store_mshr_compact.toml` | SIGNOFF PASS, every own check passed, equivalence proved (1,148 s) | not repeated: same layout, configuration and record as release 1.2 |
+| revision B1 | `signoff/store_mshr_compact_b1.toml` | killed for memory (01:39 to 02:08); own checks and equivalence passed; SIGNOFF PASS, 30 checks, in a second run on the same build (1,398 s) | not repeated: same layout, configuration and record as release 1.3 |
+| 64-entry derivative | `signoff/store_mshr_e64.toml` | SIGNOFF PASS, every own check passed, equivalence proved (2,143 s) | SIGNOFF PASS, 30 checks passed, lock passed, record 23 of 23 matched (03:31 to 04:03, 1,920 s) |
+
+The clone stood beside the working copy, so sign-off's `lock` check applied in every run and passed. The
+derivative's first release attempt lost a router process to the same memory limit and was stopped.
 
 ## Release 1.3
 
@@ -484,8 +509,8 @@ checked on the flow of `727fc02`).
   flop was sized up to SDFHx2 by repair after the clock tree.
 - CI alone takes 1,156 s, 44 s inside its 20 minutes; the derivative's bench at 64 entries with its coverage
   and mutants is its largest part.
-- Release 1.4 has not been made: `make signoff` has not yet run on all six levels from a clean checkout, and
-  the derivative's release run has not run.
+- Release 1.4's `make signoff` did not pass in one invocation: B1's sign-off run was killed for memory while
+  grid studies and testbench compiles ran beside it, and B1 passed in a second run on the same build.
 - The compact's worst setup path is a reset input through the scan-mode reset mux to `st_req_ready`
   (+68.9 ps; +67.8 ps in B1), bounded from the tree's reference pin as in B0; the grade's constraints count
   that bound from the port instead, and the compact keeps B0's.
