@@ -889,6 +889,11 @@ by sign-off's ``ir`` check and by its congestion at global route over the macros
      - 1.185%
      - not measured
      - not measured
+   * - m2: m1 with M7 pairs every 1.35 um over the macros
+     - 1.493%
+     - 1.139%
+     - not measured
+     - not measured
 
 In g0 the drop builds up east of the VSS bumps: cells of the east band sit at 9 to 12 mV and the east
 column's macros at 11 to 14.6 mV, against 1 to 3 mV in the western half, which has VSS bumps at x 23.1 and
@@ -901,11 +906,13 @@ but takes 81% of M7 over the macros, where a later metal-only change needs free 
 
 The mesh rules ask for 1.0 um of spacing beside a strap 1.0 um wide or more, but only 0.04 um beside one
 narrower than 0.5 um, so straps 0.48 um wide at a 1.04 um pitch give each rail 46% of M8 and M9 instead of a
-third. With that mesh over g3 (m1) the drop fell to 1.547% on VSS, with setup slack at +28.3 ps in the flow
-and no router violation (run ``4059ce7``, grid study), and the compact takes it. The drop is still 0.05
-points over the block's 1.5% share: the east band and column sit at 8 to 10 mV, 35 to 48 um east of the VSS
-bumps at x 73.1 um, along M8 straps that are now at their densest. This is a listed miss of the compact and
-of B1, which keeps the compact's grid.
+third. With that mesh over g3 (m1) the drop fell to 1.547% on VSS, still 0.05 points over the block's 1.5%
+share: the east band and column sit at 8 to 10 mV, 35 to 48 um east of the VSS bumps at x 73.1 um, along M8
+straps that are now at their densest. With M7 pairs every 1.35 um over the macros as well (m2) it is 1.493%
+on VSS and 1.139% on VDD, with setup slack at +49.4 ps in the flow and no router violation (run ``4059ce7``,
+grid study), and the compact takes m2. Its margin is 0.007 points, and it takes M7 over the macro columns
+that g4 took to 81%, where a metal-only change such as B1's routes to its spares. m1's layout passed
+sign-off's DRC deck on 42 of the die's 208 windows.
 
 Spare cells
 ~~~~~~~~~~~

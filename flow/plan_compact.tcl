@@ -29,11 +29,13 @@ set core_utilization 0.615
 # The compact die holds 6 bumps a rail where B0 held 9, and its east column and band lie 30 to 46 um from
 # the nearest VSS bumps, so the drop builds up along the M8 straps. The mesh is made of straps 0.48 um wide
 # at 0.04 um spacing, below the width at which the rules ask for 1.0 um spacing, so each rail takes 46% of
-# M8 and M9 instead of a third. Below the mesh the grid is the block's.
+# M8 and M9 instead of a third. Below the mesh the grid is the block's, with M7 pairs every 1.35 um over the
+# macros instead of 2.7 um, which leaves a metal-only change fewer M7 tracks over the macro columns.
 set mesh_width 0.48
 set mesh_spacing 0.04
 set mesh_pitch 1.04
 set mesh_offset 0.5
+set macro_m7_pitch 1.35
 
 # Spare cells for metal-only changes
 # About 1% of the placed cells in 30 clusters, every site within 20 um of one. Each cluster: inverters,

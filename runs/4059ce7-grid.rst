@@ -70,6 +70,12 @@ by ``signoff run --only ir`` on a copy of the level's configuration with the fee
      - 1.185%
      - +28.3 ps
      - 0
+   * - m2 (c2)
+     - m1 with M7 pairs every 1.35 um over the macros
+     - 1.493%
+     - 1.139%
+     - +49.4 ps
+     - 0
 
 A0 and the grade take the compact's grid below the mesh (s2, g1), which ``flow/plan.tcl`` now sets for every
 level, and keep the 2 um mesh. Their worst VSS points moved from the south data banks' supply pins to
@@ -78,16 +84,20 @@ clock leaf buffers beside them (9.25 mV at ``macro_clock_leaf6058`` in s2). The 
 
 The compact has 6 bumps a rail, and its east band and column lie 35 to 48 um east of the VSS bumps at
 x 73.1 um. In m1 the VSS drop still runs from 1 to 3 mV in the west half to 8 to 10 mV in the east band,
-which is the lateral drop along the M8 straps, now at their densest. The compact takes the narrow mesh and
-misses the share by 0.05 points; the miss is listed in ``signoff/pending`` for the compact and B1. A variant
-with M7 pairs every 1.35 um over the macros as well (c2) was placed and routed (setup +49.4 ps, no router
-violation), but its drop analysis was stopped for memory beside a release run and was not repeated.
+which is the lateral drop along the M8 straps, now at their densest, and m1 misses the share by 0.05 points.
+M7 pairs every 1.35 um over the macros as well (m2) bring the VSS drop to 1.493%, 0.007 points inside, and
+the compact takes m2. Its first drop analysis was stopped for memory beside a release run and was run again
+after it. m2 takes M7 over the macro columns that study g4 of the compact took to 81%, where B1's metal-only
+change routes to its spares, so B1's ECO on a compact built with it may route with fewer tracks.
+
+``signoff run --only drc`` on m1's GDS passed (42 of the die's 208 windows, 94,074 markers in 18 rules that
+stock blocks break too, against 78,999 in 14 rules for B1's released layout).
 
 Not run or not met here
 -----------------------
 
 - The studies ran on the released RTL. The layouts that carry the grid have not been built or signed off.
-- The narrow mesh has not been through the sign-off DRC deck; its spacing follows the technology LEF's
-  table (0.04 um beside straps narrower than 0.5 um).
+- The DRC deck ran on m1, not on m2, and on 42 windows, as the command draws them.
+- m2's margin of 0.007 points on VSS will move with the new RTL's placement.
 - No study separated the drop between the mesh and the straps below it by measurement; the causes above
   come from the drop maps.

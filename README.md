@@ -61,7 +61,7 @@ every timing figure that they bind is an estimate.
 | SLVT share of cells | <= 25% | 0% | 0%, no cell swapped | 2.3% (1,232 of 53,053) | 0% | 0% | 0% |
 | die | 24,130 to 24,132 um2, 1.3 north-south over east-west; grade: B0's die and pins; compact: at most 19,305 um2 at 1.3, B0's pins | 136.242 x 177.120 um, 24,131 um2, 1.3000 | frozen (sign-off `frozen` check) | 136.242 x 177.120 um, every pin row equal to B0's | 121.284 x 157.680 um, 19,124 um2 (79.3% of B0), 1.3001; every pin row equal to B0 in edge, order, name, direction and layer, side pins at B0's positions | frozen: the compact's outline, pins and pin order (sign-off `frozen`) | 144.558 x 187.920 um, 27,165 um2 (ceiling 28,000), 1.2999, 47.8% starting utilization; every pin row equal to B0 in edge, order, name, direction and layer, side pins at B0's positions |
 | `cfg_clk` insertion against `clk` | within 30 ps | -15.5 ps | -16.0 ps (clock tree frozen) | -0.7 ps | +0.9 ps | +1.0 ps (clock tree frozen) | -3.0 ps |
-| static IR drop per rail, from the M9 feed points | <= 1.5%, the block's share of the 2% limit (grade: macro power 1.56 and 2.00 mW) | missed: 1.86% on VSS, 1.61% on VDD; 1.32% and 1.19% in a study layout with the new grid (`runs/4059ce7-grid.rst`) | missed: as A0 | missed: 1.71% on VSS, 1.44% on VDD; study 1.42% and 1.33% | missed: 1.86% on VSS, 1.36% on VDD (6 bumps a rail); study with the narrow mesh 1.547% and 1.185%, still over | missed: as the compact | 0.87% on VDD, 0.71% on VSS (12 bumps a rail) |
+| static IR drop per rail, from the M9 feed points | <= 1.5%, the block's share of the 2% limit (grade: macro power 1.56 and 2.00 mW) | missed: 1.86% on VSS, 1.61% on VDD; 1.32% and 1.19% in a study layout with the new grid (`runs/4059ce7-grid.rst`) | missed: as A0 | missed: 1.71% on VSS, 1.44% on VDD; study 1.42% and 1.33% | missed: 1.86% on VSS, 1.36% on VDD (6 bumps a rail); study with the narrow mesh and denser M7 1.493% and 1.139% | missed: as the compact | 0.87% on VDD, 0.71% on VSS (12 bumps a rail) |
 | power at the workload | | 109.6 mW | 109.7 mW | 121.9 mW | 110.0 mW | 110.0 mW | 112.0 mW |
 | leakage at TT (`flow/leakage.tcl`) | | | 1.841 mW | 1.853 mW | 1.841 mW | 1.841 mW (`make leakage` on B1's layout as released, DEF `9f8a9c70`, rebuilt at `9ce2d02`) | 1.847 mW (`make leakage`, layout of run `66ef4d5`) |
 | cells after synthesis, registers | about 40,000 | 43,180, 11,653 | 43,250, 11,707 | 45,423, 11,707 | 43,250, 11,707 | 43,396, 11,709 (the resynthesized RTL, for the equivalence checks only) | 52,122, 13,533 |
@@ -236,8 +236,8 @@ The picture is the compact's routed layout of run `3d9ac66`, drawn by `make comp
 The die holds 6 bumps a rail where B0's held 9, and the east column lies 28 to 46 um from the nearest VSS
 bumps. With the grade's grid the drop was 2.08% on VSS; M5 straps every 1.08 um down to the macros' M4 bars
 and denser M5 and M7 over the logic bring it to 1.86% (grid study in `runs/3d9ac66.rst`), and a mesh of
-straps 0.48 um wide at 0.04 um spacing, now in its plan, to 1.547% in a study layout, still over the block's
-1.5% share (`runs/4059ce7-grid.rst`). Every region is at
+straps 0.48 um wide at 0.04 um spacing with M7 pairs every 1.35 um over the macros, now in its plan, to 1.493%
+in a study layout, 0.007 points inside the block's 1.5% share (`runs/4059ce7-grid.rst`). Every region is at
 most 63% before the tree. Each spare cluster holds inverters, buffers, NAND2, NOR2, AOI, OAI and XOR gates
 with tied inputs and open outputs, and a scan flop on a `clk` leaf and on a chain; every site lies within
 17.7 um of a cluster. The integration notes list the clusters and the north pins' positions against B0's.
@@ -454,10 +454,10 @@ checked on the flow of `727fc02`).
   points, and every level's sign-off configuration holds the drop figure to it with a goal. The released
   layouts of A0, B0, the compact and B1 drop 1.86% on VSS and the grade 1.71%, so they miss it. The flow now
   builds the denser grid below the mesh for every level, and the narrow mesh for the compact; study layouts
-  gave 1.32% (A0), 1.42% (grade) and 1.547% (compact), but no layout with the new grid has been signed off.
-  The compact's and B1's miss of 0.05 points stands in `signoff/pending`; its east band lies 35 to 48 um
-  from the VSS bumps along M8 straps at their densest. The narrow mesh has not been through the sign-off
-  DRC deck.
+  gave 1.32% (A0), 1.42% (grade) and 1.493% (compact), but no layout with the new grid has been signed off.
+  The compact's margin is 0.007 points: its east band lies 35 to 48 um from the VSS bumps along M8 straps at
+  their densest, and its denser M7 over the macros leaves B1's metal-only change fewer tracks. The narrow
+  mesh passed the sign-off DRC deck on one study layout (42 of 208 windows).
 - The compact's MSHR and predictor regions are at 63% before the tree and 65% after it, and its hold margin
   at FF is +4.8 ps (AXI inputs into the configuration slave), the thinnest of the four levels.
 - The plan's review took B0's east band as 20% full (the specification's estimate); B0's placement measured
