@@ -271,7 +271,7 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - as recorded in ``runs/signoff.csv`` (unchanged)
      - `fc98e8c.rst <fc98e8c.rst>`_
    * - ``4059ce7`` grid study
-     - layouts of the released RTL to the final stage with denser grids, judged by the drop analysis alone: A0 1.32%, grade 1.42%, compact with the narrow mesh 1.547% on VSS
+     - layouts of the released RTL to the final stage with denser grids, judged by the drop analysis alone: A0 1.32%, grade 1.42%, compact with the narrow mesh 1.547% and with denser M7 as well 1.493% on VSS
      - +36.0 ps A0, +42.8 ps grade, +28.3 ps compact (flow, final)
      - 0
      - +6.7 ps A0, +4.7 ps grade, +5.2 ps compact (flow, FF)
