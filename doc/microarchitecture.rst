@@ -241,6 +241,13 @@ cycles ahead, the pick in one stage and its line address in the next, and commit
 store commit and without a same-cycle hit, found by a second comparator on the picked line's address. The
 picked entries are left out of the next pick, so a line held back by a hit does not block the others.
 
+The state path also holds back an entry whose beat was written at the edge before. That beat no longer
+counts as pending, but its full-line test decides only in the next cycle, and a line that the beat has
+just made full must commit through that test, so that its write is counted in ``CNT_FULL_LINES`` and
+trains its PC up. A flag registered beside the pick marks the case, so the commit decision gains one gate
+input. A line that the test leaves partial is picked again, three cycles later. No latency bound applies
+to a line completed through its fill.
+
 Fill pipeline
 -------------
 

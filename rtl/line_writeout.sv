@@ -82,6 +82,7 @@ module line_writeout #(
   logic [ENTRIES-1:0] pick_next;
   logic [5:0]         pick_next_entry;
   logic [39:0]        pick_line_addr;
+  logic               pick_tested;
   logic               pick_hit;
   logic               state_commit_valid;
   logic               out_valid;
@@ -172,6 +173,7 @@ module line_writeout #(
       pick_entry <= 6'd0;
       pick_onehot <= '0;
       pick_line_addr <= 40'd0;
+      pick_tested <= 1'b0;
     end else begin
       pick_early_valid <= |pick_pool;
       pick_early_entry <= pick_next_entry;
@@ -180,12 +182,17 @@ module line_writeout #(
       pick_entry <= pick_early_entry;
       pick_onehot <= pick_early_onehot;
       pick_line_addr <= line_addr_table[pick_early_entry];
+      pick_tested <= beat_valid && (beat_entry == pick_early_entry);
     end
   end
 
   // Commit the picked line when no store-completed line takes the read
+  // A beat of the picked entry written at the last edge no longer counts as pending, but its full-line test
+  // has not decided yet. The commit is held for that test, which commits a line full by its stores, and a
+  // line still partial is picked again.
   assign pick_hit = request_valid && |(pick_onehot & entry_open_held) && (request_line_addr == pick_line_addr);
-  assign state_commit_valid = pick_valid && !store_commit_valid && |(pick_onehot & commit_ready) && !pick_hit;
+  assign state_commit_valid = pick_valid && !pick_tested && !store_commit_valid && |(pick_onehot & commit_ready)
+                              && !pick_hit;
 
   assign commit_valid = store_commit_valid || state_commit_valid;
   assign commit_entry = store_commit_valid ? read_entry : pick_entry;
