@@ -10,7 +10,7 @@ diff -U1 a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
      case (test_name)
 +      "full_after_fill": run_full_after_fill();
        "workload": run_workload();
-@@ -3997,2 +3998,219 @@
+@@ -3997,2 +3998,235 @@
  
 +  // Cases of the full_after_fill run
 +  bit [19:0] fill_case_pcs[$];
@@ -38,8 +38,10 @@ diff -U1 a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    longint snoop_edge;
 +    longint data_edge;
 +    longint value;
++    int waited;
 +    int writes;
 +    int full_writes;
++    bit fetched;
 +    store_record completing;
 +    entry_record entry;
 +    line = fresh_line();
@@ -47,14 +49,16 @@ diff -U1 a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +      name = $sformatf("ReadUnique entry of line %h, data of half %0d first, store to half %0d", line, first_data_half,
 +                       half);
 +    else
-+      name = $sformatf("fallback entry of line %h, data of half %0d first, store to half %0d", line, first_data_half,
-+                       half);
++      name = $sformatf("snooped MakeUnique entry of line %h, data of half %0d first, store to half %0d", line,
++                       first_data_half, half);
 +    if (snoop_gap >= 0)
 +      name = $sformatf("%s %0d edges after the snoop", name, snoop_gap);
 +    else
 +      name = $sformatf("%s %0d edges after the second data beat", name, offset);
 +
 +    // Store to one half and bring the entry to its ReadUnique
++    // A snoop that meets the completing store may also find the line written, as the order is free, and then
++    // no ReadUnique follows.
 +    completing = null;
 +    if (fetch)
 +      lines[line].hold_fills = 1'b1;
@@ -68,25 +72,35 @@ diff -U1 a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +      push_snoop(line, snoop_edge);
 +      if (snoop_gap >= 0)
 +        completing = push_store(line, half, pc, 32'hFFFF_FFFF, 0, snoop_edge + snoop_gap);
-+      wait_fell_back(line);
++      waited = 0;
++      while (!newest_entry_has(line, 1'b1) && line_busy(line) && waited < 300) begin
++        tick();
++        waited++;
++      end
 +    end
 +    entry = lines[line].entries[0];
++    fetched = fetch || entry.fell_back;
 +    if (entry.first_opcode != (fetch ? READ_UNIQUE : MAKE_UNIQUE))
 +      error($sformatf("%s: set-up, the first request of PC %h has the other opcode", name, pc));
++    if (!fetched && snoop_gap < 0)
++      error($sformatf("%s: set-up, the snoop did not make the entry fall back", name));
 +
 +    // Send both data beats and complete the line from the other half
 +    data_edge = edge_now + 2;
-+    release_fills(line, data_edge, first_data_half);
++    if (fetched)
++      release_fills(line, data_edge, first_data_half);
 +    if (completing == null)
 +      completing = push_store(line, half, pc, 32'hFFFF_FFFF, 0, data_edge + 1 + offset);
 +    wait_line_done(line);
-+    if (entry.fill_edge[first_data_half] != data_edge || entry.fill_edge[!first_data_half] != data_edge + 1
++    if ((fetched && (entry.fill_edge[first_data_half] != data_edge || entry.fill_edge[!first_data_half] != data_edge + 1))
 +        || completing.beat_edge != completing.accept_edge
 +        || (snoop_gap < 0 && completing.accept_edge != data_edge + 1 + offset)
 +        || (snoop_gap >= 0 && completing.accept_edge != snoop_edge + snoop_gap))
 +      error($sformatf("%s: set-up, data beats at edges %0d and %0d planned at %0d and %0d, store at %0d with its beat at %0d",
 +                      name, entry.fill_edge[first_data_half], entry.fill_edge[!first_data_half], data_edge,
 +                      data_edge + 1, completing.accept_edge, completing.beat_edge));
++    if (!fetched)
++      name = {name, ", no fallback"};
 +
 +    // Count the line writes that carry all bytes from their stores
 +    writes = 0;
@@ -98,8 +112,10 @@ diff -U1 a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +          full_writes++;
 +      end
 +    read_full_lines(value);
-+    note($sformatf("%s (%0d after the second data beat): %0d line writes, %0d full by their stores, CNT_FULL_LINES up by %0d",
-+                   name, completing.accept_edge - data_edge - 1, writes, full_writes, value - counted));
++    if (fetched && snoop_gap >= 0)
++      name = $sformatf("%s (%0d after the second data beat)", name, completing.accept_edge - data_edge - 1);
++    note($sformatf("%s: %0d line writes, %0d full by their stores, CNT_FULL_LINES up by %0d", name, writes, full_writes,
++                   value - counted));
 +    fill_case_pcs.push_back(pc);
 +    fill_case_names.push_back(name);
 +    fill_case_full_writes.push_back(full_writes);
