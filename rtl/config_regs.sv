@@ -213,6 +213,9 @@ module config_regs (
   // Select the read value
   assign read_is_counter = read_word >= WORD_COUNTER_FIRST && read_word <= WORD_COUNTER_LAST;
 
+  // A counter read accepted at edge A1 of a core reset gets the counter value sampled at A2, before the
+  // counters clear. The logic reset has risen by the edge that registers that value, so a counter reads as
+  // zero while the reset is high.
   always_comb begin
     read_mapped = 1'b1;
     read_value = 32'd0;
@@ -225,7 +228,7 @@ module config_regs (
       WORD_COUNTER_CLEAR: read_value = 32'd0;
       default: begin
         read_mapped = read_is_counter;
-        read_value = read_is_counter ? counter_value : 32'd0;
+        read_value = (read_is_counter && !core_in_reset) ? counter_value : 32'd0;
       end
     endcase
   end
