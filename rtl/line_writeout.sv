@@ -5,6 +5,7 @@ module line_writeout #(
 ) (
   input  logic                     clk,
   input  logic                     core_reset,
+  input  logic                     core_reset_sync_n,
   input  logic                     scan_enable,
 
   // Beat written at the next edge
@@ -90,6 +91,8 @@ module line_writeout #(
   logic               out_full;
   logic [39:0]        out_line_addr;
   logic               wr_full;
+  logic               wr_valid_q;
+  logic               st_resp_valid_q;
   logic               wr_clock;
   logic [63:0][39:0]  line_addr_table;
 
@@ -243,19 +246,25 @@ module line_writeout #(
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      wr_valid <= 1'b0;
-      st_resp_valid <= 1'b0;
+      wr_valid_q <= 1'b0;
+      st_resp_valid_q <= 1'b0;
       event_line_write <= 1'b0;
       wr_full <= 1'b0;
     end else begin
-      wr_valid <= out_valid;
-      st_resp_valid <= out_valid;
+      wr_valid_q <= out_valid;
+      st_resp_valid_q <= out_valid;
       event_line_write <= out_valid;
       wr_full <= out_valid && out_full;
     end
   end
 
   assign event_full_line = wr_full;
+
+  // Gate the valid outputs while the domain is in reset
+  // The logic runs on for two edges after the port falls, so these registers may still launch work from
+  // before the reset, and after a pulse that ends before A2 they do so after the port has risen.
+  assign wr_valid = wr_valid_q && core_reset_sync_n;
+  assign st_resp_valid = st_resp_valid_q && core_reset_sync_n;
 
   // Check that no row is read at the edge it is written
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module request_slot #(
 ) (
   input  logic                     clk,
   input  logic                     core_reset,
+  input  logic                     core_reset_sync_n,
 
   // Match stage
   input  logic                     match_miss,
@@ -53,6 +54,7 @@ module request_slot #(
   logic [5:0]  m4_entry;
   logic [39:0] m4_line_addr;
   logic        m4_make_unique;
+  logic        l2_req_valid_q;
   logic        pick_valid;
   logic [5:0]  pick_entry;
   logic        fallback_picked;
@@ -174,17 +176,20 @@ module request_slot #(
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      l2_req_valid <= 1'b0;
+      l2_req_valid_q <= 1'b0;
       l2_req_opcode <= 1'b0;
       l2_req_line_addr <= 40'd0;
       l2_req_txn_id <= 6'd0;
     end else begin
-      l2_req_valid <= m4_valid || fallback_take;
+      l2_req_valid_q <= m4_valid || fallback_take;
       l2_req_opcode <= m4_valid && m4_make_unique;
       l2_req_line_addr <= m4_valid ? m4_line_addr : fallback_line_addr;
       l2_req_txn_id <= m4_valid ? m4_entry : fallback_entry;
     end
   end
+
+  // Gate the valid output while the domain is in reset
+  assign l2_req_valid = l2_req_valid_q && core_reset_sync_n;
 
   // Count requests from flops of their own, so the port registers drive their pins alone
   always_ff @(posedge clk) begin

@@ -24,8 +24,6 @@ module reset_sync (
     end
   end
 
-  assign reset_sync_n = scan_mode ? reset_in_n : stage_second;
-
   // Delay the logic reset by two plain flops
   // These flops carry the synchronized reset to every register and to the other domain, so no register
   // and no cross-domain path sees the asynchronous assertion. They take the synchronizer's own output and
@@ -36,5 +34,10 @@ module reset_sync (
   end
 
   assign reset = !hold_second;
+
+  // Close the ports until the logic reset ends
+  // The synchronizer output falls at once and rises at edge 2, and the logic reset ends at edge 4. After a
+  // pulse that ends before A2 the logic reset starts only once the port has risen, so the ports follow both.
+  assign reset_sync_n = scan_mode ? reset_in_n : (stage_second && hold_second);
 
 endmodule

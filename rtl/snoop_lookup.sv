@@ -62,6 +62,7 @@ module snoop_lookup #(
   logic                     written_ready;
   logic [3:0]               written_wait;
   logic                     snoop_stall;
+  logic                     snp_resp_valid_q;
 
   // Gate the ready output while the domain is in reset
   assign snp_ready = !snoop_stall && core_reset_sync_n && !core_reset;
@@ -177,15 +178,18 @@ module snoop_lookup #(
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      snp_resp_valid <= 1'b0;
+      snp_resp_valid_q <= 1'b0;
       snp_resp_tag <= 8'd0;
       snp_resp_state <= NOT_HELD;
     end else begin
-      snp_resp_valid <= answer_now || written_answer;
+      snp_resp_valid_q <= answer_now || written_answer;
       snp_resp_tag <= answer_now ? s1_tag : written_tag;
       snp_resp_state <= answer_now ? ((|snoop_release) ? RELEASED : NOT_HELD) : WRITTEN;
     end
   end
+
+  // Gate the valid output while the domain is in reset
+  assign snp_resp_valid = snp_resp_valid_q && core_reset_sync_n;
 
   // Check the snoop rules
   always_ff @(posedge clk) begin

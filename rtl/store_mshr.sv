@@ -369,6 +369,7 @@ module store_mshr #(
   ) requests (
     .clk(clk),
     .core_reset(core_reset),
+    .core_reset_sync_n(core_reset_sync_n),
     .match_miss(match_miss),
     .allocate_entry(allocate_entry),
     .request_line_addr(request_line_addr),
@@ -538,6 +539,7 @@ module store_mshr #(
   ) writeout (
     .clk(clk),
     .core_reset(core_reset),
+    .core_reset_sync_n(core_reset_sync_n),
     .scan_enable(scan_en),
     .beat_valid(beat_valid),
     .beat_entry(beat_entry),
