@@ -10,7 +10,6 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import netlist  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDF[HL]")
-PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 
 
 # Rewrite one pin of one instance in the text
@@ -37,24 +36,34 @@ def middle_scan_flop(design):
 
 
 # Find the register behind an output port
+# A port gated by its domain's reset passes a gate whose other input comes from the reset synchronizer, so
+# the search goes through any cell and leaves out the synchronizer's own flops.
 def register_of(design, port):
     drivers = {}
     for name, (master, pins) in design.instances.items():
         for pin in ("Y", "QN", "Q"):
             if pin in pins and len(pins[pin]) == 1:
                 drivers[pins[pin][0]] = name
-    net = port
+    found = set()
+    seen = set()
+    frontier = [port]
     for _ in range(16):
-        name = drivers.get(net)
-        if name is None:
-            raise ValueError(f"nothing drives {net}")
-        master, pins = design.instances[name]
-        if SCAN_FLOP.match(master) or master.startswith("DFF"):
-            return name
-        if not PASS_THROUGH.match(master):
-            raise ValueError(f"{port} is driven through {master} {name}, not a buffer")
-        net = pins["A"][0]
-    raise ValueError(f"no register within 16 buffers of {port}")
+        following = []
+        for net in frontier:
+            name = drivers.get(net)
+            if name is None or name in seen:
+                continue
+            seen.add(name)
+            master, pins = design.instances[name]
+            if SCAN_FLOP.match(master) or master.startswith("DFF"):
+                if "reset_gen." not in name:
+                    found.add(name)
+                continue
+            following += [nets[0] for pin, nets in pins.items() if pin not in ("Y", "QN", "Q") and len(nets) == 1]
+        frontier = following
+    if len(found) != 1:
+        raise ValueError(f"{port} is driven by {len(found)} registers within 16 cells: {sorted(found)}")
+    return found.pop()
 
 
 def main():
