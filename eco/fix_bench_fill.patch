@@ -4,19 +4,22 @@
      case (test_name)
 +      "fill_stream_order": run_fill_stream_order();
        "workload": run_workload();
-@@ -3997,2 +3998,212 @@
+@@ -3997,2 +3998,220 @@
  
 +  // Fill orders of the run fill_stream_order
-+  // Orders 0 to 2 send the fill that is due earliest, as the L2 model does, with every line's first data
-+  // beat of a random half, of half 0 or of half 1. Order 3 sends a random due fill, order 4 a due grant
-+  // before any data beat.
++  // Orders 0 to 2 send the fill that is due earliest, as the L2 model does, with a line's two data beats
++  // one edge apart and every line's first beat of a random half, of half 0 or of half 1. Order 3 sends a
++  // random due fill and order 4 a due grant before any data beat. Orders 5 and 6 send the fill due
++  // earliest, with the half-0 or the half-1 beats of all 32 lines first.
 +  function automatic string fill_order_name(int order);
 +    case (order)
 +      0: return "earliest due, first beats of random halves";
 +      1: return "earliest due, first beats of half 0";
 +      2: return "earliest due, first beats of half 1";
 +      3: return "a random due fill, first beats of random halves";
-+      default: return "grants first, first beats of random halves";
++      4: return "grants first, first beats of random halves";
++      5: return "earliest due, every half-0 beat first";
++      default: return "earliest due, every half-1 beat first";
 +    endcase
 +  endfunction
 +
@@ -69,6 +72,8 @@
 +    longint span_first;
 +    longint span_last;
 +    bit released;
++    int line_number;
++    bit second;
 +    int held_left;
 +    int count;
 +    int ready_low;
@@ -86,7 +91,7 @@
 +        void'(push_store(line, 1'b1, cold_pc(), byte_range(8, 4)));
 +      else
 +        void'(push_store(line, rng.below(2), cold_pc(), random_byte_en()));
-+      first_half.push_back(order == 1 ? 1'b0 : order == 2 ? 1'b1 : rng.below(2));
++      first_half.push_back(order == 1 || order == 5 ? 1'b0 : order == 2 || order == 6 ? 1'b1 : rng.below(2));
 +    end
 +    wait_all_requested(pressure_lines);
 +    wait_cycles(8);
@@ -109,12 +114,15 @@
 +      count++;
 +
 +      // Date the held beats back after 100 beats of the stream, so that all are due before any grant
-+      // and go back to back, a line's two beats one edge apart
++      // and go back to back in the order's sequence
 +      if (!released && stream[99].beat_edge != 0) begin
 +        foreach (fill_events[i])
-+          if (!fill_events[i].dataless && held_index.exists(fill_events[i].entry.line))
-+            fill_events[i].due_edge = edge_now - 64 + 2 * held_index[fill_events[i].entry.line]
-+                                      + (fill_events[i].half != first_half[held_index[fill_events[i].entry.line]]);
++          if (!fill_events[i].dataless && held_index.exists(fill_events[i].entry.line)) begin
++            line_number = held_index[fill_events[i].entry.line];
++            second = fill_events[i].half != first_half[line_number];
++            fill_events[i].due_edge = edge_now - 64
++                                      + (order >= 5 ? line_number + 32 * second : 2 * line_number + second);
++          end
 +        foreach (pressure_lines[k])
 +          lines[pressure_lines[k]].hold_fills = 1'b0;
 +        released = 1'b1;
@@ -190,7 +198,7 @@
 +    missed_orders = "";
 +
 +    // Four streams an order, two with partial lines of random halves and bytes, two of bytes 8 to 11 of half 1
-+    for (int order = 0; order < 5; order++) begin
++    for (int order = 0; order < 7; order++) begin
 +      worst = 1000.0;
 +      for (int stream_number = 0; stream_number < 4; stream_number++) begin
 +        note($sformatf("fill stream %0d, order %s, partial lines %s", stream_number, fill_order_name(order),
