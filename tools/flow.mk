@@ -186,7 +186,7 @@ $(PNR_DIR)/6_final.gds: $(STAMPS)/gds.sha
 # Sign-off of the final layout
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run.
 SIGNOFF_RECORD ?=
-signoff-run: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
+signoff-run: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds a0-src
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full $(SIGNOFF_RECORD)
 
 # Routed layout picture for the README

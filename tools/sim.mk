@@ -2,18 +2,41 @@
 
 TB_BUILD := $(BUILD)/tb
 TB_TOP := store_mshr_tb
-TB_FILES := tb/store_mshr_ref.sv tb/store_mshr_tb.sv
+A0_SRC := $(BUILD)/a0/src
+A0_PATCHES := eco/fix_bench.patch
+TB_FILES := $(A0_SRC)/tb/store_mshr_ref.sv $(A0_SRC)/tb/store_mshr_tb.sv
 TB_RTL := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.sv))
 TB_MODELS := $(wildcard sim/*.sv)
 TB_SOURCES := $(TB_FILES) $(TB_RTL) $(TB_MODELS)
-BENCH_RUNS ?= workload latency commit snoop predictor fallback reset_core reset_cfg fill_pressure random \
-              protocol snoop_stream
+BENCH_RUNS ?= workload latency_and_full_after_fill commit snoop predictor fallback reset_core_and_reset_short_pulse \
+              reset_cfg_and_reset_read_edge fill_pressure random_and_fill_stream_order protocol \
+              snoop_stream_and_reset_glitch
 BENCH_RUNS_64 ?= fallback protocol
 BENCH_PERIOD_NS ?= 1.111
 TB_THREADS ?= 4
 VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(TB_THREADS) --top-module $(TB_TOP)
 
-.PHONY: sim sim-verilator sim-entries64
+.PHONY: a0-src sim sim-verilator sim-entries64
+
+# A0's testbench: the committed one with the bench patch of the defect runs, as at the other levels
+# Every hunk must apply exactly, and a reject stops the build. The copy is made beside the old one and
+# replaces it only when its content differs, so that a run still reading the old copy is not disturbed.
+a0-src:
+	@rm -rf $(A0_SRC).new && mkdir -p $(A0_SRC).new
+	@git archive HEAD tb | tar -x -C $(A0_SRC).new
+	@for patch_file in $(A0_PATCHES); do \
+	  echo "a0-src: applying $$patch_file"; \
+	  patch -d $(A0_SRC).new -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch_file \
+	    || { echo "a0-src: $$patch_file does not apply to HEAD"; exit 1; }; \
+	done
+	@if find $(A0_SRC).new -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	  echo "a0-src: rejected hunks left in $(A0_SRC).new"; exit 1; fi
+	@if diff -rq $(A0_SRC).new $(A0_SRC) > /dev/null 2>&1; then rm -rf $(A0_SRC).new; \
+	else rm -rf $(A0_SRC) && mv $(A0_SRC).new $(A0_SRC); fi
+	@echo "a0-src: $(A0_SRC) holds A0's testbench on $$(git rev-parse --short HEAD)"
+
+$(TB_FILES) &: tb/store_mshr_ref.sv tb/store_mshr_tb.sv $(A0_PATCHES)
+	@$(MAKE) --no-print-directory a0-src
 
 # Run every plusargs set of a bench binary and judge each log by its last line. Verilator's own closing
 # report lines start with "- " and are left out.
