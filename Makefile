@@ -30,7 +30,7 @@ ci:
 
 ci-a0: ci-signoff ci-flow ci-eqcheck ci-early ci-revb
 
-ci-signoff:
+ci-signoff: a0-src
 	@echo "ci: sign-off checks $(SIGNOFF_CI_CHECKS)"
 	signoff run signoff/store_mshr.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
 

@@ -45,8 +45,8 @@
   "bench": {
     "top": "store_mshr_tb",
     "files": [
-      "tb/store_mshr_ref.sv",
-      "tb/store_mshr_tb.sv"
+      "build/a0/src/tb/store_mshr_ref.sv",
+      "build/a0/src/tb/store_mshr_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -54,17 +54,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency_and_full_after_fill",
       "+test=commit",
       "+test=snoop",
       "+test=predictor",
       "+test=fallback",
-      "+test=reset_core",
-      "+test=reset_cfg",
+      "+test=reset_core_and_reset_short_pulse",
+      "+test=reset_cfg_and_reset_read_edge",
       "+test=fill_pressure",
-      "+test=random",
+      "+test=random_and_fill_stream_order",
       "+test=protocol",
-      "+test=snoop_stream"
+      "+test=snoop_stream_and_reset_glitch"
     ]
   },
   "spec": "doc/spec.rst",

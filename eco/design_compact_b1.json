@@ -54,17 +54,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency +then=b1_register",
+      "+test=latency_and_full_after_fill +then=b1_register",
       "+test=commit +then=b1_read_race",
       "+test=snoop +then=b1_write_midtraffic",
       "+test=predictor_training +then=b1_rule",
       "+test=fallback",
-      "+test=reset_core +then=b1_resets",
-      "+test=reset_cfg",
+      "+test=reset_core_and_reset_short_pulse +then=b1_resets",
+      "+test=reset_cfg_and_reset_read_edge",
       "+test=fill_pressure +then=traffic_base_rule",
-      "+test=random",
+      "+test=random_and_fill_stream_order",
       "+test=protocol",
-      "+test=snoop_stream"
+      "+test=snoop_stream_and_reset_glitch"
     ]
   },
   "spec": "doc/spec.rst",
