@@ -31,7 +31,9 @@ cycle watchdog and a time watchdog end a hung run with ``BENCH FAIL``.
        define ``BENCH_ENTRIES``, which only this target sets
 
 Each target prints one line per run with its result and time, keeps each run's log in ``build/tb/``, and
-fails when any run fails. ``BENCH_RUNS`` selects fewer runs.
+fails when any run fails. ``BENCH_RUNS`` selects fewer runs. The targets and sign-off read A0's bench from
+``build/a0/src``, where ``make a0-src`` copies the committed bench and applies ``eco/fix_bench.patch``, as
+every other level's copy does after its own bench patches.
 
 The bench reads ``ENTRIES`` from the ``ID`` register after reset and uses it for the transaction-ID and
 reserve checks. It overrides no parameter, reaches into no instance, uses no DPI and writes no file. It
@@ -262,6 +264,61 @@ allows twelve runs, so the register checks share the run ``reset_cfg``.
 The runs ``fallback`` and ``protocol`` also run with ``ENTRIES`` at 64 in ``make sim-entries64``, which
 covers transaction ID 63 and the eviction before the grant at that size.
 
+Parts of the defect runs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/fix_bench.patch`` adds five parts to the bench of every level. Every level already has twelve runs, so
+each part runs after one of them in the same simulation, as the run ``RUN_and_PART``, and the run passes only
+if both parts pass. The first part draws exactly the random stream that it draws alone: the bench seeds its
+random source from the run's name before ``start_bench``, which draws from it for the idle inputs, so the run
+counts those draws and takes them again from the first part's own seed. Its notes, counts and figures are
+those of the run alone. Its end is then checked as ``finish_run`` checks a run (drained traffic, credits,
+released answers, counters and the memory image), and its figures are printed as a note. Both resets follow,
+and the part starts from a cleared scoreboard, with the neighbours' settings at their start and the random
+stream that it draws alone. The figures printed at the end cover both parts. You can run a part or the first
+run alone with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - run
+     - added part
+     - findings
+   * - ``latency_and_full_after_fill``
+     - ``full_after_fill``: a store that completes a line is swept from the first ReadUnique data beat of its
+       entry to 8 edges after the second, over both halves and both beat orders, for a first ReadUnique (PC
+       at confidence 1) and for the fallback of a MakeUnique that a snoop released (PC at confidence 2), and
+       then from 0 to 6 edges after the snoop. Every line write that its stores cover must be counted in
+       ``CNT_FULL_LINES`` and must train its PC up, which a later line of the PC shows at a threshold taken
+       from the reference model.
+     - a line completed 4 edges after its data counted as partial and not trained
+   * - ``reset_core_and_reset_short_pulse``
+     - ``reset_short_pulse``: ``rst_n`` low over one ``clk`` edge (falling 600 to 1,100 ps after an edge and
+       rising 5 to 500 ps after the next), and low with no edge, 16 times in traffic. The four output valids
+       must be low from the rise through edge 4, and the unit must then take traffic again.
+     - ``l2_req_valid`` launched after the rise
+   * - ``reset_cfg_and_reset_read_edge``
+     - ``reset_read_edge``: a ``CNT_STORES`` read after 12 stores, with ``rst_n`` falling at ten offsets from
+       2.56 ns before to 3.02 ns after the edge that first samples the read address. A read accepted at edge A1
+       or later must return 0, and no read may be accepted from A5 until edge 4 after the release.
+     - 12 returned at A1
+   * - ``snoop_stream_and_reset_glitch``
+     - ``reset_glitch``: ``rst_n`` low for 60 to 450 ps within one ``clk`` cycle, 8 times in traffic. The
+       handshake outputs must be low from the rise through edge 4, ``st_req_ready`` must first be high at
+       edge 133 after the rise, and exactly 8 credits must come before it.
+     - ``st_req_ready`` and ``st_credit`` high at edge 2
+   * - ``random_and_fill_stream_order``
+     - ``fill_stream_order``: four streams of predicted full lines, one request and one beat a cycle,
+       against the 64 held data beats of 32 partial lines, under each of seven orders of the L2's fills
+       (the fill due earliest with random, half-0 or half-1 first beats, or with every half-0 or every half-1
+       beat first, a random due fill, and grants first). It reports the store rate over the span of the data
+       beats as notes, with the lowest rate and the orders that keep 27.0 GB/s, and judges no rate.
+     - 6.75 GB/s with every half-1 beat first
+
+The findings are those of each part on the RTL before its mend (commit ``fc98e8c``), at A0 and at B1, where
+every part but ``fill_stream_order`` fails. ``fill_stream_order`` gives the same rates there.
+
 Revision B1's runs
 ~~~~~~~~~~~~~~~~~~
 
@@ -281,7 +338,7 @@ second part prints its figures as notes, so that the figures stay those of the f
    * - run
      - B1 part
      - findings
-   * - ``latency``, then ``b1_register``
+   * - ``latency_and_full_after_fill``, then ``b1_register``
      - ``CTRL`` reads 0x3 after reset; bit 2 written both ways, alone and with bits 1 and 0; ones written to
        bits 3 to 7 read 0; writes with ``axi_wstrb[0]`` low change nothing; writes to other registers leave
        ``CTRL`` alone; random writes and reads.
@@ -301,7 +358,7 @@ second part prints its figures as notes, so that the figures stay those of the f
        0; with the bit at 0, snoops leave it and evictions take two; back-to-back event pairs on one set
        through both bypasses.
      -
-   * - ``reset_core``, then ``b1_resets``
+   * - ``reset_core_and_reset_short_pulse``, then ``b1_resets``
      - ``rst_n`` alone in mid-traffic with the bit at 1 keeps it (``CTRL`` reads 0x7), with a snoop and a
        store at the first edge after; ``cfg_rst_n`` alone returns it to 0 and revision B's rule, and the
        first read reads 0x3; both resets.
@@ -326,14 +383,14 @@ also runs at 48 entries.
    * - run
      - added part
      - findings
-   * - ``random``, then ``long_latency``
+   * - ``random_and_fill_stream_order``, then ``long_latency``
      - The workload's stream of 1,500 full lines with every grant and fill 100 cycles after its request
        (``+l2_latency=N`` sets another latency). It prints the rate as ``FIGURE store_gbps_long_latency``
        and the most entries in use as ``FIGURE entries_in_use_long_latency``. These two are the part's own
        figures, so they are printed as figures although the part is a second part. The rate is judged by
        the sign-off goal, not by the part.
      - K2
-   * - ``reset_cfg``, then ``fill_all``
+   * - ``reset_cfg_and_reset_read_edge``, then ``fill_all``
      - Partial lines with their grants held take every entry, every transaction ID from 0 to ``ENTRIES`` - 1
        is used, and a store to another line waits 60 cycles without being accepted or requested. The grants
        are then released and every entry is evicted by age, and the waiting store must be accepted.
@@ -359,7 +416,7 @@ also runs at 48 entries.
        the part requires every pair to be one step apart. ``PRED_THRESHOLD`` is 0 meanwhile, so that the
        evictions' down events leave every line a MakeUnique.
      - survivor of run ``66ef4d5``
-   * - ``snoop_stream``, then ``commit_every_entry``
+   * - ``snoop_stream_and_reset_glitch``, then ``commit_every_entry``
      - Every entry but two waits for a held grant. A partial ReadUnique line takes entry *e*, its data comes
        7 and 8 cycles after its request, and a second store to the line follows 9 to 13 cycles after the
        request, across the pick of the entry for its commit, for every entry and every offset.
