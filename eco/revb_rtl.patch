@@ -104,9 +104,9 @@ diff -ru a/rtl/store_predictor.sv b/rtl/store_predictor.sv
    output logic        train_ready,
    output logic        train_hold
  );
-@@ -24,18 +25,24 @@
-   // queue costs one request cycle and not one for every cycle it stays full.
-   localparam logic [2:0] HOLD_GAP = 3'd6;
+@@ -20,18 +21,24 @@
+   localparam int BANKS = 4;
+   localparam int QUEUE_DEPTH = 4;
  
 +  // The cause leads the event, so that the bits of the A0 fields keep their numbers.
    typedef struct packed {

@@ -115,7 +115,8 @@ module mshr_file #(
   logic [ENTRIES-1:0]       evict_vector;
   logic                     evict_now;
   logic                     train_load;
-  logic [ENTRIES-1:0]       train_flags;
+  logic [ENTRIES-1:0]       train_down_pool;
+  logic [ENTRIES-1:0]       train_up_pool;
   logic [ENTRIES-1:0]       train_pool;
   logic [ENTRIES-1:0]       train_pick;
   logic                     train_pick_valid;
@@ -383,20 +384,23 @@ module mshr_file #(
   end
 
   // Present one training event at a time
-  // The lowest entry with an event is picked a cycle ahead as a one-hot vector, which selects its PC hash.
-  // The entry picked now is left out of the next pick, whether the predictor takes it or not, so that the
-  // predictor's ready stays out of the pick. An entry's down event goes before its up event, in the order
-  // they happened.
-  assign train_flags = train_down_flag | train_up_flag;
+  // The event is picked a cycle ahead as a one-hot vector, which selects its PC hash. The pick holds until
+  // the event register takes it, and the next pick leaves the held entry out, so the predictor's ready only
+  // chooses between two registered values. A down event is picked once its fallback request has left, and
+  // then before any up event, because its window closes 32 cycles after that request and fallback requests
+  // leave at least three cycles apart. Events of one kind go lowest entry first, and an entry's down event
+  // goes before its up event.
   assign train_load = train_pick_valid && (!train_valid || train_ready);
   assign train_take = train_load ? train_pick : '0;
-  assign train_pool = train_flags & ~(train_pick_valid ? train_pick : '0);
+  assign train_down_pool = train_down_flag & ~fallback_pending & ~(train_pick_valid ? train_pick : '0);
+  assign train_up_pool = train_up_flag & ~(train_pick_valid ? train_pick : '0);
+  assign train_pool = (|train_down_pool) ? train_down_pool : train_up_pool;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       train_pick <= '0;
       train_pick_valid <= 1'b0;
-    end else begin
+    end else if (!train_pick_valid || train_load) begin
       train_pick <= lowest_of(train_pool);
       train_pick_valid <= |train_pool;
     end

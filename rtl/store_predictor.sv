@@ -20,10 +20,6 @@ module store_predictor (
   localparam int BANKS = 4;
   localparam int QUEUE_DEPTH = 4;
 
-  // Space hold requests by the delay from a hold to the free lookup slot that it makes, so that a full
-  // queue costs one request cycle and not one for every cycle it stays full.
-  localparam logic [2:0] HOLD_GAP = 3'd6;
-
   typedef struct packed {
     logic [19:0] pc_hash;
     logic        up;
@@ -79,8 +75,10 @@ module store_predictor (
   logic                    lookup_hit_way0;
   logic                    lookup_hit_way1;
   logic                    hold_request;
-  logic [2:0]              hold_wait;
-  logic [3:0]              head_wait;
+  logic [3:0]              hold_history;
+  logic [2:0]              holds_in_flight;
+  logic                    backlog;
+  logic [2:0]              head_wait;
   logic                    head_stalled;
 
   // Clear every set after reset
@@ -125,31 +123,35 @@ module store_predictor (
   // Count the cycles that the head of the queue has waited for its bank
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      head_wait <= 4'd0;
+      head_wait <= 3'd0;
     end else if (t0_issue || (queue_count == 3'd0)) begin
-      head_wait <= 4'd0;
+      head_wait <= 3'd0;
     end else if (!head_stalled) begin
-      head_wait <= head_wait + 4'd1;
+      head_wait <= head_wait + 3'd1;
     end
   end
 
-  assign head_stalled = (head_wait == 4'd8);
+  assign head_stalled = (head_wait == 3'd6);
 
-  // Request a free lookup slot when the queue is full or its head has waited 8 cycles
-  // The waiting limit keeps every event within the 32 cycles after which its effect on lookups is fixed.
-  assign hold_request = (queue_full || head_stalled) && (hold_wait == 3'd0);
+  // Request free lookup slots once the queue backs up
+  // The queue backs up when it is full or its head has waited 6 cycles, and stays so until it is empty. A
+  // hold frees the bank four cycles after it is requested, so while the queue is backed up a hold is
+  // requested whenever the queued events and the one waiting in front of the queue are not fewer than the
+  // holds of the last four cycles. The queue then drains at one event a cycle, at one request cycle for each
+  // event, with one hold to spare at the end.
+  assign holds_in_flight = 3'(hold_history[0]) + 3'(hold_history[1]) + 3'(hold_history[2]) + 3'(hold_history[3]);
+  assign hold_request = (backlog || queue_full || head_stalled) && (queue_count != 3'd0)
+                        && ((queue_count + 3'(train_valid)) >= holds_in_flight);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       train_hold <= 1'b0;
-      hold_wait <= 3'd0;
+      hold_history <= 4'd0;
+      backlog <= 1'b0;
     end else begin
       train_hold <= hold_request;
-      if (hold_request) begin
-        hold_wait <= HOLD_GAP;
-      end else if (hold_wait != 3'd0) begin
-        hold_wait <= hold_wait - 3'd1;
-      end
+      hold_history <= {hold_history[2:0], hold_request};
+      backlog <= (backlog || queue_full || head_stalled) && (queue_count != 3'd0);
     end
   end
 

@@ -35,9 +35,10 @@ module predictor_tb;
   int          lookups_checked = 0;
   int          events_accepted = 0;
   int          hold_pulses = 0;
-  int          last_hold_cycle = -100;
   int          cycle = 0;
-  logic        queue_was_full = 1'b0;
+  logic        queue_was_empty = 1'b1;
+  int          push_cycles [$];
+  int          longest_wait = 0;
   int          errors = 0;
   int          lookup_write_bypasses = 0;
   int          training_t2_bypasses = 0;
@@ -185,12 +186,21 @@ module predictor_tb;
       end
     end
     if (train_hold) begin
-      if (!queue_was_full) fail($sformatf("cycle %0d: train_hold without a full queue", cycle));
-      if (cycle - last_hold_cycle < 7) fail($sformatf("cycle %0d: train_hold %0d cycles after the last", cycle, cycle - last_hold_cycle));
-      last_hold_cycle = cycle;
+      if (queue_was_empty) fail($sformatf("cycle %0d: train_hold with an empty queue", cycle));
       hold_pulses++;
     end
-    queue_was_full = dut.queue_full;
+    queue_was_empty = (dut.queue_count == 3'd0);
+
+    // Time each event from the queue to its bank read
+    // A head waits at most 6 cycles before holds start, and a hold frees the bank 4 cycles later, so an
+    // event with three ahead of it is read within 28 cycles of joining the queue.
+    if (dut.t0_issue && push_cycles.size() != 0) begin
+      if (cycle - push_cycles[0] > longest_wait) longest_wait = cycle - push_cycles[0];
+      if (cycle - push_cycles[0] > 28) fail($sformatf("cycle %0d: an event read %0d cycles after it was queued", cycle, cycle - push_cycles[0]));
+      void'(push_cycles.pop_front());
+    end
+    if (dut.queue_push) push_cycles.push_back(cycle);
+    if (core_reset) push_cycles.delete();
   end
 
   function automatic logic [19:0] pool_hash();
@@ -198,12 +208,12 @@ module predictor_tb;
   endfunction
 
   // Send random events and lookups
-  // With hold_reaction set the test leaves out a lookup four cycles after each train_hold, as the intake does.
+  // The test leaves out a lookup four cycles after each cycle with train_hold, as the intake does.
   task automatic random_traffic(input int cycles, input int event_percent, input int lookup_percent, input logic same_bank);
-    int hold_countdown = 0;
+    logic [3:0] hold_delay = 4'd0;
     repeat (cycles) begin
       @(negedge clk);
-      if (train_hold) hold_countdown = 4;
+      hold_delay = {hold_delay[2:0], train_hold};
       if (!train_valid || train_ready) begin
         train_valid = ($urandom_range(99) < event_percent);
         train_pc_hash = pool_hash();
@@ -213,10 +223,7 @@ module predictor_tb;
       lookup_valid = ($urandom_range(99) < lookup_percent);
       lookup_pc_hash = pool_hash();
       if (same_bank) lookup_pc_hash[1:0] = 2'd0;
-      if (hold_countdown != 0) begin
-        hold_countdown--;
-        if (hold_countdown == 0) lookup_valid = 1'b0;
-      end
+      if (hold_delay[3]) lookup_valid = 1'b0;
     end
     @(negedge clk);
     train_valid = 1'b0;
@@ -371,7 +378,7 @@ module predictor_tb;
     drain();
     check_banks("full queue");
     if (hold_pulses == 0) fail("no train_hold with a full queue");
-    $display("predictor: %0d hold requests", hold_pulses);
+    $display("predictor: %0d hold requests, longest queue wait %0d cycles", hold_pulses, longest_wait);
 
     $display("predictor: core reset in mid-traffic");
     fork
