@@ -10,7 +10,8 @@ behind an entry closed by a snoop, and the extra reset flops). Rows G1 to G6 com
 for the 1.0 GHz grade, rows H1 to H5 from a review of the plan for the compact derivative, rows J1 and
 J2 from a review of the plan for its metal-only revision B1, and rows K1 to K5 from a review of the plan for
 the 64-entry derivative. Row V1 comes from B1's testbench, whose author found that the interface and the
-RTL disagree on the predictor's order-free window.
+RTL disagree on the predictor's order-free window, and row V2 from a stress case of the training path under
+load.
 
 .. list-table::
    :header-rows: 1
@@ -363,5 +364,17 @@ RTL disagree on the predictor's order-free window.
        launched. The unit is unchanged.
      - The testbench's ``order_window`` part, run by sign-off at 64 entries (run ``66ef4d5``) and by CI on
        B1's function at 48 (``make e64-window-b1``), and its mutant that holds the event until the
-       fallback's data and fails (``make e64-window-mutant``). Still open: a scratch stress case outside the
-       bench missed the closing edge by up to 5 cycles under a training backlog.
+       fallback's data and fails (``make e64-window-mutant``). The closing edge under a training backlog
+       is row V2.
+   * - V2
+     - Eight up events of lower entries raised back to back, the probed entry falling back 2 to 4 cycles
+       later, and an allocating request of the same bank in every cycle: the down event waits behind the
+       up events, which are picked lowest entry first and get the bank only through a hold once in 7
+       cycles, and requests accepted 33 to 37 cycles after the fallback request still send MakeUnique.
+     - serious
+     - A down event is picked once its fallback request has left and then ahead of every up event, the pick
+       holds until taken, and a backed-up queue asks for a hold for every event that the holds in flight do
+       not cover. The down event is read at most 28 cycles after its fallback request (*Store MSHR unit
+       microarchitecture*, section Training events).
+     - The testbench's ``window_under_load`` part, by snoop and by eviction, at A0, B0, B1 and the 64-entry
+       derivative, which fails on the RTL before the change at every level.

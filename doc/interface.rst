@@ -523,11 +523,12 @@ since the grant. A snoop that meets an entry after an eviction has made it fall 
 and the eviction stays the cause.
 
 Erratum, every revision. Up to release 1.3 this section opened and closed a down event's window around the
-launch of the fallback request. The unit applies a down event when it decides the fallback, and under load
-the request then waits for the L2 request port, so the decision can come 30 to 40 cycles before the launch,
-and a lookup accepted well before the launch could already see the event. The window now opens at the
-earliest edge at which the ports show that the fallback can have been decided. The closing edge, the
-rule for up events and the unit itself are unchanged.
+launch of the fallback request. The unit of release 1.3 applies a down event when it decides the fallback,
+and under load the request then waits for the L2 request port, so the decision can come 30 to 40 cycles
+before the launch, and a lookup accepted well before the launch could already see the event. The window now
+opens at the earliest edge at which the ports show that the fallback can have been decided. The closing edge
+and the rule for up events are unchanged. The unit now applies a down event only after its fallback request
+has launched, which the window allows.
 
 Revision B
 ----------

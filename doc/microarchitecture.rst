@@ -102,7 +102,8 @@ request at edge *k* + 1. It is low in a cycle for any of these causes:
    * - fallback slot
      - one cycle when a fallback has waited 4 cycles for a free request slot
    * - training slot
-     - one cycle when the predictor's training queue asks for a free lookup slot (``train_hold``)
+     - one cycle for each hold that the predictor's training queue asks for while it is backed up
+       (``train_hold``, see `Training events`_)
    * - closed by a snoop
      - from the snoop's decision until the line write of every entry that a snoop closed, whether or not a
        beat of it is pending, so that no later store to the line allocates an entry whose request would
@@ -110,7 +111,8 @@ request at edge *k* + 1. It is low in a cycle for any of these causes:
 
 A cycle with ready low for the fallback or training cause leaves a later M4 cycle, or a later predictor
 read, empty, and the waiting fallback or training read takes it. Holds for a fallback are
-spaced by at least 7 cycles, so one waiting fallback costs one request cycle.
+spaced by at least 7 cycles, so one waiting fallback costs one request cycle. A training hold leaves the
+predictor without a lookup four cycles after it is asked for, and each hold serves one queued event.
 
 Fallback requests
 ~~~~~~~~~~~~~~~~~
@@ -506,10 +508,51 @@ Training events
 ---------------
 
 Each entry keeps one down flag and one up flag. A fallback sets the down flag, and a commit full by stores
-sets the up flag. The lowest entry with a flag is picked a cycle ahead as a one-hot vector, which selects its
-PC hash. One event waits in a register in front of the predictor and is loaded from the pick whenever the
-register is empty or the predictor takes its event, the down flag first. The picked entry is left out of the
-next pick, taken or not. No event is lost, because an entry with a flag is not freed.
+sets the up flag. The event to send is picked a cycle ahead as a one-hot vector, which selects its PC hash.
+One event waits in a register in front of the predictor's queue of four and is loaded from the pick whenever
+the register is empty or the queue takes its event. The pick keeps its entry until the register takes it,
+and the next pick leaves that entry out, so the queue's ready only chooses between two registered values.
+No event is lost, because an entry with a flag is not freed.
+
+The pick takes a down event only once the entry's fallback request has left, and then ahead of every up
+event. Events of one kind go lowest entry first, and an entry's down event goes before its up event.
+Fallback requests leave at least three cycles apart, so down events reach the pick no faster than that.
+
+The head of the queue reads its bank in T0 in any cycle in which no lookup of that bank reads it. The queue
+backs up when it is full or when its head has waited 6 cycles, and stays backed up until it is empty. While
+it is backed up, the predictor asks for a hold (``train_hold``) in every cycle in which the queued events
+and the one in the register are not fewer than the holds of the last four cycles. Each hold frees the bank
+four cycles later, so a backed-up queue is read at one event a cycle, at the cost of one request cycle for
+each event and at most one more when it empties. In the workload the lookups come every other cycle and
+spread over the four banks, so no head waits 6 cycles and no hold is asked for.
+
+Bound on a down event
+~~~~~~~~~~~~~~~~~~~~~
+
+The order-free window of a down event closes for requests accepted more than 32 cycles after its fallback
+request leaves at edge *L* (*Store MSHR unit interface*, section Predictor). A lookup accepted at edge *A*
+reads its bank at edge *A* + 2 and takes a row that T2 writes at that edge from the written-row bypass, and
+T2 writes two edges after T0, so the event must be read in T0 at edge *L* + 33 at the latest. The pick, the
+queue and the holds bound that read to edge *L* + 28:
+
+- When the fallback request leaves, the pick may hold another event, and at most two lower down events
+  whose requests left earlier can be picked first, because a full queue holds the pick for at most four
+  cycles. The down event then reaches the queue by edge *L* + 5.
+- While the queue is not backed up it holds at most three events, and each head is read within 6 cycles
+  or backs the queue up in its seventh.
+- Once the queue is backed up, the first hold frees the bank within four cycles, and one event is read in
+  every cycle after that.
+
+The worst case combines them: two events ahead of the down event in the queue, and lookups that leave the
+bank free in the last cycle before each of those heads would back the queue up. The down event then waits 6
+cycles itself, backs the queue up and is read four cycles later, at edge *L* + 28. A stall limit of *N*
+cycles gives *L* + 3 *N* + 10, so the earlier limit of 8 would give *L* + 34. Neither the entry count nor
+the training rule enters the bound, so it holds at 48 and 64 entries, for every revision and for both causes,
+with 5 cycles to spare.
+
+Up events have no bound of this kind. Down events pass them, and up events of lower entries go first, so a
+burst of full lines far longer than the queue, together with a down event every three cycles, can hold the
+up event of a high entry past its own window.
 
 Revision B
 ----------

@@ -97,10 +97,11 @@ flops. A snoop that must wait for a line write keeps its tag in its entry until 
 cycles in which written answers wait, ``snp_ready`` is lowered until they have all left. Their wait is
 therefore bounded by ``ENTRIES`` + 19 cycles from the line write.
 
-Training events come from the MSHR file when a line is committed full by its stores and when an entry falls
-back. They wait in the training queue, read the predictor bank in stage T0, are modified in T1 and are
-written back in T2. A training read takes a bank in any cycle in which no lookup needs it, and a full queue
-holds ``st_req_ready`` low for one cycle.
+Training events come from the MSHR file when a line is committed full by its stores and when the fallback
+request of an entry has left. They wait in the training queue, read the predictor bank in stage T0, are
+modified in T1 and are written back in T2. A training read takes a bank in any cycle in which no lookup
+needs it. A queue that is full, or whose head has waited 6 cycles, holds ``st_req_ready`` low for one cycle
+for each event it holds, so that a down event is read within 28 cycles of its fallback request.
 
 After the core domain leaves reset, a sweep clears all 512 predictor sets in 128 cycles, with the four
 banks in parallel. ``st_req_ready`` stays low until it ends. The masks need no sweep, because an entry's

@@ -448,6 +448,31 @@ collided with those of the every-entry cases (100 to 163), so a pair's snoop fou
 had trained (``snoop in entry 60 and line write in entry 61 ... expects 4``). The patch moves the pairs'
 PCs to indices 200 to 203. This is the patch's only change to an existing line, and no check changes.
 
+Window of a down event under load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part ``window_under_load`` (``+test=window_under_load``) checks the closing edge of a down event's
+window while lookups keep the predictor's bank busy (review row V2). Its patch only adds a dispatch line and
+its tasks, so it applies to the bench of every level. Each case opens the probed entry, a MakeUnique line
+of a PC at the threshold with 8 bytes written, above eight entries that it is older than, which hold
+MakeUnique lines of eight PCs of the same bank with half 0 written and their grants in. The half-1 beats
+of the eight lines then come in eight consecutive cycles, so that eight up events are raised back to back,
+and the probed entry falls back a few cycles after they start: by a snoop 2, 3 or 4 cycles after the first
+beat, or by an eviction once ``EVICT_AGE`` is lowered below the probed entry's age and above the eight
+entries' (written 10, 8 and 6 cycles before the first beat is offered). From the first beat on, a store that allocates
+in the same bank is offered in every cycle, with its data held by the L2, and once the fallback request has
+been seen the last eight of them carry the probed PC. Every one of those accepted more than 32 cycles after
+the fallback request must be sent as the reference model's settled confidence asks: a ReadUnique where the
+level's rule takes confidence off, and a MakeUnique for a snoop under B0's rule, which keeps it. The snoop
+cases set ``CTRL.base_rule`` where it exists and the eviction cases leave it clear, so B1 takes both rules.
+A case fails when fewer than two such requests come, when the eight entries are not below the probed
+one, or when the probed entry does not fall back by its cause.
+
+On the RTL before commit ``a3252f9`` the part fails at A0, B1 and the derivative in its first case, with the
+probed PC's requests accepted 33 to 37 cycles after the fallback request still sent as MakeUnique, and at
+B0 in its first eviction case, since B0's rule keeps the confidence after a snoop. With the RTL of that
+commit it passes at all four levels.
+
 Readings of the interface
 -------------------------
 

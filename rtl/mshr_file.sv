@@ -386,10 +386,10 @@ module mshr_file #(
   // Present one training event at a time
   // The event is picked a cycle ahead as a one-hot vector, which selects its PC hash. The pick holds until
   // the event register takes it, and the next pick leaves the held entry out, so the predictor's ready only
-  // chooses between two registered values. A down event is picked once its fallback request has left, and
-  // then before any up event, because its window closes 32 cycles after that request and fallback requests
-  // leave at least three cycles apart. Events of one kind go lowest entry first, and an entry's down event
-  // goes before its up event.
+  // chooses between two registered values. A down event's window closes 32 cycles after its fallback
+  // request, so the event is picked only once that request has left, and then ahead of every up event.
+  // Fallback requests leave at least three cycles apart, which leaves most picks to up events. Events of one
+  // kind go lowest entry first, and an entry's down event goes before its up event.
   assign train_load = train_pick_valid && (!train_valid || train_ready);
   assign train_take = train_load ? train_pick : '0;
   assign train_down_pool = train_down_flag & ~fallback_pending & ~(train_pick_valid ? train_pick : '0);

@@ -135,11 +135,11 @@ module store_predictor (
 
   // Request free lookup slots once the queue backs up
   // The queue backs up when it is full or its head has waited 6 cycles, and stays so until it is empty. A
-  // hold frees the bank four cycles after it is requested, so while the queue is backed up a hold is
-  // requested whenever the queued events and the one waiting in front of the queue are not fewer than the
-  // holds of the last four cycles. The queue then drains at one event a cycle, at one request cycle for each
-  // event, with one hold to spare at the end.
-  assign holds_in_flight = 3'(hold_history[0]) + 3'(hold_history[1]) + 3'(hold_history[2]) + 3'(hold_history[3]);
+  // hold frees the bank four cycles after it is requested, so a hold is requested whenever the queued events
+  // and the one in front of the queue are not fewer than the holds of the last four cycles. The queue then
+  // drains at one event a cycle, and a down event is read within 28 cycles of its fallback request.
+  assign holds_in_flight = 3'(hold_history[0]) + 3'(hold_history[1])
+                           + 3'(hold_history[2]) + 3'(hold_history[3]);
   assign hold_request = (backlog || queue_full || head_stalled) && (queue_count != 3'd0)
                         && ((queue_count + 3'(train_valid)) >= holds_in_flight);
 

@@ -303,8 +303,9 @@ what limits the derivative.
 
 The order-free window of a down event is corrected for every revision (*Store MSHR unit interface*,
 section Predictor): the window now opens 8 cycles before the edge that accepts the snoop, or before the eviction
-bound, since the unit applies the event when it decides the fallback, and closes 32 cycles after the
-fallback request as before. The bench part `order_window` checks both edges on the derivative in sign-off
+bound, since the unit of release 1.3 applies the event when it decides the fallback, and closes 32 cycles
+after the fallback request as before. Since commit `a3252f9` the RTL applies a down event only after its
+fallback request and meets the closing edge under any load (review row V2). The bench part `order_window` checks both edges on the derivative in sign-off
 and on B1's function at 48 entries in CI, and fails on a mutant that holds the event until the fallback's
 data.
 
@@ -391,6 +392,12 @@ needs a reason from a report, a review or a failing test. These have been made s
 - `abfebf8`, case C4 of the third review: a configuration write takes effect two `cfg_clk` edges after its
   data is accepted, together with `axi_bvalid`, so the logic's reset drops a write that the gated pins
   refused after `cfg_rst_n` fell. No asynchronous path was added.
+- `a3252f9`, review row V2: a down event goes to the predictor once its fallback request has left, and then
+  ahead of every up event, the training pick holds until it is taken, and a training queue that is full or
+  whose head has waited 6 cycles asks for a hold for every event it holds. Every down event is then read
+  within 28 cycles of its fallback request, inside its window. The bench part `window_under_load` failed on
+  the frozen RTL at every level. Every released layout and the derivative's signed-off layout still carry
+  the earlier training path, and `eco/revb_rtl.patch` was rebased (one hunk's context).
 
 ## Closed since the last sign-off
 
@@ -400,7 +407,9 @@ needs a reason from a report, a review or a failing test. These have been made s
   (1.841 mW) and the derivative (1.847 mW).
 
 - The order-free window of a down event: the interface is corrected for every revision, and the bench part
-  `order_window` checks it with a mutant that fails (review row V1).
+  `order_window` checks it with a mutant that fails (review row V1). The closing edge now holds under load
+  in the RTL (review row V2, commit `a3252f9`), which the bench part `window_under_load` checks at every
+  level; no layout has been rebuilt from that RTL yet.
 
 - Revision B1: signed off in run `bc35337` (SIGNOFF PASS, recorded in `runs/signoff.csv`, every own check
   passing, equivalence proved) as a metal-only ECO of the compact with zero cells added, removed, resized or
@@ -479,16 +488,21 @@ checked on the flow of `727fc02`).
   checks passed on the netlist as routed.
 - B1's timing views come from its own layout and differ slightly from the compact's; the difference was
   not measured.
-- The order-free window's closing edge (32 cycles after the fallback request) is not always met: in a
-  scratch stress case outside the bench, eight lower entries committing full lines back to back while
-  lookups in the same bank came every cycle, lookups accepted 33 and 37 cycles after a snooped entry's
-  fallback request still sent MakeUnique. Training events are picked lowest entry first and wait in a
-  queue of four. This holds for every revision, as did the rule before the erratum; the bench has no such
-  case, and neither the interface's closing edge nor the RTL was changed.
-- The bench's reference model still ties a down event's window to the fallback request, so under load other
-  runs could flag an early effect that the corrected interface allows; `order_window` takes its own PC's set
-  out of the model's check. Its eviction case exercises only the closing edge, since the ten older entries
-  ahead of it are evicted first and the probed eviction is decided just before its request.
+- Up events have no bound like the down events' 28 cycles. Down events pass them and lower entries go first,
+  so in a scratch stress case outside the bench at 64 entries, 32 to 40 full lines completed in
+  descending entry order together with 20 to 24 snoop fallbacks, the up event of a high entry was read up
+  to 65 cycles after its line write, past its 32-cycle window (the RTL before `a3252f9` read such events up
+  to 58 cycles late as well).
+- The bench's reference model still ties a down event's window to the fallback request. Since `a3252f9` the
+  unit applies a down event only after that request, so no run can see the early effect that the corrected
+  interface allows; `order_window` still takes its own PC's set out of the model's check. Its eviction case
+  exercises only the closing edge, since the ten older entries ahead of it are evicted first and the probed
+  eviction is decided just before its request.
+- The bench reads a "not held" answer to a held, granted entry as an eviction already decided and wants the
+  fallback request within 24 edges. An entry released by a snoop and snooped again before its fallback
+  request has left answers "not held" as the interface says, but under a training and fallback backlog
+  its request can leave later than that (94 edges in a scratch stress case, before and after `a3252f9`),
+  and the bench then reports an error. The interface gives a fallback request no bound.
 - Three mutants survived on the 64-entry derivative in run `66ef4d5` (28 of 30 and 19 of 20 caught, above
   the limits of 85% and 70%). Two now have better tests in the derivative's bench, `age_order` (bit 0 of
   entry 20's age inverted in the oldest search) and `commit_every_entry` (`write_launch` stuck at 1 in entry
