@@ -56,7 +56,7 @@ load.
        writing full lines.
      - serious
      - Only allocating requests look up. Training reads take any bank cycle without a lookup, and a full queue
-       holds ``st_req_ready`` low for one cycle.
+       holds ``st_req_ready`` low for one cycle (since row V2, one cycle for each event it holds).
      - Run ``predictor``.
    * - R6
      - An evicted entry could be freed and reused while its ReadUnique was outstanding, so the old fill landed

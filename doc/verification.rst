@@ -431,7 +431,9 @@ In the derivative's sign-off run ``66ef4d5`` the snoop's event reached a lookup 
 snoop and 31 cycles before the fallback request, which the interface's window before its erratum did not
 allow. The eviction's event was first seen by a lookup accepted 4 cycles after the request there, and 6 cycles
 after it at 48 entries (``make e64-window-b1``), long after its bound; why it reached the predictor so late
-was not traced.
+was not traced. Since commit ``a3252f9`` a down event reaches the predictor only after its fallback request,
+and ``make e64-window-b1`` shows the first lookups to see it accepted 16 cycles (snoop) and 15 cycles
+(eviction) after the request. The mutant still fails there.
 
 The mutant check of run ``66ef4d5`` left three survivors at 64 entries. Bit 0 of entry 20's age inverted in
 the last stage of the oldest search shows only when entry 20 is one age step older than a lower entry at an
