@@ -5,7 +5,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
      case (test_name)
 +      "window_under_load": run_window_under_load();
        "workload": run_workload();
-@@ -3997,2 +3998,252 @@
+@@ -3997,2 +3998,263 @@
  
 +  // ------------------------------------------------------------------
 +  // Down event's window under load
@@ -17,7 +17,9 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +
 +  // Request of a given entry's line, or null before the request
 +  function automatic entry_record load_window_entry(bit [39:0] line);
-+    if (!lines.exists(line) || lines[line].entries.size() == 0)
++    if (!lines.exists(line))
++      return null;
++    if (lines[line].entries.size() == 0)
 +      return null;
 +    return lines[line].entries[lines[line].entries.size() - 1];
 +  endfunction
@@ -38,9 +40,8 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    bit [19:0] filler_pc;
 +    entry_record victim_entry;
 +    entry_record entry;
-+    store_record first_join;
++    store_record joins[$];
 +    store_record stream[$];
-+    axi_operation age_write;
 +    longint start;
 +    longint first_beat;
 +    longint launch_edge;
@@ -57,6 +58,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    int confidence;
 +    bit probes_pushed;
 +    bit probes_done;
++    bit age_written;
 +    bit expect_read;
 +    label = by_snoop ? $sformatf("window under load, snoop at offset %0d", offset)
 +                     : $sformatf("window under load, eviction at offset %0d", offset);
@@ -87,7 +89,12 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    wait_granted(victim);
 +    release_fills(leader, edge_now + 2);
 +    victim_entry = load_window_entry(victim);
-+    if (victim_entry == null || victim_entry.first_opcode != MAKE_UNIQUE) begin
++    if (victim_entry == null) begin
++      error($sformatf("%s: the probed line was not requested", label));
++      drain();
++      return;
++    end
++    if (victim_entry.first_opcode != MAKE_UNIQUE) begin
 +      error($sformatf("%s: the probed line was not sent as MakeUnique", label));
 +      drain();
 +      return;
@@ -112,30 +119,29 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    wait_cycles(40);
 +    foreach (group[k]) begin
 +      entry = load_window_entry(group[k]);
-+      if (entry.first_opcode != MAKE_UNIQUE || entry.txn > victim_entry.txn)
++      if (entry == null)
++        error($sformatf("%s: line %0d of the eight was not requested", label, k));
++      else if (entry.first_opcode != MAKE_UNIQUE || entry.txn > victim_entry.txn)
 +        error($sformatf("%s: line %0d of the eight is txn %0d (%s), the probed entry txn %0d; the case needs MakeUnique entries below it",
 +                        label, k, entry.txn, entry.first_opcode == MAKE_UNIQUE ? "MakeUnique" : "ReadUnique",
 +                        victim_entry.txn));
++      else if (k == 0)
++        note($sformatf("%s: the eight lines from txn %0d, the probed line in txn %0d, allocated %0d cycles before them",
++                       label, entry.txn, victim_entry.txn, entry.alloc_accept_edge - victim_entry.alloc_accept_edge));
 +    end
-+    note($sformatf("%s: the eight lines in txn %0d to %0d, the probed line in txn %0d, allocated %0d cycles earlier",
-+                   label, load_window_entry(group[0]).txn, load_window_entry(group[7]).txn, victim_entry.txn,
-+                   load_window_entry(group[0]).alloc_accept_edge - victim_entry.alloc_accept_edge));
 +
 +    // Finish the eight lines in consecutive cycles, with stores of the bank behind them
 +    hold_data = 1'b1;
 +    start = edge_now + 16;
 +    foreach (group[k])
-+      if (k == 0)
-+        first_join = push_store(group[k], 1'b1, pcs[k], 32'hFFFF_FFFF, 0, start);
-+      else
-+        void'(push_store(group[k], 1'b1, pcs[k], 32'hFFFF_FFFF, 0, start));
++      joins.push_back(push_store(group[k], 1'b1, pcs[k], 32'hFFFF_FFFF, 0, start));
 +    if (by_snoop)
 +      push_snoop(victim, start + offset);
 +
 +    // An eviction comes once EVICT_AGE drops below the probed entry's age and stays above the eight entries'
 +    write_edge = start + offset - 10;
 +    age_limit = int'((write_edge - victim_entry.alloc_accept_edge) / 16) - 1;
-+    age_write = null;
++    age_written = 1'b0;
 +    effect_edge = 0;
 +    launch_edge = 0;
 +    probes_pushed = 1'b0;
@@ -155,11 +161,13 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +          stream.push_back(push_store(fresh_line(), 1'b0, filler_pc, byte_range(8, 8), 0, start));
 +        end
 +      end
-+      if (!by_snoop && age_write == null && edge_now + 1 >= write_edge)
-+        age_write = axi_write(ADDR_EVICT_AGE, age_limit);
++      if (!by_snoop && !age_written && edge_now + 1 >= write_edge) begin
++        void'(axi_write(ADDR_EVICT_AGE, age_limit));
++        age_written = 1'b1;
++      end
 +      tick();
 +      count++;
-+      if (age_write != null && effect_edge == 0 && age_write.applied)
++      if (age_written && effect_edge == 0 && registers.current.evict_age == 6'(age_limit))
 +        effect_edge = edge_now;
 +      if (launch_edge == 0 && victim_entry.fell_back) begin
 +        launch_edge = victim_entry.fallback_edge;
@@ -170,13 +178,15 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +        probes_done = 1'b1;
 +        foreach (probes[i]) begin
 +          entry = load_window_entry(probes[i]);
-+          if (entry == null || !entry.requested)
++          if (entry == null)
++            probes_done = 1'b0;
++          else if (!entry.requested)
 +            probes_done = 1'b0;
 +        end
 +      end
 +    end
 +    axi_wait();
-+    first_beat = first_join.accept_edge;
++    first_beat = joins[0].accept_edge;
 +    if (!probes_done) begin
 +      error($sformatf("%s: the probe PC's stores were not all requested", label));
 +    end else if (!victim_entry.fell_back || victim_entry.released != by_snoop) begin
@@ -225,8 +235,9 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    release_all_held(edge_now + 2);
 +    foreach (probes[i]) begin
 +      entry = load_window_entry(probes[i]);
-+      if (entry != null && entry.first_opcode == MAKE_UNIQUE)
-+        push_full_line(probes[i], probe_pc);
++      if (entry != null)
++        if (entry.first_opcode == MAKE_UNIQUE)
++          push_full_line(probes[i], probe_pc);
 +    end
 +    drain();
 +    wait_cycles(40);
