@@ -536,7 +536,7 @@ T2 writes two edges after T0, so the event must be read in T0 at edge *L* + 33 a
 queue and the holds bound that read to edge *L* + 28:
 
 - When the fallback request leaves, the pick may hold another event, and at most two lower down events
-  whose requests left earlier can be picked first, because a full queue holds the pick for at most four
+  whose requests left earlier can be picked first, because a full queue holds the pick for at most five
   cycles. The down event then reaches the queue by edge *L* + 5.
 - While the queue is not backed up it holds at most three events, and each head is read within 6 cycles
   or backs the queue up in its seventh.
