@@ -5,7 +5,7 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
      case (test_name)
 +      "window_under_load": run_window_under_load();
        "workload": run_workload();
-@@ -3997,2 +3998,263 @@
+@@ -3997,2 +3998,265 @@
  
 +  // ------------------------------------------------------------------
 +  // Down event's window under load
@@ -47,7 +47,6 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    longint launch_edge;
 +    longint write_edge;
 +    longint effect_edge;
-+    longint bound_edge;
 +    int age_limit;
 +    int count;
 +    int in_window;
@@ -192,9 +191,12 @@ diff -ru a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    end else if (!victim_entry.fell_back || victim_entry.released != by_snoop) begin
 +      error($sformatf("%s: the probed entry did not fall back by its cause", label));
 +    end else begin
-+      bound_edge = by_snoop ? victim_entry.release_snoop_edge : effect_edge;
-+      note($sformatf("%s: up beats from edge %0d, %s at edge %0d, fallback request at edge %0d", label, first_beat,
-+                     by_snoop ? "snoop accepted" : "EVICT_AGE changed", bound_edge, launch_edge));
++      if (by_snoop)
++        note($sformatf("%s: up beats from edge %0d, snoop accepted at edge %0d, fallback request at edge %0d", label,
++                       first_beat, victim_entry.release_snoop_edge, launch_edge));
++      else
++        note($sformatf("%s: up beats from edge %0d, EVICT_AGE changed at edge %0d, fallback request at edge %0d",
++                       label, first_beat, effect_edge, launch_edge));
 +      note($sformatf("%s: %0d stores of the bank accepted from edge %0d to %0d", label, stream.size(),
 +                     stream[0].accept_edge, stream[stream.size() - 1].accept_edge));
 +
