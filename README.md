@@ -305,9 +305,9 @@ The order-free window of a down event is corrected for every revision (*Store MS
 section Predictor): the window now opens 8 cycles before the edge that accepts the snoop, or before the eviction
 bound, since the unit of release 1.3 applies the event when it decides the fallback, and closes 32 cycles
 after the fallback request as before. Since commit `a3252f9` the RTL applies a down event only after its
-fallback request and meets the closing edge under any load (review row V2). The bench part `order_window` checks both edges on the derivative in sign-off
-and on B1's function at 48 entries in CI, and fails on a mutant that holds the event until the fallback's
-data.
+fallback request and meets the closing edge under any load (review row V2). The bench part `order_window`
+checks both edges on the derivative in sign-off and on B1's function at 48 entries in CI, and fails on a
+mutant that holds the event until the fallback's data.
 
 ## Using the repository
 
@@ -501,8 +501,8 @@ checked on the flow of `727fc02`).
 - The bench reads a "not held" answer to a held, granted entry as an eviction already decided and wants the
   fallback request within 24 edges. An entry released by a snoop and snooped again before its fallback
   request has left answers "not held" as the interface says, but under a training and fallback backlog
-  its request can leave later than that (94 edges in a scratch stress case, before and after `a3252f9`),
-  and the bench then reports an error. The interface gives a fallback request no bound.
+  its request can leave later than that (94 edges in a scratch stress case), and the bench then reports an
+  error, with the RTL before and after `a3252f9` alike. The interface gives a fallback request no bound.
 - Three mutants survived on the 64-entry derivative in run `66ef4d5` (28 of 30 and 19 of 20 caught, above
   the limits of 85% and 70%). Two now have better tests in the derivative's bench, `age_order` (bit 0 of
   entry 20's age inverted in the oldest search) and `commit_every_entry` (`write_launch` stuck at 1 in entry
