@@ -9,8 +9,8 @@ TB_RTL := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 TB_MODELS := $(wildcard sim/*.sv)
 TB_SOURCES := $(TB_FILES) $(TB_RTL) $(TB_MODELS)
 BENCH_RUNS ?= workload latency_and_full_after_fill commit snoop predictor fallback reset_core_and_reset_short_pulse \
-              reset_cfg_and_reset_read_edge fill_pressure random_and_fill_stream_order protocol \
-              snoop_stream_and_reset_glitch
+              reset_cfg_and_reset_read_edge fill_pressure random_and_fill_stream_order \
+              protocol_and_window_under_load snoop_stream_and_reset_glitch
 BENCH_RUNS_64 ?= fallback protocol
 BENCH_PERIOD_NS ?= 1.111
 TB_THREADS ?= 4
