@@ -63,7 +63,7 @@
       "+test=reset_cfg_and_reset_read_edge",
       "+test=fill_pressure +then=traffic_base_rule",
       "+test=random_and_fill_stream_order",
-      "+test=protocol",
+      "+test=protocol_and_window_under_load",
       "+test=snoop_stream_and_reset_glitch"
     ]
   },

@@ -63,7 +63,7 @@
       "+test=reset_cfg_and_reset_read_edge +then=fill_all",
       "+test=fill_pressure +then=traffic_base_rule",
       "+test=random_and_fill_stream_order +then=long_latency",
-      "+test=protocol +then=order_window",
+      "+test=protocol_and_window_under_load +then=order_window",
       "+test=snoop_stream_and_reset_glitch +then=commit_every_entry"
     ]
   },
