@@ -116,9 +116,10 @@ below.
      - ``cfg_rst_n``
      - Starts no transfer that ``cfg_clk`` edges 1 to 4 would sample.
 
-The handshake outputs (``st_req_ready``, ``st_credit``, ``snp_ready``, and the AXI ready and valid outputs)
-fall as soon as their domain's reset port falls, through a gate after their registers, so they have a
-combinational arc from the reset port in the timing views. When you reset one domain alone, the other
+The handshake and valid outputs (``st_req_ready``, ``st_credit``, ``snp_ready``, ``st_resp_valid``,
+``l2_req_valid``, ``snp_resp_valid``, ``wr_valid``, and the AXI ready and valid outputs) fall as soon as
+their domain's reset port falls, through a gate after their registers, so they have a combinational arc
+from the reset port in the timing views. When you reset one domain alone, the other
 goes on running, and the interface specification states what each does.
 
 Pins and port budgets

@@ -33,8 +33,8 @@ only two edges after its data is accepted (see `When a configuration change take
 
 The outputs behave as follows. Edge A1 is the first rising edge of the domain's clock after the reset
 port falls, A2 the next, and so on. An assertion within the setup window of an edge may count that edge as
-A1 or not. Edges 1 to 4 are counted after the port rises, as above. The table holds for a reset that stays
-low over A1 and A2, and a shorter one behaves the same from its release on.
+A1 or not. Edges 1 to 4 are counted after the port rises, as above. A reset that is released before A3
+behaves the same from its release on.
 
 .. list-table::
    :header-rows: 1
@@ -45,27 +45,21 @@ low over A1 and A2, and a shorter one behaves the same from its release on.
      - from edge A3 while the port is low
      - from the port's rise to edge 4
    * - ``st_req_ready``, ``st_credit``, ``snp_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``,
-       ``axi_bvalid``, ``axi_rvalid``
+       ``axi_bvalid``, ``axi_rvalid``, ``st_resp_valid``, ``l2_req_valid``, ``snp_resp_valid``, ``wr_valid``
      - low, falling at once without a clock edge
      - low
-     - low
-   * - ``st_resp_valid``, ``l2_req_valid``, ``snp_resp_valid``, ``wr_valid``
-     - unchanged until A1, and at A1 and A2 launched as in normal operation for the work that the unit
-       held before the port fell
-     - launched low at A3, then low
      - low
 
 After edge 4, ``snp_ready`` and ``axi_awready`` are high in the cycle before edge 5, ``axi_arready`` rises
 one cycle after ``axi_arvalid`` as usual, and ``st_req_ready`` and ``st_credit`` follow the predictor
-sweep and the credit rule below. The other outputs stay low until new work reaches them. A neighbour that
-is reset with the unit ignores what the second row launches at A1 and A2.
+sweep and the credit rule below. The other outputs stay low until new work reaches them.
 
 When ``rst_n`` is asserted alone, every MSHR entry, the beat places and fill slots, the training queue and all pending
 snoops are dropped, and the event counters clear. The configuration registers keep their values and the
-AXI4-Lite slave goes on serving them. A read of an event counter that arrives while the core domain is in
-reset is held (``axi_arready`` stays low) until the core domain has left reset, and then returns the
-counter's cleared value. A counter read whose address was offered before the core reset was asserted may
-still be accepted in the ``cfg_clk`` cycle in which the reset starts, and it also returns the cleared value.
+AXI4-Lite slave goes on serving them. A counter read may be accepted at a ``cfg_clk`` edge up to A4 of a core
+reset, and one accepted at A1 or later returns the cleared value. From then until the core domain has left
+reset, ``axi_arready`` stays low for a counter read, and a counter read held there returns the cleared value
+once it is accepted.
 
 When ``cfg_rst_n`` is asserted alone, the AXI4-Lite slave accepts nothing and the configuration registers
 return to their reset values while the core domain goes on running. A write whose data was accepted before

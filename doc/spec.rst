@@ -192,11 +192,13 @@ single-cycle paths, timed with 1.111 ns between launch and capture and crossing 
 configuration slave and its registers run on ``cfg_clk``, everything else on ``clk``.
 
 Each domain has its own ``reset_sync``. Its two stages are cleared asynchronously by the reset port and are
-not scanned, so their output (``reset_sync_n``) falls as soon as the port falls and rises at the second
-rising edge after the port rises. That output is used for one purpose only: it gates the handshake outputs
-after their registers, so that they fall at once and no transfer completes while the logic behind the port
-is in reset. The synchronous reset of the domain (``core_reset`` or ``cfg_reset``) is ``reset_sync_n``
-passed through two further plain flops. The logic therefore leaves reset after the fourth edge, and the
+not scanned, so their output falls as soon as the port falls and rises at the second rising edge after
+the port rises. The synchronous reset of the domain (``core_reset`` or ``cfg_reset``) is that output passed
+through two further plain flops. The port gate (``reset_sync_n``) is low while either the second stage or the
+second plain flop is low, so it falls at once and rises at the fourth edge, also after a pulse that ends
+before the plain flops have seen it. It is used for one purpose only: it gates the handshake and valid
+outputs after their registers, so that they fall at once, no transfer completes while the logic behind the
+port is in reset, and no work from before the reset leaves the unit. The logic therefore leaves reset after the fourth edge, and the
 first edge at which a port of the domain samples a transfer is the fifth. On assertion, the two plain flops
 also resolve the asynchronous fall, so every register of the domain enters reset at one edge. Every signal
 that the other domain samples comes from a register of this synchronous part, never from
@@ -205,7 +207,7 @@ change, such as a mix of old and reset values of ``EVICT_AGE``, or a counter hol
 two flops of the AXI slave.
 
 The cost of the two plain flops is that the logic keeps running for two edges after the port falls, while
-the gated pins already refuse every transfer. In the core domain nothing that those edges take outlives
+the gated pins already refuse every transfer and launch nothing. In the core domain nothing that those edges take outlives
 the reset, since every register is reset at the third edge and the predictor is swept. A configuration
 write would reach the running core domain, so the slave holds each write's data for two edges before the
 registers take it, and the reset drops a write taken in those two edges.

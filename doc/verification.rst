@@ -431,7 +431,7 @@ In the derivative's sign-off run ``66ef4d5`` the snoop's event reached a lookup 
 snoop and 31 cycles before the fallback request, which the interface's window before its erratum did not
 allow. The eviction's event was first seen by a lookup accepted 4 cycles after the request there, and 6 cycles
 after it at 48 entries (``make e64-window-b1``), long after its bound; why it reached the predictor so late
-was not traced. Since commit ``a3252f9`` a down event reaches the predictor only after its fallback request,
+was not traced. Since commit ``a9155ed`` a down event reaches the predictor only after its fallback request,
 and ``make e64-window-b1`` shows the first lookups to see it accepted 16 cycles (snoop) and 15 cycles
 (eviction) after the request. The mutant still fails there.
 
@@ -470,7 +470,7 @@ cases set ``CTRL.base_rule`` where it exists and the eviction cases leave it cle
 A case fails when fewer than two such requests come, when the eight entries are not below the probed
 one, or when the probed entry does not fall back by its cause.
 
-On the RTL before commit ``a3252f9`` the part fails at A0, B1 and the derivative in its first case, with the
+On the RTL before commit ``a9155ed`` the part fails at A0, B1 and the derivative in its first case, with the
 probed PC's requests accepted 33 to 37 cycles after the fallback request still sent as MakeUnique, and at
 B0 in its first eviction case, since B0's rule keeps the confidence after a snoop. With the RTL of that
 commit it passes at all four levels.

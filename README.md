@@ -53,7 +53,7 @@ every timing figure that they bind is an estimate.
 | hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.6 ps (FF, both modes) | +7.6 ps | +5.4 ps (FF, both modes) | +4.8 ps (FF, both modes) | +4.8 ps (FF, both modes) | +6.9 ps (FF, both modes) |
 | scan shift at 10 ns | met | setup slack +3,722 ps | setup slack +3,722 ps | met (sign-off `slack`, 45 of 45 items) | setup slack +3,726 ps | setup slack +3,726 ps; both new flops on their chains | setup slack +3,721 ps |
 | throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | 28.80 GB/s | 32.00 GB/s | 28.80 GB/s | 28.80 GB/s (`CTRL.base_rule` at 0); 28.80 with the bit at 1, a note of run `fill_pressure` | 28.80 GB/s |
-| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | 28.19 GB/s | 28.19 GB/s  | 31.32 GB/s | 28.19 GB/s | 28.19 GB/s | 28.19 GB/s |
+| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | missed: 28.19 GB/s in `fill_pressure`; 6.75 GB/s with every half-1 data beat first, 26.72 with a random due fill, 28.80 with a line's two data beats in consecutive cycles earliest due first (`fill_stream_order`) | missed, as A0 | missed: 31.32; 7.50, 29.69 and 32.00 | missed, as A0 | missed, as A0 | missed: 28.19; 6.75, 28.08 and 28.80 |
 | store rate with every grant and fill 100 cycles after its request | >= 28.8 GB/s (64-entry derivative) | not run | not run | not run | not run | not run | 28.80 GB/s, at most 50 entries in use as the bench counts them; holds up to 117 cycles |
 | store miss to L2 request | <= 5 cycles | 4 | 4  | 4 | 4 | 4 | 4 |
 | last beat of a predicted full line to its line write | <= 6 cycles | 5 | 5  | 5 | 5 | 5 | 5 |
@@ -304,7 +304,7 @@ what limits the derivative.
 The order-free window of a down event is corrected for every revision (*Store MSHR unit interface*,
 section Predictor): the window now opens 8 cycles before the edge that accepts the snoop, or before the eviction
 bound, since the unit of release 1.3 applies the event when it decides the fallback, and closes 32 cycles
-after the fallback request as before. Since commit `a3252f9` the RTL applies a down event only after its
+after the fallback request as before. Since commit `a9155ed` the RTL applies a down event only after its
 fallback request and meets the closing edge under any load (review row V2). The bench part `order_window`
 checks both edges on the derivative in sign-off and on B1's function at 48 entries in CI, and fails on a
 mutant that holds the event until the fallback's data.
@@ -392,7 +392,7 @@ needs a reason from a report, a review or a failing test. These have been made s
 - `abfebf8`, case C4 of the third review: a configuration write takes effect two `cfg_clk` edges after its
   data is accepted, together with `axi_bvalid`, so the logic's reset drops a write that the gated pins
   refused after `cfg_rst_n` fell. No asynchronous path was added.
-- `a3252f9`, review row V2: a down event goes to the predictor once its fallback request has left, and then
+- `a9155ed`, review row V2: a down event goes to the predictor once its fallback request has left, and then
   ahead of every up event, the training pick holds until it is taken, and a training queue that is full or
   whose head has waited 6 cycles asks for a hold for every event it holds. Every down event is then read
   within 28 cycles of its fallback request, inside its window. The bench part `window_under_load` failed on
@@ -408,7 +408,7 @@ needs a reason from a report, a review or a failing test. These have been made s
 
 - The order-free window of a down event: the interface is corrected for every revision, and the bench part
   `order_window` checks it with a mutant that fails (review row V1). The closing edge now holds under load
-  in the RTL (review row V2, commit `a3252f9`), which the bench part `window_under_load` checks at every
+  in the RTL (review row V2, commit `a9155ed`), which the bench part `window_under_load` checks at every
   level; no layout has been rebuilt from that RTL yet.
 
 - Revision B1: signed off in run `bc35337` (SIGNOFF PASS, recorded in `runs/signoff.csv`, every own check
@@ -491,9 +491,9 @@ checked on the flow of `727fc02`).
 - Up events have no bound like the down events' 28 cycles. Down events pass them and lower entries go first,
   so in a scratch stress case outside the bench at 64 entries, 32 to 40 full lines completed in
   descending entry order together with 20 to 24 snoop fallbacks, the up event of a high entry was read up
-  to 65 cycles after its line write, past its 32-cycle window (the RTL before `a3252f9` read such events up
+  to 65 cycles after its line write, past its 32-cycle window (the RTL before `a9155ed` read such events up
   to 58 cycles late as well).
-- The bench's reference model still ties a down event's window to the fallback request. Since `a3252f9` the
+- The bench's reference model still ties a down event's window to the fallback request. Since `a9155ed` the
   unit applies a down event only after that request, so no run can see the early effect that the corrected
   interface allows; `order_window` still takes its own PC's set out of the model's check. Its eviction case
   exercises only the closing edge, since the ten older entries ahead of it are evicted first and the probed
@@ -502,7 +502,7 @@ checked on the flow of `727fc02`).
   fallback request within 24 edges. An entry released by a snoop and snooped again before its fallback
   request has left answers "not held" as the interface says, but under a training and fallback backlog
   its request can leave later than that (94 edges in a scratch stress case), and the bench then reports an
-  error, with the RTL before and after `a3252f9` alike. The interface gives a fallback request no bound.
+  error, with the RTL before and after `a9155ed` alike. The interface gives a fallback request no bound.
 - Three mutants survived on the 64-entry derivative in run `66ef4d5` (28 of 30 and 19 of 20 caught, above
   the limits of 85% and 70%). Two now have better tests in the derivative's bench, `age_order` (bit 0 of
   entry 20's age inverted in the oldest search) and `commit_every_entry` (`write_launch` stuck at 1 in entry
