@@ -26,8 +26,13 @@ with 64 entries, for L2 answers up to 117 cycles late, as a new layout in its ow
 from one fresh clone against the specification as it then stood; B1's sign-off in that `make signoff` was
 killed for memory and passed when run again on the same build (see [Release 1.4](#release-14)). The
 specification now gives the block 1.5% of the 2% drop limit, which every released layout but the 64-entry
-derivative's misses, and the flow builds a denser grid for it that no signed-off layout carries yet (see
-[Open items](#open-items)).**
+derivative's misses, and the flow builds a denser grid for it that no signed-off layout carries yet. The RTL at
+this commit mends five defects that every released layout carries (a line completed by a store just after
+its fill counted and trained as partial, late down events under load, a counter read at A1 of a core reset,
+and outputs after short core resets), each with a bench part in `eco/fix_bench.patch` that fails on the RTL
+before it. No layout of the mended RTL has been built or signed off, so `make signoff` at this commit is not
+expected to pass until the six levels are laid out again, and the store rate under a fill stream is a
+listed miss at every level (see [Open items](#open-items)).**
 
 Release 1.4 is commit `fc98e8c`: one `make signoff` from a fresh clone of it rebuilt all six layouts to their
 released final DEFs and signed off five levels with every own check, B1 passed in a second run on the same
@@ -392,6 +397,16 @@ needs a reason from a report, a review or a failing test. These have been made s
 - `abfebf8`, case C4 of the third review: a configuration write takes effect two `cfg_clk` edges after its
   data is accepted, together with `axi_bvalid`, so the logic's reset drops a write that the gated pins
   refused after `cfg_rst_n` fell. No asynchronous path was added.
+- `f11a3b7`: a commit from the entry state waits for the full-line test of a beat written at the edge
+  before, so a line that a store completes just after its fill is written as full, counted in
+  `CNT_FULL_LINES` and trains its PC up. The bench part `full_after_fill` failed on the frozen RTL at every
+  level.
+- `c6bec3e` and `6f5ca1c`: a counter reads as zero while the core logic reset is high, so a read accepted at
+  A1 of a core reset returns the cleared value, and the port gate of each domain stays low from the fall of
+  its reset port until the logic reset ends, also gating `st_resp_valid`, `l2_req_valid`, `snp_resp_valid`
+  and `wr_valid`, so that no transfer completes and no work from before a short reset leaves the unit. This
+  adds an asynchronous arc from `rst_n` to those four outputs, like the handshake outputs' own. The bench
+  parts `reset_read_edge`, `reset_short_pulse` and `reset_glitch` failed on the frozen RTL at every level.
 - `a9155ed`, review row V2: a down event goes to the predictor once its fallback request has left, and then
   ahead of every up event, the training pick holds until it is taken, and a training queue that is full or
   whose head has waited 6 cycles asks for a hold for every event it holds. Every down event is then read
@@ -456,6 +471,23 @@ checked on the flow of `727fc02`).
 
 ## Open items
 
+- No layout of the mended RTL or of the new power grid has been built or signed off. Every released layout
+  carries the five defects above, and the B0 and B1 ECO scripts were written against the released netlists;
+  B1's metal-only change may need more spare cells than its scheme holds (the training change alone is
+  estimated at about 150 cells).
+- The store rate under a 64-beat fill stream misses its target at every level under fill orders that the
+  interface allows (`signoff/pending`, row `store_rate_fill_order`): 6.75 GB/s when the L2 sends every
+  line's half-1 data beat first (7.50 at 1.0 GHz) and 26.72 GB/s at 48 entries with a random choice among
+  due fills. It holds (28.80) only when each ReadUnique's two data beats come in consecutive fill cycles,
+  earliest due first, or due grants go ahead of data. The locked goal reads `fill_pressure`'s 28.19, and no
+  check of the project's own reads the part's figure yet.
+- The locked bench's counter-read check rejects two acceptances that the interface allows (a read first
+  offered up to 2 cycles after the fall and accepted at A3 or A4, and one accepted at A1 to A4 of a pulse
+  that has already risen), so `reset_read_edge` leaves those phases out; the unit returns 0 for each in a
+  scratch run.
+- The four gated valid outputs may glitch high for a few ps at edge 2 of a pulse that ends before edge 1, as
+  the handshake gates already can, and a fall within the setup window of that edge may leave the logic
+  reset covering edge 4 alone; the RTL simulation cannot show either.
 - In a clone outside the project's parent folder, sign-off's `lock` check is not applicable (release
   1.2's `make signoff` runs, run `072f123`); the release run was made after moving the clone beside the
   working copy, where it passed.
