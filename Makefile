@@ -21,10 +21,12 @@ clean:
 # Coverage joined at the RTL freeze.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# A0's steps and B0's checks run in turn; the 1.0 GHz grade's, the compact derivative's, B1's and the
-# 64-entry derivative's steps run beside them on the free cores.
+# A0's steps and B0's checks run in turn; the 1.0 GHz grade's, the compact derivative's and B1's steps run
+# beside them on the free cores, and the 64-entry derivative's after them. B1's and the derivative's benches
+# each compile to C++ that took up to 7 GB, and side by side with the rest they ran out of memory.
 ci:
-	$(MAKE) --no-print-directory -j5 --output-sync=recurse ci-a0 grade-ci compact-ci compact-b1-ci e64-ci
+	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-a0 grade-ci compact-ci compact-b1-ci
+	$(MAKE) --no-print-directory e64-ci
 	@mkdir -p $(BUILD) && $(MAKE) --no-print-directory check-requirements-fault
 	@echo "ci: every step passed"
 
