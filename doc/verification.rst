@@ -267,7 +267,7 @@ covers transaction ID 63 and the eviction before the grant at that size.
 Parts of the defect runs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``eco/fix_bench.patch`` adds five parts to the bench of every level. Every level already has twelve runs, so
+``eco/fix_bench.patch`` adds six parts to the bench of every level. Every level already has twelve runs, so
 each part runs after one of them in the same simulation, as the run ``RUN_and_PART``, and the run passes only
 if both parts pass. The first part draws exactly the random stream that it draws alone: the bench seeds its
 random source from the run's name before ``start_bench``, which draws from it for the idle inputs, so the run
@@ -315,6 +315,12 @@ run alone with ``+test=NAME``.
        beat first, a random due fill, and grants first). It reports the store rate over the span of the data
        beats as notes, with the lowest rate and the orders that keep 27.0 GB/s, and judges no rate.
      - 6.75 GB/s with every half-1 beat first
+   * - ``protocol_and_window_under_load``
+     - ``window_under_load``: a down event whose entry falls back by a snoop or an eviction just after eight
+       up events of lower entries, while a store of the same bank is offered in every cycle. Every request
+       of the probed PC accepted more than 32 cycles after the fallback request must see the event. The
+       cases are described in `Window of a down event under load`_.
+     - requests 33 to 37 cycles after the fallback request sent as MakeUnique
 
 The findings are those of each part on the RTL before its mend (commit ``fc98e8c``), at A0 and at B1, where
 every part but ``fill_stream_order`` fails. ``fill_stream_order`` gives the same rates there.
@@ -453,10 +459,10 @@ PCs to indices 200 to 203. This is the patch's only change to an existing line, 
 Window of a down event under load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The part ``window_under_load`` (``+test=window_under_load``) checks the closing edge of a down event's
-window while lookups keep the predictor's bank busy (review row V2). Its patch only adds a dispatch line and
-its tasks, so it applies to the bench of every level. Each case opens the probed entry, a MakeUnique line
-of a PC at the threshold with 8 bytes written, above eight entries that it is older than, which hold
+The part ``window_under_load``, which runs after ``protocol`` (see `Parts of the defect runs`_), checks the
+closing edge of a down event's window while lookups keep the predictor's bank busy (review row V2). Each
+case opens the probed entry, a MakeUnique line of a PC at the threshold with 8 bytes written, above eight
+entries that it is older than, which hold
 MakeUnique lines of eight PCs of the same bank with half 0 written and their grants in. The half-1 beats
 of the eight lines then come in eight consecutive cycles, so that eight up events are raised back to back,
 and the probed entry falls back a few cycles after they start: by a snoop 2, 3 or 4 cycles after the first
@@ -564,5 +570,8 @@ answer 220 edges after its line write, and the run ``snoop`` waited 86 edges in 
 Run time
 --------
 
-The twelve runs take about 2.5 seconds together in Verilator, and about 6 seconds in the simulator. They
-simulate about 35,000 cycles together, and the run ``fallback`` is the longest, at about 7,400 cycles.
+A0's twelve runs take about 4 seconds together in Verilator as sign-off builds the bench, and about 4
+seconds in the simulator. They simulate about 60,000 cycles together, and the run
+``random_and_fill_stream_order`` is the longest, at about 12,500 cycles, of which ``fill_stream_order`` takes
+10,500. The derivative's runs simulate about 142,000 cycles, and its longest run is still
+``predictor_training`` with ``b1_rule``, at 33,267 of the 40,000 cycles that the watchdog allows.
