@@ -553,8 +553,9 @@ checked on the flow of `727fc02`).
   40,000 edges that the bench's watchdog allows.
 - The derivative's placed count (61,251 with spares) is 8.8% above the plan's estimate; cluster 21's spare
   flop was sized up to SDFHx2 by repair after the clock tree.
-- CI alone takes 1,156 s, 44 s inside its 20 minutes; the derivative's bench at 64 entries with its coverage
-  and mutants is its largest part.
+- CI alone on a clean clone takes 2,150 s (36 minutes), over its 20-minute aim: with the defect parts, B1's
+  and the derivative's benches each compile to C++ that took up to 7 GB, so the derivative's steps run after
+  the others, and its bench at 64 entries with its coverage and mutants is the largest part.
 - Release 1.4's `make signoff` did not pass in one invocation: B1's sign-off run was killed for memory while
   grid studies and testbench compiles ran beside it, and B1 passed in a second run on the same build.
 - The compact's worst setup path is a reset input through the scan-mode reset mux to `st_req_ready`
