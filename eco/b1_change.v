@@ -6,7 +6,7 @@ module b1_change (
   input  wire       t1_update,
   input  wire       up_n,
   input  wire       match0,
-  input  wire       match1_n,
+  input  wire       match1,
   input  wire [2:1] confidence0,
   input  wire [1:0] confidence0_n,
   input  wire [2:1] confidence1,
@@ -28,6 +28,7 @@ module b1_change (
 
   wire       update_up_n;
   wire       base_down;
+  wire       match1_n;
   wire       match1_only;
   wire       select0;
   wire       select0_n;
@@ -48,8 +49,10 @@ module b1_change (
   wire       read_data_old_n;
 
   // Select the base rule for a matching down event in T1
+  // The layout has match1 in its true polarity only, so a spare inverter makes its complement.
   NAND2x1_ASAP7_75t_R update_up_gate (.A(t1_update), .B(up_n), .Y(update_up_n));
   NOR2x1_ASAP7_75t_R base_down_gate (.A(update_up_n), .B(base_rule_n), .Y(base_down));
+  INVx1_ASAP7_75t_R match1_n_gate (.A(match1), .Y(match1_n));
   NOR2x1_ASAP7_75t_R match1_only_gate (.A(match1_n), .B(match0), .Y(match1_only));
   NAND2x1_ASAP7_75t_R select0_n_gate (.A(match0), .B(base_down), .Y(select0_n));
   INVx4_ASAP7_75t_R select0_gate (.A(select0_n), .Y(select0));

@@ -9,7 +9,7 @@ write_seen_n       flop      spare_17_SDFHx1_0 write_seen_next config_slave.ctrl
 t1_update          tap       t1_update true
 up_n               tap       up inverted
 match0             tap       match0 true
-match1_n           tap       match1 inverted
+match1             tap       match1 true
 confidence0[1]     tap       confidence0[1] true
 confidence0[2]     tap       confidence0[2] true
 confidence0_n[0]   tap       confidence0[0] inverted
@@ -33,6 +33,6 @@ read_data_old      register  config_slave.read_data[2]$_SDFFE_PP0P_ read_data_ne
 
 # Clusters of each cone, by the outputs that the cone drives
 # The T1 cone stays in the channel between the predictor's macro columns; the configuration cone has a
-# full cycle and takes cluster 11's remainder and the north clusters.
+# full cycle and takes the north clusters, so that cluster 11 is left to the T1 cone.
 cone t1      stepped0_next stepped1_next                        clusters 9 10 11
-cone config  base_rule_next write_seen_next read_data_next      clusters 11 17 5 23
+cone config  base_rule_next write_seen_next read_data_next      clusters 17 5 23
