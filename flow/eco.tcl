@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 check_placement -verbose
+spread_equal_loads $::env(PATCH) 4
 
 # Join new flops to the clock tree and the scan chains
 connect_new_flops $reports/eco_scan.txt

@@ -119,6 +119,7 @@ proc apply_patch {file} {
         set words $line
         switch [lindex $words 0] {
             rename {}
+            equal {}
             remove {
                 set inst [find_inst [lindex $words 1]]
                 unchain_flop $inst
@@ -161,6 +162,48 @@ proc apply_patch {file} {
         }
     }
     global_connect
+}
+
+# Feed each new load of a reused driver from the nearest equal driver
+# The patch lists, for each layout driver that it reuses, the layout's other drivers proven equal to it
+# ("equal" lines). A widely shared signal such as a reset then reaches each placed new cell from a
+# driver near it, at most LIMIT new loads a driver, instead of from one driver across the block.
+proc spread_equal_loads {file limit} {
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set added [dict create]
+    foreach name $::eco_added { dict set added $name 1 }
+    set moved 0
+    foreach line $lines {
+        if {[lindex $line 0] ne "equal"} continue
+        set drivers {}
+        foreach {name pin} [lrange $line 1 end] {
+            set iterm [find_iterm [find_inst $name] $pin]
+            if {[$iterm getNet] ne "NULL"} { lappend drivers [list [$iterm getInst] [$iterm getNet]] }
+        }
+        set loads {}
+        foreach iterm [[lindex $drivers 0 1] getITerms] {
+            if {[$iterm isInputSignal] && [dict exists $added [[$iterm getInst] getName]]} { lappend loads $iterm }
+        }
+        set count [dict create]
+        foreach iterm $loads {
+            set best {}
+            foreach driver $drivers {
+                lassign $driver driver_inst net
+                if {[dict exists $count [$net getName]] && [dict get $count [$net getName]] >= $limit} continue
+                set length [distance [$iterm getInst] $driver_inst]
+                if {$best eq {} || $length < [lindex $best 0]} { set best [list $length $net] }
+            }
+            set net [expr {$best eq {} ? [lindex $drivers 0 1] : [lindex $best 1]}]
+            dict incr count [$net getName]
+            if {$net ne [$iterm getNet]} {
+                connect_pin $iterm $net
+                incr moved
+            }
+        }
+    }
+    puts "eco: $moved new loads moved to a nearer equal driver"
 }
 
 # Remove the logic that the patch left without loads

@@ -29,6 +29,7 @@ ASYNC_PINS = ("SETN", "RESETN")
 WIDTH = 2048
 MASK = (1 << WIDTH) - 1
 REUSE_TRIES = 8
+EQUAL_TRIES = 256
 INVERTER_CELL = "INVx1_ASAP7_75t_R"
 TRIAL_LIMIT = 20000
 
@@ -444,16 +445,22 @@ def main():
     log(f"registers: {len(pairs) - len(renamed)} kept by name, {len(renamed)} renamed, "
         f"{len(changed_flops)} with a new input, {len(added_flops)} added, {len(removed_flops)} removed")
 
-    # Index the old nets that the layout still holds by their simulated value
+    # Index the nets of the layout's logic by their simulated value in the layout
+    # Repair may rebuffer a net through a pair of inverters and leave the old name on the inverted side,
+    # so a reused net is judged by the layout's own logic, never by the synthesized netlist's, and the
+    # cells that repair added count as well. The old netlist's cells come first.
+    layout_logic = Logic(layout, functions, lambda name: name)
     existing = collections.defaultdict(list)
-    for instance, (master, pins) in old.instances.items():
+    ordered = sorted(layout.instances, key=lambda name: (name not in old.instances, name))
+    for instance in ordered:
+        master, pins = layout.instances[instance]
         if FLOP.match(master) or MACRO.match(master) or CLOCK_GATE.match(master) or TIE.match(master):
             continue
-        if instance not in layout.instances or function_class(layout.masters[instance]) != function_class(master):
+        if master not in functions:
             continue
         for pin, bits in pins.items():
-            if directions[master].get(pin) == "output":
-                existing[old_logic.value(bits[0])].append((instance, pin, bits[0]))
+            if directions[master].get(pin) == "output" and pin in functions[master]:
+                existing[layout_logic.value(bits[0])].append((instance, pin, bits[0]))
 
     # Copy the new cones, cut at nets that the layout already has
     cells = []
@@ -468,6 +475,8 @@ def main():
         if len(loads) == 1 and BUFFER.match(layout.masters[loads[0][0]]):
             return ("net", layout.net(loads[0][0], "Y"))
         return ("net", port)
+
+    equal_drivers = {}
 
     def reference(net):
         nonlocal reuse_count, inverted_count
@@ -496,15 +505,22 @@ def main():
             else:
                 found = None
                 value = new_logic.value(net)
-                for old_instance, old_pin, old_net in existing.get(value, [])[:REUSE_TRIES]:
-                    if prover.equal(new_logic, net, old_logic, old_net):
+                for old_instance, old_pin, layout_net in existing.get(value, [])[:REUSE_TRIES]:
+                    if prover.equal(new_logic, net, layout_logic, layout_net):
                         found = ("pin", old_instance, old_pin)
                         reuse_count += 1
                         break
+                if found is not None and (old_instance, old_pin) not in equal_drivers:
+                    # The layout's other drivers of the same function, from which the layout stage
+                    # feeds each new load from a driver near it
+                    equal_drivers[(old_instance, old_pin)] = [
+                        (other_instance, other_pin)
+                        for other_instance, other_pin, other_net in existing.get(value, [])[:EQUAL_TRIES]
+                        if other_net != layout_net and prover.equal(layout_logic, layout_net, layout_logic, other_net)]
                 if found is None:
                     # Take the complement of an existing net through one inverter
-                    for old_instance, old_pin, old_net in existing.get(MASK ^ value, [])[:REUSE_TRIES]:
-                        if prover.equal(new_logic, net, old_logic, old_net, inverted=True):
+                    for old_instance, old_pin, layout_net in existing.get(MASK ^ value, [])[:REUSE_TRIES]:
+                        if prover.equal(new_logic, net, layout_logic, layout_net, inverted=True):
                             cell = f"eco_inv_{len(cells)}"
                             cells.append((cell, INVERTER_CELL, [("A", ("pin", old_instance, old_pin))]))
                             found = ("pin", cell, "Y")
@@ -581,6 +597,9 @@ def main():
                 patch.write(f"port {{{pin}}} {text(ref)}\n")
             else:
                 patch.write(f"connect {{{instance}}} {pin} {text(ref)}\n")
+        for (instance, pin), others in sorted(equal_drivers.items()):
+            if others:
+                patch.write(f"equal {{{instance}}} {pin} " + " ".join(f"{{{name}}} {other}" for name, other in others) + "\n")
 
     with open(args.report, "w") as report:
         report.write("\n".join(report_lines) + "\n\n")
