@@ -161,6 +161,8 @@ def main():
                     return None, cells
             return None, cells
 
+        # A scan link may pass the buffers and inverter pairs that repair adds; the chain check flushes
+        # the data, so only the connection is traced here
         def through_buffers(net, wanted, backwards=False):
             found, todo, seen = [], [net], set()
             while todo:
@@ -175,13 +177,13 @@ def main():
                     inst, pin = source
                     if wanted(inst, pin):
                         found.append(source)
-                    elif inst != "PIN" and components[inst]["master"].startswith(("BUF", "HB")):
+                    elif inst != "PIN" and components[inst]["master"].startswith(("BUF", "HB", "INV")):
                         todo.append(pin_net.get((inst, "A")))
                     continue
                 for inst, pin in nets.get(current, []):
                     if wanted(inst, pin):
                         found.append((inst, pin))
-                    elif inst != "PIN" and components[inst]["master"].startswith(("BUF", "HB")) and pin == "A":
+                    elif inst != "PIN" and components[inst]["master"].startswith(("BUF", "HB", "INV")) and pin == "A":
                         todo.append(pin_net.get((inst, "Y")))
             return found
 
