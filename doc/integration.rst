@@ -52,7 +52,7 @@ delay on ``clk`` is that of the macros, and the registers come later. The timing
 as the clock pins' clock tree paths. Inside the block the ``cfg_clk`` tree is matched to the mean of ``clk``
 at the registers within 30 ps.
 
-.. list-table:: Clock insertion delay of the A0 views of ``a600a29``, from the clock pin, with no input slew
+.. list-table:: Clock insertion delay of the A0 views of ``3fea75d``, from the clock pin, with no input slew
    :header-rows: 1
 
    * - corner
@@ -61,22 +61,22 @@ at the registers within 30 ps.
      - ``cfg_clk`` least
      - ``cfg_clk`` most
    * - SS, 0.63 V, 100 C
-     - 164 ps
+     - 167 ps
+     - 319 ps
      - 322 ps
-     - 309 ps
-     - 320 ps
+     - 333 ps
    * - TT
-     - 120 ps
+     - 122 ps
+     - 228 ps
      - 231 ps
-     - 221 ps
-     - 229 ps
+     - 238 ps
    * - FF
-     - 96 ps
-     - 181 ps
-     - 170 ps
-     - 176 ps
+     - 97 ps
+     - 178 ps
+     - 177 ps
+     - 183 ps
 
-The B0 views give the same figures to within 0.5 ps.
+The B0 views of ``96fa433`` give the same figures to within 1.4 ps (``clk`` most at FF, 179 ps).
 
 Resets
 ------
@@ -153,7 +153,7 @@ input and a load of 5 fF on every output. The budgets are locked with the sign-o
      - in
      - 500 ps
      - y 53.6 to 59.5 um
-     - 26.0 ps
+     - 28.6 ps
    * - west
      - ``st_beat_*``, each 64 data bits with their 8 enables at the row of the data banks that they write
      - 290
@@ -167,56 +167,56 @@ input and a load of 5 fF on every output. The budgets are locked with the sign-o
      - out
      - 500 ps
      - y 59.4 to 63.8 um
-     - 49.1 ps
+     - 45.4 ps
    * - east
      - ``l2_req_*``
      - 48
      - out
      - 450 ps
      - y 137.1 to 141.6 um
-     - 73.9 ps
+     - 51.8 ps
    * - east
      - ``snp_valid``, ``snp_line_addr``, ``snp_tag``
      - 49
      - in
      - 500 ps
      - y 141.7 to 147.5 um
-     - 22.2 ps
+     - 16.2 ps
    * - east
      - ``snp_resp_*``
      - 11
      - out
      - 550 ps
      - y 145.6 to 146.6 um
-     - 67.7 ps
+     - 70.9 ps
    * - east
      - ``snp_ready``, which the L2 samples in its tag pipeline
      - 1
      - out
      - 450 ps
      - y 145.5 um
-     - 75.9 ps
+     - 106.5 ps
    * - east
      - ``fill_*``, each 64-bit group of ``fill_data`` at the row of its data banks
      - 265
      - in
      - 550 ps
      - y 16.2 to 137.0 um
-     - 20.6 ps
+     - 17.9 ps
    * - east
      - ``wr_*``, each 64-bit group of ``wr_data`` at the row of its data banks
      - 553
      - out
      - 450 ps
      - y 22.4 to 151.4 um
-     - 44.0 ps
+     - 43.3 ps
    * - north
      - ``axi_*``, on ``cfg_clk``
      - 106
      - in, out
      - 1,000 ps
      - x 41.7 to 51.9 um
-     - 7.7 ps in, 48.5 ps out
+     - 6.8 ps in, 48.5 ps out
    * - north
      - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``scan_mode``
      - 6
@@ -230,14 +230,13 @@ input and a load of 5 fF on every output. The budgets are locked with the sign-o
      - in, out
      - 500 ps, 3,000 ps in ``shift``
      - x 4.4 to 132.2 um
-     - 13.7 ps in, 41.7 ps out
+     - 11.3 ps in, 43.7 ps out
 
 The hold slack is the block's own at the FF corner with the budgets above (a neighbour that changes its
 data at the mean clock arrival), with 8 ps of uncertainty, from the parasitics of the A0 views of
-``a600a29`` (``make check-abstract REV=a0``). It is the margin that your clock skew between the neighbour
-and the block may use up. The B0 views leave slack within 2.5 ps of these figures, and the least is again
-7.7 ps on the AXI4-Lite inputs. The supply pins are described under `Power`_, and the south edge has no
-pins.
+``3fea75d`` (``make check-abstract REV=a0``). It is the margin that your clock skew between the neighbour
+and the block may use up. No such figures have been taken from the views of B0's layout. The supply pins
+are described under `Power`_, and the south edge has no pins.
 
 The block's area is closed to chip wiring on every layer: signals use M1 to M7 and the power mesh M8 and
 M9.
@@ -258,11 +257,11 @@ with the block's clock tree inside, and leave the uncertainty to your constraint
 
 ``make check-abstract`` compares each view, port by port, with the block's own timing from its netlist and
 parasitics at the same corner. A view may be pessimistic by up to 15 ps and optimistic by 2 ps at most. On
-the views of ``a600a29`` no figure is optimistic by more than 0.2 ps, and every figure is within 0.9 ps but
-for the ports below, where the view is pessimistic. The A0 and B0 views give the same figures here. The
-cause of these differences has not been traced. They lie on the safe side, and the check bounds them.
+the A0 views of ``3fea75d`` no figure is optimistic by more than 0.3 ps, and every figure is within 1.1 ps but
+for the ports below, where the view is pessimistic. The cause of these differences has not been traced.
+They lie on the safe side, and the check bounds them.
 
-.. list-table:: Largest pessimism of the views of ``a600a29``, in ps
+.. list-table:: Largest pessimism of the A0 views of ``3fea75d``, in ps
    :header-rows: 1
 
    * - ports
@@ -277,14 +276,38 @@ cause of these differences has not been traced. They lie on the safe side, and t
      - 7.2
    * - AXI4-Lite outputs
      - clock to output, late
-     - 4.2
-     - 5.0
-     - 3.5
+     - 5.5
+     - 3.9
+     - 2.7
    * - ``st_req_ready``, ``st_credit``, ``st_resp_*``
      - clock to output, late
-     - 5.9
-     - 4.1
-     - 3.2
+     - 2.2
+     - 1.4
+     - 2.1
+   * - ``l2_req_*``
+     - clock to output, late
+     - 2.2
+     - 1.2
+     - 1.0
+   * - ``snp_resp_*``
+     - clock to output, late
+     - 2.4
+     - 1.4
+     - 2.0
+   * - ``snp_ready``
+     - clock to output, late
+     - 2.3
+     - 2.7
+     - 2.0
+   * - ``wr_*``
+     - clock to output, late
+     - 2.3
+     - 1.2
+     - 0.7
+
+The compact's views pass the check at every corner. The grade's views fail it at SS, where the early
+clock-to-output arc of ``st_credit`` is pessimistic by 16.1 ps (view 511.7 ps, block 527.8 ps), 1.1 ps over
+the bound, so the grade's view gives that output less hold margin than the block has.
 
 Power
 -----
