@@ -376,26 +376,31 @@ the 1.0 GHz grade.
      - state
    * - A0
      - ``views/a0/``
-     - Committed in ``02dc8cf`` from the final A0 layout. They equal the views that release 1.0
-       (``add199b``) builds.
+     - Committed in ``3fea75d`` from A0's final layout (``make final gds``, final DEF SHA-1 ``b851b63b``),
+       and judged in sign-off run ``3fea75d``.
    * - B0
      - ``views/b0/``
-     - Committed in ``5323b56`` from the layout of the ECO on that A0 layout, after the new flops took their
-       scan enable from the tree. They equal the views that release 1.0 (``add199b``) builds. The
-       abstract and the pin order equal A0's apart from their first line.
+     - Committed in ``96fa433`` from the layout of the ECO on that A0 layout (``make eco``, final DEF SHA-1
+       ``fea5764c``), and judged in sign-off run ``B0RUN``. The abstract and the pin order equal A0's apart
+       from their first line.
    * - 1.0 GHz grade
      - ``views/1ghz/``
-     - Committed in ``51a3bc0`` from the grade's final layout (``make grade-gds`` at ``727fc02``). The pin
-       rows equal B0's.
+     - Committed in ``3fea75d`` from the grade's final layout (``make grade-gds``, final DEF SHA-1
+       ``fa865748``), and judged in sign-off run ``3fea75d``. The pin rows equal B0's.
    * - compact derivative
      - ``views/compact/``
-     - Committed in ``3d9ac66`` from the compact's final layout (``make compact-gds`` at ``170370f``, final
-       DEF SHA-1 ``27318ec1``), and signed off in run ``3d9ac66``. The pin rows equal B0's on edge, order,
+     - Committed in ``3fea75d`` from the compact's final layout (``make compact-gds``, final DEF SHA-1
+       ``04dadc1d``), and judged in sign-off run ``3fea75d``. The pin rows equal B0's on edge, order,
        name, direction and layer, and on position on the west and east edges.
+   * - revision B1
+     - ``views/compact_b1/``
+     - Committed in ``3fea75d`` from the layout of B1's change on that compact layout
+       (``make compact-b1-gds``, final DEF SHA-1 ``a669efb9``), and judged in sign-off run ``3fea75d``.
+       The abstract and the pin order equal the compact's apart from their first line.
    * - 64-entry derivative
      - ``views/e64/``
-     - Committed in ``18e0c44`` from the derivative's final layout (``make e64-gds``, final DEF SHA-1
-       ``ac1903a6``), and signed off in run ``66ef4d5``. The pin rows equal B0's on edge, order, name,
+     - Committed in ``3fea75d`` from the derivative's final layout (``make e64-gds``, final DEF SHA-1
+       ``370085a6``), and judged in sign-off run ``3fea75d``. The pin rows equal B0's on edge, order, name,
        direction and layer, and on distance from the south edge on the west and east edges.
 
 The 1.0 GHz grade
@@ -424,26 +429,25 @@ position) equals B0's.
      - ``cfg_clk`` least
      - ``cfg_clk`` most
    * - SS, 0.63 V, 100 C
-     - 164 ps
-     - 316 ps
-     - 323 ps
-     - 332 ps
+     - 189 ps
+     - 344 ps
+     - 345 ps
+     - 355 ps
    * - TT
-     - 120 ps
-     - 227 ps
-     - 231 ps
-     - 238 ps
+     - 139 ps
+     - 247 ps
+     - 244 ps
+     - 251 ps
    * - FF
-     - 96 ps
-     - 178 ps
-     - 177 ps
-     - 183 ps
+     - 110 ps
+     - 196 ps
+     - 185 ps
+     - 191 ps
 
-The grade uses SLVT cells on its critical paths (about 2% of the cells), so its leakage and its spread of
-delay across corners differ slightly from B0's; use its own timing views, not B0's at a shorter period. Its
-power grid has more M5 and M7 straps over the macros than B0's. The supply pins, the M8 and M9 mesh and the
-feed points are the same, and the macros' power in the grade's analysis is scaled with the clock (1.56 mW
-for each 64x64 macro, 2.00 mW for each 128x64).
+The grade uses SLVT cells on its critical paths (3.0% of the cells, 1,560 of 51,367), so its leakage and its
+spread of delay across corners differ slightly from B0's; use its own timing views, not B0's at a shorter
+period. Its power grid, supply pins and feed points are B0's, and the macros' power in the grade's analysis
+is scaled with the clock (1.56 mW for each 64x64 macro, 2.00 mW for each 128x64).
 
 The compact derivative
 ----------------------
@@ -660,23 +664,24 @@ order  pin                   layer  B0 x um   compact x
      - ``cfg_clk`` least
      - ``cfg_clk`` most
    * - SS, 0.63 V, 100 C
-     - 166 ps
-     - 318 ps
-     - 323 ps
-     - 335 ps
+     - 165 ps
+     - 296 ps
+     - 303 ps
+     - 313 ps
    * - TT
      - 121 ps
-     - 228 ps
-     - 231 ps
-     - 240 ps
+     - 214 ps
+     - 215 ps
+     - 223 ps
    * - FF
      - 96 ps
-     - 179 ps
-     - 177 ps
-     - 184 ps
+     - 169 ps
+     - 165 ps
+     - 171 ps
 
-The supply pins, the M8 and M9 mesh and the feed-point rule are B0's. The grid below the mesh is denser than
-B0's (the specification's compact section), and the die holds 6 bumps a rail where B0's held 9.
+The feed-point rule is B0's, but the die holds 6 bumps a rail where B0's held 9. The M8 and M9 mesh is made
+of the narrow straps given under `Power`_, and below it the M7 strap pairs over the macros stand every
+1.35 um where B0's stand every 2.7 um (the specification, grid of the compact).
 
 Spare cells
 ~~~~~~~~~~~
@@ -690,44 +695,44 @@ TIELOx1 cells that tie the spare inputs low, at most eight inputs each. A cluste
 tree, its data input is tied low, its scan enable is ``scan_en`` and it sits in the scan chain of its
 leaf, so a flop taken into use is already scanned; its output ``QN`` drives the chain's next scan input.
 
-Every standard-cell site lies within 17.7 um of a cluster's centre. The centres below are the means of the
-cluster cells' centres in the final layout of run ``3d9ac66``, in um from the die's south-west corner, and
+Every standard-cell site lies within 17.6 um of a cluster's centre. The centres below are the means of the
+cluster cells' centres in the final layout of run ``3fea75d``, in um from the die's south-west corner, and
 the spread is the farthest cell from its centre (the spare check's cluster table, written by
-``scripts/check_spares.py``):
+``scripts/check_spares.py`` and printed by ``scripts/compact_tables.py``):
 
 =======  =========  =========  ========
 cluster  centre x   centre y   spread
 =======  =========  =========  ========
-00           12.59      15.86      1.49
-01           12.53      40.76      1.45
-02           12.58      64.44      1.36
-03           10.57      88.30      2.03
-04            9.36     116.27      1.33
-05            9.39     143.39      1.50
-06           34.18      14.79      2.00
-07           34.36      39.59      1.83
-08           33.10      66.59      1.42
-09           35.29      90.36      1.42
-10           36.29     116.44      1.70
-11           36.53     142.23      1.42
-12           54.73      15.93      2.47
-13           53.64      39.65      1.37
-14           53.68      63.39      1.63
-15           55.92      84.91      2.20
-16           60.28     115.23      1.32
-17           61.14     145.62      1.69
-18           84.94      15.89      1.70
-19           84.83      40.73      2.40
-20           85.03      66.58      1.71
-21           84.89      92.43      1.93
-22           84.28     117.00      2.72
-23           86.10     143.28      1.51
-24          113.09      14.87      1.38
-25          113.06      40.76      1.61
-26          113.15      65.57      1.49
-27          113.06      92.50      1.42
-28          113.07     118.38      1.37
-29          112.02     144.30      1.49
+00           12.60      15.94      1.88
+01           12.60      40.71      1.43
+02           12.69      64.41      2.85
+03           10.44      88.20      1.54
+04            9.42     116.31      1.53
+05            9.39     143.31      1.51
+06           34.28      14.76      2.30
+07           34.31      39.54      1.60
+08           33.13      66.56      1.41
+09           35.27      90.28      1.47
+10           36.36     116.49      1.41
+11           36.42     142.24      1.48
+12           54.84      15.89      1.37
+13           53.69      39.60      1.48
+14           53.75      63.30      1.90
+15           55.81      84.89      1.59
+16           60.16     115.39      1.69
+17           61.21     145.42      1.44
+18           85.08      15.89      1.58
+19           84.96      40.71      1.32
+20           84.99      66.60      1.42
+21           84.96      92.44      1.62
+22           84.90     117.33      1.56
+23           86.11     143.28      1.58
+24          113.07      14.70      1.43
+25          113.08      40.84      1.79
+26          113.09      65.60      1.48
+27          113.12      92.41      1.40
+28          113.01     118.54      1.70
+29          112.00     144.36      1.45
 =======  =========  =========  ========
 
 A change takes a cluster's cells by cutting their inputs from the tie net and wiring them, and their
