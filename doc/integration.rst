@@ -305,7 +305,7 @@ They lie on the safe side, and the check bounds them.
      - 1.2
      - 0.7
 
-The compact's views pass the check at every corner. The grade's views fail it at SS, where the early
+The compact's and B1's views pass the check at every corner. The grade's views fail it at SS, where the early
 clock-to-output arc of ``st_credit`` is pessimistic by 16.1 ps (view 511.7 ps, block 527.8 ps), 1.1 ps over
 the bound, so the grade's view gives that output less hold margin than the block has.
 
@@ -773,24 +773,24 @@ and pin rows equal the compact's but for their first line, which names the revis
 are written from B1's own layout, and the rerouted nets change some of their table entries slightly, so
 use B1's views for B1; no figure of that difference was measured.
 
-The change routed 76 nets again, and the router moved the wires of two neighbouring nets while it fitted
-them, so 78 nets differ from the compact's (the sign-off's ``nets_rerouted``). It bound 35 spare gates and
-took two spare flops into use (``spare_11_SDFHx1_0``
-holds the bit, ``spare_17_SDFHx1_0`` marks the first ``clk`` cycle of a ``CTRL`` write). The spares used and
-those left, from the spare check of B1's layout (``make check-compact-b1-spares``):
+The change routed 78 nets again, and the router moved the wires of five neighbouring nets while it fitted
+them, so 83 nets differ from the compact's (the sign-off's ``nets_rerouted``). It bound 36 spare gates and
+took two spare flops into use (``spare_11_SDFHx1_0`` holds the bit, ``spare_17_SDFHx1_0`` marks the first
+``clk`` cycle of a ``CTRL`` write). The spares used and those left, from the spare check of B1's layout
+(``make check-compact-b1-spares``):
 
 =======  ====  ====  ==================================================================================
 cluster  used  left  left in the cluster
 =======  ====  ====  ==================================================================================
-09       2     15    every kind, one NAND2 and one NOR2 fewer
+09       2     15    every kind, one INVx1 and one NAND2 fewer
 10       13    4     two BUFx2, a BUFx4f and the SDFHx1
 11       14    3     two BUFx2 and a BUFx4f
 17       7     10    an INVx1, an INVx4, two NAND2, two BUFx2, a BUFx4f, the AOI22, OAI22 and XOR2
-23       1     16    every kind, one NOR2 fewer
+23       2     15    every kind but the NOR2
 others   0     17    every kind
 =======  ====  ====  ==================================================================================
 
-37 of the 510 spares are used and 473 are left. The channel between the predictor's macro columns
+38 of the 510 spares are used and 472 are left. The channel between the predictor's macro columns
 (clusters 09 to 11) now has only buffers left in clusters 10 and 11, so a later change near the predictor's
 T1 stage has to take its gates from cluster 09 or from beyond a macro column.
 
