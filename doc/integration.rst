@@ -305,9 +305,10 @@ They lie on the safe side, and the check bounds them.
      - 1.2
      - 0.7
 
-The compact's and B1's views pass the check at every corner. The grade's views fail it at SS, where the early
-clock-to-output arc of ``st_credit`` is pessimistic by 16.1 ps (view 511.7 ps, block 527.8 ps), 1.1 ps over
-the bound, so the grade's view gives that output less hold margin than the block has.
+The compact's, B1's and the 64-entry derivative's views pass the check at every corner. The grade's views
+fail it at SS, where the early clock-to-output arc of ``st_credit`` is pessimistic by 16.1 ps (view 511.7 ps,
+block 527.8 ps), 1.1 ps over the bound, so the grade's view gives that output less hold margin than the
+block has.
 
 Power
 -----
@@ -843,47 +844,47 @@ Spare cells
 The derivative carries the compact's cluster 35 times, 595 cells in all, named as in the compact
 (``spare_NN_<cell>_<copy>``). Every standard-cell site lies within 19.4 um of a cluster's centre. Cluster 21's
 flop was sized up to SDFHx2 by timing repair; it is still a spare, on its leaf and chain. The centres below
-are from the spare check of the final layout (``make check-e64-spares``), in um from the die's south-west
-corner:
+are from the spare check of the final layout of run ``3fea75d`` (``make check-e64-spares``), in um from the
+die's south-west corner:
 
 =======  =========  =========  ========
 cluster  centre x   centre y   spread
 =======  =========  =========  ========
 00           15.86      15.87      1.30
-01           15.85      41.84      1.41
-02           15.87      67.72      1.40
-03           15.86      94.66      1.41
-04           14.78     119.50      1.29
-05           14.78     146.55      1.41
+01           15.88      41.70      1.68
+02           15.85      67.72      1.31
+03           15.81      94.60      2.27
+04           14.78     119.63      1.94
+05           14.73     146.60      1.61
 06           14.78     173.55      1.30
-07           43.89      15.79      2.19
-08           43.98      41.85      1.63
-09           43.94      67.81      1.61
-10           41.69      92.63      1.65
-11           46.11     116.36      1.44
-12           46.09     144.39      1.58
-13           46.12     172.49      1.59
-14           69.87      15.86      1.30
-15           70.95      41.79      1.30
-16           69.87      68.80      1.72
-17           69.91      93.60      1.57
-18           73.13     119.55      1.43
-19           75.20     147.63      1.41
-20           77.43     173.54      1.30
-21          105.55      15.91      1.97
-22          105.52      41.81      1.87
-23          105.50      68.79      1.56
-24          105.51      94.71      1.29
-25          105.39     120.47      2.04
-26          104.40     148.84      1.57
+07           43.83      15.92      3.01
+08           43.95      41.76      1.40
+09           43.98      67.77      1.31
+10           41.95      92.56      2.20
+11           46.04     116.31      1.47
+12           46.09     144.41      1.51
+13           46.05     172.44      1.83
+14           70.00      15.82      1.52
+15           70.90      41.76      1.50
+16           69.87      68.73      1.73
+17           69.82      93.69      1.78
+18           73.28     119.60      2.81
+19           75.29     147.68      2.00
+20           77.41     173.59      1.57
+21          105.37      16.02      3.51
+22          105.53      41.81      1.38
+23          105.61      68.83      1.34
+24          105.50      94.71      1.30
+25          105.50     120.70      1.87
+26          104.23     148.84      1.82
 27          102.26     173.55      1.30
-28          134.64      15.73      1.92
-29          134.64      41.84      1.64
-30          134.63      68.73      1.45
-31          134.71      94.75      1.31
-32          134.68     122.75      1.30
+28          134.70      15.93      1.73
+29          134.72      41.83      1.47
+30          134.67      68.83      1.63
+31          134.70      94.71      1.63
+32          134.56     122.74      2.14
 33          133.58     150.87      1.30
-34          128.18     174.63      1.30
+34          128.20     174.63      1.34
 =======  =========  =========  ========
 
 What is not signed off
