@@ -308,7 +308,7 @@ They lie on the safe side, and the check bounds them.
 The compact's, B1's and the 64-entry derivative's views pass the check at every corner. The grade's views
 fail it at SS, where the early clock-to-output arc of ``st_credit`` is pessimistic by 16.1 ps (view 511.7 ps,
 block 527.8 ps), 1.1 ps over the bound, so the grade's view gives that output less hold margin than the
-block has.
+block has. B0's views have not been put through the check.
 
 Power
 -----
@@ -322,8 +322,8 @@ each rail's bumps 50 um apart on a grid centred on the die, and four feed points
 The 2% static drop limit is shared between the chip and the block. The block's grid may drop at most 1.5%
 per rail (10.5 mV at 0.7 V), from the feed points down to every cell and macro pin, and its sign-off holds it
 to that. Your drop above the feed points, from the bumps through the pads and your wiring down to the M9
-straps, must stay within 0.5% (3.5 mV), at every one of the 96 instances. Each level's figure is in the
-README's table of targets.
+straps, must stay within 0.5% (3.5 mV), at every one of the 96 instances. Each level's figure is given
+under `What is not signed off`_.
 
 Views by revision
 -----------------
@@ -890,21 +890,79 @@ cluster  centre x   centre y   spread
 What is not signed off
 ----------------------
 
-- Both revisions passed the sign-off command and every own check in one ``make signoff`` from a fresh clone
-  of release 1.0 (run ``add199b``), and its release runs (``--release``) passed on both. The views above are
-  that build's.
-- The 1.0 GHz grade passed the sign-off command and every own check in release 1.1's ``make signoff`` from a
-  fresh clone (run ``1e82909``), beside A0 and B0 again, and its release run passed. Its views in
-  ``views/1ghz/`` equal that build's.
-- Revision B1 passed the sign-off command, with its frozen table and zero-cell goal, and every own check in
-  release 1.3's ``make signoff`` from a fresh clone (run ``bc35337``), beside the four other levels rebuilt
-  unchanged. Its views in ``views/compact_b1/`` equal that build's.
-- The 64-entry derivative passed the sign-off command and every own check in run ``66ef4d5``, in the
-  working copy, not yet in a ``make signoff`` of all six levels from a fresh clone, and it is not released.
-  Its views in ``views/e64/`` equal that run's rebuild.
+Every level was laid out again from the RTL as it now stands and with the grid for the block's 1.5% share of
+the drop limit. A0, the grade, the compact, B1 and the 64-entry derivative were judged in one
+``make signoff`` at commit ``3fea75d`` (run ``3fea75d``), and B0 in run ``B0RUN``. Both ran in the working
+copy, not from a fresh clone, and none of these layouts is released. The figures of release 1.4 belong to
+its own layouts and no longer describe the views in ``views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 20 22 10 9 13
+
+   * - level
+     - run
+     - sign-off command
+     - own checks
+     - setup slack at SS
+     - hold slack at FF
+     - static drop, VSS and VDD
+   * - A0
+     - ``3fea75d``
+     - SIGNOFF PASS
+     - passed
+     - +12.5 ps
+     - +6.5 ps
+     - 1.278%, 1.206%
+   * - B0
+     - ``B0RUN``
+     - SIGNOFF PASS, with its frozen table and 298 cells added (at most 300)
+     - not run on this layout
+     - +6.25 ps
+     - +6.5 ps
+     - 1.278%, 1.206%
+   * - 1.0 GHz grade
+     - ``3fea75d``
+     - SIGNOFF PASS
+     - failed on the timing view check
+     - +85.7 ps at 1.000 ns
+     - +7.3 ps
+     - 1.419%, 1.312%
+   * - compact derivative
+     - ``3fea75d``
+     - SIGNOFF PASS
+     - failed on the spare check
+     - +40.2 ps
+     - +6.9 ps
+     - 1.491%, 1.150%
+   * - revision B1
+     - ``3fea75d``
+     - SIGNOFF PASS, with its frozen table and zero-cell goal
+     - passed
+     - +40.2 ps
+     - +6.9 ps
+     - 1.491%, 1.150%
+   * - 64-entry derivative
+     - ``3fea75d``
+     - SIGNOFF PASS
+     - passed
+     - +26.7 ps
+     - +6.4 ps
+     - 0.710%, 0.866%
+
+- The grade's own checks failed in run ``3fea75d`` on the timing view check alone, at SS on ``st_credit``
+  (see `Timing views`_).
+- The compact's own checks failed in run ``3fea75d`` on the spare check alone. Timing repair fed the scan
+  input of ``spare_01_SDFHx1_0`` through a pair of inverters, and the check followed buffers only, so it
+  found no chain driver. The scan shift through that chain passed. The check now follows inverters as well
+  (commit ``ba8f319``) and passes on the compact's layout when run by itself, but no ``make signoff`` has
+  run it on the compact. The working copy held that commit by the time B1's and the derivative's own checks
+  ran, so those two used the mended check.
+- The store rate under a 64-beat fill stream is a listed miss at every level (``signoff/pending``), because
+  the interface allows fill orders under which it falls below its target.
 - No timing of the block inside a chip (flat, with the chip's wires around it) was run. Hold inside a
-  block can come out a few ps worse there than in the block alone; the block keeps 7.6 ps at FF inside,
-  and its ports' hold margins are in `Pins and port budgets`_.
+  block can come out a few ps worse there than in the block alone; A0 keeps 6.5 ps at FF inside, and its
+  ports' hold margins are in `Pins and port budgets`_.
 - The register-file macros have a typical-only Liberty view, timed with a 10% derate, so every figure on a
   path through a macro is an estimate.
 
