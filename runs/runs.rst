@@ -270,6 +270,24 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - as recorded in ``runs/signoff.csv`` (unchanged)
      - `fc98e8c.rst <fc98e8c.rst>`_
+   * - ``3fea75d``
+     - ``make signoff`` in the working copy: all six levels laid out again from the mended RTL with the block's grid; A0, the grade, the compact, B1 and the 64-entry derivative SIGNOFF PASS; B0 failed (a reused net inverted in the layout, slew on the reset's new loads); own checks of the grade (view check, ``st_credit`` 16.1 ps pessimistic) and the compact (spare check) failed
+     - +12.5 ps A0, +85.7 ps grade, +40.2 ps compact and B1, +26.7 ps derivative (sign-off)
+     - 0
+     - +6.5 ps A0, +7.3 ps grade, +6.9 ps compact and B1, +6.4 ps derivative (sign-off)
+     - not read
+     - 0
+     - 8,209 um2 A0, 8,245 grade, 8,300 compact and B1, 9,743 derivative (sign-off cell area)
+     - `3fea75d.rst <3fea75d.rst>`_
+   * - ``ba8f319``
+     - B0's sign-off after the ECO mend (layout's own logic for reused nets, new loads spread to equal drivers): SIGNOFF PASS, 298 ECO cells, own checks and proof pass
+     - +6.2 ps (sign-off)
+     - 0
+     - +6.5 ps (sign-off)
+     - as A0's
+     - 0
+     - 8,248 um2 (sign-off cell area)
+     - `3fea75d.rst <3fea75d.rst>`_
    * - ``4059ce7`` grid study
      - layouts of the released RTL to the final stage with denser grids, judged by the drop analysis alone: A0 1.32%, grade 1.42%, compact with the narrow mesh 1.547% and with denser M7 as well 1.493% on VSS
      - +36.0 ps A0, +42.8 ps grade, +28.3 ps compact (flow, final)

@@ -5,77 +5,77 @@ store_mshr,bench_miss_to_request_cycles,4
 store_mshr,bench_store_gbps,28.8
 store_mshr,bench_store_gbps_under_fill,28.19
 store_mshr,bench_written_answer_cycles,20
-store_mshr,cell_area_um2,8197.17
+store_mshr,cell_area_um2,8208.93
 store_mshr,core_area_um2,22796.1
 store_mshr,die_area_um2,24131.2
-store_mshr,excepted_endpoints,28
+store_mshr,excepted_endpoints,36
 store_mshr,exceptions,8
-store_mshr,hold_slack_ns,0.007588
+store_mshr,hold_slack_ns,0.006482
 store_mshr,max_delays_ns,3.333
 store_mshr,period_ns,1.111
-store_mshr,power_mw,109.628
-store_mshr,setup_slack_ns,0.030928
-store_mshr,synth_cells,43180
-store_mshr,timed_endpoints,51674
-store_mshr,wire_length_um,502028
+store_mshr,power_mw,109.495
+store_mshr,setup_slack_ns,0.012525
+store_mshr,synth_cells,43414
+store_mshr,timed_endpoints,51682
+store_mshr,wire_length_um,506595
 store_mshr_1ghz,bench_cycles,3273
 store_mshr_1ghz,bench_full_line_write_cycles,5
 store_mshr_1ghz,bench_miss_to_request_cycles,4
 store_mshr_1ghz,bench_store_gbps,32
 store_mshr_1ghz,bench_store_gbps_under_fill,31.32
 store_mshr_1ghz,bench_written_answer_cycles,20
-store_mshr_1ghz,cell_area_um2,8290.8
+store_mshr_1ghz,cell_area_um2,8245.47
 store_mshr_1ghz,core_area_um2,22796.1
 store_mshr_1ghz,die_area_um2,24131.2
-store_mshr_1ghz,excepted_endpoints,28
+store_mshr_1ghz,excepted_endpoints,36
 store_mshr_1ghz,exceptions,8
-store_mshr_1ghz,hold_slack_ns,0.005375
+store_mshr_1ghz,hold_slack_ns,0.007268
 store_mshr_1ghz,max_delays_ns,3
 store_mshr_1ghz,period_ns,1
-store_mshr_1ghz,power_mw,121.9
-store_mshr_1ghz,setup_slack_ns,0.048641
-store_mshr_1ghz,synth_cells,45423
-store_mshr_1ghz,timed_endpoints,51890
-store_mshr_1ghz,wire_length_um,515696
+store_mshr_1ghz,power_mw,121.867
+store_mshr_1ghz,setup_slack_ns,0.08572
+store_mshr_1ghz,synth_cells,43394
+store_mshr_1ghz,timed_endpoints,51898
+store_mshr_1ghz,wire_length_um,509800
 store_mshr_compact,bench_cycles,3273
 store_mshr_compact,bench_full_line_write_cycles,5
 store_mshr_compact,bench_miss_to_request_cycles,4
 store_mshr_compact,bench_store_gbps,28.8
 store_mshr_compact,bench_store_gbps_under_fill,28.19
 store_mshr_compact,bench_written_answer_cycles,20
-store_mshr_compact,cell_area_um2,8273.93
+store_mshr_compact,cell_area_um2,8300.12
 store_mshr_compact,core_area_um2,17937.6
 store_mshr_compact,die_area_um2,19124.1
-store_mshr_compact,excepted_endpoints,28
+store_mshr_compact,excepted_endpoints,36
 store_mshr_compact,exceptions,8
-store_mshr_compact,hold_slack_ns,0.004777
+store_mshr_compact,hold_slack_ns,0.006902
 store_mshr_compact,max_delays_ns,3.333
 store_mshr_compact,period_ns,1.111
-store_mshr_compact,power_mw,109.957
-store_mshr_compact,setup_slack_ns,0.068887
-store_mshr_compact,synth_cells,43250
-store_mshr_compact,timed_endpoints,51950
-store_mshr_compact,wire_length_um,515286
+store_mshr_compact,power_mw,109.746
+store_mshr_compact,setup_slack_ns,0.040247
+store_mshr_compact,synth_cells,43438
+store_mshr_compact,timed_endpoints,51958
+store_mshr_compact,wire_length_um,513337
 store_mshr_compact_b1,bench_cycles,3273
 store_mshr_compact_b1,bench_full_line_write_cycles,5
 store_mshr_compact_b1,bench_miss_to_request_cycles,4
 store_mshr_compact_b1,bench_store_gbps,28.8
 store_mshr_compact_b1,bench_store_gbps_under_fill,28.19
 store_mshr_compact_b1,bench_written_answer_cycles,20
-store_mshr_compact_b1,cell_area_um2,8273.93
+store_mshr_compact_b1,cell_area_um2,8300.12
 store_mshr_compact_b1,core_area_um2,17937.6
 store_mshr_compact_b1,die_area_um2,19124.1
 store_mshr_compact_b1,eco_cells,0
-store_mshr_compact_b1,excepted_endpoints,28
+store_mshr_compact_b1,excepted_endpoints,36
 store_mshr_compact_b1,exceptions,8
-store_mshr_compact_b1,hold_slack_ns,0.004777
+store_mshr_compact_b1,hold_slack_ns,0.006905
 store_mshr_compact_b1,max_delays_ns,3.333
 store_mshr_compact_b1,period_ns,1.111
-store_mshr_compact_b1,power_mw,109.96
-store_mshr_compact_b1,setup_slack_ns,0.067757
-store_mshr_compact_b1,synth_cells,43382
-store_mshr_compact_b1,timed_endpoints,51954
-store_mshr_compact_b1,wire_length_um,516045
+store_mshr_compact_b1,power_mw,109.749
+store_mshr_compact_b1,setup_slack_ns,0.040247
+store_mshr_compact_b1,synth_cells,43441
+store_mshr_compact_b1,timed_endpoints,51962
+store_mshr_compact_b1,wire_length_um,514244
 store_mshr_e64,bench_cycles,3273
 store_mshr_e64,bench_entries_in_use_long_latency,50
 store_mshr_e64,bench_full_line_write_cycles,5
@@ -84,36 +84,36 @@ store_mshr_e64,bench_store_gbps,28.8
 store_mshr_e64,bench_store_gbps_long_latency,28.8
 store_mshr_e64,bench_store_gbps_under_fill,28.19
 store_mshr_e64,bench_written_answer_cycles,21
-store_mshr_e64,cell_area_um2,9741.31
+store_mshr_e64,cell_area_um2,9743.35
 store_mshr_e64,core_area_um2,25747.7
 store_mshr_e64,die_area_um2,27165.3
-store_mshr_e64,excepted_endpoints,28
+store_mshr_e64,excepted_endpoints,36
 store_mshr_e64,exceptions,8
-store_mshr_e64,hold_slack_ns,0.0069
+store_mshr_e64,hold_slack_ns,0.006363
 store_mshr_e64,max_delays_ns,3.333
 store_mshr_e64,period_ns,1.111
-store_mshr_e64,power_mw,111.956
-store_mshr_e64,setup_slack_ns,0.065177
-store_mshr_e64,synth_cells,52108
-store_mshr_e64,timed_endpoints,59298
-store_mshr_e64,wire_length_um,595927
+store_mshr_e64,power_mw,111.761
+store_mshr_e64,setup_slack_ns,0.02669
+store_mshr_e64,synth_cells,52347
+store_mshr_e64,timed_endpoints,59306
+store_mshr_e64,wire_length_um,595412
 store_mshr_revb,bench_cycles,3273
 store_mshr_revb,bench_full_line_write_cycles,5
 store_mshr_revb,bench_miss_to_request_cycles,4
 store_mshr_revb,bench_store_gbps,28.8
 store_mshr_revb,bench_store_gbps_under_fill,28.19
 store_mshr_revb,bench_written_answer_cycles,20
-store_mshr_revb,cell_area_um2,8234.59
+store_mshr_revb,cell_area_um2,8248.34
 store_mshr_revb,core_area_um2,22796.1
 store_mshr_revb,die_area_um2,24131.2
-store_mshr_revb,eco_cells,275
-store_mshr_revb,excepted_endpoints,28
+store_mshr_revb,eco_cells,298
+store_mshr_revb,excepted_endpoints,36
 store_mshr_revb,exceptions,8
-store_mshr_revb,hold_slack_ns,0.007588
+store_mshr_revb,hold_slack_ns,0.006482
 store_mshr_revb,max_delays_ns,3.333
 store_mshr_revb,period_ns,1.111
-store_mshr_revb,power_mw,109.718
-store_mshr_revb,setup_slack_ns,0.030917
-store_mshr_revb,synth_cells,43250
-store_mshr_revb,timed_endpoints,51890
-store_mshr_revb,wire_length_um,506331
+store_mshr_revb,power_mw,109.589
+store_mshr_revb,setup_slack_ns,0.00625
+store_mshr_revb,synth_cells,43438
+store_mshr_revb,timed_endpoints,51898
+store_mshr_revb,wire_length_um,512016
