@@ -305,10 +305,11 @@ They lie on the safe side, and the check bounds them.
      - 1.2
      - 0.7
 
-The compact's, B1's and the 64-entry derivative's views pass the check at every corner. The grade's views
-fail it at SS, where the early clock-to-output arc of ``st_credit`` is pessimistic by 16.1 ps (view 511.7 ps,
-block 527.8 ps), 1.1 ps over the bound, so the grade's view gives that output less hold margin than the
-block has. B0's views have not been put through the check.
+B0's, the compact's, B1's and the 64-entry derivative's views pass the check at every corner. The grade's
+views fail it at SS, where the early clock-to-output arc of ``st_credit`` is pessimistic by 16.1 ps (view
+511.7 ps, block 527.8 ps), 1.1 ps over the bound, so the grade's view gives that output less hold margin than
+the block has. The arc's earliest path runs from the core reset synchronizer through the port gate, whose
+OA222 the view's timer takes at 32.5 ps and the check's at 48.0 ps.
 
 Power
 -----
@@ -382,7 +383,7 @@ the 1.0 GHz grade.
    * - B0
      - ``views/b0/``
      - Committed in ``96fa433`` from the layout of the ECO on that A0 layout (``make eco``, final DEF SHA-1
-       ``fea5764c``), and judged in sign-off run ``B0RUN``. The abstract and the pin order equal A0's apart
+       ``fea5764c``), and judged in sign-off run ``ba8f319``. The abstract and the pin order equal A0's apart
        from their first line.
    * - 1.0 GHz grade
      - ``views/1ghz/``
@@ -892,7 +893,7 @@ What is not signed off
 
 Every level was laid out again from the RTL as it now stands and with the grid for the block's 1.5% share of
 the drop limit. A0, the grade, the compact, B1 and the 64-entry derivative were judged in one
-``make signoff`` at commit ``3fea75d`` (run ``3fea75d``), and B0 in run ``B0RUN``. Both ran in the working
+``make signoff`` at commit ``3fea75d`` (run ``3fea75d``), and B0 in run ``ba8f319``. Both ran in the working
 copy, not from a fresh clone, and none of these layouts is released. The figures of release 1.4 belong to
 its own layouts and no longer describe the views in ``views/``.
 
@@ -915,10 +916,10 @@ its own layouts and no longer describe the views in ``views/``.
      - +6.5 ps
      - 1.278%, 1.206%
    * - B0
-     - ``B0RUN``
+     - ``ba8f319``
      - SIGNOFF PASS, with its frozen table and 298 cells added (at most 300)
-     - not run on this layout
-     - +6.25 ps
+     - passed, equivalence proved
+     - +6.2 ps
      - +6.5 ps
      - 1.278%, 1.206%
    * - 1.0 GHz grade
@@ -931,7 +932,7 @@ its own layouts and no longer describe the views in ``views/``.
    * - compact derivative
      - ``3fea75d``
      - SIGNOFF PASS
-     - failed on the spare check
+     - passed at ``ba8f319``, after the spare check's mend
      - +40.2 ps
      - +6.9 ps
      - 1.491%, 1.150%
@@ -955,9 +956,8 @@ its own layouts and no longer describe the views in ``views/``.
 - The compact's own checks failed in run ``3fea75d`` on the spare check alone. Timing repair fed the scan
   input of ``spare_01_SDFHx1_0`` through a pair of inverters, and the check followed buffers only, so it
   found no chain driver. The scan shift through that chain passed. The check now follows inverters as well
-  (commit ``ba8f319``) and passes on the compact's layout when run by itself, but no ``make signoff`` has
-  run it on the compact. The working copy held that commit by the time B1's and the derivative's own checks
-  ran, so those two used the mended check.
+  (commit ``ba8f319``), and the compact's own checks and equivalence proof passed with it on the same layout,
+  outside ``make signoff``. B1's and the derivative's own checks in run ``3fea75d`` already used it.
 - The store rate under a 64-beat fill stream is a listed miss at every level (``signoff/pending``), because
   the interface allows fill orders under which it falls below its target.
 - No timing of the block inside a chip (flat, with the chip's wires around it) was run. Hold inside a
