@@ -305,8 +305,8 @@ load.
        near it.
      - serious
      - Both cones are mapped by master before clusters are chosen: the T1 cone takes clusters 09 to 11, the
-       configuration cone cluster 11's remainder and the north clusters. The confidence path's slack in the
-       compact's sign-off is read before the binding is fixed. The change has 35 gates, and each select takes
+       configuration cone the north clusters alone. The confidence path's slack in the compact's sign-off is
+       read before the binding is fixed. The change has 36 gates, and each select takes
        two stages of one kind per way (AOI22, OAI22, AOI21), so all six fit clusters 10 and 11.
      - The binding table and the touched paths' timing before and after, in the record of the ECO run;
        ``slack`` of B1's sign-off.

@@ -457,8 +457,8 @@ for each 64x64 macro and 1.8 mW for each 128x64 macro, 21.2 mW in all.
 
 B0's first grid, with M5 macro straps 0.12 um wide every 2.16 um, no M7 over the macros and M5 and M7 over
 the logic every 5.4 and 10.8 um, dropped 1.86% on VSS and 1.61% on VDD (run ``add199b``), at the two south
-data banks, which reach the mesh through those straps. With the grid above, a study layout of A0 dropped
-1.32% on VSS and 1.19% on VDD, and kept its timing (run ``4059ce7``, grid study).
+data banks, which reach the mesh through those straps. With the grid above, A0 drops 1.28% on VSS and 1.21%
+on VDD in sign-off (run ``3fea75d``), and B0 the same.
 
 Test
 ----
@@ -666,9 +666,8 @@ pin's 380 ps of insertion from the port. At 1.0 GHz that left 118 ps for the res
 The grade takes the block's grid (`Power grid`_) and its feed points. At the grade's macro power (1.56 mW
 for each 64x64 macro, 2.00 mW for each 128x64) B0's first grid dropped 2.07% on VSS, 14.5 mV at data bank
 4, and a grid with the M5 macro straps 0.312 um wide every 2.16 um and M7 pairs every 2.7 um over the
-macros dropped 1.71% on VSS and 1.44% on VDD (sign-off run ``51a3bc0``), over the block's 1.5% share. A
-study layout with the block's grid dropped 1.42% on VSS and 1.33% on VDD, with its flow setup slack at
-+42.8 ps against +41.6 ps before (run ``4059ce7``, grid study). An earlier variant with the M5 macro straps
+macros dropped 1.71% on VSS and 1.44% on VDD (sign-off run ``51a3bc0``), over the block's 1.5% share. With
+the block's grid the grade drops 1.42% on VSS and 1.31% on VDD in sign-off (run ``3fea75d``). An earlier variant with the M5 macro straps
 every 1.08 um but the logic's straps every 5.4 and 10.8 um took 68% of M5 over the macros and overflowed three
 gcell edges at global route.
 
@@ -913,7 +912,8 @@ third. With that mesh over g3 (m1) the drop fell to 1.547% on VSS, still 0.05 po
 share: the east band and column sit at 8 to 10 mV, 35 to 48 um east of the VSS bumps at x 73.1 um, along M8
 straps that are now at their densest. With M7 pairs every 1.35 um over the macros as well (m2) it is 1.493%
 on VSS and 1.139% on VDD, with setup slack at +49.4 ps in the flow and no router violation (run ``4059ce7``,
-grid study), and the compact takes m2. Its margin is 0.007 points, and it takes M7 over the macro columns
+grid study), and the compact takes m2. Its layout of the mended RTL drops 1.491% on VSS and 1.150% on VDD in
+sign-off (run ``3fea75d``), and B1 the same. The margin is 0.009 points, and it takes M7 over the macro columns
 that g4 took to 81%, where a metal-only change such as B1's routes to its spares. m1's layout passed
 sign-off's DRC deck on 42 of the die's 208 windows.
 
@@ -1014,10 +1014,10 @@ The ECO is a scripted stage on the compact's final database (``make compact-b1-e
    compact's synthesis are found by function (``scripts/eco_diff.py``): the six row bits, bit 2 of the read
    data register, and the two new registers. The synthesis's own cones for them hold 62 cells of masters
    that no spare has, so they are not copied.
-#. The change is written once as a netlist of the spare masters (``eco/b1_change.v``, 35 gates): two
+#. The change is written once as a netlist of the spare masters (``eco/b1_change.v``, 36 gates): two
    saturating decrements, the select term, six two-stage selects, the register's load, hold and clear, and
    the read bit. Its inputs are functions that the compact's logic already computes: each way's confidence
-   read and its complement, both matches, T1 valid outside reset, the event's direction, the write term, the
+   read and its complement, both matches (``match1`` in its true polarity, with a spare inverter for its complement), T1 valid outside reset, the event's direction, the write term, the
    held data bit, the read decode and the resets. ``scripts/eco_taps.py`` finds every net of the routed
    netlist equal to each of them or its complement by simulation and proves each with a SAT solver; the
    nearest is taken.
@@ -1026,8 +1026,8 @@ The ECO is a scripted stage on the compact's final database (``make compact-b1-e
    input of each row bit is its latest signal, so each select is two stages near its register, a partner
    gate on the old input and the select itself, and each way uses one select of each kind (AOI22 and OAI22
    after an inverter, AOI21 after a NOR2). The six selects then fit clusters 10 and 11, 10 to 15 um from the
-   row register. The configuration cone has a full cycle and takes cluster 11's remainder and the north
-   clusters 17 and 23. ``scripts/eco_bind.py`` binds each gate to the nearest free spare of its master in
+   row register. The configuration cone has a full cycle and takes the north clusters 17 and 23, so
+   cluster 11 is left to the T1 cone. ``scripts/eco_bind.py`` binds each gate to the nearest free spare of its master in
    its cone's clusters, the gates next to the registers first (``eco/b1_points.txt`` names the layout point
    of every port and each cone's clusters).
 #. ``flow/eco_b1.tcl`` releases the bound spares from dont_touch, cuts their inputs from the tie nets,
@@ -1035,10 +1035,10 @@ The ECO is a scripted stage on the compact's final database (``make compact-b1-e
    cell was added, removed, resized or moved, extracts and times both corners. Timing is repaired only by
    binding other spares, by spare buffers or by restructuring the mapped logic; no repair command runs.
 
-The change takes 37 of the 510 spares (35 gates and both flops of clusters 11 and 17) and routes 76 nets
-again; the router also moved two neighbouring nets' wires. The row bits keep at least +119 ps of setup at SS
-(+216 ps in the compact), so the block's worst paths stay the compact's, and every target of the table above
-is met in run ``bc35337``. A first binding with single-stage selects put two of them in cluster 09 and
+The change takes 38 of the 510 spares (36 gates and both flops of clusters 11 and 17), and sign-off counts 83
+nets that differ from the compact's. The row bits keep at least +44.1 ps of setup at SS in the stage's timing
+(at least +144.8 ps in the compact), so the block's worst paths stay the compact's, and every target of the
+table above is met in run ``3fea75d``. A first binding with single-stage selects put two of them in cluster 09 and
 missed setup by up to 48.6 ps; its record gives the cause.
 
 64-entry derivative

@@ -9,8 +9,8 @@ about 51,000 placed cells and 14 register-file macros, built for 900 MHz at the 
 
 ![Routed block](doc/routed.png)
 
-The picture shows the routed A0 layout that run `d37ca98` signed off and run `add199b` rebuilt unchanged
-(the same DEF, byte for byte), with the register-file macros in light green.
+The picture shows the routed A0 layout of the mended RTL that run `3fea75d` signed off, with the
+register-file macros in light green.
 
 Two revisions are planned. A0 is the design as frozen. B0 changes the predictor's training rule and is made
 as a functional ECO of A0's routed layout (see [Revision B](#revision-b)). A speed grade of B0 at 1.0 GHz
@@ -22,17 +22,15 @@ layout with its spare cells (see [Revision B1](#revision-b1)). The 64-entry deri
 with 64 entries, for L2 answers up to 117 cycles late, as a new layout in its own outline (see
 [The 64-entry derivative](#the-64-entry-derivative)).
 
-**Status: release 1.4 (commit `fc98e8c`) is the latest release and holds all six levels, each signed off
-from one fresh clone against the specification as it then stood; B1's sign-off in that `make signoff` was
-killed for memory and passed when run again on the same build (see [Release 1.4](#release-14)). The
-specification now gives the block 1.5% of the 2% drop limit, which every released layout but the 64-entry
-derivative's misses, and the flow builds a denser grid for it that no signed-off layout carries yet. The RTL at
-this commit mends five defects that every released layout carries (a line completed by a store just after
-its fill counted and trained as partial, late down events under load, a counter read at A1 of a core reset,
-and outputs after short core resets), each with a bench part in `eco/fix_bench.patch` that fails on the RTL
-before it. No layout of the mended RTL has been built or signed off, so `make signoff` at this commit is not
-expected to pass until the six levels are laid out again, and the store rate under a fill stream is a
-listed miss at every level (see [Open items](#open-items)).**
+**Status: every level is laid out again from the RTL with its five mends (a line completed by a store just
+after its fill, late down events under load, a counter read at A1 of a core reset, and outputs after short
+core resets) and with the grid for the block's 1.5% share of the drop limit, and each passes the sign-off
+command: A0, the grade, the compact, B1 and the 64-entry derivative in run `3fea75d`, and B0 in run
+`ba8f319`, in the working copy. Every level drops at most 1.5% per rail. The grade's own view check misses
+its bound by 1.1 ps on the safe side, so `make signoff` exits 1, and the store rate under a fill stream is a
+listed miss at every level (see [Open items](#open-items)). None of these layouts is released: release 1.4
+(commit `fc98e8c`) is the latest release, and its layouts carry none of the mends and miss the drop
+share.**
 
 Release 1.4 is commit `fc98e8c`: one `make signoff` from a fresh clone of it rebuilt all six layouts to their
 released final DEFs and signed off five levels with every own check, B1 passed in a second run on the same
@@ -47,41 +45,40 @@ run `3d9ac66`.
 
 ## Targets and results
 
-Every figure comes from run `add199b` (`make signoff` at commit `add199b`, release 1.0) unless its row names
-another run; the layouts there are byte for byte those of runs `d37ca98` (A0) and `5323b56` (B0), whose
-recorded figures are the same. Paths into and out of the macros rest on their typical-only timing views, so
-every timing figure that they bind is an estimate.
+Every figure comes from the sign-off runs of the layouts of the mended RTL with the block's grid, run
+`3fea75d` (`make signoff` at commit `3fea75d`) and, for B0, run `ba8f319`, unless its row names another run.
+Paths into and out of the macros rest on their typical-only timing views, so every timing figure that they
+bind is an estimate.
 
-| target | specification | A0 (run and commit `add199b`) | B0 (run and commit `add199b`) | 1.0 GHz grade (run `51a3bc0`) | compact derivative (run `3d9ac66`) | revision B1 (run `bc35337`) | 64-entry derivative (run `66ef4d5`) |
+| target | specification | A0 (run `3fea75d`) | B0 (run `ba8f319`) | 1.0 GHz grade (run `3fea75d`) | compact derivative (run `3fea75d`) | revision B1 (run `3fea75d`) | 64-entry derivative (run `3fea75d`) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns; grade 1.000 ns | slack +30.9 ps | slack +30.9 ps | slack +48.6 ps at 1.000 ns | slack +68.9 ps at 1.111 ns | slack +67.8 ps at 1.111 ns | slack +65.2 ps at 1.111 ns |
-| hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.6 ps (FF, both modes) | +7.6 ps | +5.4 ps (FF, both modes) | +4.8 ps (FF, both modes) | +4.8 ps (FF, both modes) | +6.9 ps (FF, both modes) |
-| scan shift at 10 ns | met | setup slack +3,722 ps | setup slack +3,722 ps | met (sign-off `slack`, 45 of 45 items) | setup slack +3,726 ps | setup slack +3,726 ps; both new flops on their chains | setup slack +3,721 ps |
+| core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns; grade 1.000 ns | slack +12.5 ps (`rst_n` to `snp_resp_valid`; register paths +36.7 ps) | slack +6.2 ps (`rst_n` to `snp_resp_valid`; register paths +36.7 ps) | slack +85.7 ps at 1.000 ns | slack +40.2 ps at 1.111 ns | slack +40.2 ps at 1.111 ns | slack +26.7 ps at 1.111 ns (`rst_n` to `snp_resp_valid`; register paths +30.3 ps) |
+| hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +6.5 ps (FF, both modes) | +6.5 ps | +7.3 ps (FF, both modes) | +6.9 ps (FF, both modes) | +6.9 ps (FF, both modes) | +6.4 ps (FF, both modes) |
+| scan shift at 10 ns | met | setup slack +3,684 ps | setup slack +3,682 ps | setup slack +3,607 ps | setup slack +3,693 ps | setup slack +3,693 ps; both new flops on their chains | setup slack +3,689 ps |
 | throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | 28.80 GB/s | 32.00 GB/s | 28.80 GB/s | 28.80 GB/s (`CTRL.base_rule` at 0); 28.80 with the bit at 1, a note of run `fill_pressure` | 28.80 GB/s |
 | store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | missed: 28.19 GB/s in `fill_pressure`; 6.75 GB/s with every half-1 data beat first, 26.72 with a random due fill, 28.80 with a line's two data beats in consecutive cycles earliest due first (`fill_stream_order`) | missed, as A0 | missed: 31.32; 7.50, 29.69 and 32.00 | missed, as A0 | missed, as A0 | missed: 28.19; 6.75, 28.08 and 28.80 |
 | store rate with every grant and fill 100 cycles after its request | >= 28.8 GB/s (64-entry derivative) | not run | not run | not run | not run | not run | 28.80 GB/s, at most 50 entries in use as the bench counts them; holds up to 117 cycles |
 | store miss to L2 request | <= 5 cycles | 4 | 4  | 4 | 4 | 4 | 4 |
 | last beat of a predicted full line to its line write | <= 6 cycles | 5 | 5  | 5 | 5 | 5 | 5 |
 | written snoop answer after its line write | <= `ENTRIES` + 19 edges | 20 | 20  | 20 | 20 | 20 | 21 (bound 83) |
-| SLVT share of cells | <= 25% | 0% | 0%, no cell swapped | 2.3% (1,232 of 53,053) | 0% | 0% | 0% |
+| SLVT share of cells | <= 25% | 0% | 0%, no cell swapped | 3.0% (1,560 of 51,367) | 0% | 0% | 0% |
 | die | 24,130 to 24,132 um2, 1.3 north-south over east-west; grade: B0's die and pins; compact: at most 19,305 um2 at 1.3, B0's pins | 136.242 x 177.120 um, 24,131 um2, 1.3000 | frozen (sign-off `frozen` check) | 136.242 x 177.120 um, every pin row equal to B0's | 121.284 x 157.680 um, 19,124 um2 (79.3% of B0), 1.3001; every pin row equal to B0 in edge, order, name, direction and layer, side pins at B0's positions | frozen: the compact's outline, pins and pin order (sign-off `frozen`) | 144.558 x 187.920 um, 27,165 um2 (ceiling 28,000), 1.2999, 47.8% starting utilization; every pin row equal to B0 in edge, order, name, direction and layer, side pins at B0's positions |
-| `cfg_clk` insertion against `clk` | within 30 ps | -15.5 ps | -16.0 ps (clock tree frozen) | -0.7 ps | +0.9 ps | +1.0 ps (clock tree frozen) | -3.0 ps |
-| static IR drop per rail, from the M9 feed points | <= 1.5%, the block's share of the 2% limit (grade: macro power 1.56 and 2.00 mW) | missed: 1.86% on VSS, 1.61% on VDD; 1.32% and 1.19% in a study layout with the new grid (`runs/4059ce7-grid.rst`) | missed: as A0 | missed: 1.71% on VSS, 1.44% on VDD; study 1.42% and 1.33% | missed: 1.86% on VSS, 1.36% on VDD (6 bumps a rail); study with the narrow mesh and denser M7 1.493% and 1.139% | missed: as the compact | 0.87% on VDD, 0.71% on VSS (12 bumps a rail) |
-| power at the workload | | 109.6 mW | 109.7 mW | 121.9 mW | 110.0 mW | 110.0 mW | 112.0 mW |
-| leakage at TT (`flow/leakage.tcl`) | | | 1.841 mW | 1.853 mW | 1.841 mW | 1.841 mW (`make leakage` on B1's layout as released, DEF `9f8a9c70`, rebuilt at `9ce2d02`) | 1.847 mW (`make leakage`, layout of run `66ef4d5`) |
-| cells after synthesis, registers | about 40,000 | 43,180, 11,653 | 43,250, 11,707 | 45,423, 11,707 | 43,250, 11,707 | 43,396, 11,709 (the resynthesized RTL, for the equivalence checks only) | 52,122, 13,533 |
-| placed cells, without fill, taps and macros | about 51,000; grade and compact at most 102,000; compact about 1% spare cells | 50,802 | 51,037 | 53,053 | 51,414, with 510 spare cells in 30 clusters and 150 spare tie cells | 51,414, the compact's; 37 of the 510 spares taken into use | 61,251, with 595 spare cells in 35 clusters and 175 spare tie cells (estimate 56,300 and 570; ceiling 114,000) |
-| hold buffers on scan inputs | | 319 (run `3dffcf2`, against 4,715 before) | as A0 | 319 (1,950 hold buffers in all) | 378 (2,082 hold buffers in all) | the compact's | 362 |
-| ECO cells added, resized or moved | <= 300 | | 275 (273 added, 1 resized, 1 moved) | | | 0 added, removed, resized or moved (goal at most 0); 78 nets rerouted |  |
+| `cfg_clk` insertion against `clk` | within 30 ps | -1.6 ps | as A0 (clock tree frozen) | -4.9 ps | -3.8 ps | -3.9 ps (clock tree frozen) | +6.2 ps |
+| static IR drop per rail, from the M9 feed points | <= 1.5%, the block's share of the 2% limit (grade: macro power 1.56 and 2.00 mW) | 1.28% on VSS, 1.21% on VDD | 1.28% on VSS, 1.21% on VDD | 1.42% on VSS, 1.31% on VDD | 1.491% on VSS, 1.150% on VDD (6 bumps a rail) | 1.491% on VSS, 1.150% on VDD | 0.87% on VDD, 0.71% on VSS (12 bumps a rail) |
+| power at the workload | | 109.5 mW | 109.6 mW | 121.9 mW | 109.7 mW | 109.7 mW | 111.8 mW |
+| leakage at TT (sign-off's power check) | | 1.844 mW | 1.844 mW | 1.861 mW | 1.843 mW | 1.843 mW | 1.851 mW |
+| cells after synthesis, registers | about 40,000 | 43,414, 11,655 | 43,438, 11,709 | 43,394, 11,709 | 43,438, 11,709 | 43,441, 11,711 (the resynthesized RTL, for the equivalence checks only) | 52,347, 13,535 |
+| placed cells, without fill, taps and macros | about 51,000; grade and compact at most 102,000; compact about 1% spare cells | 51,023 | 51,281 | 51,367 | 51,555, with 510 spare cells in 30 clusters and 150 spare tie cells | 51,555, the compact's; 38 of the 510 spares taken into use | 61,331, with 595 spare cells in 35 clusters and 175 spare tie cells (estimate 56,300 and 570; ceiling 114,000) |
+| hold buffers on scan inputs | | 355 | as A0 | 372 | 332 | the compact's | 310 |
+| ECO cells added, resized or moved | <= 300 | | 298 (298 added, 40 removed; 1,000 nets routed again) | | | 0 added, removed, resized or moved (goal at most 0); 83 nets rerouted |  |
 | DRC, LVS, router violations | clean | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 |
 | line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
-| mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 19 of 20 (checks of commit `0316838`; 28 of 30 in run `66ef4d5`, before two better tests; the control survivor cannot be killed at the ports) |
+| mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 |
 
-`runs/runs.rst` has the table of runs and a record of each run that decided something, `runs/add199b.rst`
-the record of the release run, `runs/8e97582.rst` and `runs/51a3bc0.rst` those of the grade (B0 timed at
-1.0 GHz, the first layout, the power grid study and the sign-off), and `runs/signoff.csv` the recorded
-figures of all three levels. The grade's leakage and B0's are from `flow/leakage.tcl` on the final layouts
-(run `8e97582` for B0).
+`runs/runs.rst` has the table of runs and a record of each run that decided something, `runs/3fea75d.rst`
+the record of the runs above, `runs/8e97582.rst` and `runs/51a3bc0.rst` those of the grade (B0 timed at
+1.0 GHz, the first layout, the power grid study and its first sign-off), and `runs/signoff.csv` the recorded
+figures of every level. `make leakage` (`flow/leakage.tcl`) measures leakage on a final layout as well.
 
 ## Release 1.0
 
@@ -188,13 +185,16 @@ and scan chains beside them, routes the touched nets and writes B0's layout. B0 
 pins and their order, outline, clock tree, the M8 and M9 grid) and a goal of at most 300 cells added,
 resized or moved.
 
-The ECO (`make eco`, unchanged since commit `6998fd7`, and the same in run `add199b`) adds, resizes or moves 274 cells against the limit of
+On A0's layout of the mended RTL, the ECO (`make eco`) adds, resizes or moves 298 cells against the limit of
 300: 54 flops (the 48 per-entry cause flags, the event register's cause bit, the four queue entries' and
-T1's), 219 gates, and 1 cell resized by the repair round; it removes the 38 gates of the old confidence
-step and moves none. It routes 679 nets again. Setup slack at SS stays at +23.7 ps in the stage's own
-timing and hold at FF at +7.4 ps. Each new flop joins the clock leaf and the scan chain of the nearest flop
-on its clock, and takes that flop's branch of the scan-enable tree; chains 3 to 16 grew by 1 to 9 flops, to
-at most 381. The equivalence checker proves B0's layout netlist equal to B0's RTL (`make eco-eqcheck`), and run `5323b56` signed B0 off; sign-off's own count of the change is 275 cells, with one moved.
+T1's), 243 gates and one hold buffer of the repair round; it removes the 40 gates of the old confidence step
+and moves none. Every reused net of A0's layout is proven equal by the layout's own logic, and each new load
+of a widely shared signal such as the core reset is fed from the nearest of the layout's equal drivers, at
+most four new loads a driver. Setup slack at SS is +4.9 ps in the stage's own timing and hold at FF +6.3 ps.
+Each new flop joins the clock leaf and the scan chain of the nearest flop on its clock, and takes that flop's
+branch of the scan-enable tree. The equivalence checker proves B0's layout netlist equal to B0's RTL (`make
+eco-eqcheck`), and run `ba8f319` signed B0 off with 298 cells counted and 1,000 nets routed again. Its worst
+setup path, the reset arc from `rst_n` to `snp_resp_valid`, keeps +6.2 ps, 6.3 ps less than A0's.
 
 ## The 1.0 GHz grade
 
@@ -213,11 +213,12 @@ The specification's 1.0 GHz grade section gives the targets and the reasons.
 
 ![Routed 1.0 GHz grade](doc/routed_1ghz.png)
 
-The picture is the grade's routed layout of run `51a3bc0`, drawn by `make grade-routed-picture` (supply
+The picture is the grade's routed layout of run `3fea75d`, drawn by `make grade-routed-picture` (supply
 straps hidden, register-file macros in light green).
 
 B0's layout at 1.0 GHz missed setup at 189 register endpoints by up to 87.3 ps (run `8e97582`). The grade's
-layout meets setup by 48.6 ps and hold by 5.4 ps in sign-off, with 2.3% SLVT cells (run `51a3bc0`).
+layout of the mended RTL meets setup by 85.7 ps and hold by 7.3 ps in sign-off, with 3.0% SLVT cells, and
+drops 1.42% on VSS (run `3fea75d`).
 
 ## The compact derivative
 
@@ -235,17 +236,18 @@ regions, the grid and the spare cells.
 
 ![Routed compact derivative](doc/routed_compact.png)
 
-The picture is the compact's routed layout of run `3d9ac66`, drawn by `make compact-routed-picture`
+The picture is the compact's routed layout of run `3fea75d`, drawn by `make compact-routed-picture`
 (supply straps hidden, register-file macros in light green).
 
 The die holds 6 bumps a rail where B0's held 9, and the east column lies 28 to 46 um from the nearest VSS
 bumps. With the grade's grid the drop was 2.08% on VSS; M5 straps every 1.08 um down to the macros' M4 bars
 and denser M5 and M7 over the logic bring it to 1.86% (grid study in `runs/3d9ac66.rst`), and a mesh of
-straps 0.48 um wide at 0.04 um spacing with M7 pairs every 1.35 um over the macros, now in its plan, to 1.493%
-in a study layout, 0.007 points inside the block's 1.5% share (`runs/4059ce7-grid.rst`). Every region is at
-most 63% before the tree. Each spare cluster holds inverters, buffers, NAND2, NOR2, AOI, OAI and XOR gates
+straps 0.48 um wide at 0.04 um spacing with M7 pairs every 1.35 um over the macros, in its plan, to 1.493%
+in a study layout (`runs/4059ce7-grid.rst`). The signed-off layout of the mended RTL drops 1.491% on VSS and
+1.150% on VDD, 0.009 points inside the block's 1.5% share (run `3fea75d`). Every region is at most 63% before
+the tree. Each spare cluster holds inverters, buffers, NAND2, NOR2, AOI, OAI and XOR gates
 with tied inputs and open outputs, and a scan flop on a `clk` leaf and on a chain; every site lies within
-17.7 um of a cluster. The integration notes list the clusters and the north pins' positions against B0's.
+17.6 um of a cluster. The integration notes list the clusters and the north pins' positions against B0's.
 
 ## Revision B1
 
@@ -262,7 +264,7 @@ resized or moved, and only spare cells are taken into use. B1's RTL and bench ar
 `eco/design_compact_b1.json`; `rtl/` and the compact's plan and scripts are unchanged. `make compact-b1-gds`
 runs the ECO stage on the compact's final database: it synthesizes B1's RTL and finds the changed registers
 (`scripts/eco_diff.py`), finds the nets of the compact's layout that equal the change's inputs and proves
-them (`scripts/eco_taps.py`), binds the change's 35 gates (`eco/b1_change.v`, on the spare masters alone)
+them (`scripts/eco_taps.py`), binds the change's 36 gates (`eco/b1_change.v`, on the spare masters alone)
 and two spare flops to spares by cluster (`scripts/eco_bind.py`, `eco/b1_points.txt`), and rewires and routes
 the changed nets (`flow/eco_b1.tcl`), then writes the GDS. `signoff/store_mshr_compact_b1.toml` signs it off
 with the compact's locked limits, a table of what must stay frozen against the compact's final DEF (ports,
@@ -271,11 +273,16 @@ added, removed, resized or moved.
 
 ![Revision B1, rerouted nets](doc/routed_compact_b1.png)
 
-The picture shows the north part of B1's layout with only the 78 rerouted nets drawn (run `bc35337`'s
-layout, `make compact-b1-picture`). 37 spares are used, in clusters 09, 10, 11, 17 and 23. The six row bits
-of T2's register lost 57 to 103 ps of setup and keep at least +119 ps at SS; the block's worst paths are the
-compact's. `runs/bc35337.rst` has the binding table, the first binding's miss and its cause, and the timing of
-the touched paths before and after.
+The picture shows the north part of B1's layout with only the rerouted nets drawn (run `3fea75d`'s layout,
+`make compact-b1-picture`). 38 spares are used, in clusters 09, 10, 11, 17 and 23, and sign-off counts 83
+nets that differ from the compact's. The change takes `match1` in its true polarity and makes its complement
+with a spare inverter, since the compact's layout of the mended RTL holds no inverted copy of it, and binds
+the configuration cone (a full cycle of slack) to the north clusters alone, so that cluster 11 is left to the
+T1 cone. The six row bits of T2's register lost 84 to 129 ps of setup and keep at least +44.1 ps at SS in the
+stage's own timing; the block's worst paths are the compact's. `runs/3fea75d.rst` has the binding and the
+first binding's miss, and `runs/bc35337.rst` the binding on the released layout. The change as released in
+1.3 and 1.4, on the compact's released layout, runs at commit `fc98e8c`. No other ECO script or patch was
+left unused by the new layouts: B0's ECO and B1's change run again on them.
 
 ## The 64-entry derivative
 
@@ -293,14 +300,16 @@ and 64 entries, and the longest L2 latency at which the rate holds.
 
 ![Routed 64-entry derivative](doc/routed_e64.png)
 
-The picture is the derivative's routed layout of run `66ef4d5`, drawn by `make e64-routed-picture` (supply
+The picture is the derivative's routed layout of run `3fea75d`, drawn by `make e64-routed-picture` (supply
 straps hidden, register-file macros in light green).
 
 The first synthesis at 64 entries gave 52,122 cells, 8,726 more than B1's RTL at 48 entries. All twelve of
 B1's bench runs ran at 64 entries before the outline was fixed; one failed on a bench defect that shows only
 at 64 (two groups of cases drew the same PCs), which the derivative's bench patch fixes. Every region is at
 most 52.3% before the clock tree, and every entry-count path kept a positive slack at 64 entries, so the RTL
-patch holds no timing fix: the lowest oldest-entry pick lost the most, to +71.8 ps in sign-off. The derivative
+patch holds no timing fix: the lowest oldest-entry pick lost the most, to +71.8 ps in sign-off (run
+`66ef4d5`). The layout of the mended RTL meets setup by 26.7 ps and hold by 6.4 ps in sign-off (run
+`3fea75d`). The derivative
 keeps 28.80 GB/s with every L2 answer 100 cycles late and holds the rate up to 117 cycles (85 with 48
 entries). Its 12 bumps a rail leave a static drop of 0.87% on VDD and 0.71% on VSS. `runs/66ef4d5.rst` has
 the outline arithmetic, the regions, the entry-count paths, the five worst paths per mode, the congestion and
@@ -411,10 +420,15 @@ needs a reason from a report, a review or a failing test. These have been made s
   ahead of every up event, the training pick holds until it is taken, and a training queue that is full or
   whose head has waited 6 cycles asks for a hold for every event it holds. Every down event is then read
   within 28 cycles of its fallback request, inside its window. The bench part `window_under_load` failed on
-  the frozen RTL at every level. Every released layout and the derivative's signed-off layout still carry
-  the earlier training path, and `eco/revb_rtl.patch` was rebased (one hunk's context).
+  the frozen RTL at every level, and `eco/revb_rtl.patch` was rebased (one hunk's context). The layouts of
+  run `3fea75d` carry these five mends; the layouts of release 1.4 and earlier carry none of them.
 
 ## Closed since the last sign-off
+
+- The five RTL mends and the block's 1.5% drop share: every level was laid out again from the mended RTL
+  with the new grid, B0 as the ECO of A0's new layout and B1 as the metal-only change of the compact's, and
+  signed off (run `3fea75d`; B0 in run `ba8f319`). Each level drops at most 1.5% per rail, so the drop share is
+  met everywhere. The store rate under a fill stream stays a listed miss.
 
 - The 64-entry derivative: signed off in run `66ef4d5` (SIGNOFF PASS, recorded in `runs/signoff.csv`, every
   own check passing, equivalence proved), its views committed in `views/e64/`, its CI steps beside the
@@ -424,7 +438,7 @@ needs a reason from a report, a review or a failing test. These have been made s
 - The order-free window of a down event: the interface is corrected for every revision, and the bench part
   `order_window` checks it with a mutant that fails (review row V1). The closing edge now holds under load
   in the RTL (review row V2, commit `a9155ed`), which the bench part `window_under_load` checks at every
-  level; no layout has been rebuilt from that RTL yet.
+  level.
 
 - Revision B1: signed off in run `bc35337` (SIGNOFF PASS, recorded in `runs/signoff.csv`, every own check
   passing, equivalence proved) as a metal-only ECO of the compact with zero cells added, removed, resized or
@@ -471,10 +485,13 @@ checked on the flow of `727fc02`).
 
 ## Open items
 
-- No layout of the mended RTL or of the new power grid has been built or signed off. Every released layout
-  carries the five defects above, and the B0 and B1 ECO scripts were written against the released netlists;
-  B1's metal-only change may need more spare cells than its scheme holds (the training change alone is
-  estimated at about 150 cells).
+- The grade's own view check fails at the slow corner (`signoff/pending`, row `grade_abstract_st_credit`):
+  the timing view gives `st_credit` an early clock-to-output 16.1 ps before the block's own timing, over the
+  check's 15 ps bound. The earliest path, which the reset mend added, runs from the core reset synchronizer
+  through the port gate, and the view's timer takes the gate's OA222 at 32.5 ps where the check's takes
+  48.0 ps. The view errs on the safe side for hold at the level above, and every other port is within
+  0.5 ps. `make signoff` therefore exits 1 at this commit although every level passes the sign-off command
+  (`runs/3fea75d.rst`).
 - The store rate under a 64-beat fill stream misses its target at every level under fill orders that the
   interface allows (`signoff/pending`, row `store_rate_fill_order`): 6.75 GB/s when the L2 sends every
   line's half-1 data beat first (7.50 at 1.0 GHz) and 26.72 GB/s at 48 entries with a random choice among
@@ -491,29 +508,28 @@ checked on the flow of `727fc02`).
 - In a clone outside the project's parent folder, sign-off's `lock` check is not applicable (release
   1.2's `make signoff` runs, run `072f123`); the release run was made after moving the clone beside the
   working copy, where it passed.
-- The block's share of the static drop limit is 1.5% per rail, 0.5% being the chip's above the feed
-  points, and every level's sign-off configuration holds the drop figure to it with a goal. The released
-  layouts of A0, B0, the compact and B1 drop 1.86% on VSS and the grade 1.71%, so they miss it. The flow now
-  builds the denser grid below the mesh for every level, and the narrow mesh for the compact; study layouts
-  gave 1.32% (A0), 1.42% (grade) and 1.493% (compact), but no layout with the new grid has been signed off.
-  The compact's margin is 0.007 points: its east band lies 35 to 48 um from the VSS bumps along M8 straps at
-  their densest, and its denser M7 over the macros leaves B1's metal-only change fewer tracks. The narrow
-  mesh passed the sign-off DRC deck on one study layout (42 of 208 windows).
-- The compact's MSHR and predictor regions are at 63% before the tree and 65% after it, and its hold margin
-  at FF is +4.8 ps (AXI inputs into the configuration slave), the thinnest of the four levels.
+- The compact and B1 drop 1.491% on VSS against the block's 1.5% share, 0.009 points inside it (run
+  `3fea75d`): the east band lies 35 to 48 um from the VSS bumps along M8 straps at their densest, and a
+  new placement can move the figure by more than that. The denser M7 over the macros leaves a later
+  metal-only change fewer tracks.
+- The compact's MSHR and predictor regions are at 63% before the tree and 64% after it.
+- The worst setup path of A0, B0 and the 64-entry derivative is now the asynchronous arc from `rst_n` through
+  the port gate to `snp_resp_valid` (+12.5 ps at SS for A0 and +26.7 ps for the derivative in run
+  `3fea75d`), which the reset mend added; their register paths keep +36.7 and +30.3 ps. The grade's worst is
+  a register path (+85.7 ps).
 - The plan's review took B0's east band as 20% full (the specification's estimate); B0's placement measured
   it at 40 to 45%, so the east band gave up less width than the plan's review assumed, and the merge
   channel took the logic that the narrower regions pushed out.
 - The compact's spare check measures each site's distance to the nearest cluster centre; B1's also gives,
-  for each master, the farthest site from a cluster that still has a free spare of it (29.1 um for NAND2,
-  INV, AOI22, OAI22 and XOR2, 37.1 um for AOI21, OAI21, NOR2 and the flop, in the channel between
-  clusters 10 and 11 and at its north end), which is informational and bounded by no limit.
+  for each master, the farthest site from a cluster that still has a free spare of it (29.0 um for NAND2,
+  INV, AOI22, OAI22 and XOR2, 37.1 um for AOI21, OAI21 and the flop, 41.0 um for NOR2, in the channel
+  between clusters 10 and 11 and at the north edge), which is informational and bounded by no limit.
 - After B1, clusters 10 and 11 in the predictor's channel have only buffers left, so a later metal-only change
   near T1 must take its gates 26 um away in cluster 09 or beyond a macro column, and a repair there has only
   buffers near.
 - B1's ECO stage needs the compact's routed database, which CI does not build, so CI runs B1's lock, design,
-  bench, coverage and mutant checks but not its ECO; `make signoff` runs the ECO (3.5 minutes alone in the
-  working copy, synthesis, changed points, taps, binding, layout and GDS).
+  bench, coverage and mutant checks but not its ECO; `make signoff` runs the ECO (about two minutes in the
+  working copy: synthesis, changed points, taps, binding, layout and GDS).
 - The equivalence checker proves B1 on a copy of the routed netlist in which the two spare flops carry the
   names that synthesis gave their registers (`scripts/rename_registers.py`); on the netlist as routed, the
   pairing search ran out of its 900 s budget without an answer (exit 2). Sign-off's `equiv` and `rtl`
@@ -541,8 +557,9 @@ checked on the flow of `727fc02`).
   37's written flag), each seen to fail on the mutated RTL in the simulator, and sign-off's mutant check on commit `0316838`
   (lock, design, bench, coverage and mutants only) caught 30 of 30 and 19 of 20. The third, the core
   reset stuck at 0 in fill slot 8's data clock gate, cannot be killed at the ports, since the slot's data
-  register is loaded whole with every fill and read only while the slot is valid; the mutant check could not
-  prove it equivalent.
+  register is loaded whole with every fill and read only while the slot is valid. In run `3fea75d` the
+  mutant check proved that mutant equivalent and caught 30 of 30 and 20 of 20; in `0316838` it could not
+  prove it.
 - The entry-count estimate at 64 entries was written after the first placement had been seen, not before
   it. Sign-off's timing table lists each endpoint's worst path only, so its column of the specification's
   path table is missing where no endpoint's worst path starts in a group. The plan's `loop_from` pattern
@@ -558,9 +575,9 @@ checked on the flow of `727fc02`).
   the others, and its bench at 64 entries with its coverage and mutants is the largest part.
 - Release 1.4's `make signoff` did not pass in one invocation: B1's sign-off run was killed for memory while
   grid studies and testbench compiles ran beside it, and B1 passed in a second run on the same build.
-- The compact's worst setup path is a reset input through the scan-mode reset mux to `st_req_ready`
-  (+68.9 ps; +67.8 ps in B1), bounded from the tree's reference pin as in B0; the grade's constraints count
-  that bound from the port instead, and the compact keeps B0's.
+- The compact's worst output path is the reset arc from `rst_n` to `snp_resp_valid` (+48.5 ps; +48.3 ps in
+  B1, run `3fea75d`), bounded from the tree's reference pin as in B0; the grade's constraints count that
+  bound from the port instead, and the compact keeps B0's.
 
 - Release 1.1 ran no release run of A0 or B0, whose layouts, configurations and records are release
   1.0's. Its `make signoff` needed the SAT package of `requirements.txt` installed first (it stopped at B0's
