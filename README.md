@@ -570,7 +570,7 @@ checked on the flow of `727fc02`).
   40,000 edges that the bench's watchdog allows.
 - The derivative's placed count (61,251 with spares) is 8.8% above the plan's estimate; cluster 21's spare
   flop was sized up to SDFHx2 by repair after the clock tree.
-- CI alone on a clean clone takes 2,150 s (36 minutes), over its 20-minute aim: with the defect parts, B1's
+- CI alone on a clean clone of `7be26ed` with an empty HOME took 2,012 s (34 minutes), over its 20-minute aim: with the defect parts, B1's
   and the derivative's benches each compile to C++ that took up to 7 GB, so the derivative's steps run after
   the others, and its bench at 64 entries with its coverage and mutants is the largest part.
 - Release 1.4's `make signoff` did not pass in one invocation: B1's sign-off run was killed for memory while
