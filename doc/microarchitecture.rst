@@ -194,12 +194,10 @@ derives the bound that this gives.
 
 While the fill port carries a fill beat or a grant in every cycle, the store beats of predicted full lines
 must keep at least 27.0 GB/s (15 beats in 16 cycles), which leaves one beat in 16 for the credits that a
-held-back mask read and the fill beats waiting behind it hold back. The unit meets this only when the L2
-sends each ReadUnique's two data beats in consecutive fill cycles with the earliest due fill first, or its
-due grants ahead of data (28.80 GB/s over 64 back-to-back data beats, run part ``fill_stream_order``). Other
-orders that the interface allows miss it. With a random choice among due fills the rate is 26.72 GB/s at
-48 entries, because no entry is free while the stream's grants wait. When every line's half-0 data beat
-comes first, or every half-1 beat, it is 7.20 or 6.75 GB/s (7.50 at 1.0 GHz): fills of one half take that
+held-back mask read and the fill beats waiting behind it hold back. The rate holds (28.80 GB/s over 64
+back-to-back data beats, run part ``fill_stream_order``) when the L2 sends its due grants ahead of data.
+Under the other fill orders that the interface allows it falls, as low as 6.75 GB/s when every line's
+half-1 data beat comes first (7.50 at 1.0 GHz). Fills of one half then take that
 half's data banks in every cycle, the waiting fills hold the credits back, and the L1D waits for them.
 
 Mask writes

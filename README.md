@@ -56,7 +56,7 @@ bind is an estimate.
 | hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +6.5 ps (FF, both modes) | +6.5 ps | +7.3 ps (FF, both modes) | +6.9 ps (FF, both modes) | +6.9 ps (FF, both modes) | +6.4 ps (FF, both modes) |
 | scan shift at 10 ns | met | setup slack +3,684 ps | setup slack +3,682 ps | setup slack +3,607 ps | setup slack +3,693 ps | setup slack +3,693 ps; both new flops on their chains | setup slack +3,689 ps |
 | throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | 28.80 GB/s | 32.00 GB/s | 28.80 GB/s | 28.80 GB/s (`CTRL.base_rule` at 0); 28.80 with the bit at 1, a note of run `fill_pressure` | 28.80 GB/s |
-| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | missed: 28.19 GB/s in `fill_pressure`; 6.75 GB/s with every half-1 data beat first, 26.72 with a random due fill, 28.80 with a line's two data beats in consecutive cycles earliest due first (`fill_stream_order`) | missed, as A0 | missed: 31.32; 7.50, 29.69 and 32.00 | missed, as A0 | missed, as A0 | missed: 28.19; 6.75, 28.08 and 28.80 |
+| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | missed: 28.19 GB/s in `fill_pressure`; 28.80 GB/s with due grants ahead of data, as low as 6.75 GB/s under other fill orders that the interface allows (every half-1 data beat first, `fill_stream_order`) | missed, as A0 | missed: 31.32; 32.00 with due grants ahead of data, as low as 7.50 under other fill orders | missed, as A0 | missed, as A0 | missed: 28.19; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders |
 | store rate with every grant and fill 100 cycles after its request | >= 28.8 GB/s (64-entry derivative) | not run | not run | not run | not run | not run | 28.80 GB/s, at most 50 entries in use as the bench counts them; holds up to 117 cycles |
 | store miss to L2 request | <= 5 cycles | 4 | 4  | 4 | 4 | 4 | 4 |
 | last beat of a predicted full line to its line write | <= 6 cycles | 5 | 5  | 5 | 5 | 5 | 5 |
@@ -493,11 +493,10 @@ checked on the flow of `727fc02`).
   0.5 ps. `make signoff` therefore exits 1 at this commit although every level passes the sign-off command
   (`runs/3fea75d.rst`).
 - The store rate under a 64-beat fill stream misses its target at every level under fill orders that the
-  interface allows (`signoff/pending`, row `store_rate_fill_order`): 6.75 GB/s when the L2 sends every
-  line's half-1 data beat first (7.50 at 1.0 GHz) and 26.72 GB/s at 48 entries with a random choice among
-  due fills. It holds (28.80) only when each ReadUnique's two data beats come in consecutive fill cycles,
-  earliest due first, or due grants go ahead of data. The locked goal reads `fill_pressure`'s 28.19, and no
-  check of the project's own reads the part's figure yet.
+  interface allows (`signoff/pending`, row `store_rate_fill_order`). It holds (28.80 GB/s) when the L2
+  sends its due grants ahead of data, and under the other fill orders it falls, as low as 6.75 GB/s when
+  every line's half-1 data beat comes first (7.50 at 1.0 GHz). The locked goal reads `fill_pressure`'s
+  28.19, and no check of the project's own reads the part's figure yet.
 - The locked bench's counter-read check rejects two acceptances that the interface allows (a read first
   offered up to 2 cycles after the fall and accepted at A3 or A4, and one accepted at A1 to A4 of a pulse
   that has already risen), so `reset_read_edge` leaves those phases out; the unit returns 0 for each in a
