@@ -19,14 +19,14 @@ VIEWS_COMMITTED := views/$(REV)
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
-VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl $(PLAN_INPUTS)
+VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl tools/view_timing.tcl $(PLAN_INPUTS)
 VIEWS_SDC_func := $(FUNC_SDC)
 VIEWS_SDC_shift := $(SHIFT_SDC)
 VIEWS_COMMIT_FILES := $(TOP).lef $(TOP)_pins.txt $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 VIEWS_ALL := $(VIEWS_COMMIT_FILES) $(TOP).v $(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
              $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
 VIEWS_RUN = env INPUT_DB=$(VIEWS_PNR)/6_final.odb VIEWS=$(VIEWS_DIR) REV=$(REV) PLAN=$(PLAN_FILE) THREADS=$(THREADS) \
-            REPORTS=$(VIEWS_DIR)/reports
+            REPORTS=$(VIEWS_DIR)/reports VIEW_TIMING_SETTINGS=tools/view_timing.tcl
 
 .PHONY: views views-commit check-abstract check-abstract-fault
 
