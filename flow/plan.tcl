@@ -1,9 +1,12 @@
 # Floorplan plan of the store MSHR unit
 
 # Outline
+# The outline was sized from the first synthesis at 48% and fixed at RTL freeze: core 131.922 x 172.800 um,
+# die 136.242 x 177.120 um. Later RTL changes keep it, so the core is given, not sized again.
 set core_utilization 0.48
 set core_aspect 1.3
 set core_margin 2.16
+set fixed_core {131.922 172.800}
 
 # Macro columns
 set macro_halo 1.0
