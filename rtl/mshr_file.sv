@@ -81,7 +81,8 @@ module mshr_file #(
   input  logic                     train_ready,
 
   output logic                     event_fallback_snoop,
-  output logic                     event_fallback_evict
+  output logic                     event_fallback_evict,
+  output logic                     train_up_commit
 );
 
   logic [ENTRIES-1:0][19:0] entry_pc_hash;
@@ -116,8 +117,17 @@ module mshr_file #(
   logic                     evict_now;
   logic                     train_load;
   logic [ENTRIES-1:0]       train_down_pool;
-  logic [ENTRIES-1:0]       train_up_pool;
-  logic [ENTRIES-1:0]       train_pool;
+  logic                     train_down_any;
+  logic                     up_push;
+  logic [5:0]               up_push_entry;
+  logic                     up_queue_clock;
+  logic [ENTRIES-1:0][5:0]  up_queue;
+  logic [5:0]               up_write_pointer;
+  logic [5:0]               up_read_pointer;
+  logic [6:0]               up_count;
+  logic                     up_pop;
+  logic [5:0]               up_head_entry;
+  logic [ENTRIES-1:0]       up_head;
   logic [ENTRIES-1:0]       train_pick;
   logic                     train_pick_valid;
   logic [19:0]              train_next_pc_hash;
@@ -383,26 +393,90 @@ module mshr_file #(
     end
   end
 
+  // Queue up events in commit order
+  // Each entry's up event is queued once, when the entry commits full, and the entry is not freed until the
+  // event leaves the pick, so the queue holds at most ENTRIES events. The commit is registered first to keep
+  // its late decision off the queue's write enables. Every slot is reset, so that no slot's value is left to
+  // a start state.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      up_push <= 1'b0;
+      up_push_entry <= 6'd0;
+    end else begin
+      up_push <= commit_valid && commit_full;
+      up_push_entry <= commit_entry;
+    end
+  end
+
+  assign train_up_commit = up_push;
+
+  clock_gate up_queue_gate (
+    .clock(clk),
+    .enable(up_push || core_reset),
+    .test_enable(scan_enable),
+    .gated_clock(up_queue_clock)
+  );
+
+  always_ff @(posedge up_queue_clock) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (core_reset) begin
+        up_queue[i] <= 6'd0;
+      end else if (up_write_pointer == 6'(i)) begin
+        up_queue[i] <= up_push_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      up_write_pointer <= 6'd0;
+      up_read_pointer <= 6'd0;
+      up_count <= 7'd0;
+    end else begin
+      if (up_push) begin
+        up_write_pointer <= (up_write_pointer == 6'(ENTRIES - 1)) ? 6'd0 : up_write_pointer + 6'd1;
+      end
+      if (up_pop) begin
+        up_read_pointer <= (up_read_pointer == 6'(ENTRIES - 1)) ? 6'd0 : up_read_pointer + 6'd1;
+      end
+      up_count <= up_count + 7'(up_push) - 7'(up_pop);
+    end
+  end
+
+  // Read the head slot
+  // The mux is written out over the slots, so that a pointer past the last slot reads zero instead of an
+  // unknown value.
+  always_comb begin
+    up_head_entry = 6'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (up_read_pointer == 6'(i)) begin
+        up_head_entry = up_queue[i];
+      end
+    end
+  end
+
+  assign up_head = ENTRIES'(1) << up_head_entry;
+
   // Present one training event at a time
   // The event is picked a cycle ahead as a one-hot vector, which selects its PC hash. The pick holds until
   // the event register takes it, and the next pick leaves the held entry out, so the predictor's ready only
   // chooses between two registered values. A down event's window closes 32 cycles after its fallback
   // request, so the event is picked only once that request has left, and then ahead of every up event.
-  // Fallback requests leave at least three cycles apart, which leaves most picks to up events. Events of one
-  // kind go lowest entry first, and an entry's down event goes before its up event.
+  // Down events go lowest entry first and up events in commit order. An entry commits only after its
+  // fallback request has left, so its down event goes before its up event.
   assign train_load = train_pick_valid && (!train_valid || train_ready);
   assign train_take = train_load ? train_pick : '0;
   assign train_down_pool = train_down_flag & ~fallback_pending & ~(train_pick_valid ? train_pick : '0);
-  assign train_up_pool = train_up_flag & ~(train_pick_valid ? train_pick : '0);
-  assign train_pool = (|train_down_pool) ? train_down_pool : train_up_pool;
+  assign train_down_any = |train_down_pool;
+  assign up_pop = (!train_pick_valid || train_load) && !train_down_any && (up_count != 7'd0);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       train_pick <= '0;
       train_pick_valid <= 1'b0;
     end else if (!train_pick_valid || train_load) begin
-      train_pick <= lowest_of(train_pool);
-      train_pick_valid <= |train_pool;
+      train_pick <= train_down_any ? lowest_of(train_down_pool) : (up_pop ? up_head : '0);
+      train_pick_valid <= train_down_any || up_pop;
     end
   end
 
@@ -441,6 +515,8 @@ module mshr_file #(
       assert ((candidate & entry_valid) == '0);
       assert ((allocated & valid_q) == '0);
       assert (!(commit_valid && !commit_allowed[commit_entry]));
+      assert (!(up_push && !up_pop && (up_count == 7'(ENTRIES))));
+      assert (!(up_pop && ((up_head & train_up_flag) == '0)));
     end
   end
 

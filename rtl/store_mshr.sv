@@ -98,6 +98,7 @@ module store_mshr #(
   logic                     lookup_valid;
   logic [19:0]              lookup_pc_hash;
   logic                     lookup_make_unique;
+  logic                     train_up_commit;
   logic                     train_valid;
   logic [19:0]              train_pc_hash;
   logic                     train_up;
@@ -288,6 +289,7 @@ module store_mshr #(
     .lookup_valid(lookup_valid),
     .lookup_pc_hash(lookup_pc_hash),
     .lookup_make_unique(lookup_make_unique),
+    .train_up_commit(train_up_commit),
     .train_valid(train_valid),
     .train_pc_hash(train_pc_hash),
     .train_up(train_up),
@@ -451,6 +453,7 @@ module store_mshr #(
     .commit_ready_full(commit_ready_full),
     .fallback_pending(fallback_pending),
     .close_hold(close_hold),
+    .train_up_commit(train_up_commit),
     .train_valid(train_valid),
     .train_pc_hash(train_pc_hash),
     .train_up(train_up),

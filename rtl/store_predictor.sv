@@ -10,6 +10,7 @@ module store_predictor (
   input  logic        lookup_valid,
   input  logic [19:0] lookup_pc_hash,
   output logic        lookup_make_unique,
+  input  logic        train_up_commit,
   input  logic        train_valid,
   input  logic [19:0] train_pc_hash,
   input  logic        train_up,
@@ -80,6 +81,12 @@ module store_predictor (
   logic                    backlog;
   logic [2:0]              head_wait;
   logic                    head_stalled;
+  logic [6:0]              up_unread;
+  logic [28:0]             up_recent_history;
+  logic [4:0]              up_recent;
+  logic                    up_read;
+  logic                    up_dropped;
+  logic                    late_hold_request;
 
   // Clear every set after reset
   always_ff @(posedge clk) begin
@@ -143,14 +150,36 @@ module store_predictor (
   assign hold_request = (backlog || queue_full || head_stalled) && (queue_count != 3'd0)
                         && ((queue_count + 3'(train_valid)) >= holds_in_flight);
 
+  // Hold requests while an up event waits too long
+  // Up events reach T0 in commit order, so while more of them are unread than were committed in the last 29
+  // cycles, the oldest unread one was committed at least 30 cycles ago. Its line write left a cycle after the
+  // commit, and a request accepted 33 cycles after that write must see it, so ready is held low from the
+  // 33rd cycle after the commit until the event is read, and the free bank reads one queued event a cycle.
+  // An event dropped while training is off counts as read.
+  assign up_read = t0_issue && head.up;
+  assign up_dropped = train_valid && train_ready && !train_enable && train_up;
+  assign late_hold_request = (up_unread > 7'(up_recent));
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      up_unread <= 7'd0;
+      up_recent_history <= '0;
+      up_recent <= 5'd0;
+    end else begin
+      up_unread <= up_unread + 7'(train_up_commit) - 7'(up_read) - 7'(up_dropped);
+      up_recent_history <= {up_recent_history[27:0], train_up_commit};
+      up_recent <= up_recent + 5'(train_up_commit) - 5'(up_recent_history[28]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       train_hold <= 1'b0;
       hold_history <= 4'd0;
       backlog <= 1'b0;
     end else begin
-      train_hold <= hold_request;
-      hold_history <= {hold_history[2:0], hold_request};
+      train_hold <= hold_request || late_hold_request;
+      hold_history <= {hold_history[2:0], hold_request || late_hold_request};
       backlog <= (backlog || queue_full || head_stalled) && (queue_count != 3'd0);
     end
   end

@@ -19,6 +19,10 @@ module predictor_tb;
   logic        train_up = 1'b0;
   logic        train_ready;
   logic        train_hold;
+  logic        train_up_commit;
+  logic        commit_on_accept = 1'b1;
+  logic        commit_alone = 1'b0;
+  logic        late_hold_seen = 1'b0;
 
   // Reference state and the last rows of each set
   logic        reference_valid [SETS][2];
@@ -56,6 +60,7 @@ module predictor_tb;
     .lookup_valid(lookup_valid),
     .lookup_pc_hash(lookup_pc_hash),
     .lookup_make_unique(lookup_make_unique),
+    .train_up_commit(train_up_commit),
     .train_valid(train_valid),
     .train_pc_hash(train_pc_hash),
     .train_up(train_up),
@@ -64,6 +69,10 @@ module predictor_tb;
   );
 
   always #0.5 clk = !clk;
+
+  // Count each up event as committed in the cycle it is taken
+  // The unit's commit comes earlier, and the late-hold case commits without an event.
+  assign train_up_commit = (commit_on_accept && train_valid && train_ready && train_up) || commit_alone;
 
   task automatic fail(input string text);
     $error("%s", text);
@@ -186,10 +195,11 @@ module predictor_tb;
       end
     end
     if (train_hold) begin
-      if (queue_was_empty) fail($sformatf("cycle %0d: train_hold with an empty queue", cycle));
+      if (queue_was_empty && !late_hold_seen) fail($sformatf("cycle %0d: train_hold with an empty queue", cycle));
       hold_pulses++;
     end
     queue_was_empty = (dut.queue_count == 3'd0);
+    late_hold_seen = dut.late_hold_request;
 
     // Time each event from the queue to its bank read
     // A head waits at most 6 cycles before holds start, and a hold frees the bank 4 cycles later, so an
@@ -302,6 +312,43 @@ module predictor_tb;
     end
   endtask
 
+  // Commit an up event and hold it back from the predictor
+  // The hold must rise 31 edges after the commit, so that ready is low for requests accepted from 33 cycles
+  // after the commit, and must stay until the event is read in T0.
+  task automatic late_hold();
+    int edges = 0;
+    @(negedge clk);
+    commit_on_accept = 1'b0;
+    commit_alone = 1'b1;
+    @(negedge clk);
+    commit_alone = 1'b0;
+    while (!train_hold && edges < 40) begin
+      @(negedge clk);
+      edges++;
+    end
+    $display("predictor: late hold rose %0d edges after the commit", edges + 1);
+    if (edges + 1 != 31) fail($sformatf("late hold rose %0d edges after the commit, expected 31", edges + 1));
+    repeat (10) begin
+      @(negedge clk);
+      if (!train_hold) fail("late hold fell before the event was read");
+    end
+    train_valid = 1'b1;
+    train_pc_hash = {11'h2a5, 9'h0c7};
+    train_up = 1'b1;
+    @(negedge clk);
+    while (!train_ready) @(negedge clk);
+    train_valid = 1'b0;
+    edges = 0;
+    while (train_hold && edges < 10) begin
+      @(negedge clk);
+      edges++;
+    end
+    $display("predictor: late hold fell %0d edges after the event was taken", edges);
+    if (train_hold) fail("late hold stays after the event was read");
+    if (dut.up_unread != 7'd0) fail($sformatf("%0d up events counted unread after the late hold", dut.up_unread));
+    commit_on_accept = 1'b1;
+  endtask
+
   // Reset and check the sweep
   task automatic reset_and_sweep(input string label);
     int busy_cycles = 0;
@@ -379,6 +426,11 @@ module predictor_tb;
     check_banks("full queue");
     if (hold_pulses == 0) fail("no train_hold with a full queue");
     $display("predictor: %0d hold requests, longest queue wait %0d cycles", hold_pulses, longest_wait);
+
+    $display("predictor: late hold for an up event committed and not read");
+    late_hold();
+    drain();
+    check_banks("late hold");
 
     $display("predictor: core reset in mid-traffic");
     fork
