@@ -6,9 +6,10 @@ source [file dirname [info script]]/plan.tcl
 # Outline
 # A0's rule on the first synthesis at 64 entries: 8,839.4 um2 of cells with scan flops and 3,464.4 um2 of
 # macros at 48% give a core of 85 steps of 2.16 um, a die 4.32 um taller and 1.3 times as tall as wide, and
-# the core width inside the side margins, snapped to the site.
+# the core width inside the side margins, snapped to the site. The outline stays fixed, and the training
+# queue of up events later raised the cells to 9,147.2 um2, so the starting utilization is 49.0%.
 set fixed_core {140.238 183.600}
-set core_utilization 0.478
+set core_utilization 0.490
 
 # Pins: B0's pins in B0's order and layers, west and east at B0's positions, north spread along the edge
 # (scripts/compact_pins.py), placed before the macros
