@@ -378,3 +378,15 @@ load.
        microarchitecture*, section Training events).
      - The testbench's ``window_under_load`` part, by snoop and by eviction, at A0, B0, B1 and the 64-entry
        derivative, which fails on the RTL before the change at every level.
+   * - V3
+     - Thirty full lines of one predictor bank written one a cycle in descending entry order, with a snoop
+       fallback every three cycles, and for each line a store of its PC offered 32 cycles after its line
+       write: up events wait behind the down events and behind the up events of lower entries, and requests
+       accepted 33 to 46 cycles after their line writes still send ReadUnique (7 of 120 at 48 entries, 4 or
+       5 of 160 at 64).
+     - serious
+     - Up events go to the predictor in commit order, and the predictor holds ``st_req_ready`` low while an
+       up event committed 30 or more cycles ago is unread, so no request is accepted after its window closes
+       before the event is read (*Store MSHR unit microarchitecture*, section Bound on an up event).
+     - The testbench's ``up_window_under_load`` part at every level, which fails on the RTL before the
+       change, and the predictor's unit test of the late hold.

@@ -102,8 +102,8 @@ request at edge *k* + 1. It is low in a cycle for any of these causes:
    * - fallback slot
      - one cycle when a fallback has waited 4 cycles for a free request slot
    * - training slot
-     - one cycle for each hold that the predictor's training queue asks for while it is backed up
-       (``train_hold``, see `Training events`_)
+     - one cycle for each hold that the predictor's training queue asks for while it is backed up, and
+       every cycle of the late hold (``train_hold``, see `Training events`_)
    * - closed by a snoop
      - from the snoop's decision until the line write of every entry that a snoop closed, whether or not a
        beat of it is pending, so that no later store to the line allocates an entry whose request would
@@ -519,8 +519,12 @@ and the next pick leaves that entry out, so the queue's ready only chooses betwe
 No event is lost, because an entry with a flag is not freed.
 
 The pick takes a down event only once the entry's fallback request has left, and then ahead of every up
-event. Events of one kind go lowest entry first, and an entry's down event goes before its up event.
-Fallback requests leave at least three cycles apart, so down events reach the pick no faster than that.
+event. Down events go lowest entry first. Up events go in commit order: a commit full by stores is
+registered and writes its entry number into a queue of ``ENTRIES`` places at the next edge, and the pick
+takes the head of that queue when no down event is ready. An entry is queued once, since it is not freed
+while its up flag is set, so the queue can't overflow. An entry commits only after its fallback request has
+left, so its down event goes before its up event. Fallback requests leave at least three cycles apart, so
+down events reach the pick no faster than that.
 
 The head of the queue reads its bank in T0 in any cycle in which no lookup of that bank reads it. The queue
 backs up when it is full or when its head has waited 6 cycles, and stays backed up until it is empty. While
@@ -529,6 +533,11 @@ and the one in the register are not fewer than the holds of the last four cycles
 four cycles later, so a backed-up queue is read at one event a cycle, at the cost of one request cycle for
 each event and at most one more when it empties. In the workload the lookups come every other cycle and
 spread over the four banks, so no head waits 6 cycles and no hold is asked for.
+
+The predictor also counts the up events that are committed and not yet read in T0, and the commits of the
+last 29 cycles. Up events reach T0 in commit order, so while the first count is the larger, the oldest
+unread up event was committed at least 30 cycles ago, and the predictor asks for a hold in every cycle
+until it is read (the late hold). An event dropped while ``CTRL.train`` is 0 counts as read.
 
 Bound on a down event
 ~~~~~~~~~~~~~~~~~~~~~
@@ -554,9 +563,22 @@ cycles gives *L* + 3 *N* + 10, so the earlier limit of 8 would give *L* + 34. Ne
 the training rule enters the bound, so it holds at 48 and 64 entries, for every revision and for both causes,
 with 5 cycles to spare.
 
-Up events have no bound of this kind. Down events pass them, and up events of lower entries go first, so a
-burst of full lines far longer than the queue, together with a down event every three cycles, can hold the
-up event of a high entry past its own window.
+Bound on an up event
+~~~~~~~~~~~~~~~~~~~~
+
+The window of an up event closes for requests accepted more than 32 cycles after its line write launched
+at edge *W*. The commit sets the entry's up flag at edge *W* - 1 and is registered at the same edge, so the
+counts take the event at edge *W*, and from the cycle after edge *W* + 29 the late hold is asked for while
+the event is unread. The hold register loads at edge *W* + 30 and the ready register at edge *W* + 31, so no
+request is accepted from edge *W* + 32 until the event has been read. A request accepted at edge *A* after
+the read at edge *E* reads its bank at *A* + 2 >= *E* + 2 and sees the event, from the bank or the
+written-row bypass. The bound holds whatever the load, at 48 and 64 entries and for every revision, with one
+edge to spare. Down events keep their bound, since the late hold only adds cycles in which the bank is free.
+
+While the late hold stands, no lookup reads the predictor, so the queued events are read one a cycle and
+the hold falls once every up event older than 29 cycles has been read. It rises only when up events arrive
+faster than the free bank cycles can read them, as in a burst of full lines with a down event every three
+cycles. The workload never raises it.
 
 Revision B
 ----------
