@@ -261,8 +261,9 @@ Store requests and beats
 A store request is accepted at a rising edge of ``clk`` at which ``st_req_valid`` and ``st_req_ready``
 are both high. The L1D holds a request's fields steady while it waits for ready. ``st_req_ready`` may be
 low in any cycle, and is low in these: reset, the predictor sweep, a cycle held for a fallback request or a
-training read, while the unit has too few free entries or pairing places for another request, and while
-an entry closed by a snoop waits for its line write. A request that has been accepted is never delayed by
+training read, while an up event waits for the predictor near the end of its window (see `Predictor`_),
+while the unit has too few free entries or pairing places for another request, and while an entry closed
+by a snoop waits for its line write. A request that has been accepted is never delayed by
 the unit.
 
 Each accepted request stores into one half of one line and has exactly one beat. Beats are sent in the

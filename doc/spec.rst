@@ -101,7 +101,9 @@ Training events come from the MSHR file when a line is committed full by its sto
 request of an entry has left. They wait in the training queue, read the predictor bank in stage T0, are
 modified in T1 and are written back in T2. A training read takes a bank in any cycle in which no lookup
 needs it. A queue that is full, or whose head has waited 6 cycles, holds ``st_req_ready`` low for one cycle
-for each event it holds, so that a down event is read within 28 cycles of its fallback request.
+for each event it holds, so that a down event is read within 28 cycles of its fallback request. Up events
+reach the predictor in commit order, and while an up event committed 30 or more cycles ago is unread,
+``st_req_ready`` stays low until it is read, so that no request accepted after its window closes misses it.
 
 After the core domain leaves reset, a sweep clears all 512 predictor sets in 128 cycles, with the four
 banks in parallel. ``st_req_ready`` stays low until it ends. The masks need no sweep, because an entry's
