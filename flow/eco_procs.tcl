@@ -206,6 +206,59 @@ proc spread_equal_loads {file limit} {
     puts "eco: $moved new loads moved to a nearer equal driver"
 }
 
+# Feed the new loads of a crowded layout net from a buffer
+# A net whose function the layout drives from one place alone takes every new load of that function, and
+# the added wire and pins slow the layout's own paths through it. Where more than the limit of new loads
+# hang on a net driven by a cell of the layout, a new buffer at their centre takes them all, so that the
+# net gains one pin. Only the new buffers move in the legalization that follows.
+proc buffer_crowded_nets {limit master} {
+    set block [eco_block]
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} { error "eco: no master $master" }
+    set added [dict create]
+    foreach name $::eco_added { dict set added $name 1 }
+    set buffers {}
+    foreach net [dict values $::eco_nets] {
+        if {[catch {$net getName}] || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} { set driver $inst; continue }
+            if {[$iterm isInputSignal] && [dict exists $added [$inst getName]]} { lappend loads $iterm }
+        }
+        if {$driver eq "" || [dict exists $added [$driver getName]] || [llength $loads] <= $limit} continue
+        set name eco_load_buffer_[llength $buffers]
+        set buffer [odb::dbInst_create $block $cell $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        connect_pin [find_iterm $buffer A] $net
+        connect_pin [find_iterm $buffer Y] $output
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            connect_pin $iterm $output
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        $buffer setPlacementStatus PLACED
+        lappend ::eco_added $name
+        lappend buffers $name
+        puts "eco: [llength $loads] new loads of [$net getName] moved to $name"
+    }
+    if {![llength $buffers]} return
+    set movable [dict create {*}[concat {*}[lmap name $buffers { list $name 1 }]]]
+    foreach inst [$block getInsts] {
+        if {[dict exists $movable [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+}
+
 # Remove the logic that the patch left without loads
 # Only cells behind the nets that the patch touched are looked at; registers, clock gates, macros,
 # the clock tree and port buffers stay.
