@@ -14,6 +14,7 @@ ASPECT = 1.3
 ASPECT_TOLERANCE = 0.02
 HALO_UM = 1.0
 REGION_DENSITY = 0.60
+CORE_DENSITY = None
 CHANNEL_UM = 19.0
 MACROS = {"fakeregfile_64x64": 10, "fakeregfile_128x64": 4}
 MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
@@ -180,7 +181,8 @@ def check_outline(design, settings, sizes, floorplan_report):
            f"{start:.3f} of synthesized cells with scan flops and macros over the core, plan {UTILIZATION}")
     cells = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"].values())
     placed = cells / (width * height)
-    report(placed <= REGION_DENSITY, "placed utilization", f"{placed:.3f} of cells, taps and macros over the core")
+    bound = REGION_DENSITY if CORE_DENSITY is None else CORE_DENSITY
+    report(placed <= bound, "placed utilization", f"{placed:.3f} of cells, taps and macros over the core, plan at most {bound}")
 
 
 # Check the macros
@@ -472,7 +474,7 @@ def check_chains(design, outputs):
 
 
 def main():
-    global UTILIZATION, REGION_DENSITY, CHANNEL_UM
+    global UTILIZATION, REGION_DENSITY, CORE_DENSITY, CHANNEL_UM
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True, nargs="+",
@@ -481,6 +483,8 @@ def main():
                         help="starting utilization of the plan (the compact derivative's fixed outline gives its own)")
     parser.add_argument("--region-density", type=float, default=REGION_DENSITY,
                         help="highest region density of the plan before the clock tree")
+    parser.add_argument("--core-density", type=float, default=None,
+                        help="highest placed utilization of the whole core, macros included (default: the region density)")
     parser.add_argument("--channel", type=float, default=CHANNEL_UM, help="least channel in front of a macro's pins, in um")
     parser.add_argument("--stage", choices=("floorplan", "placed"), required=True)
     parser.add_argument("--floorplan-report", help="default: reports/floorplan.txt beside the DEF")
@@ -494,6 +498,7 @@ def main():
         print(f"check_floorplan: reading {arguments.def_file}", flush=True)
         sizes, outputs = read_lef(lefs)
         UTILIZATION, REGION_DENSITY, CHANNEL_UM = arguments.utilization, arguments.region_density, arguments.channel
+        CORE_DENSITY = arguments.core_density
         settings = {}
         for plan in arguments.plan:
             settings.update(read_plan(plan))
