@@ -12,7 +12,11 @@ COMPACT_FAULT_PIN := st_req_valid
 # The plan's outline: the die as given, its starting utilization and region limit
 COMPACT_TARGETS_FLAGS := --utilization hold --utilization-target 0.615 --utilization-tolerance 0.01 \
   --region-density 0.65 --die 121.284 157.680
-COMPACT_FLOORPLAN_FLAGS := --plan flow/plan.tcl flow/plan_compact.tcl --utilization 0.615 --region-density 0.65
+# The plan bounds each region at 65% before the tree, and the whole placed core, macros and spares included,
+# at 66%: the macro columns count as full, so the core can pass a region's bound while every region is within
+# it (65.6% with the training queue of up events).
+COMPACT_FLOORPLAN_FLAGS := --plan flow/plan.tcl flow/plan_compact.tcl --utilization 0.615 --region-density 0.65 \
+  --core-density 0.66
 
 .PHONY: compact-own-checks check-compact-pins check-compact-pins-fault check-compact-targets-fault \
   check-compact-floorplan check-compact-floorplan-fault check-compact-spares check-compact-spares-fault
