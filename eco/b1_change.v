@@ -7,10 +7,10 @@ module b1_change (
   input  wire       up_n,
   input  wire       match0,
   input  wire       match1,
-  input  wire [2:1] confidence0,
-  input  wire [1:0] confidence0_n,
-  input  wire [2:1] confidence1,
-  input  wire [1:0] confidence1_n,
+  input  wire [2:0] confidence0,
+  input  wire       confidence0_n,
+  input  wire [2:0] confidence1,
+  input  wire       confidence1_n,
   input  wire [2:0] stepped0,
   input  wire [2:0] stepped1,
   input  wire       cfg_reset,
@@ -36,8 +36,6 @@ module b1_change (
   wire       select1_n;
   wire [2:0] decrement0_n;
   wire [2:0] decrement1_n;
-  wire       low0;
-  wire       low1;
   wire [1:0] stepped0_n;
   wire [1:0] stepped1_n;
   wire       hold0_bit2;
@@ -60,16 +58,17 @@ module b1_change (
   INVx4_ASAP7_75t_R select1_gate (.A(select1_n), .Y(select1));
 
   // Decrement way 0's confidence, saturating at zero
-  OAI21x1_ASAP7_75t_R decrement0_bit0 (.A1(confidence0[1]), .A2(confidence0[2]), .B(confidence0_n[0]), .Y(decrement0_n[0]));
+  // The layout holds no complement of bit 1, so bit 2 is one complex gate on the true bits. This also
+  // leaves the channel's last inverters free and takes a gate level off the path.
+  OAI21x1_ASAP7_75t_R decrement0_bit0 (.A1(confidence0[1]), .A2(confidence0[2]), .B(confidence0_n), .Y(decrement0_n[0]));
   XOR2x1_ASAP7_75t_R decrement0_bit1 (.A(confidence0[1]), .B(decrement0_n[0]), .Y(decrement0_n[1]));
-  NAND2x1_ASAP7_75t_R low0_gate (.A(confidence0_n[0]), .B(confidence0_n[1]), .Y(low0));
-  NAND2x1_ASAP7_75t_R decrement0_bit2 (.A(confidence0[2]), .B(low0), .Y(decrement0_n[2]));
+  OAI21x1_ASAP7_75t_R decrement0_bit2 (.A1(confidence0[0]), .A2(confidence0[1]), .B(confidence0[2]), .Y(decrement0_n[2]));
 
   // Decrement way 1's confidence
-  OAI21x1_ASAP7_75t_R decrement1_bit0 (.A1(confidence1[1]), .A2(confidence1[2]), .B(confidence1_n[0]), .Y(decrement1_n[0]));
+  // The channel has three OAI21 gates, so bit 2 takes an AOI22 here.
+  OAI21x1_ASAP7_75t_R decrement1_bit0 (.A1(confidence1[1]), .A2(confidence1[2]), .B(confidence1_n), .Y(decrement1_n[0]));
   XOR2x1_ASAP7_75t_R decrement1_bit1 (.A(confidence1[1]), .B(decrement1_n[0]), .Y(decrement1_n[1]));
-  NAND2x1_ASAP7_75t_R low1_gate (.A(confidence1_n[0]), .B(confidence1_n[1]), .Y(low1));
-  NAND2x1_ASAP7_75t_R decrement1_bit2 (.A(confidence1[2]), .B(low1), .Y(decrement1_n[2]));
+  AOI22x1_ASAP7_75t_R decrement1_bit2 (.A1(confidence1[2]), .A2(confidence1[0]), .B1(confidence1[2]), .B2(confidence1[1]), .Y(decrement1_n[2]));
 
   // Select each row bit in two stages
   // The data input of each register is the latest signal, so it passes a partner gate and the select,

@@ -10,14 +10,14 @@ t1_update          tap       t1_update true
 up_n               tap       up inverted
 match0             tap       match0 true
 match1             tap       match1 true
+confidence0[0]     tap       confidence0[0] true
 confidence0[1]     tap       confidence0[1] true
 confidence0[2]     tap       confidence0[2] true
-confidence0_n[0]   tap       confidence0[0] inverted
-confidence0_n[1]   tap       confidence0[1] inverted
+confidence0_n      tap       confidence0[0] inverted
+confidence1[0]     tap       confidence1[0] true
 confidence1[1]     tap       confidence1[1] true
 confidence1[2]     tap       confidence1[2] true
-confidence1_n[0]   tap       confidence1[0] inverted
-confidence1_n[1]   tap       confidence1[1] inverted
+confidence1_n      tap       confidence1[0] inverted
 stepped0[0]        register  predictor.t2_row[1]$_SDFFE_PP0P_ stepped0_next[0]
 stepped0[1]        register  predictor.t2_row[2]$_SDFFE_PP0P_ stepped0_next[1]
 stepped0[2]        register  predictor.t2_row[3]$_SDFFE_PP0P_ stepped0_next[2]
@@ -36,3 +36,8 @@ read_data_old      register  config_slave.read_data[2]$_SDFFE_PP0P_ read_data_ne
 # full cycle and takes the north clusters, so that cluster 11 is left to the T1 cone.
 cone t1      stepped0_next stepped1_next                        clusters 9 10 11
 cone config  base_rule_next write_seen_next read_data_next      clusters 17 5 23
+
+# Gates kept to named clusters, bound before the others
+# Way 1's bit-0 step arrives about 60 ps after way 0's, so its inverter and select take cluster 10, the
+# nearer one to T2's row register.
+gates        stepped1_bit0_n select1_bit0                        clusters 10

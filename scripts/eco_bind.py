@@ -20,6 +20,7 @@ RELAX_ROUNDS = 40
 def read_points(path):
     ports = {}
     cones = []
+    kept = {}
     with open(path) as handle:
         for line in handle:
             words = line.split("#")[0].split()
@@ -28,9 +29,13 @@ def read_points(path):
             if words[0] == "cone":
                 split = words.index("clusters")
                 cones.append((words[1], words[2:split], [int(word) for word in words[split + 1:]]))
+            elif words[0] == "gates":
+                split = words.index("clusters")
+                for gate in words[1:split]:
+                    kept[gate] = [int(word) for word in words[split + 1:]]
             else:
                 ports[words[0]] = (words[1], words[2:])
-    return ports, cones
+    return ports, cones, kept
 
 
 def read_taps(path):
@@ -68,7 +73,7 @@ def main():
     # Read the change, the points and the layout
     directions = eco_diff.read_directions(args.lef)
     change = netlist.read(args.change)
-    ports, cones = read_points(args.points)
+    ports, cones, kept = read_points(args.points)
     taps = read_taps(args.taps)
     layout = eco_diff.Design(args.layout, directions)
     places = eco_taps.read_places(args.def_path)
@@ -234,15 +239,20 @@ def main():
         step += 1
 
     # Bind each gate to the nearest free spare of its master, then pull the unbound ones after it
+    # Gates that the points keep to named clusters go first, so that no other gate takes their spares.
+    for gate in kept:
+        if gate not in gates:
+            raise SystemExit(f"eco bind: the points keep {gate}, which the change does not hold")
     cone_clusters = {cone: clusters for cone, _, clusters in cones}
     binding = {}
-    order = sorted(gates, key=lambda gate: (depth[gate], -sum(1 for bits in change.instances[gate][1].values() if bits[0] in fixed), gate))
+    order = sorted(gates, key=lambda gate: (gate not in kept, depth[gate],
+                                            -sum(1 for bits in change.instances[gate][1].values() if bits[0] in fixed), gate))
     for gate in order:
         master = gates[gate]
-        choices = [(distance(places[spare], position[gate]), spare) for cluster in cone_clusters[cone_of[gate]]
-                   for spare in free[(cluster, master)]]
+        clusters = kept.get(gate, cone_clusters[cone_of[gate]])
+        choices = [(distance(places[spare], position[gate]), spare) for cluster in clusters for spare in free[(cluster, master)]]
         if not choices:
-            raise SystemExit(f"eco bind: no free {master} left in clusters {cone_clusters[cone_of[gate]]} for {gate}")
+            raise SystemExit(f"eco bind: no free {master} left in clusters {clusters} for {gate}")
         _, spare = min(choices)
         cluster = int(SPARE.match(spare).group(1))
         free[(cluster, master)].remove(spare)
