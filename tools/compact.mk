@@ -7,7 +7,7 @@
 COMPACT := compact
 COMPACT_BUILD ?= $(BUILD)/compact
 COMPACT_SRC := $(COMPACT_BUILD)/src
-COMPACT_PATCHES := eco/revb_rtl.patch eco/revb_bench.patch eco/fix_bench.patch $(wildcard eco/compact_rtl.patch)
+COMPACT_PATCHES := eco/revb_rtl.patch eco/revb_bench.patch eco/fix_bench.patch eco/up_window_bench.patch $(wildcard eco/compact_rtl.patch)
 COMPACT_PLAN := flow/plan_compact.tcl
 COMPACT_PIN_PLAN := flow/compact_pins.txt
 COMPACT_VTS ?= LVT RVT

@@ -6,7 +6,7 @@ COMPACT_B1 := compact_b1
 COMPACT_B1_BUILD ?= $(BUILD)/compact_b1
 COMPACT_B1_SRC := $(COMPACT_B1_BUILD)/src
 COMPACT_B1_PATCHES := eco/revb_rtl.patch eco/revb_bench.patch eco/b1_rtl.patch $(wildcard eco/b1_bench.patch) \
-  eco/fix_bench.patch
+  eco/fix_bench.patch eco/up_window_bench.patch
 
 .PHONY: compact-b1-src
 

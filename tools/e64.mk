@@ -7,7 +7,7 @@ E64 := e64
 E64_BUILD ?= $(BUILD)/e64
 E64_SRC := $(E64_BUILD)/src
 E64_PATCHES := eco/revb_rtl.patch eco/revb_bench.patch eco/b1_rtl.patch eco/b1_bench.patch eco/e64_rtl.patch \
-  $(wildcard eco/e64_bench.patch) eco/fix_bench.patch
+  $(wildcard eco/e64_bench.patch) eco/fix_bench.patch eco/up_window_bench.patch
 
 .PHONY: e64-src
 

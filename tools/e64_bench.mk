@@ -5,7 +5,7 @@
 
 E64_WINDOW_BUILD := $(BUILD)/e64_window
 E64_WINDOW_PATCHES := eco/revb_rtl.patch eco/revb_bench.patch eco/b1_rtl.patch eco/b1_bench.patch eco/e64_bench.patch \
-  eco/fix_bench.patch
+  eco/fix_bench.patch eco/up_window_bench.patch
 E64_WINDOW_THREADS ?= 2
 E64_WINDOW_ARGS := +test=order_window +period_ns=1.111
 

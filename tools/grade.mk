@@ -6,7 +6,7 @@
 GRADE := 1ghz
 GRADE_BUILD ?= $(BUILD)/grade
 GRADE_SRC := $(GRADE_BUILD)/src
-GRADE_PATCHES := eco/revb_rtl.patch eco/revb_bench.patch eco/fix_bench.patch $(wildcard eco/grade_1ghz_rtl.patch)
+GRADE_PATCHES := eco/revb_rtl.patch eco/revb_bench.patch eco/fix_bench.patch eco/up_window_bench.patch $(wildcard eco/grade_1ghz_rtl.patch)
 GRADE_SDC := constraints/func_1ghz.sdc
 GRADE_PLAN := flow/plan_1ghz.tcl
 GRADE_VTS := LVT RVT SLVT

@@ -3,7 +3,7 @@
 REVB_BUILD ?= $(BUILD)/revb
 REVB_SRC := $(REVB_BUILD)/src
 REVB_BASE ?= HEAD
-REVB_PATCHES := eco/revb_rtl.patch $(wildcard eco/revb_bench.patch) eco/fix_bench.patch
+REVB_PATCHES := eco/revb_rtl.patch $(wildcard eco/revb_bench.patch) eco/fix_bench.patch eco/up_window_bench.patch
 REVB_RTL := $(addprefix $(REVB_SRC)/,$(RTL_FILES))
 REVB_SYNTH := $(REVB_BUILD)/synth
 REVB_CPUS ?= 0-2

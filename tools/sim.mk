@@ -3,7 +3,7 @@
 TB_BUILD := $(BUILD)/tb
 TB_TOP := store_mshr_tb
 A0_SRC := $(BUILD)/a0/src
-A0_PATCHES := eco/fix_bench.patch
+A0_PATCHES := eco/fix_bench.patch eco/up_window_bench.patch
 TB_FILES := $(A0_SRC)/tb/store_mshr_ref.sv $(A0_SRC)/tb/store_mshr_tb.sv
 TB_RTL := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.sv))
 TB_MODELS := $(wildcard sim/*.sv)
