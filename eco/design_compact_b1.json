@@ -55,7 +55,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency_and_full_after_fill +then=b1_register",
-      "+test=commit +then=b1_read_race",
+      "+test=commit_and_up_window_under_load +then=b1_read_race",
       "+test=snoop +then=b1_write_midtraffic",
       "+test=predictor_training +then=b1_rule",
       "+test=fallback",

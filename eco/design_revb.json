@@ -55,7 +55,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency_and_full_after_fill",
-      "+test=commit",
+      "+test=commit_and_up_window_under_load",
       "+test=snoop",
       "+test=predictor_training",
       "+test=fallback",
