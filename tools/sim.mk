@@ -8,7 +8,7 @@ TB_FILES := $(A0_SRC)/tb/store_mshr_ref.sv $(A0_SRC)/tb/store_mshr_tb.sv
 TB_RTL := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.sv))
 TB_MODELS := $(wildcard sim/*.sv)
 TB_SOURCES := $(TB_FILES) $(TB_RTL) $(TB_MODELS)
-BENCH_RUNS ?= workload latency_and_full_after_fill commit snoop predictor fallback reset_core_and_reset_short_pulse \
+BENCH_RUNS ?= workload latency_and_full_after_fill commit_and_up_window_under_load snoop predictor fallback reset_core_and_reset_short_pulse \
               reset_cfg_and_reset_read_edge fill_pressure random_and_fill_stream_order \
               protocol_and_window_under_load snoop_stream_and_reset_glitch
 BENCH_RUNS_64 ?= fallback protocol
