@@ -19,7 +19,7 @@ diff -U1 a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +      end
 +      "up_window_under_load": run_up_window_under_load();
        "latency_and_full_after_fill": begin
-@@ -5019,2 +5026,244 @@
+@@ -5019,2 +5026,248 @@
      set_register(ADDR_EVICT_AGE, 8);
 +    set_register(ADDR_EVICT_RESERVE, 4);
 +    set_register(ADDR_CTRL, 3);
@@ -111,6 +111,8 @@ diff -U1 a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +    bit [39:0] full_lines[$];
 +    bit [39:0] probes[$];
 +    int probe_owner[$];
++    longint probe_write_edge[$];
++    int probe_txn[$];
 +    bit offered[$];
 +    bit judged[$];
 +    int order[$];
@@ -178,6 +180,8 @@ diff -U1 a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +          continue;
 +        probes.push_back(fresh_line());
 +        probe_owner.push_back(order[k]);
++        probe_write_edge.push_back(owner.write_edge);
++        probe_txn.push_back(owner.txn);
 +        void'(push_store(probes[probes.size() - 1], 1'b0, full_pcs[order[k]], byte_range(16, 4), 0,
 +                         owner.write_edge + 33));
 +        offered[k] = 1'b1;
@@ -196,8 +200,8 @@ diff -U1 a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +        if (judged[p])
 +          continue;
 +        judged[p] = 1'b1;
-+        owner = load_window_entry(full_lines[probe_owner[p]]);
-+        distance = entry.alloc_accept_edge - owner.write_edge;
++        // The full line's entry may be freed by now, so its write edge is the one kept at the offer
++        distance = entry.alloc_accept_edge - probe_write_edge[p];
 +        if (distance <= 32) begin
 +          in_window++;
 +          continue;
@@ -206,7 +210,7 @@ diff -U1 a/tb/store_mshr_tb.sv b/tb/store_mshr_tb.sv
 +        confidence = predictor.settled_confidence(full_pcs[probe_owner[p]]);
 +        if (entry.first_opcode != (confidence >= 3 ? MAKE_UNIQUE : READ_UNIQUE)) begin
 +          note($sformatf("%s: line %h of PC %h accepted %0d cycles after the line write of txn %0d, sent as %s",
-+                         label, probes[p], full_pcs[probe_owner[p]], distance, owner.txn,
++                         label, probes[p], full_pcs[probe_owner[p]], distance, probe_txn[p],
 +                         entry.first_opcode == MAKE_UNIQUE ? "MakeUnique" : "ReadUnique"));
 +          if (late == 0) begin
 +            first_line = probes[p];
