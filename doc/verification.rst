@@ -349,7 +349,7 @@ second part prints its figures as notes, so that the figures stay those of the f
        bits 3 to 7 read 0; writes with ``axi_wstrb[0]`` low change nothing; writes to other registers leave
        ``CTRL`` alone; random writes and reads.
      -
-   * - ``commit``, then ``b1_read_race``
+   * - ``commit_and_up_window_under_load``, then ``b1_read_race``
      - Ten writes of ``CTRL`` (0x3 to 0x7, 0x7 to 0x3, 0x3 to 0x4 and seven more), each with a read swept
        from two ``cfg_clk`` edges before the effect edge to four after: never a mix of old and new bits, and
        the new value from the effect edge on.
@@ -480,6 +480,28 @@ On the RTL before commit ``a9155ed`` the part fails at A0, B1 and the derivative
 probed PC's requests accepted 33 to 37 cycles after the fallback request still sent as MakeUnique, and at
 B0 in its first eviction case, since B0's rule keeps the confidence after a snoop. With the RTL of that
 commit it passes at all four levels.
+
+Window of an up event under load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/up_window_bench.patch``, applied after ``eco/fix_bench.patch`` at every level, adds the part
+``up_window_under_load``. It runs after ``commit`` in one simulation as ``commit_and_up_window_under_load``,
+in the same way as the parts above, and checks the closing edge of an up event's window under load (review
+row V3). Each of four bursts, one for each predictor bank, trains 5 x ``ENTRIES`` / 8 PCs of the bank to
+confidence 2 with two full lines each, and ``ENTRIES`` - 4 - 5 x ``ENTRIES`` / 8 more PCs of the bank, each
+in a set of its own. ``CTRL`` is 0x7, ``EVICT_AGE`` 63 and ``EVICT_RESERVE`` 0, and the L2 answers a
+MakeUnique 2 cycles and a ReadUnique 6 cycles after the request. Every PC opens a MakeUnique line, the first
+group with all of half 0 written and the second with bytes 8 to 23, and ``PRED_THRESHOLD`` is written to 3.
+The half-1 stores of the full lines then come one a cycle, highest entry first, while snoops of the partial
+lines come every third cycle and are released, so that their down events go ahead of the up events. For
+each full line, a new line of its PC is offered for acceptance from 33 cycles after the line write. Every one
+of these requests accepted more than 32 cycles after its line write must be sent as the reference model's
+settled confidence asks, a MakeUnique, and the part fails when fewer than half of them come that late.
+
+On the RTL before commit ``8517a96`` the part fails at A0, B1 and the 64-entry derivative: in each burst one or
+two requests accepted 33 cycles after their line writes are sent as ReadUnique (2 of 30 a burst at 48
+entries, 1 or 2 of 40 at 64). With the RTL of that commit all 120 requests at 48 entries and all 160 at 64
+are sent as MakeUnique.
 
 Readings of the interface
 -------------------------
