@@ -825,6 +825,9 @@ included). Every region is at most 65%, and the two above 60% are the MSHR file'
      -
 
 The placer's density target is the plan's limit of 65% (``region_density_limit``), against B0's 60%.
+The whole placed core, cells, taps, spares and macros together, is held to 66%. It can pass a region's limit
+while every region is within it, because the macro columns count as full, and with the training queue of up
+events it is 65.6% while the densest region is 64.5%.
 Global routing of that placement left 3 tracks short on 3 gcell edges (the 1.0 GHz grade left 1), with 2.7%
 of the die above 100% of what detailed routing can fill, and detailed routing ended without a violation.
 
