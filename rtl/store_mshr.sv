@@ -584,6 +584,7 @@ module store_mshr #(
   // Store-side mask
   sram_1r1w_64x64 store_mask (
     .clock(clk),
+    .reset(core_reset),
     .read_enable(store_mask_read_enable),
     .read_address(store_mask_read_address),
     .read_data(store_mask_read_data),
@@ -596,6 +597,7 @@ module store_mshr #(
   // Snoop-side mask
   sram_1r1w_64x64 snoop_mask (
     .clock(clk),
+    .reset(core_reset),
     .read_enable(snoop_mask_read_enable),
     .read_address(snoop_mask_read_address),
     .read_data(snoop_mask_read_data),
@@ -609,6 +611,7 @@ module store_mshr #(
   for (genvar b = 0; b < 8; b++) begin : data
     sram_1r1w_64x64 bank (
       .clock(clk),
+      .reset(core_reset),
       .read_enable(bank_read_enable),
       .read_address(bank_read_address),
       .read_data(bank_read_data[b]),

@@ -207,6 +207,7 @@ module store_predictor (
     // sweep writes it without a mux.
     sram_1r1w_128x64 sram (
       .clock(clk),
+      .reset(core_reset),
       .read_enable(bank_read_enable[b]),
       .read_address(bank_read_address[b]),
       .read_data(bank_read_data[b]),
