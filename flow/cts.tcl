@@ -104,6 +104,10 @@ proc macro_head {} {
     }
     return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
+proc port_loads {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    return [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+}
 proc register_roots {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     set skip [expr {$port eq "clk" ? [macro_head] : ""}]
@@ -135,13 +139,19 @@ for {set round 0} {$round < 12} {incr round} {
 
 # Match cfg_clk to clk
 # The configuration tree is delayed at its root until its mean arrival is within a few ps of the
-# core clock's, so paths between the two clocks see the same skew as paths within clk.
+# core clock's, so paths between the two clocks see the same skew as paths within clk. A configuration
+# tree that comes out later than that delays the whole core tree instead, the macro branch with it, so
+# that the macro lead stays as set.
 set match_tolerance 12.0
 for {set round 0} {$round < 20} {incr round} {
     estimate_parasitics -placement
     set core_mean [mean_clock_arrival clk slow]
     set config_mean [mean_clock_arrival cfg_clk slow]
     puts [format "cts: cfg_clk mean %.1f ps, clk mean %.1f ps" $config_mean $core_mean]
+    if {$config_mean > $core_mean + $match_tolerance} {
+        delay_root [port_loads clk]
+        continue
+    }
     if {$config_mean >= $core_mean - $match_tolerance} break
     delay_root [register_roots cfg_clk]
 }
