@@ -348,6 +348,11 @@ def correspond(old, new, functions, log):
         settled = {pairs[flop] for flop in pairs} - {pairs[flop] for flop in wrong if flop in pairs}
         moved = trials = 0
         for flop in wrong:
+            # A register that the old netlist has under its own name stays paired by name; where its input
+            # differs it gets a new one. Cones of several bits of one array can look alike, and a trial
+            # pairing then swaps bits that never moved.
+            if flop in old_names:
+                continue
             for match in by_stem.get(stem(flop), []):
                 if match in settled or match == pairs.get(flop):
                     continue
