@@ -13,9 +13,13 @@ estimate_parasitics -global_routing
 report_clock_slack $reports/global_route_before_repair_slack.txt
 
 # Repair on the routed wires
-# The routes of the nets that repair touches are updated in one incremental session.
+# The routes of the nets that repair touches are updated in one incremental session. A plan may keep
+# slews a margin below their limit (repair_slew_margin, in percent), where the detailed routes came out
+# slower than these estimates.
 global_route -start_incremental
-repair_design
+set design_repair_options {}
+if {[info exists repair_slew_margin]} { lappend design_repair_options -slew_margin $repair_slew_margin }
+repair_design {*}$design_repair_options
 repair_timing -setup -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt

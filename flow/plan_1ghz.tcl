@@ -13,3 +13,9 @@ set pin_order_file views/b0/store_mshr_pins.txt
 
 # Thresholds: SLVT joins LVT and RVT for logic; registers and the clock tree stay LVT
 set cell_vts {LVT RVT SLVT}
+
+# Slew headroom at global route
+# The grade's first layout of the up-event mend had 9 pins 4 to 13 ps over the 320 ps slew limit in
+# sign-off's extraction (the scan-enable tree and a repair buffer), so repair at global route keeps slews
+# 10% below the limit.
+set repair_slew_margin 10
