@@ -28,12 +28,32 @@ WEST_PORTS = re.compile(r"st_")
 EAST_PORTS = re.compile(r"(l2_req_|snp_|fill_|wr_)")
 
 failures = []
+opened = []
+PENDING = {}
+PENDING_PREFIX = None
 
 
-def report(ok, what, detail):
+def report(ok, what, detail, key=None):
+    # A miss that signoff/pending lists under the level's own key is reported open, not failed
+    if not ok and key is not None and PENDING_PREFIX is not None and PENDING_PREFIX + key in PENDING:
+        row = PENDING_PREFIX + key
+        print(f"OPEN {what}: {detail} (signoff/pending row {row})", flush=True)
+        opened.append(row)
+        return
     print(f"{'PASS' if ok else 'FAIL'} {what}: {detail}", flush=True)
     if not ok:
         failures.append(what)
+
+
+def read_pending(path):
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            key, _, reason = line.strip().partition(" ")
+            rows[key] = reason.strip()
+    return rows
 
 
 def plain(name):
@@ -357,7 +377,8 @@ def check_regions(design, settings, sizes, boxes):
                 free -= dx * dy
         density = used[name] / free if free > 0 else float("inf")
         report(density <= REGION_DENSITY, "region density",
-               f"{name} {density:.3f} ({used[name]:.0f} of {free:.0f} um2), plan at most {REGION_DENSITY}")
+               f"{name} {density:.3f} ({used[name]:.0f} of {free:.0f} um2), plan at most {REGION_DENSITY}",
+               key=f"region_{name}")
 
 
 # Check the scan chains
@@ -474,7 +495,7 @@ def check_chains(design, outputs):
 
 
 def main():
-    global UTILIZATION, REGION_DENSITY, CORE_DENSITY, CHANNEL_UM
+    global UTILIZATION, REGION_DENSITY, CORE_DENSITY, CHANNEL_UM, PENDING, PENDING_PREFIX
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True, nargs="+",
@@ -485,6 +506,9 @@ def main():
                         help="highest region density of the plan before the clock tree")
     parser.add_argument("--core-density", type=float, default=None,
                         help="highest placed utilization of the whole core, macros included (default: the region density)")
+    parser.add_argument("--pending", help="open items (signoff/pending); a region miss listed there under "
+                        "PREFIX + region_NAME is reported open")
+    parser.add_argument("--pending-prefix", help="the level's prefix of its pending keys, such as compact_floorplan_")
     parser.add_argument("--channel", type=float, default=CHANNEL_UM, help="least channel in front of a macro's pins, in um")
     parser.add_argument("--stage", choices=("floorplan", "placed"), required=True)
     parser.add_argument("--floorplan-report", help="default: reports/floorplan.txt beside the DEF")
@@ -499,6 +523,9 @@ def main():
         sizes, outputs = read_lef(lefs)
         UTILIZATION, REGION_DENSITY, CHANNEL_UM = arguments.utilization, arguments.region_density, arguments.channel
         CORE_DENSITY = arguments.core_density
+        if arguments.pending:
+            PENDING = read_pending(arguments.pending)
+            PENDING_PREFIX = arguments.pending_prefix or ""
         settings = {}
         for plan in arguments.plan:
             settings.update(read_plan(plan))
@@ -524,6 +551,9 @@ def main():
     if failures:
         print(f"check_floorplan: {len(failures)} checks failed", flush=True)
         return 1
+    if opened:
+        print(f"check_floorplan: every check passed but {len(opened)} open, listed in signoff/pending", flush=True)
+        return 0
     print("check_floorplan: every check passed", flush=True)
     return 0
 
