@@ -16,7 +16,7 @@ COMPACT_TARGETS_FLAGS := --utilization hold --utilization-target 0.615 --utiliza
 # at 66%: the macro columns count as full, so the core can pass a region's bound while every region is within
 # it (65.6% with the training queue of up events).
 COMPACT_FLOORPLAN_FLAGS := --plan flow/plan.tcl flow/plan_compact.tcl --utilization 0.615 --region-density 0.65 \
-  --core-density 0.66
+  --core-density 0.66 --pending signoff/pending --pending-prefix compact_floorplan_
 
 .PHONY: compact-own-checks check-compact-pins check-compact-pins-fault check-compact-targets-fault \
   check-compact-floorplan check-compact-floorplan-fault check-compact-spares check-compact-spares-fault
