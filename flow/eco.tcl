@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 spread_equal_loads $::env(PATCH) 4
 buffer_crowded_nets 8 BUFx4f_ASAP7_75t_R
+size_new_drivers 4 INVx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R
 
 # Join new flops to the clock tree and the scan chains
 connect_new_flops $reports/eco_scan.txt

@@ -259,6 +259,40 @@ proc buffer_crowded_nets {limit master} {
     }
 }
 
+# Strengthen new inverters and buffers by their fanout
+# The patch writes every inverter and buffer at drive 1, and one that feeds many new loads left their
+# inputs over the slew limit. Only new cells are resized, and only they move in the legalization after.
+proc size_new_drivers {limit inverter buffer} {
+    set block [eco_block]
+    set resized {}
+    foreach name $::eco_added {
+        set inst [find_inst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(INV|BUF)x1_} $master -> kind]} continue
+        set output [find_iterm $inst Y]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set loads 0
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        if {$loads <= $limit} continue
+        set stronger [[ord::get_db] findMaster [expr {$kind eq "INV" ? $inverter : $buffer}]]
+        $inst swapMaster $stronger
+        lappend resized $name
+        touch $net
+        puts "eco: $name drives $loads loads, now [$stronger getName]"
+    }
+    if {![llength $resized]} return
+    set movable [dict create {*}[concat {*}[lmap name $resized { list $name 1 }]]]
+    foreach inst [$block getInsts] {
+        if {[dict exists $movable [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+}
+
 # Remove the logic that the patch left without loads
 # Only cells behind the nets that the patch touched are looked at; registers, clock gates, macros,
 # the clock tree and port buffers stay.
