@@ -775,26 +775,26 @@ and pin rows equal the compact's but for their first line, which names the revis
 are written from B1's own layout, and the rerouted nets change some of their table entries slightly, so
 use B1's views for B1; no figure of that difference was measured.
 
-The change routed 78 nets again, and the router moved the wires of five neighbouring nets while it fitted
-them, so 83 nets differ from the compact's (the sign-off's ``nets_rerouted``). It bound 36 spare gates and
-took two spare flops into use (``spare_11_SDFHx1_0`` holds the bit, ``spare_17_SDFHx1_0`` marks the first
-``clk`` cycle of a ``CTRL`` write). The spares used and those left, from the spare check of B1's layout
-(``make check-compact-b1-spares``):
+The change routes 77 nets again, and sign-off counts 81 nets that differ from the compact's (the sign-off's
+``nets_rerouted``), since the router moved the wires of some neighbouring nets while it fitted them. It binds
+34 spare gates and takes two spare flops into use (``spare_11_SDFHx1_0`` holds the bit,
+``spare_17_SDFHx1_0`` marks the first ``clk`` cycle of a ``CTRL`` write). The spares used and those left,
+from the spare check of B1's layout of run ``4c48caa`` (``make check-compact-b1-spares``):
 
 =======  ====  ====  ==================================================================================
 cluster  used  left  left in the cluster
 =======  ====  ====  ==================================================================================
-09       2     15    every kind, one INVx1 and one NAND2 fewer
-10       13    4     two BUFx2, a BUFx4f and the SDFHx1
-11       14    3     two BUFx2 and a BUFx4f
+09       3     14    every kind but the AOI22 and OAI21, one INVx1 fewer
+10       11    6     two BUFx2, a BUFx4f, two NAND2 and the SDFHx1
+11       13    4     two BUFx2, a BUFx4f and a NAND2
 17       7     10    an INVx1, an INVx4, two NAND2, two BUFx2, a BUFx4f, the AOI22, OAI22 and XOR2
 23       2     15    every kind but the NOR2
 others   0     17    every kind
 =======  ====  ====  ==================================================================================
 
-38 of the 510 spares are used and 472 are left. The channel between the predictor's macro columns
-(clusters 09 to 11) now has only buffers left in clusters 10 and 11, so a later change near the predictor's
-T1 stage has to take its gates from cluster 09 or from beyond a macro column.
+36 of the 510 spares are used and 474 are left. The channel between the predictor's macro columns
+(clusters 09 to 11) now has only buffers and NAND2 gates left in clusters 10 and 11, so a later change near
+the predictor's T1 stage has to take most of its gates from cluster 09 or from beyond a macro column.
 
 The 64-entry derivative
 -----------------------

@@ -1019,10 +1019,10 @@ The ECO is a scripted stage on the compact's final database (``make compact-b1-e
    compact's synthesis are found by function (``scripts/eco_diff.py``): the six row bits, bit 2 of the read
    data register, and the two new registers. The synthesis's own cones for them hold 62 cells of masters
    that no spare has, so they are not copied.
-#. The change is written once as a netlist of the spare masters (``eco/b1_change.v``, 36 gates): two
+#. The change is written once as a netlist of the spare masters (``eco/b1_change.v``, 34 gates): two
    saturating decrements, the select term, six two-stage selects, the register's load, hold and clear, and
    the read bit. Its inputs are functions that the compact's logic already computes: each way's confidence
-   read and its complement, both matches (``match1`` in its true polarity, with a spare inverter for its complement), T1 valid outside reset, the event's direction, the write term, the
+   read in its true polarity and bit 0's complement, both matches (``match1`` in its true polarity, with a spare inverter for its complement), T1 valid outside reset, the event's direction, the write term, the
    held data bit, the read decode and the resets. ``scripts/eco_taps.py`` finds every net of the routed
    netlist equal to each of them or its complement by simulation and proves each with a SAT solver; the
    nearest is taken.
@@ -1040,11 +1040,12 @@ The ECO is a scripted stage on the compact's final database (``make compact-b1-e
    cell was added, removed, resized or moved, extracts and times both corners. Timing is repaired only by
    binding other spares, by spare buffers or by restructuring the mapped logic; no repair command runs.
 
-The change takes 38 of the 510 spares (36 gates and both flops of clusters 11 and 17), and sign-off counts 83
-nets that differ from the compact's. The row bits keep at least +44.1 ps of setup at SS in the stage's timing
-(at least +144.8 ps in the compact), so the block's worst paths stay the compact's, and every target of the
-table above is met in run ``3fea75d``. A first binding with single-stage selects put two of them in cluster 09 and
-missed setup by up to 48.6 ps; its record gives the cause.
+The change takes 36 of the 510 spares (34 gates and both flops of clusters 11 and 17), and sign-off counts 81
+nets that differ from the compact's. The row bits keep at least +118.7 ps of setup at SS in the stage's
+timing, so the block's worst paths stay the compact's, in run ``4c48caa``. It takes each way's confidence
+bits in their true polarity, with bit 2 of each decrement one OAI21 or AOI22, since the compact's layouts
+hold no inverted copy of some of them. A first binding with single-stage selects put two of them in
+cluster 09 and missed setup by up to 48.6 ps; its record gives the cause.
 
 64-entry derivative
 -------------------
