@@ -279,6 +279,15 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - 8,209 um2 A0, 8,245 grade, 8,300 compact and B1, 9,743 derivative (sign-off cell area)
      - `3fea75d.rst <3fea75d.rst>`_
+   * - ``4c48caa``
+     - layouts of the up-event mend at every level; A0, the compact and B1 SIGNOFF PASS; B0's runs stopped by the kernel for memory after an ``electrical`` fail, mended in ``699759b``; the grade failed ``electrical`` before its slew margin and was not signed off after it; the derivative's run did not finish in the session
+     - +20.8 ps A0, +39.0 ps compact, +39.3 ps B1 (sign-off)
+     - 0
+     - +4.9 ps A0, +6.6 ps compact and B1 (sign-off)
+     - not read
+     - 0
+     - 8,462 um2 A0 (sign-off cell area)
+     - `4c48caa.rst <4c48caa.rst>`_
    * - ``ba8f319``
      - B0's sign-off after the ECO mend (layout's own logic for reused nets, new loads spread to equal drivers): SIGNOFF PASS, 298 ECO cells, own checks and proof pass
      - +6.2 ps (sign-off)

@@ -5,19 +5,19 @@ store_mshr,bench_miss_to_request_cycles,4
 store_mshr,bench_store_gbps,28.8
 store_mshr,bench_store_gbps_under_fill,28.19
 store_mshr,bench_written_answer_cycles,20
-store_mshr,cell_area_um2,8208.93
+store_mshr,cell_area_um2,8461.85
 store_mshr,core_area_um2,22796.1
 store_mshr,die_area_um2,24131.2
 store_mshr,excepted_endpoints,36
 store_mshr,exceptions,8
-store_mshr,hold_slack_ns,0.006482
+store_mshr,hold_slack_ns,0.004927
 store_mshr,max_delays_ns,3.333
 store_mshr,period_ns,1.111
-store_mshr,power_mw,109.495
-store_mshr,setup_slack_ns,0.012525
-store_mshr,synth_cells,43414
-store_mshr,timed_endpoints,51682
-store_mshr,wire_length_um,506595
+store_mshr,power_mw,110.184
+store_mshr,setup_slack_ns,0.020759
+store_mshr,synth_cells,44503
+store_mshr,timed_endpoints,53104
+store_mshr,wire_length_um,510117
 store_mshr_1ghz,bench_cycles,3273
 store_mshr_1ghz,bench_full_line_write_cycles,5
 store_mshr_1ghz,bench_miss_to_request_cycles,4
@@ -43,39 +43,39 @@ store_mshr_compact,bench_miss_to_request_cycles,4
 store_mshr_compact,bench_store_gbps,28.8
 store_mshr_compact,bench_store_gbps_under_fill,28.19
 store_mshr_compact,bench_written_answer_cycles,20
-store_mshr_compact,cell_area_um2,8300.12
+store_mshr_compact,cell_area_um2,8534.61
 store_mshr_compact,core_area_um2,17937.6
 store_mshr_compact,die_area_um2,19124.1
 store_mshr_compact,excepted_endpoints,36
 store_mshr_compact,exceptions,8
-store_mshr_compact,hold_slack_ns,0.006902
+store_mshr_compact,hold_slack_ns,0.006565
 store_mshr_compact,max_delays_ns,3.333
 store_mshr_compact,period_ns,1.111
-store_mshr_compact,power_mw,109.746
-store_mshr_compact,setup_slack_ns,0.040247
-store_mshr_compact,synth_cells,43438
-store_mshr_compact,timed_endpoints,51958
-store_mshr_compact,wire_length_um,513337
+store_mshr_compact,power_mw,110.433
+store_mshr_compact,setup_slack_ns,0.038987
+store_mshr_compact,synth_cells,44641
+store_mshr_compact,timed_endpoints,53380
+store_mshr_compact,wire_length_um,520082
 store_mshr_compact_b1,bench_cycles,3273
 store_mshr_compact_b1,bench_full_line_write_cycles,5
 store_mshr_compact_b1,bench_miss_to_request_cycles,4
 store_mshr_compact_b1,bench_store_gbps,28.8
 store_mshr_compact_b1,bench_store_gbps_under_fill,28.19
 store_mshr_compact_b1,bench_written_answer_cycles,20
-store_mshr_compact_b1,cell_area_um2,8300.12
+store_mshr_compact_b1,cell_area_um2,8534.61
 store_mshr_compact_b1,core_area_um2,17937.6
 store_mshr_compact_b1,die_area_um2,19124.1
 store_mshr_compact_b1,eco_cells,0
 store_mshr_compact_b1,excepted_endpoints,36
 store_mshr_compact_b1,exceptions,8
-store_mshr_compact_b1,hold_slack_ns,0.006905
+store_mshr_compact_b1,hold_slack_ns,0.006565
 store_mshr_compact_b1,max_delays_ns,3.333
 store_mshr_compact_b1,period_ns,1.111
-store_mshr_compact_b1,power_mw,109.749
-store_mshr_compact_b1,setup_slack_ns,0.040247
-store_mshr_compact_b1,synth_cells,43441
-store_mshr_compact_b1,timed_endpoints,51962
-store_mshr_compact_b1,wire_length_um,514244
+store_mshr_compact_b1,power_mw,110.435
+store_mshr_compact_b1,setup_slack_ns,0.039279
+store_mshr_compact_b1,synth_cells,45150
+store_mshr_compact_b1,timed_endpoints,53384
+store_mshr_compact_b1,wire_length_um,521118
 store_mshr_e64,bench_cycles,3273
 store_mshr_e64,bench_entries_in_use_long_latency,50
 store_mshr_e64,bench_full_line_write_cycles,5

@@ -9,7 +9,7 @@ about 51,000 placed cells and 14 register-file macros, built for 900 MHz at the 
 
 ![Routed block](doc/routed.png)
 
-The picture shows the routed A0 layout of the mended RTL that run `3fea75d` signed off, with the
+The picture shows the routed A0 layout that run `4c48caa` signed off, with the
 register-file macros in light green.
 
 Two revisions are planned. A0 is the design as frozen. B0 changes the predictor's training rule and is made
@@ -22,15 +22,14 @@ layout with its spare cells (see [Revision B1](#revision-b1)). The 64-entry deri
 with 64 entries, for L2 answers up to 117 cycles late, as a new layout in its own outline (see
 [The 64-entry derivative](#the-64-entry-derivative)).
 
-**Status: every level is laid out again from the RTL with its five mends (a line completed by a store just
-after its fill, late down events under load, a counter read at A1 of a core reset, and outputs after short
-core resets) and with the grid for the block's 1.5% share of the drop limit, and each passes the sign-off
-command: A0, the grade, the compact, B1 and the 64-entry derivative in run `3fea75d`, and B0 in run
-`ba8f319`, in the working copy. Every level drops at most 1.5% per rail. The grade's own view check misses
-its bound by 1.1 ps on the safe side, so `make signoff` exits 1, and the store rate under a fill stream is a
-listed miss at every level (see [Open items](#open-items)). None of these layouts is released: release 1.4
-(commit `fc98e8c`) is the latest release, and its layouts carry none of the mends and miss the drop
-share.**
+**Status: every level is laid out again from the RTL with up events in commit order and the late hold, and
+with the macro wrappers' read hold in reset (run `4c48caa`, see [Open items](#open-items) for what is not
+signed off). Sign-off passes at A0, the compact, B1. B0's sign-off run did not finish in this session. The
+grade's layout with the slew margin was not signed off in this session; its layout before that margin passed
+every check but `electrical` (9 pins up to 13 ps over the slew limit). The 64-entry derivative's sign-off run
+did not finish in this session. No single `make signoff` ran all six levels on these layouts. None of these
+layouts is released: release 1.4 (commit `fc98e8c`) is the latest release, and its layouts carry none of the
+mends from `f11a3b7` on and miss the drop share.**
 
 Release 1.4 is commit `fc98e8c`: one `make signoff` from a fresh clone of it rebuilt all six layouts to their
 released final DEFs and signed off five levels with every own check, B1 passed in a second run on the same
@@ -45,37 +44,32 @@ run `3d9ac66`.
 
 ## Targets and results
 
-Every figure comes from the sign-off runs of the layouts of the mended RTL with the block's grid, run
-`3fea75d` (`make signoff` at commit `3fea75d`) and, for B0, run `ba8f319`, unless its row names another run.
-Paths into and out of the macros rest on their typical-only timing views, so every timing figure that they
-bind is an estimate.
+Every figure comes from the sign-off runs of the layouts of run `4c48caa` (`runs/4c48caa.rst`), the layouts
+that the committed tree builds. Paths into and out of the macros rest on their typical-only timing views, so
+every timing figure that they bind is an estimate. The die, the pins and the outline are unchanged from the
+layouts before (the sign-off `rebuilt` check compares the committed abstract and pin order), and the ECO
+figures of B0 and B1 are in their sections below.
 
-| target | specification | A0 (run `3fea75d`) | B0 (run `ba8f319`) | 1.0 GHz grade (run `3fea75d`) | compact derivative (run `3fea75d`) | revision B1 (run `3fea75d`) | 64-entry derivative (run `3fea75d`) |
+| target | specification | A0 | B0 | 1.0 GHz grade | compact derivative | revision B1 | 64-entry derivative |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns; grade 1.000 ns | slack +12.5 ps (`rst_n` to `snp_resp_valid`; register paths +36.7 ps) | slack +6.2 ps (`rst_n` to `snp_resp_valid`; register paths +36.7 ps) | slack +85.7 ps at 1.000 ns | slack +40.2 ps at 1.111 ns | slack +40.2 ps at 1.111 ns | slack +26.7 ps at 1.111 ns (`rst_n` to `snp_resp_valid`; register paths +30.3 ps) |
-| hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +6.5 ps (FF, both modes) | +6.5 ps | +7.3 ps (FF, both modes) | +6.9 ps (FF, both modes) | +6.9 ps (FF, both modes) | +6.4 ps (FF, both modes) |
-| scan shift at 10 ns | met | setup slack +3,684 ps | setup slack +3,682 ps | setup slack +3,607 ps | setup slack +3,693 ps | setup slack +3,693 ps; both new flops on their chains | setup slack +3,689 ps |
-| throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | 28.80 GB/s | 32.00 GB/s | 28.80 GB/s | 28.80 GB/s (`CTRL.base_rule` at 0); 28.80 with the bit at 1, a note of run `fill_pressure` | 28.80 GB/s |
-| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | missed: 28.19 GB/s in `fill_pressure`; 28.80 GB/s with due grants ahead of data, as low as 6.75 GB/s under other fill orders that the interface allows (every half-1 data beat first, `fill_stream_order`) | missed, as A0 | missed: 31.32; 32.00 with due grants ahead of data, as low as 7.50 under other fill orders | missed, as A0 | missed, as A0 | missed: 28.19; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders |
-| store rate with every grant and fill 100 cycles after its request | >= 28.8 GB/s (64-entry derivative) | not run | not run | not run | not run | not run | 28.80 GB/s, at most 50 entries in use as the bench counts them; holds up to 117 cycles |
-| store miss to L2 request | <= 5 cycles | 4 | 4  | 4 | 4 | 4 | 4 |
-| last beat of a predicted full line to its line write | <= 6 cycles | 5 | 5  | 5 | 5 | 5 | 5 |
-| written snoop answer after its line write | <= `ENTRIES` + 19 edges | 20 | 20  | 20 | 20 | 20 | 21 (bound 83) |
-| SLVT share of cells | <= 25% | 0% | 0%, no cell swapped | 3.0% (1,560 of 51,367) | 0% | 0% | 0% |
-| die | 24,130 to 24,132 um2, 1.3 north-south over east-west; grade: B0's die and pins; compact: at most 19,305 um2 at 1.3, B0's pins | 136.242 x 177.120 um, 24,131 um2, 1.3000 | frozen (sign-off `frozen` check) | 136.242 x 177.120 um, every pin row equal to B0's | 121.284 x 157.680 um, 19,124 um2 (79.3% of B0), 1.3001; every pin row equal to B0 in edge, order, name, direction and layer, side pins at B0's positions | frozen: the compact's outline, pins and pin order (sign-off `frozen`) | 144.558 x 187.920 um, 27,165 um2 (ceiling 28,000), 1.2999, 47.8% starting utilization; every pin row equal to B0 in edge, order, name, direction and layer, side pins at B0's positions |
-| `cfg_clk` insertion against `clk` | within 30 ps | -1.6 ps | as A0 (clock tree frozen) | -4.9 ps | -3.8 ps | -3.9 ps (clock tree frozen) | +6.2 ps |
-| static IR drop per rail, from the M9 feed points | <= 1.5%, the block's share of the 2% limit (grade: macro power 1.56 and 2.00 mW) | 1.28% on VSS, 1.21% on VDD | 1.28% on VSS, 1.21% on VDD | 1.42% on VSS, 1.31% on VDD | 1.491% on VSS, 1.150% on VDD (6 bumps a rail) | 1.491% on VSS, 1.150% on VDD | 0.87% on VDD, 0.71% on VSS (12 bumps a rail) |
-| power at the workload | | 109.5 mW | 109.6 mW | 121.9 mW | 109.7 mW | 109.7 mW | 111.8 mW |
-| leakage at TT (sign-off's power check) | | 1.844 mW | 1.844 mW | 1.861 mW | 1.843 mW | 1.843 mW | 1.851 mW |
-| cells after synthesis, registers | about 40,000 | 43,414, 11,655 | 43,438, 11,709 | 43,394, 11,709 | 43,438, 11,709 | 43,441, 11,711 (the resynthesized RTL, for the equivalence checks only) | 52,347, 13,535 |
-| placed cells, without fill, taps and macros | about 51,000; grade and compact at most 102,000; compact about 1% spare cells | 51,023 | 51,281 | 51,367 | 51,555, with 510 spare cells in 30 clusters and 150 spare tie cells | 51,555, the compact's; 38 of the 510 spares taken into use | 61,331, with 595 spare cells in 35 clusters and 175 spare tie cells (estimate 56,300 and 570; ceiling 114,000) |
-| hold buffers on scan inputs | | 355 | as A0 | 372 | 332 | the compact's | 310 |
-| ECO cells added, resized or moved | <= 300 | | 298 (298 added, 40 removed; 1,000 nets routed again) | | | 0 added, removed, resized or moved (goal at most 0); 83 nets rerouted |  |
-| DRC, LVS, router violations | clean | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 |
-| line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
-| mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 |
+| core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns; grade 1.000 ns | slack +20.8 ps | not signed off in run `4c48caa` | not signed off in run `4c48caa` | slack +39.0 ps | slack +39.3 ps | not signed off in run `4c48caa` |
+| hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +4.9 ps | not signed off in run `4c48caa` | not signed off in run `4c48caa` | +6.6 ps | +6.6 ps | not signed off in run `4c48caa` |
+| scan shift at 10 ns | met | setup slack +3,708 ps | not signed off in run `4c48caa` | not signed off in run `4c48caa` | setup slack +3,703 ps | setup slack +3,703 ps | not signed off in run `4c48caa` |
+| throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 28.80 GB/s | 28.80 GB/s | not signed off in run `4c48caa` |
+| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | not signed off in run `4c48caa` | not signed off in run `4c48caa` | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | not signed off in run `4c48caa` |
+| store miss to L2 request | <= 5 cycles | 4 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 4 | 4 | not signed off in run `4c48caa` |
+| last beat of a predicted full line to its line write | <= 6 cycles | 5 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 5 | 5 | not signed off in run `4c48caa` |
+| written snoop answer after its line write | <= `ENTRIES` + 19 edges | 20 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 20 | 20 | not signed off in run `4c48caa` |
+| static IR drop, worse rail, from the M9 feed points | <= 1.5%, the block's share of the 2% limit | 1.282% | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 1.498% | 1.498% | not signed off in run `4c48caa` |
+| power at the workload |  | 110.2 mW | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 110.4 mW | 110.4 mW | not signed off in run `4c48caa` |
+| leakage at TT (sign-off's power check) |  | 1.846 mW | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 1.846 mW | 1.846 mW | not signed off in run `4c48caa` |
+| cells after synthesis, registers | about 40,000 | 44,503, 12,010 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 44,641, 12,064 | 45,150, 12,066 | not signed off in run `4c48caa` |
+| placed cells, without fill, taps and macros | about 51,000; grade and compact at most 102,000 | 52,677 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 52,797 | 52,797 | not signed off in run `4c48caa` |
+| line and branch coverage | >= 90% | 100% and 100% | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 100% and 100% | 100% and 100% | not signed off in run `4c48caa` |
+| mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | not signed off in run `4c48caa` |
+| sign-off verdict | SIGNOFF PASS | PASS | run not finished | not run on this layout | PASS | PASS | run not finished |
 
-`runs/runs.rst` has the table of runs and a record of each run that decided something, `runs/3fea75d.rst`
+`runs/runs.rst` has the table of runs and a record of each run that decided something, `runs/4c48caa.rst`
 the record of the runs above, `runs/8e97582.rst` and `runs/51a3bc0.rst` those of the grade (B0 timed at
 1.0 GHz, the first layout, the power grid study and its first sign-off), and `runs/signoff.csv` the recorded
 figures of every level. `make leakage` (`flow/leakage.tcl`) measures leakage on a final layout as well.
@@ -185,16 +179,16 @@ and scan chains beside them, routes the touched nets and writes B0's layout. B0 
 pins and their order, outline, clock tree, the M8 and M9 grid) and a goal of at most 300 cells added,
 resized or moved.
 
-On A0's layout of the mended RTL, the ECO (`make eco`) adds, resizes or moves 298 cells against the limit of
+On A0's layout of run `4c48caa`, the ECO (`make eco`) adds, resizes or moves 284 cells against the limit of
 300: 54 flops (the 48 per-entry cause flags, the event register's cause bit, the four queue entries' and
-T1's), 243 gates and one hold buffer of the repair round; it removes the 40 gates of the old confidence step
-and moves none. Every reused net of A0's layout is proven equal by the layout's own logic, and each new load
-of a widely shared signal such as the core reset is fed from the nearest of the layout's equal drivers, at
-most four new loads a driver. Setup slack at SS is +4.9 ps in the stage's own timing and hold at FF +6.3 ps.
-Each new flop joins the clock leaf and the scan chain of the nearest flop on its clock, and takes that flop's
-branch of the scan-enable tree. The equivalence checker proves B0's layout netlist equal to B0's RTL (`make
-eco-eqcheck`), and run `ba8f319` signed B0 off with 298 cells counted and 1,000 nets routed again. Its worst
-setup path, the reset arc from `rst_n` to `snp_resp_valid`, keeps +6.2 ps, 6.3 ps less than A0's.
+T1's) and 230 gates, four of them buffers that feed a layout net's new loads where more than eight would hang
+on it; it removes the 39 gates of the old confidence step and moves none. Registers pair by name, and only
+a register that A0's netlist lacks is paired by function. Every reused net of A0's layout is proven equal by
+the layout's own logic, and each new load of a widely shared signal such as the core reset is fed from the
+nearest of the layout's equal drivers, at most four new loads a driver. Setup slack at SS is +11.5 ps in the
+stage's own timing and hold at FF +6.1 ps. Each new flop joins the clock leaf and the scan chain of the
+nearest flop on its clock, and takes that flop's branch of the scan-enable tree. The equivalence checker
+proves B0's layout netlist equal to B0's RTL (`make eco-eqcheck`), and the stage routes 695 nets again.
 
 ## The 1.0 GHz grade
 
@@ -213,12 +207,10 @@ The specification's 1.0 GHz grade section gives the targets and the reasons.
 
 ![Routed 1.0 GHz grade](doc/routed_1ghz.png)
 
-The picture is the grade's routed layout of run `3fea75d`, drawn by `make grade-routed-picture` (supply
+The picture is the grade's routed layout of run `4c48caa`, drawn by `make grade-routed-picture` (supply
 straps hidden, register-file macros in light green).
 
-B0's layout at 1.0 GHz missed setup at 189 register endpoints by up to 87.3 ps (run `8e97582`). The grade's
-layout of the mended RTL meets setup by 85.7 ps and hold by 7.3 ps in sign-off, with 3.0% SLVT cells, and
-drops 1.42% on VSS (run `3fea75d`).
+B0's layout at 1.0 GHz missed setup at 189 register endpoints by up to 87.3 ps (run `8e97582`). Its layout before the slew margin of run `4c48caa` met setup by 56.5 ps and hold by 6.6 ps in sign-off and dropped 1.424% on the worse rail, and failed only `electrical` (9 pins 4 to 13 ps over the 320 ps slew limit). The layout with the margin, which the tree builds, was not signed off in this session.
 
 ## The compact derivative
 
@@ -236,16 +228,16 @@ regions, the grid and the spare cells.
 
 ![Routed compact derivative](doc/routed_compact.png)
 
-The picture is the compact's routed layout of run `3fea75d`, drawn by `make compact-routed-picture`
+The picture is the compact's routed layout of run `4c48caa`, drawn by `make compact-routed-picture`
 (supply straps hidden, register-file macros in light green).
 
 The die holds 6 bumps a rail where B0's held 9, and the east column lies 28 to 46 um from the nearest VSS
 bumps. With the grade's grid the drop was 2.08% on VSS; M5 straps every 1.08 um down to the macros' M4 bars
 and denser M5 and M7 over the logic bring it to 1.86% (grid study in `runs/3d9ac66.rst`), and a mesh of
 straps 0.48 um wide at 0.04 um spacing with M7 pairs every 1.35 um over the macros, in its plan, to 1.493%
-in a study layout (`runs/4059ce7-grid.rst`). The signed-off layout of the mended RTL drops 1.491% on VSS and
-1.150% on VDD, 0.009 points inside the block's 1.5% share (run `3fea75d`). Every region is at most 63% before
-the tree. Each spare cluster holds inverters, buffers, NAND2, NOR2, AOI, OAI and XOR gates
+in a study layout (`runs/4059ce7-grid.rst`). The layout of run `4c48caa` drops 1.498% on the worse rail, 0.002
+points inside the block's 1.5% share. Its predictor region is 65.2% full before the tree, over the plan's
+65% (`signoff/pending`, row `compact_floorplan_region_predictor`), and every other region at most 63.8%. Each spare cluster holds inverters, buffers, NAND2, NOR2, AOI, OAI and XOR gates
 with tied inputs and open outputs, and a scan flop on a `clk` leaf and on a chain; every site lies within
 17.6 um of a cluster. The integration notes list the clusters and the north pins' positions against B0's.
 
@@ -264,7 +256,7 @@ resized or moved, and only spare cells are taken into use. B1's RTL and bench ar
 `eco/design_compact_b1.json`; `rtl/` and the compact's plan and scripts are unchanged. `make compact-b1-gds`
 runs the ECO stage on the compact's final database: it synthesizes B1's RTL and finds the changed registers
 (`scripts/eco_diff.py`), finds the nets of the compact's layout that equal the change's inputs and proves
-them (`scripts/eco_taps.py`), binds the change's 36 gates (`eco/b1_change.v`, on the spare masters alone)
+them (`scripts/eco_taps.py`), binds the change's 34 gates (`eco/b1_change.v`, on the spare masters alone)
 and two spare flops to spares by cluster (`scripts/eco_bind.py`, `eco/b1_points.txt`), and rewires and routes
 the changed nets (`flow/eco_b1.tcl`), then writes the GDS. `signoff/store_mshr_compact_b1.toml` signs it off
 with the compact's locked limits, a table of what must stay frozen against the compact's final DEF (ports,
@@ -273,16 +265,20 @@ added, removed, resized or moved.
 
 ![Revision B1, rerouted nets](doc/routed_compact_b1.png)
 
-The picture shows the north part of B1's layout with only the rerouted nets drawn (run `3fea75d`'s layout,
-`make compact-b1-picture`). 38 spares are used, in clusters 09, 10, 11, 17 and 23, and sign-off counts 83
-nets that differ from the compact's. The change takes `match1` in its true polarity and makes its complement
-with a spare inverter, since the compact's layout of the mended RTL holds no inverted copy of it, and binds
-the configuration cone (a full cycle of slack) to the north clusters alone, so that cluster 11 is left to the
-T1 cone. The six row bits of T2's register lost 84 to 129 ps of setup and keep at least +44.1 ps at SS in the
-stage's own timing; the block's worst paths are the compact's. `runs/3fea75d.rst` has the binding and the
-first binding's miss, and `runs/bc35337.rst` the binding on the released layout. The change as released in
-1.3 and 1.4, on the compact's released layout, runs at commit `fc98e8c`. No other ECO script or patch was
-left unused by the new layouts: B0's ECO and B1's change run again on them.
+The picture shows the north part of B1's layout with only the rerouted nets drawn (run `4c48caa`'s layout,
+`make compact-b1-picture`). 36 spares are used (34 gates and two flops), in clusters 09 (3), 10 (11), 11
+(13), 17 (7) and 23 (2), and the stage routes 77 nets again. The change taps `match1` and both ways'
+confidence bits in their true polarity (bit 0 also inverted), since the compact's layouts hold no inverted
+copy of the others:
+a spare inverter makes `match1`'s complement, and bit 2 of each decrement is one OAI21 or AOI22 on the true
+bits. The configuration cone (a full cycle of slack) is bound to the north clusters alone, so that cluster
+11 is left to the T1 cone, and way 1's bit-0 select and its partner are kept in cluster 10, next to their
+register. The six row bits of T2's register keep at least +118.7 ps of setup at SS and every endpoint of
+the change at least +38.8 ps of hold at FF in the stage's own timing; the block's worst paths are the
+compact's. `runs/4c48caa.rst` has the binding, `runs/3fea75d.rst` the binding on the layout before the up-event
+mend, and `runs/bc35337.rst` the binding on the released layout. The change as released in 1.3 and 1.4, on
+the compact's released layout, runs at commit `fc98e8c`. No other ECO script or patch was left unused by the
+new layouts: B0's ECO and B1's change run again on them.
 
 ## The 64-entry derivative
 
@@ -300,7 +296,7 @@ and 64 entries, and the longest L2 latency at which the rate holds.
 
 ![Routed 64-entry derivative](doc/routed_e64.png)
 
-The picture is the derivative's routed layout of run `3fea75d`, drawn by `make e64-routed-picture` (supply
+The picture is the derivative's routed layout of run `4c48caa`, drawn by `make e64-routed-picture` (supply
 straps hidden, register-file macros in light green).
 
 The first synthesis at 64 entries gave 52,122 cells, 8,726 more than B1's RTL at 48 entries. All twelve of
@@ -308,9 +304,7 @@ B1's bench runs ran at 64 entries before the outline was fixed; one failed on a 
 at 64 (two groups of cases drew the same PCs), which the derivative's bench patch fixes. Every region is at
 most 52.3% before the clock tree, and every entry-count path kept a positive slack at 64 entries, so the RTL
 patch holds no timing fix: the lowest oldest-entry pick lost the most, to +71.8 ps in sign-off (run
-`66ef4d5`). The layout of the mended RTL meets setup by 26.7 ps and hold by 6.4 ps in sign-off (run
-`3fea75d`). The derivative
-keeps 28.80 GB/s with every L2 answer 100 cycles late and holds the rate up to 117 cycles (85 with 48
+`66ef4d5`). The layout of run `4c48caa` was not signed off in this session. The derivative keeps 28.80 GB/s with every L2 answer 100 cycles late and holds the rate up to 117 cycles (85 with 48
 entries). Its 12 bumps a rail leave a static drop of 0.87% on VDD and 0.71% on VSS. `runs/66ef4d5.rst` has
 the outline arithmetic, the regions, the entry-count paths, the five worst paths per mode, the congestion and
 what limits the derivative.
@@ -420,10 +414,26 @@ needs a reason from a report, a review or a failing test. These have been made s
   ahead of every up event, the training pick holds until it is taken, and a training queue that is full or
   whose head has waited 6 cycles asks for a hold for every event it holds. Every down event is then read
   within 28 cycles of its fallback request, inside its window. The bench part `window_under_load` failed on
-  the frozen RTL at every level, and `eco/revb_rtl.patch` was rebased (one hunk's context). The layouts of
-  run `3fea75d` carry these five mends; the layouts of release 1.4 and earlier carry none of them.
+  the frozen RTL at every level, and `eco/revb_rtl.patch` was rebased (one hunk's context).
+- `8517a96`, review row V3: up events go to the predictor in commit order from a queue of `ENTRIES` entry
+  numbers, every slot reset, and the predictor holds `st_req_ready` low while an up event committed 30 or
+  more cycles ago is unread, so no request accepted after an up event's window closes misses it. The bench
+  part `up_window_under_load` failed on the RTL before it at A0, B1 and the 64-entry derivative. The patches
+  apply with offsets only, and the window probe's mutant was rebased.
+- `b800690`: the macro wrappers hold reads off while the core logic reset is high, after sign-off's run of
+  A0's final netlist from a random start found a predictor bank read and written in one row at the first
+  edge, before the reset had cleared the registers behind both enables.
+
+The layouts of run `4c48caa` carry every mend above; the layouts of release 1.4 and earlier carry none from
+`f11a3b7` on.
 
 ## Closed since the last sign-off
+
+- The up event's window under load (review row V3): up events go to the predictor in commit order and a late
+  hold keeps requests back while an old one is unread (`8517a96`); the bench part `up_window_under_load`
+  checks it at every level. The grade's view check on `st_credit` passes since the timing views time a
+  gate's inputs on one net one by one (row `grade_abstract_st_credit` is gone). Layouts of every level
+  in run `4c48caa`.
 
 - The five RTL mends and the block's 1.5% drop share: every level was laid out again from the mended RTL
   with the new grid, B0 as the ECO of A0's new layout and B1 as the metal-only change of the compact's, and
@@ -485,13 +495,30 @@ checked on the flow of `727fc02`).
 
 ## Open items
 
-- The grade's own view check fails at the slow corner (`signoff/pending`, row `grade_abstract_st_credit`):
-  the timing view gives `st_credit` an early clock-to-output 16.1 ps before the block's own timing, over the
-  check's 15 ps bound. The earliest path, which the reset mend added, runs from the core reset synchronizer
-  through the port gate, and the view's timer takes the gate's OA222 at 32.5 ps where the check's takes
-  48.0 ps. The view errs on the safe side for hold at the level above, and every other port is within
-  0.5 ps. `make signoff` therefore exits 1 at this commit although every level passes the sign-off command
-  (`runs/3fea75d.rst`).
+- The 1.0 GHz grade is not signed off: its layout before the slew margin of `4c48caa` failed only sign-off's
+  `electrical` check (9 pins up to 13 ps over the 320 ps slew limit, on the scan-enable tree and a repair
+  buffer), and the layout with the margin, which the committed tree builds and whose views are committed, was
+  not signed off in this session. Its view check passed on both layouts; the other own checks ran on the
+  layout before the margin only.
+- The compact's predictor region is 65.2% full before the clock tree, over the plan's 65%
+  (`signoff/pending`, row `compact_floorplan_region_predictor`, which the compact's floorplan check reports as
+  open), and the compact and B1 drop 1.498% on the worse rail, 0.002 points inside the block's 1.5% share.
+  A new placement can move either figure by more than its margin.
+- Whether any bench run raises the late hold was not measured. The predictor's unit test shows the hold
+  rising 31 edges after a commit and falling once the event is read, but no bench case is known to check
+  the requests that it holds back at the unit's ports.
+- A mutant that holds one entry's up flag at 0 (entry 45) frees the entry while its up event is queued. A
+  case for it was tried and did not catch it (the entry is not offered again before its event leaves), so it
+  would survive if the mutant check drew it; every mutant that the checks of run `4c48caa` drew was caught.
+- Sign-off's random-start run of A0's netlist found a predictor bank read and written in one row at the
+  first clock edge (mended in `b800690`). The macros' collision check covers reads only while the core logic
+  is out of reset; writes in reset are not checked.
+- Two sign-off runs side by side, with own checks or a layout build beside them, ran out of memory three
+  times in run `4c48caa` (a B0 run twice and a bench compile once); `make signoff` runs them one after the
+  other, as it should.
+- The bench's Verilator build with its default optimization (`make sim-verilator`) took over 50 minutes on a
+  loaded machine, since one generated file is about 40 MB; sign-off builds it at -O1, and the simulator's
+  runs (`make sim`) take seconds.
 - The store rate under a 64-beat fill stream misses its target at every level under fill orders that the
   interface allows (`signoff/pending`, row `store_rate_fill_order`). It holds (28.80 GB/s) when the L2
   sends its due grants ahead of data, and under the other fill orders it falls, as low as 6.75 GB/s when
@@ -507,15 +534,6 @@ checked on the flow of `727fc02`).
 - In a clone outside the project's parent folder, sign-off's `lock` check is not applicable (release
   1.2's `make signoff` runs, run `072f123`); the release run was made after moving the clone beside the
   working copy, where it passed.
-- The compact and B1 drop 1.491% on VSS against the block's 1.5% share, 0.009 points inside it (run
-  `3fea75d`): the east band lies 35 to 48 um from the VSS bumps along M8 straps at their densest, and a
-  new placement can move the figure by more than that. The denser M7 over the macros leaves a later
-  metal-only change fewer tracks.
-- The compact's MSHR and predictor regions are at 63% before the tree and 64% after it.
-- The worst setup path of A0, B0 and the 64-entry derivative is now the asynchronous arc from `rst_n` through
-  the port gate to `snp_resp_valid` (+12.5 ps at SS for A0 and +26.7 ps for the derivative in run
-  `3fea75d`), which the reset mend added; their register paths keep +36.7 and +30.3 ps. The grade's worst is
-  a register path (+85.7 ps).
 - The plan's review took B0's east band as 20% full (the specification's estimate); B0's placement measured
   it at 40 to 45%, so the east band gave up less width than the plan's review assumed, and the merge
   channel took the logic that the narrower regions pushed out.
@@ -535,11 +553,6 @@ checked on the flow of `727fc02`).
   checks passed on the netlist as routed.
 - B1's timing views come from its own layout and differ slightly from the compact's; the difference was
   not measured.
-- Up events have no bound like the down events' 28 cycles. Down events pass them and lower entries go first,
-  so in a scratch stress case outside the bench at 64 entries, 32 to 40 full lines completed in
-  descending entry order together with 20 to 24 snoop fallbacks, the up event of a high entry was read up
-  to 65 cycles after its line write, past its 32-cycle window (the RTL before `a9155ed` read such events up
-  to 58 cycles late as well).
 - The bench's reference model still ties a down event's window to the fallback request. Since `a9155ed` the
   unit applies a down event only after that request, so no run can see the early effect that the corrected
   interface allows; `order_window` still takes its own PC's set out of the model's check. Its eviction case
@@ -569,9 +582,6 @@ checked on the flow of `727fc02`).
   40,000 edges that the bench's watchdog allows.
 - The derivative's placed count (61,251 with spares) is 8.8% above the plan's estimate; cluster 21's spare
   flop was sized up to SDFHx2 by repair after the clock tree.
-- CI alone on a clean clone of `7be26ed` with an empty HOME took 2,012 s (34 minutes), over its 20-minute aim: with the defect parts, B1's
-  and the derivative's benches each compile to C++ that took up to 7 GB, so the derivative's steps run after
-  the others, and its bench at 64 entries with its coverage and mutants is the largest part.
 - Release 1.4's `make signoff` did not pass in one invocation: B1's sign-off run was killed for memory while
   grid studies and testbench compiles ran beside it, and B1 passed in a second run on the same build.
 - The compact's worst output path is the reset arc from `rst_n` to `snp_resp_valid` (+48.5 ps; +48.3 ps in
