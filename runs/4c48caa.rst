@@ -63,8 +63,8 @@ Sign-off
      - SIGNOFF PASS, 30 passed (0 cells added, removed, resized or moved; 81 nets differ)
      - pass, equivalence proved
    * - 64-entry derivative
-     - ``make signoff`` at ``b800690``, from 03:54
-     - not finished in this session
+     - ``make signoff`` at ``b800690``, 03:54 to 05:03
+     - SIGNOFF FAIL: 28 passed, ``coverage`` stopped when its compile was killed for memory (a B0 run and own checks beside it)
      - not run in this session
 
 Figures from the reports (``report.json`` of each run; setup at SS, hold at FF, drop on the worse rail):
@@ -155,6 +155,8 @@ Not run or not met
   (a router process and a bench compile), with another sign-off run and own checks beside them. B0's ECO also
   failed ``electrical`` once, 11 pins up to 73 ps over the 320 ps slew limit behind an INVx1 of the patch
   that fed ten new loads; commit ``699759b`` resizes such drivers.
+- The 64-entry derivative's ``coverage`` check did not run to its end (its compile was killed for memory);
+  its other 28 checks passed, with setup +16.3 ps, hold +7.3 ps and a drop of 0.873%.
 - No single ``make signoff`` ran all six levels on these layouts, and no release run was made.
 - CI was not run on a clean clone of this tree before it was submitted; its parts were run one by one in the
   working copy (sign-off's lock, design, bench, coverage and mutant checks at A0, the compact and B1, the

@@ -26,14 +26,16 @@ with 64 entries, for L2 answers up to 117 cycles late, as a new layout in its ow
 with the macro wrappers' read hold in reset (run `4c48caa`, see [Open items](#open-items) for what is not
 signed off). Sign-off passes at A0, the compact, B1. B0's sign-off run did not finish in this session. The
 grade's layout with the slew margin was not signed off in this session; its layout before that margin passed
-every check but `electrical` (9 pins up to 13 ps over the slew limit). The 64-entry derivative's sign-off run
-did not finish in this session. No single `make signoff` ran all six levels on these layouts. None of these
+every check but `electrical` (9 pins up to 13 ps over the slew limit). The 64-entry derivative's
+sign-off run passed every check but `coverage`, whose compile was killed for memory. No single `make signoff`
+ran all six levels on these layouts. None of these
 layouts is released: release 1.4 (commit `fc98e8c`) is the latest release, and its layouts carry none of the
 mends from `f11a3b7` on and miss the drop share.**
 
 Release 1.4 is commit `fc98e8c`: one `make signoff` from a fresh clone of it rebuilt all six layouts to their
 released final DEFs and signed off five levels with every own check, B1 passed in a second run on the same
-build, and the 64-entry derivative's release run passed (run `fc98e8c`). Release 1.3 is commit `bc35337`: one `make signoff` from a fresh clone of it signed off all five levels with
+build, and the 64-entry derivative's release run passed (run `fc98e8c`). Release 1.3 is commit `bc35337`: one
+`make signoff` from a fresh clone of it signed off all five levels with
 every own check (run `bc35337`, 3 h 25 min), and B1's release run (`--release`) passed on that build (see
 [Release 1.3](#release-13)). Release 1.2 is commit `072f123`: one `make signoff` from a fresh clone of it
 signed off the first four levels with every own check (run `072f123`, 2 h 40 min), and the compact's release
@@ -52,22 +54,22 @@ figures of B0 and B1 are in their sections below.
 
 | target | specification | A0 | B0 | 1.0 GHz grade | compact derivative | revision B1 | 64-entry derivative |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns; grade 1.000 ns | slack +20.8 ps | not signed off in run `4c48caa` | not signed off in run `4c48caa` | slack +39.0 ps | slack +39.3 ps | not signed off in run `4c48caa` |
-| hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +4.9 ps | not signed off in run `4c48caa` | not signed off in run `4c48caa` | +6.6 ps | +6.6 ps | not signed off in run `4c48caa` |
-| scan shift at 10 ns | met | setup slack +3,708 ps | not signed off in run `4c48caa` | not signed off in run `4c48caa` | setup slack +3,703 ps | setup slack +3,703 ps | not signed off in run `4c48caa` |
-| throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 28.80 GB/s | 28.80 GB/s | not signed off in run `4c48caa` |
-| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | not signed off in run `4c48caa` | not signed off in run `4c48caa` | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | not signed off in run `4c48caa` |
-| store miss to L2 request | <= 5 cycles | 4 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 4 | 4 | not signed off in run `4c48caa` |
-| last beat of a predicted full line to its line write | <= 6 cycles | 5 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 5 | 5 | not signed off in run `4c48caa` |
-| written snoop answer after its line write | <= `ENTRIES` + 19 edges | 20 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 20 | 20 | not signed off in run `4c48caa` |
-| static IR drop, worse rail, from the M9 feed points | <= 1.5%, the block's share of the 2% limit | 1.282% | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 1.498% | 1.498% | not signed off in run `4c48caa` |
-| power at the workload |  | 110.2 mW | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 110.4 mW | 110.4 mW | not signed off in run `4c48caa` |
-| leakage at TT (sign-off's power check) |  | 1.846 mW | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 1.846 mW | 1.846 mW | not signed off in run `4c48caa` |
-| cells after synthesis, registers | about 40,000 | 44,503, 12,010 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 44,641, 12,064 | 45,150, 12,066 | not signed off in run `4c48caa` |
-| placed cells, without fill, taps and macros | about 51,000; grade and compact at most 102,000 | 52,677 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 52,797 | 52,797 | not signed off in run `4c48caa` |
-| line and branch coverage | >= 90% | 100% and 100% | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 100% and 100% | 100% and 100% | not signed off in run `4c48caa` |
-| mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | not signed off in run `4c48caa` |
-| sign-off verdict | SIGNOFF PASS | PASS | run not finished | not run on this layout | PASS | PASS | run not finished |
+| core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns; grade 1.000 ns | slack +20.8 ps | not signed off in run `4c48caa` | not signed off in run `4c48caa` | slack +39.0 ps | slack +39.3 ps | slack +16.3 ps |
+| hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +4.9 ps | not signed off in run `4c48caa` | not signed off in run `4c48caa` | +6.6 ps | +6.6 ps | +7.3 ps |
+| scan shift at 10 ns | met | setup slack +3,708 ps | not signed off in run `4c48caa` | not signed off in run `4c48caa` | setup slack +3,703 ps | setup slack +3,703 ps | setup slack +3,705 ps |
+| throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 28.80 GB/s | 28.80 GB/s | 28.80 GB/s |
+| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | not signed off in run `4c48caa` | not signed off in run `4c48caa` | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders |
+| store miss to L2 request | <= 5 cycles | 4 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 4 | 4 | 4 |
+| last beat of a predicted full line to its line write | <= 6 cycles | 5 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 5 | 5 | 5 |
+| written snoop answer after its line write | <= `ENTRIES` + 19 edges | 20 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 20 | 20 | 21 |
+| static IR drop, worse rail, from the M9 feed points | <= 1.5%, the block's share of the 2% limit | 1.282% | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 1.498% | 1.498% | 0.873% |
+| power at the workload |  | 110.2 mW | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 110.4 mW | 110.4 mW | 112.4 mW |
+| leakage at TT (sign-off's power check) |  | 1.846 mW | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 1.846 mW | 1.846 mW | 1.854 mW |
+| cells after synthesis, registers | about 40,000 | 44,503, 12,010 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 44,641, 12,064 | 45,150, 12,066 | 53,950, 13,986 |
+| placed cells, without fill, taps and macros | about 51,000; grade and compact at most 102,000 | 52,677 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 52,797 | 52,797 | 63,475 |
+| line and branch coverage | >= 90% | 100% and 100% | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 100% and 100% | 100% and 100% | not signed off in run `4c48caa` and not signed off in run `4c48caa` |
+| mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
+| sign-off verdict | SIGNOFF PASS | PASS | run not finished | not run on this layout | PASS | PASS | FAIL: `coverage` did not run to its end (its compile was killed for memory); every other check passed |
 
 `runs/runs.rst` has the table of runs and a record of each run that decided something, `runs/4c48caa.rst`
 the record of the runs above, `runs/8e97582.rst` and `runs/51a3bc0.rst` those of the grade (B0 timed at
@@ -210,7 +212,10 @@ The specification's 1.0 GHz grade section gives the targets and the reasons.
 The picture is the grade's routed layout of run `4c48caa`, drawn by `make grade-routed-picture` (supply
 straps hidden, register-file macros in light green).
 
-B0's layout at 1.0 GHz missed setup at 189 register endpoints by up to 87.3 ps (run `8e97582`). Its layout before the slew margin of run `4c48caa` met setup by 56.5 ps and hold by 6.6 ps in sign-off and dropped 1.424% on the worse rail, and failed only `electrical` (9 pins 4 to 13 ps over the 320 ps slew limit). The layout with the margin, which the tree builds, was not signed off in this session.
+B0's layout at 1.0 GHz missed setup at 189 register endpoints by up to 87.3 ps (run `8e97582`). The grade's
+layout before the slew margin of run `4c48caa` met setup by 56.5 ps and hold by 6.6 ps in sign-off and dropped
+1.424% on the worse rail, and failed only `electrical` (9 pins 4 to 13 ps over the 320 ps slew limit). The
+layout with the margin, which the tree builds, was not signed off in this session.
 
 ## The compact derivative
 
@@ -237,7 +242,8 @@ and denser M5 and M7 over the logic bring it to 1.86% (grid study in `runs/3d9ac
 straps 0.48 um wide at 0.04 um spacing with M7 pairs every 1.35 um over the macros, in its plan, to 1.493%
 in a study layout (`runs/4059ce7-grid.rst`). The layout of run `4c48caa` drops 1.498% on the worse rail, 0.002
 points inside the block's 1.5% share. Its predictor region is 65.2% full before the tree, over the plan's
-65% (`signoff/pending`, row `compact_floorplan_region_predictor`), and every other region at most 63.8%. Each spare cluster holds inverters, buffers, NAND2, NOR2, AOI, OAI and XOR gates
+65% (`signoff/pending`, row `compact_floorplan_region_predictor`), and every other region at most 63.8%. Each
+spare cluster holds inverters, buffers, NAND2, NOR2, AOI, OAI and XOR gates
 with tied inputs and open outputs, and a scan flop on a `clk` leaf and on a chain; every site lies within
 17.6 um of a cluster. The integration notes list the clusters and the north pins' positions against B0's.
 
@@ -304,7 +310,10 @@ B1's bench runs ran at 64 entries before the outline was fixed; one failed on a 
 at 64 (two groups of cases drew the same PCs), which the derivative's bench patch fixes. Every region is at
 most 52.3% before the clock tree, and every entry-count path kept a positive slack at 64 entries, so the RTL
 patch holds no timing fix: the lowest oldest-entry pick lost the most, to +71.8 ps in sign-off (run
-`66ef4d5`). The layout of run `4c48caa` was not signed off in this session. The derivative keeps 28.80 GB/s with every L2 answer 100 cycles late and holds the rate up to 117 cycles (85 with 48
+`66ef4d5`). The layout of run `4c48caa` meets setup by 16.3 ps and hold by 7.3 ps in sign-off, drops 0.873% on
+the worse rail, and passed every check but `coverage`, whose compile was killed for memory beside another
+sign-off run. The derivative keeps 28.80 GB/s with every L2 answer 100 cycles late and holds the rate up to
+117 cycles (85 with 48
 entries). Its 12 bumps a rail leave a static drop of 0.87% on VDD and 0.71% on VSS. `runs/66ef4d5.rst` has
 the outline arithmetic, the regions, the entry-count paths, the five worst paths per mode, the congestion and
 what limits the derivative.
@@ -566,7 +575,8 @@ checked on the flow of `727fc02`).
 - Three mutants survived on the 64-entry derivative in run `66ef4d5` (28 of 30 and 19 of 20 caught, above
   the limits of 85% and 70%). Two now have better tests in the derivative's bench, `age_order` (bit 0 of
   entry 20's age inverted in the oldest search) and `commit_every_entry` (`write_launch` stuck at 1 in entry
-  37's written flag), each seen to fail on the mutated RTL in the simulator, and sign-off's mutant check on commit `0316838`
+  37's written flag), each seen to fail on the mutated RTL in the simulator, and sign-off's mutant check on
+  commit `0316838`
   (lock, design, bench, coverage and mutants only) caught 30 of 30 and 19 of 20. The third, the core
   reset stuck at 0 in fill slot 8's data clock gate, cannot be killed at the ports, since the slot's data
   register is loaded whole with every fill and read only while the slot is valid. In run `3fea75d` the
