@@ -47,7 +47,7 @@ Sign-off
      - SIGNOFF PASS, 29 passed
      - pass (``cfg_clk`` +0.1 ps)
    * - B0
-     - ``make signoff-revb`` on ``a0b65ee``'s ECO with the driver sizing, from 04:37
+     - ``make signoff-revb`` on the ECO of ``699759b`` (driver sizing), from 05:00
      - not finished in this session
      - scan shift and equivalence proof pass; the other own checks need the sign-off's bench logs and were not run
    * - 1.0 GHz grade
