@@ -501,7 +501,11 @@ settled confidence asks, a MakeUnique, and the part fails when fewer than half o
 On the RTL before commit ``8517a96`` the part fails at A0, B1 and the 64-entry derivative: in each burst one or
 two requests accepted 33 cycles after their line writes are sent as ReadUnique (2 of 30 a burst at 48
 entries, 1 or 2 of 40 at 64). With the RTL of that commit all 120 requests at 48 entries and all 160 at 64
-are sent as MakeUnique.
+are sent as MakeUnique. What mends the part is the commit order: the part does not raise the late hold.
+In a probe of the simulator (a scratch copy of the RTL, not part of the bench) the oldest unread up event
+was at most 23 cycles old in this part at 48 entries and 25 at 64, against the 30 at which the hold rises,
+and no other run of any level's bench came nearer. The late hold is checked by the predictor's unit test
+alone, which the README lists as an open item.
 
 Readings of the interface
 -------------------------

@@ -513,9 +513,14 @@ checked on the flow of `727fc02`).
   (`signoff/pending`, row `compact_floorplan_region_predictor`, which the compact's floorplan check reports as
   open), and the compact and B1 drop 1.498% on the worse rail, 0.002 points inside the block's 1.5% share.
   A new placement can move either figure by more than its margin.
-- Whether any bench run raises the late hold was not measured. The predictor's unit test shows the hold
-  rising 31 edges after a commit and falling once the event is read, but no bench case is known to check
-  the requests that it holds back at the unit's ports.
+- No bench run raises the late hold. A probe of the hold and of the oldest unread up event, in a scratch
+  copy of the RTL that is not committed, ran every run of the benches of A0, B0, B1 and the 64-entry
+  derivative in the simulator (48 runs): the hold stayed low throughout, and the oldest unread up event was
+  at most 23 cycles old (25 in the derivative, both in `commit_and_up_window_under_load`), against the 30
+  at which the hold rises; a scratch variant of that part at A0 with 32 snooped lines, one a cycle, reached
+  10. The predictor's unit test shows the
+  hold rising 31 edges after a commit and falling once the event is read, but no run checks the requests
+  that it holds back at the unit's ports, so a mutant that removed the hold would survive the bench.
 - A mutant that holds one entry's up flag at 0 (entry 45) frees the entry while its up event is queued. A
   case for it was tried and did not catch it (the entry is not offered again before its event leaves), so it
   would survive if the mutant check drew it; every mutant that the checks of run `4c48caa` drew was caught.
