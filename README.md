@@ -517,8 +517,8 @@ checked on the flow of `727fc02`).
   copy of the RTL that is not committed, ran every run of the benches of A0, B0, B1 and the 64-entry
   derivative in the simulator (48 runs): the hold stayed low throughout, and the oldest unread up event was
   at most 23 cycles old (25 in the derivative, both in `commit_and_up_window_under_load`), against the 30
-  at which the hold rises; a scratch variant of that part at A0 with 32 snooped lines, one a cycle, reached
-  10. The predictor's unit test shows the
+  at which the hold rises; two scratch variants of that part at A0 reached 10 (32 snooped lines, one a cycle) and 6
+  (34 partial lines evicted by `EVICT_RESERVE` while 10 full lines commit). The predictor's unit test shows the
   hold rising 31 edges after a commit and falling once the event is read, but no run checks the requests
   that it holds back at the unit's ports, so a mutant that removed the hold would survive the bench.
 - A mutant that holds one entry's up flag at 0 (entry 45) frees the entry while its up event is queued. A
