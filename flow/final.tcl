@@ -42,6 +42,11 @@ foreach corner $corners {
 report_clock_arrivals $reports/final_clock_arrivals.txt $corners
 report_macro_hold $reports/final_macro_hold.txt $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/final_electrical.txt
+# The same with scan_en and scan_mode free: held at 0, the test-control trees have no slew in the timer,
+# while sign-off's electrical check times them.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/final_electrical_test_free.txt
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_corner_slack $reports/final_summary.txt $corners
 with_output_to_variable area { report_design_area }
 set out [open $reports/final_summary.txt a]

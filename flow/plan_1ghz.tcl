@@ -15,7 +15,9 @@ set pin_order_file views/b0/store_mshr_pins.txt
 set cell_vts {LVT RVT SLVT}
 
 # Slew headroom at global route
-# The grade's first layout of the up-event mend had 9 pins 4 to 13 ps over the 320 ps slew limit in
-# sign-off's extraction (the scan-enable tree and a repair buffer), so repair at global route keeps slews
-# 10% below the limit.
+# The grade's layouts of the up-event mend had 9 pins up to 19 ps over the 320 ps slew limit in sign-off,
+# all on one branch of the scan-enable tree (an INVx1 driving seven scan enables and a buffer over 66 um),
+# which the functional constraints hold constant, so repair at global route frees the test controls and
+# keeps slews 10% below the limit.
 set repair_slew_margin 10
+set repair_test_controls_free 1
