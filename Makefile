@@ -51,6 +51,10 @@ COMPACT_OUT := $(BUILD)/signoff/compact
 E64_OUT := $(BUILD)/signoff/e64
 SIGNOFF_BUILD_THREADS ?= 5
 
+# Cores of each sign-off run
+# With every core, B1's run alone outgrew the machine's 47 GB and was killed.
+SIGNOFF_JOBS ?= 8
+
 .PHONY: check-requirements check-requirements-fault signoff-build signoff-build-b0 signoff-build-grade signoff-build-compact \
         signoff-compact signoff-e64
 
@@ -147,21 +151,21 @@ check-requirements-fault:
 # Sign-off of the 64-entry derivative
 signoff-e64:
 	$(MAKE) --no-print-directory e64-gds
-	signoff run signoff/$(TOP)_e64.toml --out $(E64_OUT) $(SIGNOFF_RECORD)
+	signoff run signoff/$(TOP)_e64.toml --out $(E64_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Sign-off of the compact derivative
 signoff-compact:
 	$(MAKE) --no-print-directory compact-gds
-	signoff run signoff/$(TOP)_compact.toml --out $(COMPACT_OUT) $(SIGNOFF_RECORD)
+	signoff run signoff/$(TOP)_compact.toml --out $(COMPACT_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Sign-off of the 1.0 GHz grade
 signoff-grade:
 	$(MAKE) --no-print-directory grade-gds
-	signoff run signoff/$(TOP)_1ghz.toml --out $(GRADE_OUT) $(SIGNOFF_RECORD)
+	signoff run signoff/$(TOP)_1ghz.toml --out $(GRADE_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Sign-off of revision B
 signoff-revb: $(BUILD)/revb/pnr/6_final.odb $(BUILD)/revb/pnr/6_final.gds
-	signoff run signoff/$(TOP)_revb.toml --out $(REVB_OUT) $(SIGNOFF_RECORD)
+	signoff run signoff/$(TOP)_revb.toml --out $(REVB_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Revision B's lock, design and bench checks for CI
 ci-revb:
