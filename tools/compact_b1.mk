@@ -172,7 +172,7 @@ COMPACT_B1_OUT := $(BUILD)/signoff/compact_b1
 
 signoff-compact-b1:
 	$(MAKE) --no-print-directory compact-b1-gds
-	signoff run signoff/$(TOP)_$(COMPACT_B1).toml --out $(COMPACT_B1_OUT) $(SIGNOFF_RECORD)
+	signoff run signoff/$(TOP)_$(COMPACT_B1).toml --out $(COMPACT_B1_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # B1's part of continuous integration
 # Its lock, design, bench, coverage and mutant checks. The ECO stage needs the compact's routed database,

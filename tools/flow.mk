@@ -187,7 +187,7 @@ $(PNR_DIR)/6_final.gds: $(STAMPS)/gds.sha
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run.
 SIGNOFF_RECORD ?=
 signoff-run: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds a0-src
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full $(SIGNOFF_RECORD)
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Routed layout picture for the README
 ROUTED_PICTURE ?= doc/routed.png
