@@ -288,6 +288,24 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - 8,462 um2 A0 (sign-off cell area)
      - `4c48caa.rst <4c48caa.rst>`_
+   * - ``3e8b0f1``
+     - one ``make signoff`` of the layouts of the up-event mend: A0, B0, the compact and B1 SIGNOFF PASS with own checks; the grade failed ``electrical`` on its scan-enable tree (9 pins up to 339.0 ps against 320), mended in ``e07b719``; the derivative's result lost when the machine stopped
+     - +20.8 ps A0, +39.0 ps compact, +39.3 ps B1, +56.7 ps grade (sign-off)
+     - 0
+     - +4.9 ps A0 and B0, +6.6 ps compact, B1 and grade (sign-off)
+     - not read
+     - 0
+     - 8,462 um2 A0 (sign-off cell area)
+     - `5cc7ebd.rst <5cc7ebd.rst>`_
+   * - ``5cc7ebd``
+     - one ``make signoff`` of the layouts that the committed tree builds: A0, B0, the grade, the compact and the derivative SIGNOFF PASS with own checks; B1's run killed for memory with every core, and passed when repeated with 8 cores in ``e30ed6b``, own checks and proof passing; ``make signoff`` exited 1
+     - +20.8 ps A0 and B0, +56.6 ps grade, +39.0 ps compact, +39.3 ps B1, +16.3 ps derivative (sign-off)
+     - 0
+     - +4.9 ps A0 and B0, +6.6 ps grade, compact and B1, +7.3 ps derivative (sign-off)
+     - not read
+     - 0
+     - 8,462 um2 A0, 8,386 grade, 8,535 compact, 10,080 derivative (sign-off cell area)
+     - `5cc7ebd.rst <5cc7ebd.rst>`_
    * - ``ba8f319``
      - B0's sign-off after the ECO mend (layout's own logic for reused nets, new loads spread to equal drivers): SIGNOFF PASS, 298 ECO cells, own checks and proof pass
      - +6.2 ps (sign-off)

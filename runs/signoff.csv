@@ -24,19 +24,19 @@ store_mshr_1ghz,bench_miss_to_request_cycles,4
 store_mshr_1ghz,bench_store_gbps,32
 store_mshr_1ghz,bench_store_gbps_under_fill,31.32
 store_mshr_1ghz,bench_written_answer_cycles,20
-store_mshr_1ghz,cell_area_um2,8245.47
+store_mshr_1ghz,cell_area_um2,8385.8
 store_mshr_1ghz,core_area_um2,22796.1
 store_mshr_1ghz,die_area_um2,24131.2
 store_mshr_1ghz,excepted_endpoints,36
 store_mshr_1ghz,exceptions,8
-store_mshr_1ghz,hold_slack_ns,0.007268
+store_mshr_1ghz,hold_slack_ns,0.006638
 store_mshr_1ghz,max_delays_ns,3
 store_mshr_1ghz,period_ns,1
-store_mshr_1ghz,power_mw,121.867
-store_mshr_1ghz,setup_slack_ns,0.08572
-store_mshr_1ghz,synth_cells,43394
-store_mshr_1ghz,timed_endpoints,51898
-store_mshr_1ghz,wire_length_um,509800
+store_mshr_1ghz,power_mw,122.037
+store_mshr_1ghz,setup_slack_ns,0.056648
+store_mshr_1ghz,synth_cells,44783
+store_mshr_1ghz,timed_endpoints,53320
+store_mshr_1ghz,wire_length_um,513948
 store_mshr_compact,bench_cycles,3273
 store_mshr_compact,bench_full_line_write_cycles,5
 store_mshr_compact,bench_miss_to_request_cycles,4
@@ -84,36 +84,36 @@ store_mshr_e64,bench_store_gbps,28.8
 store_mshr_e64,bench_store_gbps_long_latency,28.8
 store_mshr_e64,bench_store_gbps_under_fill,28.19
 store_mshr_e64,bench_written_answer_cycles,21
-store_mshr_e64,cell_area_um2,9743.35
+store_mshr_e64,cell_area_um2,10079.7
 store_mshr_e64,core_area_um2,25747.7
 store_mshr_e64,die_area_um2,27165.3
 store_mshr_e64,excepted_endpoints,36
 store_mshr_e64,exceptions,8
-store_mshr_e64,hold_slack_ns,0.006363
+store_mshr_e64,hold_slack_ns,0.007288
 store_mshr_e64,max_delays_ns,3.333
 store_mshr_e64,period_ns,1.111
-store_mshr_e64,power_mw,111.761
-store_mshr_e64,setup_slack_ns,0.02669
-store_mshr_e64,synth_cells,52347
-store_mshr_e64,timed_endpoints,59306
-store_mshr_e64,wire_length_um,595412
+store_mshr_e64,power_mw,112.412
+store_mshr_e64,setup_slack_ns,0.016258
+store_mshr_e64,synth_cells,53950
+store_mshr_e64,timed_endpoints,61112
+store_mshr_e64,wire_length_um,608443
 store_mshr_revb,bench_cycles,3273
 store_mshr_revb,bench_full_line_write_cycles,5
 store_mshr_revb,bench_miss_to_request_cycles,4
 store_mshr_revb,bench_store_gbps,28.8
 store_mshr_revb,bench_store_gbps_under_fill,28.19
 store_mshr_revb,bench_written_answer_cycles,20
-store_mshr_revb,cell_area_um2,8248.34
+store_mshr_revb,cell_area_um2,8500.33
 store_mshr_revb,core_area_um2,22796.1
 store_mshr_revb,die_area_um2,24131.2
-store_mshr_revb,eco_cells,298
+store_mshr_revb,eco_cells,284
 store_mshr_revb,excepted_endpoints,36
 store_mshr_revb,exceptions,8
-store_mshr_revb,hold_slack_ns,0.006482
+store_mshr_revb,hold_slack_ns,0.004862
 store_mshr_revb,max_delays_ns,3.333
 store_mshr_revb,period_ns,1.111
-store_mshr_revb,power_mw,109.589
-store_mshr_revb,setup_slack_ns,0.00625
-store_mshr_revb,synth_cells,43438
-store_mshr_revb,timed_endpoints,51898
-store_mshr_revb,wire_length_um,512016
+store_mshr_revb,power_mw,110.275
+store_mshr_revb,setup_slack_ns,0.020762
+store_mshr_revb,synth_cells,44641
+store_mshr_revb,timed_endpoints,53320
+store_mshr_revb,wire_length_um,513733

@@ -9,7 +9,7 @@ about 51,000 placed cells and 14 register-file macros, built for 900 MHz at the 
 
 ![Routed block](doc/routed.png)
 
-The picture shows the routed A0 layout that run `4c48caa` signed off, with the
+The picture shows the routed A0 layout that run `5cc7ebd` signed off, with the
 register-file macros in light green.
 
 Two revisions are planned. A0 is the design as frozen. B0 changes the predictor's training rule and is made
@@ -22,15 +22,14 @@ layout with its spare cells (see [Revision B1](#revision-b1)). The 64-entry deri
 with 64 entries, for L2 answers up to 117 cycles late, as a new layout in its own outline (see
 [The 64-entry derivative](#the-64-entry-derivative)).
 
-**Status: every level is laid out again from the RTL with up events in commit order and the late hold, and
-with the macro wrappers' read hold in reset (run `4c48caa`, see [Open items](#open-items) for what is not
-signed off). Sign-off passes at A0, the compact, B1. B0's sign-off run did not finish in this session. The
-grade's layout with the slew margin was not signed off in this session; its layout before that margin passed
-every check but `electrical` (9 pins up to 13 ps over the slew limit). The 64-entry derivative's
-sign-off run passed every check but `coverage`, whose compile was killed for memory. No single `make signoff`
-ran all six levels on these layouts. None of these
-layouts is released: release 1.4 (commit `fc98e8c`) is the latest release, and its layouts carry none of the
-mends from `f11a3b7` on and miss the drop share.**
+**Status: every level is laid out from the RTL with up events in commit order and the late hold, and with
+the macro wrappers' read hold in reset. One `make signoff` (run `5cc7ebd`) built all six layouts from the
+committed tree and signed off A0, B0, the 1.0 GHz grade, the compact and the 64-entry derivative (SIGNOFF
+PASS) with every own check. B1's sign-off run there, with every core in use, outgrew
+the machine's 47 GB and was killed, so that `make signoff` exited 1; repeated with 8 cores (run
+`e30ed6b`), it passed, and so did B1's own checks and proof. No single `make signoff` has yet passed at all
+six levels. None of these layouts is released: release 1.4 (commit `fc98e8c`) is
+the latest release, and its layouts carry none of the mends from `f11a3b7` on and miss the drop share.**
 
 Release 1.4 is commit `fc98e8c`: one `make signoff` from a fresh clone of it rebuilt all six layouts to their
 released final DEFs and signed off five levels with every own check, B1 passed in a second run on the same
@@ -46,33 +45,33 @@ run `3d9ac66`.
 
 ## Targets and results
 
-Every figure comes from the sign-off runs of the layouts of run `4c48caa` (`runs/4c48caa.rst`), the layouts
-that the committed tree builds. Paths into and out of the macros rest on their typical-only timing views, so
+Every figure comes from the sign-off runs of run `5cc7ebd` (`runs/5cc7ebd.rst`), and B1's from its
+repeated run `e30ed6b`, on the layouts that the committed tree builds. Paths into and out of the macros rest on their typical-only timing views, so
 every timing figure that they bind is an estimate. The die, the pins and the outline are unchanged from the
 layouts before (the sign-off `rebuilt` check compares the committed abstract and pin order), and the ECO
 figures of B0 and B1 are in their sections below.
 
 | target | specification | A0 | B0 | 1.0 GHz grade | compact derivative | revision B1 | 64-entry derivative |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns; grade 1.000 ns | slack +20.8 ps | not signed off in run `4c48caa` | not signed off in run `4c48caa` | slack +39.0 ps | slack +39.3 ps | slack +16.3 ps |
-| hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +4.9 ps | not signed off in run `4c48caa` | not signed off in run `4c48caa` | +6.6 ps | +6.6 ps | +7.3 ps |
-| scan shift at 10 ns | met | setup slack +3,708 ps | not signed off in run `4c48caa` | not signed off in run `4c48caa` | setup slack +3,703 ps | setup slack +3,703 ps | setup slack +3,705 ps |
-| throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 28.80 GB/s | 28.80 GB/s | 28.80 GB/s |
-| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | not signed off in run `4c48caa` | not signed off in run `4c48caa` | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders |
-| store miss to L2 request | <= 5 cycles | 4 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 4 | 4 | 4 |
-| last beat of a predicted full line to its line write | <= 6 cycles | 5 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 5 | 5 | 5 |
-| written snoop answer after its line write | <= `ENTRIES` + 19 edges | 20 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 20 | 20 | 21 |
-| static IR drop, worse rail, from the M9 feed points | <= 1.5%, the block's share of the 2% limit | 1.282% | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 1.498% | 1.498% | 0.873% |
-| power at the workload |  | 110.2 mW | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 110.4 mW | 110.4 mW | 112.4 mW |
-| leakage at TT (sign-off's power check) |  | 1.846 mW | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 1.846 mW | 1.846 mW | 1.854 mW |
-| cells after synthesis, registers | about 40,000 | 44,503, 12,010 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 44,641, 12,064 | 45,150, 12,066 | 53,950, 13,986 |
-| placed cells, without fill, taps and macros | about 51,000; grade and compact at most 102,000 | 52,677 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 52,797 | 52,797 | 63,475 |
-| line and branch coverage | >= 90% | 100% and 100% | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 100% and 100% | 100% and 100% | not signed off in run `4c48caa` and not signed off in run `4c48caa` |
-| mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | not signed off in run `4c48caa` | not signed off in run `4c48caa` | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
-| sign-off verdict | SIGNOFF PASS | PASS | run not finished | not run on this layout | PASS | PASS | FAIL: `coverage` did not run to its end (its compile was killed for memory); every other check passed |
+| core clock, setup at SS with 5% derates and 30 ps uncertainty | 1.111 ns; grade 1.000 ns | slack +20.8 ps | slack +20.8 ps | slack +56.6 ps | slack +39.0 ps | slack +39.3 ps | slack +16.3 ps |
+| hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +4.9 ps | +4.9 ps | +6.6 ps | +6.6 ps | +6.6 ps | +7.3 ps |
+| scan shift at 10 ns | met | setup slack +3,708 ps | setup slack +3,708 ps | setup slack +3,623 ps | setup slack +3,703 ps | setup slack +3,703 ps | setup slack +3,705 ps |
+| throughput, workload run | >= 28.8 GB/s; grade >= 32.0 | 28.80 GB/s | 28.80 GB/s | 32.00 GB/s | 28.80 GB/s | 28.80 GB/s | 28.80 GB/s |
+| store rate under a 64-beat fill stream | >= 27.0 GB/s; grade >= 30.0 | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | missed: 31.32 GB/s in `fill_pressure`; 32.00 with due grants ahead of data, as low as 7.50 under other fill orders | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders | missed: 28.19 GB/s in `fill_pressure`; 28.80 with due grants ahead of data, as low as 6.75 under other fill orders |
+| store miss to L2 request | <= 5 cycles | 4 | 4 | 4 | 4 | 4 | 4 |
+| last beat of a predicted full line to its line write | <= 6 cycles | 5 | 5 | 5 | 5 | 5 | 5 |
+| written snoop answer after its line write | <= `ENTRIES` + 19 edges | 20 | 20 | 20 | 20 | 20 | 21 |
+| static IR drop, worse rail, from the M9 feed points | <= 1.5%, the block's share of the 2% limit | 1.282% | 1.282% | 1.424% | 1.498% | 1.498% | 0.873% |
+| power at the workload |  | 110.2 mW | 110.3 mW | 122.0 mW | 110.4 mW | 110.4 mW | 112.4 mW |
+| leakage at TT (sign-off's power check) |  | 1.846 mW | 1.846 mW | 1.872 mW | 1.846 mW | 1.846 mW | 1.854 mW |
+| cells after synthesis, registers | about 40,000 | 44,503, 12,010 | 44,641, 12,064 | 44,783, 12,064 | 44,641, 12,064 | 45,150, 12,066 | 53,950, 13,986 |
+| placed cells, without fill, taps and macros | about 51,000; grade and compact at most 102,000 | 52,677 | 52,922 | 52,068 | 52,797 | 52,797 | 63,475 |
+| line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
-`runs/runs.rst` has the table of runs and a record of each run that decided something, `runs/4c48caa.rst`
-the record of the runs above, `runs/8e97582.rst` and `runs/51a3bc0.rst` those of the grade (B0 timed at
+`runs/runs.rst` has the table of runs and a record of each run that decided something, `runs/5cc7ebd.rst`
+the record of the runs above, `runs/4c48caa.rst` that of the layouts' first runs, `runs/8e97582.rst` and `runs/51a3bc0.rst` those of the grade (B0 timed at
 1.0 GHz, the first layout, the power grid study and its first sign-off), and `runs/signoff.csv` the recorded
 figures of every level. `make leakage` (`flow/leakage.tcl`) measures leakage on a final layout as well.
 
@@ -181,7 +180,7 @@ and scan chains beside them, routes the touched nets and writes B0's layout. B0 
 pins and their order, outline, clock tree, the M8 and M9 grid) and a goal of at most 300 cells added,
 resized or moved.
 
-On A0's layout of run `4c48caa`, the ECO (`make eco`) adds, resizes or moves 284 cells against the limit of
+On A0's layout of run `5cc7ebd`, the ECO (`make eco`) adds, resizes or moves 284 cells against the limit of
 300: 54 flops (the 48 per-entry cause flags, the event register's cause bit, the four queue entries' and
 T1's) and 230 gates, four of them buffers that feed a layout net's new loads where more than eight would hang
 on it; it removes the 39 gates of the old confidence step and moves none. Registers pair by name, and only
@@ -209,13 +208,18 @@ The specification's 1.0 GHz grade section gives the targets and the reasons.
 
 ![Routed 1.0 GHz grade](doc/routed_1ghz.png)
 
-The picture is the grade's routed layout of run `4c48caa`, drawn by `make grade-routed-picture` (supply
+The picture is the grade's routed layout of run `5cc7ebd`, drawn by `make grade-routed-picture` (supply
 straps hidden, register-file macros in light green).
 
-B0's layout at 1.0 GHz missed setup at 189 register endpoints by up to 87.3 ps (run `8e97582`). The grade's
-layout before the slew margin of run `4c48caa` met setup by 56.5 ps and hold by 6.6 ps in sign-off and dropped
-1.424% on the worse rail, and failed only `electrical` (9 pins 4 to 13 ps over the 320 ps slew limit). The
-layout with the margin, which the tree builds, was not signed off in this session.
+B0's layout at 1.0 GHz missed setup at 189 register endpoints by up to 87.3 ps (run `8e97582`). The
+functional constraints hold `scan_en` and `scan_mode` at 0, and the timer gives a constant net no slew, so
+the flow's repair never saw the scan-enable tree; sign-off's `electrical` check times it, and the grade's
+layout of run `3e8b0f1` failed there on one branch (an INVx1 driving seven scan enables and a buffer on a
+net of 66 um half-perimeter, 9 pins up to 19 ps over the 320 ps limit). The grade's plan now frees both controls for the design
+repair at global route (`repair_test_controls_free`, with the 10% slew margin), and its worst slew with them
+free fell from 355.3 ps to 268.7 ps in the flow's extraction. That layout (run `5cc7ebd`) meets setup by
+56.6 ps and hold by 6.6 ps in sign-off, drops 1.424% on the worse rail and passes every check (worst slew
+260.9 ps at SS in sign-off's `electrical` check).
 
 ## The compact derivative
 
@@ -233,14 +237,14 @@ regions, the grid and the spare cells.
 
 ![Routed compact derivative](doc/routed_compact.png)
 
-The picture is the compact's routed layout of run `4c48caa`, drawn by `make compact-routed-picture`
+The picture is the compact's routed layout of run `5cc7ebd`, drawn by `make compact-routed-picture`
 (supply straps hidden, register-file macros in light green).
 
 The die holds 6 bumps a rail where B0's held 9, and the east column lies 28 to 46 um from the nearest VSS
 bumps. With the grade's grid the drop was 2.08% on VSS; M5 straps every 1.08 um down to the macros' M4 bars
 and denser M5 and M7 over the logic bring it to 1.86% (grid study in `runs/3d9ac66.rst`), and a mesh of
 straps 0.48 um wide at 0.04 um spacing with M7 pairs every 1.35 um over the macros, in its plan, to 1.493%
-in a study layout (`runs/4059ce7-grid.rst`). The layout of run `4c48caa` drops 1.498% on the worse rail, 0.002
+in a study layout (`runs/4059ce7-grid.rst`). The layout of run `5cc7ebd` drops 1.498% on the worse rail, 0.002
 points inside the block's 1.5% share. Its predictor region is 65.2% full before the tree, over the plan's
 65% (`signoff/pending`, row `compact_floorplan_region_predictor`), and every other region at most 63.8%. Each
 spare cluster holds inverters, buffers, NAND2, NOR2, AOI, OAI and XOR gates
@@ -271,7 +275,7 @@ added, removed, resized or moved.
 
 ![Revision B1, rerouted nets](doc/routed_compact_b1.png)
 
-The picture shows the north part of B1's layout with only the rerouted nets drawn (run `4c48caa`'s layout,
+The picture shows the north part of B1's layout with only the rerouted nets drawn (run `5cc7ebd`'s layout,
 `make compact-b1-picture`). 36 spares are used (34 gates and two flops), in clusters 09 (3), 10 (11), 11
 (13), 17 (7) and 23 (2), and the stage routes 77 nets again. The change taps `match1` and both ways'
 confidence bits in their true polarity (bit 0 also inverted), since the compact's layouts hold no inverted
@@ -302,7 +306,7 @@ and 64 entries, and the longest L2 latency at which the rate holds.
 
 ![Routed 64-entry derivative](doc/routed_e64.png)
 
-The picture is the derivative's routed layout of run `4c48caa`, drawn by `make e64-routed-picture` (supply
+The picture is the derivative's routed layout of run `5cc7ebd`, drawn by `make e64-routed-picture` (supply
 straps hidden, register-file macros in light green).
 
 The first synthesis at 64 entries gave 52,122 cells, 8,726 more than B1's RTL at 48 entries. All twelve of
@@ -310,9 +314,8 @@ B1's bench runs ran at 64 entries before the outline was fixed; one failed on a 
 at 64 (two groups of cases drew the same PCs), which the derivative's bench patch fixes. Every region is at
 most 52.3% before the clock tree, and every entry-count path kept a positive slack at 64 entries, so the RTL
 patch holds no timing fix: the lowest oldest-entry pick lost the most, to +71.8 ps in sign-off (run
-`66ef4d5`). The layout of run `4c48caa` meets setup by 16.3 ps and hold by 7.3 ps in sign-off, drops 0.873% on
-the worse rail, and passed every check but `coverage`, whose compile was killed for memory beside another
-sign-off run. The derivative keeps 28.80 GB/s with every L2 answer 100 cycles late and holds the rate up to
+`66ef4d5`). The layout of run `5cc7ebd` meets setup by 16.3 ps and hold by 7.3 ps in sign-off, drops
+0.873% on the worse rail and passes every check. The derivative keeps 28.80 GB/s with every L2 answer 100 cycles late and holds the rate up to
 117 cycles (85 with 48
 entries). Its 12 bumps a rail leave a static drop of 0.87% on VDD and 0.71% on VSS. `runs/66ef4d5.rst` has
 the outline arithmetic, the regions, the entry-count paths, the five worst paths per mode, the congestion and
@@ -335,7 +338,7 @@ runs, in `tools/README.rst`), OpenROAD, Verilator, KLayout and Python 3 with the
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement with its constraint and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and B0's lock, design and bench checks; beside them the grade's lock, design and bench checks, synthesis, placement, constraint check and early sign-off, and the compact's lock, design and bench checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off, and B1's lock, design, bench, coverage and mutant checks, and the 64-entry derivative's order-window probe on B1's function at 48 entries and on its mutant, its lock, design, bench, coverage and mutant checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off (19 minutes, 1,156 s, from a clean clone of `0316838` with an empty `HOME` and nothing else on the machine; 1,127 s at `7c4b9b4`, before the two bench parts for the mutants) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement with its constraint and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and B0's lock, design and bench checks; beside them the grade's lock, design and bench checks, synthesis, placement, constraint check and early sign-off, and the compact's lock, design and bench checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off, and B1's lock, design, bench, coverage and mutant checks, and the 64-entry derivative's order-window probe on B1's function at 48 entries and on its mutant, its lock, design, bench, coverage and mutant checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off (3,679 s, 61 minutes, in the CI run of `3e8b0f1`, against 1,156 s from a clean clone of `0316838` before the defect and window parts; the bench's build holds one generated C++ file of about 39 MB, compiled at -O1 in about 5 minutes in sign-off's bench check of run `3e8b0f1`, and each check that builds the bench builds it again; how the 3,679 s divide among the steps was not measured) |
 | `make sim`, `make sim-verilator` | the twelve A0 testbench runs in the four-state simulator or in Verilator |
 | `make sim-revb` | the B0 testbench on the B0 RTL |
 | `make sim-entries64` | the transaction-ID runs with `ENTRIES` at 64 |
@@ -358,7 +361,7 @@ runs, in `tools/README.rst`), OpenROAD, Verilator, KLayout and Python 3 with the
 | `make e64-window-b1`, `make e64-window-mutant` | the order-window probe on B1's function at 48 entries, and on a mutant that holds a down event until the fallback's data, where it must fail |
 | `make e64-module-areas`, `make e64-pin-plan`, `make e64-routed-picture` | cell area by module and region at 64 entries; the pin plan from B0's pin order; the picture `doc/routed_e64.png` |
 | `make path-groups PG_DB=... PG_PLAN=...`, `make leakage PNR_DIR=...` | slack of the entry-count path groups on any level's database; leakage at TT on any level's final database |
-| `make signoff` | first checks that the Python packages of `requirements.txt` are installed, and stops with the install command if not; then builds A0 and B0, the 1.0 GHz grade, the compact derivative, B1 and the 64-entry derivative from a clean checkout, three builds side by side (B1 after the compact, the 64-entry derivative after the grade), and runs the sign-off command on each level in turn, with each level's own checks beside the next level's run: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, for B0, the grade, the compact and B1 the equivalence checker's proof, for the compact its pin, floorplan and spare checks, for B1 its pin rows, abstract against the compact's and spares used and left, and for the 64-entry derivative its pin, targets, floorplan and spare checks (not yet run for six levels; 3 h 25 min for five levels in run `bc35337`, 2 h 40 min for four in run `072f123`; the sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB) |
+| `make signoff` | first checks that the Python packages of `requirements.txt` are installed, and stops with the install command if not; then builds A0 and B0, the 1.0 GHz grade, the compact derivative, B1 and the 64-entry derivative from a clean checkout, three builds side by side (B1 after the compact, the 64-entry derivative after the grade), and runs the sign-off command on each level in turn, with each level's own checks beside the next level's run: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, for B0, the grade, the compact and B1 the equivalence checker's proof, for the compact its pin, floorplan and spare checks, for B1 its pin rows, abstract against the compact's and spares used and left, and for the 64-entry derivative its pin, targets, floorplan and spare checks (2 h 54 min, 10,464 s, for six levels in run `5cc7ebd`, whose B1 run was killed after 15 minutes; 3 h 25 min for five levels in run `bc35337`, 2 h 40 min for four in run `072f123`; the sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB, and each has 8 cores, `SIGNOFF_JOBS`, since with every core one alone did) |
 
 Build products go to `build/`, which you can make a link to a roomy disk. Nothing in `build/` is committed.
 
@@ -433,10 +436,17 @@ needs a reason from a report, a review or a failing test. These have been made s
   A0's final netlist from a random start found a predictor bank read and written in one row at the first
   edge, before the reset had cleared the registers behind both enables.
 
-The layouts of run `4c48caa` carry every mend above; the layouts of release 1.4 and earlier carry none from
-`f11a3b7` on.
+The layouts of run `5cc7ebd` carry every mend above; the layouts of release 1.4 and earlier
+carry none from `f11a3b7` on.
 
 ## Closed since the last sign-off
+
+- The grade's `electrical` failure on its scan-enable tree (9 pins up to 339.0 ps against 320 in run
+  `3e8b0f1`): the grade's repair at global route now sees the tree, which the functional constraints hold
+  constant (`flow/global_route.tcl`, `repair_test_controls_free` in the grade's plan), and the final stage
+  of every level also lists electrical violators with `scan_en` and `scan_mode` free
+  (`final_electrical_test_free.txt`, empty at every level in run `5cc7ebd`). The grade passed sign-off in
+  run `5cc7ebd` with its own checks and proof.
 
 - The up event's window under load (review row V3): up events go to the predictor in commit order and a late
   hold keeps requests back while an old one is unread (`8517a96`); the bench part `up_window_under_load`
@@ -504,11 +514,16 @@ checked on the flow of `727fc02`).
 
 ## Open items
 
-- The 1.0 GHz grade is not signed off: its layout before the slew margin of `4c48caa` failed only sign-off's
-  `electrical` check (9 pins up to 13 ps over the 320 ps slew limit, on the scan-enable tree and a repair
-  buffer), and the layout with the margin, which the committed tree builds and whose views are committed, was
-  not signed off in this session. Its view check passed on both layouts; the other own checks ran on the
-  layout before the margin only.
+- No single `make signoff` has passed at all six levels. In run `5cc7ebd` it exited 1 because B1's sign-off
+  run, with every core in use, outgrew the machine's 47 GB and was killed, and B1's own checks then found no
+  bench logs. B1's run passed when repeated with 8 cores (run `e30ed6b`), and its own checks and proof passed after it.
+  `make signoff` now gives each sign-off run 8 cores (`SIGNOFF_JOBS`), and has not been run whole with that
+  setting.
+- Only the grade's repair frees the test controls. The other levels' scan-enable and test-mode trees were
+  never repaired with them free. With them free, the flow's extraction gives worst slews of 226.6 ps (A0 and
+  B0), 234.8 ps (compact and B1) and 280.9 ps (the derivative, on a scan enable) against the 320 ps limit,
+  measured on the layouts of run `3e8b0f1`, whose final DEFs run `5cc7ebd` rebuilt unchanged, and
+  sign-off's `electrical` check passed on each.
 - The compact's predictor region is 65.2% full before the clock tree, over the plan's 65%
   (`signoff/pending`, row `compact_floorplan_region_predictor`, which the compact's floorplan check reports as
   open), and the compact and B1 drop 1.498% on the worse rail, 0.002 points inside the block's 1.5% share.
@@ -523,7 +538,7 @@ checked on the flow of `727fc02`).
   that it holds back at the unit's ports, so a mutant that removed the hold would survive the bench.
 - A mutant that holds one entry's up flag at 0 (entry 45) frees the entry while its up event is queued. A
   case for it was tried and did not catch it (the entry is not offered again before its event leaves), so it
-  would survive if the mutant check drew it; every mutant that the checks of run `4c48caa` drew was caught.
+  would survive if the mutant check drew it; every mutant that the checks of run `5cc7ebd` drew was caught.
 - Sign-off's random-start run of A0's netlist found a predictor bank read and written in one row at the
   first clock edge (mended in `b800690`). The macros' collision check covers reads only while the core logic
   is out of reset; writes in reset are not checked.
