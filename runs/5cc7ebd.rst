@@ -188,7 +188,7 @@ Not run or not met
 ------------------
 
 - No release run was made, so none of these layouts is released.
-- CI was not run on a clean clone before the landing; the CI run at ``3e8b0f1`` took 3,679 s, against the
-  aim of 20 minutes.
+- ``.ci/run`` on a clean clone of ``6b12a31`` with an empty ``HOME`` passed in 2,612 s, against the aim of
+  20 minutes; there its sign-off lock checks had no locked files beside the clone and were not applicable.
 - ``make signoff`` exited 1 in run ``5cc7ebd`` (B1's run killed for memory); no single ``make signoff``
   has passed at all six levels.

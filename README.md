@@ -338,7 +338,7 @@ runs, in `tools/README.rst`), OpenROAD, Verilator, KLayout and Python 3 with the
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement with its constraint and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and B0's lock, design and bench checks; beside them the grade's lock, design and bench checks, synthesis, placement, constraint check and early sign-off, and the compact's lock, design and bench checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off, and B1's lock, design, bench, coverage and mutant checks, and the 64-entry derivative's order-window probe on B1's function at 48 entries and on its mutant, its lock, design, bench, coverage and mutant checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off (3,679 s, 61 minutes, in the CI run of `3e8b0f1`, against 1,156 s from a clean clone of `0316838` before the defect and window parts; the bench's build holds one generated C++ file of about 39 MB, compiled at -O1 in about 5 minutes in sign-off's bench check of run `3e8b0f1`, and each check that builds the bench builds it again; how the 3,679 s divide among the steps was not measured) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement with its constraint and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and B0's lock, design and bench checks; beside them the grade's lock, design and bench checks, synthesis, placement, constraint check and early sign-off, and the compact's lock, design and bench checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off, and B1's lock, design, bench, coverage and mutant checks, and the 64-entry derivative's order-window probe on B1's function at 48 entries and on its mutant, its lock, design, bench, coverage and mutant checks, pin plan, synthesis, placement, constraint and floorplan checks and early sign-off (2,612 s, 44 minutes, from a clean clone of `6b12a31` with an empty `HOME` and nothing else on the machine, where sign-off's lock check had no locked files beside the clone to compare and was not applicable; 3,679 s in the CI run of `3e8b0f1`, against 1,156 s from a clean clone of `0316838` before the defect and window parts; the bench's build holds one generated C++ file of about 39 MB, compiled at -O1 in about 5 minutes in sign-off's bench check of run `3e8b0f1`, and each check that builds the bench builds it again; how the 3,679 s divide among the steps was not measured) |
 | `make sim`, `make sim-verilator` | the twelve A0 testbench runs in the four-state simulator or in Verilator |
 | `make sim-revb` | the B0 testbench on the B0 RTL |
 | `make sim-entries64` | the transaction-ID runs with `ENTRIES` at 64 |
