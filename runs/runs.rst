@@ -306,6 +306,15 @@ of the macros rest on their typical-only views, so every figure that they bind i
      - 0
      - 8,462 um2 A0, 8,386 grade, 8,535 compact, 10,080 derivative (sign-off cell area)
      - `5cc7ebd.rst <5cc7ebd.rst>`_
+   * - ``21cd512``
+     - one ``make signoff`` of the layouts that the committed tree builds, 8 cores a sign-off run: A0, B0, the grade, the compact, B1 and the derivative SIGNOFF PASS with own checks and proofs; ``make signoff`` exited 0
+     - +20.8 ps A0 and B0, +56.6 ps grade, +39.0 ps compact, +39.3 ps B1, +16.3 ps derivative (sign-off)
+     - 0
+     - +4.9 ps A0 and B0, +6.6 ps grade, compact and B1, +7.3 ps derivative (sign-off)
+     - not read
+     - 0
+     - 8,462 um2 A0, 8,386 grade, 8,535 compact, 10,080 derivative (sign-off cell area)
+     - `21cd512.rst <21cd512.rst>`_
    * - ``ba8f319``
      - B0's sign-off after the ECO mend (layout's own logic for reused nets, new loads spread to equal drivers): SIGNOFF PASS, 298 ECO cells, own checks and proof pass
      - +6.2 ps (sign-off)

@@ -23,12 +23,10 @@ with 64 entries, for L2 answers up to 117 cycles late, as a new layout in its ow
 [The 64-entry derivative](#the-64-entry-derivative)).
 
 **Status: every level is laid out from the RTL with up events in commit order and the late hold, and with
-the macro wrappers' read hold in reset. One `make signoff` (run `5cc7ebd`) built all six layouts from the
-committed tree and signed off A0, B0, the 1.0 GHz grade, the compact and the 64-entry derivative (SIGNOFF
-PASS) with every own check. B1's sign-off run there, with every core in use, outgrew
-the machine's 47 GB and was killed, so that `make signoff` exited 1; repeated with 8 cores (run
-`e30ed6b`), it passed, and so did B1's own checks and proof. No single `make signoff` has yet passed at all
-six levels. None of these layouts is released: release 1.4 (commit `fc98e8c`) is
+the macro wrappers' read hold in reset. One `make signoff` (run `21cd512`) signed off all six levels, A0,
+B0, the 1.0 GHz grade, the compact, B1 and the 64-entry derivative (SIGNOFF PASS), with every own check and
+proof, and exited 0. It ran on the builds of run `5cc7ebd`, which had built all six layouts from an empty
+`build/` to the same final DEFs. None of these layouts is released: release 1.4 (commit `fc98e8c`) is
 the latest release, and its layouts carry none of the mends from `f11a3b7` on and miss the drop share.**
 
 Release 1.4 is commit `fc98e8c`: one `make signoff` from a fresh clone of it rebuilt all six layouts to their
@@ -45,8 +43,9 @@ run `3d9ac66`.
 
 ## Targets and results
 
-Every figure comes from the sign-off runs of run `5cc7ebd` (`runs/5cc7ebd.rst`), and B1's from its
-repeated run `e30ed6b`, on the layouts that the committed tree builds. Paths into and out of the macros rest on their typical-only timing views, so
+Every figure comes from the sign-off runs of run `21cd512` (`runs/21cd512.rst`), one `make signoff` that
+passed at all six levels, on the layouts that the committed tree builds (their final DEFs equal those that
+run `5cc7ebd` built from an empty `build/`). Paths into and out of the macros rest on their typical-only timing views, so
 every timing figure that they bind is an estimate. The die, the pins and the outline are unchanged from the
 layouts before (the sign-off `rebuilt` check compares the committed abstract and pin order), and the ECO
 figures of B0 and B1 are in their sections below.
@@ -70,8 +69,9 @@ figures of B0 and B1 are in their sections below.
 | mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
-`runs/runs.rst` has the table of runs and a record of each run that decided something, `runs/5cc7ebd.rst`
-the record of the runs above, `runs/4c48caa.rst` that of the layouts' first runs, `runs/8e97582.rst` and `runs/51a3bc0.rst` those of the grade (B0 timed at
+`runs/runs.rst` has the table of runs and a record of each run that decided something, `runs/21cd512.rst`
+the record of the runs above, `runs/5cc7ebd.rst` that of the same layouts' build from an empty `build/` and
+of the grade's scan-enable repair, `runs/4c48caa.rst` that of the layouts' first runs, `runs/8e97582.rst` and `runs/51a3bc0.rst` those of the grade (B0 timed at
 1.0 GHz, the first layout, the power grid study and its first sign-off), and `runs/signoff.csv` the recorded
 figures of every level. `make leakage` (`flow/leakage.tcl`) measures leakage on a final layout as well.
 
@@ -361,7 +361,7 @@ runs, in `tools/README.rst`), OpenROAD, Verilator, KLayout and Python 3 with the
 | `make e64-window-b1`, `make e64-window-mutant` | the order-window probe on B1's function at 48 entries, and on a mutant that holds a down event until the fallback's data, where it must fail |
 | `make e64-module-areas`, `make e64-pin-plan`, `make e64-routed-picture` | cell area by module and region at 64 entries; the pin plan from B0's pin order; the picture `doc/routed_e64.png` |
 | `make path-groups PG_DB=... PG_PLAN=...`, `make leakage PNR_DIR=...` | slack of the entry-count path groups on any level's database; leakage at TT on any level's final database |
-| `make signoff` | first checks that the Python packages of `requirements.txt` are installed, and stops with the install command if not; then builds A0 and B0, the 1.0 GHz grade, the compact derivative, B1 and the 64-entry derivative from a clean checkout, three builds side by side (B1 after the compact, the 64-entry derivative after the grade), and runs the sign-off command on each level in turn, with each level's own checks beside the next level's run: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, for B0, the grade, the compact and B1 the equivalence checker's proof, for the compact its pin, floorplan and spare checks, for B1 its pin rows, abstract against the compact's and spares used and left, and for the 64-entry derivative its pin, targets, floorplan and spare checks (2 h 54 min, 10,464 s, for six levels in run `5cc7ebd`, whose B1 run was killed after 15 minutes; 3 h 25 min for five levels in run `bc35337`, 2 h 40 min for four in run `072f123`; the sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB, and each has 8 cores, `SIGNOFF_JOBS`, since with every core one alone did) |
+| `make signoff` | first checks that the Python packages of `requirements.txt` are installed, and stops with the install command if not; then builds A0 and B0, the 1.0 GHz grade, the compact derivative, B1 and the 64-entry derivative from a clean checkout, three builds side by side (B1 after the compact, the 64-entry derivative after the grade), and runs the sign-off command on each level in turn, with each level's own checks beside the next level's run: scan shift through every chain, a four-state reset run of the netlist, the timing views against the block, the targets that the command does not measure, for B0, the grade, the compact and B1 the equivalence checker's proof, for the compact its pin, floorplan and spare checks, for B1 its pin rows, abstract against the compact's and spares used and left, and for the 64-entry derivative its pin, targets, floorplan and spare checks (4 h 43 min, 16,969 s, for six levels in run `21cd512` with the layouts already built and 8 cores a sign-off run; 2 h 54 min, 10,464 s, from an empty build in run `5cc7ebd`, whose B1 run, with every core, was killed after 15 minutes; 3 h 25 min for five levels in run `bc35337`, 2 h 40 min for four in run `072f123`; the sign-off runs go one after the other, since side by side they outgrew the machine's 47 GB, and each has 8 cores, `SIGNOFF_JOBS`, since with every core one alone did) |
 
 Build products go to `build/`, which you can make a link to a roomy disk. Nothing in `build/` is committed.
 
@@ -441,6 +441,11 @@ carry none from `f11a3b7` on.
 
 ## Closed since the last sign-off
 
+- One `make signoff` at all six levels: run `21cd512` (`make signoff THREADS=8 SIGNOFF_RECORD=--record`,
+  8 cores a sign-off run) signed off A0, B0, the grade, the compact, B1 and the 64-entry derivative with
+  every own check and proof, and exited 0 (4 h 43 min, on the builds of run `5cc7ebd`). In run `5cc7ebd`,
+  with every core a run, B1's run had outgrown the machine's 47 GB and been killed.
+
 - The grade's `electrical` failure on its scan-enable tree (9 pins up to 339.0 ps against 320 in run
   `3e8b0f1`): the grade's repair at global route now sees the tree, which the functional constraints hold
   constant (`flow/global_route.tcl`, `repair_test_controls_free` in the grade's plan), and the final stage
@@ -514,11 +519,6 @@ checked on the flow of `727fc02`).
 
 ## Open items
 
-- No single `make signoff` has passed at all six levels. In run `5cc7ebd` it exited 1 because B1's sign-off
-  run, with every core in use, outgrew the machine's 47 GB and was killed, and B1's own checks then found no
-  bench logs. B1's run passed when repeated with 8 cores (run `e30ed6b`), and its own checks and proof passed after it.
-  `make signoff` now gives each sign-off run 8 cores (`SIGNOFF_JOBS`), and has not been run whole with that
-  setting.
 - Only the grade's repair frees the test controls. The other levels' scan-enable and test-mode trees were
   never repaired with them free. With them free, the flow's extraction gives worst slews of 226.6 ps (A0 and
   B0), 234.8 ps (compact and B1) and 280.9 ps (the derivative, on a scan enable) against the 320 ps limit,
