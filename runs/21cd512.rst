@@ -102,6 +102,75 @@ control survivor at every level is ``entries.train_up_flag[45]`` stuck at 0. The
 the RTL: 28.80 GB/s (32.00 at the grade) in the workload and 28.19 (31.32 at the grade) in ``fill_pressure``.
 ``runs/signoff.csv`` was written again by this run's ``--record`` and came out unchanged.
 
+Excerpts of the sign-off output
+-------------------------------
+
+The verdict line of each sign-off run and the end of ``make signoff``, as printed in run ``21cd512``:
+
+::
+
+    SIGNOFF PASS store_mshr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS store_mshr_revb: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS store_mshr_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS store_mshr_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS store_mshr_compact_b1: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS store_mshr_e64: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    signoff: so-a0 pass
+    signoff: so-b0 pass
+    signoff: so-grade pass
+    signoff: so-compact pass
+    signoff: so-compact-b1 pass
+    signoff: so-e64 pass
+    signoff: oc-a0 pass
+    signoff: oc-b0 pass
+    signoff: oc-grade pass
+    signoff: oc-compact pass
+    signoff: oc-compact-b1 pass
+    signoff: oc-e64 pass
+    signoff: make exits 0
+
+The derivative's checks in the order printed, each with the seconds that the output gives, and the reasons of the
+checks that are not applicable:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 6 s
+    PASS  size         2 of 2 items passed, 33 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 42 s
+    PASS  placement    4 of 4 items passed, 54 s
+    PASS  grid         7 of 7 items passed, 94 s
+    PASS  crossings    4 of 4 items passed, 122 s
+    PASS  design       14 of 14 items passed, 171 s
+    PASS  parasitics   3 of 3 items passed, 300 s
+    PASS  electrical   13 of 13 items passed, 300 s
+    PASS  slack        45 of 45 items passed, 301 s
+    PASS  corners      11 of 11 items passed, 301 s
+    PASS  lvs          7 of 7 items passed, 315 s
+    PASS  equiv        6 of 6 items passed, 1146 s
+    PASS  exceptions   3 of 3 items passed, 2198 s
+    PASS  clocks       16 of 16 items passed, 2199 s
+    PASS  constrained  19 of 19 items passed, 2199 s
+    PASS  sdc          21 of 21 items passed, 2206 s
+    PASS  macros       11 of 11 items passed, 2298 s
+    PASS  bench        16 of 16 items passed, 2366 s
+    PASS  rtl          7 of 7 items passed, 2371 s
+    PASS  coverage     3 of 3 items passed, 2418 s
+    PASS  power        4 of 4 items passed, 2619 s
+    PASS  routing      6 of 6 items passed, 2713 s
+    PASS  ir           2 of 2 items passed, 3430 s
+    PASS  drc          3 of 3 items passed, 3487 s
+    PASS  gatesim      24 of 24 items passed, 3694 s
+    PASS  mutants      2 of 2 items passed, 3749 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS store_mshr_e64: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
 Times
 -----
 
