@@ -268,11 +268,11 @@ load.
      - Kept as in B0, the MSHR region shrinks to about 53 x 83 um and is 76 to 86% full before the tree.
      - serious
      - The width is shared: the east band goes to 12.42 um and the west band to 4.32 um, the MSHR logic uses
-       the strips beside the predictor columns, and the merge channel keeps its 21.6 um. Every region is at
-       most 65% before the tree, and the specification's compact section gives the reason for each above 60%.
-     - The compact's floorplan check (``make check-compact-floorplan``, region densities after global
-       placement, at most 65%: MSHR 63.1%, predictor 62.9%) and the congestion at global route, in the
-       record of run ``3d9ac66``.
+       the strips beside the predictor columns, and the merge channel keeps its 21.6 um. The specification's
+       compact section gives each region's density before the tree in the layout that was signed off, and
+       the reason for each above 60%. The predictor region is over its 65% limit there and stays open.
+     - The compact's floorplan check (``make check-compact-floorplan``) and the congestion at global route,
+       in the records of runs ``3d9ac66`` (first plan) and ``21cd512`` (the layout that was signed off).
    * - H3
      - 6 bumps a rail where B0 had 9, each carrying half as much current again; scaled from the speed grade's
        grid the drop is about 1.9 to 2.3%.

@@ -457,6 +457,8 @@ Requests that meet
      - the store-completed line is written first
    * - a training event and a predictor lookup for the same set
      - order free (see `Predictor`_)
+   * - two training events for the same set
+     - applied in the order given under `Predictor`_
    * - a snoop in every cycle while a "written" answer is ready
      - the "written" answer waits at most as stated under `Snoops`_; ``snp_ready`` falls to let it out
    * - two entries fall back in the same cycle
@@ -517,6 +519,10 @@ cycles after the edge that accepted the entry's allocating store, with the small
 since the grant. A snoop that meets an entry after an eviction has made it fall back is answered "not held",
 and the eviction stays the cause.
 
+Up events of one set are applied in the order of their line writes, and a down event before the up event
+of every line write launched at or after the edge that launched its fallback request. Any other two events
+of one set are applied in either order within their windows.
+
 Erratum, every revision. Up to release 1.3 this section opened and closed a down event's window around the
 launch of the fallback request. The unit of release 1.3 applies a down event when it decides the fallback,
 and under load the request then waits for the L2 request port, so the decision can come 30 to 40 cycles
@@ -551,8 +557,7 @@ or the eviction that made it fall back. The table gives the change of a matching
 
 A down event of either cause still points the set's replacement bit at the other way when it matches a way,
 and changes nothing when it matches none. When a snoop and an eviction meet one entry in the same cycle, the
-snoop is the cause. An entry falls back at most once, so it gives at most one down event, and the up event of
-an entry whose stores cover the line after its fallback follows that down event.
+snoop is the cause. An entry falls back at most once, so it gives at most one down event.
 
 Two events of one set taken by the predictor in consecutive cycles leave the confidence that the same two
 events leave far apart, whatever their causes. The order-free window of `Predictor`_ applies to B0 unchanged.

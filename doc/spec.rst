@@ -776,8 +776,9 @@ region's share of the cells, with the registers at their scan flops' area:
      - 624
 
 The placement measures the regions by the cells whose centres lie in them, over their area less the macros
-and halos, after global placement and before the clock tree (placement at ``d585c9e``, spare cells
-included). Every region is at most 65%, and the two above 60% are the MSHR file's:
+and halos, after placement and before the clock tree. The table gives the layout of run ``5cc7ebd``, which
+was signed off, spare cells included. The predictor region is 0.2 points over the 65% limit and stays open
+in the sign-off pending list. Every other region is within the limit.
 
 .. list-table::
    :header-rows: 1
@@ -791,17 +792,17 @@ included). Every region is at most 65%, and the two above 60% are the MSHR file'
    * - west band
      - 0 to 4.32
      - 663
-     - 50.5%
+     - 55.0%
      -
    * - MSHR region
      - 4.32 to 62.0, y 0 to 83.1
      - 4,802
-     - 63.1%
+     - 63.8%
      - the MSHR file and both comparator arrays, the densest logic, in a region 12% smaller than B0's
    * - predictor region
      - 4.32 to 62.0, y 83.1 to the top
      - 2,601
-     - 62.9%
+     - 65.2%, over the limit
      - the strips beside the predictor columns take MSHR logic, as the plan allows
    * - western macro column
      - 62.0 to 72.4
@@ -811,7 +812,7 @@ included). Every region is at most 65%, and the two above 60% are the MSHR file'
    * - merge channel
      - 72.4 to 94.2
      - 3,339
-     - 56.5%
+     - 59.6%
      -
    * - eastern macro column
      - 94.2 to 104.5
@@ -821,15 +822,14 @@ included). Every region is at most 65%, and the two above 60% are the MSHR file'
    * - east band
      - 104.5 to 116.96
      - 1,902
-     - 59.4%
-     -
+     - 61.6%
+     - the write-out logic, in a band a quarter narrower than B0's
 
 The placer's density target is the plan's limit of 65% (``region_density_limit``), against B0's 60%.
-The whole placed core, cells, taps, spares and macros together, is held to 66%. It can pass a region's limit
-while every region is within it, because the macro columns count as full, and with the training queue of up
-events it is 65.6% while the densest region is 64.5%.
-Global routing of that placement left 3 tracks short on 3 gcell edges (the 1.0 GHz grade left 1), with 2.7%
-of the die above 100% of what detailed routing can fill, and detailed routing ended without a violation.
+The whole placed core, cells, taps, spares and macros together, is held to 66%, because the macro columns
+count as full and the core can pass a region's limit while every region is within it. It is 65.5%.
+Global routing of that placement ended with no overflow, with 2.0% of the die above 100% of what detailed
+routing can fill, and detailed routing ended without a violation.
 
 Pins
 ~~~~

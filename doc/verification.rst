@@ -523,9 +523,6 @@ Where the interface leaves a detail open, the bench accepts every outcome that a
 - An entry that answers "not held" while the bench sees it holding must either fall back within 24 edges
   or show, by a full line written within 4 edges of its completion, that it had committed before the
   completion.
-- Training events that launch within 40 cycles of each other may land in either order, so for each way
-  the model keeps the lowest and highest confidence that an order gives. A set in which a third tag
-  replaces a way is no longer checked.
 - The allocation of an entry is taken as the edge that accepts its allocating store, so an eviction by age
   is accepted from 16 x ``EVICT_AGE`` + 1 edges after that edge.
 - An entry evicted for the reserve is compared only with entries granted at least 8 edges before, with
@@ -545,7 +542,10 @@ two data beats of a ReadUnique comes only from a core that reads the line, since
 the L2 send beats of two different line images.
 The bench checks the order of reserve evictions only between entries allocated 16 or more edges apart,
 since closer ones may have the same age, and it does not check that two fallbacks in one cycle wait a
-cycle, which the single request port already forces. ``st_req_ready`` low
+cycle, which the single request port already forces. The model lets training events that launch within 40
+cycles of each other land in either order and keeps, for each way, the lowest and highest confidence that an
+order gives, so the order that the interface gives for two events of one set is not checked, and a set in
+which a third tag replaces a way is no longer checked. ``st_req_ready`` low
 cycles are allowed anywhere except in the workload stream and the run ``predictor``. Scan shift, the
 four-state netlist run and timing are outside this bench.
 

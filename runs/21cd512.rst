@@ -171,6 +171,27 @@ checks that are not applicable:
     N/A   record       21 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS store_mshr_e64: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+The compact's placement
+-----------------------
+
+The compact's floorplan check of this run read the placed DEF of run ``5cc7ebd`` (before the clock tree).
+Its region lines:
+
+.. code-block:: text
+
+    PASS region density: west_interface 0.550 (364 of 663 um2), plan at most 0.65
+    PASS region density: mshr_file 0.638 (3064 of 4802 um2), plan at most 0.65
+    OPEN region density: predictor 0.652 (1696 of 2601 um2), plan at most 0.65 (signoff/pending row compact_floorplan_region_predictor)
+    PASS region density: west_column 0.002 (0 of 45 um2), plan at most 0.65
+    PASS region density: merge_channel 0.596 (1990 of 3339 um2), plan at most 0.65
+    PASS region density: east_column 0.007 (0 of 45 um2), plan at most 0.65
+    PASS region density: east_interface 0.616 (1171 of 1902 um2), plan at most 0.65
+    PASS placed utilization: 0.655 of cells, taps and macros over the core, plan at most 0.66
+
+The global route of that placement, from the router's log of run ``5cc7ebd``, ended with no overflow
+(0 / 0 / 0 on every layer) and 2.0% of the die above 100% of what detailed routing can fill, the tightest
+area at (66.1, 90.1) to (68.4, 92.3) um at 121%. Detailed routing ended with 0 violations.
+
 Times
 -----
 
