@@ -14,7 +14,7 @@ COMPACT_TARGETS_FLAGS := --utilization hold --utilization-target 0.615 --utiliza
   --region-density 0.65 --die 121.284 157.680
 # The plan bounds each region at 65% before the tree, and the whole placed core, macros and spares included,
 # at 66%: the macro columns count as full, so the core can pass a region's bound while every region is within
-# it (65.6% with the training queue of up events).
+# it.
 COMPACT_FLOORPLAN_FLAGS := --plan flow/plan.tcl flow/plan_compact.tcl --utilization 0.615 --region-density 0.65 \
   --core-density 0.66 --pending signoff/pending --pending-prefix compact_floorplan_
 
